@@ -1,0 +1,524 @@
+STSR up-converter specification
+===============================
+
+The STSR engine doubles 1920x1080 luma to 3840x2160 by steering-kernel
+regression over three frames. Frame 0 is the current frame, and frames 1
+and 2 are two past frames that the upstream motion compensator has already
+aligned to it. Every output pixel is a weighted mean of a 5x5 input window
+in each of the three frames. The weights follow the local edge direction,
+which comes from a structure tensor of frame 0, and they are scaled by a
+per-frame temporal weight that comes from the compensator's alignment
+confidence.
+
+The engine is built as one hardened tile, ``stsr_tile``, placed ``TILES``
+times under a top, ``stsr_top``. The top holds the six frame SRAMs, the
+control, and the arithmetic that all tiles share. Each tile computes one
+output lane. ``TILES`` is 12, so a group of 12 adjacent output pixels of one
+output row is finished every 15 cycles, which is 850 Mpixel/s at
+1.0625 GHz against the 594 MHz UHD60 raster. Everything below is written for
+``TILES`` = 12. Where 14 or 16 would differ, the text says so.
+
+Numbers in this document are exact. The reference model
+(``model/stsr_model.py``) implements them and is the judge for every output
+pixel.
+
+Data flow
+---------
+
+The compensator writes patches through the patch write port. The engine
+reads each patch out of the SRAMs one window row a cycle, and broadcasts
+that row to every tile. Ahead of the broadcast, the gradient and tensor
+unit reads frame 0 of the same patch and the steering unit turns each
+tensor into the coefficients of a quadratic form. The coefficients reach
+the tiles through the same broadcast word. The tiles compute their pixels,
+and the output merger packs the results into beats of four pixels.
+
+.. code-block:: text
+
+   pw_* --> patch loader --> 6 SRAMs --> read registers
+                                            |        |
+                                            |        +--> gradient/tensor --> steering --> record queue
+                                            |                                                 |
+                                            +--> row alignment and weight --> broadcast register
+                                                                                   |
+                                                              12 x stsr_tile <-----+
+                                                                   |
+                                                              output merger --> px_*
+
+Patches and SRAM layout
+-----------------------
+
+A patch is 16 input rows by 16 words of each frame. A word carries 12
+pixels and one confidence byte:
+
+=============  ========================================
+bits           content
+=============  ========================================
+10*i+9:10*i    pixel i of the word (i = 0 to 11, pixel 0 is leftmost)
+127:120        alignment confidence of the word
+=============  ========================================
+
+So a patch row is 192 pixels wide. Word column ``w`` (0 to 15) of patch row
+``r`` (0 to 15) of frame ``f`` lives in SRAM bank ``w mod 2`` of frame ``f``
+at address ``{half, r*8 + w div 2}``. Each frame therefore has two SRAMs
+(``fakeram_256x128``, 256 words of 128 bits), and a run of up to 13
+pixels at any offset in a row is one read of each bank.
+
+Address bit 7 selects the half. The writer fills one half of all six banks
+while the engine reads the other.
+
+The valid area of a patch is the part that produces output. It starts at
+patch column 3 and patch row 3, so that the window (two pixels each side)
+and the tensor (three pixels each side) never leave the patch. A full patch
+has a valid width of ``VW`` = 186 columns and a valid height of 10 rows.
+``VW`` is 31 groups of ``TILES/2`` = 6 input columns (at 14 tiles it is
+182 = 26 x 7, and at 16 tiles 184 = 23 x 8).
+
+Frame tiling
+~~~~~~~~~~~~
+
+Patches are written in raster order over the frame. The frame size comes
+from the register ``FRAME_SIZE``: a width ``WG`` in groups of ``TILES/2``
+input columns and a height ``H`` in input rows (1920x1080 is ``WG`` = 320,
+``H`` = 1080). A value of 0 in either field acts as 1. The frame has
+``ceil(WG/31)`` patch columns and ``ceil(H/10)`` patch rows. Patch column
+``pc`` has a valid width of ``min(31, WG - 31*pc)`` groups, and patch row
+``pr`` has ``min(10, H - 10*pr)`` valid rows. For 1920x1080 this gives 11
+patch columns (ten of 31 groups and one of 10 groups) and 108 patch rows,
+which is 1,188 patches.
+
+The patch at ``(pc, pr)`` holds frame pixels from column ``186*pc - 3`` and
+row ``10*pr - 3`` onward. The engine never looks at frame coordinates.
+Pixels that fall outside the frame are the writer's business. The model
+replicates the nearest edge pixel, and the testbench writes them that way.
+Columns and rows past the valid area of a short patch are read (they feed
+windows and tensors at its edge) but produce no output.
+
+The frame size is latched once a frame. The loader keeps the position
+``(pc, pr)`` of the next patch to close. The first write that the loader
+accepts while that position is ``(0, 0)`` latches ``FRAME_SIZE`` for the
+whole frame. A register write after that point takes effect at the next
+frame. The latched size travels with each half to the units that use it.
+
+Half ownership
+~~~~~~~~~~~~~~
+
+A half closes when word 127 of that half (address bits 6:0 all ones) has
+been written into every one of the six banks, in any order. The close is
+taken when the last of those six writes reaches its SRAM. Halves are
+processed in the order in which they close.
+
+From its close until the end of the slot that reads the window rows of its
+last group, the engine owns the half. While a half is owned, ``pw_ready`` is
+low whenever ``pw_addr[7]`` names that half, so a writer that runs ahead is
+held rather than dropped. Both halves can be owned at once: the tensor side
+of the engine may already work on the next patch while the window side
+finishes the current one.
+
+Other write orders are accepted as they come. Words of a half can be
+written in any order and more than once, and the last write of a word
+wins. A word that was not written since the half was last released keeps
+its old contents. Writing word 127 of every bank closes the half whether or
+not the other words were written. A write with ``pw_frame`` = 3 is accepted
+under the same ``pw_ready`` rule and discarded without any effect.
+
+Write buffer
+~~~~~~~~~~~~
+
+An accepted write is registered and reaches its SRAM in the next cycle,
+unless the read schedule uses that bank in that cycle. It then waits in the
+write register, which is the one-word buffer, and goes in the first cycle
+in which its bank is free. ``pw_ready`` is low in every cycle in which the
+write register holds a word that cannot go in that cycle. The schedule
+leaves each bank at least 3 free cycles in every 15, so a write never
+waits more than 12 cycles.
+
+Group schedule
+--------------
+
+Time is divided into slots of 15 cycles, numbered ``s`` = 0 to 14. Slots
+run back to back from the end of the core reset, whether or not there is
+work. The first cycle after the core reset in which ``pw_ready`` is high is
+cycle ``s`` = 0 of a slot.
+
+A group is the 12 output pixels ``u = 2*x0 - 6 + 0..11`` of one output row
+``v`` of a patch, where ``x0 = 3 + 6*gi`` is the first input column of group
+``gi`` and ``v = 2*(y - 3) + phase`` for input row ``y`` of the patch. Lane
+``l`` of the group computes output pixel ``2*x0 + l`` in patch output
+coordinates. Its window is centred on input pixel ``(x0 + l div 2, y)``. Its
+horizontal phase is ``l mod 2`` and its vertical phase is ``phase``.
+
+Groups of a patch run in raster order over its valid area: for ``y`` = 3
+to ``3 + rows - 1``, for ``phase`` = 0 and 1, for ``gi`` = 0 to
+``groups - 1``. A full patch has 620 groups (9,300 cycles).
+
+Each group has two slots of its own. Its tensor slot reads the seven
+frame 0 rows that its tensors need. Its window slot, exactly ``L`` = 5 slots
+later when nothing stalls, reads its fifteen window rows. In every slot the
+read side therefore serves the window rows of one group and the tensor
+rows of the group five places later in the stream:
+
+====  ===========================  ============================
+s     window read (both banks)     tensor read (frame 0 banks)
+====  ===========================  ============================
+0-4   frame 0, rows y-2 to y+2
+5-9   frame 1, rows y-2 to y+2     rows y'-3 to y'+1
+10    frame 2, row y-2             row y'+2
+11    frame 2, row y-1             row y'+3
+12-14 frame 2, rows y to y+2
+====  ===========================  ============================
+
+The free cycles for writes are ``s`` = 12 to 14 for frame 0, 0 to 4 and 10
+to 14 for frame 1, and 0 to 9 for frame 2. A bank is only busy in a cycle
+in which the schedule actually reads it.
+
+The window row of a group starts at patch column ``c = x0 - 2 = 1 + 6*gi``
+and is 10 pixels wide. It lies in word ``c div 12`` at offset ``c mod 12``
+(1 or 7) and, at offset 7, continues into the next word. The tensor run of
+a group starts at column ``x0 - 3 = 6*gi`` and is 12 pixels wide (offset 0
+or 6). At 16 tiles the tensor run is 14 pixels and starts at offset 0, 4 or
+8, so it is still one read of each bank.
+
+Stream, stalls and prologue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tensor side walks the groups of the patch stream and issues one
+group's tensor reads in each slot. When the next half has not closed it
+issues a bubble instead. The window side runs, in each slot, the group (or
+bubble) that the tensor side issued five slots earlier. At the end of a
+patch the tensor side moves straight on to the next closed half, so
+back-to-back patches run without a gap. After an idle period or a reset the
+first group of a patch appears five slots after its tensor slot. This is the
+prologue of 75 cycles. The tensor side takes a closed half in the first
+slot that begins after the close.
+
+The lead of five slots pays for the record pipeline. The gradient and
+tensor unit gets a group's last tensor row one cycle after its read and
+delivers the six tensors, one a cycle, within 12 cycles of that row. The
+steering unit takes one tensor a cycle and has a latency budget of 36
+cycles. A queue of 32 records holds the results until they are sent. So the
+last record of a group is queued at most 50 cycles after its last tensor
+read, while the first record is sent 50 cycles and the last 55 cycles after
+it.
+
+A group may only start when the output merger has room for its pixels. The
+decision for the group at the head of the window side is taken at ``s`` = 0
+of the slot before its window slot. If the merger lacks credits, the next
+slot is a stall: neither side reads, and both wait one slot. Stalls only
+happen while ``px_ready`` is held low.
+
+Steering records travel in the slot before the group's window slot, in
+cycles ``s`` = 1 to 6 (record ``k`` at ``s = 1 + k``). This slot is the
+window slot of the previous group, or a bubble. The records of a group are
+therefore always in the tiles before its first row. An assertion checks
+that every record of a group has been sent before that group's first row.
+
+Arithmetic
+----------
+
+Gradient and structure tensor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``p(x, y)`` is the frame 0 pixel in patch coordinates. The 3x3 Sobel
+gradients are
+
+.. code-block:: text
+
+   gx(x,y) = p(x+1,y-1) + 2 p(x+1,y) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x-1,y) - p(x-1,y+1)
+   gy(x,y) = p(x-1,y+1) + 2 p(x,y+1) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x,y-1) - p(x+1,y-1)
+
+(13-bit signed). The tensor at input pixel ``(x, y)`` sums exactly over the
+5x5 window around it:
+
+.. code-block:: text
+
+   a = sum gx^2      b = sum gx*gy      c = sum gy^2      over (x+i, y+j), i, j = -2..2
+
+``a`` and ``c`` are below 2^29 and ``b`` is a signed value with ``|b|``
+below 2^29. Each group needs six tensors, at ``(x0 + k, y)`` for lane pair
+``k`` = 0 to 5. One tensor serves both lanes of a pair and both phases.
+
+Steering
+~~~~~~~~
+
+The steering unit turns a tensor into the coefficients ``C11``, ``C12`` and
+``C22`` of the quadratic form of the steering kernel. It takes the
+smoothing constant ``K`` (``SMOOTH``, 10 bits) and the regularization
+``Lr`` (``LAMBDA``, 16 bits) from the register snapshot of the patch.
+
+The idea is the usual one. The regularized tensor ``T + Lr*I`` has
+eigenvalues ``l1 >= l2`` with the dominant gradient direction ``theta``.
+The kernel is squeezed across the edge and stretched along it with
+elongation ``sigma = sqrt(l1/l2)``, and scaled by ``K``, so
+``C = K (sigma u1 u1' + u2 u2' / sigma)``. In the double-angle form this is
+``C11 = K (P + M cos 2theta)``, ``C22 = K (P - M cos 2theta)`` and
+``C12 = K M sin 2theta`` with ``P = (sigma + 1/sigma)/2`` and
+``M = (sigma - 1/sigma)/2``. With ``r = l1 - l2 = sqrt(d^2 + e^2)``,
+``cos 2theta = d/r`` and ``sin 2theta = e/r``, the ``r`` in ``M`` cancels
+against the ``r`` in the angle, so the hardware never divides by ``r``. For
+``r`` = 0 the form has no rotation and an elongation of 1.
+
+Exactly, in integers:
+
+1. ``ap = a + Lr``, ``cp = c + Lr``, ``t = ap + cp``, ``d = ap - cp``,
+   ``e = 2*b``. Note that ``d^2 + e^2 <= t^2``.
+2. ``n`` is the smallest integer from 0 with ``t >> n`` below 2^15.
+   ``tn = t >> n``, ``dn = d >>> n`` and ``en = e >>> n`` (arithmetic
+   shifts, which round toward minus infinity).
+3. ``r = rsqrt(dn^2 + en^2)``, where ``rsqrt(x)`` is the square root rounded
+   to nearest: with ``q = isqrt(x)``, it is ``q + 1`` if ``x - q^2 > q``,
+   else ``q``. ``r`` fits 16 bits.
+4. ``l1 = tn + r`` and ``l2 = tn - r``, or 0 if ``r > tn``. These are twice
+   the regularized eigenvalues.
+5. ``g = rsqrt(l1 * l2)``, which is twice the geometric mean of the
+   eigenvalues. ``g`` fits 16 bits.
+6. Reciprocal, 16-bit and rounded to nearest. For ``g`` > 0, ``z`` is the
+   shift (0 to 15) that puts ``gm = g << z`` in [2^15, 2^16), and
+   ``ig = min(65535, floor((2^32 + gm) / (2*gm)))``. For ``g`` = 0 the
+   reciprocal saturates: ``ig = 65535`` and ``z = 15``, which is the value
+   for ``g`` = 1. Then ``1/g`` is ``ig * 2^z / 2^31``.
+7. ``u11 = max(0, tn + dn)`` and ``u22 = max(0, tn - dn)``.
+   ``C11 = min(1023, floor((K*u11*ig + 2^(30-z)) / 2^(31-z)))``, and the same
+   for ``C22`` with ``u22`` (round half up, saturate).
+8. ``v = K*en*ig`` (signed). ``C12`` is ``v / 2^(31-z)`` rounded toward zero
+   and clamped to [-1023, 1023].
+9. Limit. ``m = isqrt(C11*C22)``. If ``|C12| > m``, ``C12`` becomes ``m``
+   with the sign of ``C12``. This keeps ``C12^2 <= C11*C22``, so the rounded
+   form stays positive semidefinite.
+
+For a flat patch ``C11 = C22 = K`` and ``C12 = 0``. Example: a tensor of
+``a = 4000``, ``b = 0``, ``c = 0`` with ``Lr = 1000`` and ``K = 64`` (a
+vertical edge) gives ``C11 = 143``, ``C12 = 0`` and ``C22 = 29``. The
+model's tests list more cases.
+
+Tap units
+~~~~~~~~~
+
+A tap's offset from the output pixel is measured in quarter input pixels.
+Output pixel ``2k + h`` sits at input position ``k - 1/4 + h/2``, so for
+tap ``dx`` = -2 to 2 of a lane with horizontal phase ``h``,
+``ox = 4*dx + 1 - 2*h``, and for window row ``dy`` = -2 to 2 with vertical
+phase ``phase``, ``oy = 4*dy + 1 - 2*phase``. Both are odd numbers from -9
+to 9.
+
+Each tap computes the quadratic form
+
+.. code-block:: text
+
+   Q = C11*ox^2 + 2*C12*ox*oy + C22*oy^2          (signed, exact, 20 bits)
+
+clamps it at 0 and scales it to a table index
+``i = min(255, max(0, Q) >> 6)``. The table holds 256 fixed 12-bit
+fractions ``W[i] = min(4095, round(4096 * exp(-i/16)))`` (``W[0]`` = 4095,
+and every entry from 145 on is 0). The tap weight is ``W[i]`` times the
+row's temporal weight (8 bits), and that product times the pixel is the
+tap's contribution. Both products are exact (20 and 30 bits).
+
+Example: ``C = (2, 3, 4)`` at ``(ox, oy) = (5, -3)`` gives ``Q = -4``, which
+is clamped to 0 and so reads ``W[0]``. Without the limit step, rounding could
+make such forms negative at many offsets.
+
+Temporal weight
+~~~~~~~~~~~~~~~
+
+Frame 0 rows have weight 255. A frame 1 or frame 2 row has the weight
+``CONF_WEIGHT[cmin >> 4]``, where ``cmin`` is the lower confidence of the
+words that its 10-pixel run touches (one word at offset 1, two at offset
+7). A word that the run does not touch has no influence.
+
+Accumulation and division
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per row, a tile adds its five tap contributions into the numerator and its
+five tap weights into the denominator. Over the 15 rows of a group these
+are exact sums of at most 37 and 27 bits. Both accumulators close in one
+cycle and load instead of adding at the first row of a group.
+
+The result is the quotient rounded to nearest with ties up, clamped to
+1023: ``q2 = min(2047, floor(2*num/den))``, ``result = min(1023, (q2 + 1) >> 1)``.
+A zero denominator gives ``q2 = 2047`` and so 1023. It cannot happen with
+the table above, because frame 0 has weight 255 and the centre taps of
+frame 0 always read an index below 64.
+
+Broadcast word
+--------------
+
+The broadcaster drives a registered 150-bit word to every tile each cycle.
+Its output register is duplicated, one copy for the west half of the tile
+array and one for the east half.
+
+==========  ====  =====================================================
+field       bits  content
+==========  ====  =====================================================
+bc_pixels   100   10 pixels of the window row, pixel ``j`` at bits ``10*j+9:10*j``
+bc_weight   8     temporal weight of the row
+bc_frame    2     frame of the row
+bc_row      3     window row, 0 to 4 for ``dy`` = -2 to +2
+bc_first    1     first row of a group (frame 0, row 0)
+bc_valid    1     the row fields are valid
+bc_phase    1     vertical phase of the group, taken with ``bc_first``
+bc_steer    34    steering record: slot (33:31), C11 (30:21), C12 (20:10, signed), C22 (9:0)
+==========  ====  =====================================================
+
+A record with slot 7 is no record. Records travel with or without a row.
+Lane ``l`` uses pixels ``l div 2`` to ``l div 2 + 4`` of ``bc_pixels`` and the
+record of slot ``l div 2``. A tile keeps the last record of its slot in a
+shadow register. At ``bc_first`` it moves the shadow into its active
+record and takes ``bc_phase``, and all 15 rows of the group use that
+record and phase. A record that arrives in the same cycle as ``bc_first``
+belongs to the next group. At 16 tiles the slot field needs a fourth bit.
+
+Tile
+----
+
+The tile's ports are ``clk``, ``rst_n``, ``lane[3:0]``, the ``bc_`` fields,
+``res_valid``, ``res_pixel[9:0]``, and ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out``. ``lane`` is tied at the top. Every tile port
+is registered at the tile edge. ``rst_n`` is a synchronous reset that the
+top has already synchronized and registered, and the tile registers it
+again.
+
+``res_valid`` is high for one cycle with the result of a group, exactly 14
+cycles after the tile's input register took the group's last row.
+
+Latency
+-------
+
+The bound is 28 cycles from the clock edge that reads a group's last row
+(``s`` = 14 of its window slot) to the first cycle in which its first beat is
+on ``px_data`` with ``px_valid`` high, with ``px_ready`` high. The design
+takes 19:
+
+=====================================================================  ======
+step                                                                   cycles
+=====================================================================  ======
+SRAM read to read register                                             1
+word-pair alignment and weight lookup to broadcast register            1
+transport to the tile input register                                   1
+tap pipeline (form, table, two products, adder tree)                   6
+accumulator                                                            1
+divider (11 quotient bits at 2 a cycle) and result register            7
+transport to the merger and its output register                        2
+total                                                                  19
+=====================================================================  ======
+
+Any stage added later is entered in this table.
+
+Output merger
+-------------
+
+The merger packs the 12 results of each group, lane 0 first, into beats of
+four pixels. Pixel ``j`` of a beat is at ``px_data[10*j+9:10*j]``. Beats run
+across group boundaries, which matters at 14 tiles. Each output row of a
+patch ends on a whole beat because the valid width is even. ``px_line`` is
+high on the last beat of every output row of a patch, and ``px_frame`` is
+high on the last beat of the last patch of a frame.
+
+The merger's FIFO holds four groups (48 pixels). Admission is by credits. A
+group takes 12 credits when it is admitted, one slot before its window
+slot, and every beat that leaves returns 4. With ``px_ready`` high, group
+``G``'s beats leave at most 28 + 2 cycles after its last read, so they are
+gone before the admission of group ``G + 4``, 45 cycles after ``G``'s. At
+that admission the credits of ``G + 1`` to ``G + 3`` are still held, so four
+groups is the smallest FIFO that never holds a group back. Back-pressure
+on ``px_ready`` never reaches the tiles, and no result is lost.
+
+Registers
+---------
+
+The register file lives in the ``clk`` domain. Addresses are word
+addresses on ``reg_addr``.
+
+=======  ============  ======  ==================  ===========================================
+address  name          access  reset               fields
+=======  ============  ======  ==================  ===========================================
+0x00     ID            RO      0x53545352          constant
+0x01     STATUS        RO      0                   0: busy, 1: half 0 owned, 2: half 1 owned, 31:16: frames finished
+0x02     FRAME_SIZE    RW      0x0438_0140         8:0: WG (groups of 6 columns), 26:16: H (rows)
+0x03     SMOOTH        RW      64                  9:0: K
+0x04     LAMBDA        RW      1024                15:0: Lr
+0x10+i   CONF_WEIGHT   RW      17*i                7:0: weight for confidences 16*i to 16*i+15
+=======  ============  ======  ==================  ===========================================
+
+``i`` runs from 0 to 15. Other addresses read 0 and ignore writes, as do
+bits outside the fields. ``busy`` is high while any half is owned or any
+result is still in the merger. The frame counter counts beats with
+``px_frame`` and wraps.
+
+``SMOOTH``, ``LAMBDA`` and ``CONF_WEIGHT`` are copied into a snapshot when
+the tensor side starts a patch. The snapshot travels with the patch, so
+every unit works on a patch with that patch's settings and no patch mixes
+two. ``FRAME_SIZE`` is latched as described under Frame tiling. Reads
+return the register file, not a snapshot. No register has a side effect on
+read, so a repeated access does no harm.
+
+Clocks, resets and modes
+------------------------
+
+==========  ========  ==================================  ============================
+clock       port      period                              domain
+==========  ========  ==================================  ============================
+clk         clk       941 ps                              everything but the front end
+clk_reg     clk_reg   10 ns, asynchronous to ``clk``      register port front end
+==========  ========  ==================================  ============================
+
+The register port is a four-phase level handshake in the ``clk_reg``
+domain. The front end passes a request to the ``clk`` domain as a level
+through a two-flop synchronizer, together with address, data and
+direction, which it holds stable. The ``clk`` side does the access,
+captures read data into a holding register and returns an acknowledge
+level through a two-flop synchronizer. The front end then raises
+``reg_ack`` with ``reg_rdata``, waits for ``reg_req`` to fall, drops
+``reg_ack`` and starts no new request until the ``clk`` side has dropped
+its acknowledge.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
+asynchronous inputs that are asserted and released through two flops of
+the receiving domain, and no flop in the design has an asynchronous reset.
+So ``pw_ready``, ``px_valid`` and ``reg_ack`` change only on a clock edge of
+their own domain, including when a reset starts. The synchronized core
+reset is also synchronized into ``clk_reg``. The control registers have a
+synchronous reset from these outputs, and datapath registers have none.
+The tiles get the core reset through a register in the top and one in the
+tile.
+
+=============  ==========================================================
+reset          minimum length (both clocks running)
+=============  ==========================================================
+``rst_n``      16 cycles of ``clk`` and 4 cycles of ``clk_reg`` (40 ns)
+``rst_reg_n``  4 cycles of ``clk_reg`` (40 ns)
+=============  ==========================================================
+
+A core reset alone empties the engine. Both halves become free, groups in
+flight and results in the merger are dropped, the frame position returns
+to patch 0, and the registers return to their reset values. SRAM contents
+are kept. ``pw_ready`` and ``px_valid`` are low from the first ``clk`` edge
+of the reset until it is over. The front end drops any access in progress
+and holds ``reg_ack`` low. A ``reg_req`` that is still high when the reset
+ends is served as a new request, so an access that was in progress may be
+done twice.
+
+A register reset alone returns the front end to idle and holds ``reg_ack``
+low. The engine and the register file are not touched, so traffic on the
+patch and pixel ports goes on. Again a ``reg_req`` still high when the
+reset ends is served as a new request.
+
+Modes, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+from their own ports, ``test_mode`` is high, every clock gate is enabled and
+both resets are held released. Full scan covers both levels. Only the
+synchronizer flops are left out of the chains.
+
+The top has ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 11 run
+through tiles 0 to 11 (each tile has one chain). Chains 12 to 14 hold the
+top's own ``clk`` registers and chain 15 its ``clk_reg`` registers.
+
+Clock gates sit in a wrapper around the kit's integrated clock gate. In
+the tile, the datapath registers are gated off while no row is in the
+pipeline and the divider is idle. In the top, the gradient, tensor and
+steering registers are gated off while they hold no work.
