@@ -111,7 +111,10 @@ processed in the order in which they close.
 From its close until the end of the slot that reads the window rows of its
 last group, the engine owns the half. While a half is owned, ``pw_ready`` is
 low whenever ``pw_addr[7]`` names that half, so a writer that runs ahead is
-held rather than dropped. Both halves can be owned at once: the tensor side
+held rather than dropped. It is also low for a half whose closing write has
+been accepted but has not yet reached its SRAM, so that no word slips into
+a half between its last write and its close. ``pw_ready`` does not depend on
+``pw_valid``, but it does follow ``pw_addr[7]`` within the cycle. Both halves can be owned at once: the tensor side
 of the engine may already work on the next patch while the window side
 finishes the current one.
 
@@ -158,15 +161,15 @@ later when nothing stalls, reads its fifteen window rows. In every slot the
 read side therefore serves the window rows of one group and the tensor
 rows of the group five places later in the stream:
 
-====  ===========================  ============================
-s     window read (both banks)     tensor read (frame 0 banks)
-====  ===========================  ============================
-0-4   frame 0, rows y-2 to y+2
-5-9   frame 1, rows y-2 to y+2     rows y'-3 to y'+1
-10    frame 2, row y-2             row y'+2
-11    frame 2, row y-1             row y'+3
-12-14 frame 2, rows y to y+2
-====  ===========================  ============================
+=====  ===========================  ============================
+s      window read (both banks)     tensor read (frame 0 banks)
+=====  ===========================  ============================
+0-4    frame 0, rows y-2 to y+2
+5-9    frame 1, rows y-2 to y+2     rows y'-3 to y'+1
+10     frame 2, row y-2             row y'+2
+11     frame 2, row y-1             row y'+3
+12-14  frame 2, rows y to y+2
+=====  ===========================  ============================
 
 The free cycles for writes are ``s`` = 12 to 14 for frame 0, 0 to 4 and 10
 to 14 for frame 1, and 0 to 9 for frame 2. A bank is only busy in a cycle

@@ -1,0 +1,470 @@
+STSR up-converter interface
+===========================
+
+Seen from outside, ``stsr_top`` is a patch sink and a pixel source on the
+core clock, with a slow register port on a clock of its own. The upstream
+compensator writes patches of three aligned frames into the block through
+the patch write port, and the output formatter takes the doubled luma from
+the pixel out port, four pixels a beat. Both sit on the north edge and
+abut the block. The register port, the clocks, the resets and the scan
+ports are on the west edge.
+
+How the engine computes its pixels, and the numbers behind its schedule,
+are in the *STSR up-converter specification*, and section names in italics
+below refer to it. Everything here is written for ``TILES`` = 12.
+
+Ports
+-----
+
+A budget is the part of the clock period that is used outside the block.
+An input arrives up to that long after the clock edge, and an output is
+needed that long before the next edge. Both count from the mean clock
+arrival at the block's registers. The minimum delay outside is 0 for every
+port, so an input may change right after an edge and an output changes no
+earlier than the edge.
+
+==============  =====  =====  ==========================  ======  ===========
+port            dir    width  clock                       edge    budget
+==============  =====  =====  ==========================  ======  ===========
+``pw_valid``    in     1      ``clk``                     north   400 ps
+``pw_ready``    out    1      ``clk``                     north   400 ps
+``pw_addr``     in     8      ``clk``                     north   400 ps
+``pw_frame``    in     2      ``clk``                     north   400 ps
+``pw_bank``     in     1      ``clk``                     north   400 ps
+``pw_data``     in     128    ``clk``                     north   400 ps
+``px_valid``    out    1      ``clk``                     north   470 ps
+``px_ready``    in     1      ``clk``                     north   470 ps
+``px_data``     out    40     ``clk``                     north   470 ps
+``px_line``     out    1      ``clk``                     north   470 ps
+``px_frame``    out    1      ``clk``                     north   470 ps
+``reg_req``     in     1      ``clk_reg``                 west    4.5 ns
+``reg_ack``     out    1      ``clk_reg``                 west    4.5 ns
+``reg_write``   in     1      ``clk_reg``                 west    4.5 ns
+``reg_addr``    in     8      ``clk_reg``                 west    4.5 ns
+``reg_wdata``   in     32     ``clk_reg``                 west    4.5 ns
+``reg_rdata``   out    32     ``clk_reg``                 west    4.5 ns
+``clk``         in     1                                  west
+``clk_reg``     in     1                                  west
+``rst_n``       in     1      asynchronous                west
+``rst_reg_n``   in     1      asynchronous                west
+``test_mode``   in     1      static                      west
+``scan_en``     in     1      ``clk`` and ``clk_reg``     west    4.5 ns
+``scan_in``     in     16     chains 0-14 ``clk``,        west    4.5 ns
+                              chain 15 ``clk_reg``
+``scan_out``    out    16     as ``scan_in``              west    4.5 ns
+==============  =====  =====  ==========================  ======  ===========
+
+The scan budgets apply in shift mode. In functional mode ``scan_en`` and
+``test_mode`` are held low, ``scan_in`` is ignored and ``scan_out`` may
+toggle.
+
+Only one output depends on an input within the cycle. ``pw_ready`` follows
+``pw_addr[7]`` (see *Halves and ownership* below), so a writer that changes
+``pw_addr[7]`` sees ``pw_ready`` change in the same cycle. ``pw_ready`` does
+not depend on ``pw_valid`` or on any other input.
+
+Patch write
+-----------
+
+A write is a transfer of one 128-bit word. It takes place at a rising edge
+of ``clk`` at which ``pw_valid`` and ``pw_ready`` are both high. Nothing is
+taken from a word that is offered and not accepted, so the writer may keep
+it, change it or withdraw it. A writer may also wait for ``pw_ready``
+before it raises ``pw_valid``.
+
+Word format and addressing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word carries twelve 10-bit pixels and the compensator's alignment
+confidence for them:
+
+=================  ============================================
+bits               content
+=================  ============================================
+``10*i+9:10*i``    pixel ``i``, ``i`` = 0 (leftmost) to 11
+``127:120``        alignment confidence of the word
+=================  ============================================
+
+A patch is 16 rows of 16 words in each of the three frames. Word column
+``w`` of patch row ``r`` of frame ``f`` is written with:
+
+=================  ============================================
+port               value
+=================  ============================================
+``pw_frame``       ``f`` (0 is the current frame, 1 and 2 the past frames)
+``pw_bank``        ``w mod 2``
+``pw_addr[7]``     the half
+``pw_addr[6:0]``   ``8*r + w div 2``
+=================  ============================================
+
+For example, word column 5 of patch row 2 of frame 1, in half 1, is
+``pw_frame`` = 1, ``pw_bank`` = 1 and ``pw_addr`` = 0x92. Every one of the
+128 addresses of a half holds a word, so a half is 768 words over the six
+banks. Which pixels of the frame a patch must hold, and how the writer
+fills those outside the frame, is given in *Frame tiling*.
+
+Halves and ownership
+~~~~~~~~~~~~~~~~~~~~
+
+The writer fills one half of all six banks while the engine reads the
+other. A half closes when word 127 (``pw_addr[6:0]`` all ones) has been
+written into every one of the six banks since the half was last released,
+or since the core reset. The close is taken in the cycle in which the last
+of those six writes goes into its SRAM. Every half that closes is the next
+patch of the frame in raster order, and halves are processed in the order
+in which they close.
+
+From its close the engine owns the half, until the end of the slot that
+reads the window rows of its last group. The half is then released, and the
+close tracking of that half starts empty. ``STATUS`` shows which halves are
+owned. Both halves can be owned at once.
+
+``pw_ready`` is high in a cycle unless one of these holds:
+
+* the core is in reset
+* ``pw_addr[7]`` names a half that is owned
+* ``pw_addr[7]`` names a half whose closing write has been accepted but not
+  yet written into its SRAM
+* the write register holds a word that cannot go into its SRAM in this
+  cycle
+
+The third case covers the few cycles between the acceptance of the write
+that closes a half and the close itself. Without it, a later word could be
+accepted into the half after the engine took it over.
+
+Write register
+~~~~~~~~~~~~~~
+
+An accepted word goes into its SRAM in the next cycle, unless the read
+schedule reads that bank in that cycle. The word then waits in the write
+register, which holds one word, and goes in at the first cycle in which its
+bank is free. Which cycles are free for each frame is given in *Group
+schedule*. The schedule leaves every bank at least 3 free cycles in every
+15, so a word never waits more than 12 cycles, and the write register never
+holds ``pw_ready`` low for more than 12 cycles in a row. Writes reach the
+SRAMs in the order in which they were accepted.
+
+A read and a write never touch the same half, because the engine reads
+only owned halves and the writer is held out of them. A waiting write
+changes when its word lands, never what a read returns.
+
+Pixel out
+---------
+
+A beat is a transfer of four pixels. It takes place at a rising edge of
+``clk`` at which ``px_valid`` and ``px_ready`` are both high. Once
+``px_valid`` is high it stays high, and ``px_data``, ``px_line`` and
+``px_frame`` stay unchanged, until the beat is taken. A core reset is the
+only exception. ``px_valid`` does not depend on ``px_ready``. ``px_line`` and
+``px_frame`` are low in every cycle in which ``px_valid`` is low, and
+``px_data`` is not defined then.
+
+Pixel order
+~~~~~~~~~~~
+
+Pixel ``j`` of a beat is at ``px_data[10*j+9:10*j]``, with pixel 0 leftmost.
+The engine emits pixels in patch order, in the order in which the halves
+closed. Within a patch it emits output rows from the top, and each row
+from left to right, over the valid area of the patch (*Group schedule*).
+Pixel ``u`` of output row ``v`` of patch ``(pc, pr)`` is output pixel
+``(372*pc + u, 20*pr + v)`` of the frame. The output formatter puts the
+patches' rows back into raster lines.
+
+``px_line`` is high on the last beat of every output row of a patch.
+``px_frame`` is high on the last beat of the last patch of a frame, which is
+also a ``px_line`` beat. Every output row of a patch ends on a whole beat.
+
+For example, in a 1920x1080 frame a full patch has output rows of 372
+pixels (93 beats) and 20 output rows. The first beat of a frame holds
+output pixels 0 to 3 of row 0. Beat 93 holds pixels 368 to 371 of row 0 and
+has ``px_line`` high, and beat 94 holds pixels 0 to 3 of row 1 of the same
+patch. In the last patch column the output rows are 120 pixels wide, and
+``px_frame`` comes once every 1,188 patches.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``px_ready`` may be low in any cycle and for any number of cycles. No pixel
+is lost or repeated. The output merger holds up to four groups (12 beats).
+A group is admitted only when the merger has room for it, one slot before
+its window slot, and the engine stalls a whole slot at a time when it has
+not. Stalls follow only from ``px_ready`` held low, and a stall delays
+the release of the halves, so it can hold ``pw_ready`` low for longer. With
+``px_ready`` high the merger never holds a group back, and the engine
+delivers 12 pixels (3 beats) every 15 cycles while it has closed halves to
+work on.
+
+Latency
+~~~~~~~
+
+Slots of 15 cycles run back to back from the end of the core reset. The
+first cycle after the core reset in which ``pw_ready`` is high is cycle 0 of
+a slot, so a bench can number the slots from the ports. The tensor side
+takes a closed half in the first slot that begins after the close, or, if
+it is still busy with earlier patches then, in the slot after the tensor
+slot of their last group. The first group's
+window slot is five slots after its tensor slot, the later groups follow
+one a slot, and each stall adds one slot (*Stream, stalls and prologue*).
+
+With ``px_ready`` high, the first beat of every group is on ``px_data`` with
+``px_valid`` high no more than 28 cycles after the clock edge that reads the
+group's last window row (cycle 14 of its window slot). The design takes 19
+cycles (*Latency*). A verifier should check the bound, not the 19 cycles,
+because timing closure may add stages.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port is a four-phase level handshake, sampled on rising edges
+of ``clk_reg``:
+
+1. The master sets ``reg_addr``, ``reg_write`` and, for a write,
+   ``reg_wdata``, and raises ``reg_req``.
+2. The block does the access in the ``clk`` domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack``
+   rises. A write is in the register file before ``reg_ack`` rises.
+3. The master drops ``reg_req``.
+4. The block drops ``reg_ack``.
+
+The master holds ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable while
+``reg_req`` is high. It keeps ``reg_req`` high until it sees ``reg_ack``
+high, and keeps it low until it sees ``reg_ack`` low. ``reg_rdata`` stays
+valid while ``reg_ack`` is high after a read, and is not defined otherwise.
+Every access is acknowledged, whatever its address.
+
+With both clocks at their functional periods and neither domain in reset,
+the port times as follows:
+
+* ``reg_ack`` rises no later than the fifth ``clk_reg`` edge after the first
+  edge that samples ``reg_req`` high.
+* ``reg_ack`` falls at the first edge that samples ``reg_req`` low.
+* The front end then needs up to four more edges before it serves the next
+  request. A request raised at once after ``reg_ack`` falls is therefore
+  acknowledged no later than the eighth edge after the first edge that
+  samples it.
+
+A master that wants a time-out should allow ten ``clk_reg`` cycles, plus
+the rest of any reset of either domain that is in progress.
+
+Register map
+~~~~~~~~~~~~
+
+The register file is in the ``clk`` domain. ``reg_addr`` is a word address.
+
+=============  ===============  ======  =============  ======================================
+address        name             access  reset          fields
+=============  ===============  ======  =============  ======================================
+0x00           ``ID``           RO      0x5354_5352    31:0 the constant ("STSR" in ASCII)
+0x01           ``STATUS``       RO      0              0 busy, 1 half 0 owned, 2 half 1 owned,
+                                                       31:16 frames finished
+0x02           ``FRAME_SIZE``   RW      0x0438_0140    8:0 ``WG``, width in groups of 6 input
+                                                       columns, 26:16 ``H``, height in input
+                                                       rows
+0x03           ``SMOOTH``       RW      0x0000_0040    9:0 ``K``, smoothing constant
+0x04           ``LAMBDA``       RW      0x0000_0400    15:0 ``Lr``, regularization
+0x10 + ``i``   ``CONF_WEIGHT``  RW      ``17*i``       7:0 temporal weight for confidences
+                                                       ``16*i`` to ``16*i + 15``
+=============  ===============  ======  =============  ======================================
+
+``i`` runs from 0 to 15. The reset value of ``FRAME_SIZE`` is 1920x1080
+(``WG`` = 320, ``H`` = 1080), and a field of 0 acts as 1. Bits outside the
+fields read 0 and ignore writes. ``busy`` is high while a half is owned or
+an admitted group still has beats to send. The frame counter counts beats
+taken with ``px_frame`` high and wraps at 2^16. What the fields do is given
+in *Steering*, *Temporal weight* and *Frame tiling*.
+
+When settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SMOOTH``, ``LAMBDA`` and ``CONF_WEIGHT`` are copied into a snapshot in
+cycle 0 of the tensor slot of the first group of each patch. That patch
+uses the snapshot throughout, so a patch never mixes two settings, and the
+settings change only between patches. Seen from the ports:
+
+* A write whose ``reg_ack`` rose before the closing write of patch ``P`` was
+  accepted applies to ``P`` and to every later patch.
+* A write whose ``reg_req`` rose after the first beat of ``P`` was taken does
+  not apply to ``P``.
+* Between the two, either outcome is correct.
+
+``FRAME_SIZE`` is latched once a frame, by the first write that the block
+accepts while the next patch to close is patch ``(0, 0)`` of a frame (the
+first write after a core reset, or the first after the last patch of the
+previous frame closed). A write with ``pw_frame`` = 3 does not count. The
+latched size sets how many patches make up the frame, how wide and high
+each is, and where ``px_frame`` falls. Seen from the ports, a ``FRAME_SIZE``
+write whose ``reg_ack`` rose before that first write was accepted applies
+to that frame, and one whose ``reg_req`` rose after it applies from the
+next frame on. Between the two, either outcome is correct.
+
+Reads return the register file, not a snapshot or a latched size. No
+register has a side effect on read.
+
+Clocks
+------
+
+=============  ==============================================  ========================
+clock          functional                                      shift mode
+=============  ==============================================  ========================
+``clk``        941 ps (1.0625 GHz) or slower                   10 ns
+``clk_reg``    10 ns (100 MHz) or slower, asynchronous to      10 ns
+               ``clk``
+=============  ==============================================  ========================
+
+Both clocks are used on their rising edge only, and both are timed with a
+50% duty cycle. Only the register front end runs on ``clk_reg``. The
+register timing above is counted in ``clk_reg`` cycles and assumes ``clk`` at
+its functional period.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
+active low and asynchronous, and may be asserted and released at any time
+relative to either clock. Each is asserted and released through two flops
+of its own domain, so a reset takes effect at the second edge of that
+domain's clock after the reset input changes, or the third where the input
+changes within the synchronizer's setup and hold window. A reset
+therefore reaches every output only at an edge of that output's own clock.
+The core reset reaches the front end through a further two flops in
+``clk_reg``.
+
+A reset needs its clocks running. It must be held low for at least:
+
+=============  ======================================================
+reset          minimum length
+=============  ======================================================
+``rst_n``      16 ``clk`` cycles and 4 ``clk_reg`` cycles (40 ns)
+``rst_reg_n``  4 ``clk_reg`` cycles (40 ns)
+=============  ======================================================
+
+A shorter pulse may reset all, part or none of the domain, and must be
+followed by a full reset. While a domain is in reset its inputs are
+ignored.
+
+Core reset
+~~~~~~~~~~
+
+A core reset alone empties the engine. Both halves become free and their
+close tracking starts empty, groups in flight and beats in the merger are
+dropped, the frame position returns to patch ``(0, 0)``, and the registers
+return to their reset values. The SRAM contents are kept.
+
+``pw_ready`` and ``px_valid`` are low from the edge at which the reset takes
+effect in ``clk`` until the slots start after it. ``px_line`` and
+``px_frame`` are then low as well. ``reg_ack`` is low at the latest from the
+fourth ``clk_reg`` edge after ``rst_n`` falls, and the front end drops
+any access in progress. A request still high when the reset is over is
+served as a new request.
+
+After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
+first beats come after the prologue of the first patch that closes.
+
+Register reset
+~~~~~~~~~~~~~~
+
+A register reset alone returns the front end to idle and holds ``reg_ack``
+low from the edge at which it takes effect until the front end is out of
+reset. The engine
+and the register file are not touched, so traffic on the patch and pixel
+ports goes on. A request still high when the reset is over is served as a
+new request.
+
+Both resets
+~~~~~~~~~~~
+
+Asserted together, the two resets do what each does alone. They may be
+released in either order. The patch and pixel ports work once the core is
+out of reset, and the register port once both domains are.
+
+Modes and scan
+--------------
+
+==========  =============  ===========  ==========================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  ==========================================
+``func``    0              0            functional periods
+``shift``   1              1            both at 10 ns from their own ports
+==========  =============  ===========  ==========================================
+
+With ``test_mode`` high every clock gate is enabled and both resets are
+held released. The block has 16 scan chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 11 run through tiles 0 to 11, chains 12 to 14
+hold the top's ``clk`` registers and chain 15 its ``clk_reg`` registers. Only
+the synchronizer flops are left out of the chains. Capture cycles
+(``scan_en`` low, ``test_mode`` high) run at the shift period, and no
+at-speed capture is signed off. After leaving shift mode, both resets must
+be applied before functional use, because the scan load leaves every
+register in an arbitrary state.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - A write meets a read of the same bank
+     - The word waits in the write register and goes in at the first free
+       cycle of its bank. The read is from the other half and returns the
+       contents that the half had at its close.
+   * - A write into an owned half
+     - Not accepted. ``pw_ready`` is low while ``pw_addr[7]`` names the
+       half, from the acceptance of its closing write until its release.
+       The writer may keep the word on offer or offer a word of the other
+       half instead.
+   * - ``pw_frame`` = 3
+     - Accepted under the ``pw_ready`` rules and discarded. It writes no
+       SRAM, does not occupy the write register, does not count towards a
+       close and does not latch ``FRAME_SIZE``.
+   * - Words out of order, or written more than once
+     - Accepted. The last write of a word before the close wins. A word
+       that was not written since the last release keeps its old
+       contents.
+   * - Word 127 written first
+     - It counts towards the close at once. The half closes at the sixth
+       bank's word 127, whatever else has been written, and later words
+       for that half are held until it is released. Writing word 127 of
+       one bank again counts once.
+   * - Writes alternate between halves while both are free
+     - Accepted. Each half keeps its own close tracking. Two halves never
+       close in the same cycle, because one word a cycle reaches the SRAMs.
+   * - ``px_ready`` low in any cycle
+     - The beat on ``px_data`` stays until it is taken. The engine stalls
+       by whole slots once the merger has no room for the next group.
+       Nothing is lost.
+   * - A settings write (``SMOOTH``, ``LAMBDA``, ``CONF_WEIGHT``) during
+       operation
+     - Applies from the patch whose tensor side starts after the write,
+       within the bounds of *When settings take effect*.
+   * - A ``FRAME_SIZE`` write during a frame
+     - Applies from the next frame, or to the coming frame if it is done
+       before that frame's first write, within the bounds above.
+   * - A ``STATUS`` read while the engine changes state
+     - Returns the state before or after the change. The order is free.
+   * - A register access across a core reset
+     - The access in progress is dropped and ``reg_ack`` stays low until
+       the reset is over. A request still high then is served again. A
+       write that was done before the reset is undone by it and done
+       again, and a read returns the register after the reset.
+   * - A register access across a register reset
+     - The front end drops it and holds ``reg_ack`` low. A request still
+       high after the reset is served again, so the access may repeat. A
+       repeated write writes the same value and no read has a side effect.
+   * - An access in the first cycle after a reset
+     - Served as soon as both domains are out of reset.
+   * - A write to a read-only or unmapped address
+     - Acknowledged, with no effect. A read of an unmapped address returns
+       0.
+   * - ``reg_req`` dropped before ``reg_ack`` (a protocol fault)
+     - The access may or may not be done, and ``reg_ack`` may be high for
+       one cycle. The port then returns to idle.
+   * - A transfer at an edge before a core reset takes effect
+     - A write accepted then may or may not reach its SRAM, and counts
+       towards no close after the reset. A beat taken then is delivered.
+       Beats not yet taken are lost.
