@@ -13,10 +13,13 @@ confidence.
 The engine is built as one hardened tile, ``stsr_tile``, placed ``TILES``
 times under a top, ``stsr_top``. The top holds the six frame SRAMs, the
 control, and the arithmetic that all tiles share. Each tile computes one
-output lane. ``TILES`` is 12, so a group of 12 adjacent output pixels of one
-output row is finished every 15 cycles, which is 850 Mpixel/s at
-1.0625 GHz against the 594 MHz UHD60 raster. Everything below is written for
-``TILES`` = 12. Where 14 or 16 would differ, the text says so.
+output lane. ``TILES`` is 16, so a group of 16 adjacent output pixels of one
+output row is finished every 15 cycles, which is 1,133 Mpixel/s at
+1.0625 GHz against the 594 MHz UHD60 raster. The plan allowed 12 to 16
+tiles. The first synthesis gave about 8,400 cells a tile, so 16 tiles bring
+the placed total nearest the size target, and the runs record the count.
+Everything below is written for ``TILES`` = 16. Where 12 or 14 would differ,
+the text says so.
 
 Numbers in this document are exact. The reference model
 (``model/stsr_model.py``) implements them and is the judge for every output
@@ -41,7 +44,7 @@ and the output merger packs the results into beats of four pixels.
                                             |                                                 |
                                             +--> row alignment and weight --> broadcast register
                                                                                    |
-                                                              12 x stsr_tile <-----+
+                                                              16 x stsr_tile <-----+
                                                                    |
                                                               output merger --> px_*
 
@@ -70,24 +73,24 @@ while the engine reads the other.
 The valid area of a patch is the part that produces output. It starts at
 patch column 3 and patch row 3, so that the window (two pixels each side)
 and the tensor (three pixels each side) never leave the patch. A full patch
-has a valid width of ``VW`` = 186 columns and a valid height of 10 rows.
-``VW`` is 31 groups of ``TILES/2`` = 6 input columns (at 14 tiles it is
-182 = 26 x 7, and at 16 tiles 184 = 23 x 8).
+has a valid width of ``VW`` = 184 columns and a valid height of 10 rows.
+``VW`` is 23 groups of ``TILES/2`` = 8 input columns (at 12 tiles it is
+186 = 31 x 6, and at 14 tiles 182 = 26 x 7).
 
 Frame tiling
 ~~~~~~~~~~~~
 
 Patches are written in raster order over the frame. The frame size comes
 from the register ``FRAME_SIZE``: a width ``WG`` in groups of ``TILES/2``
-input columns and a height ``H`` in input rows (1920x1080 is ``WG`` = 320,
+input columns and a height ``H`` in input rows (1920x1080 is ``WG`` = 240,
 ``H`` = 1080). A value of 0 in either field acts as 1. The frame has
-``ceil(WG/31)`` patch columns and ``ceil(H/10)`` patch rows. Patch column
-``pc`` has a valid width of ``min(31, WG - 31*pc)`` groups, and patch row
+``ceil(WG/23)`` patch columns and ``ceil(H/10)`` patch rows. Patch column
+``pc`` has a valid width of ``min(23, WG - 23*pc)`` groups, and patch row
 ``pr`` has ``min(10, H - 10*pr)`` valid rows. For 1920x1080 this gives 11
-patch columns (ten of 31 groups and one of 10 groups) and 108 patch rows,
+patch columns (ten of 23 groups and one of 10 groups) and 108 patch rows,
 which is 1,188 patches.
 
-The patch at ``(pc, pr)`` holds frame pixels from column ``186*pc - 3`` and
+The patch at ``(pc, pr)`` holds frame pixels from column ``184*pc - 3`` and
 row ``10*pr - 3`` onward. The engine never looks at frame coordinates.
 Pixels that fall outside the frame are the writer's business. The model
 replicates the nearest edge pixel, and the testbench writes them that way.
@@ -144,8 +147,8 @@ run back to back from the end of the core reset, whether or not there is
 work. The first cycle after the core reset in which ``pw_ready`` is high is
 cycle ``s`` = 0 of a slot.
 
-A group is the 12 output pixels ``u = 2*x0 - 6 + 0..11`` of one output row
-``v`` of a patch, where ``x0 = 3 + 6*gi`` is the first input column of group
+A group is the 16 output pixels ``u = 2*x0 - 6 + 0..15`` of one output row
+``v`` of a patch, where ``x0 = 3 + 8*gi`` is the first input column of group
 ``gi`` and ``v = 2*(y - 3) + phase`` for input row ``y`` of the patch. Lane
 ``l`` of the group computes output pixel ``2*x0 + l`` in patch output
 coordinates. Its window is centred on input pixel ``(x0 + l div 2, y)``. Its
@@ -153,7 +156,7 @@ horizontal phase is ``l mod 2`` and its vertical phase is ``phase``.
 
 Groups of a patch run in raster order over its valid area: for ``y`` = 3
 to ``3 + rows - 1``, for ``phase`` = 0 and 1, for ``gi`` = 0 to
-``groups - 1``. A full patch has 620 groups (9,300 cycles).
+``groups - 1``. A full patch has 460 groups (6,900 cycles).
 
 Each group has two slots of its own. Its tensor slot reads the seven
 frame 0 rows that its tensors need. Its window slot, exactly ``L`` = 5 slots
@@ -175,12 +178,12 @@ The free cycles for writes are ``s`` = 12 to 14 for frame 0, 0 to 4 and 10
 to 14 for frame 1, and 0 to 9 for frame 2. A bank is only busy in a cycle
 in which the schedule actually reads it.
 
-The window row of a group starts at patch column ``c = x0 - 2 = 1 + 6*gi``
-and is 10 pixels wide. It lies in word ``c div 12`` at offset ``c mod 12``
-(1 or 7) and, at offset 7, continues into the next word. The tensor run of
-a group starts at column ``x0 - 3 = 6*gi`` and is 12 pixels wide (offset 0
-or 6). At 16 tiles the tensor run is 14 pixels and starts at offset 0, 4 or
-8, so it is still one read of each bank.
+The window row of a group starts at patch column ``c = x0 - 2 = 1 + 8*gi``
+and is 12 pixels wide. It starts in word ``c div 12`` at offset ``c mod 12``
+(1, 9 or 5) and always continues into the next word. The tensor run of a
+group starts at column ``x0 - 3 = 8*gi`` and is 14 pixels wide, at offset 0,
+8 or 4, so it too is one read of each bank. (At 12 tiles the window run is
+10 pixels at offset 1 or 7 and the tensor run 12 pixels at offset 0 or 6.)
 
 Stream, stalls and prologue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,12 +200,12 @@ slot that begins after the close.
 
 The lead of five slots pays for the record pipeline. The gradient and
 tensor unit gets a group's last tensor row one cycle after its read and
-delivers the six tensors, one a cycle, within 12 cycles of that row. The
+delivers the eight tensors, one a cycle, within 14 cycles of that row. The
 steering unit takes one tensor a cycle and has a latency budget of 36
 cycles. A queue of 32 records holds the results until they are sent. So the
-last record of a group is queued at most 50 cycles after its last tensor
-read, while the first record is sent 50 cycles and the last 55 cycles after
-it.
+last record of a group is queued at most 52 cycles after its last tensor
+read, and the first at most 45, while the first record is sent 50 cycles
+and the last 57 cycles after it.
 
 A group may only start when the output merger has room for its pixels. The
 decision for the group at the head of the window side is taken at ``s`` = 0
@@ -211,7 +214,7 @@ slot is a stall: neither side reads, and both wait one slot. Stalls only
 happen while ``px_ready`` is held low.
 
 Steering records travel in the slot before the group's window slot, in
-cycles ``s`` = 1 to 6 (record ``k`` at ``s = 1 + k``). This slot is the
+cycles ``s`` = 1 to 8 (record ``k`` at ``s = 1 + k``). This slot is the
 window slot of the previous group, or a bubble. The records of a group are
 therefore always in the tiles before its first row. An assertion checks
 that every record of a group has been sent before that group's first row.
@@ -238,8 +241,8 @@ gradients are
    a = sum gx^2      b = sum gx*gy      c = sum gy^2      over (x+i, y+j), i, j = -2..2
 
 ``a`` and ``c`` are below 2^29 and ``b`` is a signed value with ``|b|``
-below 2^29. Each group needs six tensors, at ``(x0 + k, y)`` for lane pair
-``k`` = 0 to 5. One tensor serves both lanes of a pair and both phases.
+below 2^29. Each group needs eight tensors, at ``(x0 + k, y)`` for lane pair
+``k`` = 0 to 7. One tensor serves both lanes of a pair and both phases.
 
 Steering
 ~~~~~~~~
@@ -326,8 +329,9 @@ Temporal weight
 
 Frame 0 rows have weight 255. A frame 1 or frame 2 row has the weight
 ``CONF_WEIGHT[cmin >> 4]``, where ``cmin`` is the lower confidence of the
-words that its 10-pixel run touches (one word at offset 1, two at offset
-7). A word that the run does not touch has no influence.
+words that its window run touches. At 16 tiles every run touches two
+words. At 12 tiles a run at offset 1 touches one word, and the other word
+that is read then has no influence.
 
 Accumulation and division
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,30 +350,31 @@ frame 0 always read an index below 64.
 Broadcast word
 --------------
 
-The broadcaster drives a registered 150-bit word to every tile each cycle.
+The broadcaster drives a registered 171-bit word to every tile each cycle.
 Its output register is duplicated, one copy for the west half of the tile
 array and one for the east half.
 
 ==========  ====  =====================================================
 field       bits  content
 ==========  ====  =====================================================
-bc_pixels   100   10 pixels of the window row, pixel ``j`` at bits ``10*j+9:10*j``
+bc_pixels   120   12 pixels of the window row, pixel ``j`` at bits ``10*j+9:10*j``
 bc_weight   8     temporal weight of the row
 bc_frame    2     frame of the row
 bc_row      3     window row, 0 to 4 for ``dy`` = -2 to +2
 bc_first    1     first row of a group (frame 0, row 0)
 bc_valid    1     the row fields are valid
 bc_phase    1     vertical phase of the group, taken with ``bc_first``
-bc_steer    34    steering record: slot (33:31), C11 (30:21), C12 (20:10, signed), C22 (9:0)
+bc_steer    35    steering record: slot (34:31), C11 (30:21), C12 (20:10, signed), C22 (9:0)
 ==========  ====  =====================================================
 
-A record with slot 7 is no record. Records travel with or without a row.
+A record with slot 15 is no record. Records travel with or without a row.
 Lane ``l`` uses pixels ``l div 2`` to ``l div 2 + 4`` of ``bc_pixels`` and the
 record of slot ``l div 2``. A tile keeps the last record of its slot in a
 shadow register. At ``bc_first`` it moves the shadow into its active
 record and takes ``bc_phase``, and all 15 rows of the group use that
 record and phase. A record that arrives in the same cycle as ``bc_first``
-belongs to the next group. At 16 tiles the slot field needs a fourth bit.
+belongs to the next group. The plan had a 3-bit slot with 7 meaning no
+record, which cannot name eight lane pairs, so the slot has four bits.
 
 Tile
 ----
@@ -410,21 +415,23 @@ Any stage added later is entered in this table.
 Output merger
 -------------
 
-The merger packs the 12 results of each group, lane 0 first, into beats of
+The merger packs the 16 results of each group, lane 0 first, into beats of
 four pixels. Pixel ``j`` of a beat is at ``px_data[10*j+9:10*j]``. Beats run
 across group boundaries, which matters at 14 tiles. Each output row of a
 patch ends on a whole beat because the valid width is even. ``px_line`` is
 high on the last beat of every output row of a patch, and ``px_frame`` is
 high on the last beat of the last patch of a frame.
 
-The merger's FIFO holds four groups (48 pixels). Admission is by credits. A
-group takes 12 credits when it is admitted, one slot before its window
-slot, and every beat that leaves returns 4. With ``px_ready`` high, group
-``G``'s beats leave at most 28 + 2 cycles after its last read, so they are
-gone before the admission of group ``G + 4``, 45 cycles after ``G``'s. At
-that admission the credits of ``G + 1`` to ``G + 3`` are still held, so four
-groups is the smallest FIFO that never holds a group back. Back-pressure
-on ``px_ready`` never reaches the tiles, and no result is lost.
+The merger's FIFO holds four groups (64 pixels). Admission is by credits. A
+group takes 16 credits when it is admitted, one slot before its window
+slot, and every beat that leaves returns 4. Take ``G``'s admission as
+cycle 0. Its last read is at cycle 29, and with ``px_ready`` high its four
+beats leave in cycles 29 + 19 to 29 + 22, so its credits are back at cycle
+52. The admission of ``G + 3`` is at cycle 45 and still finds ``G``,
+``G + 1`` and ``G + 2`` holding theirs, so three groups would stall every
+fourth slot. Four groups are enough while the latency stays below 28, which
+leaves 9 cycles for stages that closure may add. Back-pressure on
+``px_ready`` never reaches the tiles, and no result is lost.
 
 Registers
 ---------
@@ -437,7 +444,7 @@ address  name          access  reset               fields
 =======  ============  ======  ==================  ===========================================
 0x00     ID            RO      0x53545352          constant
 0x01     STATUS        RO      0                   0: busy, 1: half 0 owned, 2: half 1 owned, 31:16: frames finished
-0x02     FRAME_SIZE    RW      0x0438_0140         8:0: WG (groups of 6 columns), 26:16: H (rows)
+0x02     FRAME_SIZE    RW      0x0438_00F0         8:0: WG (groups of 8 columns), 26:16: H (rows)
 0x03     SMOOTH        RW      64                  9:0: K
 0x04     LAMBDA        RW      1024                15:0: Lr
 0x10+i   CONF_WEIGHT   RW      17*i                7:0: weight for confidences 16*i to 16*i+15
@@ -517,9 +524,9 @@ from their own ports, ``test_mode`` is high, every clock gate is enabled and
 both resets are held released. Full scan covers both levels. Only the
 synchronizer flops are left out of the chains.
 
-The top has ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 11 run
-through tiles 0 to 11 (each tile has one chain). Chains 12 to 14 hold the
-top's own ``clk`` registers and chain 15 its ``clk_reg`` registers.
+The top has ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 0 to 15 run
+through tiles 0 to 15 (each tile has one chain). Chains 16 to 18 hold the
+top's own ``clk`` registers and chain 19 its ``clk_reg`` registers.
 
 Clock gates sit in a wrapper around the kit's integrated clock gate. In
 the tile, the datapath registers are gated off while no row is in the

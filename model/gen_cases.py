@@ -133,13 +133,14 @@ def natural_case(name, test, width_groups, height, patch_count):
 
 def workload_case(geometry):
     rng = random.Random("workload")
-    scene = Scene(rng, 62 * geometry.columns, 10)
+    width_groups = 2 * geometry.patch_groups
+    scene = Scene(rng, width_groups * geometry.columns, 10)
 
     # the second frame moves the whole scene, as a slow pan would
     def frames(frame, width, height):
         return natural_frames(rng, width, height, scene, (1.3 * frame, 0.4 * frame))
 
-    return Case("workload", "workload", [size_write(62, 10)], 4, frames, lambda patch: random_confidence(rng))
+    return Case("workload", "workload", [size_write(width_groups, 10)], 4, frames, lambda patch: random_confidence(rng))
 
 
 def registers_case():
@@ -239,14 +240,15 @@ def edges_case(geometry):
     patterns.append(pattern_frames(lambda x, y: 870 if y >= 2 else 95, width, 4))
     confidences.append(column_confidence(full))
 
-    # DR-11: confidence 0 only in word 3, which no window run touches but the
-    # last group reads as the partner of word 2 (at 12 tiles)
+    # DR-11: confidence 0 only in word 3. At 12 tiles no window run touches it,
+    # though the last group reads it as the partner of word 2. At 16 tiles every
+    # run touches both words it reads, so here the zero must count.
     patterns.append(occluded)
     confidences.append(column_confidence([[255] * 16, [255, 255, 255, 0] + [255] * 12,
                                           [255, 255, 255, 0] + [255] * 12]))
 
-    # DR-11: frame 1 loses word 0 and frame 2 word 2, and group 2 (word 1 only
-    # at 12 tiles) keeps both past frames
+    # DR-11: frame 1 loses word 0 and frame 2 word 2 (at 12 tiles group 2 touches
+    # word 1 only and keeps both past frames)
     partial = random_confidence(rng)
     for row in range(model.PATCH_ROWS):
         for frame in (1, 2):
@@ -524,7 +526,7 @@ def write_readme(path, geometry, cases):
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("--tiles", type=int, default=12, choices=model.TILE_COUNTS)
+    parser.add_argument("--tiles", type=int, default=16, choices=model.TILE_COUNTS)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--only", help="write only this case")
     arguments = parser.parse_args()

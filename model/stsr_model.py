@@ -27,7 +27,7 @@ REG_SMOOTH = 0x03
 REG_LAMBDA = 0x04
 REG_CONF_WEIGHT = 0x10
 ID_VALUE = 0x53545352
-FRAME_SIZE_RESET = 0x0438_0140
+FRAME_SIZE_RESET = 0x0438_00F0
 
 
 def frame_size_value(width_groups, height):
@@ -624,11 +624,11 @@ def selftest_format(test):
 
 
 def selftest_tiling(test):
-    geometry = Geometry(12)
+    geometry = Geometry(16)
     tiling = frame_tiling(geometry, FRAME_SIZE_RESET)
     widths = sorted(set(place.groups for place in tiling))
     test.check("1920x1080 tiling", len(tiling) == 1188 and tiling[-1] == Place(10, 107, 10, 10)
-               and widths == [10, 31] and sum(1 for place in tiling if place.groups == 10) == 108)
+               and widths == [10, 23] and sum(1 for place in tiling if place.groups == 10) == 108)
     test.check("zero size acts as 1x1", frame_tiling(geometry, 0) == [Place(0, 0, 1, 1)])
 
     size_a = frame_size_value(3, 12)
@@ -643,8 +643,8 @@ def selftest_tiling(test):
     summary = [(job.frame, job.place.groups, job.place.rows, job.frame_end, job.settings.smooth) for job in jobs]
     test.check("frame size latch", summary == [(0, 3, 10, False, 64), (0, 3, 2, True, 64),
                                                (1, 4, 3, True, 64), (2, 4, 3, True, 64),
-                                               (3, 31, 1, False, 9), (3, 2, 1, True, 10),
-                                               (4, 31, 1, False, 10)], str(summary))
+                                               (3, 23, 1, False, 9), (3, 10, 1, True, 10),
+                                               (4, 23, 1, False, 10)], str(summary))
 
 
 def selftest_pipeline(test, tiles):
