@@ -1,0 +1,93 @@
+# stsr_top layout settings (um)
+
+# libraries
+# The tiles come as the placed tile's abstract and timing views.
+set layout_vts {RVT LVT SLVT}
+set tile_views [file join [file dirname $build] stsr_tile views]
+set macro_libs [list \
+  slow [list $platform/lib/NLDM/fakeram_256x128.lib $tile_views/stsr_tile_ss.lib] \
+  typical [list $platform/lib/NLDM/fakeram_256x128.lib $tile_views/stsr_tile_tt.lib] \
+  fast [list $platform/lib/NLDM/fakeram_256x128.lib $tile_views/stsr_tile_ff.lib]]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $tile_views/stsr_tile.lef]
+# flops without a scan twin, and the platform's cells that crowd the routing
+set layout_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+# Two rows of eight tiles of 47.52 um with channels under 10 um set the
+# width, 446.7 um and a margin of about 10 um each side, and the height is
+# half of it. That leaves a band of about 120 um over the tiles for the SRAMs
+# and the top's own logic. Widths are whole sites (0.054 um) and heights
+# whole rows (0.27 um).
+set die_width 466.56
+set die_height 233.28
+set core_margins {2.16 2.16 2.16 2.16}
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# tiles
+# Tile 0 stands at the west end of the north row. Tile corners stand on multiples of 0.432 um across and 2.16 um up, where the
+# tile's own sites, rows and M4 and M5 tracks meet the top's.
+set tile_side 47.52
+set tile_channel_x 9.504
+set tile_channel_y 8.64
+set tile_columns 8
+set tile_x0 9.936
+set tile_y0 60.48
+
+# SRAMs
+# Bank 0 of each pair is mirrored, so the pins face each other across a
+# channel of about 20 um. Frame 0 stands east, next to the gradient unit. The
+# row 2.16 um puts the SRAMs' M4 pins on the M4 tracks.
+set sram_width 16.72
+set sram_channel 19.98
+set sram_y 144.72
+set sram_pair_x {2 21.6 1 79.92 0 138.24}
+
+# power grid
+# Horizontal M6 straps cross the tiles' M5 straps and join them. M5 straps
+# feed the rails and the SRAMs' M4 pins outside the tiles, and M7 takes M6 up
+# to the M8 and M9 mesh.
+set grid_pin_layers M9
+set rail_width 0.018
+# layer, width, spacing, pitch, offset
+set grid_straps {
+  M5 0.12 0.072 10.8 2.0
+  M6 0.288 0.096 5.4 1.0
+  M7 0.544 0.32 21.6 4.0
+  M8 1.6 1.6 43.2 8.0
+  M9 1.6 1.6 43.2 8.0
+}
+# lower and upper layer, cut pitch
+set grid_connects {
+  M2 M5 -
+  M5 M6 -
+  M6 M7 {0.34 0.08}
+  M7 M8 -
+  M8 M9 0.114
+}
+# grid, cells, straps over the macro, joined layers
+# Each SRAM gets its own M5 straps across its M4 supply pins, sized for about
+# 5.5 mW an SRAM.
+set macro_grids {
+  sram fakeram_256x128 {M5 0.12 0.072 2.16 0.54} {M4 M5 M5 M6}
+  tile stsr_tile {} {M5 M6}
+}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10
+
+# scan
+# Chains 0 to 15 run through the tiles as the RTL wires them. The top's clk
+# registers fill chains 16 to 18 and its clk_reg registers chain 19.
+set scan_chains {
+  clk {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]}
+  clk_reg {scan_in[19]} {scan_out[19]}
+}
+set scan_chain_max 3000
+set scan_column_width 8.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
