@@ -1,0 +1,17 @@
+# laypnr settings for every layout session, sourced by flow/open.tcl once the
+# design is loaded
+
+# No cures for nets that neighbours disturb: no limit of the project asks for
+# them, and over the tiles they cost thousands of buffers.
+set_signoff_parts -noise_cures 0
+
+# Setup repair works on every failing end, as OpenROAD's does, and not only
+# on the worst one. The timer here gives a port-to-port path no credit for
+# the clock path that its two ends share, so such a path can stay failing
+# here while sign-off passes it, and must not stop the rest of the repair.
+set_opt_config -close_reachable 1
+
+# Long late nets get double width from M4 up during repair on global routes.
+# The scan inputs of the far tiles cross the whole die within their port
+# budget, and on minimum-width wires they miss it.
+set_opt_config -wide_late_nets 2
