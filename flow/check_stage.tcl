@@ -1,0 +1,111 @@
+# Checks that stop the flow: constraints, macros and supplies
+
+set block [ord::get_db_block]
+set faults {}
+
+# names in the constraints
+# The functional SDC is read again with its messages kept, because a name that
+# matches nothing is only a warning to the timer. It also brings back the case
+# analysis on scan_en that the layout stages lift. A test of these checks
+# sets check_sdc to a faulty file.
+if {![info exists check_sdc]} {
+  set check_sdc $root/constraints/$level.func.sdc
+}
+tee -quiet -variable sdc_messages "read_sdc $check_sdc"
+foreach line [split $sdc_messages \n] {
+  if {[regexp {WARNING|ERROR} $line]} {
+    lappend faults "constraints: $line"
+  }
+}
+
+# unconstrained endpoints
+# Before the stitching the scan inputs of the flops are still open, and such
+# a pin is no gap in the constraints.
+tee -quiet -variable setup_messages "check_setup -verbose"
+set listed {}
+set heading ""
+foreach line [split $setup_messages \n] {
+  if {[regexp {^Warning: (.*)} $line -> heading]} {
+    dict set listed $heading {}
+  } elseif {$heading ne "" && [regexp {^\s+(\S.*)} $line -> object]} {
+    dict lappend listed $heading [string trim $object]
+  }
+}
+dict for {heading objects} $listed {
+  if {[llength $objects] == 0} {
+    lappend faults "timing: $heading"
+  }
+  foreach object $objects {
+    if {[regexp {unconstrained endpoint} $heading] && [regexp {^(.*)/SI$} $object -> inst_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        continue
+      }
+    }
+    lappend faults "timing: $heading $object"
+  }
+}
+unset_case_analysis [get_ports scan_en]
+
+# macros
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro: $name is [$macro getPlacementStatus], not fixed in place"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "macro: $name reaches outside the die"
+  }
+  foreach other $macros {
+    if {[string compare [$other getName] $name] <= 0} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+      lappend faults "macro: $name overlaps [$other getName]"
+    }
+  }
+}
+
+# supply pins
+# Every supply pin of every instance, taps and macros included, must be on a
+# supply net of its own kind.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    } elseif {[$net getSigType] ne $kind} {
+      lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], a [$net getSigType] net"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+    lappend faults "supply: [$net getName] has no pin"
+  }
+}
+
+# verdict
+foreach fault [lrange $faults 0 29] {
+  puts "stage check: $fault"
+}
+if {[llength $faults] > 30} {
+  puts "stage check: [expr {[llength $faults] - 30}] more"
+}
+if {[llength $faults]} {
+  error "stage check failed"
+}
+puts "stage check: constraints, macros and supplies are clean"
