@@ -505,8 +505,9 @@ reset          minimum length (both clocks running)
 A core reset alone empties the engine. Both halves become free, groups in
 flight and results in the merger are dropped, the frame position returns
 to patch 0, and the registers return to their reset values. SRAM contents
-are kept. ``pw_ready`` and ``px_valid`` are low from the first ``clk`` edge
-of the reset until it is over. The front end drops any access in progress
+are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk`` edge
+that sees ``rst_n`` low (the synchronizer's two flops) and stay low until
+the reset is over. The front end drops any access in progress
 and holds ``reg_ack`` low. A ``reg_req`` that is still high when the reset
 ends is served as a new request, so an access that was in progress may be
 done twice.
