@@ -1,10 +1,27 @@
 Integration notes
 =================
 
-``stsr_top`` is a hard block, a 2:1 rectangle of about 520 by 260 um with
-its long edge north. It holds the twelve tiles, the six frame SRAMs and the
+``stsr_top`` is a hard block, a 2:1 rectangle of 466.56 by 233.28 um with
+its long edge north. It holds the sixteen tiles, the six frame SRAMs and the
 logic that all tiles use, and it is placed as one macro. What its ports
 do is given in the *STSR up-converter interface*.
+
+Floorplan
+---------
+
+The width comes from the tiles. They are 47.52 um square and stand in two
+rows of eight in the south part of the block, with channels of 9.504 um
+between neighbours and 8.64 um between the rows. Eight tiles and seven
+channels make 446.69 um, and a margin of 9.936 um on each side gives the
+width of 466.56 um. The height is half of that. Tile 0 is at the west end of
+the north row, tiles 0 to 7 fill that row from west to east and tiles 8 to
+15 the south row.
+
+The tiles take the block from 4.32 um to 108 um above its south edge,
+which leaves a band of about 125 um for the SRAMs and the top's own logic.
+The SRAMs stand in three pairs under the patch pins, frames 2, 1 and 0 from
+west to east, so that frame 0 is next to the gradient unit. The output
+merger is under the pixel pins.
 
 Placement
 ---------
@@ -15,49 +32,57 @@ The 400 ps and 470 ps budgets of the patch and pixel ports assume that the
 neighbours' port registers sit at that edge, with no repeaters and no
 routing channel in the way.
 
-The north pins run from west to east: ``pw_valid``, ``pw_ready``,
-``pw_frame``, ``pw_bank``, ``pw_addr`` bits 0 to 7, ``pw_data`` bits 0 to
-127, ``px_data`` bits 0 to 39 (pixel 0 first, each pixel LSB first), then
-``px_valid``, ``px_ready``, ``px_line`` and ``px_frame``. The order, with
-pin layers and positions, is in ``constraints/stsr_top.pins.tcl``. That file
-is the handed-over pin order, and the neighbours place their pins to
-match it.
+The north pins are on M5, 1.08 um apart. The patch pins run from west to
+east from x = 25.92 um to 177.12 um: ``pw_valid``, ``pw_ready``,
+``pw_frame`` bits 0 and 1, ``pw_bank``, ``pw_addr`` bits 0 to 7 and
+``pw_data`` bits 0 to 127. The pixel pins follow from x = 388.8 um to
+435.24 um: ``px_data`` bits 0 to 39 (pixel 0 first, each pixel LSB first),
+then ``px_valid``, ``px_ready``, ``px_line`` and ``px_frame``. The order and
+positions are set in ``constraints/stsr_top.pins.tcl``. That file is the
+handed-over pin order, and the neighbours place their pins to match it.
 
 The register port, both clocks, both resets and the scan ports are on the
-west edge. The register port has 4.5 ns each way at 100 MHz, so it can be
-fed through the chip's ordinary routing with repeaters.
+west edge, on M4. Their positions there are left to the pin placer, so the
+final layout gives them. The register port has 4.5 ns each way at 100 MHz,
+so it can be fed through the chip's ordinary routing with repeaters.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database of the last
-``make signoff`` run into ``build/stsr_top/handoff/``. The file names may
-still be refined by the flow.
+There is no single hand-off target yet. The views that exist today come
+from the final database of the last ``make top`` run and from the
+repository itself:
 
-=====================  ============================  ==============================
-view                   file                          content
-=====================  ============================  ==============================
-layout                 ``stsr_top.gds``              merged with the tiles and SRAMs
-abstract               ``stsr_top.lef``              outline, pins, blockages, M9
-                                                     supply pins
-timing, slow           ``stsr_top_ss.lib``           SS, 0.63 V, 100 C
-timing, fast           ``stsr_top_ff.lib``           FF, 0.77 V, 0 C
-netlist                ``stsr_top.v``                final, with the tile netlists
-parasitics             ``stsr_top.spef``             extracted from the final layout
-constraints            ``stsr_top.func.sdc``,        both modes, as signed off
-                       ``stsr_top.shift.sdc``
-Vt mix                 ``stsr_top.vt.rpt``           count per level
-=====================  ============================  ==============================
+================  ========================================  ===================
+view              file                                      made by
+================  ========================================  ===================
+layout            ``build/stsr_top/final/stsr_top.gds``     ``make top-gds``
+netlist           ``build/stsr_top/final/stsr_top.v``       ``make top-final``
+tile netlist      ``build/stsr_tile/final/stsr_tile.v``     ``make tile-final``
+parasitics        ``build/stsr_top/final/stsr_top.spef``    ``make top-final``
+tile parasitics   ``build/stsr_tile/final/stsr_tile.spef``  ``make tile-final``
+constraints       ``constraints/stsr_top.func.sdc`` and     in the repository
+                  ``constraints/stsr_top.shift.sdc``
+pin order         ``constraints/stsr_top.pins.tcl``         in the repository
+Vt mix            ``build/vt/stsr_top.vt.rpt``              ``make check-vt``
+================  ========================================  ===================
 
-The Liberty models cover the functional mode. Their arcs include the clock
-insertion delay from ``clk`` and ``clk_reg`` to the port registers.
+``make top`` builds the layout, the final timing reports and the layout
+picture, and ``make top-final`` alone writes the netlist and parasitics.
+The layout is merged with the tiles and the standard cells. The six SRAMs
+stay empty cells (``fakeram_256x128``), because the kit's SRAM model has no
+layout. The Vt report counts the cells of each level in its final netlist.
+
+No make target writes the top's abstract (LEF) or its Liberty models at SS
+and FF yet. ``make tile-views`` writes them for the tile only, as the top's
+own inputs.
 
 Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block is fed
-through bumps on its M9 mesh, at the supply pins that the LEF gives. The
-chip routes nothing over the block.
+through bumps at the supply pins of its M9 mesh. The chip routes nothing
+over the block.
 
 The static IR budget is 3% per rail, counted from the bumps, and it is
 split as 2% in the top's grid and 1% inside a tile. Drop in the package
@@ -73,22 +98,28 @@ Clocks and resets
 no phase relation between them. The block builds its own clock trees from
 the two west pins. The port budgets count from the mean clock arrival at
 the block's port registers, so the chip balances the neighbours' clocks to
-the insertion delay in the Liberty.
+the block's insertion delay, which ``make check-clocks`` reports for both
+levels.
 
 ``rst_n`` (core) and ``rst_reg_n`` (register front end) are asynchronous and
 active low, and each is synchronized inside the block. They can be driven
 together or apart. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-40 ns, and ``rst_reg_n`` for at least 40 ns, with both clocks running. The
-ports reach their reset state only once the clocks have run for a few
-cycles of the reset, so at power-up the neighbours must ignore the block's
-outputs until then.
+40 ns, and ``rst_reg_n`` for at least 40 ns, with both clocks running. A
+reset takes effect at the second edge of its own domain's clock that sees
+it. ``pw_ready`` and ``px_valid`` are therefore low from the second ``clk``
+edge that sees ``rst_n`` low, and ``reg_ack`` from the second ``clk_reg``
+edge that sees ``rst_reg_n`` low, or at the latest from the fourth
+``clk_reg`` edge after ``rst_n`` falls. At power-up the neighbours must
+ignore the block's outputs until then.
 
 Test
 ----
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
-``scan_en`` and ``test_mode`` on the west edge. The chip's test controller
-shifts them at 10 ns on both clocks, with 4.5 ns each way at the ports.
+The block has 20 scan chains, ``scan_in[19:0]`` to ``scan_out[19:0]``, with
+``scan_en`` and ``test_mode`` on the west edge. Chains 0 to 15 run through
+tiles 0 to 15, chains 16 to 18 hold the top's ``clk`` registers and chain
+19 its ``clk_reg`` registers. The chip's test controller shifts them at
+10 ns on both clocks, with 4.5 ns each way at the ports.
 ``test_mode`` holds both resets released and enables every clock gate, so
 the tester needs no reset during scan. In functional use ``test_mode`` and
 ``scan_en`` are tied low and ``scan_in`` is tied off.

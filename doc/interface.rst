@@ -11,7 +11,7 @@ ports are on the west edge.
 
 How the engine computes its pixels, and the numbers behind its schedule,
 are in the *STSR up-converter specification*, and section names in italics
-below refer to it. Everything here is written for ``TILES`` = 12.
+below refer to it. Everything here is written for ``TILES`` = 16.
 
 Ports
 -----
@@ -49,9 +49,9 @@ port            dir    width  clock                       edge    budget
 ``rst_reg_n``   in     1      asynchronous                west
 ``test_mode``   in     1      static                      west
 ``scan_en``     in     1      ``clk`` and ``clk_reg``     west    4.5 ns
-``scan_in``     in     16     chains 0-14 ``clk``,        west    4.5 ns
-                              chain 15 ``clk_reg``
-``scan_out``    out    16     as ``scan_in``              west    4.5 ns
+``scan_in``     in     20     chains 0-18 ``clk``,        west    4.5 ns
+                              chain 19 ``clk_reg``
+``scan_out``    out    20     as ``scan_in``              west    4.5 ns
 ==============  =====  =====  ==========================  ======  ===========
 
 The scan budgets apply in shift mode. In functional mode ``scan_en`` and
@@ -167,32 +167,32 @@ The engine emits pixels in patch order, in the order in which the halves
 closed. Within a patch it emits output rows from the top, and each row
 from left to right, over the valid area of the patch (*Group schedule*).
 Pixel ``u`` of output row ``v`` of patch ``(pc, pr)`` is output pixel
-``(372*pc + u, 20*pr + v)`` of the frame. The output formatter puts the
+``(368*pc + u, 20*pr + v)`` of the frame. The output formatter puts the
 patches' rows back into raster lines.
 
 ``px_line`` is high on the last beat of every output row of a patch.
 ``px_frame`` is high on the last beat of the last patch of a frame, which is
 also a ``px_line`` beat. Every output row of a patch ends on a whole beat.
 
-For example, in a 1920x1080 frame a full patch has output rows of 372
-pixels (93 beats) and 20 output rows. The first beat of a frame holds
-output pixels 0 to 3 of row 0. Beat 93 holds pixels 368 to 371 of row 0 and
-has ``px_line`` high, and beat 94 holds pixels 0 to 3 of row 1 of the same
-patch. In the last patch column the output rows are 120 pixels wide, and
-``px_frame`` comes once every 1,188 patches.
+For example, in a 1920x1080 frame a full patch has output rows of 368
+pixels (92 beats) and 20 output rows. The first beat of a frame holds
+output pixels 0 to 3 of row 0. Beat 92 holds pixels 364 to 367 of row 0 and
+has ``px_line`` high, and beat 93 holds pixels 0 to 3 of row 1 of the same
+patch. In the last patch column the output rows are 160 pixels wide (10
+groups), and ``px_frame`` comes once every 1,188 patches.
 
 Back-pressure
 ~~~~~~~~~~~~~
 
 ``px_ready`` may be low in any cycle and for any number of cycles. No pixel
-is lost or repeated. The output merger holds up to four groups (12 beats).
+is lost or repeated. The output merger holds up to four groups (16 beats).
 A group is admitted only when the merger has room for it, one slot before
 its window slot, and the engine stalls a whole slot at a time when it has
 not. Stalls follow only from ``px_ready`` held low, and a stall delays
 the release of the halves, so it can hold ``pw_ready`` low for longer. With
 ``px_ready`` high the merger never holds a group back, and the engine
-delivers 12 pixels (3 beats) every 15 cycles while it has closed halves to
-work on.
+delivers 16 pixels (4 beats) every 15 cycles, 1,133 Mpixel/s at 1.0625 GHz,
+while it has closed halves to work on.
 
 Latency
 ~~~~~~~
@@ -260,7 +260,7 @@ address        name             access  reset          fields
 0x00           ``ID``           RO      0x5354_5352    31:0 the constant ("STSR" in ASCII)
 0x01           ``STATUS``       RO      0              0 busy, 1 half 0 owned, 2 half 1 owned,
                                                        31:16 frames finished
-0x02           ``FRAME_SIZE``   RW      0x0438_0140    8:0 ``WG``, width in groups of 6 input
+0x02           ``FRAME_SIZE``   RW      0x0438_00F0    8:0 ``WG``, width in groups of 8 input
                                                        columns, 26:16 ``H``, height in input
                                                        rows
 0x03           ``SMOOTH``       RW      0x0000_0040    9:0 ``K``, smoothing constant
@@ -270,7 +270,7 @@ address        name             access  reset          fields
 =============  ===============  ======  =============  ======================================
 
 ``i`` runs from 0 to 15. The reset value of ``FRAME_SIZE`` is 1920x1080
-(``WG`` = 320, ``H`` = 1080), and a field of 0 acts as 1. Bits outside the
+(``WG`` = 240, ``H`` = 1080), and a field of 0 acts as 1. Bits outside the
 fields read 0 and ignore writes. ``busy`` is high while a half is owned or
 an admitted group still has beats to send. The frame counter counts beats
 taken with ``px_frame`` high and wraps at 2^16. What the fields do is given
@@ -326,11 +326,11 @@ Resets
 active low and asynchronous, and may be asserted and released at any time
 relative to either clock. Each is asserted and released through two flops
 of its own domain, so a reset takes effect at the second edge of that
-domain's clock after the reset input changes, or the third where the input
-changes within the synchronizer's setup and hold window. A reset
-therefore reaches every output only at an edge of that output's own clock.
-The core reset reaches the front end through a further two flops in
-``clk_reg``.
+domain's clock that sees the change of the reset input. An edge within the
+synchronizer's setup and hold window may or may not see the change, so the
+reset can take effect one edge later. A reset therefore reaches every
+output only at an edge of that output's own clock. The core reset reaches
+the front end through a further two flops in ``clk_reg``.
 
 A reset needs its clocks running. It must be held low for at least:
 
@@ -353,12 +353,12 @@ close tracking starts empty, groups in flight and beats in the merger are
 dropped, the frame position returns to patch ``(0, 0)``, and the registers
 return to their reset values. The SRAM contents are kept.
 
-``pw_ready`` and ``px_valid`` are low from the edge at which the reset takes
-effect in ``clk`` until the slots start after it. ``px_line`` and
-``px_frame`` are then low as well. ``reg_ack`` is low at the latest from the
-fourth ``clk_reg`` edge after ``rst_n`` falls, and the front end drops
-any access in progress. A request still high when the reset is over is
-served as a new request.
+``pw_ready`` and ``px_valid`` go low at the second ``clk`` edge that sees
+``rst_n`` low and stay low until the slots start after the reset.
+``px_line`` and ``px_frame`` are then low as well. ``reg_ack`` is low at the
+latest from the fourth ``clk_reg`` edge after ``rst_n`` falls, and the front
+end drops any access in progress. A request still high when the reset is
+over is served as a new request.
 
 After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
 first beats come after the prologue of the first patch that closes.
@@ -391,9 +391,9 @@ mode        ``test_mode``  ``scan_en``  clocks
 ==========  =============  ===========  ==========================================
 
 With ``test_mode`` high every clock gate is enabled and both resets are
-held released. The block has 16 scan chains, from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 11 run through tiles 0 to 11, chains 12 to 14
-hold the top's ``clk`` registers and chain 15 its ``clk_reg`` registers. Only
+held released. The block has 20 scan chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 15 run through tiles 0 to 15, chains 16 to 18
+hold the top's ``clk`` registers and chain 19 its ``clk_reg`` registers. Only
 the synchronizer flops are left out of the chains. Capture cycles
 (``scan_en`` low, ``test_mode`` high) run at the shift period, and no
 at-speed capture is signed off. After leaving shift mode, both resets must

@@ -430,7 +430,7 @@ beats leave in cycles 29 + 19 to 29 + 22, so its credits are back at cycle
 52. The admission of ``G + 3`` is at cycle 45 and still finds ``G``,
 ``G + 1`` and ``G + 2`` holding theirs, so three groups would stall every
 fourth slot. Four groups are enough while the latency stays below 28, which
-leaves 9 cycles for stages that closure may add. Back-pressure on
+leaves 8 cycles for stages that closure may add. Back-pressure on
 ``px_ready`` never reaches the tiles, and no result is lost.
 
 Registers
