@@ -208,5 +208,5 @@ testbench, selected with ``+test=NAME``, and the model self-test is
      - serious
      - The tensor side runs five slots (75 cycles) ahead of the window
        side, the steering latency budget is 36 cycles, and the record queue
-       holds 32 records.
+       holds 40 records (five groups of eight).
      - ``workload`` (``tile_cycles_per_pixel`` of 15), record assertion

@@ -100,7 +100,8 @@ windows and tensors at its edge) but produce no output.
 The frame size is latched once a frame. The loader keeps the position
 ``(pc, pr)`` of the next patch to close. The first write that the loader
 accepts while that position is ``(0, 0)`` latches ``FRAME_SIZE`` for the
-whole frame. A register write after that point takes effect at the next
+whole frame. A write accepted in the cycle in which the last patch of a
+frame closes already counts as the first write of the next frame. A register write after that point takes effect at the next
 frame. The latched size travels with each half to the units that use it.
 
 Half ownership
@@ -199,13 +200,15 @@ prologue of 75 cycles. The tensor side takes a closed half in the first
 slot that begins after the close.
 
 The lead of five slots pays for the record pipeline. The gradient and
-tensor unit gets a group's last tensor row one cycle after its read and
-delivers the eight tensors, one a cycle, within 14 cycles of that row. The
-steering unit takes one tensor a cycle and has a latency budget of 36
-cycles. A queue of 32 records holds the results until they are sent. So the
-last record of a group is queued at most 52 cycles after its last tensor
-read, and the first at most 45, while the first record is sent 50 cycles
-and the last 57 cycles after it.
+tensor unit gets a group's last tensor row two cycles after its read (the
+run is aligned on its way into the unit's input register) and delivers the
+eight tensors, one a cycle, within 14 cycles of that row. The steering unit
+takes one tensor a cycle and has a latency budget of 36 cycles (the design
+takes 26). So the last record of a group is queued at most 53 cycles after
+its last tensor read, and the first at most 46, while the first record is
+sent 50 cycles and the last 57 cycles after it. A queue of 40 records holds
+the results until they are sent. A run of stalls can leave five groups
+computed but not admitted, which is 40 records.
 
 A group may only start when the output merger has room for its pixels. The
 decision for the group at the head of the window side is taken at ``s`` = 0
@@ -532,4 +535,7 @@ top's own ``clk`` registers and chain 19 its ``clk_reg`` registers.
 Clock gates sit in a wrapper around the kit's integrated clock gate. In
 the tile, the datapath registers are gated off while no row is in the
 pipeline and the divider is idle. In the top, the gradient, tensor and
-steering registers are gated off while they hold no work.
+steering registers are gated off while they hold no work, and every entry
+of the record queue, every slot of the merger, each snapshot and the write
+register is clocked through a gate that opens only when it loads, in place
+of a hold multiplexer.
