@@ -40,6 +40,7 @@
       "+test=backpressure",
       "+test=handover",
       "+test=registers",
+      "+test=registers +core_period_ns=7.3",
       "+test=frame_size",
       "+test=reset_core",
       "+test=reset_reg",

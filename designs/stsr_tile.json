@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "stsr_tb",
     "instance": "dut.tiles[0].u_tile",
@@ -34,13 +42,16 @@
       "tb/stsr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
       "+test=handover",
       "+test=registers",
+      "+test=registers +core_period_ns=7.3",
       "+test=frame_size",
       "+test=reset_core",
       "+test=reset_reg",
@@ -54,8 +65,18 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/stsr_tile.cfg.tcl",
-    "sdc": ["constraints/stsr_tile.func.sdc"]
+    "sdc": [
+      "constraints/stsr_tile.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_tile_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Pipelined RV32IMC Processor with Interrupt Support for Large-Scale Wireless Sensor Networks"]}
+  "goal": {
+    "figure": "bench_tile_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Pipelined RV32IMC Processor with Interrupt Support for Large-Scale Wireless Sensor Networks"
+    ]
+  }
 }

@@ -258,15 +258,45 @@ def edges_case(geometry):
     patterns.append(occluded)
     confidences.append(partial)
 
+    # low contrast with LAMBDA = 20: pixel noise of two codes keeps g between
+    # 256 and 2047, so the reciprocal normalizes by a shift z of 4 to 7
+    faint = [[500 + rng.randrange(-2, 3) for _ in range(width)] for _ in range(4)]
+    patterns.append([faint, [line[:] for line in faint], [line[:] for line in faint]])
+    confidences.append(column_confidence(full))
+    faint_patch = len(patterns) - 1
+
+    # vertical step of two codes with SMOOTH = 1 and LAMBDA = 0: the tensors
+    # at the step have rank 1, so g = 0 and z = 15, and u11 is small enough
+    # that C11 depends on z (1023 here, 80 with z = 11)
+    patterns.append(pattern_frames(lambda x, y: 502 if x >= middle else 500, width, 4))
+    confidences.append(column_confidence(full))
+
+    # rounding edge: frames 0 and 1 flat at 500 and 501 with equal weights put
+    # every output at 500.5, and a checkerboard in frame 2 with temporal weight
+    # 1 pulls many of them down by 5 / den, so that a numerator a few units too
+    # large rounds them up
+    patterns.append([[[500] * width for _ in range(4)], [[501] * width for _ in range(4)],
+                     [[528 if (x + y) % 2 else 500 for x in range(width)] for y in range(4)]])
+    confidences.append(column_confidence([[255] * 16, [255] * 16, [0] * 16]))
+    edge_patch = len(patterns) - 1
+
     writes = [size_write(5, 4),
               model.RegisterWrite(rounding_patch, False, model.REG_SMOOTH, 1),
               model.RegisterWrite(rounding_patch, False, model.REG_LAMBDA, 100),
               model.RegisterWrite(rounding_patch + 1, False, model.REG_LAMBDA, 0),
               model.RegisterWrite(rounding_patch + 2, False, model.REG_SMOOTH, 64),
-              model.RegisterWrite(rounding_patch + 2, False, model.REG_LAMBDA, 1024)]
+              model.RegisterWrite(rounding_patch + 2, False, model.REG_LAMBDA, 1024),
+              model.RegisterWrite(faint_patch, False, model.REG_LAMBDA, 20),
+              model.RegisterWrite(faint_patch + 1, False, model.REG_SMOOTH, 1),
+              model.RegisterWrite(faint_patch + 1, False, model.REG_LAMBDA, 0),
+              model.RegisterWrite(edge_patch, False, model.REG_SMOOTH, 600),
+              model.RegisterWrite(edge_patch, False, model.REG_LAMBDA, 1024),
+              model.RegisterWrite(edge_patch, False, model.REG_CONF_WEIGHT, 1)]
     case = Case("edges", "edges", writes, len(patterns), lambda frame, width, height: patterns[frame],
                 lambda patch: confidences[patch])
     case.rounding_patch = rounding_patch
+    case.faint_patch = faint_patch
+    case.edge_patch = edge_patch
     return case
 
 
@@ -300,7 +330,18 @@ def build(geometry, case):
         case.beats.append(model.pack_beats(result.rows, job.frame_end))
 
 
-def check_content(case):
+def nudged_rows(geometry, case, index, extra):
+    """Output rows of one patch of a case with every numerator raised by extra."""
+    divide = model.divide
+    model.divide = lambda numerator, denominator: divide(numerator + extra, denominator)
+    try:
+        job = case.jobs[index]
+        return model.run_patch(geometry, case.patches[index], job.place.groups, job.place.rows, job.settings).rows
+    finally:
+        model.divide = divide
+
+
+def check_content(geometry, case):
     if case.name == "edges":
         rows = case.results[0].rows
         for y in range(len(rows) // 2):
@@ -309,6 +350,19 @@ def check_content(case):
         assert all(pixel == 1023 for row in case.results[5].rows for pixel in row)
         assert case.results[case.rounding_patch].limited > 0, "limit step never taken"
         assert case.results[case.rounding_patch + 1].root_above_trace > 0, "r never above tn"
+        job = case.jobs[case.faint_patch]
+        shifts = {model.steer_detail(a, b, c, job.settings.smooth, job.settings.lam)["z"]
+                  for a, b, c in case.results[case.faint_patch].tensors.values()}
+        assert shifts & {4, 5, 6, 7}, "low-contrast patch never normalizes g by a shift of 4 to 7"
+        job = case.jobs[case.faint_patch + 1]
+        smooth = job.settings.smooth
+        details = [model.steer_detail(a, b, c, smooth, job.settings.lam)
+                   for a, b, c in case.results[case.faint_patch + 1].tensors.values()]
+        assert any(detail["z"] == 15
+                   and detail["c11"] != min(1023, (smooth * detail["u11"] * detail["ig"] + (1 << 19)) >> 20)
+                   for detail in details), "step patch never has a C11 that a shift of 11 would change"
+        assert nudged_rows(geometry, case, case.edge_patch, 8) != case.results[case.edge_patch].rows, \
+            "no output of the rounding edge patch moves when its numerator grows by 8"
     if case.name == "registers":
         assert case.results[1].reciprocal_saturated > 0, "LAMBDA = 0 never saturates the reciprocal"
 
@@ -495,6 +549,13 @@ patch  content                                                         finding
        ``tn`` after the shift and the reciprocal saturates
 9, 10  confidence 0 in past-frame words that some groups read          DR-11
        without touching
+11     noise of two codes with ``LAMBDA`` = 20, where ``g`` lies
+       between 256 and 2047 and the reciprocal shifts it by 4 to 7
+12     vertical step of two codes with ``SMOOTH`` = 1 and ``LAMBDA`` =
+       0, where ``g`` = 0 and ``C11`` depends on the shift ``z`` = 15
+13     frames 0 and 1 flat at 500 and 501, frame 2 a checkerboard of
+       500 and 528 with temporal weight 1 and ``SMOOTH`` = 600, where
+       many outputs sit 5 / ``den`` below the rounding edge
 =====  ==============================================================  =======
 """
 
@@ -538,7 +599,7 @@ def main():
         if arguments.only and case.name != arguments.only:
             continue
         build(geometry, case)
-        check_content(case)
+        check_content(geometry, case)
         directory = os.path.join(arguments.out, case.name)
         write_case(directory, case)
         verify_case(directory, geometry)

@@ -12,6 +12,7 @@ module stsr_broadcaster #(
 ) (
   input  wire         clk,
   input  wire         reset,
+  input  wire        checking,
   input  wire         test_mode,
 
   // SRAM read data, frame major, bank minor
@@ -371,7 +372,7 @@ module stsr_broadcaster #(
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(steer_valid && !record_pop && record_count == RECORD_FULL)) else $error("steering record queue overflow");
       assert (!(steer_valid && steer_slot != record_expected[SLOT_BITS-1:0])) else $error("steering record out of slot order");
       assert (!(record_pop && record_count == {(POINTER_BITS+1){1'b0}})) else $error("steering record not ready when sent");

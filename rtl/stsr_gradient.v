@@ -12,6 +12,7 @@ module stsr_gradient #(
 ) (
   input  wire                         clk,
   input  wire                         reset,
+  input  wire                        checking,
   input  wire                         test_mode,
 
   input  wire                         tensor_valid,
@@ -83,7 +84,7 @@ module stsr_gradient #(
   wire [7:0] row_due = {1'b0, timing[6:0]};
 
   always @(posedge clk) begin
-    if (!reset && tensor_valid) begin
+    if (checking && tensor_valid) begin
       assert (row_due[tensor_row]) else $error("tensor rows of a group are not consecutive");
       assert (!start || !(|elapsed[14:1])) else $error("tensor groups less than 15 cycles apart");
     end

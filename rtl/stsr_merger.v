@@ -13,6 +13,7 @@ module stsr_merger #(
 ) (
   input  wire                  clk,
   input  wire                  reset,
+  input  wire                 checking,
   input  wire                  test_mode,
 
   // tile results
@@ -201,7 +202,7 @@ module stsr_merger #(
   assign frames_finished = frame_count;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(credit_take && !credits_ok)) else $error("group admitted without credits");
       assert (!(result_valid && flag_count == 3'd0)) else $error("result of a group that was not admitted");
       assert (!(credit_take && flag_count == 3'd4 && !result_valid)) else $error("group flag queue overflow");

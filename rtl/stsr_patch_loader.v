@@ -11,6 +11,7 @@ module stsr_patch_loader #(
 ) (
   input  wire         clk,
   input  wire         reset,
+  input  wire        checking,
   input  wire         test_mode,
 
   // patch write port
@@ -209,7 +210,7 @@ module stsr_patch_loader #(
   assign next_frame_last = queue_entry[0][10];
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(close_now && queue_count == 2'd2)) else $error("close with two halves waiting");
       assert (!(take_half && queue_count == 2'd0)) else $error("half taken while none is closed");
       assert (!(release_valid && !owned_halves[release_half])) else $error("release of a half that is not owned");

@@ -4,6 +4,7 @@
 
 module stsr_sram (
   input  wire         clk,
+  input  wire         checking,
   input  wire         read_enable,
   input  wire         write_enable,
   input  wire [7:0]   address,
@@ -20,9 +21,9 @@ module stsr_sram (
     .rd_out  (read_data)
   );
 
-  // Enables are unknown until the core reset has reached the loader.
   always @(posedge clk) begin
-    assert (!(read_enable === 1'b1 && write_enable === 1'b1)) else $error("read and write of one bank in the same cycle");
+    if (checking)
+      assert (!(read_enable && write_enable)) else $error("read and write of one bank in the same cycle");
   end
 
 endmodule

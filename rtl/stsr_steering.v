@@ -12,6 +12,7 @@ module stsr_steering #(
 ) (
   input  wire                 clk,
   input  wire                 reset,
+  input  wire                checking,
   input  wire                 test_mode,
 
   input  wire                 valid,
@@ -95,7 +96,7 @@ module stsr_steering #(
   wire [63:0] tensor_bb = $signed(b) * $signed(b);
 
   always @(posedge clk) begin
-    if (!reset && valid) begin
+    if (checking && valid) begin
       assert (tensor_bb <= tensor_ac) else $error("steering tensor with b^2 > a*c");
     end
   end

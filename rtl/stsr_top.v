@@ -79,6 +79,10 @@ module stsr_top #(
     .reset_out  (reg_reset)
   );
 
+  // Assertions hold once the core reset has acted. The raw reset pin keeps
+  // them quiet from power-up, when the synchronized reset is still unknown.
+  wire checking = rst_n && !core_reset;
+
   reg tile_reset_n;
 
   always @(posedge clk)
@@ -171,6 +175,7 @@ module stsr_top #(
   ) u_loader (
     .clk             (clk),
     .reset           (core_reset),
+    .checking        (checking),
     .test_mode       (test_mode),
     .pw_valid        (pw_valid),
     .pw_ready        (pw_ready),
@@ -207,6 +212,7 @@ module stsr_top #(
   endgenerate
 
   stsr_sram u_sram_f0_b0 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[0]),
     .write_enable (write_enable[0]),
@@ -216,6 +222,7 @@ module stsr_top #(
   );
 
   stsr_sram u_sram_f0_b1 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[0]),
     .write_enable (write_enable[1]),
@@ -225,6 +232,7 @@ module stsr_top #(
   );
 
   stsr_sram u_sram_f1_b0 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[1]),
     .write_enable (write_enable[2]),
@@ -234,6 +242,7 @@ module stsr_top #(
   );
 
   stsr_sram u_sram_f1_b1 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[1]),
     .write_enable (write_enable[3]),
@@ -243,6 +252,7 @@ module stsr_top #(
   );
 
   stsr_sram u_sram_f2_b0 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[2]),
     .write_enable (write_enable[4]),
@@ -252,6 +262,7 @@ module stsr_top #(
   );
 
   stsr_sram u_sram_f2_b1 (
+    .checking     (checking),
     .clk          (clk),
     .read_enable  (read_enable[2]),
     .write_enable (write_enable[5]),
@@ -347,6 +358,7 @@ module stsr_top #(
   ) u_broadcaster (
     .clk               (clk),
     .reset             (core_reset),
+    .checking          (checking),
     .test_mode         (test_mode),
     .read_data         (read_data),
     .window_valid      (window_valid),
@@ -398,6 +410,7 @@ module stsr_top #(
   ) u_gradient (
     .clk              (clk),
     .reset            (core_reset),
+    .checking         (checking),
     .test_mode        (test_mode),
     .tensor_valid     (gradient_valid),
     .tensor_row       (gradient_row),
@@ -418,6 +431,7 @@ module stsr_top #(
   ) u_steering (
     .clk          (clk),
     .reset        (core_reset),
+    .checking     (checking),
     .test_mode    (test_mode),
     .valid        (tensor_out_valid),
     .slot         (tensor_out_slot),
@@ -484,6 +498,7 @@ module stsr_top #(
   ) u_merger (
     .clk             (clk),
     .reset           (core_reset),
+    .checking        (checking),
     .test_mode       (test_mode),
     .result_valid    (result_valid),
     .result_pixels   (result_pixels),
@@ -555,7 +570,7 @@ module stsr_top #(
   end
 
   always @(posedge clk) begin
-    if (!core_reset) begin
+    if (checking) begin
       assert (tile_result_valid == {TILES{result_valid}}) else $error("tiles out of step");
       assert (!(first_beat && stamp_count == 3'd0)) else $error("beat of a group that was never read");
       assert (!(last_read && stamp_count == 3'd4)) else $error("more than four groups between read and output");

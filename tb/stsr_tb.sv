@@ -57,6 +57,10 @@ module stsr_tb;
   localparam integer RESET_REGISTER = 2;
   localparam integer RESET_BOTH = 3;
 
+  localparam integer MASTER_NORMAL = 0;
+  localparam integer MASTER_FAST = 1;
+  localparam integer MASTER_SLOW = 2;
+
   localparam integer LINES_ALL = 0;
   localparam integer LINES_FRAME_SIZE = 1;
   localparam integer LINES_SNAPSHOT = 2;
@@ -241,6 +245,7 @@ module stsr_tb;
   reg [31:0] mirror_saved [0:255];
   reg [31:0] desired [0:255];
   bit register_port_busy = 1'b0;
+  int register_master = MASTER_NORMAL;
   bit request_raised = 1'b0;
   int request_cycle = 0;
   int acknowledge_cycle = 0;
@@ -356,6 +361,20 @@ module stsr_tb;
   task automatic next_register_cycle();
     @(posedge clk_reg);
     #(register_drive_delay);
+  endtask
+
+  function automatic bit at_register_drive_point();
+    return clk_reg === 1'b1 && $realtime - clk_reg_rise_time > register_drive_delay - 0.0001
+           && $realtime - clk_reg_rise_time < register_drive_delay + 0.0001;
+  endfunction
+
+  // A fast master looks at reg_ack just after each edge and answers in the
+  // same cycle. The others look at mid-cycle.
+  task automatic watch_register_port();
+    if (register_master == MASTER_FAST)
+      next_register_cycle();
+    else
+      @(negedge clk_reg);
   endtask
 
   // whether inputs may change now, after a wait that ended between edges
@@ -1023,7 +1042,8 @@ module stsr_tb;
     bit before_reset;
     reg [31:0] expected;
 
-    next_register_cycle();
+    if (register_master != MASTER_FAST || !at_register_drive_point())
+      next_register_cycle();
     if (same_value)
       data = mirror[address];
     resets_before = core_reset_count;
@@ -1039,7 +1059,7 @@ module stsr_tb;
     request_raised = 1'b1;
     waited = 0;
     forever begin
-      @(negedge clk_reg);
+      watch_register_port();
       if (reg_ack === 1'b1)
         break;
       waited = waited + 1;
@@ -1073,12 +1093,17 @@ module stsr_tb;
         fail($sformatf("register %h read %h, expected %h", address, read_data, expected));
     end
 
-    next_register_cycle();
+    // A slow master keeps reg_req high long after reg_ack, which must hold
+    // reg_ack and reg_rdata and start no second access.
+    if (register_master == MASTER_SLOW)
+      repeat (4 + pick(28)) next_register_cycle();
+    else if (register_master == MASTER_NORMAL)
+      next_register_cycle();
     reg_req = 1'b0;
     request_raised = 1'b0;
     waited = 0;
     forever begin
-      @(negedge clk_reg);
+      watch_register_port();
       if (reg_ack === 1'b0)
         break;
       waited = waited + 1;
@@ -1088,6 +1113,8 @@ module stsr_tb;
         wait (finished);
       end
     end
+    if (register_master == MASTER_SLOW)
+      repeat (pick(6)) next_register_cycle();
   endtask
 
   // One process drives the register port, and callers queue on register_port_busy.
@@ -1575,7 +1602,7 @@ module stsr_tb;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     reset_mirror();
-    #100.0;
+    #(minimum_core_reset() > 100.0 ? minimum_core_reset() : 100.0);
     rst_reg_n = 1'b1;
     #3.3;
     rst_n = 1'b1;
@@ -1777,19 +1804,26 @@ module stsr_tb;
     cycle_limit = 300000;
     power_on_reset();
 
-    // reset values, field masks and read-only addresses
+    // reset values, field masks and read-only addresses, with a fast master
+    // that raises each request as soon as it sees reg_ack low and a slow one
     read_all_registers();
+    register_master = MASTER_FAST;
     for (int a = 0; a < 32; a++)
       register_write(a[7:0], 32'hffff_ffff);
     register_write(8'h80, 32'hffff_ffff);
     register_write(8'hff, 32'hffff_ffff);
     read_all_registers();
+    register_master = MASTER_SLOW;
     for (int a = 0; a < 32; a++)
       register_write(a[7:0], 32'h0000_0000);
     read_all_registers();
-    for (int a = 0; a < 32; a++)
+    register_master = MASTER_FAST;
+    for (int a = 0; a < 32; a++) begin
       register_write(a[7:0], reset_value(a[7:0]) ^ 32'h5555_5555);
+      register_read(a[7:0]);
+    end
     read_all_registers();
+    register_master = MASTER_NORMAL;
 
     // each patch twice, the pair written before either closes
     register_gate = 1'b1;
@@ -1990,6 +2024,8 @@ module stsr_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
+    if ($value$plusargs("core_period_ns=%f", period_ns) && period_ns < 0.941)
+      setup_error("+core_period_ns is shorter than the functional clk period");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ test_name.len();
