@@ -1,0 +1,15 @@
+name,figure,value
+stsr_tile,bench_latency_cycles,19
+stsr_tile,bench_tile_cycles_per_pixel,15
+stsr_tile,cell_area_um2,1348.18
+stsr_tile,core_area_um2,2206.83
+stsr_tile,die_area_um2,2258.15
+stsr_tile,excepted_endpoints,0
+stsr_tile,exceptions,4
+stsr_tile,hold_slack_ns,0.009669
+stsr_tile,period_ns,0.941
+stsr_tile,power_mw,5.1195
+stsr_tile,setup_slack_ns,0.027267
+stsr_tile,synth_cells,8452
+stsr_tile,timed_endpoints,5008
+stsr_tile,wire_length_um,32082.6
