@@ -63,13 +63,13 @@ TILE_RTL ?= $(call design_files,designs/stsr_tile.json)
 $(TILE)/synth/stsr_tile.v: $(call stamp,$(TILE_RTL) constraints/stsr_tile.func.sdc tools/synth.tcl)
 	$(call synthesize,stsr_tile,$(TILE)/synth,$(TILE_RTL),constraints/stsr_tile.func.sdc)
 
-# Timing views and abstract of the placed tile, for the top. Each corner is
+# Timing views and abstract of the routed tile, for the top. Each corner is
 # written in a session of its own.
 TILE_VIEWS := $(TILE)/views/stsr_tile.lef $(TILE)/views/stsr_tile_ss.lib $(TILE)/views/stsr_tile_tt.lib $(TILE)/views/stsr_tile_ff.lib
 view_corner = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 
-$(TILE)/views/stsr_tile_%.lib: $(call stamp,$(TILE)/6_place.odb flow/views.tcl constraints/stsr_tile.func.sdc)
-	$(call layout,stsr_tile,views,$(TILE)/6_place.odb,$@,CORNERS=$(call view_corner,$*))
+$(TILE)/views/stsr_tile_%.lib: $(call stamp,$(TILE)/12_final.odb $(TILE)/final/stsr_tile.spef flow/views.tcl constraints/stsr_tile.func.sdc)
+	$(call layout,stsr_tile,views,$(TILE)/12_final.odb,$@,CORNERS=$(call view_corner,$*))
 
 $(TILE)/views/stsr_tile.lef: $(TILE)/views/stsr_tile_ss.lib
 
@@ -108,3 +108,354 @@ top-place: $(TOP)/6_place.odb
 
 top-check: $(TOP)/6_place.def
 	LEVEL=stsr_top DEF=$(TOP)/6_place.def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# stages after placement
+# $(1) level, $(2) its build folder
+.PHONY: tile-cts tile-repair tile-global-route tile-route tile-eco tile-final tile-gds tile-timing tile
+.PHONY: top-cts top-repair top-global-route top-route top-eco top-final top-gds top-timing top
+
+define routing
+$(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb flow/cts.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),cts,$(2)/6_place.odb,$$@)
+
+$(2)/8_repair.odb: $$(call stamp,$(2)/7_cts.odb flow/repair.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),repair,$(2)/7_cts.odb,$$@)
+
+$(2)/9_global_route.odb: $$(call stamp,$(2)/8_repair.odb flow/global_route.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),global_route,$(2)/8_repair.odb,$$@)
+
+$(2)/10_detail_route.odb: $$(call stamp,$(2)/9_global_route.odb flow/detail_route.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),detail_route,$(2)/9_global_route.odb,$$@)
+
+$(2)/11_eco.odb: $$(call stamp,$(2)/10_detail_route.odb flow/eco.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),eco,$(2)/10_detail_route.odb,$$@)
+
+$(2)/12_final.odb: $$(call stamp,$(2)/11_eco.odb flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),finish,$(2)/11_eco.odb,$$@)
+
+$(2)/final/$(1).def $(2)/final/$(1).spef: $(2)/12_final.odb
+
+$(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
+	$(PYTHON_EXE) flow/gds.py --def $(2)/final/$(1).def --out $$@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(4) \
+	  --gds $(3) $(CELL_GDS) --allow-empty 'fakeram_.*' > $(2)/logs/gds.log 2>&1 \
+	  || (tail -20 $(2)/logs/gds.log; false)
+
+$(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
+	  openroad -exit -no_splash -no_init flow/timing.tcl > $(2)/logs/final_$$*.log 2>&1 \
+	  || (tail -20 $(2)/logs/final_$$*.log; false)
+	@head -1 $$@
+
+doc/$(1).png: $$(call stamp,$(2)/final/$(1).def flow/picture.py)
+	$(PYTHON_EXE) flow/picture.py --def $(2)/final/$(1).def --out $$@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(4) > $(2)/logs/picture.log 2>&1 \
+	  || (tail -20 $(2)/logs/picture.log; false)
+endef
+
+PYTHON_EXE ?= python3
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Final timing in OpenSTA, each mode and corner in a session of its own
+final_timing = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/reports/final_$(mode)_$(corner).rpt))
+
+# $(3) GDS of blocks, $(4) their LEF
+$(eval $(call routing,stsr_tile,$(TILE)))
+$(eval $(call routing,stsr_top,$(TOP),$(TILE)/final/stsr_tile.gds,$(SRAM_LEF) $(TILE)/views/stsr_tile.lef))
+
+tile-cts: $(TILE)/7_cts.odb
+tile-repair: $(TILE)/8_repair.odb
+tile-global-route: $(TILE)/9_global_route.odb
+tile-route: $(TILE)/10_detail_route.odb
+tile-eco: $(TILE)/11_eco.odb
+tile-final: $(TILE)/12_final.odb
+tile-gds: $(TILE)/final/stsr_tile.gds
+tile-timing: $(call final_timing,$(TILE))
+tile: tile-gds tile-views tile-timing doc/stsr_tile.png
+
+top-cts: $(TOP)/7_cts.odb
+top-repair: $(TOP)/8_repair.odb
+top-global-route: $(TOP)/9_global_route.odb
+top-route: $(TOP)/10_detail_route.odb
+top-eco: $(TOP)/11_eco.odb
+top-final: $(TOP)/12_final.odb
+top-gds: $(TOP)/final/stsr_top.gds
+top-timing: $(call final_timing,$(TOP))
+top: top-gds top-timing doc/stsr_top.png
+
+# continuous integration
+# Each step runs in a make of its own, so that a failure is counted and the
+# later steps still run. Logs go to build/ci.
+CI_CHECKS ?= lock,design,bench
+CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-signoff-top ci-signoff-tile ci-tile-flow ci-top-flow ci-flow-refuses ci-equiv ci-early ci-floorplan
+CI_LOGS := $(BUILD)/ci
+.PHONY: ci $(CI_STEPS) ci-early-tile ci-early-top
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) -k --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	    tail -20 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	  echo "$$step $$result ($$(($$(date +%s) - start)) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The tools come with the machine image and no registry has them.
+ci-tools:
+	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+ci-model:
+	python3 model/stsr_model.py --selftest
+
+# The committed cases and weight table are generated, so a fresh copy must
+# equal them.
+ci-cases:
+	rm -rf $(CI_LOGS)/cases
+	python3 model/gen_cases.py --out $(CI_LOGS)/cases
+	@for entry in $$(ls $(CI_LOGS)/cases); do \
+	  diff -r -q $(CI_LOGS)/cases/$$entry tests/cases/$$entry || exit 1; \
+	done
+	@for counts in tests/cases/*/counts.hex; do \
+	  case=$$(basename $$(dirname $$counts)); \
+	  test -e $(CI_LOGS)/cases/$$case || { echo "case $$case is no longer generated"; exit 1; }; \
+	done
+
+ci-weights:
+	@mkdir -p $(CI_LOGS)
+	python3 model/gen_weight_table.py --output $(CI_LOGS)/stsr_weight_table.v
+	diff $(CI_LOGS)/stsr_weight_table.v rtl/stsr_weight_table.v
+
+ci-signoff-top:
+	signoff run signoff/stsr_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_top
+
+ci-signoff-tile:
+	signoff run signoff/stsr_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
+
+ci-tile-flow: tile-place
+
+ci-top-flow: top-place
+
+# The stage checks must stop the flow on each fault below, and for the fault
+# that they were given.
+FLOW_FAULTS := unmatched_name:constraints unconstrained_endpoint:timing illegal_macro:macro unconnected_supply:supply
+
+ci-flow-refuses: $(TILE)/4_global_place.odb
+	@for fault in $(FLOW_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  kind=$${fault##*:}; \
+	  log=$(TILE)/logs/refuse_$$name.log; \
+	  if $(call layout_script,stsr_tile,tests/cases/flow_checks/$$name.tcl,$<) > $$log 2>&1; then \
+	    echo "$$name: the stage checks passed"; exit 1; \
+	  fi; \
+	  grep -q "stage check: $$kind:" $$log || { echo "$$name: failed, but not on $$kind"; tail -5 $$log; exit 1; }; \
+	  echo "$$name: refused"; \
+	done
+
+# equivalence of the placed tile with its RTL
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(1))
+
+$(TILE)/6_place_netlist.v: $(call stamp,$(TILE)/6_place.odb flow/write_netlist.tcl)
+	$(call layout,stsr_tile,write_netlist,$(TILE)/6_place.odb,$@,OUTPUT_NETLIST=$@)
+
+ci-equiv: $(TILE)/6_place_netlist.v
+	$(call equivalence,stsr_tile,$(TILE)/equiv,$(TILE_RTL),$<,$(TILE)/synth/stages,$(call design_clocks,designs/stsr_tile.json),scan_out,$(SLOW_LIBS))
+
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(TILE)/6_place.def
+	signoff run signoff/stsr_tile.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/ci_early_tile
+
+ci-early-top: $(TOP)/6_place.def
+	signoff run signoff/stsr_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/ci_early_top
+
+ci-floorplan: tile-check tile-check-refuses top-check
+
+# own sign-off checks
+# What the sign-off command does not judge. Each check reads the layout that
+# the stages above left and fails when it is missing, and each has a twin
+# that must refuse a known bad input for the reason that it was given.
+OWN_CHECKS := check-vt check-vt-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
+  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
+.PHONY: signoff-own $(OWN_CHECKS) bumps check-scan-tile check-scan-top
+
+final = $(BUILD)/$(1)/final/$(1).$(2)
+comma := ,
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SRAM_MODEL := tb/models/fakeram_256x128.v
+CHECK_TIMEOUT ?= 3600
+
+signoff-own:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "$$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Vt mix of the final netlists
+check-vt:
+	python3 scripts/vt_report.py stsr_tile=$(call final,stsr_tile,v) stsr_top=$(call final,stsr_top,v) \
+	  -o $(BUILD)/vt/stsr_top.vt.rpt
+
+check-vt-refuses:
+	@mkdir -p $(BUILD)/vt
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v > $(BUILD)/vt/refuses.log
+	grep -q "SLVT 30.0 % is over" $(BUILD)/vt/refuses.log
+	grep -q "RVT 30.0 % is under" $(BUILD)/vt/refuses.log
+	! python3 scripts/vt_report.py stsr_tile=$(BUILD)/vt/missing.v 2> $(BUILD)/vt/missing.log
+	grep -q "cannot count" $(BUILD)/vt/missing.log
+
+# scan shift simulation
+# SCAN_STAGE=place shifts the placed netlists instead of the final ones.
+SCAN_STAGE ?= final
+scan_netlist = $(if $(filter place,$(SCAN_STAGE)),$(BUILD)/scan/$(1)/6_place.v,$(call final,$(1),v))
+
+# The placed netlists are written from the DEF, which is read as it stands:
+# no check starts a layout stage.
+place_netlist = $(if $(filter place,$(SCAN_STAGE)),mkdir -p $(BUILD)/scan/$(1) && \
+  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(BUILD)/$(1)/6_place.def NETLIST=$(call scan_netlist,$(1)) \
+  openroad -exit -no_splash -no_init scripts/def_to_verilog.tcl > $(BUILD)/scan/$(1)/def_to_verilog.log 2>&1 \
+  || (tail -20 $(BUILD)/scan/$(1)/def_to_verilog.log; false);)
+
+# $(1) level, $(2) its folder, $(3) netlist, $(4) chain report, $(5) more options
+scan_shift = python3 scripts/scan_shift.py prepare --level $(1) --netlist $(3) --chains $(4) $(5) \
+	  --models $(PLATFORM_DIR)/verilog/stdcell --extra $(SRAM_MODEL) --testbench tb/scan_shift_tb.sv --out $(2) && \
+	timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(2)/files.f,scan_shift_tb,1) > $(2)/simulation.log 2>&1; \
+	status=$$?; \
+	python3 scripts/scan_shift.py judge --level $(1) --out $(2) --log $(2)/simulation.log && test $$status -eq 0
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(call place_netlist,stsr_tile)
+	$(call scan_shift,stsr_tile,$(BUILD)/scan/stsr_tile,$(call scan_netlist,stsr_tile),$(TILE)/scan_chains.rpt)
+
+check-scan-top:
+	$(call place_netlist,stsr_tile)
+	$(call place_netlist,stsr_top)
+	$(call scan_shift,stsr_top,$(BUILD)/scan/stsr_top,$(call scan_netlist,stsr_top),$(TOP)/scan_chains.rpt,\
+	  --block stsr_tile=$(call scan_netlist,stsr_tile)$(comma)$(TILE)/scan_chains.rpt)
+
+# A chain whose third flop lost its scan enable must break.
+check-scan-refuses:
+	@mkdir -p $(BUILD)/scan
+	! ($(call scan_shift,stsr_tile,$(BUILD)/scan/refuses,tests/cases/scan/stsr_tile.v,tests/cases/scan/scan_chains.rpt)) \
+	  > $(BUILD)/scan/refuses.log 2>&1
+	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(BUILD)/scan/refuses.log
+
+# four-state reset simulation of the RTL
+RESET_X_FILES = $(wildcard rtl/*.v) $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
+
+# $(1) folder, $(2) RTL files
+reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,reset_x_tb,1) > $(1)/simulation.log 2>&1; \
+	status=$$?; \
+	grep -v "no time unit" $(1)/simulation.log | tail -20; \
+	test $$status -eq 0 && grep -q "^RESET X PASS" $(1)/simulation.log
+
+check-reset-x:
+	$(call reset_x,$(BUILD)/reset_x,$(RESET_X_FILES))
+
+# The merger's output register without its reset must leave px_valid unknown.
+check-reset-x-refuses:
+	rm -rf $(BUILD)/reset_x/refuses
+	mkdir -p $(BUILD)/reset_x/refuses
+	cp -r rtl $(BUILD)/reset_x/refuses/
+	patch -s -d $(BUILD)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
+	! ($(call reset_x,$(BUILD)/reset_x/refuses,$(subst rtl/,$(BUILD)/reset_x/refuses/rtl/,$(RESET_X_FILES))))
+	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
+
+# flat timing through both levels
+# One session for each corner and mode, all of them run before the verdict.
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_INPUTS = TOP_NETLIST=$(call final,stsr_top,v) TOP_SPEF=$(call final,stsr_top,spef) \
+  TILE_NETLIST=$(call final,stsr_tile,v) TILE_SPEF=$(call final,stsr_tile,spef)
+# $(1) corner, $(2) mode, $(3) name of the run, $(4) more environment
+flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(BUILD)/flat_timing/$(3).rpt $(4) \
+  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+  > $(BUILD)/flat_timing/$(3).log 2>&1; \
+  status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(BUILD)/flat_timing/$(3).log; test $$status -eq 0
+
+check-flat-timing:
+	@mkdir -p $(BUILD)/flat_timing
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    ($(call flat_timing,$$corner,$$mode,$${corner}_$$mode)) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+check-flat-timing-refuses:
+	@mkdir -p $(BUILD)/flat_timing
+	! ($(call flat_timing,slow,func,refuses,SDC=tests/cases/flat_timing/stsr_top.func.sdc))
+	grep -q "^flat timing slow func: setup slack .* is negative" $(BUILD)/flat_timing/refuses.log
+
+# clock skew, insertion delay and utilization of the routed levels
+# $(1) level, $(2) corner, $(3) name of the run, $(4) more environment
+clock_report = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(call final,$(1),def) SPEF=$(call final,$(1),spef) CORNER=$(2) \
+  REPORT=$(BUILD)/clocks/$(3).rpt $(4) \
+  timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init -threads $(THREADS) scripts/clock_report.tcl \
+  > $(BUILD)/clocks/$(3).log 2>&1; \
+  status=$$?; grep -h "^clock report\|^CLOCKS" $(BUILD)/clocks/$(3).log; test $$status -eq 0
+
+check-clocks:
+	@mkdir -p $(BUILD)/clocks
+	@failed=0; \
+	for level in stsr_tile stsr_top; do \
+	  for corner in slow fast; do \
+	    ($(call clock_report,$$level,$$corner,$${level}_$$corner)) || failed=$$((failed + 1)); \
+	    cat $(BUILD)/clocks/$${level}_$$corner.rpt 2> /dev/null; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+check-clocks-refuses:
+	@mkdir -p $(BUILD)/clocks
+	! ($(call clock_report,stsr_tile,slow,refuses,SETTINGS=tests/cases/clocks/stsr_tile.cfg.tcl))
+	grep -q "^clock report: clk: skew .* over the limit of 1 ps" $(BUILD)/clocks/refuses.rpt
+
+# bump feed points for the top's static IR drop, to paste into its
+# sign-off configuration
+bumps:
+	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(BUILD)/bumps/sources.toml
+
+bumps-refuses:
+	@mkdir -p $(BUILD)/bumps
+	! python3 scripts/bumps.py --def tests/cases/bumps/stsr_top.def --out $(BUILD)/bumps/refuses.toml 2> $(BUILD)/bumps/refuses.log
+	grep -q "VSS has no M9 strap" $(BUILD)/bumps/refuses.log
+
+# full sign-off
+# Both levels are rebuilt to GDS first; the top's levels check reads the
+# tile's report, so the tile runs first. A level that fails stops nothing:
+# every result is printed, and the target fails at the end.
+.PHONY: signoff signoff-tile signoff-top
+
+signoff-tile: tile
+	nice signoff run signoff/stsr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/stsr_tile
+
+signoff-top: top signoff-tile
+	nice signoff run signoff/stsr_top.toml -j $(THREADS) --out $(BUILD)/signoff/stsr_top
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-tile || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-top || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
+	test $$failed -eq 0

@@ -56,5 +56,6 @@ dict for {vt count} $counts {
   puts [format "threshold %-2s %6d cells %5.1f %%" $vt $count [expr {100.0 * $count / $cells}]]
 }
 
+source [file join [file dirname [info script]] check_stage.tcl]
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

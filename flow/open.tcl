@@ -54,10 +54,34 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $level
 }
 
+# settings of the layout tool
+if {[info exists ::env(LAYOUT_SESSION)]} {
+  source $::env(LAYOUT_SESSION)
+}
+
 # constraints
 # The layout is timed in the functional mode with scan enable left free, so the
 # shift paths between scan flops get hold repair too. Scan enable has no input
 # delay in this mode, so its own fan-out is not timed.
-read_sdc $root/constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
+proc read_constraints {} {
+  global root level hold_checked_resets
+  read_sdc $root/constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+
+  # Behind the tree the layout tool's timer gives a path from an input port
+  # straight to an output port no credit for the clock path that both port
+  # delays share, and reads it far worse than sign-off does. Such paths keep
+  # the cells that placement gave them, and the final timing in OpenSTA
+  # judges them.
+  if {[info exists ::clock_tree_built] && ![info exists ::timing_model]} {
+    set_false_path -from [all_inputs] -to [all_outputs]
+  }
+
+  # Shift mode checks hold from the reset inputs, which the functional mode
+  # leaves out, so the layout repairs those paths here too.
+  if {[llength $hold_checked_resets]} {
+    unset_path_exceptions -hold -from [get_ports $hold_checked_resets]
+  }
+}
+read_constraints
 source $platform/setRC.tcl

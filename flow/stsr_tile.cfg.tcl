@@ -50,3 +50,47 @@ set scan_chains {
 set scan_chain_max 3000
 set scan_column_width 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# Clock wires are estimated as M5, where the trunks run; the platform's
+# default is a far more resistive layer.
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 20
+set cts_detached_masters {}
+set cts_detached_pin clk
+set cts_delayed_pins {}
+set cts_delay_buffer BUFx4_ASAP7_75t_R
+
+# repair after the tree
+# reset inputs whose hold the functional constraints leave to shift mode
+set hold_checked_resets {}
+# Hold is kept 10 ps clear at the fast corner, for the extracted wires and
+# for the few picoseconds that a tile loses when timed flat in the top.
+set hold_margin 10
+
+# routing
+# Global routing keeps a quarter of each layer free for the router, as the
+# platform does.
+set route_adjustments {
+  M2-M5 0.25
+}
+
+# timing ECO on the routed database
+# A round runs while the extracted slack is under a floor, and aims past it
+# by the margin.
+set eco_rounds 2
+set eco_setup_floor 0
+set eco_hold_floor 0
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# clock checks
+# Spread of each clock's arrival over the registers (ps), at most 5% of the
+# period, which keeps every register within the sign-off's window around
+# the mean arrival.
+set clock_skew_limits {clk 47}

@@ -91,3 +91,54 @@ set scan_chains {
 set scan_chain_max 3000
 set scan_column_width 8.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# clock checks
+# Spread of each clock's arrival over the top's own registers and over the
+# tiles' clock pins (ps), at most 5% of the period, which keeps every
+# register within the sign-off's window around the mean arrival.
+set clock_skew_limits {clk 47 clk_reg 500}
+
+# clock tree
+# Clock wires are estimated as M5, where the trunks run; the platform's
+# default is a far more resistive layer. The SRAMs' clock pins join the
+# register tree after it is built, since the tree builder would clock them
+# on a macro tree of their own, far ahead of the registers. The tiles stay
+# sinks of the tree, which takes their own latency from their timing views.
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_detached_masters {fakeram_256x128}
+set cts_detached_pin clk
+
+# The scan inputs of tiles 6 and 7, at the east end of the north row, cross
+# the whole die from the west edge within the 470 ps port budget and have
+# about 10 ps to spare at SS. One buffer at each of their clock pins clocks
+# them about 20 ps later, which their outputs (60 ps of setup and 30 ps of
+# hold to spare) can afford.
+set cts_delayed_pins {{tiles\[6\].u_tile/clk} {tiles\[7\].u_tile/clk}}
+set cts_delay_buffer BUFx4_ASAP7_75t_R
+
+# repair after the tree
+# The functional constraints leave the hold of the reset inputs to shift
+# mode, which the layout does not load, so it is checked here instead.
+set hold_checked_resets {rst_n rst_reg_n}
+set hold_margin 10
+
+# routing
+set route_adjustments {
+  M2-M7 0.25
+}
+
+# timing ECO on the routed database
+# A round runs while the extracted slack is under a floor, and aims past it
+# by the margin. Sign-off's extraction read the long scan input wires about
+# 10 ps slower than the flow's, so setup is kept 10 ps clear.
+set eco_rounds 2
+set eco_setup_floor 10
+set eco_hold_floor 0
+set eco_setup_margin 15
+set eco_hold_margin 5
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins leave the net here and join
+# the register tree once it stands.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $cts_detached_masters} {
+    set term [$inst findITerm $cts_detached_pin]
+    lappend detached $term [[lindex [[$term getNet] getBTerms] 0] getName]
+    $term disconnect
+  }
+}
+
+# tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# The driver of a register's clock pin and the clock port behind it, if the
+# driver is a tree buffer that the port reaches through buffers alone
+proc ungated_leaf {term} {
+  set net [$term getNet]
+  set leaf ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list $leaf [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {$leaf eq ""} {
+      set leaf $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
+# feeds the nearest leaf buffer of the register tree, so that it is clocked
+# with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set found [ungated_leaf $term]
+    if {$found ne ""} {
+      lassign $found leaf port
+      if {![dict exists $leaves $port] || $leaf ni [dict get $leaves $port]} {
+        dict lappend leaves $port $leaf
+      }
+    }
+  }
+}
+set units [$block getDefUnits]
+foreach {term port} $detached {
+  set inst [$term getInst]
+  lassign [$term getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [expr {[dict exists $leaves $port] ? [dict get $leaves $port] : {}}] {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf for [$inst getName]"
+  }
+  $term connect [[$best findITerm A] getNet]
+
+  # The buffer stands just outside the SRAM, beside its clock pin.
+  set box [$inst getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+  set location [list [expr {($edge + $side * 1000) / double($units)}] [expr {$y / double($units)}]]
+  set name [regsub -all {\W} [$inst getName] _]
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/$cts_detached_pin] \
+    -location $location -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "clock tree: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($units)}]]
+}
+
+# useful skew
+# Clock pins named here get one more buffer of their own, which moves their
+# capture later.
+foreach pin $cts_delayed_pins {
+  set name [regsub -all {\W} [get_full_name [get_pins $pin]] _]
+  set buffer [insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $pin] \
+    -buffer_name ${name}_delay -net_name ${name}_delay]
+  set_dont_touch $buffer
+}
+
+# port-to-port paths
+# Behind the tree the layout tool's timer reads these worse than sign-off
+# does, since it gives the clock path that both port delays share no credit. Their cells
+# keep the sizes that placement gave them under ideal clocks. Their nets
+# stay free, so that hold repair can still buffer the branches to registers.
+set frozen {}
+foreach path [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 100] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      set cell [get_cells -of_objects $pin]
+      dict set frozen [get_full_name $cell] $cell
+    }
+  }
+}
+dict for {name cell} $frozen {
+  set_dont_touch $cell
+}
+puts "port-to-port paths: [dict size $frozen] cells kept"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+report_clock_skew > $reports/7_cts_skew.rpt
+report_clock_skew -hold >> $reports/7_cts_skew.rpt
+report_clock_latency > $reports/7_cts_latency.rpt
+report_cts
+report_clock_skew
+report_design_area
+
+write_db $::env(OUTPUT_DB)

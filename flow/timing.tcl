@@ -1,0 +1,50 @@
+# Timing of a final layout in OpenSTA, one mode and corner a session
+# (LEVEL, MODE, CORNERS and REPORT from the environment)
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+set platform $::env(PLATFORM_DIR)
+set build $root/build/$level
+source $flow_dir/$level.cfg.tcl
+
+# views of one corner
+set corner $::env(CORNERS)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt $layout_vts {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set base $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib
+    read_liberty [lindex [glob $base $base.gz] 0]
+  }
+}
+foreach macro_lib [dict get $macro_libs $corner] {
+  read_liberty $macro_lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $layout_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
+foreach macro_lef $macro_lefs {
+  read_lef $macro_lef
+}
+
+suppress_message STA 1212
+
+# layout and constraints
+read_def $build/final/$level.def
+read_spef $build/final/$level.spef
+set clock_tree_built 1
+read_sdc $root/constraints/$level.$mode.sdc
+
+# report
+set report [open $::env(REPORT) w]
+puts $report [format "%s %s setup %.1f tns %.1f hold %.1f" $mode $corner \
+  [worst_slack -max] [total_negative_slack -max] \
+  [worst_slack -min]]
+close $report
+report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT)
+report_checks -path_delay max -group_path_count 3 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 >> $::env(REPORT)
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
