@@ -6,3 +6,14 @@ top_placement_1,stsr_top,detailed placement,-29.3,-271.6,-4.2,0.099,,42904,48942
 top_placement_2,stsr_top,detailed placement,13.4,0.0,-4.4,0.099,,42904,48942,51,top_placement_1.rst
 top_placement_3,stsr_top,detailed placement,-21.9,-105.2,-4.3,0.100,,52946,55718,50,top_placement_3.rst
 top_placement_4,stsr_top,detailed placement,2.2,0.0,2.9,0.099,,52735,54901,50,top_placement_3.rst
+tile_route_1,stsr_tile,GDS (extracted),26.2,0.0,9.7,0,0,1361,9203,62,tile_route_1.rst
+top_route_1,stsr_top,repair after tree,-52.8,-926.1,-7.0,,,51851,44421,49,top_route_1.rst
+top_route_2,stsr_top,repair after tree,-46.2,-763.4,-11.0,,,52121,47482,49,top_route_1.rst
+top_route_3,stsr_top,GDS (extracted),0.0,0.0,-29.4,10,0,52105,46636,49,top_route_2.rst
+top_route_4,stsr_top,GDS (extracted),17.1,0.0,10.2,3,0,52023,46602,49,top_route_2.rst
+top_route_5,stsr_top,GDS (extracted),7.8,0.0,9.0,7,0,52036,46453,49,top_route_2.rst
+top_route_6,stsr_top,GDS (extracted),-11.4,-11.4,8.9,4,0,52044,46513,49,top_route_3.rst
+top_route_7,stsr_top,timing ECO (stopped),12.3,0.0,-61.4,,0,,,49,top_route_3.rst
+top_route_8,stsr_top,GDS (extracted),-1.1,-1.1,8.0,4,0,52131,47802,49,top_route_3.rst
+top_route_9,stsr_top,GDS (extracted),-2.0,-2.0,8.1,3,0,52109,47650,49,top_route_3.rst
+top_route_10,stsr_top,GDS (extracted),21.0,0.0,8.9,6,0,52058,47031,49,top_route_3.rst

@@ -8,10 +8,7 @@ larger than the plain ones and the repair still to come, a square of
 so the tile is that size and not the 72 um that the plan expected.
 
 The first floorplan at that size, on the twelve-tile netlist with 171
-signal ports, stopped while placing the pins::
-
-    [WARNING PPL-0110] Constraint has 171 pins, but only 160 available slots.
-    [ERROR PPL-0111] 1 constraint(s) does not have available slots for the pins.
+signal ports, stopped while placing the pins (excerpt 1 in ``tools/logs/tile_placement_1.txt``).
 
 Every port must stand on the north edge, and at a spacing of 0.288 um (six
 M5 tracks) that edge holds only 160. We set the spacing to 0.24 um (five
