@@ -187,7 +187,7 @@ top: top-gds top-timing doc/stsr_top.png
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
 # later steps still run. Logs go to build/ci.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-signoff-top ci-signoff-tile ci-tile-flow ci-top-flow ci-flow-refuses ci-equiv ci-early ci-floorplan
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci $(CI_STEPS) ci-early-tile ci-early-top
