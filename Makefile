@@ -184,6 +184,27 @@ top-gds: $(TOP)/final/stsr_top.gds
 top-timing: $(call final_timing,$(TOP))
 top: top-gds top-timing doc/stsr_top.png
 
+# Hand-off views of the routed top: abstract and timing models at SS and FF,
+# each corner in a session of its own, then the files that chip integration
+# takes, gathered in one folder.
+TOP_VIEWS := $(TOP)/views/stsr_top.lef $(TOP)/views/stsr_top_ss.lib $(TOP)/views/stsr_top_ff.lib
+
+$(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
+	$(call layout,stsr_top,views,$(TOP)/12_final.odb,$@,CORNERS=$(call view_corner,$*))
+
+$(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)
+
+HANDOFF := $(TOP)/handoff
+handoff: top-gds top-views check-vt
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final/stsr_top.gds $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TOP_VIEWS) $(HANDOFF)/
+	cp constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc constraints/stsr_top.pins.tcl $(HANDOFF)/
+	cp $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
+
+
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
 # later steps still run. Logs go to build/ci.

@@ -17,3 +17,6 @@ top_route_7,stsr_top,timing ECO (stopped),12.3,0.0,-61.4,,0,,,49,top_route_3.rst
 top_route_8,stsr_top,GDS (extracted),-1.1,-1.1,8.0,4,0,52131,47802,49,top_route_3.rst
 top_route_9,stsr_top,GDS (extracted),-2.0,-2.0,8.1,3,0,52109,47650,49,top_route_3.rst
 top_route_10,stsr_top,GDS (extracted),21.0,0.0,8.9,6,0,52058,47031,49,top_route_3.rst
+signoff_tile_1,stsr_tile,sign-off (gate simulation failed),27.3,0.0,9.7,0,0,1348,9203,61.7,signoff_1.rst
+signoff_tile_2,stsr_tile,sign-off PASS,27.3,0.0,9.7,0,0,1348,9203,61.7,signoff_1.rst
+signoff_top_1,stsr_top,sign-off (ir failed),21.8,0.0,8.5,6,0,52058,47031,49.2,signoff_1.rst
