@@ -48,8 +48,19 @@ gradient and steering units are placed, 16 to 23 mV. A drop this even
 points at the upper grid rather than at any one strap. M7 carries each rail
 at a 21.6 um pitch and M8 and M9 at 43.2 um, so each covers only 2.5 to
 3.7 % of its layer, for 136 mW at the top (115 mW of it in the tiles and
-SRAMs). The next grid doubles the M7, M8 and M9 straps. It stays listed
-in ``signoff/pending`` until then.
+SRAMs). It stays listed in ``signoff/pending``.
+
+A first trial of a denser grid (M7 straps every 10.8 um, M8 and M9 every
+21.6 um, in a scratch copy, not committed) placed and routed, but lost
+24 ps of setup (the flow's own timing read -3.1 ps at SS against +21.0 ps),
+and the bump script refused its M9 straps because 21 VDD and 22 VSS straps
+do not pair across the die. Its drop was therefore not measured. The next
+grid needs strap offsets that pair across the core width, and a timing ECO
+after it.
+
+The fault entry was then run alone and passed: the short merger fails the
+workload run (``group 3 of patch 0 took 34 cycles from its last window
+read ..., over 28``).
 
 =====================  ==================  ==================
 figure                 stsr_tile           stsr_top
