@@ -78,3 +78,8 @@ static IR drop         0.21 % (of 1 %)     4.12 % (of 2 %)
 Not run in this pass: the top's hand-off views were written afterwards
 from the same database, and the Vt give-back stage was not needed, since
 both levels already hold the mix (RVT 69.4 % and 61.6 %, SLVT 0 and 9.9 %).
+
+The top was synthesized again from the RTL at the freeze, whose only change
+since the signed-off layout was the gating of assertions, and the netlist
+came out byte for byte the same; a rebuild of the tile gave the same final
+DEF. The sign-off figures above therefore stand for that RTL.
