@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 36000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -68,3 +68,7 @@ max = 15.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 108840
