@@ -13,7 +13,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-global-place tile-stitch tile-place tile-views tile-check tile-check-refuses
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-global-place tile-stitch tile-place tile-views tile-views-update tile-check tile-check-refuses
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-check
 .PHONY: FORCE
 
@@ -73,6 +73,15 @@ $(TILE)/views/stsr_tile_%.lib: $(call stamp,$(TILE)/12_final.odb $(TILE)/final/s
 
 $(TILE)/views/stsr_tile.lef: $(TILE)/views/stsr_tile_ss.lib
 
+# The top is built against committed copies of these views, so it needs no
+# routed tile. After a tile change, tile-views-update copies the new views
+# over them for the next commit. Every full sign-off of the tile compares
+# the copies with the views just built.
+COMMITTED_TILE_VIEWS := $(patsubst $(TILE)/views/%,views/stsr_tile/%,$(TILE_VIEWS))
+
+tile-views-update: $(TILE_VIEWS)
+	cp $(TILE_VIEWS) views/stsr_tile/
+
 tile-synth: $(TILE)/synth/stsr_tile.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-pdn: $(TILE)/2_pdn.odb
@@ -93,10 +102,10 @@ tile-check-refuses: $(TILE)/6_place.def
 # top
 TOP_RTL ?= $(call design_files,design.json)
 
-$(TOP)/synth/stsr_top.v: $(call stamp,$(TOP_RTL) constraints/stsr_top.func.sdc tools/synth.tcl $(TILE_VIEWS))
-	$(call synthesize,stsr_top,$(TOP)/synth,$(TOP_RTL),constraints/stsr_top.func.sdc,stsr_tile,$(TILE)/views/stsr_tile_ss.lib $(SRAM_LIB),$(TILE)/views/stsr_tile.lef $(SRAM_LEF))
+$(TOP)/synth/stsr_top.v: $(call stamp,$(TOP_RTL) constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
+	$(call synthesize,stsr_top,$(TOP)/synth,$(TOP_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
 
-$(TOP)/1_floorplan.odb: $(call stamp,$(TILE_VIEWS))
+$(TOP)/1_floorplan.odb: $(call stamp,$(COMMITTED_TILE_VIEWS))
 
 top-synth: $(TOP)/synth/stsr_top.v
 top-floorplan: $(TOP)/1_floorplan.odb
@@ -162,7 +171,7 @@ final_timing = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/reports
 
 # $(3) GDS of blocks, $(4) their LEF
 $(eval $(call routing,stsr_tile,$(TILE)))
-$(eval $(call routing,stsr_top,$(TOP),$(TILE)/final/stsr_tile.gds,$(SRAM_LEF) $(TILE)/views/stsr_tile.lef))
+$(eval $(call routing,stsr_top,$(TOP),$(TILE)/final/stsr_tile.gds,$(SRAM_LEF) views/stsr_tile/stsr_tile.lef))
 
 tile-cts: $(TILE)/7_cts.odb
 tile-repair: $(TILE)/8_repair.odb
@@ -207,11 +216,15 @@ handoff: top-gds top-views check-vt
 
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
-# later steps still run. Logs go to build/ci.
+# later steps still run. Logs go to build/ci. The tile goes through placement,
+# and the top is synthesized and placed against the committed tile views, so
+# no step needs a routed tile. The layout steps come first, since the
+# testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-signoff-top ci-signoff-tile ci-tile-flow ci-top-flow ci-flow-refuses ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
+  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci $(CI_STEPS) ci-early-tile ci-early-top
+.PHONY: ci $(CI_STEPS) ci-early
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -292,6 +305,10 @@ $(TILE)/6_place_netlist.v: $(call stamp,$(TILE)/6_place.odb flow/write_netlist.t
 ci-equiv: $(TILE)/6_place_netlist.v
 	$(call equivalence,stsr_tile,$(TILE)/equiv,$(TILE_RTL),$<,$(TILE)/synth/stages,$(call design_clocks,designs/stsr_tile.json),scan_out,$(SLOW_LIBS))
 
+# Early sign-off on the placed DEF of each level. A run on the top's
+# synthesized netlist takes half as long, but its flops are not scan flops
+# yet, so it leaves the shift paths (16,500 of 40,560 endpoints) and the
+# scan exceptions unjudged.
 ci-early: ci-early-tile ci-early-top
 
 ci-early-tile: $(TILE)/6_place.def

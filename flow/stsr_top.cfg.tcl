@@ -1,9 +1,9 @@
 # stsr_top layout settings (um)
 
 # libraries
-# The tiles come as the placed tile's abstract and timing views.
+# The tiles come as the committed abstract and timing views of the routed tile.
 set layout_vts {RVT LVT SLVT}
-set tile_views [file join [file dirname $build] stsr_tile views]
+set tile_views [file join $root views stsr_tile]
 set macro_libs [list \
   slow [list $platform/lib/NLDM/fakeram_256x128.lib $tile_views/stsr_tile_ss.lib] \
   typical [list $platform/lib/NLDM/fakeram_256x128.lib $tile_views/stsr_tile_tt.lib] \

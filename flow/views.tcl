@@ -8,7 +8,27 @@ file mkdir $views
 set corner [lindex $corners 0]
 set tag [string tolower [dict get $corner_tags $corner]]
 read_spef $::env(BUILD_DIR)/final/$level.spef
+
+# header line
+# The tile's views are committed and compared with each new build, so the
+# writer's own first comment, which carries its version, is replaced by a
+# fixed line.
+set target [dict get {stsr_tile tile-views stsr_top top-views} $level]
+set header "Generated from the routed $level by flow/views.tcl (make $target)"
+proc put_header {path comment} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub {^(#|/\*)[^\n]*\n} $text {} text
+  set file [open $path w]
+  puts $file $comment
+  puts -nonewline $file $text
+  close $file
+}
+
 write_timing_model -corner $corner -library_name ${level}_$tag -cell_name $level $views/${level}_$tag.lib
+put_header $views/${level}_$tag.lib "/* $header */"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  put_header $views/$level.lef "# $header"
 }

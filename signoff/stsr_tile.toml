@@ -18,6 +18,16 @@ sdc = ["constraints/stsr_tile.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The top is built against committed copies of the tile's views, which must
+# equal the views of this layout.
+[[rebuilt]]
+committed = "views/stsr_tile/stsr_tile.lef"
+built = "build/stsr_tile/views/stsr_tile.lef"
+
+[[rebuilt]]
+committed = "views/stsr_tile/stsr_tile_*.lib"
+built = "build/stsr_tile/views/stsr_tile_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
