@@ -325,7 +325,7 @@ ci-floorplan: tile-check tile-check-refuses top-check
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
-.PHONY: signoff-own $(OWN_CHECKS) bumps check-scan-tile check-scan-top
+.PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
 comma := ,
@@ -473,6 +473,18 @@ check-clocks-refuses:
 # sign-off configuration
 bumps:
 	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(BUILD)/bumps/sources.toml
+
+# Static drop of one rail of the top, split by grid layer and via stage:
+# the rail as it stands and with each stage made ideal in turn. It takes the
+# power of each instance from the last full sign-off of both levels.
+IR_NET ?= VDD
+
+ir-split:
+	python3 scripts/ir_split.py --layout $(call final,stsr_top,def) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef \
+	  --net $(IR_NET) --sources signoff/stsr_top.toml --power $(BUILD)/signoff/stsr_top/power/instances.tsv \
+	  --block stsr_tile=$(BUILD)/signoff/stsr_tile/report.json --extra fakeram_256x128=2.5 \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(BUILD)/ir_split/$(IR_NET) --jobs $(THREADS)
 
 bumps-refuses:
 	@mkdir -p $(BUILD)/bumps

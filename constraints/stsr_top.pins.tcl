@@ -1,5 +1,6 @@
 # stsr_top pins: the patch and pixel buses on the north edge in a fixed order,
-# all other ports on the west edge (x in um from the west edge of the die)
+# the tiles' scan ports on the south edge by their tile columns, all other
+# ports on the west edge (x in um from the west edge of the die)
 
 # north order, west to east
 set patch_pins {pw_valid pw_ready pw_frame[0] pw_frame[1] pw_bank}
@@ -33,11 +34,35 @@ foreach pin $pixel_pins {
   set x [expr {$x + $north_pitch}]
 }
 
+# south placement
+# The scan ports of the tiles' chains stand in the channel west of their
+# tile column, so that each reaches its tile within the functional-mode port
+# budget without crossing the die. Chain k runs through tile k, and tiles k
+# and k + 8 share column k.
+set column_pitch [expr {$tile_side + $tile_channel_x}]
+set tile_chains [expr {2 * $tile_columns}]
+set south_pitch 0.864
+for {set column 0} {$column < $tile_columns} {incr column} {
+  set channel_middle [expr {$tile_x0 + $column * $column_pitch - $tile_channel_x / 2.0}]
+  set x [expr {0.048 * round(($channel_middle - 1.5 * $south_pitch) / 0.048)}]
+  foreach chain [list $column [expr {$column + $tile_columns}]] {
+    foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
+      set x [expr {$x + $south_pitch}]
+    }
+  }
+}
+
 # west edge
 set west_pins {clk rst_n clk_reg rst_reg_n reg_req reg_ack reg_write scan_en test_mode}
-foreach bus {reg_addr* reg_wdata* reg_rdata* scan_in* scan_out*} {
+foreach bus {reg_addr* reg_wdata* reg_rdata*} {
   foreach port [get_ports $bus] {
     lappend west_pins [get_name $port]
+  }
+}
+foreach bus {scan_in scan_out} {
+  for {set chain $tile_chains} {$chain < [llength [get_ports $bus*]]} {incr chain} {
+    lappend west_pins "$bus\[$chain\]"
   }
 }
 set_io_pin_constraint -region left:* -pin_names $west_pins

@@ -84,8 +84,27 @@ Signals use M1 to M7. M8 and M9 carry only power, and the block is fed
 through bumps at the supply pins of its M9 mesh. The chip routes nothing
 over the block.
 
+The IR analysis assumes this bump pattern over the block, and the chip's
+bump plan must match it:
+
+=====================  ==========================================================
+item                   value
+=====================  ==========================================================
+bumps                  99, each 16 um across, on the block's M9 straps
+columns                11, 43.2 um apart, centred on the die (x = 17.28 to 449.28 um)
+rows                   9, 25 um apart, centred on the die (y = 16.64 to 216.64 um)
+rails                  VDD and VSS alternating along rows and columns, VDD at the
+                       south-west corner (50 VDD, 49 VSS)
+current per bump       about 3.9 mA (VDD) and 4.0 mA (VSS) on average, for 136 mW
+                       at 0.7 V
+=====================  ==========================================================
+
+Each bump lands on every M9 strap of its own rail that lies wholly under it.
+The M9 and M8 straps are 2 um wide, with a strap of each rail every 10.8 um,
+so any bump position on the pattern covers at least one strap of its rail.
+
 The static IR budget is 3% per rail, counted from the bumps, and it is
-split as 2% in the top's grid and 1% inside a tile. Drop in the package
+split as 2.5% in the top's grid and 0.5% inside a tile. Drop in the package
 and bumps is the chip's own. For the drop and the power figures, sign-off
 adds 2.5 mW to what each SRAM's Liberty gives (about 3.0 mW), so the grid
 near the SRAMs is sized for about 5.5 mW an SRAM. The SRAM Liberty is

@@ -7,7 +7,8 @@ compensator writes patches of three aligned frames into the block through
 the patch write port, and the output formatter takes the doubled luma from
 the pixel out port, four pixels a beat. Both sit on the north edge and
 abut the block. The register port, the clocks, the resets and the scan
-ports are on the west edge.
+controls are on the west edge. The scan ports of the tiles' chains stand
+on the south edge, each pair in the channel west of its tile column.
 
 How the engine computes its pixels, and the numbers behind its schedule,
 are in the *STSR up-converter specification*, and section names in italics
@@ -23,36 +24,39 @@ arrival at the block's registers. The minimum delay outside is 0 for every
 port, so an input may change right after an edge and an output changes no
 earlier than the edge.
 
-==============  =====  =====  ==========================  ======  ===========
-port            dir    width  clock                       edge    budget
-==============  =====  =====  ==========================  ======  ===========
-``pw_valid``    in     1      ``clk``                     north   400 ps
-``pw_ready``    out    1      ``clk``                     north   400 ps
-``pw_addr``     in     8      ``clk``                     north   400 ps
-``pw_frame``    in     2      ``clk``                     north   400 ps
-``pw_bank``     in     1      ``clk``                     north   400 ps
-``pw_data``     in     128    ``clk``                     north   400 ps
-``px_valid``    out    1      ``clk``                     north   470 ps
-``px_ready``    in     1      ``clk``                     north   470 ps
-``px_data``     out    40     ``clk``                     north   470 ps
-``px_line``     out    1      ``clk``                     north   470 ps
-``px_frame``    out    1      ``clk``                     north   470 ps
-``reg_req``     in     1      ``clk_reg``                 west    4.5 ns
-``reg_ack``     out    1      ``clk_reg``                 west    4.5 ns
-``reg_write``   in     1      ``clk_reg``                 west    4.5 ns
-``reg_addr``    in     8      ``clk_reg``                 west    4.5 ns
-``reg_wdata``   in     32     ``clk_reg``                 west    4.5 ns
-``reg_rdata``   out    32     ``clk_reg``                 west    4.5 ns
-``clk``         in     1                                  west
-``clk_reg``     in     1                                  west
-``rst_n``       in     1      asynchronous                west
-``rst_reg_n``   in     1      asynchronous                west
-``test_mode``   in     1      static                      west
-``scan_en``     in     1      ``clk`` and ``clk_reg``     west    4.5 ns
-``scan_in``     in     20     chains 0-18 ``clk``,        west    4.5 ns
-                              chain 19 ``clk_reg``
-``scan_out``    out    20     as ``scan_in``              west    4.5 ns
-==============  =====  =====  ==========================  ======  ===========
+====================  =====  =====  ==========================  ======  ===========
+port                  dir    width  clock                       edge    budget
+====================  =====  =====  ==========================  ======  ===========
+``pw_valid``          in     1      ``clk``                     north   400 ps
+``pw_ready``          out    1      ``clk``                     north   400 ps
+``pw_addr``           in     8      ``clk``                     north   400 ps
+``pw_frame``          in     2      ``clk``                     north   400 ps
+``pw_bank``           in     1      ``clk``                     north   400 ps
+``pw_data``           in     128    ``clk``                     north   400 ps
+``px_valid``          out    1      ``clk``                     north   470 ps
+``px_ready``          in     1      ``clk``                     north   470 ps
+``px_data``           out    40     ``clk``                     north   470 ps
+``px_line``           out    1      ``clk``                     north   470 ps
+``px_frame``          out    1      ``clk``                     north   470 ps
+``reg_req``           in     1      ``clk_reg``                 west    4.5 ns
+``reg_ack``           out    1      ``clk_reg``                 west    4.5 ns
+``reg_write``         in     1      ``clk_reg``                 west    4.5 ns
+``reg_addr``          in     8      ``clk_reg``                 west    4.5 ns
+``reg_wdata``         in     32     ``clk_reg``                 west    4.5 ns
+``reg_rdata``         out    32     ``clk_reg``                 west    4.5 ns
+``clk``               in     1                                  west
+``clk_reg``           in     1                                  west
+``rst_n``             in     1      asynchronous                west
+``rst_reg_n``         in     1      asynchronous                west
+``test_mode``         in     1      static                      west
+``scan_en``           in     1      ``clk`` and ``clk_reg``     west    4.5 ns
+``scan_in[15:0]``     in     16     ``clk``                     south   4.5 ns
+``scan_in[18:16]``    in     3      ``clk``                     west    4.5 ns
+``scan_in[19]``       in     1      ``clk_reg``                 west    4.5 ns
+``scan_out[15:0]``    out    16     ``clk``                     south   4.5 ns
+``scan_out[18:16]``   out    3      ``clk``                     west    4.5 ns
+``scan_out[19]``      out    1      ``clk_reg``                 west    4.5 ns
+====================  =====  =====  ==========================  ======  ===========
 
 The scan budgets apply in shift mode. In functional mode ``scan_en`` and
 ``test_mode`` are held low, ``scan_in`` is ignored and ``scan_out`` may

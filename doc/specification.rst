@@ -539,3 +539,30 @@ steering registers are gated off while they hold no work, and every entry
 of the record queue, every slot of the merger, each snapshot and the write
 register is clocked through a gate that opens only when it loads, in place
 of a hold multiplexer.
+
+Implementation budgets
+----------------------
+
+Size
+~~~~
+
+The first estimate of the block was about 306,000 placed cells, with about
+24,000 in a tile. The first routed layouts show what the function needs:
+a tile holds 9,203 cells (8,452 from synthesis, the rest scan, clock tree
+and repair buffers), and the top's own logic 47,031 (39,132 from
+synthesis), both without taps and fill. The planned size is therefore
+about 9,200 cells a tile and about 47,000 at the top, which is about
+194,000 for 16 tiles. No logic is added to reach the first estimate. The
+tile's cell limit of 18,400 is twice its planned size.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each rail may drop 3% of the 0.7 V supply (21 mV) from the bumps to any
+cell. The drop inside a tile is counted from the tile's own supply pins
+and adds to the top's drop at those pins. The first routed tile dropped
+0.21% (1.5 mV at 5.1 mW), so the
+tile's share is 0.5%, more than twice that, which leaves room for a later
+change of the tile. The top keeps the remaining 2.5% (17.5 mV) from the
+bumps through M9 to M5, where it carries 136 mW of which the tiles draw
+82 mW.

@@ -60,8 +60,6 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
 set cts_detached_masters {}
 set cts_detached_pin clk
-set cts_delayed_pins {}
-set cts_delay_buffer BUFx4_ASAP7_75t_R
 
 # repair after the tree
 # reset inputs whose hold the functional constraints leave to shift mode

@@ -47,7 +47,10 @@ set sram_pair_x {2 21.6 1 79.92 0 138.24}
 # power grid
 # Horizontal M6 straps cross the tiles' M5 straps and join them. M5 straps
 # feed the rails and the SRAMs' M4 pins outside the tiles, and M7 takes M6 up
-# to the M8 and M9 mesh.
+# to the M8 and M9 mesh. M8 and M9 carry no signals, so their straps are as
+# wide as the kit allows (2 um) and a pair every 10.8 um. That puts an M8
+# strap of each rail on every M7 strap every 10.8 um, where M7 alone carried
+# the current 43.2 um before, and keeps M7 at its old density for routing.
 set grid_pin_layers M9
 set rail_width 0.018
 # layer, width, spacing, pitch, offset
@@ -55,8 +58,8 @@ set grid_straps {
   M5 0.12 0.072 10.8 2.0
   M6 0.288 0.096 5.4 1.0
   M7 0.544 0.32 21.6 4.0
-  M8 1.6 1.6 43.2 8.0
-  M9 1.6 1.6 43.2 8.0
+  M8 2.0 3.4 10.8 1.7
+  M9 2.0 3.4 10.8 1.7
 }
 # lower and upper layer, cut pitch
 set grid_connects {
@@ -110,14 +113,6 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_detached_masters {fakeram_256x128}
 set cts_detached_pin clk
-
-# The scan inputs of tiles 6 and 7, at the east end of the north row, cross
-# the whole die from the west edge within the 470 ps port budget and have
-# about 10 ps to spare at SS. One buffer at each of their clock pins clocks
-# them about 20 ps later, which their outputs (60 ps of setup and 30 ps of
-# hold to spare) can afford.
-set cts_delayed_pins {{tiles\[6\].u_tile/clk} {tiles\[7\].u_tile/clk}}
-set cts_delay_buffer BUFx4_ASAP7_75t_R
 
 # repair after the tree
 # The functional constraints leave the hold of the reset inputs to shift

@@ -20,3 +20,4 @@ top_route_10,stsr_top,GDS (extracted),21.0,0.0,8.9,6,0,52058,47031,49,top_route_
 signoff_tile_1,stsr_tile,sign-off (gate simulation failed),27.3,0.0,9.7,0,0,1348,9203,61.7,signoff_1.rst
 signoff_tile_2,stsr_tile,sign-off PASS,27.3,0.0,9.7,0,0,1348,9203,61.7,signoff_1.rst
 signoff_top_1,stsr_top,sign-off (ir failed),21.8,0.0,8.5,6,0,52058,47031,49.2,signoff_1.rst
+top_route_11,stsr_top,GDS (extracted),30.1,0.0,9.2,5,0,52088,46803,49,top_grid_1.rst

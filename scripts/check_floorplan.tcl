@@ -141,6 +141,8 @@ foreach bterm [$block getBTerms] {
   set expected west
   if {$level eq "stsr_tile" || [regexp {^(pw|px)_} $name]} {
     set expected north
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain < 16} {
+    set expected south
   }
   if {$side ne $expected} {
     lappend wrong_side "$name ($side)"
