@@ -203,11 +203,126 @@ $(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_
 
 $(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
 
-.PHONY: top-views handoff
+.PHONY: top-views handoff pin-order check-pin-order check-pin-order-refuses
+.PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
 HANDOFF := $(TOP)/handoff
-handoff: top-gds top-views check-vt
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+
+# pin-order file
+# One line a pin of the final DEF, in order along each edge. The check runs
+# the pin constraint on the routed database with the pin commands only
+# recording what they are asked, and holds the file to those edges and that
+# order.
+PIN_ORDER := $(HANDOFF)/stsr_top.pin_order.txt
+PIN_RULES := $(HANDOFF_CHECKS)/pin_rules.txt
+
+$(PIN_ORDER): $(call stamp,$(TOP)/final/stsr_top.def scripts/pin_order.py)
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py write --def $(TOP)/final/stsr_top.def -o $@
+
+pin-order: $(PIN_ORDER)
+
+pin_rules = rm -f $(PIN_RULES) && \
+  RULES=$(PIN_RULES) $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) \
+  > $(HANDOFF_CHECKS)/pin_rules.log 2>&1 || (tail -5 $(HANDOFF_CHECKS)/pin_rules.log; false)
+
+check-pin-order: $(PIN_ORDER)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(pin_rules)
+	python3 scripts/pin_order.py check --order $(PIN_ORDER) --rules $(PIN_RULES) > $(HANDOFF_CHECKS)/pin_order.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/pin_order.log; test $$status -eq 0
+
+# The check must refuse two north pins swapped, a missing DEF and a line
+# that it cannot read.
+check-pin-order-refuses:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(pin_rules)
+	python3 scripts/pin_order.py write --def tests/cases/handoff/stsr_top_swapped.def -o $(HANDOFF_CHECKS)/swapped.pin_order.txt
+	! python3 scripts/pin_order.py check --order $(HANDOFF_CHECKS)/swapped.pin_order.txt --rules $(PIN_RULES) \
+	  > $(HANDOFF_CHECKS)/refuses.log 2>&1
+	grep -q "^pin order: north edge out of order: pw_data\[1\] stands at position [0-9]*, where the constraint puts pw_data\[0\]" \
+	  $(HANDOFF_CHECKS)/refuses.log
+	! python3 scripts/pin_order.py write --def $(HANDOFF_CHECKS)/missing.def -o $(HANDOFF_CHECKS)/missing.pin_order.txt \
+	  2> $(HANDOFF_CHECKS)/missing.log
+	grep -q "cannot run: .* no such file" $(HANDOFF_CHECKS)/missing.log
+	! python3 scripts/pin_order.py check --order tests/cases/handoff/unparsed.pin_order.txt --rules $(PIN_RULES) \
+	  2> $(HANDOFF_CHECKS)/unparsed.log
+	grep -q "line not understood" $(HANDOFF_CHECKS)/unparsed.log
+
+# trials of the hand-off views
+# What chip integration will first do with them: place and route the
+# abstract in a larger die, time the models against flat timing at the same
+# corner, and compare the abstract with the GDS. The views are remade first
+# if the final database has changed, and a missing layout file fails.
+TRIALS := $(BUILD)/handoff_trials
+
+handoff-trials: trial-place trial-timing check-abstract
+
+trial-place: $(TOP_VIEWS)
+	@mkdir -p $(TRIALS)/place
+	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef --register DFFHQNx1_ASAP7_75t_R -o $(TRIALS)/place/wrapper.v
+	BLOCK_LEF=$(TOP)/views/stsr_top.lef WRAPPER=$(TRIALS)/place/wrapper.v REPORT=$(TRIALS)/place/place_trial.rpt \
+	  $(call layout_script,stsr_top,scripts/handoff_place_trial.tcl,) > $(TRIALS)/place/place_trial.log 2>&1; \
+	  status=$$?; grep -h "^place trial\|^PLACE TRIAL" $(TRIALS)/place/place_trial.log; test $$status -eq 0
+
+# A pin moved onto the metal of its neighbour must short in the routing.
+trial-place-refuses:
+	@mkdir -p $(TRIALS)/place_refuses
+	python3 scripts/handoff_wrapper.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --register DFFHQNx1_ASAP7_75t_R \
+	  -o $(TRIALS)/place_refuses/wrapper.v
+	! BLOCK_LEF=tests/cases/handoff/stsr_top_moved_pin.lef WRAPPER=$(TRIALS)/place_refuses/wrapper.v \
+	  REPORT=$(TRIALS)/place_refuses/place_trial.rpt $(call layout_script,stsr_top,scripts/handoff_place_trial.tcl,) \
+	  > $(TRIALS)/place_refuses/place_trial.log 2>&1
+	grep -q "^place trial: [1-9][0-9]* routing violations" $(TRIALS)/place_refuses/place_trial.log
+
+# $(1) view, $(2) corner, $(3) more environment
+port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) \
+  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
+  > $(TRIALS)/timing/$(1)_$(2).log 2>&1 || (grep -h "^port timing" $(TRIALS)/timing/$(1)_$(2).log; false)
+
+trial-timing: $(TOP_VIEWS)
+	@mkdir -p $(TRIALS)/timing
+	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
+	@failed=0; \
+	for pair in ss:slow ff:fast; do \
+	  tag=$${pair%%:*}; corner=$${pair##*:}; \
+	  rm -f $(TRIALS)/timing/model_$$corner.txt $(TRIALS)/timing/flat_$$corner.txt; \
+	  ($(call port_timing,model,$$corner,MODEL_LIB=$(TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
+	  ($(call port_timing,flat,$$corner,$(FLAT_INPUTS))); \
+	  python3 scripts/port_timing_compare.py --model $(TRIALS)/timing/model_$$corner.txt --flat $(TRIALS)/timing/flat_$$corner.txt \
+	    --corner $$tag -o $(TRIALS)/timing/compare_$$tag.txt || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# The comparison must refuse a model with both traps of model writing in it:
+# the input driver counted into every arc, and the slow clock-to-output in
+# the fast view.
+trial-timing-refuses:
+	@mkdir -p $(TRIALS)/timing
+	! python3 scripts/port_timing_compare.py --model tests/cases/handoff/trap_model.txt --flat tests/cases/handoff/trap_flat.txt \
+	  --corner ff -o $(TRIALS)/timing/refuses.txt > $(TRIALS)/timing/refuses.log 2>&1
+	grep -q "pw_data\[0\] clk hold differs by -22.9 ps, optimistic" $(TRIALS)/timing/refuses.log
+	grep -q "px_valid clk out_min differs by 239.6 ps, optimistic" $(TRIALS)/timing/refuses.log
+
+check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
+	@mkdir -p $(TRIALS)/abstract
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(TOP)/views/stsr_top.lef --gds $(TOP)/final/stsr_top.gds \
+	  > $(TRIALS)/abstract/check.log 2>&1; status=$$?; cat $(TRIALS)/abstract/check.log; test $$status -eq 0
+
+# The abstract with pw_valid moved onto the metal of pw_ready, and a missing
+# one, must be refused.
+check-abstract-refuses: $(TOP)/final/stsr_top.gds
+	@mkdir -p $(TRIALS)/abstract
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --gds $(TOP)/final/stsr_top.gds \
+	  > $(TRIALS)/abstract/refuses.log 2>&1
+	grep -q "^abstract:   pw_valid M5 .* lies on metal of pw_ready" $(TRIALS)/abstract/refuses.log
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef $(TRIALS)/abstract/missing.lef --gds $(TOP)/final/stsr_top.gds \
+	  > $(TRIALS)/abstract/missing.log 2>&1
+	grep -q "cannot run" $(TRIALS)/abstract/missing.log
+
+handoff: top-gds top-views check-vt check-pin-order
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/final/stsr_top.gds $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TOP_VIEWS) $(HANDOFF)/
 	cp constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc constraints/stsr_top.pins.tcl $(HANDOFF)/

@@ -57,6 +57,26 @@ def main():
     top = layout.top_cell()
     print(f"{top.name}: {layout.cells()} cells from {args.def_file}")
 
+    # pin metal
+    # The reader draws a pin only on the pin datatype. A pin without a wire,
+    # such as an unread input, would then have no metal for the chip's router
+    # to reach, so every pin shape is drawn on its metal layer too.
+    targets = {}
+    for line in options.lefdef_config.layer_map.to_string().splitlines():
+        found = re.match(r"^(\w+)(\.PIN)? : (\d+)/(\d+)$", line.strip())
+        if found:
+            targets.setdefault(found.group(1), {})["pin" if found.group(2) else "metal"] = (int(found.group(3)), int(found.group(4)))
+    for layer, target in targets.items():
+        if "pin" not in target or "metal" not in target:
+            continue
+        pins = layout.find_layer(*target["pin"])
+        if pins is None:
+            continue
+        metal = layout.layer(*target["metal"])
+        for shape in top.shapes(pins).each():
+            if not shape.is_text():
+                top.shapes(metal).insert(shape)
+
     # cell layouts
     # Cells are matched by name down the hierarchy, so a block's own copy of
     # the standard cells fills or reuses the same cells as the platform's.
