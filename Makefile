@@ -120,8 +120,8 @@ top-check: $(TOP)/6_place.def
 
 # stages after placement
 # $(1) level, $(2) its build folder
-.PHONY: tile-cts tile-repair tile-global-route tile-route tile-eco tile-final tile-gds tile-timing tile
-.PHONY: top-cts top-repair top-global-route top-route top-eco top-final top-gds top-timing top
+.PHONY: tile-cts tile-repair tile-global-route tile-route tile-eco tile-vt tile-final tile-gds tile-timing tile
+.PHONY: top-cts top-repair top-global-route top-route top-eco top-vt top-final top-gds top-timing top
 
 define routing
 $(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb flow/cts.tcl flow/$(1).cfg.tcl)
@@ -139,8 +139,15 @@ $(2)/10_detail_route.odb: $$(call stamp,$(2)/9_global_route.odb flow/detail_rout
 $(2)/11_eco.odb: $$(call stamp,$(2)/10_detail_route.odb flow/eco.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),eco,$(2)/10_detail_route.odb,$$@)
 
-$(2)/12_final.odb: $$(call stamp,$(2)/11_eco.odb flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
-	$$(call layout,$(1),finish,$(2)/11_eco.odb,$$@)
+# Vt recovery gives cells back to RVT where the slack allows, and writes
+# its input's netlist for the Vt report.
+$(2)/11_vt.odb: $$(call stamp,$(2)/11_eco.odb flow/vt_recovery.tcl flow/reports.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call layout,$(1),vt_recovery,$(2)/11_eco.odb,$$@)
+
+$(2)/11_vt_input.v: $(2)/11_vt.odb
+
+$(2)/12_final.odb: $$(call stamp,$(2)/11_vt.odb flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+	$$(call layout,$(1),finish,$(2)/11_vt.odb,$$@)
 
 $(2)/final/$(1).def $(2)/final/$(1).spef: $(2)/12_final.odb
 
@@ -151,7 +158,7 @@ $(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
 	  || (tail -20 $(2)/logs/gds.log; false)
 
 $(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
-	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
+	LEVEL=$(1) BUILD_DIR=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
 	  openroad -exit -no_splash -no_init flow/timing.tcl > $(2)/logs/final_$$*.log 2>&1 \
 	  || (tail -20 $(2)/logs/final_$$*.log; false)
 	@head -1 $$@
@@ -178,6 +185,7 @@ tile-repair: $(TILE)/8_repair.odb
 tile-global-route: $(TILE)/9_global_route.odb
 tile-route: $(TILE)/10_detail_route.odb
 tile-eco: $(TILE)/11_eco.odb
+tile-vt: $(TILE)/11_vt.odb
 tile-final: $(TILE)/12_final.odb
 tile-gds: $(TILE)/final/stsr_tile.gds
 tile-timing: $(call final_timing,$(TILE))
@@ -188,6 +196,7 @@ top-repair: $(TOP)/8_repair.odb
 top-global-route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/10_detail_route.odb
 top-eco: $(TOP)/11_eco.odb
+top-vt: $(TOP)/11_vt.odb
 top-final: $(TOP)/12_final.odb
 top-gds: $(TOP)/final/stsr_top.gds
 top-timing: $(call final_timing,$(TOP))
@@ -438,7 +447,7 @@ ci-floorplan: tile-check tile-check-refuses top-check
 # What the sign-off command does not judge. Each check reads the layout that
 # the stages above left and fails when it is missing, and each has a twin
 # that must refuse a known bad input for the reason that it was given.
-OWN_CHECKS := check-vt check-vt-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
+OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
@@ -463,6 +472,7 @@ signoff-own:
 # Vt mix of the final netlists
 check-vt:
 	python3 scripts/vt_report.py stsr_tile=$(call final,stsr_tile,v) stsr_top=$(call final,stsr_top,v) \
+	  --before stsr_tile=$(TILE)/11_vt_input.v --before stsr_top=$(TOP)/11_vt_input.v \
 	  -o $(BUILD)/vt/stsr_top.vt.rpt
 
 check-vt-refuses:
@@ -472,6 +482,20 @@ check-vt-refuses:
 	grep -q "RVT 30.0 % is under" $(BUILD)/vt/refuses.log
 	! python3 scripts/vt_report.py stsr_tile=$(BUILD)/vt/missing.v 2> $(BUILD)/vt/missing.log
 	grep -q "cannot count" $(BUILD)/vt/missing.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --before stsr_tile=$(BUILD)/vt/missing.v \
+	  2> $(BUILD)/vt/missing_before.log
+	grep -q "missing.v does not exist" $(BUILD)/vt/missing_before.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/unknown_cell.v 2> $(BUILD)/vt/unknown.log
+	grep -q "unknown cell NAND2x9_ASAP7_75t_R" $(BUILD)/vt/unknown.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --platform $(BUILD)/vt/no_platform \
+	  2> $(BUILD)/vt/no_liberty.log
+	grep -q "no Liberty file" $(BUILD)/vt/no_liberty.log
+
+# With no timing between the batches every LVT cell of the tile goes to RVT,
+# and the stage must refuse its result.
+vt-recovery-refuses:
+	! ($(call layout,stsr_tile,vt_recovery,$(TILE)/11_eco.odb,$(TILE)/vt_refuses.odb,SETTINGS=tests/cases/vt/stsr_tile.cfg.tcl))
+	grep -q "^vt recovery: margin broken: func slow setup" $(TILE)/logs/vt_refuses.log
 
 # scan shift simulation
 # SCAN_STAGE=place shifts the placed netlists instead of the final ones.

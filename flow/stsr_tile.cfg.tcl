@@ -92,3 +92,21 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # period, which keeps every register within the sign-off's window around
 # the mean arrival.
 set clock_skew_limits {clk 47}
+
+# Vt recovery
+# Cells go to RVT and then, where that is refused, from SLVT to LVT, while
+# every mode keeps these margins (ps) at both corners, or its own slack
+# where that was less already.
+set vt_passes {RVT LVT}
+set vt_setup_margin 5
+set vt_hold_margin 10
+# Cells with at least vt_candidate_slack of setup slack are tried, in
+# batches of the most slack first, and a failing group of vt_bisect_cells
+# or fewer is refused whole. Both modes are timed after every batch.
+set vt_candidate_slack 10
+set vt_batch_cells 250
+set vt_bisect_cells 4
+set vt_batch_modes {func shift}
+# The top is timed with the tile's port timing, so the cells between these
+# ports and their registers keep their threshold.
+set vt_kept_ports {bc_* lane* rst_n scan_in res_* scan_out}

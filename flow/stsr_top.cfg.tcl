@@ -137,3 +137,16 @@ set eco_hold_margin 5
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Vt recovery
+# As at the tile, with setup kept at the ECO's floor. The scan ports reach
+# the tiles over wires of up to 420 um, which sign-off read 19 ps slower
+# than the flow once their inverters were RVT, so their cells stay.
+set vt_passes {RVT LVT}
+set vt_setup_margin 10
+set vt_hold_margin 10
+set vt_candidate_slack 15
+set vt_batch_cells 1000
+set vt_bisect_cells 8
+set vt_batch_modes {func shift}
+set vt_kept_ports {scan_in* scan_out*}

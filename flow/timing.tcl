@@ -6,7 +6,7 @@ set mode $::env(MODE)
 set flow_dir [file dirname [file normalize [info script]]]
 set root [file dirname $flow_dir]
 set platform $::env(PLATFORM_DIR)
-set build $root/build/$level
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/$level"}]
 source $flow_dir/$level.cfg.tcl
 
 # views of one corner
