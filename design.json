@@ -43,6 +43,7 @@
       "+test=registers +core_period_ns=7.3",
       "+test=frame_size",
       "+test=reset_core",
+      "+test=reset_core +core_period_ns=7.3",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=edges"

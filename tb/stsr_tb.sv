@@ -1694,6 +1694,31 @@ module stsr_tb;
     px_mode = PX_RANDOM;
   endtask
 
+  // core resets at their minimum length in each cycle of a slot, while the
+  // tensor side reads a patch whose first groups have left
+  task automatic slot_sweep();
+    int k;
+    int slot;
+    int target;
+    px_mode = PX_HIGH;
+    for (int position = 0; position < SLOT; position++) begin
+      wait (close_count > close_first_in_epoch && !in_core_reset);
+      k = close_count - 1;
+      slot = close_tensor_slot[k] + LOOKAHEAD + 3;
+      target = slot_start(slot) + position;
+      if (slot >= close_tensor_slot[k] + patch_groups(close_patch[k]) || cycle > target)
+        fail($sformatf("the slot sweep missed cycle %0d of the tensor side of patch %0d", target, close_patch[k]));
+      while (cycle < target)
+        next_cycle();
+      #(period_ns - drive_delay - EDGE_LEAD_NS);
+      assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
+      write_through_core_reset();
+      restart_after_core_reset();
+    end
+    $display("%s: core resets in all %0d cycles of a slot", test_name, SLOT);
+    px_mode = PX_RANDOM;
+  endtask
+
   //--------------------------------------------------------------------------
   // runs
 
@@ -1871,7 +1896,7 @@ module stsr_tb;
 
     // in mid-traffic, just before an edge
     wait (entry_done[0] && out_beat >= 2 * BEATS_PER_GROUP);
-    reset_in_traffic(RESET_CORE, 60.0, 0.0);
+    reset_in_traffic(RESET_CORE, minimum_core_reset() + 20.0, 0.0);
 
     // at its minimum length, at another phase of the clock
     wait ((entry_done[epoch_first_entry] && out_beat >= BEATS_PER_GROUP)
@@ -1881,6 +1906,8 @@ module stsr_tb;
     assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
     write_through_core_reset();
     restart_after_core_reset();
+
+    slot_sweep();
 
     wait_delivered();
     stop_register_traffic();
