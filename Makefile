@@ -212,7 +212,7 @@ $(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_
 
 $(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
 
-.PHONY: top-views handoff pin-order check-pin-order check-pin-order-refuses
+.PHONY: top-views handoff handoff-update pin-order check-pin-order check-pin-order-refuses
 .PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
@@ -336,6 +336,14 @@ handoff: top-gds top-views check-vt check-pin-order
 	cp $(TOP)/final/stsr_top.gds $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TOP_VIEWS) $(HANDOFF)/
 	cp constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc constraints/stsr_top.pins.tcl $(HANDOFF)/
 	cp $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
+
+# The abstract, the two models, the pin-order file and the Vt report are
+# committed under handoff/, and the top's sign-off proves them equal to the
+# ones built here. After a layout change this copies the new ones over them.
+COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt
+
+handoff-update: handoff
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/
 
 
 # continuous integration
@@ -632,15 +640,22 @@ bumps-refuses:
 
 # full sign-off
 # Both levels are rebuilt to GDS first; the top's levels check reads the
-# tile's report, so the tile runs first. A level that fails stops nothing:
-# every result is printed, and the target fails at the end.
-.PHONY: signoff signoff-tile signoff-top
+# tile's report, so signoff-tile runs first, and the top's rebuilt check reads
+# the hand-off views. A level that fails stops nothing: every result is
+# printed, and the target fails at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and make release runs the release bars, which compare
+# the figures with that record.
+.PHONY: signoff signoff-tile signoff-top release
+SIGNOFF_FLAGS ?= --record
 
-signoff-tile: tile
-	nice signoff run signoff/stsr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/stsr_tile
+signoff-tile: tile tile-views
+	nice signoff run signoff/stsr_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_tile
 
-signoff-top: top signoff-tile
-	nice signoff run signoff/stsr_top.toml -j $(THREADS) --out $(BUILD)/signoff/stsr_top
+signoff-top: top handoff
+	nice signoff run signoff/stsr_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_top
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	@failed=0; \

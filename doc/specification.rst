@@ -566,3 +566,32 @@ tile's share is 0.5%, more than twice that, which leaves room for a later
 change of the tile. The top keeps the remaining 2.5% (17.5 mV) from the
 bumps through M9 to M5, where it carries 136 mW of which the tiles draw
 82 mW.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+Each level holds at most 25% SLVT and at least 35% RVT of its standard
+cells, and the product's standby leakage budget is written against the mix
+that the block ships with. The flow closes timing with all three
+thresholds and then, on the routed database, gives cells back to RVT (and
+SLVT cells that cannot go to RVT to LVT) wherever the slack allows. Clock
+cells keep their threshold, because they set the skew.
+
+The stage must leave setup at SS and hold at FF, in both modes and as the
+flow times them on its own extraction, at a margin, or at the input's own
+slack where that is less already. The margins come from the gap between
+the flow's timing and sign-off's on the same layout. On the first
+signed-off layouts sign-off read setup better than the flow by 1.1 ps at
+the tile (+27.3 against +26.2 ps) and 0.8 ps at the top (+21.8 against
++21.0 ps), and hold worse by at most 0.4 ps. Long wires go the other way.
+Sign-off read the scan input of tile 7, then a wire of about 400 um from
+the west edge, 10.2 ps later than the flow in one top run. So the top keeps 10 ps of setup and
+the tile, which has no wire that long, keeps 5 ps. Hold keeps 10 ps at
+both levels, the margin that hold repair aims at. A slower cell only
+delays its own data path, so in practice hold stays at the input's value.
+
+Two kinds of path keep their cells. At the tile every cell between a port
+and its register stays, because the top is timed with the tile's port
+timing. At the top the scan port paths stay, because sign-off read one of
+them 19 ps slower than the flow once its inverters were RVT, in a trial
+made while those ports still stood on the west edge.

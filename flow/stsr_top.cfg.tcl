@@ -128,12 +128,15 @@ set route_adjustments {
 # timing ECO on the routed database
 # A round runs while the extracted slack is under a floor, and aims past it
 # by the margin. Sign-off's extraction read the long scan input wires about
-# 10 ps slower than the flow's, so setup is kept 10 ps clear.
+# 10 ps slower than the flow's, so setup is kept 10 ps clear. Hold on the
+# short scan links between the top's own flops came out of routing at about
+# 5 ps against the 10 ps that repair aims at before routing, so a round
+# also runs under 8 ps of hold and repairs it to 10 ps.
 set eco_rounds 2
 set eco_setup_floor 10
-set eco_hold_floor 0
+set eco_hold_floor 8
 set eco_setup_margin 15
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
