@@ -12,6 +12,6 @@ set_signoff_parts -noise_cures 0
 set_opt_config -close_reachable 1
 
 # Long late nets get double width from M4 up during repair on global routes.
-# The scan inputs of the far tiles cross the whole die within their port
-# budget, and on minimum-width wires they miss it.
+# The tiles' scan inputs needed it while they crossed the die from the west
+# edge, and it stays for the other long nets of the top.
 set_opt_config -wide_late_nets 2
