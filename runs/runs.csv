@@ -21,3 +21,8 @@ signoff_tile_1,stsr_tile,sign-off (gate simulation failed),27.3,0.0,9.7,0,0,1348
 signoff_tile_2,stsr_tile,sign-off PASS,27.3,0.0,9.7,0,0,1348,9203,61.7,signoff_1.rst
 signoff_top_1,stsr_top,sign-off (ir failed),21.8,0.0,8.5,6,0,52058,47031,49.2,signoff_1.rst
 top_route_11,stsr_top,GDS (extracted),30.1,0.0,9.2,5,0,52088,46803,49,top_grid_1.rst
+tile_route_2,stsr_tile,GDS (extracted),5.0,0.0,9.7,0,0,1361,9203,62,vt_recovery_1.rst
+top_route_12,stsr_top,GDS (extracted),10.2,0.0,12.1,1,0,52288,50028,49,vt_recovery_1.rst
+signoff_tile_3,stsr_tile,sign-off PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,signoff_2.rst
+signoff_top_2,stsr_top,sign-off PASS (before Vt recovery),30.4,0.0,8.5,5,0,52088,46803,49.2,signoff_2.rst
+signoff_top_3,stsr_top,sign-off PASS,12.3,0.0,9.4,1,0,52288,50028,49.4,signoff_2.rst

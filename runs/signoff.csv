@@ -6,25 +6,25 @@ stsr_tile,core_area_um2,2206.83
 stsr_tile,die_area_um2,2258.15
 stsr_tile,excepted_endpoints,0
 stsr_tile,exceptions,4
-stsr_tile,hold_slack_ns,0.009669
+stsr_tile,hold_slack_ns,0.009683
 stsr_tile,period_ns,0.941
-stsr_tile,power_mw,5.1195
-stsr_tile,setup_slack_ns,0.027267
+stsr_tile,power_mw,5.0794
+stsr_tile,setup_slack_ns,0.009131
 stsr_tile,synth_cells,8452
 stsr_tile,timed_endpoints,5008
 stsr_tile,wire_length_um,32082.6
 stsr_top,bench_latency_cycles,19
 stsr_top,bench_tile_cycles_per_pixel,15
-stsr_top,cell_area_um2,7072.41
+stsr_top,cell_area_um2,7302.57
 stsr_top,core_area_um2,105834
 stsr_top,die_area_um2,108839
 stsr_top,excepted_endpoints,966
 stsr_top,exceptions,14
-stsr_top,hold_slack_ns,0.008506
+stsr_top,hold_slack_ns,0.009401
 stsr_top,max_delays_ns,0.941
 stsr_top,period_ns,0.941
-stsr_top,power_mw,136.288
-stsr_top,setup_slack_ns,0.021843
+stsr_top,power_mw,135.829
+stsr_top,setup_slack_ns,0.012298
 stsr_top,synth_cells,39132
 stsr_top,timed_endpoints,40560
-stsr_top,wire_length_um,487343
+stsr_top,wire_length_um,490118
