@@ -4,7 +4,13 @@ Integration notes
 ``stsr_top`` is a hard block, a 2:1 rectangle of 466.56 by 233.28 um with
 its long edge north. It holds the sixteen tiles, the six frame SRAMs and the
 logic that all tiles use, and it is placed as one macro. What its ports
-do is given in the *STSR up-converter interface*.
+do is given in the *STSR up-converter interface*. These notes give what the
+chip needs to place, connect, time, test and power it.
+
+Every figure below is of the layout built from commit ``8011892``, and each
+table names the report or run that gave it. The hand-off trials behind the
+pin, abstract and timing figures are recorded in the run record *Hand-off
+views of the top: pin order, abstract and timing models*.
 
 Floorplan
 ---------
@@ -15,7 +21,7 @@ between neighbours and 8.64 um between the rows. Eight tiles and seven
 channels make 446.69 um, and a margin of 9.936 um on each side gives the
 width of 466.56 um. The height is half of that. Tile 0 is at the west end of
 the north row, tiles 0 to 7 fill that row from west to east and tiles 8 to
-15 the south row.
+15 the south row, so tiles ``k`` and ``k`` + 8 share column ``k``.
 
 The tiles take the block from 4.32 um to 108 um above its south edge,
 which leaves a band of about 125 um for the SRAMs and the top's own logic.
@@ -23,8 +29,8 @@ The SRAMs stand in three pairs under the patch pins, frames 2, 1 and 0 from
 west to east, so that frame 0 is next to the gradient unit. The output
 merger is under the pixel pins.
 
-Placement
----------
+Placement and pins
+------------------
 
 The block is placed unrotated (R0). Its north edge abuts the upstream
 motion compensator and the output formatter with no channel between them.
@@ -32,60 +38,272 @@ The 400 ps and 470 ps budgets of the patch and pixel ports assume that the
 neighbours' port registers sit at that edge, with no repeaters and no
 routing channel in the way.
 
-The north pins are on M5, 1.08 um apart. The patch pins run from west to
-east from x = 25.92 um to 177.12 um: ``pw_valid``, ``pw_ready``,
-``pw_frame`` bits 0 and 1, ``pw_bank``, ``pw_addr`` bits 0 to 7 and
-``pw_data`` bits 0 to 127. The pixel pins follow from x = 388.8 um to
-435.24 um: ``px_data`` bits 0 to 39 (pixel 0 first, each pixel LSB first),
-then ``px_valid``, ``px_ready``, ``px_line`` and ``px_frame``. The order and
-positions are set in ``constraints/stsr_top.pins.tcl``. That file is the
-handed-over pin order, and the neighbours place their pins to match it.
+The block has 306 signal pins, each a shape of 0.024 by 0.084 um at the
+die edge:
 
-The register port, both clocks, both resets and the scan ports are on the
-west edge, on M4. Their positions there are left to the pin placer, so the
-final layout gives them. The register port has 4.5 ns each way at 100 MHz,
-so it can be fed through the chip's ordinary routing with repeaters.
+=====  =====  =====  =====================================================  ==================
+edge   layer  pins   order, west to east or south to north                  spacing
+=====  =====  =====  =====================================================  ==================
+north  M5     185    ``pw_valid``, ``pw_ready``, ``pw_frame[0:1]``,         1.08 um
+                     ``pw_bank``, ``pw_addr[0:7]``, ``pw_data[0:127]``
+                     from x = 25.93 um to 177.13 um, then
+                     ``px_data[0:39]`` (pixel 0 first, each pixel LSB
+                     first), ``px_valid``, ``px_ready``, ``px_line``,
+                     ``px_frame`` from x = 388.81 um to 435.23 um
+south  M5     32     for each tile column ``k``: ``scan_in[k]``,            0.864 um
+                     ``scan_out[k]``, ``scan_in[k+8]``, ``scan_out[k+8]``,
+                     in the channel west of the column (x = 3.90 um for
+                     column 0, then every 57.024 um)
+west   M4     89     clocks, resets, register port, ``scan_en``,            0.576 um or more
+                     ``test_mode`` and the ports of chains 16 to 19, where
+                     the pin placer put them
+=====  =====  =====  =====================================================  ==================
 
-Hand-off views
---------------
+The positions are pin centres. North pins stand on the M5 track nearest to
+every 1.08 um step, so neighbouring centres are 1.056 or 1.104 um apart.
+``pw_data[k]``, for example, is at position 14 + ``k`` from the west end of
+the north edge, within 0.024 um of x = 39.948 + 1.08 ``k`` um. The order of
+the north and south pins is set in ``constraints/stsr_top.pins.tcl``. The
+west pins are only held to their edge, so their order comes from the pin
+placer. On this layout ``clk`` is at y = 123.42 um, ``rst_n`` at 129.18 um and
+``clk_reg`` at 130.91 um, most of the register port lies between 123.4 and
+165.5 um, and the unread ``reg_wdata[27:31]`` stand at the two ends of the
+edge. The west pins can move in a new layout, and only the pin-order file
+gives them. The register port has 4.5 ns each way at 100 MHz, so it can be
+fed through the chip's ordinary routing with repeaters.
 
-There is no single hand-off target yet. The views that exist today come
-from the final database of the last ``make top`` run and from the
-repository itself:
+``handoff/stsr_top.pin_order.txt`` lists every signal pin of the final DEF
+with its edge, its position along that edge, its layer and its centre.
+``make check-pin-order`` runs the pin constraint on the routed database and
+holds the file to the edges and order that it sets. On this layout it
+reports 185 fixed pins on the north edge, 32 on the south edge and 89 held
+to the west edge. The neighbours place their own pins to match this file.
 
-================  ========================================  ===================
-view              file                                      made by
-================  ========================================  ===================
-layout            ``build/stsr_top/final/stsr_top.gds``     ``make top-gds``
-netlist           ``build/stsr_top/final/stsr_top.v``       ``make top-final``
-tile netlist      ``build/stsr_tile/final/stsr_tile.v``     ``make tile-final``
-parasitics        ``build/stsr_top/final/stsr_top.spef``    ``make top-final``
-tile parasitics   ``build/stsr_tile/final/stsr_tile.spef``  ``make tile-final``
-constraints       ``constraints/stsr_top.func.sdc`` and     in the repository
-                  ``constraints/stsr_top.shift.sdc``
-pin order         ``constraints/stsr_top.pins.tcl``         in the repository
-Vt mix            ``build/vt/stsr_top.vt.rpt``              ``make check-vt``
-================  ========================================  ===================
+Signals use M1 to M7. M8 and M9 carry only power, and the chip routes
+nothing over the block.
 
-``make top`` builds the layout, the final timing reports and the layout
-picture, and ``make top-final`` alone writes the netlist and parasitics.
-The layout is merged with the tiles and the standard cells. The six SRAMs
-stay empty cells (``fakeram_256x128``), because the kit's SRAM model has no
-layout. The Vt report counts the cells of each level in its final netlist.
+Port timing
+-----------
 
-No make target writes the top's abstract (LEF) or its Liberty models at SS
-and FF yet. ``make tile-views`` writes them for the tile only, as the top's
-own inputs.
+The SS and FF models (``handoff/stsr_top_ss.lib`` at 0.63 V and 100 C,
+``handoff/stsr_top_ff.lib`` at 0.77 V and 0 C) were each written from the
+routed top in a session with that corner alone, in functional mode and
+without input drivers. Their arcs count from the clock edge at the block's
+own ``clk`` or ``clk_reg`` pin and hold no clock uncertainty. The tables
+themselves carry no derate either. The block's constraints derate cells
+and nets by 5 % late and early, and the chip must apply the same derate to
+the block's arcs. Without it the late ``px_valid`` output at SS reads
+828.9 ps instead of 870.3 ps.
+
+The tables below give the worst arc of each port group as the models give
+it, with the derate, the constraints' loads (4 fF on the patch and pixel
+outputs, 10 fF on the others) and ideal input slews. Setup and hold are the
+requirements of an input before and after the clock edge at the block's
+pin, and a negative setup means that the input may arrive after that edge.
+Outputs give the clock-to-output delay, late and early. All figures are in
+ps, from the hand-off trial (``make trial-timing``).
+
+====================  =======  =========  =========  =========  =========
+input                 clock    SS setup   SS hold    FF setup   FF hold
+====================  =======  =========  =========  =========  =========
+``pw_valid``          clk      -67.5      280.8      -78.0      207.2
+``pw_addr``           clk      -29.1      303.5      -55.5      204.1
+``pw_frame``          clk      -47.1      289.9      -64.4      202.7
+``pw_bank``           clk      -225.5     321.4      -161.3     218.2
+``pw_data``           clk      -153.3     314.2      -132.9     214.0
+``px_ready``          clk      -73.4      310.9      -59.5      201.1
+``reg_req``           clk_reg  133.4      -8.6       55.0       8.8
+``reg_write``         clk_reg  56.2       6.0        21.8       12.8
+``reg_addr``          clk_reg  79.5       20.1       29.2       19.2
+``reg_wdata``         clk_reg  82.1       16.3       31.8       17.6
+``scan_in[15:0]``     clk      -157.8     333.6      -127.8     223.5
+``scan_in[18:16]``    clk      -220.4     346.7      -139.3     222.7
+``scan_in[19]``       clk_reg  86.5       -24.2      37.0       -5.3
+====================  =======  =========  =========  =========  =========
+
+====================  =======  =========  =========  =========  =========
+output                clock    SS late    SS early   FF late    FF early
+====================  =======  =========  =========  =========  =========
+``pw_ready``          clk      928.5      625.1      524.6      362.1
+``px_data``           clk      844.6      617.6      470.4      367.7
+``px_valid``          clk      870.3      679.9      510.4      386.3
+``px_line``           clk      876.6      683.9      515.6      389.3
+``px_frame``          clk      873.3      683.5      511.7      388.6
+``reg_ack``           clk_reg  323.0      255.8      160.7      129.9
+``reg_rdata``         clk_reg  321.2      223.8      153.7      115.8
+``scan_out[15:0]``    clk      726.6      565.9      423.4      332.1
+``scan_out[18:16]``   clk      750.1      610.3      489.9      372.1
+``scan_out[19]``      clk_reg  326.6      283.4      163.0      143.5
+====================  =======  =========  =========  =========  =========
+
+The specification's budgets count from the mean clock arrival at the
+block's registers, which the top's sign-off puts 471.2 ps after the ``clk``
+pin at SS and 287.0 ps at FF (86.6 and 48.2 ps after the ``clk_reg`` pin).
+Take ``px_valid`` at SS: it is valid 870.3 ps after the edge at the pin,
+which is 399.1 ps after the registers' clock, so the formatter has 542 ps
+of the 941 ps period where its budget is 470 ps plus the 28 ps of
+uncertainty. An input works the other way round. ``pw_addr[7]`` may arrive
+up to 29.1 ps after the next edge at the pin, which is 498.9 ps after the
+registers' clock, against the budget of 400 ps and the 28 ps of
+uncertainty. The chip therefore clocks the neighbours' port registers at
+these insertion delays, at each corner.
+
+One path crosses the block without a register. ``pw_ready`` follows
+``pw_addr[7]`` through the half selection:
+
+=============================  ========  ========
+arc ``pw_addr[7]`` to          SS (ps)   FF (ps)
+``pw_ready``
+=============================  ========  ========
+late                           67.1      39.9
+early                          44.7      27.2
+=============================  ========  ========
+
+Flat timing reads 66.9 and 48.7 ps at SS and 39.7 and 29.9 ps at FF, so the
+model's early arc is up to 4 ps early, which is on the safe side. Neither
+the models nor flat timing have an arc from ``pw_valid`` or any other input
+to ``pw_ready``, or to any other output. The compensator must fit its
+launch of ``pw_addr[7]`` and its capture of ``pw_ready`` into the two 400 ps
+budgets, which leave the block 113 ps of the period for this arc.
+
+The hand-off trial timed each model alone and compared it, arc by arc, with
+flat timing of both levels at the same corner. Of 592 arcs at each corner
+the median difference is 0.1 ps, none is missing and none is optimistic by
+more than 2 ps. Four arcs at each corner are pessimistic by 2.7 to 14.0 ps
+(``pw_addr[7]`` to ``pw_ready`` early, the hold of ``px_ready``, and the
+setup and hold of ``reg_req``), which costs margin at the chip level but
+hides nothing. Sign-off, which times the top with the tile's views, read
+setup +12.3 ps at SS and hold +9.4 ps at FF for the top, and +9.1 and
++9.7 ps for the tile. Flat timing of both levels with the block's own
+constraints (``make check-flat-timing``) meets every mode and corner:
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   SS      +5.0        +30.8
+func   FF      +68.5       +11.0
+shift  SS      +165.7      +32.2
+shift  FF      +576.6      +11.0
+=====  ======  ==========  =========
+
+The handed-over SDCs (``stsr_top.func.sdc`` and ``stsr_top.shift.sdc``) set
+their port delays with ``at_mean_arrival``, a procedure that the sign-off
+command installs, so they read only where that command is installed. Chip
+constraints should take the budgets from the *STSR up-converter interface*
+and the clocks from these notes.
+
+Clocks and resets
+-----------------
+
+=============  ==========================================  ============  =========================
+clock          functional                                  shift mode    domain
+=============  ==========================================  ============  =========================
+``clk``        941 ps (1.0625 GHz) or slower               10 ns         everything but the
+                                                                         register front end
+``clk_reg``    10 ns (100 MHz) or slower, asynchronous     10 ns         register front end
+               to ``clk``
+=============  ==========================================  ============  =========================
+
+Both clocks are used on their rising edge and timed with a 50 % duty
+cycle. The block builds its own trees from the two west pins. The clock
+report of the final layout (``make check-clocks``) gives:
+
+=====================================  =================  =================
+figure                                 SS                 FF
+=====================================  =================  =================
+``clk``, mean arrival at the top's     463.7 ps, skew     280.9 ps, skew
+8,196 registers                        43.2 ps            31.1 ps
+``clk`` at the 16 tiles' clock pins    301.2 to 317.7 ps  181.1 to 197.8 ps
+``clk`` at the 6 SRAMs' clock pins     503.4 to 508.5 ps  307.2 to 312.0 ps
+``clk_reg``, mean arrival at 76        87.7 ps, skew      48.6 ps, skew
+registers                              2.0 ps             1.1 ps
+=====================================  =================  =================
+
+The mean that the constraints take for the port budgets, as the top's
+sign-off computes it, is a little later, 471.2 ps at SS and 287.0 ps at FF.
+
+``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
+active low and asynchronous, and may be asserted and released at any time.
+Each is synchronized by two flops of its own domain, so it takes effect at
+the second edge of that domain's clock that sees it, and the core reset
+reaches the front end through two more flops in ``clk_reg``. A reset needs
+its clocks running and must be held low for at least:
+
+=============  ======================================================
+reset          minimum length
+=============  ======================================================
+``rst_n``      16 ``clk`` cycles and 4 ``clk_reg`` cycles (40 ns)
+``rst_reg_n``  4 ``clk_reg`` cycles (40 ns)
+=============  ======================================================
+
+A shorter pulse may reset all, part or none of its domain, and must be
+followed by a full reset.
+
+A core reset alone empties the engine. Both halves become free, groups in
+flight and beats in the merger are dropped, the frame position returns to
+patch (0, 0) and the registers return to their reset values. The SRAM
+contents are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk``
+edge that sees ``rst_n`` low, and ``reg_ack`` at the latest from the fourth
+``clk_reg`` edge after ``rst_n`` falls. A register access in progress is
+dropped, and a ``reg_req`` still high after the reset is served again, so
+that access may be done twice. After the reset ``pw_ready`` rises at cycle 0
+of the first slot.
+
+A register reset alone returns the front end to idle and holds ``reg_ack``
+low. The engine and the register file are not touched, so traffic on the
+patch and pixel ports goes on. Here too a request still high after the
+reset is served again.
+
+The two resets may be asserted together and released in either order. The
+patch and pixel ports work once the core is out of reset, and the register
+port once both domains are. At power-up the neighbours must ignore the
+block's outputs until both resets have taken effect.
+
+Test
+----
+
+The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
+register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
+the synchronizers.
+
+=========  ============  =======  ========  =========  ===============================
+chain      ports on      clock    flops     output     contents
+=========  ============  =======  ========  =========  ===============================
+0 to 15    south edge    clk      1,246     true       tile ``k`` (the tile's one chain)
+16         west edge     clk      2,730     true       the top's ``clk`` registers
+17, 18     west edge     clk      2,731     inverted   the top's ``clk`` registers
+19         west edge     clk_reg  70        true       the register front end
+=========  ============  =======  ========  =========  ===============================
+
+The lengths come from ``build/stsr_tile/scan_chains.rpt`` and
+``build/stsr_top/scan_chains.rpt``. The polarity is what the scan shift
+simulation of the final netlists (``make check-scan``) saw at each output:
+chains 17 and 18 hand out the complement of what was shifted in, because
+the kit's scan flop has only an inverted output and these two chains hold
+an odd number of flops. The simulation shifted a pattern through all 20
+chains intact. A full load takes 2,731 shift cycles,
+27.3 us at the 10 ns shift period.
+
+==========  =============  ===========  ==========================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  ==========================================
+``func``    0              0            functional periods, ``scan_in`` tied off
+shift       1              1            both at 10 ns from their own ports
+capture     1              0            both at 10 ns
+==========  =============  ===========  ==========================================
+
+With ``test_mode`` high every clock gate is enabled and both resets are held
+released, so the tester needs no reset during scan. The scan ports have
+4.5 ns each way in shift mode. No at-speed capture is signed off. After
+scan, both resets must be applied before functional use, because the scan
+load leaves every register in an arbitrary state.
 
 Power
 -----
 
-Signals use M1 to M7. M8 and M9 carry only power, and the block is fed
-through bumps at the supply pins of its M9 mesh. The chip routes nothing
-over the block.
-
-The IR analysis assumes this bump pattern over the block, and the chip's
-bump plan must match it:
+The block is fed through bumps on the supply straps of its M9 mesh. The IR
+analysis assumes this bump pattern over the block, and the chip's bump
+plan must match it:
 
 =====================  ==========================================================
 item                   value
@@ -95,53 +313,134 @@ columns                11, 43.2 um apart, centred on the die (x = 17.28 to 449.2
 rows                   9, 25 um apart, centred on the die (y = 16.64 to 216.64 um)
 rails                  VDD and VSS alternating along rows and columns, VDD at the
                        south-west corner (50 VDD, 49 VSS)
-current per bump       about 3.9 mA (VDD) and 4.0 mA (VSS) on average, for 136 mW
-                       at 0.7 V
+current per bump       about 3.9 mA (VDD) and 4.0 mA (VSS) on average, for
+                       135.8 mW at 0.7 V (sign-off of ``stsr_top``)
 =====================  ==========================================================
 
 Each bump lands on every M9 strap of its own rail that lies wholly under it.
 The M9 and M8 straps are 2 um wide, with a strap of each rail every 10.8 um,
 so any bump position on the pattern covers at least one strap of its rail.
 
-The static IR budget is 3% per rail, counted from the bumps, and it is
-split as 2.5% in the top's grid and 0.5% inside a tile. Drop in the package
-and bumps is the chip's own. For the drop and the power figures, sign-off
-adds 2.5 mW to what each SRAM's Liberty gives (about 3.0 mW), so the grid
-near the SRAMs is sized for about 5.5 mW an SRAM. The SRAM Liberty is
-typical only, so the figures through SRAM pins are estimates.
+The static IR budget is 3 % per rail (21 mV at 0.7 V), counted from the
+bumps. It is split as 2.5 % in the top's grid, from the bumps to the tiles'
+M5 supply pins, and 0.5 % inside a tile, from those pins to its cells. The
+two drops add. Drop in the package and bumps is the chip's own. For the drop
+and the power figures, sign-off adds 2.5 mW to what each SRAM's Liberty
+gives, so the grid near the SRAMs is sized for about 5.5 mW an SRAM.
 
-Clocks and resets
------------------
+The static drop per rail of the final layout, from each level's sign-off
+report (``build/signoff/NAME/report.json``):
 
-``clk`` runs at 1.0625 GHz (941 ps) and ``clk_reg`` at up to 100 MHz, with
-no phase relation between them. The block builds its own clock trees from
-the two west pins. The port budgets count from the mean clock arrival at
-the block's port registers, so the chip balances the neighbours' clocks to
-the block's insertion delay, which ``make check-clocks`` reports for both
-levels.
+===========  ====  ====================  =====  ================================
+level        rail  drop                  share  worst point
+===========  ====  ====================  =====  ================================
+stsr_top     VDD   1.558 % (10.9 mV)     2.5 %  an SRAM clock buffer, north edge
+stsr_top     VSS   1.452 % (10.2 mV)     2.5 %  tile 11, in the south row
+stsr_tile    VDD   0.207 % (1.45 mV)     0.5 %  a clock buffer at the north edge
+stsr_tile    VSS   0.182 % (1.27 mV)     0.5 %  a clock buffer at the north edge
+===========  ====  ====================  =====  ================================
 
-``rst_n`` (core) and ``rst_reg_n`` (register front end) are asynchronous and
-active low, and each is synchronized inside the block. They can be driven
-together or apart. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-40 ns, and ``rst_reg_n`` for at least 40 ns, with both clocks running. A
-reset takes effect at the second edge of its own domain's clock that sees
-it. ``pw_ready`` and ``px_valid`` are therefore low from the second ``clk``
-edge that sees ``rst_n`` low, and ``reg_ack`` from the second ``clk_reg``
-edge that sees ``rst_reg_n`` low, or at the latest from the fourth
-``clk_reg`` edge after ``rst_n`` falls. At power-up the neighbours must
-ignore the block's outputs until then.
+Even added worst to worst, VDD through the top and a tile drops 1.77 % of
+the 3 %. The top's figures count the SRAMs at 5.5 mW each and every tile at
+the 5.08 mW of its own workload run.
 
-Test
-----
+Threshold mix and leakage
+-------------------------
 
-The block has 20 scan chains, ``scan_in[19:0]`` to ``scan_out[19:0]``, with
-``scan_en`` and ``test_mode`` on the west edge. Chains 0 to 15 run through
-tiles 0 to 15, chains 16 to 18 hold the top's ``clk`` registers and chain
-19 its ``clk_reg`` registers. The chip's test controller shifts them at
-10 ns on both clocks, with 4.5 ns each way at the ports.
-``test_mode`` holds both resets released and enables every clock gate, so
-the tester needs no reset during scan. In functional use ``test_mode`` and
-``scan_en`` are tied low and ``scan_in`` is tied off.
+Each level holds at most 25 % SLVT and at least 35 % RVT of its standard
+cells, and the product's standby leakage budget is written against the mix
+that the block ships with. After the Vt recovery stage the final netlists
+hold (``handoff/stsr_top.vt.rpt``):
+
+==============================  =======  ======  ======  ======  ===========  ===========
+level                           cells    RVT     LVT     SLVT    leakage TT   leakage FF
+==============================  =======  ======  ======  ======  ===========  ===========
+``stsr_tile``                   9,203    85.2 %  14.8 %  0.0 %   3.697 uW     2.157 uW
+``stsr_top``, its own cells     50,028   85.2 %  12.3 %  2.5 %   37.593 uW    22.873 uW
+block (top and 16 tiles)        197,276  85.2 %  14.2 %  0.6 %   96.740 uW    57.392 uW
+==============================  =======  ======  ======  ======  ===========  ===========
+
+Leakage is summed from each cell's Liberty leakage at TT (25 C, 0.70 V) and
+FF (0 C, 0.77 V), with the states of each cell taken as equally likely.
+Taps, fillers, decaps and the SRAMs are left out. Before the recovery the
+block leaked 163.080 uW at TT, so the stage saved 41 %.
+
+Hand-off
+--------
+
+``make handoff`` gathers every hand-off file of the routed top in
+``build/stsr_top/handoff``. It first builds the layout if needed, writes the
+abstract and the two models, each corner in a session of its own, then
+writes the pin-order file and the Vt report and runs their checks. The
+abstract, the models, the pin-order file and the Vt report are also
+committed under ``handoff/``. The GDS, the netlist and the SPEF are built
+only, never committed, and ``make handoff`` rebuilds them from the same
+commit.
+
+==============================  ==================================  ===============================
+file                            content                             where it is kept
+==============================  ==================================  ===============================
+``stsr_top.lef``                abstract: pins, obstructions on     ``handoff/``, committed
+                                M1 to M9, M8 and M9 supply straps
+``stsr_top_ss.lib``,            timing models at SS and FF          ``handoff/``, committed
+``stsr_top_ff.lib``
+``stsr_top.pin_order.txt``      pin order and centres               ``handoff/``, committed
+``stsr_top.vt.rpt``             Vt mix and leakage of both levels   ``handoff/``, committed
+``stsr_top.gds``                the top merged with the tiles and   built only
+                                the standard cells
+``stsr_top.v``                  final netlist, tiles as instances   built only
+``stsr_top.spef``               parasitics of the top               built only
+``stsr_top.func.sdc``,          constraints of both modes           ``constraints/``, committed
+``stsr_top.shift.sdc``
+``stsr_top.pins.tcl``           pin constraint                      ``constraints/``, committed
+==============================  ==================================  ===============================
+
+Every full sign-off of the top proves the five committed files equal to the
+ones that its own database gives. On this layout that check passed all five
+items. After a layout change ``make handoff-update`` copies the new files
+over the committed ones, and they are committed with the layout change.
+
+The netlist and SPEF hold the top alone. Flat timing through the tiles also
+needs the tile's final netlist and SPEF (``build/stsr_tile/final``), which
+``make tile`` builds, and the tile's committed views (``views/stsr_tile``)
+are proved equal to its layout in the tile's own sign-off.
+
+Estimates and what was not checked
+----------------------------------
+
+The six SRAMs are the kit's ``fakeram_256x128``, whose Liberty is typical
+only (0.7 V, 25 C) and serves at every corner. So every path that touches
+an SRAM is an estimate at SS and FF, timed with a 10 % derate on the SRAM's
+own delays in place of the 5 % of the other cells. The top's power, the
+current per bump and the top's IR drop are estimates too, because they
+take each SRAM's power from that Liberty plus 2.5 mW. The port arcs do not
+touch an SRAM, since every port path starts or ends at a register, and the
+tile's figures involve no SRAM at all.
+
+Not checked, or checked only in part:
+
+* The SRAMs are empty cells in the GDS, because the kit's SRAM has no
+  layout. DRC and LVS took them as their LEF pins, and the abstract check
+  did not compare their own metal with the obstructions.
+* The kit has no antenna rules, so no antenna check ran at either level.
+* DRC of the top ran on a sample, 226 of the die's 1,128 windows, as its
+  sign-off report notes. The tile's DRC covered the whole tile. Markers of
+  the rules that stock blocks break too (95,757 at the top in 16 rules,
+  9,104 in the tile in 9 rules) are not judged.
+* LVS traced the GDS's metal and vias to the cells' pins. The kit has no
+  LVS deck, so no device was extracted, and the tiles were traced to their
+  pins and checked inside only in their own sign-off.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` low, and the
+  scan outputs were not compared. The scan chains are covered by the scan
+  shift simulation through all 20 chains instead.
+* The models are of the functional mode only. Shift mode, the TT corner,
+  input slews other than zero and loads other than the constraints' were
+  not compared with flat timing. Neither were the arcs of the clocks, the
+  resets, ``scan_en`` and ``test_mode``, whose paths the constraints bound
+  by exceptions or hold constant, so the chip should constrain those ports
+  as the block's own SDCs do.
+* Crossings were searched in functional mode only, and no at-speed capture
+  was timed.
 
 Do not
 ------
@@ -149,9 +448,18 @@ Do not
 * run ``clk_reg`` faster than 100 MHz or ``clk`` faster than 1.0625 GHz
 * put a channel, repeaters or any logic between the north pins and the
   neighbours' port registers
-* mirror or rotate the block, or reorder the north pins
-* route chip signals over the block
+* mirror or rotate the block, reorder its north or south pins, or take the
+  west pins' positions from anywhere but the pin-order file of the layout
+  that is used
+* route chip signals over the block, or use M8 and M9 above it for
+  anything but the bumps
+* time the block's arcs without the 5 % derate of its own constraints
+* move or drop bumps of the pattern above, which the IR figures assume
+* drive ``pw_ready`` back into ``pw_addr[7]`` through combinational logic,
+  since that closes a loop through the block
+* release a reset shorter than its minimum length without a full reset
+  after it
 * start traffic before both resets have been applied with the clocks
   running, at power-up and again after scan
-* raise ``test_mode`` in functional operation
+* raise ``test_mode`` in functional operation, or leave ``scan_in`` open
 * use ``reg_rdata`` while ``reg_ack`` is low
