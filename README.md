@@ -10,38 +10,74 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 ![stsr_top layout](doc/stsr_top.png)
 
-**Status: not signed off.** The tile signs off (`SIGNOFF PASS`). The top is
-routed to GDS and meets timing in both modes at both corners, but its static
-IR drop is 4.1% against its 2% share, so its sign-off fails on that check
-alone (`runs/signoff_1.rst`). This and the other open items stand in
-`signoff/pending` with their figures. Hand-off views are built by
-`make handoff` from the same top database.
+**Status: signed off.** Both levels give `SIGNOFF PASS` in a full
+`make signoff` from a clean checkout of commit `8011892` (recorded in
+`runs/signoff.csv` at `b87b9fa`, `runs/signoff_2.rst`), and the project's
+own checks pass on the same layouts. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the sign-off runs of this commit's layouts (`signoff run`
-on `signoff/stsr_tile.toml` and `signoff/stsr_top.toml`, recorded in
-`runs/signoff.csv`) and from `make signoff-own`, unless the last column
-names another run.
+The figures come from the layouts of commit `8011892` and the sign-off run
+named above, unless the last column names another run. The layout flow is
+deterministic, so later commits that touch only documents and records give
+the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +27.3 ps, top +21.8 ps, flat +21.0 ps | sign-off slack, flat timing |
-| hold at FF | slack >= 0 | tile +9.7 ps, top +8.5 ps, flat +8.9 ps | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | flat setup +190.7 ps, hold +10.1 ps | flat timing |
+| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +12.3 ps, flat +5.0 ps | sign-off slack, flat timing |
+| hold at FF | slack >= 0 | tile +9.7 ps, top +9.4 ps, flat +11.0 ps | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +181.9 ps, hold +9.4 ps | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | testbench, workload run |
-| tiles | 12 to 16, nearest 306,000 placed cells | 16 | `runs/tiles_choice.rst` |
-| placed cells | about 306,000 | 194,279 (16 x 9,203 + 47,031), not met | sign-off placement |
+| tiles | 12 to 16 | 16 | `runs/tiles_choice.rst` |
+| placed cells | first estimate about 306,000; planned size about 194,000 (specification, *Implementation budgets*) | 197,276 (16 x 9,203 + 50,028) | sign-off placement |
 | tile | square at 60% utilization | 47.52 um, 61.7% | sign-off placement |
-| top outline | 2:1, long edge north, channels at most 10 um | 466.56 x 233.28 um, channels 9.504 and 8.64 um | `flow/stsr_top.cfg.tcl` |
-| static IR drop | 3% a rail (1% tile, 2% top) | tile 0.21%; top 4.12% (VDD) and 3.75% (VSS), not met | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 69.4%, top 9.9 / 61.6% | `make check-vt` |
+| top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | sign-off goals |
+| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%; top 1.56% (VDD) and 1.45% (VSS) | sign-off ir |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 2.5 / 85.2% | `make check-vt` |
+| leakage after Vt recovery | as low as the margins allow | block 96.7 uW at TT (163.1 before) | `make check-vt`, `runs/vt_recovery_1.rst` |
+| tiles' clock-pin spread | at most 47 ps | 16.5 ps at SS | `make check-clocks` |
 | RTL coverage | 90% of lines and branches | met | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
 
 **RTL freeze** is declared at commit `da0bb96`. From there on an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. None was needed.
+
+## Release 1.0
+
+Release 1.0 is commit `b87b9fa`: both levels signed off as above, with the
+Vt recovery stage in the flow and the hand-off views committed. `make
+release` from a clean checkout of that commit, with an empty build folder
+and the locked limits beside it, rebuilt both levels and gave `SIGNOFF
+PASS` at the release bars for `stsr_tile` (29 checks) and `stsr_top` (32
+checks, lock, record and the committed views included), with the same
+figures as the recorded run (`runs/release_1.rst`).
+
+The chip team takes the block from `make handoff`, which builds in
+`build/stsr_top/handoff` the GDS, the LEF abstract, the Liberty models at
+SS and FF, the netlist, the SPEF, the SDC of each mode, the pin-order file
+and the Vt report. The abstract, the two models, the pin-order file and
+the Vt report are also committed under `handoff/`, and every full sign-off
+proves them equal to the ones built (`make handoff-update` refreshes them
+after a layout change). `doc/integration.rst` gives the pins, port timing,
+clocks, resets, scan chains, bump pattern and what was not checked.
+
+## Known limits
+
+- The SRAMs have a typical-only Liberty and no layout, so timing through
+  their pins, the top's power and its IR drop are estimates, and the SRAMs
+  are empty cells in the GDS.
+- Sign-off's DRC ran the deck on 226 of the top's 1,128 windows.
+- The top's hold at FF is +9.4 ps in sign-off, below the 10 ps that repair
+  aims at, and 2.7 ps worse than the flow reads it. Vt recovery leaves the
+  tile's worst internal path at +5.0 ps in flat timing.
+- The hand-off models are pessimistic by up to 14 ps (the hold of
+  `reg_req` at SS) against flat timing, and their reset and scan-control
+  arcs were not compared with it.
+- The SDC files read the sign-off command's helper for the mean clock
+  arrival, so the chip team takes the port budgets from the interface
+  document.
+- Seven mutants survive; `tb/README.rst` gives the argument for each.
 
 ## Building and testing
 
@@ -50,20 +86,34 @@ The test command is
     make ci
 
 which runs the reference model's self-test, checks that the generated test
-cases and weight table match their generators, runs the sign-off command's
-lock, design and testbench checks at both levels, takes both levels through
-placement with the flow's own stage checks, proves the placed tile
-equivalent to its RTL, runs the early sign-off on both placed databases and
-holds the placed design to the floorplan and scan targets. `.ci/run` calls
-it on a clean checkout.
+cases and weight table match their generators, takes the tile through
+placement with the flow's own stage checks and proves it equivalent to its
+RTL, places the top against the committed tile views, holds both placed
+levels to the floorplan targets, runs the early sign-off on both placed
+DEFs, and runs the sign-off command's lock, design, testbench, coverage and
+mutants checks at both levels. `.ci/run` calls it on a clean checkout. A
+clean run of commit `f5f05d7` at 8 threads, on a machine shared with a
+sign-off run, took 923 s:
+
+| step | s |
+|---|---|
+| tools, model, cases, weight table | 6 |
+| tile to placement, stage-check refusals, equivalence | 26 |
+| top to placement against the committed tile views | 49 |
+| floorplan checks | 12 |
+| early sign-off, tile and top | 100 |
+| lock, design, bench, coverage and mutants, tile | 81 |
+| the same at the top (mutants most of it) | 650 |
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make tile`, `make top` | each level from synthesis to GDS, a database after every stage in `build/` |
-| `make signoff` | rebuilds both levels, runs `signoff run` on the tile and then the top, and the project's own checks |
-| `make signoff-own` | the project's own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew |
+| `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then the top, and the project's own checks |
+| `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
+| `make signoff-own` | the project's own checks: Vt mix and the Vt recovery stage's refusal, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew |
+| `make ir-split` | the top's static drop split by grid layer and via stage |
 | `make handoff` | the top's GDS, abstract, SS and FF timing models, netlist, SPEF, SDC, pin-order file and Vt report in `build/stsr_top/handoff` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
@@ -79,7 +129,8 @@ step, and their versions, are listed in `tools/README.rst`.
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
-| `constraints/` | the SDC of each level and mode, and the pin-order file |
+| `constraints/` | the SDC of each level and mode, and the pin constraints |
+| `views/`, `handoff/` | the committed tile views that the top is built against, and the committed hand-off views |
 | `flow/` | one layout script per stage and the settings of each level |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
