@@ -648,7 +648,7 @@ bumps-refuses:
 .PHONY: signoff signoff-tile signoff-top release
 SIGNOFF_FLAGS ?= --record
 
-signoff-tile: tile tile-views
+signoff-tile: tile
 	nice signoff run signoff/stsr_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_tile
 
 signoff-top: top handoff

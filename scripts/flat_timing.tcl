@@ -28,36 +28,10 @@ if {![dict exists $corner_tags $corner]} {
   refuse "no corner '$corner'"
 }
 
-# libraries
-# The SRAMs have a typical view only, which serves every corner.
-set tag [dict get $corner_tags $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
-      read_liberty $library
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-
-# netlists
-# Cells without a Liberty view (taps, fill) are left as empty boxes.
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-if {![link_design $top]} {
-  refuse "the netlists do not link"
-}
-set tiles [get_cells -quiet -filter "ref_name == $block" *]
-if {[llength $tiles] == 0} {
-  refuse "$top holds no $block"
-}
-
-# parasitics
-# Every tile copy gets the tile's own extraction under its instance path.
-read_spef $::env(TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-}
+# design
+source $root/scripts/read_levels.tcl
+read_kit_libraries $platform [dict get $corner_tags $corner]
+set tiles [read_flat_levels $top $block]
 
 # constraints
 # The clocks are propagated, and port budgets count from the mean arrival at

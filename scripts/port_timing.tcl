@@ -31,20 +31,9 @@ if {![dict exists $corner_tags $corner]} {
   refuse "no corner '$corner'"
 }
 
-# libraries
-# The kit's cells come first, since the first library read sets the units
-# (ps and fF) in which the constraints are written.
-set tag [dict get $corner_tags $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
-      read_liberty $library
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-
 # design
+source $root/scripts/read_levels.tcl
+read_kit_libraries $platform [dict get $corner_tags $corner]
 if {$view eq "model"} {
   read_liberty $::env(MODEL_LIB)
   read_verilog $::env(WRAPPER)
@@ -52,19 +41,7 @@ if {$view eq "model"} {
     refuse "the wrapper does not link"
   }
 } else {
-  read_verilog $::env(TILE_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
-  if {![link_design $top]} {
-    refuse "the netlists do not link"
-  }
-  set tiles [get_cells -quiet -filter "ref_name == $block" *]
-  if {[llength $tiles] == 0} {
-    refuse "$top holds no $block"
-  }
-  read_spef $::env(TOP_SPEF)
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-  }
+  read_flat_levels $top $block
 }
 
 # constraints

@@ -1,0 +1,35 @@
+# Kit libraries of one corner and the flat design of both levels, for the scripts that time stsr_top in OpenSTA
+
+# The kit's cells come first, since the first library read sets the units
+# (ps and fF) in which the constraints are written. The SRAMs have a typical
+# view only, which serves every corner.
+proc read_kit_libraries {platform tag} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+        read_liberty $library
+      }
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+# Cells without a Liberty view (taps, fill) are left as empty boxes. Every
+# tile copy gets the tile's own extraction under its instance path. The
+# tile copies are returned.
+proc read_flat_levels {top block} {
+  read_verilog $::env(TILE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  if {![link_design $top]} {
+    refuse "the netlists do not link"
+  }
+  set tiles [get_cells -quiet -filter "ref_name == $block" *]
+  if {[llength $tiles] == 0} {
+    refuse "$top holds no $block"
+  }
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  }
+  return $tiles
+}
