@@ -243,8 +243,8 @@ check-pin-order: $(PIN_ORDER)
 	python3 scripts/pin_order.py check --order $(PIN_ORDER) --rules $(PIN_RULES) > $(HANDOFF_CHECKS)/pin_order.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_CHECKS)/pin_order.log; test $$status -eq 0
 
-# The check must refuse two north pins swapped, a missing DEF and a line
-# that it cannot read.
+# The check must refuse two north pins swapped, a missing DEF, a line that
+# it cannot read and a constraint that leaves pins unfixed.
 check-pin-order-refuses:
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(pin_rules)
@@ -259,6 +259,12 @@ check-pin-order-refuses:
 	! python3 scripts/pin_order.py check --order tests/cases/handoff/unparsed.pin_order.txt --rules $(PIN_RULES) \
 	  2> $(HANDOFF_CHECKS)/unparsed.log
 	grep -q "line not understood" $(HANDOFF_CHECKS)/unparsed.log
+	rm -f $(HANDOFF_CHECKS)/west_region.rules.txt && \
+	  PIN_CONSTRAINT=tests/cases/handoff/west_region.pins.tcl RULES=$(HANDOFF_CHECKS)/west_region.rules.txt \
+	  $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) > $(HANDOFF_CHECKS)/west_region.log 2>&1
+	! python3 scripts/pin_order.py check --order $(PIN_ORDER) --rules $(HANDOFF_CHECKS)/west_region.rules.txt \
+	  > $(HANDOFF_CHECKS)/west_region.check.log 2>&1
+	grep -q "^pin order: [0-9]* ports are not fixed by the constraint" $(HANDOFF_CHECKS)/west_region.check.log
 
 # trials of the hand-off views
 # What chip integration will first do with them: place and route the

@@ -1,6 +1,6 @@
 # stsr_top pins: the patch and pixel buses on the north edge in a fixed order,
 # the tiles' scan ports on the south edge by their tile columns, all other
-# ports on the west edge (x in um from the west edge of the die)
+# ports on the west edge by interface (x and y in um from the die's origin)
 
 # north order, west to east
 set patch_pins {pw_valid pw_ready pw_frame[0] pw_frame[1] pw_bank}
@@ -53,17 +53,39 @@ for {set column 0} {$column < $tile_columns} {incr column} {
   }
 }
 
-# west edge
-set west_pins {clk rst_n clk_reg rst_reg_n reg_req reg_ack reg_write scan_en test_mode}
-foreach bus {reg_addr* reg_wdata* reg_rdata*} {
-  foreach port [get_ports $bus] {
-    lappend west_pins [get_name $port]
+# west edge, south to north
+# The ports of chains 16 to 19 come first, then scan control, the clocks
+# and resets, and the register port, every 0.48 um on M4 with an empty slot
+# between the groups. The register port stands by the register front end
+# and the register file, which the placer puts next to it, and ends below
+# the halo of the westmost SRAM. clk_reg and rst_reg_n are next to it,
+# since their registers and synchronizer are in the front end. clk and
+# rst_n stand just below, near the north edge of the tile rows, so the
+# clock's trunk reaches the tiles and the top's registers alike. scan_en
+# and test_mode reach every scan flop and clock gate of the block, and the
+# top's chains start and end in the band over the tiles.
+set register_pins {reg_req reg_write}
+foreach {bus width} {reg_addr 8 reg_wdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend register_pins "$bus\[$bit\]"
   }
 }
-foreach bus {scan_in scan_out} {
-  for {set chain $tile_chains} {$chain < [llength [get_ports $bus*]]} {incr chain} {
-    lappend west_pins "$bus\[$chain\]"
-  }
+lappend register_pins reg_ack
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend register_pins "reg_rdata\[$bit\]"
 }
-set_io_pin_constraint -region left:* -pin_names $west_pins
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.576 -exclude top:* -exclude bottom:* -exclude right:*
+set chain_pins {}
+for {set chain $tile_chains} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west_groups [list $chain_pins {scan_en test_mode} {clk rst_n clk_reg rst_reg_n} $register_pins]
+
+set west_pitch 0.48
+set y 95.04
+foreach group $west_groups {
+  foreach pin $group {
+    place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $west_pitch}]
+  }
+  set y [expr {$y + $west_pitch}]
+}

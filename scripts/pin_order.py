@@ -352,6 +352,12 @@ def check_order(order_path, rules_path):
             if edge == forbidden_edge and low <= along(edge, x, y) <= high:
                 failures.append(f"{name} stands in the excluded stretch {low} to {high} um of the {edge} edge")
 
+    # Every pin of the block is fixed by the constraint, since the chip routes
+    # to a fixed pin list.
+    unfixed = sorted(name for name in rules["ports"] if name not in rules["fixed"])
+    if unfixed:
+        failures.append(f"{len(unfixed)} ports are not fixed by the constraint: {' '.join(unfixed[:5])}")
+
     print(f"pin order: {len(rows)} pins, {len(rules['fixed'])} fixed, {len(rules['regions'])} held to an edge, "
           f"{len(free)} free{' of the ' + ', '.join(sorted(rules['excluded'])) + ' edges' if rules['excluded'] else ''}")
     for failure in failures:
