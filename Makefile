@@ -14,7 +14,7 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-global-place tile-stitch tile-place tile-views tile-views-update tile-check tile-check-refuses
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-check
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-check top-check-refuses
 .PHONY: FORCE
 
 # content stamps
@@ -33,7 +33,7 @@ FORCE:
 # layout stages
 # $(1) level, $(2) its build folder
 define stages
-$(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
+$(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/spares.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
 	$$(call layout,$(1),floorplan,,$$@,NETLIST=$(2)/synth/$(1).v)
 
 $(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tcl)
@@ -117,6 +117,12 @@ top-place: $(TOP)/6_place.odb
 
 top-check: $(TOP)/6_place.def
 	LEVEL=stsr_top DEF=$(TOP)/6_place.def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# The check must refuse a spare cluster that the layout lacks.
+top-check-refuses: $(TOP)/6_place.def
+	! LEVEL=stsr_top DEF=$(TOP)/6_place.def SETTINGS=tests/cases/floorplan/stsr_top_missing_spares.cfg.tcl \
+	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(TOP)/check_refuses.log 2>&1
+	grep -q "^FAIL spare cluster 10 holds 0 of" $(TOP)/check_refuses.log
 
 # stages after placement
 # $(1) level, $(2) its build folder
@@ -455,7 +461,7 @@ ci-early-tile: $(TILE)/6_place.def
 ci-early-top: $(TOP)/6_place.def
 	signoff run signoff/stsr_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/ci_early_top
 
-ci-floorplan: tile-check tile-check-refuses top-check
+ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 
 # own sign-off checks
 # What the sign-off command does not judge. Each check reads the layout that

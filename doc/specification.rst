@@ -595,3 +595,58 @@ and its register stays, because the top is timed with the tile's port
 timing. At the top the scan port paths stay, because sign-off read one of
 them 19 ps slower than the flow once its inverters were RVT, in a trial
 made while those ports still stood on the west edge.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix should need new metal only, so the top carries spare cells that
+a fix can wire in. Most late functional changes land in the register file,
+the control (read sequencer, patch loader, resets) and the output merger,
+which all sit in the band between the north tile row and the SRAMs. The
+datapath is checked bit-exact against the model in every test, and a fix
+there would need more than a few gates.
+
+A typical small fix inverts or gates a condition, adds a term to a next
+state or selects between two values, and it may add one to four state
+bits. We size one cluster for one such fix with room to spare:
+
+==========  =====  =============================================
+cell        count  for
+==========  =====  =============================================
+SDFHx1      4      new state bits, scanned once they are wired in
+NAND2x1     8      conditions and enables
+NOR2x1      8      conditions and enables
+INVx1       8      polarity, and the select of a multiplexer
+AOI21x1     4      next-state terms
+OAI21x1     4      next-state terms
+AOI22x1     2      wider terms
+OAI22x1     2      wider terms
+AO22x1      4      2:1 multiplexer with an inverter (the kit has
+                   no multiplexer cell)
+XOR2x1      2      compares and parity
+BUFx2       4      a longer wire after a fix
+TIEHIx1     1      a new constant
+TIELOx1     1      a new constant
+TIELOx1     4      ties the cluster's 120 inputs, 32 each
+==========  =====  =============================================
+
+A cluster has 56 cells and 6.2 um2, about 23 um of row. At 1 % of the
+top's 47,000 planned cells we need about 470, so ten clusters (560 cells)
+are placed, about 40 um apart from the register front end in the west to
+the east end of the output merger. Most cells of the register front end,
+the register file and the output merger then have a cluster within about
+25 um, and the read sequencer, which runs north in the channel of the
+frame 1 SRAMs, has one at its south end. Every input is tied low and every output
+is open, so a spare holds no state and switches nothing. Spares are RVT,
+which leaks least while they wait, and they count in the threshold mix.
+Note that a spare can't change its threshold in a metal-only fix, since
+the threshold is set by the base layers. Spares are fixed before placement
+and marked dont_touch, so placement, repair, the clock tree, Vt recovery
+and the scan stitching leave them alone, and they join no scan chain until
+a fix wires them in.
+
+The tile gets no spares. Its logic is the datapath, and its size follows
+from the 60 % utilization that this specification sets for it. Any change
+of the tile, even in metal only, changes all sixteen copies and needs new
+tile views and a new sign-off of the top, so a tile fix is planned as a
+new tile layout.

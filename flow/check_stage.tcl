@@ -20,7 +20,23 @@ foreach line [split $sdc_messages \n] {
 
 # unconstrained endpoints
 # Before the stitching the scan inputs of the flops are still open, and such
-# a pin is no gap in the constraints.
+# a pin is no gap in the constraints. A pin held by a tie cell (the spare
+# cells' inputs, clocks included) can't switch, so it needs no clock.
+proc tied {block pin_name} {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    return 0
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 tee -quiet -variable setup_messages "check_setup -verbose"
 set listed {}
 set heading ""
@@ -41,6 +57,9 @@ dict for {heading objects} $listed {
       if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
         continue
       }
+    }
+    if {[tied $block $object]} {
+      continue
     }
     lappend faults "timing: $heading $object"
   }

@@ -46,5 +46,10 @@ source $root/constraints/$level.pins.tcl
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# spare cells
+if {[info exists spare_clusters]} {
+  source $flow_dir/spares.tcl
+}
+
 report_design_area
 write_db $::env(OUTPUT_DB)

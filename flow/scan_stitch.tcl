@@ -40,9 +40,10 @@ proc output_net {inst} {
 }
 
 # flops by clock
+# Spare flops are kept out of every change, so they join no chain.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     dict lappend flops [clock_port [[$inst findITerm CLK] getNet]] $inst
   }
 }

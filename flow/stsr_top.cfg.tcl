@@ -44,6 +44,46 @@ set sram_channel 19.98
 set sram_y 144.72
 set sram_pair_x {2 21.6 1 79.92 0 138.24}
 
+# spare cells
+# Ten clusters of 56 cells, about 1 % of the top's cells, along the band
+# over the north tile row: three by the register front end and register
+# file, two by the read sequencer and patch loader, five along the output
+# merger and the broadcaster. The mix is derived in the specification. The
+# AO22 with a spare inverter stands in for a 2:1 multiplexer, which the kit
+# lacks. The spares are fixed before placement and kept out of every later
+# change.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 4
+  NAND2x1_ASAP7_75t_R 8
+  NOR2x1_ASAP7_75t_R 8
+  INVx1_ASAP7_75t_R 8
+  AOI21x1_ASAP7_75t_R 4
+  OAI21x1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 4
+  XOR2x1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 4
+  TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 32
+set spare_cluster_width 6.48
+# cluster, south-west corner x and y
+set spare_clusters {
+  0 22.68 130.0
+  1 48.6 122.0
+  2 82.08 124.0
+  3 111.24 128.0
+  4 150.12 118.0
+  5 196.56 114.0
+  6 241.92 114.0
+  7 282.96 114.0
+  8 324.0 114.0
+  9 365.04 114.0
+}
+
 # power grid
 # Horizontal M6 straps cross the tiles' M5 straps and join them. M5 straps
 # feed the rails and the SRAMs' M4 pins outside the tiles, and M7 takes M6 up

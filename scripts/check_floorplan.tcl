@@ -285,6 +285,75 @@ if {$level eq "stsr_top"} {
     "SRAM pairs run from frame 2 in the west to frame 0 in the east"
 }
 
+# spare cells
+# Each cluster of the settings holds its whole mix near its corner, fixed
+# and RVT, with every input on a tie cell and every output open.
+set spare_names {}
+if {[info exists spare_clusters]} {
+  set mix_count 0
+  set mix_inputs 0
+  foreach {name count} $spare_mix {
+    incr mix_count $count
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr mix_inputs $count
+      }
+    }
+  }
+  set expected [expr {$mix_count + ($mix_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> cluster]} {
+      dict lappend members $cluster $inst
+      dict set spare_names [$inst getName] 1
+    }
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      incr cells
+    }
+  }
+  foreach {cluster x_um y_um} $spare_clusters {
+    set found [expr {[dict exists $members $cluster] ? [dict get $members $cluster] : {}}]
+    set faults {}
+    foreach inst $found {
+      set name [$inst getName]
+      lassign [$inst getLocation] x y
+      if {[um $x] < $x_um - 0.01 || [um $x] > $x_um + $spare_cluster_width || [um $y] < $y_um - 0.3 || [um $y] > $y_um + 5} {
+        lappend faults "$name stands at [format {%.2f %.2f} [um $x] [um $y]]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "$name is [$inst getPlacementStatus]"
+      }
+      if {![regexp {_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
+        lappend faults "$name is [[$inst getMaster] getName]"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set tie 0
+          if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+              if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+                set tie 1
+              }
+            }
+          }
+          if {!$tie} {
+            lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![regexp {^TIE} [[$inst getMaster] getName]]} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+    verdict [expr {[llength $found] == $expected && [llength $faults] == 0}] \
+      "spare cluster $cluster holds [llength $found] of $expected cells, fixed, RVT, inputs tied and outputs open [lrange $faults 0 3]"
+  }
+  puts "spare cells: [dict size $spare_names] of $cells cells, [format %.2f [expr {100.0 * [dict size $spare_names] / $cells}]] %"
+}
+
 # scan chains
 # Each chain is traced from its input port through scan flops and tiles to its
 # output port. Buffers and inverters that repair put into a link are followed.
@@ -354,6 +423,9 @@ set doubled 0
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $spare_names [$inst getName]]} {
+    continue
+  }
   if {[regexp {^SDF[HL]x} $master]} {
     if {![dict exists $chained [$inst getName]]} {
       incr unchained
