@@ -6,7 +6,7 @@ set faults {}
 # names in the constraints
 # The functional SDC is read again with its messages kept, because a name that
 # matches nothing is only a warning to the timer. It also brings back the case
-# analysis on scan_en that the layout stages lift. A test of these checks
+# analysis on the test controls that the layout stages lift. A test of these checks
 # sets check_sdc to a faulty file.
 if {![info exists check_sdc]} {
   set check_sdc $root/constraints/$level.func.sdc
@@ -64,7 +64,9 @@ dict for {heading objects} $listed {
     lappend faults "timing: $heading $object"
   }
 }
-unset_case_analysis [get_ports scan_en]
+foreach port [expr {[info exists layout_free_ports] ? $layout_free_ports : "scan_en"}] {
+  unset_case_analysis [get_ports $port]
+}
 
 # macros
 set die [$block getDieArea]

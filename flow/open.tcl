@@ -62,11 +62,19 @@ if {[info exists ::env(LAYOUT_SESSION)]} {
 # constraints
 # The layout is timed in the functional mode with scan enable left free, so the
 # shift paths between scan flops get hold repair too. Scan enable has no input
-# delay in this mode, so its own fan-out is not timed.
+# delay in this mode, so its own fan-out is not timed. A level may free more
+# test controls (layout_free_ports), because a net held by case analysis gets
+# no slew or load repair although sign-off checks both.
 proc read_constraints {} {
-  global root level hold_checked_resets
+  global root level hold_checked_resets layout_free_ports
   read_sdc $root/constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
+  set free_ports scan_en
+  if {[info exists layout_free_ports]} {
+    set free_ports $layout_free_ports
+  }
+  foreach port $free_ports {
+    unset_case_analysis [get_ports $port]
+  }
 
   # Behind the tree the layout tool's timer gives a path from an input port
   # straight to an output port no credit for the clock path that both port

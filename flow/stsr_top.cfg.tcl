@@ -118,6 +118,10 @@ set macro_grids {
 }
 
 # placement
+# Test mode is held at 0 in the functional constraints, so its inverter
+# tree went unrepaired, and sign-off read 0.45 ns of slew on it against the
+# kit's 0.32 ns. The layout leaves it free like scan enable.
+set layout_free_ports {scan_en test_mode}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
