@@ -54,30 +54,59 @@ south  M5     32     for each tile column ``k``: ``scan_in[k]``,            0.86
                      ``scan_out[k]``, ``scan_in[k+8]``, ``scan_out[k+8]``,
                      in the channel west of the column (x = 3.90 um for
                      column 0, then every 57.024 um)
-west   M4     89     clocks, resets, register port, ``scan_en``,            0.576 um or more
-                     ``test_mode`` and the ports of chains 16 to 19, where
-                     the pin placer put them
+west   M4     89     ports of chains 16 to 19, ``scan_en``,                 0.48 um
+                     ``test_mode``, ``clk``, ``rst_n``, ``clk_reg``,
+                     ``rst_reg_n``, then the register port, from
+                     y = 95.05 um to 138.73 um (table below)
 =====  =====  =====  =====================================================  ==================
 
 The positions are pin centres. North pins stand on the M5 track nearest to
 every 1.08 um step, so neighbouring centres are 1.056 or 1.104 um apart.
 ``pw_data[k]``, for example, is at position 14 + ``k`` from the west end of
-the north edge, within 0.024 um of x = 39.948 + 1.08 ``k`` um. The order of
-the north and south pins is set in ``constraints/stsr_top.pins.tcl``. The
-west pins are only held to their edge, so their order comes from the pin
-placer. On this layout ``clk`` is at y = 123.42 um, ``rst_n`` at 129.18 um and
-``clk_reg`` at 130.91 um, most of the register port lies between 123.4 and
-165.5 um, and the unread ``reg_wdata[27:31]`` stand at the two ends of the
-edge. The west pins can move in a new layout, and only the pin-order file
-gives them. The register port has 4.5 ns each way at 100 MHz, so it can be
-fed through the chip's ordinary routing with repeaters.
+the north edge, within 0.024 um of x = 39.948 + 1.08 ``k`` um. Every pin is
+placed by ``constraints/stsr_top.pins.tcl``, so a new layout keeps them all
+where they are.
+
+The west pins are grouped by interface, from south to north, with one
+empty slot between groups:
+
+==================  ================================================  =================
+group               pins, south to north                              y (um)
+==================  ================================================  =================
+scan chains 16-19   ``scan_in[16]``, ``scan_out[16]``, and so on to   95.05 to 98.41
+                    ``scan_out[19]``
+scan control        ``scan_en``, ``test_mode``                        99.37, 99.85
+clocks and resets   ``clk``, ``rst_n``, ``clk_reg``, ``rst_reg_n``    100.81 to 102.25
+register port       ``reg_req``, ``reg_write``, ``reg_addr[0:7]``,    103.21 to 138.73
+                    ``reg_wdata[0:31]``, ``reg_ack``,
+                    ``reg_rdata[0:31]``
+==================  ================================================  =================
+
+The register port stands by the register front end and the register file,
+which lie in the west end of the band over the tiles, and it ends below the
+halo of the westmost SRAM. ``clk_reg`` and ``rst_reg_n`` are next to it,
+since the front end holds their registers and the register reset
+synchronizer. ``clk`` and ``rst_n`` stand at the north end of the tile rows,
+where the clock tree divides between the tiles and the top's registers.
+``scan_en`` and ``test_mode`` reach every scan flop and clock gate in the
+block, tiles included, and the top's own chains run through the band over
+the tiles. The register port has 4.5 ns each way at 100 MHz, so it can
+be fed through the chip's ordinary routing with repeaters.
+
+Against release 1.0 (commit ``b87b9fa``) every west pin moved, since 1.0
+left them to the pin placer (``clk`` was at y = 123.42 um, for example,
+and the register port spread from 123.4 to 165.5 um with the unread
+``reg_wdata[27:31]`` at both ends of the edge). The 185 north and 32 south
+pins did not move. The committed pin-order files of the two releases give
+every old and new centre.
 
 ``handoff/stsr_top.pin_order.txt`` lists every signal pin of the final DEF
 with its edge, its position along that edge, its layer and its centre.
 ``make check-pin-order`` runs the pin constraint on the routed database and
-holds the file to the edges and order that it sets. On this layout it
-reports 185 fixed pins on the north edge, 32 on the south edge and 89 held
-to the west edge. The neighbours place their own pins to match this file.
+holds the file to the edges, places and order that it sets, and fails on
+any pin that the constraint does not fix. On this layout it reports 185
+fixed pins on the north edge, 89 on the west edge and 32 on the south
+edge. The neighbours place their own pins to match this file.
 
 Signals use M1 to M7. M8 and M9 carry only power, and the chip routes
 nothing over the block.
@@ -297,6 +326,48 @@ released, so the tester needs no reset during scan. The scan ports have
 4.5 ns each way in shift mode. No at-speed capture is signed off. After
 scan, both resets must be applied before functional use, because the scan
 load leaves every register in an arbitrary state.
+
+Spare cells
+-----------
+
+The top carries 560 spare cells for metal-only fixes, in ten clusters of
+56 along the band over the north tile row, from the register front end to
+the east end of the output merger. The *STSR up-converter specification*
+(Implementation budgets, Spare cells) gives the mix and its reasons. Each
+cluster holds four ``SDFHx1`` scan flops, NAND2, NOR2, inverters, AOI and
+OAI gates, ``AO22`` (with an inverter, the 2:1 multiplexer), XOR2, buffers
+and a spare tie cell of each value, all RVT. Four more ``TIELOx1`` cells
+tie the cluster's 120 inputs low, the flops' clocks included, and every
+output is open, so the spares hold no state and draw only leakage.
+
+Cell ``n`` of cluster ``k`` is ``spare_k_n`` and its tie nets are
+``spare_k_tie0`` to ``spare_k_tie3``. The clusters fill rows up to 6.48 um
+wide from their south-west corners:
+
+=======  ==========  ==========  ====================================
+cluster  x (um)      y (um)      near
+=======  ==========  ==========  ====================================
+0        22.68       130.0       register front end
+1        48.60       122.0       register front end, register file
+2        82.08       124.0       register file
+3        111.24      128.0       read sequencer, patch loader
+4        150.12      118.0       patch loader, broadcaster
+5        196.56      114.0       broadcaster
+6        241.92      114.0       broadcaster, output merger
+7        282.96      114.0       output merger
+8        324.00      114.0       output merger
+9        365.04      114.0       output merger
+=======  ==========  ==========  ====================================
+
+The spares are fixed and marked dont_touch in the database, so no flow
+step moves, resizes or rewires them, and they are on no scan chain. They
+count in the top's cells and its threshold mix. The floorplan check
+(``make top-check``) counts every cluster and fails if one is missing,
+moved, not RVT, or has an input that is not tied or an output that is
+used. A fix that takes a spare flop must also stitch it into a chain to
+keep full scan. Sign-off's structure, equivalence and crossing checks
+passed with the spares in place, since an output that drives nothing and a
+clock held by a tie cell are neither timed nor compared.
 
 Power
 -----
