@@ -185,10 +185,74 @@ def frame_size_case():
         model.RegisterWrite(5, False, model.REG_FRAME_SIZE, 0),
         # bits outside the fields are ignored
         model.RegisterWrite(7, False, model.REG_FRAME_SIZE, 0xF802_FE02),
+        # after the first word of a frame that starts well after the close
+        # before it, so again one frame later
+        size_write(5, 14, patch=7, after_first=True),
     ]
     return Case("frame_size", "frame_size", writes, 8,
                 lambda frame, width, height: natural_frames(rng, width, height),
                 lambda patch: random_confidence(rng))
+
+
+# rounding edge of every lane
+
+EDGE_SMOOTH = 100
+EDGE_WEIGHTS = (model.FRAME0_WEIGHT, 255, 1)
+DIVIDEND_BITS = 12
+
+
+def edge_level(denominator, below):
+    """Result k for which the numerator one below the edge from k to k + 1
+    has bits 10:0 all zeros, or the numerator at that edge all ones."""
+    wanted = 0 if below else 2047
+    offset = (denominator - 1) // 2 if below else (denominator + 1) // 2
+    return (wanted - offset) * pow(denominator, -1, 2048) % 2048
+
+
+def edge_frames(width, height, below):
+    """Flat frames 0 and 1 and a frame 2 tuned so that in every band of five
+    columns one output of each lane of the band's pair has the numerator
+    that edge_level asks for."""
+    layouts = [model.spatial_weights((EDGE_SMOOTH, 0, EDGE_SMOOTH), h, 0) for h in (0, 1)]
+    total = sum(map(sum, layouts[0]))
+    denominator = total * sum(EDGE_WEIGHTS)
+    assert denominator % 2 == 1
+    level = edge_level(denominator, below)
+    numerator = denominator * level + (denominator - 1) // 2 + (0 if below else 1)
+    assert level <= model.PIXEL_MAX
+
+    # frame 2 near mid-range, which leaves room to tune it either way
+    share = numerator / total
+    past = round((share - EDGE_WEIGHTS[0] * level - 512 * EDGE_WEIGHTS[2]) / EDGE_WEIGHTS[1])
+    base = round((share - EDGE_WEIGHTS[0] * level - EDGE_WEIGHTS[1] * past) / EDGE_WEIGHTS[2])
+    assert 0 <= past <= model.PIXEL_MAX and 100 <= base <= 900
+    images = [[[level] * width for _ in range(height)], [[past] * width for _ in range(height)],
+              [[base] * width for _ in range(height)]]
+
+    # The output at row 0 of a band is tuned first. The one at the last row
+    # then moves only pixels that the first one gives no weight.
+    fixed = set()
+    targets = []
+    for band in range(width // 5):
+        column = 5 * band + 2
+        for row, h in ((0, band % 2), (height - 1, 1 - band % 2)):
+            weights = {}
+            for dy in model.TAPS:
+                for dx in model.TAPS:
+                    pixel = (min(height - 1, max(0, row + dy)), min(width - 1, max(0, column + dx)))
+                    weights[pixel] = weights.get(pixel, 0) + EDGE_WEIGHTS[2] * layouts[h][dy + 2][dx + 2]
+            remaining = numerator - total * (EDGE_WEIGHTS[0] * level + EDGE_WEIGHTS[1] * past)
+            remaining -= sum(weight * images[2][y][x] for (y, x), weight in weights.items())
+            for weight, (y, x) in sorted(((weight, pixel) for pixel, weight in weights.items()
+                                          if weight and pixel not in fixed), reverse=True):
+                value = images[2][y][x]
+                step = max(-value, min(model.PIXEL_MAX - value, round(remaining / weight)))
+                images[2][y][x] = value + step
+                remaining -= step * weight
+            assert remaining == 0, "rounding edge numerator out of reach"
+            fixed.update(pixel for pixel, weight in weights.items() if weight)
+            targets.append((row, column, h))
+    return images, targets, numerator
 
 
 def edges_case(geometry):
@@ -280,6 +344,14 @@ def edges_case(geometry):
     confidences.append(column_confidence([[255] * 16, [255] * 16, [0] * 16]))
     edge_patch = len(patterns) - 1
 
+    # one output of every lane one unit below its rounding edge and one at it
+    lane_edges = []
+    for below in (True, False):
+        images, targets, numerator = edge_frames(width, 4, below)
+        patterns.append(images)
+        confidences.append(column_confidence([[255] * 16, [255] * 16, [0] * 16]))
+        lane_edges.append((len(patterns) - 1, targets, numerator))
+
     writes = [size_write(5, 4),
               model.RegisterWrite(rounding_patch, False, model.REG_SMOOTH, 1),
               model.RegisterWrite(rounding_patch, False, model.REG_LAMBDA, 100),
@@ -291,12 +363,14 @@ def edges_case(geometry):
               model.RegisterWrite(faint_patch + 1, False, model.REG_LAMBDA, 0),
               model.RegisterWrite(edge_patch, False, model.REG_SMOOTH, 600),
               model.RegisterWrite(edge_patch, False, model.REG_LAMBDA, 1024),
-              model.RegisterWrite(edge_patch, False, model.REG_CONF_WEIGHT, 1)]
+              model.RegisterWrite(edge_patch, False, model.REG_CONF_WEIGHT, 1),
+              model.RegisterWrite(lane_edges[0][0], False, model.REG_SMOOTH, EDGE_SMOOTH)]
     case = Case("edges", "edges", writes, len(patterns), lambda frame, width, height: patterns[frame],
                 lambda patch: confidences[patch])
     case.rounding_patch = rounding_patch
     case.faint_patch = faint_patch
     case.edge_patch = edge_patch
+    case.lane_edges = lane_edges
     return case
 
 
@@ -341,6 +415,51 @@ def nudged_rows(geometry, case, index, extra):
         model.divide = divide
 
 
+def division_inputs(geometry, case, index):
+    """Numerator and denominator of every output of one patch, in output order."""
+    inputs = []
+    divide = model.divide
+
+    def record(numerator, denominator):
+        inputs.append((numerator, denominator))
+        return divide(numerator, denominator)
+
+    model.divide = record
+    try:
+        job = case.jobs[index]
+        model.run_patch(geometry, case.patches[index], job.place.groups, job.place.rows, job.settings)
+    finally:
+        model.divide = divide
+    return inputs
+
+
+def forced_result(numerator, denominator, bit, value):
+    """Result of a divider whose dividend 2 * numerator has one bit forced."""
+    dividend = 2 * numerator
+    dividend = dividend | 1 << bit if value else dividend & ~(1 << bit)
+    return min(model.PIXEL_MAX, (min(2047, dividend // denominator) + 1) >> 1)
+
+
+def check_lane_edges(geometry, case):
+    lanes = geometry.tiles
+    unmoved = {(lane, bit, value) for lane in range(lanes) for bit in range(DIVIDEND_BITS) for value in (0, 1)}
+    unmoved -= {(lane, 0, 0) for lane in range(lanes)}
+    for index, targets, numerator in case.lane_edges:
+        job = case.jobs[index]
+        inputs = division_inputs(geometry, case, index)
+        outputs = job.place.groups * lanes
+        for row, column, h in targets:
+            group, pair = divmod(column, geometry.columns)
+            position = 2 * row * outputs + group * lanes + 2 * pair + h
+            assert inputs[position][0] == numerator, "rounding edge target missed"
+        for position, (total, denominator) in enumerate(inputs):
+            lane = position % lanes
+            result = model.divide(total, denominator)
+            unmoved -= {(lane, bit, value) for bit in range(DIVIDEND_BITS) for value in (0, 1)
+                        if forced_result(total, denominator, bit, value) != result}
+    assert not unmoved, f"dividend bits that move no output: {sorted(unmoved)[:8]}"
+
+
 def check_content(geometry, case):
     if case.name == "edges":
         rows = case.results[0].rows
@@ -363,6 +482,7 @@ def check_content(geometry, case):
                    for detail in details), "step patch never has a C11 that a shift of 11 would change"
         assert nudged_rows(geometry, case, case.edge_patch, 8) != case.results[case.edge_patch].rows, \
             "no output of the rounding edge patch moves when its numerator grows by 8"
+        check_lane_edges(geometry, case)
     if case.name == "registers":
         assert case.results[1].reciprocal_saturated > 0, "LAMBDA = 0 never saturates the reciprocal"
 
@@ -523,14 +643,18 @@ Cases
 
 {note}{table}
 
-In the ``frame_size`` case, ``FRAME_SIZE`` is written five times. Before
+In the ``frame_size`` case, ``FRAME_SIZE`` is written six times. Before
 patch 0 it is set to 3 x 12, which makes frame 0 two patches. Before patch 1,
 in mid-frame, it is set to 4 x 3, which counts from frame 1 (patch 2). After
 the first word of patch 3 it is set to 33 x 1, which counts from frame 3
 (patches 4 and 5) because frame 2 (patch 3) has already latched 4 x 3.
 Before patch 5 it is set to 0, which acts as 1 x 1 for frame 4 (patch 6).
 Before patch 7 it is set to 2 x 2 with bits outside the fields, for frame 5
-(patch 7).
+(patch 7). After the first word of patch 7 it is set to 5 x 14, which must
+not reach patch 7 either. The first word of patch 3 is taken in the cycle in
+which patch 2 closes, while the first word of patch 7 only comes once
+patch 6 has delivered a beat, so the two writes cover both ways in which a
+frame can start.
 
 The patches of the ``edges`` case are these:
 
@@ -551,12 +675,28 @@ patch  content                                                         finding
        without touching
 11     noise of two codes with ``LAMBDA`` = 20, where ``g`` lies
        between 256 and 2047 and the reciprocal shifts it by 4 to 7
-12     vertical step of two codes with ``SMOOTH`` = 1 and ``LAMBDA`` =
-       0, where ``g`` = 0 and ``C11`` depends on the shift ``z`` = 15
+12     vertical step of two codes with ``SMOOTH`` = 1 and
+       ``LAMBDA`` = 0, where ``g`` = 0 and ``C11`` depends on the
+       shift ``z`` = 15
 13     frames 0 and 1 flat at 500 and 501, frame 2 a checkerboard of
        500 and 528 with temporal weight 1 and ``SMOOTH`` = 600, where
        many outputs sit 5 / ``den`` below the rounding edge
+14     frames 0 and 1 flat, frame 2 with temporal weight 1 and
+       ``SMOOTH`` = 100, where two outputs in each band of five
+       columns (one for each lane of the band's pair) have ``num``
+       one below the smallest numerator that rounds up, with bits
+       10:0 of ``num`` all zeros
+15     the same with ``num`` the smallest numerator that rounds up,
+       with bits 10:0 all ones
 =====  ==============================================================  =======
+
+In patches 14 and 15 every output has the same denominator, 4,302,109, which
+is odd. The tuned outputs are 666 in patch 14 and 49 in patch 15. These are
+the only results for which bits 10:0 of ``num`` come out all zeros and all
+ones, so frame 0 is flat at 666 and at 48 and frame 1 is close to it. Every
+lane then has an output that changes when any one bit of the divider's
+dividend ``2 * num`` (bits 11:0) is forced to its other value, and the
+generator checks this for every lane.
 """
 
 

@@ -47,6 +47,7 @@ module stsr_tb;
   localparam integer MODE_GAPS = 8;
   localparam integer MODE_CLOSE_ONLY = 16;
   localparam integer MODE_IDLE_CLOSE = 32;
+  localparam integer MODE_BANK0_CLOSE = 64;
 
   localparam integer PX_HIGH = 0;
   localparam integer PX_RANDOM = 1;
@@ -1248,24 +1249,38 @@ module stsr_tb;
     put_word(line[141:140], line[136], {half[0], line[134:128]}, line[127:0], accepted);
   endtask
 
-  // order of the words ahead of the closing one (word 127 of frame 2 bank 1)
+  // Word 127 of frame 2 bank 1 closes a half, or that of frame 2 bank 0 in
+  // MODE_BANK0_CLOSE. Both banks have the same free cycles, so the close
+  // lands as the schedule model expects either way.
+  function automatic int closing_position(input int mode);
+    return (mode & MODE_BANK0_CLOSE) != 0 ? 4 * 128 + 127 : WORDS - 1;
+  endfunction
+
+  // order of the words ahead of the closing one
   task automatic build_order(input int mode, output int count);
     int taken [0:5];
     int permutation [0:5][0:126];
+    int closing_bank;
+    count = 0;
     if ((mode & MODE_CLOSE_ONLY) != 0) begin
-      for (int b = 0; b < 5; b++)
-        order_index[b] = b * 128 + 127;
-      count = 5;
+      for (int b = 0; b < 6; b++)
+        if (b * 128 + 127 != closing_position(mode)) begin
+          order_index[count] = b * 128 + 127;
+          count = count + 1;
+        end
       return;
     end
     if ((mode & MODE_SHUFFLE) == 0) begin
-      for (int i = 0; i < WORDS - 1; i++)
-        order_index[i] = i;
-      count = WORDS - 1;
+      for (int i = 0; i < WORDS; i++)
+        if (i != closing_position(mode)) begin
+          order_index[count] = i;
+          count = count + 1;
+        end
       return;
     end
 
     // each bank shuffled with word 127 last, the banks interleaved at random
+    closing_bank = closing_position(mode) / 128;
     for (int b = 0; b < 6; b++) begin
       for (int w = 0; w < 127; w++)
         permutation[b][w] = w;
@@ -1282,7 +1297,7 @@ module stsr_tb;
     for (int i = 0; i < WORDS - 1; i++) begin
       int b;
       b = pick(6);
-      while ((b == 5 && taken[5] >= 127) || taken[b] >= 128)
+      while ((b == closing_bank && taken[b] >= 127) || taken[b] >= 128)
         b = (b + 1) % 6;
       order_index[i] = b * 128 + (taken[b] < 127 ? permutation[b][taken[b]] : 127);
       taken[b] = taken[b] + 1;
@@ -1375,7 +1390,7 @@ module stsr_tb;
     end
     announced_patch[half] = p;
     announced_entry[half] = e;
-    put_position(p, half, WORDS - 1, accepted);
+    put_position(p, half, closing_position(entry_mode[e]), accepted);
     if (!accepted) begin
       announced_patch[half] = -1;
       return;
@@ -1799,9 +1814,16 @@ module stsr_tb;
     start_writer();
     wait_delivered();
 
-    // shuffled words, discarded frame 3 writes, words written twice, gaps
+    // shuffled words, discarded frame 3 writes, words written twice, gaps,
+    // and each half closed by another bank than at its previous use
     first = entry_count;
-    add_case_pass(MODE_SHUFFLE | MODE_DISCARDED | MODE_REPEAT | MODE_GAPS, 0);
+    for (int p = 0; p < patch_count; p++) begin
+      int mode;
+      mode = MODE_SHUFFLE | MODE_DISCARDED | MODE_REPEAT | MODE_GAPS;
+      if ((p / 2) % 2 == 0)
+        mode = mode | MODE_BANK0_CLOSE;
+      add_entry(p, p % 2, mode);
+    end
     add_sequential_steps(first, entry_count - 1);
     start_writer();
     wait_delivered();
