@@ -319,13 +319,22 @@ trial-timing: $(TOP_VIEWS)
 
 # The comparison must refuse a model with both traps of model writing in it:
 # the input driver counted into every arc, and the slow clock-to-output in
-# the fast view.
+# the fast view. It must also refuse a model with scan enable held at 0, a
+# reset hold and a clock insertion delay made optimistic, while a port
+# without an arc in either view passes uncompared.
 trial-timing-refuses:
 	@mkdir -p $(TRIALS)/timing
 	! python3 scripts/port_timing_compare.py --model tests/cases/handoff/trap_model.txt --flat tests/cases/handoff/trap_flat.txt \
 	  --corner ff -o $(TRIALS)/timing/refuses.txt > $(TRIALS)/timing/refuses.log 2>&1
 	grep -q "pw_data\[0\] clk hold differs by -22.9 ps, optimistic" $(TRIALS)/timing/refuses.log
 	grep -q "px_valid clk out_min differs by 239.6 ps, optimistic" $(TRIALS)/timing/refuses.log
+	! python3 scripts/port_timing_compare.py --model tests/cases/handoff/control_model.txt --flat tests/cases/handoff/control_flat.txt \
+	  --corner ss -o $(TRIALS)/timing/refuses_control.txt > $(TRIALS)/timing/refuses_control.log 2>&1
+	grep -q "scan_en clk_reg setup differs by - ps, only in flat timing" $(TRIALS)/timing/refuses_control.log
+	grep -q "rst_n clk hold differs by -25.0 ps, optimistic" $(TRIALS)/timing/refuses_control.log
+	grep -q "clk clk latency_max_rise differs by -12.0 ps, optimistic" $(TRIALS)/timing/refuses_control.log
+	grep -q "test_mode has no arc in the model or in flat timing (not compared)" $(TRIALS)/timing/refuses_control.log
+	grep -q "MODEL TIMING ss FAIL" $(TRIALS)/timing/refuses_control.log
 
 check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract

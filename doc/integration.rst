@@ -196,12 +196,14 @@ launch of ``pw_addr[7]`` and its capture of ``pw_ready`` into the two 400 ps
 budgets, which leave the block 113 ps of the period for this arc.
 
 The hand-off trial timed each model alone and compared it, arc by arc, with
-flat timing of both levels at the same corner. Of 592 arcs at each corner
-the median difference is 0.1 ps, none is missing and none is optimistic by
-more than 2 ps. Four arcs at each corner are pessimistic by 2.7 to 14.0 ps
-(``pw_addr[7]`` to ``pw_ready`` early, the hold of ``px_ready``, and the
-setup and hold of ``reg_req``), which costs margin at the chip level but
-hides nothing. Sign-off, which times the top with the tile's views, read
+flat timing of both levels at the same corner. Of the 592 arcs of the data
+ports at each corner the median difference is 0.1 ps, none is missing and
+none is optimistic by more than 2 ps. Three arcs are pessimistic by more
+(``pw_addr[7]`` to ``pw_ready`` early by 4.0 ps at SS and 2.7 ps at FF,
+and the setup of ``reg_req`` by 4.4 ps at SS), which costs margin at the
+chip level but hides nothing. The trial also compares 24
+figures of the clock, reset and scan enable pins at each corner, as the
+next section explains. Sign-off, which times the top with the tile's views, read
 setup +12.3 ps at SS and hold +9.4 ps at FF for the top, and +9.1 and
 +9.7 ps for the tile. Flat timing of both levels with the block's own
 constraints (``make check-flat-timing``) meets every mode and corner:
@@ -220,6 +222,103 @@ their port delays with ``at_mean_arrival``, a procedure that the sign-off
 command installs, so they read only where that command is installed. Chip
 constraints should take the budgets from the *STSR up-converter interface*
 and the clocks from these notes.
+
+Clock, reset and test pins in the models
+----------------------------------------
+
+Besides the arcs of the data ports, the models carry figures for the clock
+pins, the two resets and ``scan_en``. The hand-off trial compares each of
+them with flat timing under the same constraints and with the same rule
+(``make trial-timing``). The figures below are of the layout built from
+commit ``ba3e982``, as recorded in the run record *Hand-off models: clock,
+reset and test pins against flat timing*. All figures are in ps.
+
+The clock pins carry a minimum period, a minimum high and low pulse width
+and the insertion delay, earliest and latest, of a rising and a falling
+edge:
+
+======================================  ========================  ========================
+figure                                  SS model / flat           FF model / flat
+======================================  ========================  ========================
+``clk`` minimum period                  936.0 / 936.0             519.0 / 518.9
+``clk`` minimum high pulse              117.4 / 34.5              69.5 / 23.9
+``clk`` minimum low pulse               188.6 / 99.9              97.4 / 43.0
+``clk`` insertion delay, rise           361.9 to 417.8 /          227.4 to 270.2 /
+                                        361.8 to 417.9            227.4 to 270.6
+``clk`` insertion delay, fall           388.6 to 448.4 /          238.9 to 286.3 /
+                                        388.6 to 448.7            238.9 to 286.7
+``clk_reg`` minimum period              697.0 / 696.6             350.4 / 350.1
+``clk_reg`` minimum high pulse          96.4 / 53.1               48.2 / 31.7
+``clk_reg`` minimum low pulse           75.2 / 62.5               34.0 / 24.9
+``clk_reg`` insertion delay, rise       86.7 to 93.3 /            52.7 to 57.5 /
+                                        86.7 to 93.3              52.7 to 57.6
+``clk_reg`` insertion delay, fall       97.3 to 103.6 /           54.1 to 59.1 /
+                                        97.3 to 103.6             54.1 to 59.1
+======================================  ========================  ========================
+
+The insertion delay is the earliest and the latest clock arrival at any
+register or SRAM clock pin. Like the arcs, it carries no derate, so the
+chip derates it as it derates the arcs. The pulse widths are those needed
+at the block's pin with an ideal input slew, and the models ask 9 to 89 ps
+more than flat timing does. Unlike the arcs, the minimum period includes
+the 28 ps setup uncertainty of the constraints, because a timer checks it
+as it stands. The model writer takes the minimum period from the top's own
+paths, with the tiles as timing models, and so gave 931.0 ps for ``clk``
+at SS where the worst path lies inside a tile and needs 936.0 ps. The view
+stage (``flow/views.tcl``) therefore raises each clock's minimum period to
+the longest period check on a pin of that clock, here the tile's own
+936.0 ps, and the models now agree with flat timing.
+
+The resets carry a setup and a hold arc against their own clock:
+
+======================================  ========================  ========================
+figure                                  SS model / flat           FF model / flat
+======================================  ========================  ========================
+``rst_n`` setup against ``clk``         -115.0 / -114.9           -119.1 / -119.1
+``rst_n`` hold                          222.2 / 222.1             174.8 / 174.8
+``rst_n`` delay under the bound         not in the model / 233.2  not in the model / 106.6
+``rst_reg_n`` setup against ``clk_reg`` 19.7 / 19.7               -2.0 / -2.0
+``rst_reg_n`` hold                      26.1 / 26.2               30.1 / 30.1
+``rst_reg_n`` delay under the bound     not in the model / 104.1  not in the model / 49.7
+======================================  ========================  ========================
+
+The setup and hold arcs count from the clock edge at the block's pin and
+hold the synchronizer's clock latency inside, and they agree with flat
+timing within 0.1 ps. The constraints, however, bound each reset with a
+maximum delay of 941 ps that ignores clock latency. What a timer needs for
+that bound is the delay from the pin to the first synchronizer flop plus
+that flop's setup, 233.2 ps for ``rst_n`` at SS, and a model can't hold
+such a figure. The trial therefore prints it from flat timing and leaves it
+uncompared. The chip should time the resets against the clocks with the
+models' arcs, or, where it bounds them as the block does, bound its own
+path to the pin by 941 ps less the figure of the table (707.8 ps for
+``rst_n`` at SS). A timer that applies the 941 ps bound to the model's
+setup arc would let ``rst_n`` arrive 348 ps later than the block allows.
+
+The hold arcs come from the hold check of the resets that the layout
+restores for shift mode. The functional constraints check no hold from the
+resets, so in functional mode the chip leaves these arcs out as well.
+
+``scan_en`` has no input delay in functional mode, and the models were
+written with it free. They time it from the edge of each clock at the pin,
+as flat timing does with a zero input delay against each clock in turn:
+
+======================================  ========================  ========================
+figure                                  SS model / flat           FF model / flat
+======================================  ========================  ========================
+``scan_en`` setup against ``clk``       1840.4 / 1841.1           819.7 / 819.0
+``scan_en`` hold against ``clk``        230.7 / 230.4             172.5 / 172.5
+``scan_en`` setup against ``clk_reg``   1069.6 / 1069.9           500.7 / 500.3
+``scan_en`` hold against ``clk_reg``    -292.5 / -292.6           -140.0 / -139.8
+======================================  ========================  ========================
+
+The setup of 1,841 ps at SS is longer than the functional ``clk`` period,
+because the scan enable tree reaches every scan flop of the top and the
+tiles. It matters only in test, where both clocks run at 10 ns.
+
+``test_mode`` is held at 0 by case analysis in the functional constraints
+and in the models, so neither the models nor flat timing have an arc from
+it, and it is not compared.
 
 Clocks and resets
 -----------------
@@ -506,10 +605,14 @@ Not checked, or checked only in part:
   shift simulation through all 20 chains instead.
 * The models are of the functional mode only. Shift mode, the TT corner,
   input slews other than zero and loads other than the constraints' were
-  not compared with flat timing. Neither were the arcs of the clocks, the
-  resets, ``scan_en`` and ``test_mode``, whose paths the constraints bound
-  by exceptions or hold constant, so the chip should constrain those ports
-  as the block's own SDCs do.
+  not compared with flat timing. The reset hold arcs were compared with the
+  hold check restored, as in the layout, since the functional constraints
+  have none. Flat timing's pulse widths were read with the bounds between
+  the two clocks lifted, because OpenSTA reports no pulse width check while
+  they are set.
+* The models cannot give the share of the 941 ps reset bound that the block
+  takes. The trial prints it from flat timing instead (see *Clock, reset
+  and test pins in the models*).
 * Crossings were searched in functional mode only, and no at-speed capture
   was timed.
 
@@ -525,6 +628,8 @@ Do not
 * route chip signals over the block, or use M8 and M9 above it for
   anything but the bumps
 * time the block's arcs without the 5 % derate of its own constraints
+* apply the block's 941 ps bound to the models' reset arcs, which hold the
+  synchronizers' clock latency
 * move or drop bumps of the pattern above, which the IR figures assume
 * drive ``pw_ready`` back into ``pw_addr[7]`` through combinational logic,
   since that closes a loop through the block

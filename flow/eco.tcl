@@ -47,7 +47,9 @@ proc missed {slacks} {
 # legalized, so that the routing around them stands. Extraction drops the
 # router's patches from the database, so the database is written after each
 # route and before the next extraction, and copied unchanged if no round runs.
+# The copy would keep its input's time and look older than make's stamps.
 file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+file mtime $::env(OUTPUT_DB) [clock seconds]
 set slacks [extracted_slacks]
 for {set round 1} {$round <= $eco_rounds && [missed $slacks]} {incr round} {
   puts "eco round $round"

@@ -28,6 +28,39 @@ proc put_header {path comment} {
 
 write_timing_model -corner $corner -library_name ${level}_$tag -cell_name $level $views/${level}_$tag.lib
 put_header $views/${level}_$tag.lib "/* $header */"
+
+# minimum period
+# The model's minimum period covers the paths of this level only, with a
+# hardened block as its timing view, so a block's own period check (the
+# tile's, 5 ps longer at SS) is left out. The longest period check on a pin
+# of each clock is written in where it is longer.
+with_output_to_variable report {report_check_types -min_period -verbose -max_count 100000 -digits 5}
+set periods {}
+foreach {match pin_name limit} [regexp -all -inline {Pin: (\S+)\s+[-\d.]+\s+period\s+-?([\d.]+)\s+min period} $report] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  foreach clock [get_property $pin clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_name $source]
+      if {![dict exists $periods $name] || $limit > [dict get $periods $name]} {
+        dict set periods $name $limit
+      }
+    }
+  }
+}
+set file [open $views/${level}_$tag.lib]
+set text [read $file]
+close $file
+dict for {name limit} $periods {
+  set pattern "(related_pin : \"$name\";\\s*timing_type : minimum_period;\\s*rise_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[\\d.\]+)(\"\\);\\s*\\x7d\\s*fall_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[\\d.\]+)"
+  if {[regexp $pattern $text match head rise middle fall] && $limit > $rise} {
+    set value [format %.5f $limit]
+    regsub $pattern $text "\\1$value\\3$value" text
+    puts "views: $name minimum period $rise raised to $value by a period check inside"
+  }
+}
+set file [open $views/${level}_$tag.lib w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   put_header $views/$level.lef "# $header"

@@ -71,9 +71,10 @@ clocks, resets, scan chains, bump pattern and what was not checked.
 - The top's hold at FF is +9.4 ps in sign-off, below the 10 ps that repair
   aims at, and 2.7 ps worse than the flow reads it. Vt recovery leaves the
   tile's worst internal path at +5.0 ps in flat timing.
-- The hand-off models are pessimistic by up to 14 ps (the hold of
-  `reg_req` at SS) against flat timing, and their reset and scan-control
-  arcs were not compared with it.
+- The hand-off models' data arcs are pessimistic by up to 4.4 ps (the
+  setup of `reg_req` at SS) against flat timing. They can't hold the share
+  of the 941 ps reset bound that the block takes, which the integration
+  notes give from flat timing.
 - The SDC files read the sign-off command's helper for the mean clock
   arrival, so the chip team takes the port budgets from the interface
   document.
