@@ -155,7 +155,7 @@ $(2)/11_vt_input.v: $(2)/11_vt.odb
 $(2)/12_final.odb: $$(call stamp,$(2)/11_vt.odb flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),finish,$(2)/11_vt.odb,$$@)
 
-$(2)/final/$(1).def $(2)/final/$(1).spef: $(2)/12_final.odb
+$(2)/final/$(1).def $(2)/final/$(1).spef $(2)/final/$(1).v: $(2)/12_final.odb
 
 $(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
 	$(PYTHON_EXE) flow/gds.py --def $(2)/final/$(1).def --out $$@ \
@@ -219,7 +219,8 @@ $(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_
 $(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
 
 .PHONY: top-views handoff handoff-update pin-order check-pin-order check-pin-order-refuses
-.PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses check-abstract check-abstract-refuses
+.PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses trial-sdc trial-sdc-refuses
+.PHONY: check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
 HANDOFF := $(TOP)/handoff
@@ -272,6 +273,34 @@ check-pin-order-refuses:
 	  > $(HANDOFF_CHECKS)/west_region.check.log 2>&1
 	grep -q "^pin order: [0-9]* ports are not fixed by the constraint" $(HANDOFF_CHECKS)/west_region.check.log
 
+# plain constraints
+# One SDC for each mode and corner, read in a session of its own on the
+# flat routed levels. The project's SDCs need a procedure of the sign-off
+# command to find the mean clock arrival, and that arrival differs between
+# SS and FF, so the chip gets the budgets as numbers of one corner.
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top.$(mode).$(tag).sdc))
+FLAT_FINAL := $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
+
+$(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
+  scripts/handoff_sdc.tcl scripts/read_levels.tcl)
+	@mkdir -p $(@D) $(HANDOFF_CHECKS)
+	$(FLAT_INPUTS) MODE=$(basename $*) CORNER=$(call view_corner,$(subst .,,$(suffix $*))) OUTPUT=$@ \
+	  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_CHECKS)/sdc_$*.log 2>&1; \
+	  status=$$?; grep -h "^handoff sdc" $(HANDOFF_CHECKS)/sdc_$*.log; test $$status -eq 0
+
+# The netlists and parasitics of both levels, which a timing session of the
+# top needs beside its SDC
+HANDOFF_LEVELS := $(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef
+
+$(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef: $(HANDOFF)/%: $(TOP)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef: $(HANDOFF)/%: $(TILE)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # trials of the hand-off views
 # What chip integration will first do with them: place and route the
 # abstract in a larger die, time the models against flat timing at the same
@@ -279,7 +308,7 @@ check-pin-order-refuses:
 # if the final database has changed, and a missing layout file fails.
 TRIALS := $(BUILD)/handoff_trials
 
-handoff-trials: trial-place trial-timing check-abstract
+handoff-trials: trial-place trial-timing trial-sdc check-abstract
 
 trial-place: $(TOP_VIEWS)
 	@mkdir -p $(TRIALS)/place
@@ -336,6 +365,60 @@ trial-timing-refuses:
 	grep -q "test_mode has no arc in the model or in flat timing (not compared)" $(TRIALS)/timing/refuses_control.log
 	grep -q "MODEL TIMING ss FAIL" $(TRIALS)/timing/refuses_control.log
 
+# plain SDCs against the flow's own
+# Each mode and corner is timed twice, flat through both levels: once as
+# the flow times it, from the final folders with the project's SDC, and once
+# in a fresh session with only the hand-off folder and the kit's and SRAM's
+# Liberty. The worst setup and hold slack at every port must agree within
+# 0.01 ps, the rounding of the written numbers, and every constraint but the
+# port delays' values must be the same.
+SDC_TRIAL := $(TRIALS)/sdc
+HANDOFF_INPUTS = TOP_NETLIST=$(HANDOFF)/stsr_top.v TOP_SPEF=$(HANDOFF)/stsr_top.spef \
+  TILE_NETLIST=$(HANDOFF)/stsr_tile.v TILE_SPEF=$(HANDOFF)/stsr_tile.spef
+
+# $(1) mode, $(2) corner, $(3) side, $(4) SDC, $(5) more environment
+port_slack = rm -f $(SDC_TRIAL)/$(3)_$(1)_$(2).txt $(SDC_TRIAL)/$(3)_$(1)_$(2).sdc; \
+  MODE=$(1) CORNER=$(2) SDC=$(4) SLACKS=$(SDC_TRIAL)/$(3)_$(1)_$(2).txt CONSTRAINTS=$(SDC_TRIAL)/$(3)_$(1)_$(2).sdc $(5) \
+  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/port_slack.tcl \
+  > $(SDC_TRIAL)/$(3)_$(1)_$(2).log 2>&1; \
+  status=$$?; grep -h "^sdc trial" $(SDC_TRIAL)/$(3)_$(1)_$(2).log; test $$status -eq 0
+
+# $(1) mode, $(2) corner, $(3) side of the hand-off, $(4) name
+port_slack_compare = python3 scripts/port_slack_compare.py --name "$(4)" \
+  --flow $(SDC_TRIAL)/flow_$(1)_$(2).txt --flow-constraints $(SDC_TRIAL)/flow_$(1)_$(2).sdc \
+  --handoff $(SDC_TRIAL)/$(3)_$(1)_$(2).txt --handoff-constraints $(SDC_TRIAL)/$(3)_$(1)_$(2).sdc \
+  -o $(SDC_TRIAL)/compare_$(3)_$(1)_$(2).txt
+
+trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS)
+	@mkdir -p $(SDC_TRIAL)
+	@failed=0; \
+	for mode in func shift; do \
+	  for pair in ss:slow ff:fast; do \
+	    tag=$${pair%%:*}; corner=$${pair##*:}; \
+	    ($(call port_slack,$${mode},$${corner},flow,constraints/stsr_top.$${mode}.sdc,$(FLAT_INPUTS))); \
+	    ($(call port_slack,$${mode},$${corner},handoff,$(HANDOFF)/stsr_top.$${mode}.$${tag}.sdc,$(HANDOFF_INPUTS))); \
+	    $(call port_slack_compare,$${mode},$${corner},handoff,$${mode} $$(echo $${tag} | tr a-z A-Z)) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# The functional SS trial must refuse the SDC with the patch inputs' -max
+# budget moved 50 ps later, and a missing SDC must not pass.
+trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS)
+	@mkdir -p $(SDC_TRIAL)
+	python3 tests/cases/handoff/move_budget.py --sdc $(HANDOFF)/stsr_top.func.ss.sdc --command set_input_delay \
+	  --side max --port pw_valid --ps 50 -o $(SDC_TRIAL)/moved.func.ss.sdc
+	$(call port_slack,func,slow,flow,constraints/stsr_top.func.sdc,$(FLAT_INPUTS))
+	$(call port_slack,func,slow,moved,$(SDC_TRIAL)/moved.func.ss.sdc,$(HANDOFF_INPUTS))
+	! $(call port_slack_compare,func,slow,moved,func SS) > $(SDC_TRIAL)/refuses.log 2>&1
+	cat $(SDC_TRIAL)/refuses.log
+	grep -q "^sdc trial func SS: [0-9]* slacks differ by more than 0.01 ps, setup at .*pw_valid" $(SDC_TRIAL)/refuses.log
+	grep -q "^sdc trial func SS: pw_addr\[0\] setup slack differs by -\(49\.99\|50\.00\)" $(SDC_TRIAL)/refuses.log
+	! ($(call port_slack,func,slow,missing,$(SDC_TRIAL)/missing.sdc,$(HANDOFF_INPUTS)))
+	grep -q "^sdc trial: cannot run: SDC .* does not exist" $(SDC_TRIAL)/missing_func_slow.log
+	! $(call port_slack_compare,func,slow,missing,func SS) > $(SDC_TRIAL)/missing.log 2>&1
+	grep -q "^sdc trial func SS: cannot run: .* no such file" $(SDC_TRIAL)/missing.log
+
 check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
 	$(PYTHON_EXE) scripts/check_abstract.py --lef $(TOP)/views/stsr_top.lef --gds $(TOP)/final/stsr_top.gds \
@@ -352,16 +435,16 @@ check-abstract-refuses: $(TOP)/final/stsr_top.gds
 	  > $(TRIALS)/abstract/missing.log 2>&1
 	grep -q "cannot run" $(TRIALS)/abstract/missing.log
 
-handoff: top-gds top-views check-vt check-pin-order
+handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/final/stsr_top.gds $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TOP_VIEWS) $(HANDOFF)/
-	cp constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc constraints/stsr_top.pins.tcl $(HANDOFF)/
-	cp $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
+	cp $(TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
 
-# The abstract, the two models, the pin-order file and the Vt report are
-# committed under handoff/, and the top's sign-off proves them equal to the
-# ones built here. After a layout change this copies the new ones over them.
-COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt
+# The abstract, the two models, the pin-order file, the Vt report and the
+# plain SDCs are committed under handoff/, and the top's sign-off proves
+# them equal to the ones built here. After a layout change this copies the
+# new ones over them.
+COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
+  $(notdir $(HANDOFF_SDC))
 
 handoff-update: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/

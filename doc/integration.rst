@@ -217,11 +217,89 @@ shift  SS      +165.7      +32.2
 shift  FF      +576.6      +11.0
 =====  ======  ==========  =========
 
-The handed-over SDCs (``stsr_top.func.sdc`` and ``stsr_top.shift.sdc``) set
-their port delays with ``at_mean_arrival``, a procedure that the sign-off
-command installs, so they read only where that command is installed. Chip
-constraints should take the budgets from the *STSR up-converter interface*
-and the clocks from these notes.
+Constraints
+-----------
+
+The block's own SDCs (``constraints/stsr_top.func.sdc`` and
+``stsr_top.shift.sdc``) count every port budget from the mean clock arrival
+at the registers, which they find with a procedure of the sign-off command.
+A chip timer has no such procedure, so ``make handoff`` writes the same
+constraints as plain SDC, one file for each mode and corner, with that
+arrival already added into the port delays. The chip should time the block
+with these files and need not rebuild the budgets from the interface
+document.
+
+Each file holds the clocks, their uncertainty, the exceptions of the
+register-port crossing and the resets with their reasons, the derates, the
+case settings of ``scan_en`` and ``test_mode``, the input driver, the output
+loads and the port delays, in the order of the block's own SDC. It sources
+nothing and uses no Tcl variables or loops. The numbers of one file hold
+only at its own corner, with propagated clocks (the file sets them) and with
+the block's derates. The writer reads the flat routed design of both levels
+at that corner and takes the arrival at the register clock pin that the
+sign-off procedure picks as nearest the mean. OpenSTA takes that arrival
+late for a ``-max`` delay and early for a ``-min`` delay. An input delay is
+therefore its budget plus the late or early arrival, and an output delay is
+its budget minus it, which makes most output delays negative. On the layout
+of commit ``8011892`` the files add these arrivals, in ps after the clock
+pin:
+
+=========================  =====  ======  ========  =========  ============  =============
+file                       mode   corner  clk late  clk early  clk_reg late  clk_reg early
+=========================  =====  ======  ========  =========  ============  =============
+``stsr_top.func.ss.sdc``   func   SS      492.73    430.10     94.35         81.16
+``stsr_top.func.ff.sdc``   func   FF      298.64    262.34     52.17         45.13
+``stsr_top.shift.ss.sdc``  shift  SS      491.56    434.81     94.35         81.16
+``stsr_top.shift.ff.sdc``  shift  FF      300.28    263.98     52.17         45.13
+=========================  =====  ======  ========  =========  ============  =============
+
+Take the pixel outputs in functional mode at SS. Their budget is 470 ps
+before the next clock edge at the registers, so the file sets a ``-max``
+output delay of 470 - 492.73 = -22.73 ps and a ``-min`` output delay of
+0 - 430.10 = -430.10 ps. The patch inputs get 400 + 492.73 = 892.73 ps
+(``-max``) and 430.10 ps (``-min``). In shift mode the procedure picks
+another register for ``clk``, so its arrivals differ a little from the
+functional ones.
+
+``make trial-sdc`` shows that the plain files give the same timing as the
+block's own constraints. For each mode and corner it times the block flat
+through both levels twice: once as the flow does, from the final folders
+with the block's own SDC, and once in a fresh session that reads only the
+hand-off folder (both netlists and SPEFs and the plain SDC) and the kit's
+and SRAM's Liberty. It compares the worst setup and hold slack at every one
+of the 306 ports, and it compares everything that ``write_sdc`` reports of
+the two sessions, except the values of the port delays, which are meant to
+differ. The tolerance is 0.01 ps. Rounding the numbers to 0.01 ps moves a
+slack by up to 0.005 ps, and the slacks are written to 0.001 ps. On the
+layout of commit ``8011892`` every mode and corner passed:
+
+=====  ======  =======  =======  ==========  =========================  ====  ========
+mode   corner  setup    hold     worst (ps)  where                      flow  hand-off
+               ports    ports                                           (s)   (s)
+=====  ======  =======  =======  ==========  =========================  ====  ========
+func   SS      299      297      0.005       ``reg_rdata[10]`` setup    174   128
+func   FF      299      297      0.002       ``reg_addr[1]`` setup      144   122
+shift  SS      159      159      0.006       ``scan_out[8]`` setup      90    81
+shift  FF      159      159      0.003       ``px_data[11]`` hold       88    77
+=====  ======  =======  =======  ==========  =========================  ====  ========
+
+The setup and hold columns count the ports compared, and the last two give
+each session's time at four threads, on a machine shared with another timing
+job. The other ports have no slack in either session. ``scan_en`` and
+``test_mode`` are held by case analysis, ``reg_wdata[27:31]`` drive nothing,
+and the resets have no hold check. In shift mode ``pw_addr[0:6]``,
+``pw_bank``, ``pw_data``, ``scan_in[17:18]`` and ``scan_out[16:17]`` have no
+path either (see Estimates and what was not checked). In every mode and
+corner the two sessions had the same constraints, 930 statements in func and
+928 in shift, 604 of them port delays.
+
+The trial fails on a difference over the tolerance, on a port or a
+constraint that only one session has, and on a missing or unreadable file.
+``make trial-sdc-refuses`` moves the ``-max`` budget of the patch inputs
+50 ps later in the functional SS file. The trial then fails with ``141 slacks
+differ by more than 0.01 ps``, at every patch input and at ``pw_ready``
+(``pw_addr[0] setup slack differs by -50.002 ps``, for example). It also
+fails on a missing SDC.
 
 Clock, reset and test pins in the models
 ----------------------------------------
@@ -541,11 +619,11 @@ Hand-off
 ``make handoff`` gathers every hand-off file of the routed top in
 ``build/stsr_top/handoff``. It first builds the layout if needed, writes the
 abstract and the two models, each corner in a session of its own, then
-writes the pin-order file and the Vt report and runs their checks. The
-abstract, the models, the pin-order file and the Vt report are also
-committed under ``handoff/``. The GDS, the netlist and the SPEF are built
-only, never committed, and ``make handoff`` rebuilds them from the same
-commit.
+writes the pin-order file and the Vt report and runs their checks, and
+writes the four plain SDCs, each in a session of its own. The abstract, the
+models, the pin-order file, the Vt report and the SDCs are also committed
+under ``handoff/``. The GDS, the netlists and the SPEF are built only, never
+committed, and ``make handoff`` rebuilds them from the same commit.
 
 ==============================  ==================================  ===============================
 file                            content                             where it is kept
@@ -554,26 +632,48 @@ file                            content                             where it is 
                                 M1 to M9, M8 and M9 supply straps
 ``stsr_top_ss.lib``,            timing models at SS and FF          ``handoff/``, committed
 ``stsr_top_ff.lib``
+``stsr_top.func.ss.sdc``,       constraints of each mode at SS      ``handoff/``, committed
+``stsr_top.func.ff.sdc``,       and FF, port budgets as numbers
+``stsr_top.shift.ss.sdc``,
+``stsr_top.shift.ff.sdc``
 ``stsr_top.pin_order.txt``      pin order and centres               ``handoff/``, committed
 ``stsr_top.vt.rpt``             Vt mix and leakage of both levels   ``handoff/``, committed
 ``stsr_top.gds``                the top merged with the tiles and   built only
                                 the standard cells
 ``stsr_top.v``                  final netlist, tiles as instances   built only
 ``stsr_top.spef``               parasitics of the top               built only
-``stsr_top.func.sdc``,          constraints of both modes           ``constraints/``, committed
-``stsr_top.shift.sdc``
+``stsr_tile.v``,                final netlist and parasitics of     built only
+``stsr_tile.spef``              the tile
 ``stsr_top.pins.tcl``           pin constraint                      ``constraints/``, committed
 ==============================  ==================================  ===============================
 
-Every full sign-off of the top proves the five committed files equal to the
-ones that its own database gives. On this layout that check passed all five
-items. After a layout change ``make handoff-update`` copies the new files
-over the committed ones, and they are committed with the layout change.
+Every full sign-off of the top proves the committed files equal to the ones
+that its own database gives. On this layout that check passed the five
+files that were committed then. The four SDCs were added later and have not
+yet been through a full sign-off. After a layout change ``make
+handoff-update`` copies the new files over the committed ones, and they are
+committed with the layout change.
 
-The netlist and SPEF hold the top alone. Flat timing through the tiles also
-needs the tile's final netlist and SPEF (``build/stsr_tile/final``), which
-``make tile`` builds, and the tile's committed views (``views/stsr_tile``)
-are proved equal to its layout in the tile's own sign-off.
+The top's netlist holds the tiles as sixteen instances of ``stsr_tile``,
+so a timing session of the block reads both netlists, the top's SPEF once
+and the tile's SPEF once for each instance under its path (``read_spef
+-path``). The tile's committed views (``views/stsr_tile``) are proved equal
+to its layout in the tile's own sign-off.
+
+The SDC trial (``make trial-sdc``, see Constraints) is part of ``make
+handoff-trials``. It does not cover the following:
+
+* Only OpenSTA read the plain SDCs. Another timer may take the
+  ``[get_lib_cells */fakeram_256x128]`` pattern of the SRAM derate, or the
+  driving cell on the clock ports, otherwise.
+* The numbers hold the clock arrivals under the block's own 5 % derates. A
+  chip session that derates the block's clock tree otherwise will see its
+  registers' clock move while the port delays stay put.
+* The block was timed flat in both sessions. Timing with the tile's views,
+  as sign-off does, was not compared, and neither was the TT corner, for
+  which no SDC is written.
+* Inside the block only the constraints were compared, and the slack at the
+  two clock pins, not the slack at each register.
 
 Estimates and what was not checked
 ----------------------------------
@@ -613,6 +713,13 @@ Not checked, or checked only in part:
 * The models cannot give the share of the 941 ps reset bound that the block
   takes. The trial prints it from flat timing instead (see *Clock, reset
   and test pins in the models*).
+* In shift mode no path is timed from ``scan_in[17:18]`` or to
+  ``scan_out[16:17]``, under the block's own SDC as under the plain one.
+  The path from ``scan_in[17]`` ends at ``u_gradient.pair[4].b_front[5]``,
+  a register behind the clock gate ``u_gradient.u_sum_gate``, and at FF the
+  gate's output carries no clock arrival in shift mode while its input
+  does. The scan shift simulation passes these chains, but their shift
+  timing was not checked, and the cause was not looked into further.
 * Crossings were searched in functional mode only, and no at-speed capture
   was timed.
 

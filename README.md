@@ -55,12 +55,13 @@ figures as the recorded run (`runs/release_1.rst`).
 
 The chip team takes the block from `make handoff`, which builds in
 `build/stsr_top/handoff` the GDS, the LEF abstract, the Liberty models at
-SS and FF, the netlist, the SPEF, the SDC of each mode, the pin-order file
-and the Vt report. The abstract, the two models, the pin-order file and
-the Vt report are also committed under `handoff/`, and every full sign-off
-proves them equal to the ones built (`make handoff-update` refreshes them
-after a layout change). `doc/integration.rst` gives the pins, port timing,
-clocks, resets, scan chains, bump pattern and what was not checked.
+SS and FF, the netlists and SPEF of both levels, a plain SDC for each mode
+and corner, the pin-order file and the Vt report. The abstract, the two
+models, the SDCs, the pin-order file and the Vt report are also committed
+under `handoff/`, and every full sign-off proves them equal to the ones
+built (`make handoff-update` refreshes them after a layout change).
+`doc/integration.rst` gives the pins, port timing, constraints, clocks,
+resets, scan chains, bump pattern and what was not checked.
 
 ## Known limits
 
@@ -75,9 +76,9 @@ clocks, resets, scan chains, bump pattern and what was not checked.
   setup of `reg_req` at SS) against flat timing. They can't hold the share
   of the 941 ps reset bound that the block takes, which the integration
   notes give from flat timing.
-- The SDC files read the sign-off command's helper for the mean clock
-  arrival, so the chip team takes the port budgets from the interface
-  document.
+- The hand-off SDCs hold the port budgets as numbers of one layout and
+  corner, and only OpenSTA has read them (`make trial-sdc`, against the
+  flow's own constraints).
 - Seven mutants survive; `tb/README.rst` gives the argument for each.
 
 ## Building and testing
@@ -115,7 +116,8 @@ Other targets:
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make signoff-own` | the project's own checks: Vt mix and the Vt recovery stage's refusal, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
-| `make handoff` | the top's GDS, abstract, SS and FF timing models, netlist, SPEF, SDC, pin-order file and Vt report in `build/stsr_top/handoff` |
+| `make handoff` | the top's GDS, abstract, SS and FF timing models, netlists and SPEF of both levels, SDC of each mode and corner, pin-order file and Vt report in `build/stsr_top/handoff` |
+| `make handoff-trials` | the trials of the hand-off views: placement of the abstract, the models and the SDCs against flat timing, the abstract against the GDS |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 The project needs the installed `signoff` command (version 1.6d), which is
