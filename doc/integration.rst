@@ -122,7 +122,7 @@ own ``clk`` or ``clk_reg`` pin and hold no clock uncertainty. The tables
 themselves carry no derate either. The block's constraints derate cells
 and nets by 5 % late and early, and the chip must apply the same derate to
 the block's arcs. Without it the late ``px_valid`` output at SS reads
-828.9 ps instead of 870.3 ps.
+721.8 ps instead of 757.9 ps.
 
 The tables below give the worst arc of each port group as the models give
 it, with the derate, the constraints' loads (4 fF on the patch and pixel
@@ -130,52 +130,56 @@ outputs, 10 fF on the others) and ideal input slews. Setup and hold are the
 requirements of an input before and after the clock edge at the block's
 pin, and a negative setup means that the input may arrive after that edge.
 Outputs give the clock-to-output delay, late and early. All figures are in
-ps, from the hand-off trial (``make trial-timing``).
+ps, from the hand-off trial (``make trial-timing``) on the layout of
+commit ``ba3e982``.
 
 ====================  =======  =========  =========  =========  =========
 input                 clock    SS setup   SS hold    FF setup   FF hold
 ====================  =======  =========  =========  =========  =========
-``pw_valid``          clk      -67.5      280.8      -78.0      207.2
-``pw_addr``           clk      -29.1      303.5      -55.5      204.1
-``pw_frame``          clk      -47.1      289.9      -64.4      202.7
-``pw_bank``           clk      -225.5     321.4      -161.3     218.2
-``pw_data``           clk      -153.3     314.2      -132.9     214.0
-``px_ready``          clk      -73.4      310.9      -59.5      201.1
-``reg_req``           clk_reg  133.4      -8.6       55.0       8.8
-``reg_write``         clk_reg  56.2       6.0        21.8       12.8
-``reg_addr``          clk_reg  79.5       20.1       29.2       19.2
-``reg_wdata``         clk_reg  82.1       16.3       31.8       17.6
-``scan_in[15:0]``     clk      -157.8     333.6      -127.8     223.5
-``scan_in[18:16]``    clk      -220.4     346.7      -139.3     222.7
-``scan_in[19]``       clk_reg  86.5       -24.2      37.0       -5.3
+``pw_valid``          clk      -32.0      241.6      -64.7      182.8
+``pw_addr``           clk      25.0       240.6      -31.5      177.7
+``pw_frame``          clk      0.8        234.5      -48.0      177.6
+``pw_bank``           clk      -115.4     225.9      -114.2     174.7
+``pw_data``           clk      -95.2      243.3      -107.2     179.6
+``px_ready``          clk      1.1        274.0      -32.6      188.7
+``reg_req``           clk_reg  69.4       38.6       24.5       33.4
+``reg_write``         clk_reg  71.2       1.5        24.1       12.6
+``reg_addr``          clk_reg  75.5       34.6       25.0       31.4
+``reg_wdata``         clk_reg  50.9       47.2       12.9       36.8
+``scan_in[15:0]``     clk      -102.6     284.6      -98.4      197.7
+``scan_in[18:16]``    clk      -127.5     296.5      -116.0     194.9
+``scan_in[19]``       clk_reg  8.4        41.9       -5.9       35.4
 ====================  =======  =========  =========  =========  =========
 
 ====================  =======  =========  =========  =========  =========
 output                clock    SS late    SS early   FF late    FF early
 ====================  =======  =========  =========  =========  =========
-``pw_ready``          clk      928.5      625.1      524.6      362.1
-``px_data``           clk      844.6      617.6      470.4      367.7
-``px_valid``          clk      870.3      679.9      510.4      386.3
-``px_line``           clk      876.6      683.9      515.6      389.3
-``px_frame``          clk      873.3      683.5      511.7      388.6
-``reg_ack``           clk_reg  323.0      255.8      160.7      129.9
-``reg_rdata``         clk_reg  321.2      223.8      153.7      115.8
-``scan_out[15:0]``    clk      726.6      565.9      423.4      332.1
-``scan_out[18:16]``   clk      750.1      610.3      489.9      372.1
-``scan_out[19]``      clk_reg  326.6      283.4      163.0      143.5
+``pw_ready``          clk      866.2      596.3      495.8      356.8
+``px_data``           clk      746.5      564.7      419.7      326.1
+``px_valid``          clk      757.9      632.4      448.9      363.0
+``px_line``           clk      771.1      643.9      457.3      360.0
+``px_frame``          clk      781.5      642.1      462.7      364.5
+``reg_ack``           clk_reg  328.6      263.2      167.2      136.0
+``reg_rdata``         clk_reg  351.5      250.9      175.8      131.8
+``scan_out[15:0]``    clk      629.4      507.7      376.6      305.2
+``scan_out[18:16]``   clk      680.4      583.6      435.5      347.6
+``scan_out[19]``      clk_reg  351.4      303.0      179.4      157.2
 ====================  =======  =========  =========  =========  =========
 
 The specification's budgets count from the mean clock arrival at the
-block's registers, which the top's sign-off puts 471.2 ps after the ``clk``
-pin at SS and 287.0 ps at FF (86.6 and 48.2 ps after the ``clk_reg`` pin).
-Take ``px_valid`` at SS: it is valid 870.3 ps after the edge at the pin,
-which is 399.1 ps after the registers' clock, so the formatter has 542 ps
-of the 941 ps period where its budget is 470 ps plus the 28 ps of
-uncertainty. An input works the other way round. ``pw_addr[7]`` may arrive
-up to 29.1 ps after the next edge at the pin, which is 498.9 ps after the
-registers' clock, against the budget of 400 ps and the 28 ps of
-uncertainty. The chip therefore clocks the neighbours' port registers at
-these insertion delays, at each corner.
+block's registers. The hand-off SDCs take it at a register near that mean,
+which the ``clk`` edge reaches 366.3 to 420.6 ps after the ``clk`` pin at
+SS (393.4 ps midway) and 230.5 to 263.9 ps at FF (247.2 ps), and the
+``clk_reg`` edge 90.8 to 106.0 ps (98.4 ps) and 54.7 to 62.9 ps (58.8 ps)
+after the ``clk_reg`` pin. Take ``px_valid`` at SS: it is valid 757.9 ps
+after the edge at the pin, which is 364.5 ps after the registers' clock.
+Its budget of 470 ps and the 28 ps of uncertainty require it by 443 ps, so
+78.5 ps are to spare. An input works the other way round. ``pw_addr`` must
+arrive 25.0 ps before the next edge at the pin, which is 418.4 ps before
+the registers' next clock edge. The budget of 400 ps lets it arrive 541 ps
+before that edge, less the 28 ps of uncertainty, so 94.6 ps are to spare.
+The chip therefore clocks the neighbours' port registers at these
+insertion delays, at each corner.
 
 One path crosses the block without a register. ``pw_ready`` follows
 ``pw_addr[7]`` through the half selection:
@@ -184,11 +188,11 @@ One path crosses the block without a register. ``pw_ready`` follows
 arc ``pw_addr[7]`` to          SS (ps)   FF (ps)
 ``pw_ready``
 =============================  ========  ========
-late                           67.1      39.9
-early                          44.7      27.2
+late                           70.3      41.6
+early                          47.8      28.8
 =============================  ========  ========
 
-Flat timing reads 66.9 and 48.7 ps at SS and 39.7 and 29.9 ps at FF, so the
+Flat timing reads 70.1 and 51.8 ps at SS and 41.4 and 31.4 ps at FF, so the
 model's early arc is up to 4 ps early, which is on the safe side. Neither
 the models nor flat timing have an arc from ``pw_valid`` or any other input
 to ``pw_ready``, or to any other output. The compensator must fit its
@@ -241,25 +245,26 @@ sign-off procedure picks as nearest the mean. OpenSTA takes that arrival
 late for a ``-max`` delay and early for a ``-min`` delay. An input delay is
 therefore its budget plus the late or early arrival, and an output delay is
 its budget minus it, which makes most output delays negative. On the layout
-of commit ``8011892`` the files add these arrivals, in ps after the clock
+of commit ``ba3e982`` the files add these arrivals, in ps after the clock
 pin:
 
 =========================  =====  ======  ========  =========  ============  =============
 file                       mode   corner  clk late  clk early  clk_reg late  clk_reg early
 =========================  =====  ======  ========  =========  ============  =============
-``stsr_top.func.ss.sdc``   func   SS      492.73    430.10     94.35         81.16
-``stsr_top.func.ff.sdc``   func   FF      298.64    262.34     52.17         45.13
-``stsr_top.shift.ss.sdc``  shift  SS      491.56    434.81     94.35         81.16
-``stsr_top.shift.ff.sdc``  shift  FF      300.28    263.98     52.17         45.13
+``stsr_top.func.ss.sdc``   func   SS      420.62    366.26     105.96        90.84
+``stsr_top.func.ff.sdc``   func   FF      263.90    230.46     62.88         54.72
+``stsr_top.shift.ss.sdc``  shift  SS      420.09    367.50     105.96        90.84
+``stsr_top.shift.ff.sdc``  shift  FF      264.93    232.09     62.88         54.72
 =========================  =====  ======  ========  =========  ============  =============
 
 Take the pixel outputs in functional mode at SS. Their budget is 470 ps
 before the next clock edge at the registers, so the file sets a ``-max``
-output delay of 470 - 492.73 = -22.73 ps and a ``-min`` output delay of
-0 - 430.10 = -430.10 ps. The patch inputs get 400 + 492.73 = 892.73 ps
-(``-max``) and 430.10 ps (``-min``). In shift mode the procedure picks
+output delay of 470 - 420.62 = 49.38 ps and a ``-min`` output delay of
+0 - 366.26 = -366.26 ps. The patch inputs get 400 + 420.62 = 820.62 ps
+(``-max``) and 366.26 ps (``-min``). In shift mode the procedure picks
 another register for ``clk``, so its arrivals differ a little from the
-functional ones.
+functional ones. The numbers follow the layout, so the files of a new
+layout differ from those of release 1.0.
 
 ``make trial-sdc`` shows that the plain files give the same timing as the
 block's own constraints. For each mode and corner it times the block flat
@@ -271,25 +276,24 @@ of the 306 ports, and it compares everything that ``write_sdc`` reports of
 the two sessions, except the values of the port delays, which are meant to
 differ. The tolerance is 0.01 ps. Rounding the numbers to 0.01 ps moves a
 slack by up to 0.005 ps, and the slacks are written to 0.001 ps. On the
-layout of commit ``8011892`` every mode and corner passed:
+layout of commit ``ba3e982`` every mode and corner passed:
 
-=====  ======  =======  =======  ==========  =========================  ====  ========
-mode   corner  setup    hold     worst (ps)  where                      flow  hand-off
-               ports    ports                                           (s)   (s)
-=====  ======  =======  =======  ==========  =========================  ====  ========
-func   SS      299      297      0.005       ``reg_rdata[10]`` setup    174   128
-func   FF      299      297      0.002       ``reg_addr[1]`` setup      144   122
-shift  SS      159      159      0.006       ``scan_out[8]`` setup      90    81
-shift  FF      159      159      0.003       ``px_data[11]`` hold       88    77
-=====  ======  =======  =======  ==========  =========================  ====  ========
+=====  ======  =======  =======  ==========  =========================
+mode   corner  setup    hold     worst (ps)  where
+               ports    ports
+=====  ======  =======  =======  ==========  =========================
+func   SS      299      297      0.004       ``reg_ack`` hold
+func   FF      299      297      0.005       ``reg_rdata[12]`` setup
+shift  SS      158      158      0.004       ``px_ready`` setup
+shift  FF      158      158      0.005       ``px_data[21]`` setup
+=====  ======  =======  =======  ==========  =========================
 
-The setup and hold columns count the ports compared, and the last two give
-each session's time at four threads, on a machine shared with another timing
-job. The other ports have no slack in either session. ``scan_en`` and
-``test_mode`` are held by case analysis, ``reg_wdata[27:31]`` drive nothing,
-and the resets have no hold check. In shift mode ``pw_addr[0:6]``,
-``pw_bank``, ``pw_data``, ``scan_in[17:18]`` and ``scan_out[16:17]`` have no
-path either (see Estimates and what was not checked). In every mode and
+The setup and hold columns count the ports compared. The other ports have
+no slack in either session. ``scan_en`` and ``test_mode`` are held by case
+analysis, ``reg_wdata[27:31]`` drive nothing, and the resets have no hold
+check. In shift mode ``pw_addr[0:6]``, ``pw_bank``, ``pw_data`` and some of
+the ports of chains 16 to 18 have no path either (see Estimates and what
+was not checked). In every mode and
 corner the two sessions had the same constraints, 930 statements in func and
 928 in shift, 604 of them port delays.
 
@@ -713,13 +717,15 @@ Not checked, or checked only in part:
 * The models cannot give the share of the 941 ps reset bound that the block
   takes. The trial prints it from flat timing instead (see *Clock, reset
   and test pins in the models*).
-* In shift mode no path is timed from ``scan_in[17:18]`` or to
-  ``scan_out[16:17]``, under the block's own SDC as under the plain one.
-  The path from ``scan_in[17]`` ends at ``u_gradient.pair[4].b_front[5]``,
-  a register behind the clock gate ``u_gradient.u_sum_gate``, and at FF the
-  gate's output carries no clock arrival in shift mode while its input
-  does. The scan shift simulation passes these chains, but their shift
-  timing was not checked, and the cause was not looked into further.
+* In OpenSTA, shift mode times no path from some ports of chains 16 to 18
+  (``scan_in[17]``, for one), under the block's own SDC as under the plain
+  one. The path from ``scan_in[17]`` ends at a register behind the clock
+  gate ``u_gradient.u_sum_gate``, whose test enable ``test_mode`` holds at
+  1 in shift mode, and OpenSTA passes no clock edge through a clock gate
+  with its enable held at 1. The hand-off SDC trial and the flow therefore
+  leave these registers untimed in shift mode. Sign-off times them: its
+  shift-mode report of the release 1.1 layout gives the path from
+  ``scan_in[17]`` 5.2 ns of setup slack and 58.6 ps of hold at SS.
 * Crossings were searched in functional mode only, and no at-speed capture
   was timed.
 

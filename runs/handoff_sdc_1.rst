@@ -57,9 +57,12 @@ shift FF design showed why for ``scan_in[17]``::
     u_gradient.u_sum_gate.u_icg/SE clocks  sim 1 arrival -INF
 
 Its path ends at ``u_gradient.pair[4].b_front[5]``, behind this gate, and
-is unconstrained. The shift timing of those chain ends is therefore not
-checked. This is noted in the integration notes and was not looked into
-further.
+is unconstrained. In shift mode ``test_mode`` holds the gate's test enable
+at 1, and OpenSTA passes no clock edge through a clock gate whose enable is
+held at 1, so neither session times these chain ends. Sign-off times them:
+its shift-mode report of the release 1.1 layout (``--only
+electrical,slack,clocks``) gives the path from ``scan_in[17]`` 5.2 ns of
+setup slack and 58.6 ps of hold at SS.
 
 Results
 -------
@@ -85,9 +88,37 @@ budget and on a missing SDC::
     sdc trial func SS: pw_addr[0] setup slack differs by -50.002 ps (flow 189.889, hand-off 139.887)
     sdc trial: cannot run: SDC 'build/handoff_trials/sdc/missing.sdc' does not exist
 
-Not run or not checked: a full sign-off with the new ``[[rebuilt]]``
-entry, any timer other than OpenSTA, timing with the tile's views, and the
-TT corner. In this build folder the tile's ``11_eco.odb`` is older than its
-stamps by a fraction of a second, so make was run with ``-o
-build/stsr_tile/11_eco.odb`` to keep the tile's layout stages from
-starting.
+Release 1.1 layout
+------------------
+
+On the layout of commit ``ba3e982`` (fixed west pins, spare cells) the SDCs
+were written again at 8 threads and the trial passed every mode and
+corner. The reference pins moved with the placement, and with them the
+arrivals: ``clk`` at SS 420.62 ps late and 366.26 ps early (492.73 and
+430.10 before), ``clk_reg`` 105.96 and 90.84 ps.
+
+=====  ======  ==============  =============  ======================================
+mode   corner  setup compared  hold compared  worst difference
+=====  ======  ==============  =============  ======================================
+func   SS      299             297            0.004 ps (``reg_ack`` hold)
+func   FF      299             297            0.005 ps (``reg_rdata[12]`` setup)
+shift  SS      158             158            0.004 ps (``px_ready`` setup)
+shift  FF      158             158            0.005 ps (``px_data[21]`` setup)
+=====  ======  ==============  =============  ======================================
+
+Both sessions read the same 930 constraints in func and 928 in shift, 604
+of them port delays. Shift mode now has one port fewer with a path than on
+the 1.0 layout, in both sessions alike. The refusal failed as before::
+
+    sdc trial func SS: 141 slacks differ by more than 0.01 ps, setup at pw_addr[*] pw_bank pw_data[*] pw_frame[*] pw_ready pw_valid
+    sdc trial func SS: pw_addr[0] setup slack differs by -49.999 ps (flow 195.239, hand-off 145.240)
+    sdc trial: cannot run: SDC 'build/handoff_trials/sdc/missing.sdc' does not exist
+
+Not run or not checked: any timer other than OpenSTA, timing with the
+tile's views, and the TT corner. The full sign-off of the release checks
+the committed SDCs against the built ones (``[[rebuilt]]``). In the 1.0
+build folder the tile's ``11_eco.odb`` looked older than its stamps by a
+fraction of a second, because the ECO stage copies its input when no round
+runs and the copy kept the input's time, so make was run there with ``-o
+build/stsr_tile/11_eco.odb``. The ECO stage now gives the copy the current
+time.
