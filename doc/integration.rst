@@ -7,7 +7,8 @@ logic that all tiles use, and it is placed as one macro. What its ports
 do is given in the *STSR up-converter interface*. These notes give what the
 chip needs to place, connect, time, test and power it.
 
-Every figure below is of the layout built from commit ``8011892``, and each
+Every figure below is of release 1.1, the layout built from commit
+``ba3e982`` (later commits of the release change no layout), and each
 table names the report or run that gave it. The hand-off trials behind the
 pin, abstract and timing figures are recorded in the run record *Hand-off
 views of the top: pin order, abstract and timing models*.
@@ -474,7 +475,8 @@ Test
 
 The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
-the synchronizers.
+the synchronizers and the 40 spare flops, which hold no state until a fix
+wires them in.
 
 =========  ============  =======  ========  =========  ===============================
 chain      ports on      clock    flops     output     contents
@@ -608,14 +610,15 @@ hold (``handoff/stsr_top.vt.rpt``):
 level                           cells    RVT     LVT     SLVT    leakage TT   leakage FF
 ==============================  =======  ======  ======  ======  ===========  ===========
 ``stsr_tile``                   9,203    85.2 %  14.8 %  0.0 %   3.697 uW     2.157 uW
-``stsr_top``, its own cells     50,028   85.2 %  12.3 %  2.5 %   37.593 uW    22.873 uW
-block (top and 16 tiles)        197,276  85.2 %  14.2 %  0.6 %   96.740 uW    57.392 uW
+``stsr_top``, its own cells     47,317   84.6 %  13.9 %  1.6 %   28.847 uW    17.356 uW
+block (top and 16 tiles)        194,565  85.1 %  14.6 %  0.4 %   87.993 uW    51.876 uW
 ==============================  =======  ======  ======  ======  ===========  ===========
 
 Leakage is summed from each cell's Liberty leakage at TT (25 C, 0.70 V) and
 FF (0 C, 0.77 V), with the states of each cell taken as equally likely.
-Taps, fillers, decaps and the SRAMs are left out. Before the recovery the
-block leaked 163.080 uW at TT, so the stage saved 41 %.
+Taps, fillers, decaps and the SRAMs are left out. The top's cells include
+its 560 spare cells, all RVT. Before the recovery the block leaked
+140.205 uW at TT, so the stage saved 37 %.
 
 Hand-off
 --------
@@ -652,11 +655,10 @@ file                            content                             where it is 
 ==============================  ==================================  ===============================
 
 Every full sign-off of the top proves the committed files equal to the ones
-that its own database gives. On this layout that check passed the five
-files that were committed then. The four SDCs were added later and have not
-yet been through a full sign-off. After a layout change ``make
-handoff-update`` copies the new files over the committed ones, and they are
-committed with the layout change.
+that its own database gives (``[[rebuilt]]``, five entries, the four SDCs
+under one). After a layout change ``make handoff-update`` copies the new
+files over the committed ones, and they are committed with the layout
+change.
 
 The top's netlist holds the tiles as sixteen instances of ``stsr_tile``,
 so a timing session of the block reads both netlists, the top's SPEF once

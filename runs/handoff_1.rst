@@ -252,3 +252,21 @@ Neither were the arcs of the clocks, the resets, ``scan_en`` and
 analysis. The refusals of the pin-order, timing and abstract checks were
 run with their scripts on the same inputs as their make targets, outside
 make, and the placement trial's refusal was not run on this layout.
+
+Release 1.1 layout
+------------------
+
+On the layout of commit ``ba3e982`` (every pin fixed, spare cells) the
+placement trial and the abstract check ran again with ``THREADS=4`` (2 min
+20 s together) and passed, and so did their refusals::
+
+    place trial: cells placed around the block: 300, overlapping it: 0
+    place trial: block pins connected: 306, not reached after detailed routing: 0
+    place trial: routing violations: 0
+    PLACE TRIAL PASS
+    abstract: 308 LEF pins, 308 GDS pin labels
+    ABSTRACT PASS
+
+The timing comparison of the models is recorded in *Hand-off models:
+clock, reset and test pins against flat timing*, and that of the plain
+SDCs in *Hand-off SDCs of the top: port budgets as numbers*.

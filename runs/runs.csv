@@ -26,3 +26,8 @@ top_route_12,stsr_top,GDS (extracted),10.2,0.0,12.1,1,0,52288,50028,49,vt_recove
 signoff_tile_3,stsr_tile,sign-off PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,signoff_2.rst
 signoff_top_2,stsr_top,sign-off PASS (before Vt recovery),30.4,0.0,8.5,5,0,52088,46803,49.2,signoff_2.rst
 signoff_top_3,stsr_top,sign-off PASS,12.3,0.0,9.4,1,0,52288,50028,49.4,signoff_2.rst
+top_route_13,stsr_top,GDS (extracted),10.3,0.0,9.0,3,0,,48233,49,top_route_13.rst
+signoff_top_4,stsr_top,partial sign-off (electrical failed: test_mode slew),14.8,0.0,8.3,3,,,48233,,top_route_13.rst
+top_route_14,stsr_top,GDS (extracted),10.1,0.0,9.4,3,0,52054,47317,49,top_route_13.rst
+signoff_tile_4,stsr_tile,sign-off PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,signoff_3.rst
+signoff_top_5,stsr_top,sign-off PASS,15.6,0.0,9.1,3,0,52054,47317,49.2,signoff_3.rst

@@ -15,16 +15,16 @@ stsr_tile,timed_endpoints,5008
 stsr_tile,wire_length_um,32082.6
 stsr_top,bench_latency_cycles,19
 stsr_top,bench_tile_cycles_per_pixel,15
-stsr_top,cell_area_um2,7302.57
+stsr_top,cell_area_um2,7068.97
 stsr_top,core_area_um2,105834
 stsr_top,die_area_um2,108839
 stsr_top,excepted_endpoints,966
 stsr_top,exceptions,14
-stsr_top,hold_slack_ns,0.009401
+stsr_top,hold_slack_ns,0.009136
 stsr_top,max_delays_ns,0.941
 stsr_top,period_ns,0.941
-stsr_top,power_mw,135.829
-stsr_top,setup_slack_ns,0.012298
+stsr_top,power_mw,135.366
+stsr_top,setup_slack_ns,0.015622
 stsr_top,synth_cells,39132
 stsr_top,timed_endpoints,40560
-stsr_top,wire_length_um,490118
+stsr_top,wire_length_um,485092
