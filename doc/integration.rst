@@ -208,18 +208,20 @@ none is optimistic by more than 2 ps. Three arcs are pessimistic by more
 and the setup of ``reg_req`` by 4.4 ps at SS), which costs margin at the
 chip level but hides nothing. The trial also compares 24
 figures of the clock, reset and scan enable pins at each corner, as the
-next section explains. Sign-off, which times the top with the tile's views, read
-setup +12.3 ps at SS and hold +9.4 ps at FF for the top, and +9.1 and
-+9.7 ps for the tile. Flat timing of both levels with the block's own
+next section explains.
+
+Sign-off, which times the top with the tile's views, read setup +15.6 ps
+at SS and hold +9.1 ps at FF for the top, and +9.1 and +9.7 ps for the tile
+(``runs/signoff_3.rst``). Flat timing of both levels with the block's own
 constraints (``make check-flat-timing``) meets every mode and corner:
 
 =====  ======  ==========  =========
 mode   corner  setup (ps)  hold (ps)
 =====  ======  ==========  =========
-func   SS      +5.0        +30.8
-func   FF      +68.5       +11.0
-shift  SS      +165.7      +32.2
-shift  FF      +576.6      +11.0
+func   SS      +5.0        +28.6
+func   FF      +66.8       +9.4
+shift  SS      +166.3      +32.2
+shift  FF      +571.9      +9.4
 =====  ======  ==========  =========
 
 Constraints
@@ -422,16 +424,17 @@ report of the final layout (``make check-clocks``) gives:
 =====================================  =================  =================
 figure                                 SS                 FF
 =====================================  =================  =================
-``clk``, mean arrival at the top's     463.7 ps, skew     280.9 ps, skew
-8,196 registers                        43.2 ps            31.1 ps
-``clk`` at the 16 tiles' clock pins    301.2 to 317.7 ps  181.1 to 197.8 ps
-``clk`` at the 6 SRAMs' clock pins     503.4 to 508.5 ps  307.2 to 312.0 ps
-``clk_reg``, mean arrival at 76        87.7 ps, skew      48.6 ps, skew
-registers                              2.0 ps             1.1 ps
+``clk``, mean arrival at the top's     393.9 ps, skew     246.5 ps, skew
+8,196 registers                        32.5 ps            27.0 ps
+``clk`` at the 16 tiles' clock pins    230.8 to 247.1 ps  151.3 to 159.4 ps
+``clk`` at the 6 SRAMs' clock pins     413.7 to 421.8 ps  262.6 to 270.8 ps
+``clk_reg``, mean arrival at 76        98.4 ps, skew      58.8 ps, skew
+registers                              3.5 ps             3.2 ps
 =====================================  =================  =================
 
-The mean that the constraints take for the port budgets, as the top's
-sign-off computes it, is a little later, 471.2 ps at SS and 287.0 ps at FF.
+Sign-off computes the same mean for the port budgets, 394.3 ps at SS and
+247.2 ps at FF (97.6 and 58.4 ps for ``clk_reg``). The hand-off SDCs take
+the arrival at one register near it, as the section on constraints gives.
 
 ``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
 active low and asynchronous, and may be asserted and released at any time.
@@ -568,7 +571,7 @@ rows                   9, 25 um apart, centred on the die (y = 16.64 to 216.64 u
 rails                  VDD and VSS alternating along rows and columns, VDD at the
                        south-west corner (50 VDD, 49 VSS)
 current per bump       about 3.9 mA (VDD) and 4.0 mA (VSS) on average, for
-                       135.8 mW at 0.7 V (sign-off of ``stsr_top``)
+                       135.4 mW at 0.7 V (sign-off of ``stsr_top``)
 =====================  ==========================================================
 
 Each bump lands on every M9 strap of its own rail that lies wholly under it.
@@ -588,13 +591,13 @@ report (``build/signoff/NAME/report.json``):
 ===========  ====  ====================  =====  ================================
 level        rail  drop                  share  worst point
 ===========  ====  ====================  =====  ================================
-stsr_top     VDD   1.558 % (10.9 mV)     2.5 %  an SRAM clock buffer, north edge
-stsr_top     VSS   1.452 % (10.2 mV)     2.5 %  tile 11, in the south row
+stsr_top     VDD   1.658 % (11.6 mV)     2.5 %  an SRAM clock buffer, north edge
+stsr_top     VSS   1.528 % (10.7 mV)     2.5 %  the same SRAM clock buffer
 stsr_tile    VDD   0.207 % (1.45 mV)     0.5 %  a clock buffer at the north edge
 stsr_tile    VSS   0.182 % (1.27 mV)     0.5 %  a clock buffer at the north edge
 ===========  ====  ====================  =====  ================================
 
-Even added worst to worst, VDD through the top and a tile drops 1.77 % of
+Even added worst to worst, VDD through the top and a tile drops 1.87 % of
 the 3 %. The top's figures count the SRAMs at 5.5 mW each and every tile at
 the 5.08 mW of its own workload run.
 
@@ -700,8 +703,11 @@ Not checked, or checked only in part:
   did not compare their own metal with the obstructions.
 * The kit has no antenna rules, so no antenna check ran at either level.
 * DRC of the top ran on a sample, 226 of the die's 1,128 windows, as its
-  sign-off report notes. The tile's DRC covered the whole tile. Markers of
-  the rules that stock blocks break too (95,757 at the top in 16 rules,
+  sign-off report notes. Two more draws with other seeds judged 226
+  windows each and found no marker, so about 390 different windows, a
+  third of the die, were judged in all (run record *Further draws of DRC
+  windows and mutants*). The tile's DRC covered the whole tile. Markers of
+  the rules that stock blocks break too (95,017 at the top in 16 rules,
   9,104 in the tile in 9 rules) are not judged.
 * LVS traced the GDS's metal and vias to the cells' pins. The kit has no
   LVS deck, so no device was extracted, and the tiles were traced to their

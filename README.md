@@ -10,48 +10,75 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 ![stsr_top layout](doc/stsr_top.png)
 
-**Status: signed off.** Both levels give `SIGNOFF PASS` in a full
-`make signoff` from a clean checkout of commit `8011892` (recorded in
-`runs/signoff.csv` at `b87b9fa`, `runs/signoff_2.rst`), and the project's
+**Status: signed off, release 1.1.** Both levels give `SIGNOFF PASS` in a
+full `make signoff` from a clean checkout of commit `55b1f47` (recorded in
+`runs/signoff.csv` at `2ba80af`, `runs/signoff_3.rst`), and the project's
 own checks pass on the same layouts. `signoff/pending` is empty.
 
 ## Targets and results
 
-The figures come from the layouts of commit `8011892` and the sign-off run
-named above, unless the last column names another run. The layout flow is
-deterministic, so later commits that touch only documents and records give
-the same layouts.
+The figures come from the layouts of release 1.1 (built from commit
+`ba3e982`, the same at every later commit of the release) and the sign-off
+run named above, unless the last column names another run. The layout flow
+is deterministic at a fixed thread count (8), so later commits that touch
+only documents, records and checks give the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +12.3 ps, flat +5.0 ps | sign-off slack, flat timing |
-| hold at FF | slack >= 0 | tile +9.7 ps, top +9.4 ps, flat +11.0 ps | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +181.9 ps, hold +9.4 ps | sign-off slack |
+| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +15.6 ps, flat +5.0 ps | sign-off slack, flat timing |
+| hold at FF | slack >= 0 | tile +9.7 ps, top +9.1 ps, flat +9.4 ps | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +184.2 ps, hold +9.1 ps | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | `runs/tiles_choice.rst` |
-| placed cells | first estimate about 306,000; planned size about 194,000 (specification, *Implementation budgets*) | 197,276 (16 x 9,203 + 50,028) | sign-off placement |
+| placed cells | first estimate about 306,000; planned size about 194,000 (specification, *Implementation budgets*) | 194,565 (16 x 9,203 + 47,317, of them 560 spares) | sign-off placement |
 | tile | square at 60% utilization | 47.52 um, 61.7% | sign-off placement |
 | top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | sign-off goals |
-| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%; top 1.56% (VDD) and 1.45% (VSS) | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 2.5 / 85.2% | `make check-vt` |
-| leakage after Vt recovery | as low as the margins allow | block 96.7 uW at TT (163.1 before) | `make check-vt`, `runs/vt_recovery_1.rst` |
-| tiles' clock-pin spread | at most 47 ps | 16.5 ps at SS | `make check-clocks` |
+| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%; top 1.66% (VDD) and 1.53% (VSS) | sign-off ir |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 1.6 / 84.6% | `make check-vt` |
+| leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | `make check-vt` |
+| tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | `make check-clocks` |
 | RTL coverage | 90% of lines and branches | met | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
+| mutants | 26 of 30, 14 of 20 in control | default draw: top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20; seeds 2 and 3 in `runs/review_draws_1.rst` | sign-off mutants, `tb/README.rst` for the survivors |
 
 **RTL freeze** is declared at commit `da0bb96`. From there on an RTL change
 needs a reason from a report, a review or a failing test. None was needed.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b87b9fa`: both levels signed off as above, with the
-Vt recovery stage in the flow and the hand-off views committed. `make
-release` from a clean checkout of that commit, with an empty build folder
-and the locked limits beside it, rebuilt both levels and gave `SIGNOFF
-PASS` at the release bars for `stsr_tile` (29 checks) and `stsr_top` (32
-checks, lock, record and the committed views included), with the same
-figures as the recorded run (`runs/release_1.rst`).
+Release 1.1 changes the hand-off, not the function. The RTL is that of the
+freeze, and no limit or margin changed. For the chip:
+
+- **Pins.** Every pin is now placed by `constraints/stsr_top.pins.tcl`.
+  The 89 west pins, which 1.0 left to the pin placer, moved: they stand
+  every 0.48 um on M4 from y = 95.05 to 138.73 um, in groups from south to
+  north (ports of chains 16 to 19, `scan_en` and `test_mode`, the clocks
+  and resets, then the register port with each bus in bit order). The 185
+  north and 32 south pins did not move. The pin-order check fails on any
+  pin that the constraint does not fix.
+- **Spare cells.** 560 spare cells (about 1% of the top) in ten clusters
+  of 56 over the north tile row, from the register front end to the output
+  merger: 4 scan flops and the gates of a small fix each, RVT, inputs tied
+  low, outputs open, named `spare_<cluster>_<n>`. The tile has none
+  (specification, *Implementation budgets*).
+- **SDCs.** `handoff/stsr_top.{func,shift}.{ss,ff}.sdc` hold the block's
+  constraints with the port budgets as plain numbers, one file for each
+  mode and corner, and read in any SDC timer without the sign-off
+  command's procedure.
+- **Models.** The SS model's `clk` minimum period is now 936.0 ps (931.0
+  in 1.0), the tile's own figure, and the models' clock, reset and scan
+  enable figures were compared with flat timing. The resets' share of
+  their 941 ps bound (233.2 ps for `rst_n` at SS) is not in the models and
+  is given in the integration notes.
+- **Layout.** `test_mode` is left free in the top's repair, so its
+  inverter tree meets the kit's slew limit. The top has 47,317 cells
+  (50,028 in 1.0), setup +15.6 ps and hold +9.1 ps in sign-off.
+
+`make release THREADS=8` from a clean checkout of commit `c609e7b`, with an
+empty build folder and the locked limits beside it, is recorded in
+`runs/release_2.rst`. `doc/integration.rst` gives the pins, port timing,
+constraints, clocks, resets, scan chains, spare cells, bump pattern and
+what was not checked.
 
 The chip team takes the block from `make handoff`, which builds in
 `build/stsr_top/handoff` the GDS, the LEF abstract, the Liberty models at
@@ -60,17 +87,38 @@ and corner, the pin-order file and the Vt report. The abstract, the two
 models, the SDCs, the pin-order file and the Vt report are also committed
 under `handoff/`, and every full sign-off proves them equal to the ones
 built (`make handoff-update` refreshes them after a layout change).
-`doc/integration.rst` gives the pins, port timing, constraints, clocks,
-resets, scan chains, bump pattern and what was not checked.
+`make handoff-trials` places the abstract in a larger die, compares the
+models and the SDCs with flat timing, and compares the abstract with the
+GDS.
+
+## Release 1.0
+
+Release 1.0 is commit `b87b9fa`: both levels signed off, with the Vt
+recovery stage in the flow and the hand-off views committed. `make
+release` from a clean checkout of that commit, with an empty build folder
+and the locked limits beside it, gave `SIGNOFF PASS` at the release bars
+for `stsr_tile` (29 checks) and `stsr_top` (32 checks), with the same
+figures as its recorded run (`runs/release_1.rst`). It stays buildable
+from its own commit, with its own committed views and records:
+
+    git worktree add ../stsr-1.0 b87b9fa
+    cd ../stsr-1.0 && ln -s /path/to/an/empty/folder build
+    make release THREADS=8
+
+The checkout must sit where the locked limits are beside it, as for any
+release run. That rebuild was last run for the 1.0 release itself, and not
+again for 1.1.
 
 ## Known limits
 
 - The SRAMs have a typical-only Liberty and no layout, so timing through
   their pins, the top's power and its IR drop are estimates, and the SRAMs
   are empty cells in the GDS.
-- Sign-off's DRC ran the deck on 226 of the top's 1,128 windows.
-- The top's hold at FF is +9.4 ps in sign-off, below the 10 ps that repair
-  aims at, and 2.7 ps worse than the flow reads it. Vt recovery leaves the
+- Sign-off's DRC judges a sample of the top's 1,128 windows (226). With
+  two more draws (seeds 2 and 3, no marker) about 390 different windows
+  were judged (`runs/review_draws_1.rst`).
+- The top's hold at FF is +9.1 ps in sign-off, below the 10 ps that repair
+  aims at, and 0.3 ps worse than the flow reads it. Vt recovery leaves the
   tile's worst internal path at +5.0 ps in flat timing.
 - The hand-off models' data arcs are pessimistic by up to 4.4 ps (the
   setup of `reg_req` at SS) against flat timing. They can't hold the share
@@ -79,7 +127,13 @@ resets, scan chains, bump pattern and what was not checked.
 - The hand-off SDCs hold the port budgets as numbers of one layout and
   corner, and only OpenSTA has read them (`make trial-sdc`, against the
   flow's own constraints).
-- Seven mutants survive; `tb/README.rst` gives the argument for each.
+- In shift mode OpenSTA passes no clock through a clock gate whose test
+  enable is held at 1, so the flow and the SDC trial leave the registers
+  behind such gates untimed in shift mode. Sign-off times them.
+- Twelve mutants of the three draws survive, each with its argument in
+  `tb/README.rst`. The case generator's lane check, which keeps the new
+  rounding-edge patches useful, was seen to refuse bad inputs by hand
+  only.
 
 ## Building and testing
 
