@@ -148,18 +148,18 @@ RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
 mutants checks at both levels. `.ci/run` calls it on a clean checkout. A
-clean run of commit `f5f05d7` at 8 threads, on a machine shared with a
-sign-off run, took 923 s:
+clean run of commit `8dd4908` at 8 threads, on a machine shared with a
+release run, took 884 s in its steps:
 
 | step | s |
 |---|---|
-| tools, model, cases, weight table | 6 |
-| tile to placement, stage-check refusals, equivalence | 26 |
-| top to placement against the committed tile views | 49 |
-| floorplan checks | 12 |
-| early sign-off, tile and top | 100 |
-| lock, design, bench, coverage and mutants, tile | 81 |
-| the same at the top (mutants most of it) | 650 |
+| tools, model, cases, weight table | 5 |
+| tile to placement, stage-check refusals, equivalence | 25 |
+| top to placement against the committed tile views | 52 |
+| floorplan checks, spare clusters and their refusal included | 20 |
+| early sign-off, tile and top | 90 |
+| lock, design, bench, coverage and mutants, tile | 80 |
+| the same at the top (mutants most of it) | 612 |
 
 Other targets:
 
