@@ -74,9 +74,13 @@ freeze, and no limit or margin changed. For the chip:
   inverter tree meets the kit's slew limit. The top has 47,317 cells
   (50,028 in 1.0), setup +15.6 ps and hold +9.1 ps in sign-off.
 
-`make release THREADS=8` from a clean checkout of commit `c609e7b`, with an
-empty build folder and the locked limits beside it, is recorded in
-`runs/release_2.rst`. `doc/integration.rst` gives the pins, port timing,
+Release 1.1 is commit `c609e7b`. `make release THREADS=8` from a clean
+checkout of it, with an empty build folder and the locked limits beside
+it, rebuilt both levels and gave `SIGNOFF PASS` at the release bars for
+`stsr_tile` (29 checks) and `stsr_top` (32 checks, lock, record, faults and
+all nine committed hand-off files included), with the same figures as the
+recorded run, and the own checks passed 12 of 12 (`runs/release_2.rst`).
+Later commits change documents and records only. `doc/integration.rst` gives the pins, port timing,
 constraints, clocks, resets, scan chains, spare cells, bump pattern and
 what was not checked.
 
