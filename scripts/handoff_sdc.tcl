@@ -17,22 +17,14 @@ proc refuse {text} {
 }
 
 # inputs
-foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    refuse "$name '[expr {[info exists ::env($name)] ? $::env($name) : ""}]' does not exist"
-  }
-}
+source $root/scripts/read_levels.tcl
+require_files {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}
 if {![file exists $sdc_file]} {
   refuse "no constraints $sdc_name"
 }
-set corner_tags {slow SS fast FF}
-if {![dict exists $corner_tags $corner]} {
-  refuse "no corner '$corner'"
-}
-set tag [dict get $corner_tags $corner]
+set tag [corner_tag $corner]
 
 # design
-source $root/scripts/read_levels.tcl
 read_kit_libraries $platform $tag
 read_flat_levels $top $block
 

@@ -15,20 +15,13 @@ proc refuse {text} {
 }
 
 # inputs
-foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC} {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    refuse "$name '[expr {[info exists ::env($name)] ? $::env($name) : ""}]' does not exist"
-  }
-}
+source $root/scripts/read_levels.tcl
+require_files {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC}
 set sdc_file $::env(SDC)
-set corner_tags {slow SS fast FF}
-if {![dict exists $corner_tags $corner]} {
-  refuse "no corner '$corner'"
-}
+set tag [corner_tag $corner]
 
 # design
-source $root/scripts/read_levels.tcl
-read_kit_libraries $platform [dict get $corner_tags $corner]
+read_kit_libraries $platform $tag
 read_flat_levels $top $block
 
 # constraints
@@ -94,4 +87,4 @@ file rename -force $slack_file.new $slack_file
 
 write_sdc -no_timestamp $constraints_file.new
 file rename -force $constraints_file.new $constraints_file
-puts "sdc trial $mode [dict get $corner_tags $corner]: [llength $ports] ports, [dict get $timed max] with setup paths and [dict get $timed min] with hold paths, from [file tail $sdc_file]"
+puts "sdc trial $mode $tag: [llength $ports] ports, [dict get $timed max] with setup paths and [dict get $timed min] with hold paths, from [file tail $sdc_file]"

@@ -21,19 +21,12 @@ if {$view eq "model"} {
 } else {
   refuse "no view '$view' (model or flat)"
 }
-foreach name $inputs {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    refuse "$name '[expr {[info exists ::env($name)] ? $::env($name) : ""}]' does not exist"
-  }
-}
-set corner_tags {slow SS fast FF}
-if {![dict exists $corner_tags $corner]} {
-  refuse "no corner '$corner'"
-}
+source $root/scripts/read_levels.tcl
+require_files $inputs
+set tag [corner_tag $corner]
 
 # design
-source $root/scripts/read_levels.tcl
-read_kit_libraries $platform [dict get $corner_tags $corner]
+read_kit_libraries $platform $tag
 if {$view eq "model"} {
   read_liberty $::env(MODEL_LIB)
   read_verilog $::env(WRAPPER)

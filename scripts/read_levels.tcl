@@ -1,5 +1,24 @@
 # Kit libraries of one corner and the flat design of both levels, for the scripts that time stsr_top in OpenSTA
 
+# Each file that the environment names must exist. The caller's refuse
+# stops the session.
+proc require_files {names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      refuse "$name '[expr {[info exists ::env($name)] ? $::env($name) : ""}]' does not exist"
+    }
+  }
+}
+
+# the kit's tag of a corner
+proc corner_tag {corner} {
+  set tags {slow SS fast FF}
+  if {![dict exists $tags $corner]} {
+    refuse "no corner '$corner'"
+  }
+  return [dict get $tags $corner]
+}
+
 # The kit's cells come first, since the first library read sets the units
 # (ps and fF) in which the constraints are written. The SRAMs have a typical
 # view only, which serves every corner.

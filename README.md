@@ -80,7 +80,8 @@ it, rebuilt both levels and gave `SIGNOFF PASS` at the release bars for
 `stsr_tile` (29 checks) and `stsr_top` (32 checks, lock, record, faults and
 all nine committed hand-off files included), with the same figures as the
 recorded run, and the own checks passed 12 of 12 (`runs/release_2.rst`).
-Later commits change documents and records only. `doc/integration.rst` gives the pins, port timing,
+Later commits change documents, records and the shared input checks of
+the timing scripts, whose outputs stayed byte-identical, not the layout. `doc/integration.rst` gives the pins, port timing,
 constraints, clocks, resets, scan chains, spare cells, bump pattern and
 what was not checked.
 
