@@ -450,6 +450,31 @@ handoff-update: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/
 
 
+# release 1.2 ECO
+# The frozen release 1.1 layout above is the base. The RTL, model and bench
+# changes stand as patches in eco/, applied to a copy of the sources here.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch
+ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v model/*.py)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,design.json))
+
+$(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cat $(ECO_PATCHES) | md5sum > $@
+
+$(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
+	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied.md5
+eco-synth: $(ECO)/synth/stsr_top.v
+
+
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
 # later steps still run. Logs go to build/ci. The tile goes through placement,
