@@ -262,7 +262,8 @@ The register file is in the ``clk`` domain. ``reg_addr`` is a word address.
 address        name             access  reset          fields
 =============  ===============  ======  =============  ======================================
 0x00           ``ID``           RO      0x5354_5352    31:0 the constant ("STSR" in ASCII)
-0x01           ``STATUS``       RO      0              0 busy, 1 half 0 owned, 2 half 1 owned,
+0x01           ``STATUS``       RO/W1C  0              0 busy, 1 half 0 owned, 2 half 1 owned,
+                                                       3 ``frame_done`` (new in release 1.2),
                                                        31:16 frames finished
 0x02           ``FRAME_SIZE``   RW      0x0438_00F0    8:0 ``WG``, width in groups of 8 input
                                                        columns, 26:16 ``H``, height in input
@@ -279,6 +280,10 @@ fields read 0 and ignore writes. ``busy`` is high while a half is owned or
 an admitted group still has beats to send. The frame counter counts beats
 taken with ``px_frame`` high and wraps at 2^16. What the fields do is given
 in *Steering*, *Temporal weight* and *Frame tiling*.
+
+``frame_done`` is the only field of ``STATUS`` that a write changes. A write
+with bit 3 set clears it (write one to clear, W1C), and the other fields
+ignore writes. It is described under *Frame end* below.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,6 +311,133 @@ next frame on. Between the two, either outcome is correct.
 
 Reads return the register file, not a snapshot or a latched size. No
 register has a side effect on read.
+
+Frame end
+~~~~~~~~~
+
+``frame_done`` (``STATUS`` bit 3, new in release 1.2) lets the firmware wait
+for the end of a frame without keeping the last frame count. Below, a frame
+end is a beat taken with ``px_frame`` high, which is the beat that the frame
+counter in bits 31:16 counts. Every frame end sets the bit. It stays set
+until a write to ``STATUS`` with bit 3 set clears it, or until a core reset.
+A read does not clear it, and the bit does not count, so two frame ends
+since the last clear read the same as one.
+
+A firmware that changes ``FRAME_SIZE`` or the settings between frames does
+three steps:
+
+1. Write ``STATUS`` with bit 3 set (0x0000_0008). This clears the bit.
+2. Read ``STATUS`` until bit 3 reads 1.
+3. Write ``FRAME_SIZE`` or the settings.
+
+The bit that step 2 finds set was set by a frame whose last beat was taken
+after the clear. It stays set however late it is read, so the firmware may
+poll at any rate.
+
+Note that the bit only says that the last beat of a frame has left the
+pixel port. It does not stop the engine or the compensator, and by then the
+compensator may have begun the next frame and the tensor side may have
+started its first patch. The writes of step 3 take effect as given in *When
+settings take effect*. If the next frame has begun, a ``FRAME_SIZE`` write
+can miss it and apply from the frame after, and a settings write can miss
+the first patches of the next frame. A change is certain to start with the
+next frame only if the compensator holds back that frame's first write
+until ``reg_ack`` of the firmware's last write has risen.
+
+A read or a clearing write acts on the bit in the one ``clk`` cycle of its
+access, which lies after ``reg_req`` rises and before ``reg_ack`` rises. A
+frame end in the same cycle as a clearing write's access sets the bit, so
+the frame end is kept. A read returns bit 3 and bits 31:16 as they were in
+the same cycle, and a frame end sets the bit in the cycle in which it
+raises the count. Seen from the ports:
+
+* A frame end taken before ``reg_req`` of a read rose is seen by that read,
+  unless a clearing write cleared it first.
+* A frame end taken after ``reg_ack`` of a read rose is not seen by that
+  read.
+* A frame end taken before ``reg_req`` of a clearing write rose is cleared by
+  it.
+* A frame end taken after ``reg_ack`` of a clearing write rose is not
+  cleared by it.
+* For a frame end taken between the rise of ``reg_req`` and the rise of
+  ``reg_ack`` of an access, either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - A frame end in the same ``clk`` cycle as the access of a clearing
+       write
+     - The bit stays set. The frame end is kept for the next read.
+   * - A frame end in an earlier cycle than the access of a clearing write
+     - The write clears the bit. This holds for a frame end taken after
+       ``reg_req`` of the write rose, up to the cycle before its access, so
+       such a frame end is cleared before the firmware can see it. The frame
+       counter still counts it.
+   * - A frame end after the access of a clearing write
+     - The bit is set, and a read whose access comes later returns 1.
+   * - A frame end in the same ``clk`` cycle as the access of a read
+     - The read returns bit 3 and the frame count from before the frame
+       end. The next read shows the frame end in both.
+   * - A read and a clearing write
+     - They never meet, because the port serves one access at a time. A
+       read that follows the clear returns bit 3 as 0, unless a frame end
+       has set it since.
+   * - Several frame ends with no clear between them
+     - Bit 3 reads 1. The frame count gives their number.
+   * - A write to ``STATUS`` with bit 3 clear
+     - No effect on any field.
+   * - A write to ``STATUS`` with bit 3 and other bits set
+     - Only bit 3 acts, and clears the bit. A firmware that writes back a
+       value that it read from ``STATUS`` with bit 3 set clears the bit,
+       and with it any frame end taken since that read.
+   * - A core reset
+     - The bit is cleared together with the frame counter, and stays 0
+       until the reset is over, since no beat is taken during the reset. A
+       frame end taken before the reset took effect is cleared with the
+       count.
+   * - A read or a clearing write across a core reset
+     - The access is dropped. A request still high after the reset is
+       served as a new request. The read returns bit 3 as 0 unless a frame
+       has ended since the reset, and the clearing write clears any frame
+       end taken since the reset.
+   * - A register reset alone
+     - The bit keeps its value, and frame ends go on setting it. A firmware
+       that starts after a register reset alone can find bit 3 set by a
+       frame end from before the reset, so it begins with a clear.
+   * - A clearing write across a register reset
+     - The clear may or may not take effect. A request still high after
+       the reset is served again, so the clear can be done twice, and the
+       second access also clears a frame end taken between the two. A read
+       across a register reset may be repeated and has no side effect.
+   * - Both resets
+     - As a core reset. The bit is 0 when the core comes out of reset, and
+       the register reset adds nothing.
+   * - An access in the first cycle after a reset
+     - Served as soon as both domains are out of reset. After a core reset
+       a read returns bit 3 as 0 unless a frame has ended since. After a
+       register reset alone it returns the value that the bit kept.
+
+A frame end taken after ``reg_ack`` of a clear rose stays in bit 3 until the
+next clear or core reset, so a firmware loses a frame end only through a
+clear or a reset. To avoid that, it clears bit 3 only to start a wait as in
+step 1, and writes bit 3 as 0 in every other write to ``STATUS``.
+
+A frame end can still be cleared unseen when it is taken between the
+firmware's last read and the access of its clear, and that access can come
+as late as just before ``reg_ack`` of the clear rises. In the three steps
+above this only costs time, because the firmware then waits for the frame
+after. Bit 3 alone cannot close this window. A firmware that must account
+for every frame end reads ``STATUS`` before the clear and again after it.
+The difference of bits 31:16 between the two reads (modulo 2^16) is the
+number of frame ends taken in between. If it is not 0 while bit 3 of the
+second read is 0, they were all cleared unseen.
+
+In release 1.1 bit 3 reads 0 and writes to ``STATUS`` have no effect. ``ID``
+reads the same in both releases, so a firmware that waits for bit 3 must
+know by other means that it runs on release 1.2, or it waits forever.
 
 Clocks
 ------
@@ -355,7 +487,8 @@ Core reset
 A core reset alone empties the engine. Both halves become free and their
 close tracking starts empty, groups in flight and beats in the merger are
 dropped, the frame position returns to patch ``(0, 0)``, and the registers
-return to their reset values. The SRAM contents are kept.
+return to their reset values, which clears the frame counter and
+``frame_done``. The SRAM contents are kept.
 
 ``pw_ready`` and ``px_valid`` go low at the second ``clk`` edge that sees
 ``rst_n`` low and stay low until the slots start after the reset.
@@ -374,8 +507,8 @@ A register reset alone returns the front end to idle and holds ``reg_ack``
 low from the edge at which it takes effect until the front end is out of
 reset. The engine
 and the register file are not touched, so traffic on the patch and pixel
-ports goes on. A request still high when the reset is over is served as a
-new request.
+ports goes on and ``frame_done`` keeps its value. A request still high
+when the reset is over is served as a new request.
 
 Both resets
 ~~~~~~~~~~~
@@ -460,11 +593,16 @@ Where requests meet
      - The front end drops it and holds ``reg_ack`` low. A request still
        high after the reset is served again, so the access may repeat. A
        repeated write writes the same value and no read has a side effect.
+       The exception is a clear of ``frame_done``, which, done again, also
+       clears a frame end taken between the two accesses.
    * - An access in the first cycle after a reset
      - Served as soon as both domains are out of reset.
-   * - A write to a read-only or unmapped address
+   * - A write to a read-only or unmapped address, or to ``STATUS`` with
+       bit 3 clear
      - Acknowledged, with no effect. A read of an unmapped address returns
        0.
+   * - A frame end meets a read or a clear of ``frame_done``, or a reset
+     - As given in *Frame end*.
    * - ``reg_req`` dropped before ``reg_ack`` (a protocol fault)
      - The access may or may not be done, and ``reg_ack`` may be high for
        one cycle. The port then returns to idle.

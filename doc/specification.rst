@@ -446,7 +446,7 @@ addresses on ``reg_addr``.
 address  name          access  reset               fields
 =======  ============  ======  ==================  ===========================================
 0x00     ID            RO      0x53545352          constant
-0x01     STATUS        RO      0                   0: busy, 1: half 0 owned, 2: half 1 owned, 31:16: frames finished
+0x01     STATUS        RO/W1C  0                   0: busy, 1: half 0 owned, 2: half 1 owned, 3: frame_done (1.2), 31:16: frames finished
 0x02     FRAME_SIZE    RW      0x0438_00F0         8:0: WG (groups of 8 columns), 26:16: H (rows)
 0x03     SMOOTH        RW      64                  9:0: K
 0x04     LAMBDA        RW      1024                15:0: Lr
@@ -458,12 +458,25 @@ bits outside the fields. ``busy`` is high while any half is owned or any
 result is still in the merger. The frame counter counts beats with
 ``px_frame`` and wraps.
 
+``frame_done`` is new in release 1.2. It lets the firmware wait for the end
+of a frame without keeping the last frame count. It is a ``clk`` register
+in the register file, set in the cycle in which a beat is taken with
+``px_frame`` high (``px_frame`` and ``px_ready``), which is the beat that
+the frame counter counts. A write access to ``STATUS`` with bit 3 set
+clears it, and a write with bit 3 clear changes nothing. If the setting
+beat and a clearing access fall in the same cycle, the bit stays set, so a
+clear never discards a frame end that it meets. The other ``STATUS`` fields
+still ignore writes. The *STSR up-converter interface* gives the outcomes
+seen at the ports, in its section *Frame end*.
+
 ``SMOOTH``, ``LAMBDA`` and ``CONF_WEIGHT`` are copied into a snapshot when
 the tensor side starts a patch. The snapshot travels with the patch, so
 every unit works on a patch with that patch's settings and no patch mixes
 two. ``FRAME_SIZE`` is latched as described under Frame tiling. Reads
 return the register file, not a snapshot. No register has a side effect on
-read, so a repeated access does no harm.
+read, so a repeated access does no harm, with one exception. A clear of
+``frame_done`` that is done twice also clears a frame end taken between the
+two accesses.
 
 Clocks, resets and modes
 ------------------------
@@ -506,19 +519,26 @@ reset          minimum length (both clocks running)
 =============  ==========================================================
 
 A core reset alone empties the engine. Both halves become free, groups in
-flight and results in the merger are dropped, the frame position returns
-to patch 0, and the registers return to their reset values. SRAM contents
-are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk`` edge
-that sees ``rst_n`` low (the synchronizer's two flops) and stay low until
-the reset is over. The front end drops any access in progress
-and holds ``reg_ack`` low. A ``reg_req`` that is still high when the reset
-ends is served as a new request, so an access that was in progress may be
-done twice.
+flight and results in the merger are dropped, the frame position returns to
+patch 0, and the registers return to their reset values. SRAM contents are
+kept. The core reset is the reset that clears the frame counter, and it
+clears ``frame_done`` (new in release 1.2) with it. ``pw_ready`` and
+``px_valid`` go low at the second ``clk`` edge that sees ``rst_n`` low (the
+synchronizer's two flops) and stay low until the reset is over. The front
+end drops any access in progress and holds ``reg_ack`` low. A ``reg_req``
+that is still high when the reset ends is served as a new request, so an
+access that was in progress may be done twice.
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low. The engine and the register file are not touched, so traffic on the
 patch and pixel ports goes on. Again a ``reg_req`` still high when the
 reset ends is served as a new request.
+
+A register reset alone does nothing to ``frame_done`` (new in release 1.2).
+The bit keeps its value, and beats with ``px_frame`` high go on setting it.
+As for any write, a clearing write that is in progress when the register
+reset arrives may or may not take effect, and it is served again if its
+``reg_req`` is still high when the reset ends.
 
 Modes, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
