@@ -470,9 +470,22 @@ $(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 $(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
 	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-patch eco-final
 eco-src: $(ECO_SRC)/applied.md5
 eco-synth: $(ECO)/synth/stsr_top.v
+eco-patch: $(ECO)/1_patch.odb
+eco-final: $(ECO)/2_final.odb
+
+# The patch works on the routed 1.1 database and writes the new chain lengths.
+$(ECO)/1_patch.odb: $(call stamp,$(TOP)/12_final.odb $(TOP)/scan_chains.rpt flow/eco_patch.tcl eco/frame_done.tcl flow/open.tcl flow/stsr_top.cfg.tcl)
+	$(call layout,eco,eco_patch,$(TOP)/12_final.odb,$@,LEVEL=stsr_top ECO_PATCH=eco/frame_done.tcl)
+
+$(ECO)/scan_chains.rpt: $(ECO)/1_patch.odb
+
+$(ECO)/2_final.odb: $(call stamp,$(ECO)/1_patch.odb flow/eco_finish.tcl flow/reports.tcl)
+	$(call layout,eco,eco_finish,$(ECO)/1_patch.odb,$@,LEVEL=stsr_top)
+
+$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef $(ECO)/final/stsr_top.v: $(ECO)/2_final.odb
 
 
 # continuous integration
