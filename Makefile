@@ -9,6 +9,18 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 TILE := $(BUILD)/stsr_tile
 TOP := $(BUILD)/stsr_top
+
+# The top layout that the hand-off and the own checks read: the one built
+# here, or with LAYOUT=eco the release 1.2 ECO of it, whose check results
+# then go to a folder of their own.
+LAYOUT ?= base
+ifeq ($(LAYOUT),eco)
+FINAL_TOP := $(BUILD)/eco
+CHECKS := $(BUILD)/eco/checks
+else
+FINAL_TOP := $(TOP)
+CHECKS := $(BUILD)
+endif
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -211,20 +223,20 @@ top: top-gds top-timing doc/stsr_top.png
 # Hand-off views of the routed top: abstract and timing models at SS and FF,
 # each corner in a session of its own, then the files that chip integration
 # takes, gathered in one folder.
-TOP_VIEWS := $(TOP)/views/stsr_top.lef $(TOP)/views/stsr_top_ss.lib $(TOP)/views/stsr_top_ff.lib
+TOP_VIEWS := $(FINAL_TOP)/views/stsr_top.lef $(FINAL_TOP)/views/stsr_top_ss.lib $(FINAL_TOP)/views/stsr_top_ff.lib
 
-$(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
-	$(call layout,stsr_top,views,$(TOP)/12_final.odb,$@,CORNERS=$(call view_corner,$*))
+$(FINAL_TOP)/views/stsr_top_%.lib: $(call stamp,$(FINAL_TOP)/12_final.odb $(FINAL_TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
+	$(call layout,stsr_top,views,$(FINAL_TOP)/12_final.odb,$@,BUILD_DIR=$(FINAL_TOP) CORNERS=$(call view_corner,$*))
 
-$(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
+$(FINAL_TOP)/views/stsr_top.lef: $(FINAL_TOP)/views/stsr_top_ss.lib
 
 .PHONY: top-views handoff handoff-update pin-order check-pin-order check-pin-order-refuses
 .PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses trial-sdc trial-sdc-refuses
 .PHONY: check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
-HANDOFF := $(TOP)/handoff
-HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF := $(FINAL_TOP)/handoff
+HANDOFF_CHECKS := $(CHECKS)/handoff_checks
 
 # pin-order file
 # One line a pin of the final DEF, in order along each edge. The check runs
@@ -234,14 +246,14 @@ HANDOFF_CHECKS := $(BUILD)/handoff_checks
 PIN_ORDER := $(HANDOFF)/stsr_top.pin_order.txt
 PIN_RULES := $(HANDOFF_CHECKS)/pin_rules.txt
 
-$(PIN_ORDER): $(call stamp,$(TOP)/final/stsr_top.def scripts/pin_order.py)
+$(PIN_ORDER): $(call stamp,$(FINAL_TOP)/final/stsr_top.def scripts/pin_order.py)
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py write --def $(TOP)/final/stsr_top.def -o $@
+	python3 scripts/pin_order.py write --def $(FINAL_TOP)/final/stsr_top.def -o $@
 
 pin-order: $(PIN_ORDER)
 
 pin_rules = rm -f $(PIN_RULES) && \
-  RULES=$(PIN_RULES) $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) \
+  RULES=$(PIN_RULES) $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(FINAL_TOP)/12_final.odb) \
   > $(HANDOFF_CHECKS)/pin_rules.log 2>&1 || (tail -5 $(HANDOFF_CHECKS)/pin_rules.log; false)
 
 check-pin-order: $(PIN_ORDER)
@@ -268,7 +280,7 @@ check-pin-order-refuses:
 	grep -q "line not understood" $(HANDOFF_CHECKS)/unparsed.log
 	rm -f $(HANDOFF_CHECKS)/west_region.rules.txt && \
 	  PIN_CONSTRAINT=tests/cases/handoff/west_region.pins.tcl RULES=$(HANDOFF_CHECKS)/west_region.rules.txt \
-	  $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) > $(HANDOFF_CHECKS)/west_region.log 2>&1
+	  $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(FINAL_TOP)/12_final.odb) > $(HANDOFF_CHECKS)/west_region.log 2>&1
 	! python3 scripts/pin_order.py check --order $(PIN_ORDER) --rules $(HANDOFF_CHECKS)/west_region.rules.txt \
 	  > $(HANDOFF_CHECKS)/west_region.check.log 2>&1
 	grep -q "^pin order: [0-9]* ports are not fixed by the constraint" $(HANDOFF_CHECKS)/west_region.check.log
@@ -279,7 +291,7 @@ check-pin-order-refuses:
 # command to find the mean clock arrival, and that arrival differs between
 # SS and FF, so the chip gets the budgets as numbers of one corner.
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top.$(mode).$(tag).sdc))
-FLAT_FINAL := $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
+FLAT_FINAL := $(FINAL_TOP)/final/stsr_top.v $(FINAL_TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
 
 $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
   scripts/handoff_sdc.tcl scripts/read_levels.tcl)
@@ -293,7 +305,7 @@ $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.
 # top needs beside its SDC
 HANDOFF_LEVELS := $(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef
 
-$(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef: $(HANDOFF)/%: $(TOP)/final/%
+$(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef: $(HANDOFF)/%: $(FINAL_TOP)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -306,14 +318,14 @@ $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef: $(HANDOFF)/%: $(TILE)/final/%
 # abstract in a larger die, time the models against flat timing at the same
 # corner, and compare the abstract with the GDS. The views are remade first
 # if the final database has changed, and a missing layout file fails.
-TRIALS := $(BUILD)/handoff_trials
+TRIALS := $(CHECKS)/handoff_trials
 
 handoff-trials: trial-place trial-timing trial-sdc check-abstract
 
 trial-place: $(TOP_VIEWS)
 	@mkdir -p $(TRIALS)/place
-	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef --register DFFHQNx1_ASAP7_75t_R -o $(TRIALS)/place/wrapper.v
-	BLOCK_LEF=$(TOP)/views/stsr_top.lef WRAPPER=$(TRIALS)/place/wrapper.v REPORT=$(TRIALS)/place/place_trial.rpt \
+	python3 scripts/handoff_wrapper.py --lef $(FINAL_TOP)/views/stsr_top.lef --register DFFHQNx1_ASAP7_75t_R -o $(TRIALS)/place/wrapper.v
+	BLOCK_LEF=$(FINAL_TOP)/views/stsr_top.lef WRAPPER=$(TRIALS)/place/wrapper.v REPORT=$(TRIALS)/place/place_trial.rpt \
 	  $(call layout_script,stsr_top,scripts/handoff_place_trial.tcl,) > $(TRIALS)/place/place_trial.log 2>&1; \
 	  status=$$?; grep -h "^place trial\|^PLACE TRIAL" $(TRIALS)/place/place_trial.log; test $$status -eq 0
 
@@ -334,12 +346,12 @@ port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) 
 
 trial-timing: $(TOP_VIEWS)
 	@mkdir -p $(TRIALS)/timing
-	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
+	python3 scripts/handoff_wrapper.py --lef $(FINAL_TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
 	@failed=0; \
 	for pair in ss:slow ff:fast; do \
 	  tag=$${pair%%:*}; corner=$${pair##*:}; \
 	  rm -f $(TRIALS)/timing/model_$$corner.txt $(TRIALS)/timing/flat_$$corner.txt; \
-	  ($(call port_timing,model,$$corner,MODEL_LIB=$(TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
+	  ($(call port_timing,model,$$corner,MODEL_LIB=$(FINAL_TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
 	  ($(call port_timing,flat,$$corner,$(FLAT_INPUTS))); \
 	  python3 scripts/port_timing_compare.py --model $(TRIALS)/timing/model_$$corner.txt --flat $(TRIALS)/timing/flat_$$corner.txt \
 	    --corner $$tag -o $(TRIALS)/timing/compare_$$tag.txt || failed=$$((failed + 1)); \
@@ -419,25 +431,25 @@ trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS)
 	! $(call port_slack_compare,func,slow,missing,func SS) > $(SDC_TRIAL)/missing.log 2>&1
 	grep -q "^sdc trial func SS: cannot run: .* no such file" $(SDC_TRIAL)/missing.log
 
-check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
+check-abstract: $(TOP_VIEWS) $(FINAL_TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
-	$(PYTHON_EXE) scripts/check_abstract.py --lef $(TOP)/views/stsr_top.lef --gds $(TOP)/final/stsr_top.gds \
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(FINAL_TOP)/views/stsr_top.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/check.log 2>&1; status=$$?; cat $(TRIALS)/abstract/check.log; test $$status -eq 0
 
 # The abstract with pw_valid moved onto the metal of pw_ready, and a missing
 # one, must be refused.
-check-abstract-refuses: $(TOP)/final/stsr_top.gds
+check-abstract-refuses: $(FINAL_TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
-	! $(PYTHON_EXE) scripts/check_abstract.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --gds $(TOP)/final/stsr_top.gds \
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/refuses.log 2>&1
 	grep -q "^abstract:   pw_valid M5 .* lies on metal of pw_ready" $(TRIALS)/abstract/refuses.log
-	! $(PYTHON_EXE) scripts/check_abstract.py --lef $(TRIALS)/abstract/missing.lef --gds $(TOP)/final/stsr_top.gds \
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef $(TRIALS)/abstract/missing.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/missing.log 2>&1
 	grep -q "cannot run" $(TRIALS)/abstract/missing.log
 
 handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
+	cp $(FINAL_TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(CHECKS)/vt/stsr_top.vt.rpt $(HANDOFF)/
 
 # The abstract, the two models, the pin-order file, the Vt report and the
 # plain SDCs are committed under handoff/, and the top's sign-off proves
@@ -470,23 +482,54 @@ $(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 $(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
 	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
 
-.PHONY: eco-src eco-synth eco-patch eco-final
+.PHONY: eco-src eco-synth eco-patch eco eco-changes eco-handoff eco-handoff-update eco-own
 eco-src: $(ECO_SRC)/applied.md5
 eco-synth: $(ECO)/synth/stsr_top.v
-eco-patch: $(ECO)/1_patch.odb
-eco-final: $(ECO)/2_final.odb
+eco-patch: $(ECO)/11_patch.odb
 
-# The patch works on the routed 1.1 database and writes the new chain lengths.
-$(ECO)/1_patch.odb: $(call stamp,$(TOP)/12_final.odb $(TOP)/scan_chains.rpt flow/eco_patch.tcl eco/frame_done.tcl flow/open.tcl flow/stsr_top.cfg.tcl)
+# stages
+# The patch works on the routed 1.1 database and writes the new chain
+# lengths. The last stage writes the final views, as the top's does.
+$(ECO)/11_patch.odb: $(call stamp,$(TOP)/12_final.odb $(TOP)/scan_chains.rpt flow/eco_patch.tcl eco/frame_done.tcl flow/open.tcl flow/stsr_top.cfg.tcl)
 	$(call layout,eco,eco_patch,$(TOP)/12_final.odb,$@,LEVEL=stsr_top ECO_PATCH=eco/frame_done.tcl)
 
-$(ECO)/scan_chains.rpt: $(ECO)/1_patch.odb
+$(ECO)/scan_chains.rpt: $(ECO)/11_patch.odb
 
-$(ECO)/2_final.odb: $(call stamp,$(ECO)/1_patch.odb flow/eco_finish.tcl flow/reports.tcl)
-	$(call layout,eco,eco_finish,$(ECO)/1_patch.odb,$@,LEVEL=stsr_top)
+$(ECO)/12_final.odb: $(call stamp,$(ECO)/11_patch.odb flow/eco_finish.tcl flow/reports.tcl)
+	$(call layout,eco,eco_finish,$(ECO)/11_patch.odb,$@,LEVEL=stsr_top)
 
-$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef $(ECO)/final/stsr_top.v: $(ECO)/2_final.odb
+$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef $(ECO)/final/stsr_top.v: $(ECO)/12_final.odb
 
+$(ECO)/final/stsr_top.gds: $(call stamp,$(ECO)/final/stsr_top.def flow/gds.py $(TILE)/final/stsr_tile.gds)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO)/final/stsr_top.def --out $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef \
+	  --gds $(TILE)/final/stsr_tile.gds $(CELL_GDS) --allow-empty 'fakeram_.*' > $(ECO)/logs/gds.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/gds.log; false)
+
+$(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef flow/timing.tcl constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc)
+	LEVEL=stsr_top BUILD_DIR=$(ECO) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	  openroad -exit -no_splash -no_init flow/timing.tcl > $(ECO)/logs/final_$*.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/final_$*.log; false)
+	@head -1 $@
+
+eco: $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt
+
+# What the ECO changed against the 1.1 layout: cells, nets and mask layers
+$(ECO)/changes.txt: $(call stamp,$(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def scripts/eco_changes.py)
+	python3 scripts/eco_changes.py $(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def -o $@ > /dev/null
+
+eco-changes: $(ECO)/changes.txt
+
+# The hand-off and the own checks of the ECO'd top are those of the top,
+# run on the ECO's layout.
+eco-handoff: eco
+	$(MAKE) --no-print-directory LAYOUT=eco handoff
+
+eco-handoff-update: eco
+	$(MAKE) --no-print-directory LAYOUT=eco handoff-update
+
+eco-own: eco $(ECO_SRC)/applied.md5
+	$(MAKE) --no-print-directory LAYOUT=eco signoff-own
 
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
@@ -601,7 +644,7 @@ OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-sca
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
-final = $(BUILD)/$(1)/final/$(1).$(2)
+final = $(if $(filter stsr_top,$(1)),$(FINAL_TOP),$(BUILD)/$(1))/final/$(1).$(2)
 comma := ,
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODEL := tb/models/fakeram_256x128.v
@@ -623,23 +666,23 @@ signoff-own:
 check-vt:
 	python3 scripts/vt_report.py stsr_tile=$(call final,stsr_tile,v) stsr_top=$(call final,stsr_top,v) \
 	  --before stsr_tile=$(TILE)/11_vt_input.v --before stsr_top=$(TOP)/11_vt_input.v \
-	  -o $(BUILD)/vt/stsr_top.vt.rpt
+	  -o $(CHECKS)/vt/stsr_top.vt.rpt
 
 check-vt-refuses:
-	@mkdir -p $(BUILD)/vt
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v > $(BUILD)/vt/refuses.log
-	grep -q "SLVT 30.0 % is over" $(BUILD)/vt/refuses.log
-	grep -q "RVT 30.0 % is under" $(BUILD)/vt/refuses.log
-	! python3 scripts/vt_report.py stsr_tile=$(BUILD)/vt/missing.v 2> $(BUILD)/vt/missing.log
-	grep -q "cannot count" $(BUILD)/vt/missing.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --before stsr_tile=$(BUILD)/vt/missing.v \
-	  2> $(BUILD)/vt/missing_before.log
-	grep -q "missing.v does not exist" $(BUILD)/vt/missing_before.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/unknown_cell.v 2> $(BUILD)/vt/unknown.log
-	grep -q "unknown cell NAND2x9_ASAP7_75t_R" $(BUILD)/vt/unknown.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --platform $(BUILD)/vt/no_platform \
-	  2> $(BUILD)/vt/no_liberty.log
-	grep -q "no Liberty file" $(BUILD)/vt/no_liberty.log
+	@mkdir -p $(CHECKS)/vt
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v > $(CHECKS)/vt/refuses.log
+	grep -q "SLVT 30.0 % is over" $(CHECKS)/vt/refuses.log
+	grep -q "RVT 30.0 % is under" $(CHECKS)/vt/refuses.log
+	! python3 scripts/vt_report.py stsr_tile=$(CHECKS)/vt/missing.v 2> $(CHECKS)/vt/missing.log
+	grep -q "cannot count" $(CHECKS)/vt/missing.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --before stsr_tile=$(CHECKS)/vt/missing.v \
+	  2> $(CHECKS)/vt/missing_before.log
+	grep -q "missing.v does not exist" $(CHECKS)/vt/missing_before.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/unknown_cell.v 2> $(CHECKS)/vt/unknown.log
+	grep -q "unknown cell NAND2x9_ASAP7_75t_R" $(CHECKS)/vt/unknown.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --platform $(CHECKS)/vt/no_platform \
+	  2> $(CHECKS)/vt/no_liberty.log
+	grep -q "no Liberty file" $(CHECKS)/vt/no_liberty.log
 
 # With no timing between the batches every LVT cell of the tile goes to RVT,
 # and the stage must refuse its result.
@@ -650,14 +693,14 @@ vt-recovery-refuses:
 # scan shift simulation
 # SCAN_STAGE=place shifts the placed netlists instead of the final ones.
 SCAN_STAGE ?= final
-scan_netlist = $(if $(filter place,$(SCAN_STAGE)),$(BUILD)/scan/$(1)/6_place.v,$(call final,$(1),v))
+scan_netlist = $(if $(filter place,$(SCAN_STAGE)),$(CHECKS)/scan/$(1)/6_place.v,$(call final,$(1),v))
 
 # The placed netlists are written from the DEF, which is read as it stands:
 # no check starts a layout stage.
-place_netlist = $(if $(filter place,$(SCAN_STAGE)),mkdir -p $(BUILD)/scan/$(1) && \
+place_netlist = $(if $(filter place,$(SCAN_STAGE)),mkdir -p $(CHECKS)/scan/$(1) && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(BUILD)/$(1)/6_place.def NETLIST=$(call scan_netlist,$(1)) \
-  openroad -exit -no_splash -no_init scripts/def_to_verilog.tcl > $(BUILD)/scan/$(1)/def_to_verilog.log 2>&1 \
-  || (tail -20 $(BUILD)/scan/$(1)/def_to_verilog.log; false);)
+  openroad -exit -no_splash -no_init scripts/def_to_verilog.tcl > $(CHECKS)/scan/$(1)/def_to_verilog.log 2>&1 \
+  || (tail -20 $(CHECKS)/scan/$(1)/def_to_verilog.log; false);)
 
 # $(1) level, $(2) its folder, $(3) netlist, $(4) chain report, $(5) more options
 scan_shift = python3 scripts/scan_shift.py prepare --level $(1) --netlist $(3) --chains $(4) $(5) \
@@ -670,23 +713,24 @@ check-scan: check-scan-tile check-scan-top
 
 check-scan-tile:
 	$(call place_netlist,stsr_tile)
-	$(call scan_shift,stsr_tile,$(BUILD)/scan/stsr_tile,$(call scan_netlist,stsr_tile),$(TILE)/scan_chains.rpt)
+	$(call scan_shift,stsr_tile,$(CHECKS)/scan/stsr_tile,$(call scan_netlist,stsr_tile),$(TILE)/scan_chains.rpt)
 
 check-scan-top:
 	$(call place_netlist,stsr_tile)
 	$(call place_netlist,stsr_top)
-	$(call scan_shift,stsr_top,$(BUILD)/scan/stsr_top,$(call scan_netlist,stsr_top),$(TOP)/scan_chains.rpt,\
+	$(call scan_shift,stsr_top,$(CHECKS)/scan/stsr_top,$(call scan_netlist,stsr_top),$(FINAL_TOP)/scan_chains.rpt,\
 	  --block stsr_tile=$(call scan_netlist,stsr_tile)$(comma)$(TILE)/scan_chains.rpt)
 
 # A chain whose third flop lost its scan enable must break.
 check-scan-refuses:
-	@mkdir -p $(BUILD)/scan
-	! ($(call scan_shift,stsr_tile,$(BUILD)/scan/refuses,tests/cases/scan/stsr_tile.v,tests/cases/scan/scan_chains.rpt)) \
-	  > $(BUILD)/scan/refuses.log 2>&1
-	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(BUILD)/scan/refuses.log
+	@mkdir -p $(CHECKS)/scan
+	! ($(call scan_shift,stsr_tile,$(CHECKS)/scan/refuses,tests/cases/scan/stsr_tile.v,tests/cases/scan/scan_chains.rpt)) \
+	  > $(CHECKS)/scan/refuses.log 2>&1
+	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(CHECKS)/scan/refuses.log
 
 # four-state reset simulation of the RTL
-RESET_X_FILES = $(wildcard rtl/*.v) $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
+RESET_X_RTL = $(if $(filter eco,$(LAYOUT)),$(addprefix $(ECO_SRC)/,$(call design_files,design.json)),$(wildcard rtl/*.v))
+RESET_X_FILES = $(RESET_X_RTL) $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
 
 # $(1) folder, $(2) RTL files
 reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
@@ -696,7 +740,7 @@ reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
 	test $$status -eq 0 && grep -q "^RESET X PASS" $(1)/simulation.log
 
 check-reset-x:
-	$(call reset_x,$(BUILD)/reset_x,$(RESET_X_FILES))
+	$(call reset_x,$(CHECKS)/reset_x,$(RESET_X_FILES))
 
 # The merger's output register without its reset must leave px_valid unknown.
 check-reset-x-refuses:
@@ -714,13 +758,13 @@ FLAT_MODES := func shift
 FLAT_INPUTS = TOP_NETLIST=$(call final,stsr_top,v) TOP_SPEF=$(call final,stsr_top,spef) \
   TILE_NETLIST=$(call final,stsr_tile,v) TILE_SPEF=$(call final,stsr_tile,spef)
 # $(1) corner, $(2) mode, $(3) name of the run, $(4) more environment
-flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(BUILD)/flat_timing/$(3).rpt $(4) \
+flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(CHECKS)/flat_timing/$(3).rpt $(4) \
   timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-  > $(BUILD)/flat_timing/$(3).log 2>&1; \
-  status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(BUILD)/flat_timing/$(3).log; test $$status -eq 0
+  > $(CHECKS)/flat_timing/$(3).log 2>&1; \
+  status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(CHECKS)/flat_timing/$(3).log; test $$status -eq 0
 
 check-flat-timing:
-	@mkdir -p $(BUILD)/flat_timing
+	@mkdir -p $(CHECKS)/flat_timing
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
@@ -730,38 +774,38 @@ check-flat-timing:
 	test $$failed -eq 0
 
 check-flat-timing-refuses:
-	@mkdir -p $(BUILD)/flat_timing
+	@mkdir -p $(CHECKS)/flat_timing
 	! ($(call flat_timing,slow,func,refuses,SDC=tests/cases/flat_timing/stsr_top.func.sdc))
-	grep -q "^flat timing slow func: setup slack .* is negative" $(BUILD)/flat_timing/refuses.log
+	grep -q "^flat timing slow func: setup slack .* is negative" $(CHECKS)/flat_timing/refuses.log
 
 # clock skew, insertion delay and utilization of the routed levels
 # $(1) level, $(2) corner, $(3) name of the run, $(4) more environment
 clock_report = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(call final,$(1),def) SPEF=$(call final,$(1),spef) CORNER=$(2) \
-  REPORT=$(BUILD)/clocks/$(3).rpt $(4) \
+  REPORT=$(CHECKS)/clocks/$(3).rpt $(4) \
   timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init -threads $(THREADS) scripts/clock_report.tcl \
-  > $(BUILD)/clocks/$(3).log 2>&1; \
-  status=$$?; grep -h "^clock report\|^CLOCKS" $(BUILD)/clocks/$(3).log; test $$status -eq 0
+  > $(CHECKS)/clocks/$(3).log 2>&1; \
+  status=$$?; grep -h "^clock report\|^CLOCKS" $(CHECKS)/clocks/$(3).log; test $$status -eq 0
 
 check-clocks:
-	@mkdir -p $(BUILD)/clocks
+	@mkdir -p $(CHECKS)/clocks
 	@failed=0; \
 	for level in stsr_tile stsr_top; do \
 	  for corner in slow fast; do \
 	    ($(call clock_report,$$level,$$corner,$${level}_$$corner)) || failed=$$((failed + 1)); \
-	    cat $(BUILD)/clocks/$${level}_$$corner.rpt 2> /dev/null; \
+	    cat $(CHECKS)/clocks/$${level}_$$corner.rpt 2> /dev/null; \
 	  done; \
 	done; \
 	test $$failed -eq 0
 
 check-clocks-refuses:
-	@mkdir -p $(BUILD)/clocks
+	@mkdir -p $(CHECKS)/clocks
 	! ($(call clock_report,stsr_tile,slow,refuses,SETTINGS=tests/cases/clocks/stsr_tile.cfg.tcl))
-	grep -q "^clock report: clk: skew .* over the limit of 1 ps" $(BUILD)/clocks/refuses.rpt
+	grep -q "^clock report: clk: skew .* over the limit of 1 ps" $(CHECKS)/clocks/refuses.rpt
 
 # bump feed points for the top's static IR drop, to paste into its
 # sign-off configuration
 bumps:
-	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(BUILD)/bumps/sources.toml
+	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(CHECKS)/bumps/sources.toml
 
 # Static drop of one rail of the top, split by grid layer and via stage:
 # the rail as it stands and with each stage made ideal in turn. It takes the
@@ -776,9 +820,9 @@ ir-split:
 	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(BUILD)/ir_split/$(IR_NET) --jobs $(THREADS)
 
 bumps-refuses:
-	@mkdir -p $(BUILD)/bumps
-	! python3 scripts/bumps.py --def tests/cases/bumps/stsr_top.def --out $(BUILD)/bumps/refuses.toml 2> $(BUILD)/bumps/refuses.log
-	grep -q "VSS has no M9 strap" $(BUILD)/bumps/refuses.log
+	@mkdir -p $(CHECKS)/bumps
+	! python3 scripts/bumps.py --def tests/cases/bumps/stsr_top.def --out $(CHECKS)/bumps/refuses.toml 2> $(CHECKS)/bumps/refuses.log
+	grep -q "VSS has no M9 strap" $(CHECKS)/bumps/refuses.log
 
 # full sign-off
 # Both levels are rebuilt to GDS first; the top's levels check reads the
