@@ -455,8 +455,8 @@ handoff-update: handoff
 # changes stand as patches in eco/, applied to a copy of the sources here.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch
-ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v model/*.py)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/README.rst tb/models/*.v model/*.py)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,design.json))
 
 $(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))

@@ -1,0 +1,331 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 5945fcd..96e3851 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -67,6 +67,17 @@ run               case          what it adds
+                                 core reset is then 16 ``clk`` cycles, fewer than the 19 cycles
+                                 for which the gradient unit times a group, so a unit that kept
+                                 its timing through the reset would send a stale steering record.
++``frame_done``    resets        The frame-end bit of ``STATUS``, with each frame-end beat held
++                                until the run takes it (see below). The bit must stay clear
++                                through a frame's other beats and be set by its last one. Writes
++                                of ``STATUS`` with bit 3 clear, writes of 0x05, 0x09 and 0x81 with
++                                all ones and a read with ``reg_wdata`` all ones leave it set, and
++                                a write with bit 3 set clears it. Then a clearing write meets a
++                                frame end one cycle before its access (bit clear), in its cycle
++                                (bit set) and one cycle after (bit set), and a read in the cycle
++                                of a frame end sees bit 3 and the frame count from before it. At
++                                the end the bit must survive a register reset and be cleared by
++                                a core reset and by both resets together.
+ ================  ============  ================================================================
+ 
+ The port rules, checked in every cycle of every run:
+@@ -89,6 +100,11 @@ The port rules, checked in every cycle of every run:
+   1 to 28 cycles after its last window read in the schedule that the bench
+   rebuilds from the ports, and ``STATUS`` agrees with the halves the bench
+   knows to be owned or free.
++* ``STATUS`` bit 3 (``frame_done``) is set by each beat taken with
++  ``px_frame`` high, cleared by a core reset and by a write of ``STATUS``
++  with bit 3 set, and kept by a register reset. A read during which a frame
++  ends is not judged by this rule, and neither is the bit after a clearing
++  write during which a frame ended, until the next frame end or reset.
+ 
+ The figures come from the ``workload`` run. ``tile_cycles_per_pixel`` is
+ ``TILES`` times the cycles from the first beat of the first group to the
+@@ -143,8 +159,24 @@ gives it for the functional period only. It writes no file. With Verilator, from
+ 
+ The kit's clock gate cell needs a simulation model on that command line.
+ The team's simulator runs the same file list through the ``simulate`` macro
+-of ``tools/tools.mk``, with the same plusargs. All eleven runs take about 6
+-seconds of processor time on RTL.
++of ``tools/tools.mk``, with the same plusargs. All twelve runs take about 6
++seconds of processor time on RTL. Twelve is also the most that the sign-off
++command accepts, so a new test must extend one of these runs.
++
++Placing a frame end against a register access
++---------------------------------------------
++
++The ``frame_done`` run drives ``px_ready`` low in every cycle in which
++``px_frame`` is high, so each frame-end beat waits, and raises it for exactly
++the cycle in which the beat must be taken. That cycle is counted from the
++register access, which the bench cannot see but can time from the ports.
++With the front end idle (the run leaves six ``clk_reg`` cycles after the
++previous access), the request level rises at the first ``clk_reg`` edge that
++sees ``reg_req`` high. The register file's synchronizer takes it at the next
++two ``clk`` edges, and the access is served in the ``clk`` cycle that begins
++at the second one. The beat and the access then act together at the end of
++that cycle. A run on RTL with the register file's access printed agreed
++with this count for all four timed accesses.
+ 
+ How the bench uses a case
+ -------------------------
+diff --git a/tb/stsr_tb.sv b/tb/stsr_tb.sv
+index 47166c1..d7353b1 100644
+--- a/tb/stsr_tb.sv
++++ b/tb/stsr_tb.sv
+@@ -36,6 +36,7 @@ module stsr_tb;
+   localparam [7:0] ADDRESS_LAMBDA = 8'h04;
+   localparam [7:0] ADDRESS_CONF_WEIGHT = 8'h10;
+   localparam [31:0] ID_VALUE = 32'h5354_5352;
++  localparam [31:0] FRAME_DONE = 32'h0000_0008;
+ 
+   localparam integer STEP_WORDS = 0;
+   localparam integer STEP_CLOSE = 1;
+@@ -53,6 +54,7 @@ module stsr_tb;
+   localparam integer PX_RANDOM = 1;
+   localparam integer PX_LOW = 2;
+   localparam integer PX_MANUAL = 3;
++  localparam integer PX_FRAME_HOLD = 4;
+ 
+   localparam integer RESET_CORE = 1;
+   localparam integer RESET_REGISTER = 2;
+@@ -207,6 +209,10 @@ module stsr_tb;
+   int out_beat = 0;
+   int beats_delivered = 0;
+   int frames_finished = 0;
++  int last_frame_beat_cycle = -FAR;
++  int frame_release_cycle = -FAR;
++  bit frame_done_model = 1'b0;
++  bit frame_done_known = 1'b1;
+   int last_beat_cycle = -FAR;
+   bit pending_beat = 1'b0;
+   reg [41:0] pending_value = 42'd0;
+@@ -632,6 +638,8 @@ module stsr_tb;
+     burst_deadline = -1;
+     ready_low_run = 0;
+     frames_finished = 0;
++    frame_done_model = 1'b0;
++    frame_done_known = 1'b1;
+     last_accept_cycle = -FAR;
+     for (int h = 0; h < 2; h++) begin
+       word_last[h] = 6'd0;
+@@ -774,8 +782,12 @@ module stsr_tb;
+     beats_delivered = beats_delivered + 1;
+     last_beat_cycle = cycle;
+     last_progress_cycle = cycle;
+-    if (px_frame === 1'b1)
++    if (px_frame === 1'b1) begin
+       frames_finished = frames_finished + 1;
++      frame_done_model = 1'b1;
++      frame_done_known = 1'b1;
++      last_frame_beat_cycle = cycle;
++    end
+     if (burst_deadline >= 0)
+       burst_beats = burst_beats + 1;
+   endtask
+@@ -1005,10 +1017,12 @@ module stsr_tb;
+                               input int closes_before, input int out_before, input int last_beat_before);
+     bit any_owned;
+     bit all_free;
+-    if (value[15:3] != 0)
++    if (value[15:4] != 0)
+       fail($sformatf("STATUS %h has bits set outside its fields", value));
+     if (frames_before == frames_finished && value[31:16] != frames_before[15:0])
+       fail($sformatf("STATUS counts %0d frames where %0d have ended", value[31:16], frames_before));
++    if (frames_before == frames_finished && frame_done_known && value[3] !== frame_done_model)
++      fail($sformatf("STATUS %h has frame_done %b, expected %b", value, value[3], frame_done_model));
+     any_owned = 1'b0;
+     all_free = 1'b1;
+     for (int h = 0; h < 2; h++) begin
+@@ -1079,6 +1093,10 @@ module stsr_tb;
+     if (write) begin
+       if (!before_reset)
+         mirror[address] = data & register_mask(address);
++      if (address == ADDRESS_STATUS && data[3]) begin
++        frame_done_model = 1'b0;
++        frame_done_known = frames_before == frames_finished;
++      end
+     end else begin
+       if (address == ADDRESS_ID)
+         expected = ID_VALUE;
+@@ -1489,6 +1507,7 @@ module stsr_tb;
+       case (px_mode)
+         PX_HIGH: px_ready = 1'b1;
+         PX_LOW: px_ready = 1'b0;
++        PX_FRAME_HOLD: px_ready = px_frame !== 1'b1 || cycle == frame_release_cycle;
+         PX_RANDOM: begin
+           if (low_left > 0) begin
+             px_ready = 1'b0;
+@@ -2051,6 +2070,165 @@ module stsr_tb;
+     wait_cycles(100);
+   endtask
+ 
++  //--------------------------------------------------------------------------
++  // frame-end bit
++
++  // A read of STATUS whose bit 3 must be as given, which the model then takes.
++  task automatic expect_frame_done(input bit expected, input string situation);
++    reg [31:0] value;
++    register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
++    if (value[3] !== expected)
++      fail($sformatf("STATUS %h has frame_done %b %s, expected %b", value, value[3], situation, expected));
++    frame_done_model = expected;
++    frame_done_known = 1'b1;
++  endtask
++
++  // With px_mode PX_FRAME_HOLD every frame-end beat waits until its release.
++  task automatic wait_frame_beat_held();
++    int waited;
++    waited = 0;
++    forever begin
++      @(negedge clk);
++      if (px_valid === 1'b1 && px_frame === 1'b1 && px_ready === 1'b0)
++        break;
++      waited = waited + 1;
++      if (waited > 20000 || finished) begin
++        fail("no frame-end beat came to be held");
++        stop_requested = 1'b1;
++        wait (finished);
++      end
++    end
++  endtask
++
++  task automatic check_frame_beat_taken(input string when);
++    while (cycle <= frame_release_cycle)
++      @(negedge clk);
++    if (last_frame_beat_cycle != frame_release_cycle)
++      fail($sformatf("the held frame-end beat was not taken in cycle %0d%s, when px_ready was high",
++                     frame_release_cycle, when));
++  endtask
++
++  task automatic release_frame_beat();
++    frame_release_cycle = cycle + 1;
++    check_frame_beat_taken("");
++  endtask
++
++  // A STATUS access whose held frame-end beat is taken offset cycles after
++  // the cycle in which the register file serves the access. With the front
++  // end idle, it raises its request level at the first clk_reg edge that
++  // sees reg_req, and the register file serves it in the cycle that begins
++  // at the second clk edge after that, behind its two-flop synchronizer.
++  task automatic status_access_at_beat(input bit write, input [31:0] data, input int offset,
++                                       output [31:0] value);
++    int access_cycle;
++    repeat (6) next_register_cycle();
++    fork
++      register_access(write, ADDRESS_STATUS, data, 1'b0, value);
++      begin
++        wait (request_raised);
++        @(posedge clk_reg);
++        @(posedge clk);
++        access_cycle = cycle + 1;
++        frame_release_cycle = access_cycle + offset;
++      end
++    join
++    check_frame_beat_taken($sformatf(", %0d after the access in cycle %0d", offset, access_cycle));
++  endtask
++
++  task automatic run_frame_done();
++    reg [31:0] value;
++    int frames;
++    int first;
++    cycle_limit = 200000;
++    power_on_reset();
++    expect_frame_done(1'b0, "after the power-on reset");
++    for (int r = 0; r < 2; r++)
++      add_case_pass(0, (r * patch_count) % 2);
++    add_sequential_steps(0, entry_count - 1);
++    px_mode = PX_FRAME_HOLD;
++    start_traffic();
++
++    // set by the frame-end beat alone
++    wait_frame_beat_held();
++    expect_frame_done(1'b0, "after every beat of a frame but its last");
++    release_frame_beat();
++    expect_frame_done(1'b1, "after the frame-end beat");
++
++    // writes with bit 3 clear, writes of other addresses and a read with
++    // write data all ones change nothing
++    register_write(ADDRESS_STATUS, ~FRAME_DONE);
++    register_write(ADDRESS_STATUS, 32'd0);
++    register_write(ADDRESS_STATUS | 8'h08, 32'hffff_ffff);
++    register_write(ADDRESS_STATUS | 8'h80, 32'hffff_ffff);
++    register_write(ADDRESS_STATUS | 8'h04, 32'hffff_ffff);
++    register_access(1'b0, ADDRESS_STATUS, 32'hffff_ffff, 1'b0, value);
++    expect_frame_done(1'b1, "after writes without bit 3 and accesses that are no STATUS write");
++
++    // cleared by a write with bit 3 set
++    register_write(ADDRESS_STATUS, FRAME_DONE);
++    expect_frame_done(1'b0, "after a write with bit 3 set");
++
++    // a frame end one cycle before, in and one cycle after the clearing access
++    wait_frame_beat_held();
++    status_access_at_beat(1'b1, FRAME_DONE, -1, value);
++    expect_frame_done(1'b0, "after a frame end one cycle before the clearing access");
++    wait_frame_beat_held();
++    status_access_at_beat(1'b1, FRAME_DONE, 0, value);
++    expect_frame_done(1'b1, "after a frame end in the cycle of the clearing access");
++    register_write(ADDRESS_STATUS, FRAME_DONE);
++    expect_frame_done(1'b0, "after a write with bit 3 set");
++    wait_frame_beat_held();
++    status_access_at_beat(1'b1, FRAME_DONE, 1, value);
++    expect_frame_done(1'b1, "after a frame end one cycle after the clearing access");
++    register_write(ADDRESS_STATUS, FRAME_DONE);
++    expect_frame_done(1'b0, "after a write with bit 3 set");
++
++    // A read served in the cycle of the frame end sees STATUS from before it.
++    wait_frame_beat_held();
++    frames = frames_finished;
++    status_access_at_beat(1'b0, 32'd0, 0, value);
++    if (value[3] !== 1'b0 || value[31:16] != frames[15:0])
++      fail($sformatf("STATUS %h read in the cycle of a frame end, expected frame_done 0 and %0d frames", value, frames));
++    expect_frame_done(1'b1, "after a frame end that met a read");
++
++    px_mode = PX_HIGH;
++    wait_delivered();
++    check_all_delivered();
++    expect_frame_done(1'b1, "after the last frame");
++
++    // kept by a register reset alone
++    take_register_port();
++    before_clk_reg_edge();
++    assert_resets(RESET_REGISTER, 0.0, MINIMUM_REGISTER_RESET_NS);
++    wait (rst_reg_n === 1'b1);
++    register_port_busy = 1'b0;
++    expect_frame_done(1'b1, "after a register reset");
++
++    // cleared by a core reset alone
++    before_clk_edge();
++    assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
++    wait (rst_n === 1'b1);
++    wait (origin_valid);
++    expect_frame_done(1'b0, "after a core reset");
++
++    // and by both resets, after new frames
++    first = entry_count;
++    add_case_pass(0, 0);
++    add_sequential_steps(first, entry_count - 1);
++    restart_after_core_reset();
++    wait_delivered();
++    check_all_delivered();
++    expect_frame_done(1'b1, "after the frames that followed the core reset");
++    take_register_port();
++    before_clk_edge();
++    assert_resets(RESET_BOTH, minimum_core_reset(), MINIMUM_REGISTER_RESET_NS);
++    wait (rst_n === 1'b1 && rst_reg_n === 1'b1);
++    wait (origin_valid);
++    register_port_busy = 1'b0;
++    expect_frame_done(1'b0, "after both resets");
++    wait_cycles(100);
++  endtask
++
+   //--------------------------------------------------------------------------
+   // main
+ 
+@@ -2084,7 +2262,7 @@ module stsr_tb;
+ 
+     case (test_name)
+       "workload", "backpressure", "handover", "registers", "frame_size", "edges": case_name = test_name;
+-      "reset_core", "reset_reg", "reset_both": case_name = "resets";
++      "reset_core", "reset_reg", "reset_both", "frame_done": case_name = "resets";
+       default: setup_error({"unknown test ", test_name});
+     endcase
+     load_case();
+@@ -2100,6 +2278,7 @@ module stsr_tb;
+       "reset_core": run_reset_core();
+       "reset_reg": run_reset_reg();
+       "reset_both": run_reset_both();
++      "frame_done": run_frame_done();
+       default: run_plain();
+     endcase
+     stop_requested = 1'b1;
