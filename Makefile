@@ -512,7 +512,16 @@ $(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/
 	  || (tail -20 $(ECO)/logs/final_$*.log; false)
 	@head -1 $@
 
-eco: $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt
+eco: $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt doc/stsr_top_eco.png
+
+# The region of the change, with the spares taken and the changed wiring
+doc/stsr_top_eco.png: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/changes.txt $(ECO)/reports/eco_patch.rpt flow/eco_picture.py)
+	$(PYTHON_EXE) flow/eco_picture.py --def $(ECO)/final/stsr_top.def --changes $(ECO)/changes.txt \
+	  --patch-report $(ECO)/reports/eco_patch.rpt --out $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef \
+	  > $(ECO)/logs/picture.log 2>&1 || (tail -20 $(ECO)/logs/picture.log; false)
+
+$(ECO)/reports/eco_patch.rpt: $(ECO)/11_patch.odb
 
 # What the ECO changed against the 1.1 layout: cells, nets and mask layers
 $(ECO)/changes.txt: $(call stamp,$(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def scripts/eco_changes.py)

@@ -338,6 +338,27 @@ foreach line [split [string trimright [read $chains_in] \n] \n] {
 close $chains_in
 close $chains_out
 
+# spares left, by cluster and kind
+# The tie cells that hold the spares' inputs are not spares themselves.
+set left {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster] || ![$inst isDoNotTouch]} {
+    continue
+  }
+  set holds_inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie* [[$iterm getNet] getName]]} {
+      set holds_inputs 1
+    }
+  }
+  if {!$holds_inputs} {
+    dict incr left "$cluster [[$inst getMaster] getName]"
+  }
+}
+foreach key [lsort -dictionary [dict keys $left]] {
+  note "spares left in cluster [lindex $key 0]: [dict get $left $key] [lindex $key 1]"
+}
+
 # routing
 # Nets that lost a pin lose their wire and are routed anew; nets that only
 # gained one keep theirs, and the router joins the new pin.
