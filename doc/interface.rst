@@ -11,8 +11,10 @@ controls are on the west edge. The scan ports of the tiles' chains stand
 on the south edge, each pair in the channel west of its tile column.
 
 How the engine computes its pixels, and the numbers behind its schedule,
-are in the *STSR up-converter specification*, and section names in italics
-below refer to it. Everything here is written for ``TILES`` = 16.
+are in the *STSR up-converter specification*. A section name in italics
+refers to that document, unless it is followed by "above" or "below", which
+point to a section of this one. Everything here is written for ``TILES`` =
+16.
 
 Ports
 -----
@@ -235,9 +237,10 @@ of ``clk_reg``:
 
 The master holds ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable while
 ``reg_req`` is high. It keeps ``reg_req`` high until it sees ``reg_ack``
-high, and keeps it low until it sees ``reg_ack`` low. ``reg_rdata`` stays
-valid while ``reg_ack`` is high after a read, and is not defined otherwise.
-Every access is acknowledged, whatever its address.
+high, and keeps it low until it sees ``reg_ack`` low. After a read,
+``reg_rdata`` is loaded at the edge at which ``reg_ack`` rises and does not
+change while ``reg_ack`` is high. It is not defined at other times. Every
+access is acknowledged, whatever its address.
 
 With both clocks at their functional periods and neither domain in reset,
 the port times as follows:
@@ -250,6 +253,16 @@ the port times as follows:
   acknowledged no later than the eighth edge after the first edge that
   samples it.
 
+Each access acts at one ``clk`` edge, the first at which the synchronized
+request is high. A read takes all 32 bits at that edge, as they were before
+it, and a write changes the register at that edge. The front end takes a
+request at the first ``clk_reg`` edge that samples ``reg_req`` high once it
+is ready for it, which is the first such edge when ``reg_ack`` fell at least
+four edges before. The access then acts at the third ``clk`` edge after that
+``clk_reg`` edge, or at the fourth when the first synchronizer flop samples
+the request within its setup and hold window. Reads and writes act at the
+same offset.
+
 A master that wants a time-out should allow ten ``clk_reg`` cycles, plus
 the rest of any reset of either domain that is in progress.
 
@@ -258,32 +271,47 @@ Register map
 
 The register file is in the ``clk`` domain. ``reg_addr`` is a word address.
 
-=============  ===============  ======  =============  ======================================
-address        name             access  reset          fields
-=============  ===============  ======  =============  ======================================
-0x00           ``ID``           RO      0x5354_5352    31:0 the constant ("STSR" in ASCII)
-0x01           ``STATUS``       RO/W1C  0              0 busy, 1 half 0 owned, 2 half 1 owned,
-                                                       3 ``frame_done`` (new in release 1.2),
-                                                       31:16 frames finished
-0x02           ``FRAME_SIZE``   RW      0x0438_00F0    8:0 ``WG``, width in groups of 8 input
-                                                       columns, 26:16 ``H``, height in input
-                                                       rows
-0x03           ``SMOOTH``       RW      0x0000_0040    9:0 ``K``, smoothing constant
-0x04           ``LAMBDA``       RW      0x0000_0400    15:0 ``Lr``, regularization
-0x10 + ``i``   ``CONF_WEIGHT``  RW      ``17*i``       7:0 temporal weight for confidences
-                                                       ``16*i`` to ``16*i + 15``
-=============  ===============  ======  =============  ======================================
+=============  ===============  ========  =============  ======================================
+address        name             access    core reset     fields
+=============  ===============  ========  =============  ======================================
+0x00           ``ID``           RO        0x5354_5352    31:0 the constant ("STSR" in ASCII)
+0x01           ``STATUS``       by field  0              given below
+0x02           ``FRAME_SIZE``   RW        0x0438_00F0    8:0 ``WG``, width in groups of 8 input
+                                                         columns, 26:16 ``H``, height in input
+                                                         rows
+0x03           ``SMOOTH``       RW        0x0000_0040    9:0 ``K``, smoothing constant
+0x04           ``LAMBDA``       RW        0x0000_0400    15:0 ``Lr``, regularization
+0x10 + ``i``   ``CONF_WEIGHT``  RW        ``17*i``       7:0 temporal weight for confidences
+                                                         ``16*i`` to ``16*i + 15``
+=============  ===============  ========  =============  ======================================
 
-``i`` runs from 0 to 15. The reset value of ``FRAME_SIZE`` is 1920x1080
-(``WG`` = 240, ``H`` = 1080), and a field of 0 acts as 1. Bits outside the
-fields read 0 and ignore writes. ``busy`` is high while a half is owned or
-an admitted group still has beats to send. The frame counter counts beats
-taken with ``px_frame`` high and wraps at 2^16. What the fields do is given
-in *Steering*, *Temporal weight* and *Frame tiling*.
+``i`` runs from 0 to 15. Every register takes the value of the core reset
+column at a core reset (``rst_n``). A register reset (``rst_reg_n``) alone
+leaves the register file as it is. The reset value of ``FRAME_SIZE`` is
+1920x1080 (``WG`` = 240, ``H`` = 1080), and a field of 0 acts as 1. Bits
+outside the fields read 0 and ignore writes. What the fields do is given in
+*Steering*, *Temporal weight* and *Frame tiling*.
 
-``frame_done`` is the only field of ``STATUS`` that a write changes. A write
-with bit 3 set clears it (write one to clear, W1C), and the other fields
-ignore writes. It is described under *Frame end* below.
+``STATUS`` has these fields:
+
+=======  ================  ======  ==========  ==============================================
+bits     field             access  core reset  content
+=======  ================  ======  ==========  ==============================================
+0        ``busy``          RO      0           high while a half is owned or an admitted group
+                                               still has beats to send
+1        half 0 owned      RO      0           high while the engine owns half 0
+2        half 1 owned      RO      0           high while the engine owns half 1
+3        ``frame_done``    W1C     0           set by every frame end, cleared by a write
+                                               with bit 3 set
+15:4                       RO      0           reads 0
+31:16    frame count       RO      0           beats taken with ``px_frame`` high, wrapping
+                                               at 2^16
+=======  ================  ======  ==========  ==============================================
+
+A write changes ``frame_done`` only. A write with bit 3 set clears it (write
+one to clear, W1C), and a write with bit 3 clear has no effect.
+``frame_done`` is new in release 1.2 and is described under *Frame end*
+below.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,16 +343,16 @@ register has a side effect on read.
 Frame end
 ~~~~~~~~~
 
-``frame_done`` (``STATUS`` bit 3, new in release 1.2) lets the firmware wait
-for the end of a frame without keeping the last frame count. Below, a frame
-end is a beat taken with ``px_frame`` high, which is the beat that the frame
-counter in bits 31:16 counts. Every frame end sets the bit. It stays set
-until a write to ``STATUS`` with bit 3 set clears it, or until a core reset.
-A read does not clear it, and the bit does not count, so two frame ends
-since the last clear read the same as one.
+``frame_done`` (``STATUS`` bit 3) lets the firmware wait for the end of a
+frame without keeping the last frame count. Below, a frame end is a beat
+taken with ``px_frame`` high, which is the beat that the frame count in bits
+31:16 counts. Every frame end sets the bit. It stays set until a write to
+``STATUS`` with bit 3 set clears it, or until a core reset. A read does not
+clear it, and the bit does not count, so two frame ends since the last
+clear read the same as one.
 
-A firmware that changes ``FRAME_SIZE`` or the settings between frames does
-three steps:
+The firmware changes ``FRAME_SIZE`` or the settings between frames in three
+steps:
 
 1. Write ``STATUS`` with bit 3 set (0x0000_0008). This clears the bit.
 2. Read ``STATUS`` until bit 3 reads 1.
@@ -338,18 +366,19 @@ Note that the bit only says that the last beat of a frame has left the
 pixel port. It does not stop the engine or the compensator, and by then the
 compensator may have begun the next frame and the tensor side may have
 started its first patch. The writes of step 3 take effect as given in *When
-settings take effect*. If the next frame has begun, a ``FRAME_SIZE`` write
-can miss it and apply from the frame after, and a settings write can miss
-the first patches of the next frame. A change is certain to start with the
-next frame only if the compensator holds back that frame's first write
+settings take effect* above. If the next frame has begun, a ``FRAME_SIZE``
+write can miss it and apply from the frame after, and a settings write can
+miss the first patches of the next frame. A change is certain to start with
+the next frame only if the compensator holds back that frame's first write
 until ``reg_ack`` of the firmware's last write has risen.
 
-A read or a clearing write acts on the bit in the one ``clk`` cycle of its
-access, which lies after ``reg_req`` rises and before ``reg_ack`` rises. A
-frame end in the same cycle as a clearing write's access sets the bit, so
-the frame end is kept. A read returns bit 3 and bits 31:16 as they were in
-the same cycle, and a frame end sets the bit in the cycle in which it
-raises the count. Seen from the ports:
+A frame end acts at the ``clk`` edge at which its beat is taken. It sets the
+bit and raises the frame count at that edge. A read or a clearing write acts
+at the one ``clk`` edge of its access (see *Handshake* above). A frame end
+and an access are in the same cycle when they act at the same edge. Because
+a read and a clear act at the same offset from their request, a frame end
+that a read does not see is one that a clear taken at the same phase of the
+two clocks does not clear. Seen from the ports:
 
 * A frame end taken before ``reg_req`` of a read rose is seen by that read,
   unless a clearing write cleared it first.
@@ -368,17 +397,17 @@ raises the count. Seen from the ports:
 
    * - case
      - outcome
-   * - A frame end in the same ``clk`` cycle as the access of a clearing
-       write
-     - The bit stays set. The frame end is kept for the next read.
+   * - A frame end in the same cycle as the access of a clearing write
+     - The frame end wins, so bit 3 is 1 after that edge, whatever it was
+       before. The frame end is kept for the next read.
    * - A frame end in an earlier cycle than the access of a clearing write
      - The write clears the bit. This holds for a frame end taken after
-       ``reg_req`` of the write rose, up to the cycle before its access, so
+       ``reg_req`` of the write rose, up to the edge before its access, so
        such a frame end is cleared before the firmware can see it. The frame
-       counter still counts it.
+       count still counts it.
    * - A frame end after the access of a clearing write
      - The bit is set, and a read whose access comes later returns 1.
-   * - A frame end in the same ``clk`` cycle as the access of a read
+   * - A frame end in the same cycle as the access of a read
      - The read returns bit 3 and the frame count from before the frame
        end. The next read shows the frame end in both.
    * - A read and a clearing write
@@ -387,57 +416,45 @@ raises the count. Seen from the ports:
        has set it since.
    * - Several frame ends with no clear between them
      - Bit 3 reads 1. The frame count gives their number.
-   * - A write to ``STATUS`` with bit 3 clear
-     - No effect on any field.
    * - A write to ``STATUS`` with bit 3 and other bits set
-     - Only bit 3 acts, and clears the bit. A firmware that writes back a
-       value that it read from ``STATUS`` with bit 3 set clears the bit,
-       and with it any frame end taken since that read.
+     - Only bit 3 acts, and clears the bit. Writing back a value that was
+       read from ``STATUS`` with bit 3 set therefore clears the bit, and
+       with it any frame end taken since that read.
    * - A core reset
-     - The bit is cleared together with the frame counter, and stays 0
-       until the reset is over, since no beat is taken during the reset. A
-       frame end taken before the reset took effect is cleared with the
-       count.
-   * - A read or a clearing write across a core reset
-     - The access is dropped. A request still high after the reset is
-       served as a new request. The read returns bit 3 as 0 unless a frame
-       has ended since the reset, and the clearing write clears any frame
-       end taken since the reset.
+     - The bit and the frame count are cleared, and the bit reads 0 until
+       the first frame end after the reset. A frame end at the edge at which
+       the core reset takes effect (*Core reset* below) sets the bit and is
+       counted, and the reset clears both at the next edge, as it does for
+       every earlier frame end.
    * - A register reset alone
-     - The bit keeps its value, and frame ends go on setting it. A firmware
-       that starts after a register reset alone can find bit 3 set by a
-       frame end from before the reset, so it begins with a clear.
-   * - A clearing write across a register reset
-     - The clear may or may not take effect. A request still high after
-       the reset is served again, so the clear can be done twice, and the
-       second access also clears a frame end taken between the two. A read
-       across a register reset may be repeated and has no side effect.
-   * - Both resets
-     - As a core reset. The bit is 0 when the core comes out of reset, and
-       the register reset adds nothing.
-   * - An access in the first cycle after a reset
-     - Served as soon as both domains are out of reset. After a core reset
-       a read returns bit 3 as 0 unless a frame has ended since. After a
-       register reset alone it returns the value that the bit kept.
+     - The bit keeps its value, and frame ends go on setting it. After a
+       register reset alone the firmware can find bit 3 set by a frame end
+       from before the reset, so it begins with a clear.
 
 A frame end taken after ``reg_ack`` of a clear rose stays in bit 3 until the
-next clear or core reset, so a firmware loses a frame end only through a
+next clear or core reset, so the firmware loses a frame end only through a
 clear or a reset. To avoid that, it clears bit 3 only to start a wait as in
-step 1, and writes bit 3 as 0 in every other write to ``STATUS``.
+step 1, and writes bit 3 as 0 in every other write to ``STATUS``. How a clear
+that is caught by a reset acts is given in *Where requests meet* below.
 
 A frame end can still be cleared unseen when it is taken between the
 firmware's last read and the access of its clear, and that access can come
-as late as just before ``reg_ack`` of the clear rises. In the three steps
+at any point before ``reg_ack`` of the clear rises. In the three steps
 above this only costs time, because the firmware then waits for the frame
-after. Bit 3 alone cannot close this window. A firmware that must account
-for every frame end reads ``STATUS`` before the clear and again after it.
-The difference of bits 31:16 between the two reads (modulo 2^16) is the
+after. Bit 3 alone cannot close this window. To account for every
+frame end, the firmware reads ``STATUS`` before the clear and again after
+it. The difference of bits 31:16 between the two reads (modulo 2^16) is the
 number of frame ends taken in between. If it is not 0 while bit 3 of the
 second read is 0, they were all cleared unseen.
 
-In release 1.1 bit 3 reads 0 and writes to ``STATUS`` have no effect. ``ID``
-reads the same in both releases, so a firmware that waits for bit 3 must
-know by other means that it runs on release 1.2, or it waits forever.
+In release 1.1 bit 3 reads 0 and writes to ``STATUS`` have no effect, and
+``ID`` reads the same in both releases. The frame count tells them apart.
+Once a read in step 2 returns a frame count other than that of the first
+read after the clear, a frame has ended since the clear, so in release 1.2
+bit 3 of that read is 1. If it is 0, the block is release 1.1. The firmware
+can therefore end step 2 on either condition, and it does not wait forever
+for a bit that a release 1.1 block never sets. Step 2 still waits as long as
+no frame ends, so it needs a time-out wherever the pixel stream can stop.
 
 Clocks
 ------
@@ -487,15 +504,24 @@ Core reset
 A core reset alone empties the engine. Both halves become free and their
 close tracking starts empty, groups in flight and beats in the merger are
 dropped, the frame position returns to patch ``(0, 0)``, and the registers
-return to their reset values, which clears the frame counter and
+return to their reset values, which clears the frame count and
 ``frame_done``. The SRAM contents are kept.
 
-``pw_ready`` and ``px_valid`` go low at the second ``clk`` edge that sees
-``rst_n`` low and stay low until the slots start after the reset.
-``px_line`` and ``px_frame`` are then low as well. ``reg_ack`` is low at the
-latest from the fourth ``clk_reg`` edge after ``rst_n`` falls, and the front
-end drops any access in progress. A request still high when the reset is
-over is served as a new request.
+``pw_ready`` and ``px_valid`` go low at the edge at which the core reset
+takes effect and stay low until the slots start after the reset.
+``px_line`` and ``px_frame`` are then low as well. Both ports act at that
+edge on their values from before it, so a patch write or a beat can still
+be taken there.
+
+The front end learns of the core reset through its own two flops, so
+``reg_ack`` follows later. With ``clk`` at its functional period, ``reg_ack``
+can still rise at the first or second ``clk_reg`` edge after ``rst_n`` falls,
+for an access that acted before ``rst_n`` fell. From the third edge at the
+latest, ``reg_ack`` is held low and any access in progress is dropped, until
+the front end is out of reset. An access in progress can still act in
+``clk`` up to the edge at which the core reset takes effect, and the reset
+undoes a write at the next edge. The outcome for the access is given in *Where
+requests meet* below.
 
 After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
 first beats come after the prologue of the first patch that closes.
@@ -505,10 +531,22 @@ Register reset
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low from the edge at which it takes effect until the front end is out of
-reset. The engine
-and the register file are not touched, so traffic on the patch and pixel
-ports goes on and ``frame_done`` keeps its value. A request still high
-when the reset is over is served as a new request.
+reset. The engine and the register file are not touched, so traffic on the
+patch and pixel ports goes on and ``frame_done`` keeps its value.
+
+The front end can still take a request at the edge at which the reset takes
+effect, which is the third ``clk_reg`` edge after ``rst_reg_n`` falls at the
+latest. A request that it has taken acts once in ``clk``, as given in
+*Handshake* above, and so before the fourth ``clk_reg`` edge after
+``rst_reg_n`` falls. Nothing of it acts later, and its acknowledge completes
+no later request, because the front end takes a new request only once the
+``clk`` side has dropped the old acknowledge. The outcome for the access is
+given in *Where requests meet* below.
+
+These bounds hold while four ``clk`` cycles fit in one ``clk_reg`` cycle, as
+they do at the functional periods. With a slower ``clk``, a request that the
+front end has dropped can act after it let go, on whatever ``reg_addr``,
+``reg_write`` and ``reg_wdata`` hold then, and no bound is given.
 
 Both resets
 ~~~~~~~~~~~
@@ -516,6 +554,14 @@ Both resets
 Asserted together, the two resets do what each does alone. They may be
 released in either order. The patch and pixel ports work once the core is
 out of reset, and the register port once both domains are.
+
+The front end takes requests again from the third ``clk_reg`` edge after the
+later of ``rst_n`` and ``rst_reg_n`` rises, or from the fourth when the first
+edge falls within a synchronizer's window. For ``rst_n`` this assumes
+``clk`` at its functional period, because the core reset leaves the ``clk``
+domain first. A request that is high by then is taken at that edge, so its
+``reg_ack`` rises no later than the ninth ``clk_reg`` edge after that reset
+input rose.
 
 Modes and scan
 --------------
@@ -578,35 +624,48 @@ Where requests meet
    * - A settings write (``SMOOTH``, ``LAMBDA``, ``CONF_WEIGHT``) during
        operation
      - Applies from the patch whose tensor side starts after the write,
-       within the bounds of *When settings take effect*.
+       within the bounds of *When settings take effect* above.
    * - A ``FRAME_SIZE`` write during a frame
      - Applies from the next frame, or to the coming frame if it is done
        before that frame's first write, within the bounds above.
-   * - A ``STATUS`` read while the engine changes state
-     - Returns the state before or after the change. The order is free.
+   * - A ``STATUS`` read while the engine changes ``busy`` or an owned bit
+     - The read returns every field as it was before the ``clk`` edge of its
+       access (*Handshake* above). A change at that edge shows in the next
+       read.
    * - A register access across a core reset
-     - The access in progress is dropped and ``reg_ack`` stays low until
-       the reset is over. A request still high then is served again. A
-       write that was done before the reset is undone by it and done
-       again, and a read returns the register after the reset.
+     - If ``reg_ack`` rises before the core reset reaches the front end
+       (*Core reset* above), the access acted before ``rst_n`` fell. A read
+       then returns the register as it was before the reset. A write is
+       undone by the reset although it was acknowledged, and it is not
+       repeated, because the master has seen ``reg_ack``. Otherwise
+       ``reg_ack`` stays low until the front end is out of reset, and a
+       request still high then is served as a new request. It acts after
+       the reset, whether or not it also acted before, so a read returns
+       the register as the reset left it and a write takes effect.
    * - A register access across a register reset
-     - The front end drops it and holds ``reg_ack`` low. A request still
-       high after the reset is served again, so the access may repeat. A
-       repeated write writes the same value and no read has a side effect.
-       The exception is a clear of ``frame_done``, which, done again, also
-       clears a frame end taken between the two accesses.
+     - The front end drops it and holds ``reg_ack`` low. The access acts
+       once or not at all before the front end is out of reset, within the
+       bounds of *Register reset* above. A request still high after the
+       reset is served as a new request, so the access may act twice, and a
+       request dropped during the reset is not served again. A repeated write
+       writes the same value and no read has a side effect. The exception
+       is a clear of ``frame_done``, which, done again, also clears a frame
+       end taken between the two accesses.
    * - An access in the first cycle after a reset
-     - Served as soon as both domains are out of reset.
+     - Taken at the edge given in *Both resets* above, and then timed as
+       any access. A read returns the register file as the reset left it
+       (*Register map* above).
    * - A write to a read-only or unmapped address, or to ``STATUS`` with
        bit 3 clear
      - Acknowledged, with no effect. A read of an unmapped address returns
        0.
    * - A frame end meets a read or a clear of ``frame_done``, or a reset
-     - As given in *Frame end*.
+     - As given in *Frame end* above.
    * - ``reg_req`` dropped before ``reg_ack`` (a protocol fault)
      - The access may or may not be done, and ``reg_ack`` may be high for
        one cycle. The port then returns to idle.
-   * - A transfer at an edge before a core reset takes effect
+   * - A transfer at the edge at which a core reset takes effect, or
+       earlier
      - A write accepted then may or may not reach its SRAM, and counts
        towards no close after the reset. A beat taken then is delivered.
        Beats not yet taken are lost.

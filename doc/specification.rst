@@ -442,32 +442,35 @@ Registers
 The register file lives in the ``clk`` domain. Addresses are word
 addresses on ``reg_addr``.
 
-=======  ============  ======  ==================  ===========================================
-address  name          access  reset               fields
-=======  ============  ======  ==================  ===========================================
-0x00     ID            RO      0x53545352          constant
-0x01     STATUS        RO/W1C  0                   0: busy, 1: half 0 owned, 2: half 1 owned, 3: frame_done (1.2), 31:16: frames finished
-0x02     FRAME_SIZE    RW      0x0438_00F0         8:0: WG (groups of 8 columns), 26:16: H (rows)
-0x03     SMOOTH        RW      64                  9:0: K
-0x04     LAMBDA        RW      1024                15:0: Lr
-0x10+i   CONF_WEIGHT   RW      17*i                7:0: weight for confidences 16*i to 16*i+15
-=======  ============  ======  ==================  ===========================================
+=======  ============  ========  ==================  ===========================================
+address  name          access    core reset          fields
+=======  ============  ========  ==================  ===========================================
+0x00     ID            RO        0x53545352          constant
+0x01     STATUS        by field  0                   0: busy (RO), 1: half 0 owned (RO), 2: half 1 owned (RO), 3: frame_done (W1C), 31:16: frame count (RO)
+0x02     FRAME_SIZE    RW        0x0438_00F0         8:0: WG (groups of 8 columns), 26:16: H (rows)
+0x03     SMOOTH        RW        64                  9:0: K
+0x04     LAMBDA        RW        1024                15:0: Lr
+0x10+i   CONF_WEIGHT   RW        17*i                7:0: weight for confidences 16*i to 16*i+15
+=======  ============  ========  ==================  ===========================================
 
 ``i`` runs from 0 to 15. Other addresses read 0 and ignore writes, as do
-bits outside the fields. ``busy`` is high while any half is owned or any
-result is still in the merger. The frame counter counts beats with
-``px_frame`` and wraps.
+bits outside the fields. Every register is loaded with its reset value by
+the core reset, and the register reset leaves the register file alone.
+``busy`` is high while any half is owned or any result is still in the
+merger. The frame count counts beats with ``px_frame`` and wraps.
 
 ``frame_done`` is new in release 1.2. It lets the firmware wait for the end
 of a frame without keeping the last frame count. It is a ``clk`` register
-in the register file, set in the cycle in which a beat is taken with
+in the register file, set at the edge at which a beat is taken with
 ``px_frame`` high (``px_frame`` and ``px_ready``), which is the beat that
-the frame counter counts. A write access to ``STATUS`` with bit 3 set
-clears it, and a write with bit 3 clear changes nothing. If the setting
-beat and a clearing access fall in the same cycle, the bit stays set, so a
-clear never discards a frame end that it meets. The other ``STATUS`` fields
-still ignore writes. The *STSR up-converter interface* gives the outcomes
-seen at the ports, in its section *Frame end*.
+the frame count counts. A write access to ``STATUS`` with bit 3 set clears
+it, and a write with bit 3 clear changes nothing. If the setting beat is
+taken at the edge of a clearing access, the beat wins and the bit is 1
+after that edge, so a clear never discards a frame end that it meets. A
+read takes every ``STATUS`` field at the edge of its access, as it was
+before that edge. The other ``STATUS`` fields ignore writes. The *STSR
+up-converter interface* gives the outcomes seen at the ports, in its
+section *Frame end*.
 
 ``SMOOTH``, ``LAMBDA`` and ``CONF_WEIGHT`` are copied into a snapshot when
 the tensor side starts a patch. The snapshot travels with the patch, so
@@ -521,24 +524,33 @@ reset          minimum length (both clocks running)
 A core reset alone empties the engine. Both halves become free, groups in
 flight and results in the merger are dropped, the frame position returns to
 patch 0, and the registers return to their reset values. SRAM contents are
-kept. The core reset is the reset that clears the frame counter, and it
-clears ``frame_done`` (new in release 1.2) with it. ``pw_ready`` and
-``px_valid`` go low at the second ``clk`` edge that sees ``rst_n`` low (the
-synchronizer's two flops) and stay low until the reset is over. The front
-end drops any access in progress and holds ``reg_ack`` low. A ``reg_req``
-that is still high when the reset ends is served as a new request, so an
-access that was in progress may be done twice.
+kept. The core reset is the reset that clears the frame count, and it
+clears ``frame_done`` with it. ``pw_ready`` and ``px_valid`` go low at the
+second ``clk`` edge that sees ``rst_n`` low (the synchronizer's two flops)
+and stay low until the reset is over. Both ports act at that edge on their
+values from before it, so a beat taken there is delivered and counted, and
+the reset clears the count and ``frame_done`` at the next edge. The front
+end gets the core reset through two more flops in ``clk_reg``, so
+``reg_ack`` can still rise early in the reset for an access that acted
+before ``rst_n`` fell, and the reset then undoes such a write although it
+was acknowledged. After that the front end drops any access in progress and
+holds ``reg_ack`` low. A ``reg_req`` that is still high when the reset ends
+is served as a new request, so an access that was in progress may be done
+twice, the second time after the reset. The *STSR up-converter interface*
+gives the edges in its section *Core reset*.
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low. The engine and the register file are not touched, so traffic on the
-patch and pixel ports goes on. Again a ``reg_req`` still high when the
-reset ends is served as a new request.
-
-A register reset alone does nothing to ``frame_done`` (new in release 1.2).
-The bit keeps its value, and beats with ``px_frame`` high go on setting it.
-As for any write, a clearing write that is in progress when the register
-reset arrives may or may not take effect, and it is served again if its
-``reg_req`` is still high when the reset ends.
+patch and pixel ports goes on, and ``frame_done`` keeps its value while
+beats with ``px_frame`` high go on setting it. A request that the front end
+took before the reset took effect still reaches the ``clk`` side and is done
+there once, a few ``clk`` cycles later. A clearing write that is in progress
+when the register reset arrives therefore acts once or not at all during
+the reset, and it is served again if its ``reg_req`` is still high when the
+reset ends. With a ``clk`` much slower than its functional period the
+dropped request can act after the front end has let go of it, on whatever
+the port then holds. The interface gives the bounds in its section
+*Register reset*.
 
 Modes, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
