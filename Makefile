@@ -482,7 +482,7 @@ $(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 $(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
 	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
 
-.PHONY: eco-src eco-synth eco-patch eco eco-changes eco-handoff eco-handoff-update eco-own
+.PHONY: eco-src eco-synth eco-patch eco eco-changes check-eco-changes-refuses eco-handoff eco-handoff-update eco-own
 eco-src: $(ECO_SRC)/applied.md5
 eco-synth: $(ECO)/synth/stsr_top.v
 eco-patch: $(ECO)/11_patch.odb
@@ -523,11 +523,29 @@ doc/stsr_top_eco.png: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/changes.txt 
 
 $(ECO)/reports/eco_patch.rpt: $(ECO)/11_patch.odb
 
-# What the ECO changed against the 1.1 layout: cells, nets and mask layers
+# What the ECO changed against the 1.1 layout: cells, nets and mask layers.
+# The check fails on a cell added, removed, resized or moved (a spare that
+# takes a register's name counts as renamed), on more changed nets than the
+# patch accounts for, and on wiring changed outside the patch's layers.
+ECO_MAX_NETS := 24
+ECO_LAYERS := V1,M2,V2,M3,V3,M4,V4,M5
+eco_changes = python3 scripts/eco_changes.py $(1) $(2) --check --max-nets $(ECO_MAX_NETS) --layers $(ECO_LAYERS) -o $(3)
+
 $(ECO)/changes.txt: $(call stamp,$(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def scripts/eco_changes.py)
-	python3 scripts/eco_changes.py $(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def -o $@ > /dev/null
+	$(call eco_changes,$(TOP)/final/stsr_top.def,$(ECO)/final/stsr_top.def,$@) > /dev/null || (tail -5 $@; false)
 
 eco-changes: $(ECO)/changes.txt
+
+# It must refuse a removed and a moved cell, one net too many and wiring on
+# M6, and a missing DEF.
+check-eco-changes-refuses:
+	@mkdir -p $(ECO)/checks
+	! $(call eco_changes,tests/cases/eco/before.def,tests/cases/eco/after.def,$(ECO)/checks/changes_refuses.txt) > /dev/null
+	grep -q "^ECO CHANGES FAIL: 1 cells removed: u_b" $(ECO)/checks/changes_refuses.txt
+	grep -q "^ECO CHANGES FAIL: 1 cells moved: u_a" $(ECO)/checks/changes_refuses.txt
+	grep -q "^ECO CHANGES FAIL: wiring changed on M6" $(ECO)/checks/changes_refuses.txt
+	! python3 scripts/eco_changes.py tests/cases/eco/before.def $(ECO)/checks/missing.def --check 2> $(ECO)/checks/changes_missing.log
+	grep -q "cannot compare" $(ECO)/checks/changes_missing.log
 
 # The hand-off and the own checks of the ECO'd top are those of the top,
 # run on the ECO's layout.
@@ -650,7 +668,8 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # the stages above left and fails when it is missing, and each has a twin
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
-  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
+  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses \
+  $(if $(filter eco,$(LAYOUT)),eco-changes check-eco-changes-refuses)
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(if $(filter stsr_top,$(1)),$(FINAL_TOP),$(BUILD)/$(1))/final/$(1).$(2)

@@ -11,6 +11,10 @@ PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
+# Supply nets list every cell's supply pins, so a renamed cell changes them.
+SUPPLIES = {"VDD", "VSS"}
+
+
 class Refusal(Exception):
     pass
 
@@ -83,13 +87,17 @@ def net_shapes(statement):
                 kinds.append(layer)
             if rect:
                 kinds.append(layer)
-            kinds += [name for name in via if name != "RECT"]
+            kinds += [cut_layer(name) for name in via if name != "RECT"]
             shapes.add((tuple(kinds), layer, tuple(points), tuple(via), rect.group(0) if rect else ""))
     return name, pins, shapes
 
 
-def via_layers(via, vias):
-    return vias.get(via, [via])
+def cut_layer(via):
+    """The cut layer of the kit's via between Mn and Mn+1 (VIAn(n+1) is on Vn); other vias keep their name."""
+    match = re.fullmatch(r"VIA(\d)(\d)", via)
+    if match and int(match.group(2)) == int(match.group(1)) + 1:
+        return f"V{match.group(1)}"
+    return via
 
 
 def nets(statements):
@@ -105,6 +113,10 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("-o", "--output", help="report file; standard output if left out")
+    parser.add_argument("--check", action="store_true",
+                        help="fail on a cell added, removed, resized or moved, or on the limits below")
+    parser.add_argument("--max-nets", type=int, help="most signal nets whose wiring or pins may change")
+    parser.add_argument("--layers", help="comma-separated layers and vias whose wiring may change")
     args = parser.parse_args()
     try:
         old = sections(args.before)
@@ -117,17 +129,16 @@ def main():
     old_cells, new_cells = components(old["COMPONENTS"]), components(new["COMPONENTS"])
     added = sorted(set(new_cells) - set(old_cells))
     removed = sorted(set(old_cells) - set(new_cells))
-    # A renamed cell counts as removed and added unless master and place agree.
+    # A cell of a new name with the master and place of a removed one is
+    # that cell renamed.
     renamed = []
-    places = {value: name for name, value in old_cells.items() if name in removed}
+    gone_by_place = {old_cells[name]: name for name in removed}
     for name in list(added):
-        if new_cells[name] in places.values() or new_cells[name] in [old_cells[n] for n in removed]:
-            for gone in removed:
-                if old_cells[gone] == new_cells[name]:
-                    renamed.append((gone, name))
-                    removed.remove(gone)
-                    added.remove(name)
-                    break
+        gone = gone_by_place.pop(new_cells[name], None)
+        if gone is not None:
+            renamed.append((gone, name))
+            removed.remove(gone)
+            added.remove(name)
     resized = sorted(n for n in set(old_cells) & set(new_cells) if old_cells[n][0] != new_cells[n][0])
     moved = sorted(n for n in set(old_cells) & set(new_cells) if old_cells[n][1] != new_cells[n][1])
     lines.append(f"cells: {len(new_cells)} after, {len(old_cells)} before; added {len(added)}, removed {len(removed)}, "
@@ -161,12 +172,28 @@ def main():
     lines.append(f"special nets: {len(special)} changed" + (f" ({' '.join(special)})" if special else ""))
     lines.append("layers and vias with changed wiring:")
     lines += [f"  {layer}: {len(names)} nets" for layer, names in sorted(layers.items())]
+    faults = []
+    if args.check:
+        for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            if names:
+                faults.append(f"{len(names)} cells {kind}: {' '.join(names[:5])}")
+        signal = [line.split(":")[0].strip() for line in changed if line.split(":")[0].strip() not in SUPPLIES]
+        if args.max_nets is not None and len(signal) > args.max_nets:
+            faults.append(f"{len(signal)} signal nets changed, more than {args.max_nets}")
+        if args.layers is not None:
+            allowed = set(args.layers.split(","))
+            for layer, names in sorted(layers.items()):
+                if layer not in allowed:
+                    faults.append(f"wiring changed on {layer}, which must stay: {' '.join(sorted(names)[:5])}")
+        if special:
+            faults.append(f"special nets changed: {' '.join(special)}")
+        lines += [f"ECO CHANGES FAIL: {fault}" for fault in faults] or ["ECO CHANGES PASS"]
     report = "\n".join(lines) + "\n"
     if args.output:
         with open(args.output, "w") as out:
             out.write(report)
     print(report, end="")
-    return 0
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
