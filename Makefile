@@ -447,18 +447,32 @@ check-abstract-refuses: $(FINAL_TOP)/final/stsr_top.gds
 	  > $(TRIALS)/abstract/missing.log 2>&1
 	grep -q "cannot run" $(TRIALS)/abstract/missing.log
 
-handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS)
+# The layout itself goes with the views: GDS, and the netlists and
+# parasitics of both levels, compressed without names or dates so that a
+# rebuild gives the same bytes.
+HANDOFF_ARCHIVES := $(addprefix $(HANDOFF)/,stsr_top.gds.gz stsr_top.v.gz stsr_top.spef.gz stsr_tile.v.gz stsr_tile.spef.gz)
+
+$(HANDOFF)/stsr_top.gds.gz: $(FINAL_TOP)/final/stsr_top.gds
+	@mkdir -p $(@D)
+	gzip -n -9 -c $< > $@
+
+$(HANDOFF)/stsr_top.v.gz $(HANDOFF)/stsr_top.spef.gz $(HANDOFF)/stsr_tile.v.gz $(HANDOFF)/stsr_tile.spef.gz: $(HANDOFF)/%.gz: $(HANDOFF)/%
+	gzip -n -9 -c $< > $@
+
+handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(HANDOFF_ARCHIVES)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(CHECKS)/vt/stsr_top.vt.rpt $(HANDOFF)/
 
-# The abstract, the two models, the pin-order file, the Vt report and the
-# plain SDCs are committed under handoff/, and the top's sign-off proves
-# them equal to the ones built here. After a layout change this copies the
-# new ones over them.
+# The views, the pin-order file, the Vt report, the plain SDCs and the
+# compressed layout of release 1.2 are committed under handoff/, and the
+# ECO's sign-off proves them equal to the ones built here; the top's proves
+# the abstract and the pin-order file, which 1.1 shares. After a change of
+# the ECO this copies the new ones over them.
 COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
-  $(notdir $(HANDOFF_SDC))
+  $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
 
 handoff-update: handoff
+	@test "$(LAYOUT)" = eco || (echo "handoff/ holds release 1.2: update it with LAYOUT=eco"; false)
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/
 
 
@@ -757,8 +771,9 @@ check-scan-refuses:
 	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(CHECKS)/scan/refuses.log
 
 # four-state reset simulation of the RTL
+RESET_X_MODELS = $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
 RESET_X_RTL = $(if $(filter eco,$(LAYOUT)),$(addprefix $(ECO_SRC)/,$(call design_files,design.json)),$(wildcard rtl/*.v))
-RESET_X_FILES = $(RESET_X_RTL) $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
+RESET_X_FILES = $(RESET_X_RTL) $(RESET_X_MODELS)
 
 # $(1) folder, $(2) RTL files
 reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
@@ -772,12 +787,12 @@ check-reset-x:
 
 # The merger's output register without its reset must leave px_valid unknown.
 check-reset-x-refuses:
-	rm -rf $(BUILD)/reset_x/refuses
-	mkdir -p $(BUILD)/reset_x/refuses
-	cp -r rtl $(BUILD)/reset_x/refuses/
-	patch -s -d $(BUILD)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
-	! ($(call reset_x,$(BUILD)/reset_x/refuses,$(subst rtl/,$(BUILD)/reset_x/refuses/rtl/,$(RESET_X_FILES))))
-	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
+	rm -rf $(CHECKS)/reset_x/refuses
+	mkdir -p $(CHECKS)/reset_x/refuses
+	cp -r rtl $(CHECKS)/reset_x/refuses/
+	patch -s -d $(CHECKS)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
+	! ($(call reset_x,$(CHECKS)/reset_x/refuses,$(subst rtl/,$(CHECKS)/reset_x/refuses/rtl/,$(wildcard rtl/*.v)) $(RESET_X_MODELS)))
+	grep -q "px_valid x" $(CHECKS)/reset_x/refuses/simulation.log
 
 # flat timing through both levels
 # One session for each corner and mode, all of them run before the verdict.
@@ -853,13 +868,14 @@ bumps-refuses:
 	grep -q "VSS has no M9 strap" $(CHECKS)/bumps/refuses.log
 
 # full sign-off
-# Both levels are rebuilt to GDS first; the top's levels check reads the
-# tile's report, so signoff-tile runs first, and the top's rebuilt check reads
-# the hand-off views. A level that fails stops nothing: every result is
-# printed, and the target fails at the end. SIGNOFF_FLAGS=--record renews
+# Both levels are rebuilt to GDS first, then the release 1.2 ECO on the
+# rebuilt 1.1 top. The levels checks of the top and the ECO read the tile's
+# report, so signoff-tile runs first, and the rebuilt checks read the
+# hand-off views. A level that fails stops nothing: every result is printed,
+# and the target fails at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and make release runs the release bars, which compare
 # the figures with that record.
-.PHONY: signoff signoff-tile signoff-top release
+.PHONY: signoff signoff-tile signoff-top signoff-eco release
 SIGNOFF_FLAGS ?= --record
 
 signoff-tile: tile
@@ -868,6 +884,9 @@ signoff-tile: tile
 signoff-top: top handoff
 	nice signoff run signoff/stsr_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_top
 
+signoff-eco: eco eco-handoff $(ECO_SRC)/applied.md5
+	nice signoff run signoff/stsr_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_top_eco
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
@@ -875,5 +894,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-tile || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-top || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-own || failed=$$((failed + 1)); \
 	test $$failed -eq 0

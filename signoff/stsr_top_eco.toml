@@ -109,6 +109,11 @@ built = "build/eco/handoff/stsr_top.vt.rpt"
 committed = "handoff/stsr_top.*.*.sdc"
 built = "build/eco/handoff/stsr_top.*.*.sdc"
 
+# The layout: GDS, and the netlists and parasitics of both levels
+[[rebuilt]]
+committed = "handoff/*.gz"
+built = "build/eco/handoff/*.gz"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
