@@ -87,17 +87,18 @@ def net_shapes(statement):
                 kinds.append(layer)
             if rect:
                 kinds.append(layer)
-            kinds += [cut_layer(name) for name in via if name != "RECT"]
+            kinds += [layer for name in via if name != "RECT" for layer in via_layers(name)]
             shapes.add((tuple(kinds), layer, tuple(points), tuple(via), rect.group(0) if rect else ""))
     return name, pins, shapes
 
 
-def cut_layer(via):
-    """The cut layer of the kit's via between Mn and Mn+1 (VIAn(n+1) is on Vn); other vias keep their name."""
+def via_layers(via):
+    """The masks of the kit's via between Mn and Mn+1: its cut Vn and its metal on both; other vias keep their name."""
     match = re.fullmatch(r"VIA(\d)(\d)", via)
     if match and int(match.group(2)) == int(match.group(1)) + 1:
-        return f"V{match.group(1)}"
-    return via
+        low = int(match.group(1))
+        return [f"M{low}", f"V{low}", f"M{low + 1}"]
+    return [via]
 
 
 def nets(statements):

@@ -122,12 +122,12 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL dec
 
 # Release 1.2 is a metal-only change of the routed release 1.1 top: the
 # patch takes spare cells, so no cell is added, removed, moved or resized.
-# Its wiring changes V1 to V4 and M2 to M5; the masks named here stay as
-# in 1.1.
+# Its wiring runs on M2 to M5, and M1 changes only where its new V1 vias land
+# on the cells' pins. The masks named here stay as in 1.1.
 [frozen]
 start = "build/stsr_top/final/stsr_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["u_reg_file.frame_done*", "spare_1_7"]
 reason = "the frame_done register of STATUS is the spare scan flop spare_1_7, renamed, newly on a clk leaf and in scan chain 16; all else is rewired in metal"
 
