@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..96e3851 100644
+index 5945fcd..7103606 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -67,6 +67,17 @@ run               case          what it adds
@@ -59,6 +59,42 @@ index 5945fcd..96e3851 100644
  
  How the bench uses a case
  -------------------------
+@@ -172,9 +204,11 @@ Mutants that no run catches
+ The mutants below survive every run. Each one changes nothing at the ports
+ under any traffic that the specification allows, so we give the reason
+ instead of a test. The draw is the default one or the one with ``--seed 2``
+-or ``--seed 3``. ``s`` is the cycle of a slot as in the specification's
+-Group schedule, and ``t`` counts cycles from a group's row 0 on the gradient
+-unit's input, as in ``stsr_gradient.v``.
++or ``--seed 3``. The release 1.2 ECO's configuration draws only in
++``stsr_reg_file`` and ``stsr_top``, the modules that its RTL patch changes,
++and its default draw is marked ECO. ``s`` is the cycle of a slot as in the
++specification's Group schedule, and ``t`` counts cycles from a group's row 0
++on the gradient unit's input, as in ``stsr_gradient.v``.
+ 
+ =====  =======  ===========================================================  ===========================================
+ level  draw     mutant                                                       reason
+@@ -197,8 +231,20 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
+ tile   default  ``stsr_accumulator.v``, ``row_valid`` stuck at 1             the rows of a group come without a gap
+ tile   seed 2   ``stsr_divider.v``, ``quotient[9]`` stuck at 0               the quotient never reaches 2048
+ tile   seed 3   ``stsr_tile.v``, reset of ``stage_valid`` lost               the reset outlasts the six stages
++top    ECO      ``stsr_top.v``, ``test_mode`` stuck at 0 at                  ``test_mode`` is low in every run
++                ``u_core_reset_sync``
++top    ECO      ``stsr_top.v``, ``test_mode`` stuck at 0 at ``u_merger``     ``test_mode`` is low in every run
++top    ECO      ``stsr_top.v``, ``!core_reset`` stuck at 1 in ``checking``   ``checking`` only enables assertions
++                (two mutants, one of them in the control draw)
+ =====  =======  ===========================================================  ===========================================
+ 
++**Test mode and assertion enable.** Found by the ECO's draw. Every run
++holds ``test_mode`` low, as functional use does (*STSR up-converter
++interface*, Modes and scan), so a mutant that changes only what ``test_mode``
++high does has nothing to show here. ``checking`` enables the assertions of
++the top and its units and drives nothing else, and the mutant runs leave the
++assertions out.
++
+ **Gradient row move.** Without ``timing[9]``, ``row_2`` loads the unit's
+ input at ``t`` = 9 instead of ``row_3``. Both hold pixel row 6 then.
+ ``row_3`` took it from ``row_4`` at ``t`` = 7. The input register is loaded
 diff --git a/tb/stsr_tb.sv b/tb/stsr_tb.sv
 index 47166c1..d7353b1 100644
 --- a/tb/stsr_tb.sv
