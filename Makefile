@@ -483,7 +483,7 @@ eco-synth: $(ECO)/synth/stsr_top.v
 # testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
-  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
+  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top ci-signoff-eco
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci $(CI_STEPS) ci-early
 
@@ -535,6 +535,10 @@ ci-signoff-top:
 
 ci-signoff-tile:
 	signoff run signoff/stsr_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
+
+# The release 1.2 ECO's design names the patched copy, so it is made first.
+ci-signoff-eco: eco-src
+	signoff run signoff/stsr_top_eco.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_eco
 
 ci-tile-flow: tile-place
 
