@@ -470,7 +470,35 @@ $(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 $(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
 	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
 
-.PHONY: eco-src eco-synth
+# Every bench run of the ECO's design on its synthesized netlist. The
+# sign-off command's gate simulation needs the final netlist as well, which
+# waits for the ECO's layout. The top's netlist keeps the tile as a black
+# box, so the tile runs as RTL, and every threshold flavour runs on the kit's
+# RVT model, since the flavours differ only in timing.
+ECO_GATES := $(ECO)/gatesim
+ECO_TILE_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,designs/stsr_tile.json))
+
+eco-gatesim: $(ECO)/synth/stsr_top.v
+	rm -rf $(ECO_GATES) && mkdir -p $(ECO_GATES)
+	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $< > $(ECO_GATES)/stsr_top.v
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(ECO_TILE_RTL) $(ECO_GATES)/stsr_top.v $(ECO_SRC)/tb/stsr_tb.sv > $(ECO_GATES)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' > $(ECO_GATES)/runs.txt
+	@failed=0; run=0; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(ECO_GATES)/files.f,stsr_tb,1) $$plusargs +period_ns=0.941 \
+	    > $(ECO_GATES)/run$$run.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -eq 0 && grep -q "^BENCH PASS" $(ECO_GATES)/run$$run.log && ! grep -q "BENCH FAIL" $(ECO_GATES)/run$$run.log; then \
+	    echo "$$plusargs: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$plusargs: FAILED, see $(ECO_GATES)/run$$run.log"; \
+	  fi; \
+	done < $(ECO_GATES)/runs.txt; \
+	echo "$$((run - failed)) of $$run runs passed"; \
+	test $$run -gt 0 && test $$failed -eq 0
+
+.PHONY: eco-src eco-synth eco-gatesim
 eco-src: $(ECO_SRC)/applied.md5
 eco-synth: $(ECO)/synth/stsr_top.v
 
