@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..7103606 100644
+index 5945fcd..29493bb 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -67,6 +67,17 @@ run               case          what it adds
@@ -74,15 +74,17 @@ index 5945fcd..7103606 100644
  
  =====  =======  ===========================================================  ===========================================
  level  draw     mutant                                                       reason
-@@ -197,8 +231,20 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
+@@ -197,8 +231,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
  tile   default  ``stsr_accumulator.v``, ``row_valid`` stuck at 1             the rows of a group come without a gap
  tile   seed 2   ``stsr_divider.v``, ``quotient[9]`` stuck at 0               the quotient never reaches 2048
  tile   seed 3   ``stsr_tile.v``, reset of ``stage_valid`` lost               the reset outlasts the six stages
 +top    ECO      ``stsr_top.v``, ``test_mode`` stuck at 0 at                  ``test_mode`` is low in every run
 +                ``u_core_reset_sync``
 +top    ECO      ``stsr_top.v``, ``test_mode`` stuck at 0 at ``u_merger``     ``test_mode`` is low in every run
-+top    ECO      ``stsr_top.v``, ``!core_reset`` stuck at 1 in ``checking``   ``checking`` only enables assertions
-+                (two mutants, one of them in the control draw)
++top    ECO      ``stsr_top.v``, ``core_reset`` stuck at 1 in                 ``checking`` only enables assertions
++                ``checking``
++top    ECO      ``stsr_top.v``, ``!core_reset`` stuck at 1 in                ``checking`` only enables assertions
++                ``checking`` (control draw)
  =====  =======  ===========================================================  ===========================================
  
 +**Test mode and assertion enable.** Found by the ECO's draw. Every run
