@@ -32,6 +32,8 @@ FORCE:
 
 # layout stages
 # $(1) level, $(2) its build folder
+STAGE_CHECKS := flow/check_stage.tcl flow/check_modes.tcl flow/timing_gaps.tcl
+
 define stages
 $(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/spares.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
 	$$(call layout,$(1),floorplan,,$$@,NETLIST=$(2)/synth/$(1).v)
@@ -42,13 +44,13 @@ $(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tc
 $(2)/3_scan.odb: $$(call stamp,$(2)/2_pdn.odb flow/scan_swap.tcl)
 	$$(call layout,$(1),scan_swap,$(2)/2_pdn.odb,$$@)
 
-$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl)
+$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS))
 	$$(call layout,$(1),global_place,$(2)/3_scan.odb,$$@)
 
 $(2)/5_stitch.odb: $$(call stamp,$(2)/4_global_place.odb flow/scan_stitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),scan_stitch,$(2)/4_global_place.odb,$$@)
 
-$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl)
+$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS))
 	$$(call layout,$(1),detail_place,$(2)/5_stitch.odb,$$@,OUTPUT_DEF=$(2)/6_place.def)
 
 $(2)/6_place.def: $(2)/6_place.odb
@@ -163,11 +165,12 @@ $(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
 	  --gds $(3) $(CELL_GDS) --allow-empty 'fakeram_.*' > $(2)/logs/gds.log 2>&1 \
 	  || (tail -20 $(2)/logs/gds.log; false)
 
-$(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl flow/timing_gaps.tcl \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 	LEVEL=$(1) BUILD_DIR=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
 	  openroad -exit -no_splash -no_init flow/timing.tcl > $(2)/logs/final_$$*.log 2>&1 \
-	  || (tail -20 $(2)/logs/final_$$*.log; false)
-	@head -1 $$@
+	  || (head -2 $$@; tail -3 $(2)/logs/final_$$*.log; false)
+	@head -2 $$@
 
 doc/$(1).png: $$(call stamp,$(2)/final/$(1).def flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py --def $(2)/final/$(1).def --out $$@ \

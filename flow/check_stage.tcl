@@ -7,11 +7,16 @@ set faults {}
 # The functional SDC is read again with its messages kept, because a name that
 # matches nothing is only a warning to the timer. It also brings back the case
 # analysis on the test controls that the layout stages lift. A test of these checks
-# sets check_sdc to a faulty file.
-if {![info exists check_sdc]} {
-  set check_sdc $root/constraints/$level.func.sdc
+# sets check_sdcs to faulty files.
+if {![info exists check_sdcs]} {
+  set check_sdcs {}
 }
-tee -quiet -variable sdc_messages "read_sdc $check_sdc"
+foreach mode {func shift} {
+  if {![dict exists $check_sdcs $mode]} {
+    dict set check_sdcs $mode $root/constraints/$level.$mode.sdc
+  }
+}
+tee -quiet -variable sdc_messages "read_sdc [dict get $check_sdcs func]"
 foreach line [split $sdc_messages \n] {
   if {[regexp {WARNING|ERROR} $line]} {
     lappend faults "constraints: $line"
@@ -66,6 +71,35 @@ dict for {heading objects} $listed {
 }
 foreach port [expr {[info exists layout_free_ports] ? $layout_free_ports : "scan_en"}] {
   unset_case_analysis [get_ports $port]
+}
+
+# clocks and timed paths in every mode
+# Each mode is read alone in a session of OpenSTA, the timer of the final
+# timing and of sign-off, on the netlist as it stands. A register that no
+# clock edge reaches and an endpoint without a timed path are faults.
+set mode_folder $build/mode_check
+file mkdir $mode_folder
+write_verilog $mode_folder/$level.v
+foreach mode {func shift} {
+  set log $mode_folder/$mode.log
+  set environment [list LEVEL=$level MODE=$mode NETLIST=$mode_folder/$level.v SDC=[dict get $check_sdcs $mode] \
+    PLATFORM_DIR=$platform]
+  if {[info exists ::env(SETTINGS)]} {
+    lappend environment SETTINGS=$::env(SETTINGS)
+  }
+  set status [catch {exec env {*}$environment sta -no_splash -exit $flow_dir/check_modes.tcl > $log 2>@1}]
+  set stream [open $log]
+  set lines [lsearch -all -inline -regexp [split [read $stream] \n] {\S}]
+  close $stream
+  set verdict [lsearch -inline -regexp $lines "^mode check $mode: \\d+ of \\d+ registers unclocked"]
+  if {$verdict eq "" || ($status && [regexp {: 0 of .*, 0 of } $verdict])} {
+    lappend faults "timing: $mode: the mode check did not run: [lindex $lines end]"
+  } elseif {$status || ![regexp {: 0 of .*, 0 of } $verdict]} {
+    lappend faults "timing: $mode: [regsub {^mode check \w+: } $verdict {}]"
+    foreach line [lsearch -all -inline -regexp $lines "^mode check $mode: (unclocked register|unconstrained endpoint) "] {
+      lappend faults "timing: $mode: [regsub {^mode check \w+: } $line {}]"
+    }
+  }
 }
 
 # macros

@@ -37,14 +37,31 @@ read_spef $build/final/$level.spef
 set clock_tree_built 1
 read_sdc $root/constraints/$level.$mode.sdc
 
+# clocks and timed paths
+source $flow_dir/timing_gaps.tcl
+set gaps [timing_gaps]
+set unclocked [dict get $gaps unclocked]
+set unconstrained [dict get $gaps unconstrained]
+
 # report
 set report [open $::env(REPORT) w]
 puts $report [format "%s %s setup %.1f tns %.1f hold %.1f" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] \
   [worst_slack -min]]
+puts $report [format "%s %s: %d of %d registers unclocked, %d of %d endpoints unconstrained" $mode $corner \
+  [llength $unclocked] [dict get $gaps registers] [llength $unconstrained] [dict get $gaps endpoints]]
+foreach {kind names} [list "unclocked register" $unclocked "unconstrained endpoint" $unconstrained] {
+  foreach name [lrange $names 0 19] {
+    puts $report "$mode $corner: $kind $name"
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT)
 report_checks -path_delay max -group_path_count 3 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORT)
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
+
+if {[llength $unclocked] || [llength $unconstrained]} {
+  error "final timing $mode $corner: [llength $unclocked] registers unclocked, [llength $unconstrained] endpoints unconstrained"
+}

@@ -1,4 +1,4 @@
 # Stage check on the placed tile with an SDC that leaves an output untimed
 source flow/open.tcl
-set check_sdc tests/cases/flow_checks/unconstrained_endpoint.sdc
+set check_sdcs [list func tests/cases/flow_checks/unconstrained_endpoint.sdc]
 source flow/check_stage.tcl

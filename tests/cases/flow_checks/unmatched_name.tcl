@@ -1,4 +1,4 @@
 # Stage check on the placed tile with an SDC that names a missing port
 source flow/open.tcl
-set check_sdc tests/cases/flow_checks/unmatched_name.sdc
+set check_sdcs [list func tests/cases/flow_checks/unmatched_name.sdc]
 source flow/check_stage.tcl
