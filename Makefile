@@ -126,6 +126,38 @@ top-check-refuses: $(TOP)/6_place.def
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(TOP)/check_refuses.log 2>&1
 	grep -q "^FAIL spare cluster 10 holds 0 of" $(TOP)/check_refuses.log
 
+# clock gates in OpenSTA
+# OpenSTA drops the rising CLK-to-GCLK arc of the kit's clock gates where
+# case analysis holds SE or ENA at 1, because the falling arc carries a
+# condition and the rising one does not. Every OpenSTA session of the flow
+# therefore reads the SEQ cells from a copy in which the falling arc has no
+# condition, as sign-off reads them. The layout tool's timer keeps the arc.
+GATE_LIBERTY_DIR := $(BUILD)/liberty
+GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach tag,SS TT FF,$(GATE_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+$(GATE_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(call stamp,flow/clock_gate_liberty.py)
+	@mkdir -p $(@D)
+	python3 flow/clock_gate_liberty.py $< -o $@
+
+.PHONY: gate-liberty clock-gate-case
+gate-liberty: $(GATE_LIBS)
+
+# One scan flop behind one clock gate in shift mode, timed with the kit's
+# SEQ cells and with the copy: the first must leave the flop unclocked by
+# dropping the rising arc under SE = 1, the second must time it.
+GATE_CASE := $(BUILD)/clock_gate_case
+GATE_CASE_LIB := asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+clock_gate_case = LIBERTY=$(1) timeout 600 sta -no_splash -exit tests/cases/clock_gate/clock_gate.tcl > $(2) 2>&1; \
+  status=$$?; grep -h "^clock gate case: [0-9]" $(2); test $$status -eq 0
+
+clock-gate-case: $(GATE_LIBERTY_DIR)/$(GATE_CASE_LIB)
+	@mkdir -p $(GATE_CASE)
+	$(call clock_gate_case,$(PLATFORM_DIR)/lib/NLDM/$(GATE_CASE_LIB),$(GATE_CASE)/kit.log)
+	grep -q "^u_icg CLK GCLK constant SE=1$$" $(GATE_CASE)/kit.log
+	grep -q "^clock gate case: 1 of 1 registers unclocked, 3 of 3 endpoints unconstrained" $(GATE_CASE)/kit.log
+	$(call clock_gate_case,$<,$(GATE_CASE)/copy.log)
+	grep -q "^clock gate case: 0 of 1 registers unclocked, 0 of 3 endpoints unconstrained" $(GATE_CASE)/copy.log
+
 # stages after placement
 # $(1) level, $(2) its build folder
 .PHONY: tile-cts tile-repair tile-global-route tile-route tile-eco tile-vt tile-final tile-gds tile-timing tile
