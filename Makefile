@@ -30,9 +30,42 @@ $(STAMPS)/%.md5: % FORCE
 
 FORCE:
 
+# clock gates in OpenSTA
+# OpenSTA drops the rising CLK-to-GCLK arc of the kit's clock gates where
+# case analysis holds SE or ENA at 1, because the falling arc carries a
+# condition and the rising one does not. Every OpenSTA session of the flow
+# therefore reads the SEQ cells from a copy in which the falling arc has no
+# condition, as sign-off reads them. The layout tool's timer keeps the arc.
+GATE_LIBERTY_DIR := $(BUILD)/liberty
+export GATE_LIBERTY = $(abspath $(GATE_LIBERTY_DIR))
+GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach tag,SS TT FF,$(GATE_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+$(GATE_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(call stamp,flow/clock_gate_liberty.py)
+	@mkdir -p $(@D)
+	python3 flow/clock_gate_liberty.py $< -o $@
+
+.PHONY: gate-liberty clock-gate-case
+gate-liberty: $(GATE_LIBS)
+
+# One scan flop behind one clock gate in shift mode, timed with the kit's
+# SEQ cells and with the copy: the first must leave the flop unclocked by
+# dropping the rising arc under SE = 1, the second must time it.
+GATE_CASE := $(BUILD)/clock_gate_case
+GATE_CASE_LIB := asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+clock_gate_case = LIBERTY=$(1) timeout 600 sta -no_splash -exit tests/cases/clock_gate/clock_gate.tcl > $(2) 2>&1; \
+  status=$$?; grep -h "^clock gate case: [0-9]" $(2); test $$status -eq 0
+
+clock-gate-case: $(GATE_LIBERTY_DIR)/$(GATE_CASE_LIB)
+	@mkdir -p $(GATE_CASE)
+	$(call clock_gate_case,$(PLATFORM_DIR)/lib/NLDM/$(GATE_CASE_LIB),$(GATE_CASE)/kit.log)
+	grep -q "^u_icg CLK GCLK constant SE=1$$" $(GATE_CASE)/kit.log
+	grep -q "^clock gate case: 1 of 1 registers unclocked, 3 of 3 endpoints unconstrained" $(GATE_CASE)/kit.log
+	$(call clock_gate_case,$<,$(GATE_CASE)/copy.log)
+	grep -q "^clock gate case: 0 of 1 registers unclocked, 0 of 3 endpoints unconstrained" $(GATE_CASE)/copy.log
+
 # layout stages
 # $(1) level, $(2) its build folder
-STAGE_CHECKS := flow/check_stage.tcl flow/check_modes.tcl flow/timing_gaps.tcl
+STAGE_CHECKS := flow/check_stage.tcl flow/check_modes.tcl flow/timing_gaps.tcl flow/kit_liberty.tcl
 
 define stages
 $(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/spares.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
@@ -44,13 +77,13 @@ $(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tc
 $(2)/3_scan.odb: $$(call stamp,$(2)/2_pdn.odb flow/scan_swap.tcl)
 	$$(call layout,$(1),scan_swap,$(2)/2_pdn.odb,$$@)
 
-$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS))
+$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),global_place,$(2)/3_scan.odb,$$@)
 
 $(2)/5_stitch.odb: $$(call stamp,$(2)/4_global_place.odb flow/scan_stitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),scan_stitch,$(2)/4_global_place.odb,$$@)
 
-$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS))
+$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),detail_place,$(2)/5_stitch.odb,$$@,OUTPUT_DEF=$(2)/6_place.def)
 
 $(2)/6_place.def: $(2)/6_place.odb
@@ -126,38 +159,6 @@ top-check-refuses: $(TOP)/6_place.def
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(TOP)/check_refuses.log 2>&1
 	grep -q "^FAIL spare cluster 10 holds 0 of" $(TOP)/check_refuses.log
 
-# clock gates in OpenSTA
-# OpenSTA drops the rising CLK-to-GCLK arc of the kit's clock gates where
-# case analysis holds SE or ENA at 1, because the falling arc carries a
-# condition and the rising one does not. Every OpenSTA session of the flow
-# therefore reads the SEQ cells from a copy in which the falling arc has no
-# condition, as sign-off reads them. The layout tool's timer keeps the arc.
-GATE_LIBERTY_DIR := $(BUILD)/liberty
-GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach tag,SS TT FF,$(GATE_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
-
-$(GATE_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(call stamp,flow/clock_gate_liberty.py)
-	@mkdir -p $(@D)
-	python3 flow/clock_gate_liberty.py $< -o $@
-
-.PHONY: gate-liberty clock-gate-case
-gate-liberty: $(GATE_LIBS)
-
-# One scan flop behind one clock gate in shift mode, timed with the kit's
-# SEQ cells and with the copy: the first must leave the flop unclocked by
-# dropping the rising arc under SE = 1, the second must time it.
-GATE_CASE := $(BUILD)/clock_gate_case
-GATE_CASE_LIB := asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-clock_gate_case = LIBERTY=$(1) timeout 600 sta -no_splash -exit tests/cases/clock_gate/clock_gate.tcl > $(2) 2>&1; \
-  status=$$?; grep -h "^clock gate case: [0-9]" $(2); test $$status -eq 0
-
-clock-gate-case: $(GATE_LIBERTY_DIR)/$(GATE_CASE_LIB)
-	@mkdir -p $(GATE_CASE)
-	$(call clock_gate_case,$(PLATFORM_DIR)/lib/NLDM/$(GATE_CASE_LIB),$(GATE_CASE)/kit.log)
-	grep -q "^u_icg CLK GCLK constant SE=1$$" $(GATE_CASE)/kit.log
-	grep -q "^clock gate case: 1 of 1 registers unclocked, 3 of 3 endpoints unconstrained" $(GATE_CASE)/kit.log
-	$(call clock_gate_case,$<,$(GATE_CASE)/copy.log)
-	grep -q "^clock gate case: 0 of 1 registers unclocked, 0 of 3 endpoints unconstrained" $(GATE_CASE)/copy.log
-
 # stages after placement
 # $(1) level, $(2) its build folder
 .PHONY: tile-cts tile-repair tile-global-route tile-route tile-eco tile-vt tile-final tile-gds tile-timing tile
@@ -198,7 +199,7 @@ $(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
 	  || (tail -20 $(2)/logs/gds.log; false)
 
 $(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl flow/timing_gaps.tcl \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+  flow/kit_liberty.tcl $(GATE_LIBS) constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 	LEVEL=$(1) BUILD_DIR=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
 	  openroad -exit -no_splash -no_init flow/timing.tcl > $(2)/logs/final_$$*.log 2>&1 \
 	  || (head -2 $$@; tail -3 $(2)/logs/final_$$*.log; false)
@@ -317,7 +318,7 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top
 FLAT_FINAL := $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
 
 $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
-  scripts/handoff_sdc.tcl scripts/read_levels.tcl)
+  scripts/handoff_sdc.tcl scripts/read_levels.tcl flow/kit_liberty.tcl $(GATE_LIBS))
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	$(FLAT_INPUTS) MODE=$(basename $*) CORNER=$(call view_corner,$(subst .,,$(suffix $*))) OUTPUT=$@ \
 	  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
@@ -367,7 +368,7 @@ port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) 
   timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
   > $(TRIALS)/timing/$(1)_$(2).log 2>&1 || (grep -h "^port timing" $(TRIALS)/timing/$(1)_$(2).log; false)
 
-trial-timing: $(TOP_VIEWS)
+trial-timing: $(TOP_VIEWS) $(GATE_LIBS)
 	@mkdir -p $(TRIALS)/timing
 	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
 	@failed=0; \
@@ -424,7 +425,7 @@ port_slack_compare = python3 scripts/port_slack_compare.py --name "$(4)" \
   --handoff $(SDC_TRIAL)/$(3)_$(1)_$(2).txt --handoff-constraints $(SDC_TRIAL)/$(3)_$(1)_$(2).sdc \
   -o $(SDC_TRIAL)/compare_$(3)_$(1)_$(2).txt
 
-trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS)
+trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(GATE_LIBS)
 	@mkdir -p $(SDC_TRIAL)
 	@failed=0; \
 	for mode in func shift; do \
@@ -439,7 +440,7 @@ trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS)
 
 # The functional SS trial must refuse the SDC with the patch inputs' -max
 # budget moved 50 ps later, and a missing SDC must not pass.
-trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS)
+trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS) $(GATE_LIBS)
 	@mkdir -p $(SDC_TRIAL)
 	python3 tests/cases/handoff/move_budget.py --sdc $(HANDOFF)/stsr_top.func.ss.sdc --command set_input_delay \
 	  --side max --port pw_valid --ps 50 -o $(SDC_TRIAL)/moved.func.ss.sdc
@@ -577,9 +578,10 @@ ci-top-flow: top-place
 
 # The stage checks must stop the flow on each fault below, and for the fault
 # that they were given.
-FLOW_FAULTS := unmatched_name:constraints unconstrained_endpoint:timing illegal_macro:macro unconnected_supply:supply
+FLOW_FAULTS := unmatched_name:constraints unconstrained_endpoint:timing illegal_macro:macro unconnected_supply:supply \
+  kit_clock_gates:timing
 
-ci-flow-refuses: $(TILE)/4_global_place.odb
+ci-flow-refuses: $(TILE)/4_global_place.odb $(GATE_LIBS)
 	@for fault in $(FLOW_FAULTS); do \
 	  name=$${fault%%:*}; \
 	  kind=$${fault##*:}; \
@@ -620,7 +622,7 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # the stages above left and fails when it is missing, and each has a twin
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
-  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses
+  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
@@ -741,7 +743,7 @@ flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(BUILD)/flat_timing/$
   > $(BUILD)/flat_timing/$(3).log 2>&1; \
   status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(BUILD)/flat_timing/$(3).log; test $$status -eq 0
 
-check-flat-timing:
+check-flat-timing: $(GATE_LIBS)
 	@mkdir -p $(BUILD)/flat_timing
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -751,10 +753,21 @@ check-flat-timing:
 	done; \
 	test $$failed -eq 0
 
-check-flat-timing-refuses:
+check-flat-timing-refuses: $(GATE_LIBS)
 	@mkdir -p $(BUILD)/flat_timing
 	! ($(call flat_timing,slow,func,refuses,SDC=tests/cases/flat_timing/stsr_top.func.sdc))
 	grep -q "^flat timing slow func: setup slack .* is negative" $(BUILD)/flat_timing/refuses.log
+
+# The final timing must refuse the routed tile in shift mode with the kit's
+# own SEQ Liberty, with which OpenSTA leaves the registers behind the clock
+# gates unclocked, as in the final timing of release 1.1.
+final-timing-refuses: $(TILE)/final/stsr_tile.def $(TILE)/final/stsr_tile.spef
+	@mkdir -p $(TILE)/reports
+	! GATE_LIBERTY=$(PLATFORM_DIR)/lib/NLDM LEVEL=stsr_tile BUILD_DIR=$(TILE) MODE=shift CORNERS=slow \
+	  REPORT=$(TILE)/reports/refuses_shift_slow.rpt timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -no_init flow/timing.tcl \
+	  > $(TILE)/logs/refuses_shift_slow.log 2>&1
+	head -2 $(TILE)/reports/refuses_shift_slow.rpt
+	grep -q "^shift slow: [1-9][0-9]* of [0-9]* registers unclocked" $(TILE)/reports/refuses_shift_slow.rpt
 
 # clock skew, insertion delay and utilization of the routed levels
 # $(1) level, $(2) corner, $(3) name of the run, $(4) more environment

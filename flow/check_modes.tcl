@@ -23,10 +23,15 @@ foreach name {NETLIST SDC} {
 }
 
 # views of the slow corner
+source $flow_dir/kit_liberty.tcl
 foreach vt $layout_vts {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set base $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib
-    read_liberty [lindex [glob $base $base.gz] 0]
+    if {[catch {kit_liberty $platform $group $vt SS $date} libraries]} {
+      refuse $libraries
+    }
+    foreach library $libraries {
+      read_liberty $library
+    }
   }
 }
 foreach macro_lib [dict get $macro_libs slow] {

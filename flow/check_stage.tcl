@@ -163,4 +163,4 @@ if {[llength $faults] > 30} {
 if {[llength $faults]} {
   error "stage check failed"
 }
-puts "stage check: constraints, macros and supplies are clean"
+puts "stage check: constraints, clocks and paths of every mode, macros and supplies are clean"

@@ -12,10 +12,12 @@ source $flow_dir/$level.cfg.tcl
 # views of one corner
 set corner $::env(CORNERS)
 set tag [dict get {slow SS typical TT fast FF} $corner]
+source $flow_dir/kit_liberty.tcl
 foreach vt $layout_vts {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set base $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib
-    read_liberty [lindex [glob $base $base.gz] 0]
+    foreach library [kit_liberty $platform $group $vt $tag $date] {
+      read_liberty $library
+    }
   }
 }
 foreach macro_lib [dict get $macro_libs $corner] {

@@ -1,5 +1,7 @@
 # Kit libraries of one corner and the flat design of both levels, for the scripts that time stsr_top in OpenSTA
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow kit_liberty.tcl]
+
 # Each file that the environment names must exist. The caller's refuse
 # stops the session.
 proc require_files {names} {
@@ -25,7 +27,10 @@ proc corner_tag {corner} {
 proc read_kit_libraries {platform tag} {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      if {[catch {kit_liberty $platform $group $vt $tag *} libraries]} {
+        refuse $libraries
+      }
+      foreach library $libraries {
         read_liberty $library
       }
     }
