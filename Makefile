@@ -622,7 +622,8 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # the stages above left and fails when it is missing, and each has a twin
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
-  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses
+  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
+  views-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
@@ -768,6 +769,20 @@ final-timing-refuses: $(TILE)/final/stsr_tile.def $(TILE)/final/stsr_tile.spef
 	  > $(TILE)/logs/refuses_shift_slow.log 2>&1
 	head -2 $(TILE)/reports/refuses_shift_slow.rpt
 	grep -q "^shift slow: [1-9][0-9]* of [0-9]* registers unclocked" $(TILE)/reports/refuses_shift_slow.rpt
+
+# timing views
+# The period raising must refuse a model that lacks the minimum period
+# group of a clock with a period check inside, and a missing model.
+VIEWS_REFUSES := $(BUILD)/views_refuses
+
+views-refuses:
+	rm -rf $(VIEWS_REFUSES) && mkdir -p $(VIEWS_REFUSES)
+	cp tests/cases/views/stsr_top_ss.lib $(VIEWS_REFUSES)/
+	! tclsh tests/cases/views/raise_periods.tcl $(VIEWS_REFUSES)/stsr_top_ss.lib > $(VIEWS_REFUSES)/refuses.log 2>&1
+	grep -q "^views: clk minimum period 931.02698 raised to 936.00940" $(VIEWS_REFUSES)/refuses.log
+	grep -q "stsr_top_ss.lib has no minimum period of clk_reg" $(VIEWS_REFUSES)/refuses.log
+	! tclsh tests/cases/views/raise_periods.tcl $(VIEWS_REFUSES)/missing.lib > $(VIEWS_REFUSES)/missing.log 2>&1
+	grep -q "couldn't open" $(VIEWS_REFUSES)/missing.log
 
 # clock skew, insertion delay and utilization of the routed levels
 # $(1) level, $(2) corner, $(3) name of the run, $(4) more environment

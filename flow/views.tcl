@@ -47,20 +47,8 @@ foreach {match pin_name limit} [regexp -all -inline {Pin: (\S+)\s+[-\d.]+\s+peri
     }
   }
 }
-set file [open $views/${level}_$tag.lib]
-set text [read $file]
-close $file
-dict for {name limit} $periods {
-  set pattern "(related_pin : \"$name\";\\s*timing_type : minimum_period;\\s*rise_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[\\d.\]+)(\"\\);\\s*\\x7d\\s*fall_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[\\d.\]+)"
-  if {[regexp $pattern $text match head rise middle fall] && $limit > $rise} {
-    set value [format %.5f $limit]
-    regsub $pattern $text "\\1$value\\3$value" text
-    puts "views: $name minimum period $rise raised to $value by a period check inside"
-  }
-}
-set file [open $views/${level}_$tag.lib w]
-puts -nonewline $file $text
-close $file
+source [file join [file dirname [info script]] model_periods.tcl]
+raise_model_periods $views/${level}_$tag.lib $periods
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   put_header $views/$level.lef "# $header"
