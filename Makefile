@@ -518,10 +518,10 @@ eco-synth: $(ECO)/synth/stsr_top.v
 # no step needs a routed tile. The layout steps come first, since the
 # testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
+CI_STEPS := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
   ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci $(CI_STEPS) ci-early
+.PHONY: ci $(CI_STEPS) ci-early lane-check-refuses
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -560,6 +560,25 @@ ci-cases:
 	  case=$$(basename $$(dirname $$counts)); \
 	  test -e $(CI_LOGS)/cases/$$case || { echo "case $$case is no longer generated"; exit 1; }; \
 	done
+
+# The lane check of the edges case must pass the case as generated, refuse
+# it without the patch at the rounding edge and refuse targets that it
+# misses, and a missing settings file must not pass.
+LANE_CHECK := $(CI_LOGS)/lane_check
+lane_check = python3 model/gen_cases.py --lane-check tests/cases/lane_check/$(1).json > $(LANE_CHECK)/$(1).log 2>&1
+
+lane-check-refuses:
+	@mkdir -p $(LANE_CHECK)
+	$(call lane_check,edges)
+	! $(call lane_check,below_only)
+	grep -q "^lane check: refused: dividend bits that move no output" $(LANE_CHECK)/below_only.log
+	! $(call lane_check,missed_target)
+	grep -q "^lane check: refused: rounding edge target missed" $(LANE_CHECK)/missed_target.log
+	! $(call lane_check,missing)
+	grep -q "^lane check: cannot run: .* No such file" $(LANE_CHECK)/missing.log
+	@cat $(LANE_CHECK)/*.log
+
+ci-lane-check: lane-check-refuses
 
 ci-weights:
 	@mkdir -p $(CI_LOGS)

@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import json
 import math
 import os
 import random
@@ -255,7 +256,7 @@ def edge_frames(width, height, below):
     return images, targets, numerator
 
 
-def edges_case(geometry):
+def edges_case(geometry, lane_edges_kept=("below", "at"), numerator_offset=0):
     rng = random.Random("edges")
     width = 5 * geometry.columns
     middle = width // 2
@@ -346,11 +347,11 @@ def edges_case(geometry):
 
     # one output of every lane one unit below its rounding edge and one at it
     lane_edges = []
-    for below in (True, False):
-        images, targets, numerator = edge_frames(width, 4, below)
+    for kind in lane_edges_kept:
+        images, targets, numerator = edge_frames(width, 4, kind == "below")
         patterns.append(images)
         confidences.append(column_confidence([[255] * 16, [255] * 16, [0] * 16]))
-        lane_edges.append((len(patterns) - 1, targets, numerator))
+        lane_edges.append((len(patterns) - 1, targets, numerator + numerator_offset))
 
     writes = [size_write(5, 4),
               model.RegisterWrite(rounding_patch, False, model.REG_SMOOTH, 1),
@@ -485,6 +486,23 @@ def check_content(geometry, case):
         check_lane_edges(geometry, case)
     if case.name == "registers":
         assert case.results[1].reciprocal_saturated > 0, "LAMBDA = 0 never saturates the reciprocal"
+
+
+def lane_check(geometry, path):
+    """Lane check of the edges case built with the settings of a JSON file:
+    edges, the lane patches kept ("below", "at"), and numerator_offset, added
+    to the numerator that the check expects at every target."""
+    with open(path) as handle:
+        settings = json.load(handle)
+    unknown = set(settings) - {"edges", "numerator_offset"}
+    if unknown:
+        raise ValueError(f"{path}: unknown settings {sorted(unknown)}")
+    kept = tuple(settings.get("edges", ("below", "at")))
+    if not kept or set(kept) - {"below", "at"}:
+        raise ValueError(f"{path}: edges must list below, at or both")
+    case = edges_case(geometry, kept, settings.get("numerator_offset", 0))
+    build(geometry, case)
+    check_lane_edges(geometry, case)
 
 
 # files
@@ -730,9 +748,23 @@ def main():
     parser.add_argument("--tiles", type=int, default=16, choices=model.TILE_COUNTS)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--only", help="write only this case")
+    parser.add_argument("--lane-check", metavar="SETTINGS",
+                        help="run only the lane check of the edges case, built as the JSON file says")
     arguments = parser.parse_args()
 
     geometry = model.Geometry(arguments.tiles)
+    if arguments.lane_check:
+        try:
+            lane_check(geometry, arguments.lane_check)
+        except (OSError, ValueError) as error:
+            print(f"lane check: cannot run: {error}")
+            return 2
+        except AssertionError as error:
+            print(f"lane check: refused: {error}")
+            return 1
+        print(f"lane check: {arguments.lane_check} passed")
+        return 0
+
     cases = all_cases(geometry)
     started = time.time()
     for case in cases:

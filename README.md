@@ -136,9 +136,7 @@ again for 1.1.
   enable is held at 1, so the flow and the SDC trial leave the registers
   behind such gates untimed in shift mode. Sign-off times them.
 - Twelve mutants of the three draws survive, each with its argument in
-  `tb/README.rst`. The case generator's lane check, which keeps the new
-  rounding-edge patches useful, was seen to refuse bad inputs by hand
-  only.
+  `tb/README.rst`.
 
 ## Building and testing
 
@@ -147,7 +145,8 @@ The test command is
     make ci
 
 which runs the reference model's self-test, checks that the generated test
-cases and weight table match their generators, takes the tile through
+cases and weight table match their generators, runs the case generator's
+lane check on its committed good and bad inputs, takes the tile through
 placement with the flow's own stage checks and proves it equivalent to its
 RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
