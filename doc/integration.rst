@@ -256,25 +256,51 @@ file                       mode   corner  clk late  clk early  clk_reg late  clk
 =========================  =====  ======  ========  =========  ============  =============
 ``stsr_top.func.ss.sdc``   func   SS      420.62    366.26     105.96        90.84
 ``stsr_top.func.ff.sdc``   func   FF      263.90    230.46     62.88         54.72
-``stsr_top.shift.ss.sdc``  shift  SS      420.09    367.50     105.96        90.84
-``stsr_top.shift.ff.sdc``  shift  FF      264.93    232.09     62.88         54.72
+``stsr_top.shift.ss.sdc``  shift  SS      420.62    366.26     105.96        90.84
+``stsr_top.shift.ff.sdc``  shift  FF      263.90    230.46     62.88         54.72
 =========================  =====  ======  ========  =========  ============  =============
 
 Take the pixel outputs in functional mode at SS. Their budget is 470 ps
 before the next clock edge at the registers, so the file sets a ``-max``
 output delay of 470 - 420.62 = 49.38 ps and a ``-min`` output delay of
 0 - 366.26 = -366.26 ps. The patch inputs get 400 + 420.62 = 820.62 ps
-(``-max``) and 366.26 ps (``-min``). In shift mode the procedure picks
-another register for ``clk``, so its arrivals differ a little from the
-functional ones. The numbers follow the layout, so the files of a new
-layout differ from those of release 1.0.
+(``-max``) and 366.26 ps (``-min``). Every register is clocked in both
+modes, so shift mode takes the same registers as the functional mode. The
+numbers follow the layout, so the files of a new layout differ from those
+of release 1.0.
+
+In shift mode ``test_mode`` holds the ``SE`` pin of every clock gate at 1.
+The kit's ``ICG`` cells give the rising arc from ``CLK`` to ``GCLK`` without
+a condition, and split the falling arc into one under ``(ENA) + (!ENA * SE)``
+and one under ``(!ENA * !SE)``. OpenSTA takes an arc without a condition for
+the default of its pin pair and drops it wherever case analysis makes the
+condition of another arc of that pair true. With ``SE`` at 1 the first
+condition holds whatever ``ENA`` does, so the rising arc goes and the gate
+passes the falling edge only. Every register behind a gate is then
+unclocked: in the release 1.1 layout 6,573 of the top's 8,294 registers and
+972 of each tile's 1,246, and in the SDC trial 141 ports lost their paths.
+An ``ENA`` held at 1 does the same in any mode. The test case
+``tests/cases/clock_gate`` shows it on one gate and one flop
+(``make clock-gate-case``).
+
+The constraints are right. An SDC could bring the arc back only by taking
+the gates' ``SE`` pins off their true value (``set_logic_dc``, which OpenSTA
+takes with a warning and which leaves those pins unconstrained), so the
+flow's OpenSTA sessions read the kit's SEQ cells from a copy in which the
+falling arc under ``(ENA) + (!ENA * SE)`` has no condition, as sign-off does.
+``make gate-liberty`` writes it to ``build/liberty`` with
+``flow/clock_gate_liberty.py``, which removes exactly one line from each of
+the ten clock gates of a file. A chip that times the block in OpenSTA with
+the files below must read the same copy, or it leaves those registers and
+ports untimed in shift mode. The layout tool's own timer keeps the arc, and
+no other timer was tried.
 
 ``make trial-sdc`` shows that the plain files give the same timing as the
 block's own constraints. For each mode and corner it times the block flat
 through both levels twice: once as the flow does, from the final folders
 with the block's own SDC, and once in a fresh session that reads only the
 hand-off folder (both netlists and SPEFs and the plain SDC) and the kit's
-and SRAM's Liberty. It compares the worst setup and hold slack at every one
+and SRAM's Liberty, the SEQ cells from the copy above. It compares the worst setup and hold slack at every one
 of the 306 ports, and it compares everything that ``write_sdc`` reports of
 the two sessions, except the values of the port delays, which are meant to
 differ. The tolerance is 0.01 ps. Rounding the numbers to 0.01 ps moves a
@@ -287,18 +313,18 @@ mode   corner  setup    hold     worst (ps)  where
 =====  ======  =======  =======  ==========  =========================
 func   SS      299      297      0.004       ``reg_ack`` hold
 func   FF      299      297      0.005       ``reg_rdata[12]`` setup
-shift  SS      158      158      0.004       ``px_ready`` setup
-shift  FF      158      158      0.005       ``px_data[21]`` setup
+shift  SS      299      299      0.004       ``rst_reg_n`` setup
+shift  FF      299      299      0.005       ``reg_rdata[12]`` setup
 =====  ======  =======  =======  ==========  =========================
 
 The setup and hold columns count the ports compared. The other ports have
 no slack in either session. ``scan_en`` and ``test_mode`` are held by case
 analysis, ``reg_wdata[27:31]`` drive nothing, and the resets have no hold
-check. In shift mode ``pw_addr[0:6]``, ``pw_bank``, ``pw_data`` and some of
-the ports of chains 16 to 18 have no path either (see Estimates and what
-was not checked). In every mode and
-corner the two sessions had the same constraints, 930 statements in func and
-928 in shift, 604 of them port delays.
+check in the functional mode. With the kit's own SEQ file the shift rows
+read 158 ports, since ``pw_addr[0:6]``, ``pw_bank``, ``pw_data`` and the
+ports of chains 16 to 18 ended at registers behind clock gates. In every
+mode and corner the two sessions had the same constraints, 930 statements
+in func and 928 in shift, 604 of them port delays.
 
 The trial fails on a difference over the tolerance, on a port or a
 constraint that only one session has, and on a missing or unreadable file.
@@ -725,15 +751,9 @@ Not checked, or checked only in part:
 * The models cannot give the share of the 941 ps reset bound that the block
   takes. The trial prints it from flat timing instead (see *Clock, reset
   and test pins in the models*).
-* In OpenSTA, shift mode times no path from some ports of chains 16 to 18
-  (``scan_in[17]``, for one), under the block's own SDC as under the plain
-  one. The path from ``scan_in[17]`` ends at a register behind the clock
-  gate ``u_gradient.u_sum_gate``, whose test enable ``test_mode`` holds at
-  1 in shift mode, and OpenSTA passes no clock edge through a clock gate
-  with its enable held at 1. The hand-off SDC trial and the flow therefore
-  leave these registers untimed in shift mode. Sign-off times them: its
-  shift-mode report of the release 1.1 layout gives the path from
-  ``scan_in[17]`` 5.2 ns of setup slack and 58.6 ps of hold at SS.
+* Shift mode is timed in full only with the SEQ cells read from the copy
+  (see Constraints). Only OpenSTA, the layout tool and
+  sign-off were seen to time the clock gates.
 * Crossings were searched in functional mode only, and no at-speed capture
   was timed.
 

@@ -132,9 +132,13 @@ again for 1.1.
 - The hand-off SDCs hold the port budgets as numbers of one layout and
   corner, and only OpenSTA has read them (`make trial-sdc`, against the
   flow's own constraints).
-- In shift mode OpenSTA passes no clock through a clock gate whose test
-  enable is held at 1, so the flow and the SDC trial leave the registers
-  behind such gates untimed in shift mode. Sign-off times them.
+- OpenSTA drops the rising arc of the kit's clock gates wherever case
+  analysis holds `SE` or `ENA` at 1, which in shift mode left most
+  registers of both levels unclocked. The flow's OpenSTA sessions read the
+  kit's SEQ cells from a copy without the condition that causes it, as
+  sign-off does (`runs/shift_timing_1.rst`), and a chip that times the
+  hand-off SDCs in OpenSTA must read the same copy (integration notes,
+  Constraints).
 - Twelve mutants of the three draws survive, each with its argument in
   `tb/README.rst`.
 
@@ -172,7 +176,9 @@ Other targets:
 | `make tile`, `make top` | each level from synthesis to GDS, a database after every stage in `build/` |
 | `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then the top, and the project's own checks |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make signoff-own` | the project's own checks: Vt mix and the Vt recovery stage's refusal, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew |
+| `make signoff-own` | the project's own checks: Vt mix and the Vt recovery stage's refusal, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, and the refusals of the final timing and the timing views |
+| `make gate-liberty` | the copy of the kit's SEQ Liberty that every OpenSTA session of the flow reads, in `build/liberty` |
+| `make clock-gate-case` | one flop behind one clock gate in shift mode, timed with the kit's SEQ Liberty and with the copy |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
 | `make handoff` | the top's GDS, abstract, SS and FF timing models, netlists and SPEF of both levels, SDC of each mode and corner, pin-order file and Vt report in `build/stsr_top/handoff` |
 | `make handoff-trials` | the trials of the hand-off views: placement of the abstract, the models and the SDCs against flat timing, the abstract against the GDS |
