@@ -541,7 +541,7 @@ ci:
 
 # The tools come with the machine image and no registry has them.
 ci-tools:
-	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
+	@for tool in $(TOOL_COMMANDS) openroad sta signoff; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
