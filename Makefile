@@ -42,8 +42,43 @@ $(STAMPS)/%.md5: % FORCE
 
 FORCE:
 
+# clock gates in OpenSTA
+# OpenSTA drops the rising CLK-to-GCLK arc of the kit's clock gates where
+# case analysis holds SE or ENA at 1, because the falling arc carries a
+# condition and the rising one does not. Every OpenSTA session of the flow
+# therefore reads the SEQ cells from a copy in which the falling arc has no
+# condition, as sign-off reads them. The layout tool's timer keeps the arc.
+GATE_LIBERTY_DIR := $(BUILD)/liberty
+export GATE_LIBERTY = $(abspath $(GATE_LIBERTY_DIR))
+GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach tag,SS TT FF,$(GATE_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+$(GATE_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(call stamp,flow/clock_gate_liberty.py)
+	@mkdir -p $(@D)
+	python3 flow/clock_gate_liberty.py $< -o $@
+
+.PHONY: gate-liberty clock-gate-case
+gate-liberty: $(GATE_LIBS)
+
+# One scan flop behind one clock gate in shift mode, timed with the kit's
+# SEQ cells and with the copy: the first must leave the flop unclocked by
+# dropping the rising arc under SE = 1, the second must time it.
+GATE_CASE := $(BUILD)/clock_gate_case
+GATE_CASE_LIB := asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+clock_gate_case = LIBERTY=$(1) timeout 600 sta -no_splash -exit tests/cases/clock_gate/clock_gate.tcl > $(2) 2>&1; \
+  status=$$?; grep -h "^clock gate case: [0-9]" $(2); test $$status -eq 0
+
+clock-gate-case: $(GATE_LIBERTY_DIR)/$(GATE_CASE_LIB)
+	@mkdir -p $(GATE_CASE)
+	$(call clock_gate_case,$(PLATFORM_DIR)/lib/NLDM/$(GATE_CASE_LIB),$(GATE_CASE)/kit.log)
+	grep -q "^u_icg CLK GCLK constant SE=1$$" $(GATE_CASE)/kit.log
+	grep -q "^clock gate case: 1 of 1 registers unclocked, 3 of 3 endpoints unconstrained" $(GATE_CASE)/kit.log
+	$(call clock_gate_case,$<,$(GATE_CASE)/copy.log)
+	grep -q "^clock gate case: 0 of 1 registers unclocked, 0 of 3 endpoints unconstrained" $(GATE_CASE)/copy.log
+
 # layout stages
 # $(1) level, $(2) its build folder
+STAGE_CHECKS := flow/check_stage.tcl flow/check_modes.tcl flow/timing_gaps.tcl flow/kit_liberty.tcl
+
 define stages
 $(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/spares.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
 	$$(call layout,$(1),floorplan,,$$@,NETLIST=$(2)/synth/$(1).v)
@@ -54,13 +89,13 @@ $(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tc
 $(2)/3_scan.odb: $$(call stamp,$(2)/2_pdn.odb flow/scan_swap.tcl)
 	$$(call layout,$(1),scan_swap,$(2)/2_pdn.odb,$$@)
 
-$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl)
+$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),global_place,$(2)/3_scan.odb,$$@)
 
 $(2)/5_stitch.odb: $$(call stamp,$(2)/4_global_place.odb flow/scan_stitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),scan_stitch,$(2)/4_global_place.odb,$$@)
 
-$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl)
+$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),detail_place,$(2)/5_stitch.odb,$$@,OUTPUT_DEF=$(2)/6_place.def)
 
 $(2)/6_place.def: $(2)/6_place.odb
@@ -175,11 +210,12 @@ $(2)/final/$(1).gds: $$(call stamp,$(2)/final/$(1).def flow/gds.py $(3))
 	  --gds $(3) $(CELL_GDS) --allow-empty 'fakeram_.*' > $(2)/logs/gds.log 2>&1 \
 	  || (tail -20 $(2)/logs/gds.log; false)
 
-$(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(2)/reports/final_%.rpt: $$(call stamp,$(2)/final/$(1).def $(2)/final/$(1).spef flow/timing.tcl flow/timing_gaps.tcl \
+  flow/kit_liberty.tcl $(GATE_LIBS) constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 	LEVEL=$(1) BUILD_DIR=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@ \
 	  openroad -exit -no_splash -no_init flow/timing.tcl > $(2)/logs/final_$$*.log 2>&1 \
-	  || (tail -20 $(2)/logs/final_$$*.log; false)
-	@head -1 $$@
+	  || (head -2 $$@; tail -3 $(2)/logs/final_$$*.log; false)
+	@head -2 $$@
 
 doc/$(1).png: $$(call stamp,$(2)/final/$(1).def flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py --def $(2)/final/$(1).def --out $$@ \
@@ -294,7 +330,7 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top
 FLAT_FINAL := $(FINAL_TOP)/final/stsr_top.v $(FINAL_TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
 
 $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
-  scripts/handoff_sdc.tcl scripts/read_levels.tcl)
+  scripts/handoff_sdc.tcl scripts/read_levels.tcl flow/kit_liberty.tcl $(GATE_LIBS))
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	$(FLAT_INPUTS) MODE=$(basename $*) CORNER=$(call view_corner,$(subst .,,$(suffix $*))) OUTPUT=$@ \
 	  timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
@@ -344,7 +380,7 @@ port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) 
   timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
   > $(TRIALS)/timing/$(1)_$(2).log 2>&1 || (grep -h "^port timing" $(TRIALS)/timing/$(1)_$(2).log; false)
 
-trial-timing: $(TOP_VIEWS)
+trial-timing: $(TOP_VIEWS) $(GATE_LIBS)
 	@mkdir -p $(TRIALS)/timing
 	python3 scripts/handoff_wrapper.py --lef $(FINAL_TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
 	@failed=0; \
@@ -401,7 +437,7 @@ port_slack_compare = python3 scripts/port_slack_compare.py --name "$(4)" \
   --handoff $(SDC_TRIAL)/$(3)_$(1)_$(2).txt --handoff-constraints $(SDC_TRIAL)/$(3)_$(1)_$(2).sdc \
   -o $(SDC_TRIAL)/compare_$(3)_$(1)_$(2).txt
 
-trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS)
+trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(GATE_LIBS)
 	@mkdir -p $(SDC_TRIAL)
 	@failed=0; \
 	for mode in func shift; do \
@@ -416,7 +452,7 @@ trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS)
 
 # The functional SS trial must refuse the SDC with the patch inputs' -max
 # budget moved 50 ps later, and a missing SDC must not pass.
-trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS)
+trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS) $(GATE_LIBS)
 	@mkdir -p $(SDC_TRIAL)
 	python3 tests/cases/handoff/move_budget.py --sdc $(HANDOFF)/stsr_top.func.ss.sdc --command set_input_delay \
 	  --side max --port pw_valid --ps 50 -o $(SDC_TRIAL)/moved.func.ss.sdc
@@ -548,7 +584,8 @@ $(ECO)/final/stsr_top.gds: $(call stamp,$(ECO)/final/stsr_top.def flow/gds.py $(
 	  --gds $(TILE)/final/stsr_tile.gds $(CELL_GDS) --allow-empty 'fakeram_.*' > $(ECO)/logs/gds.log 2>&1 \
 	  || (tail -20 $(ECO)/logs/gds.log; false)
 
-$(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef flow/timing.tcl constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc)
+$(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef flow/timing.tcl flow/timing_gaps.tcl \
+  flow/kit_liberty.tcl $(GATE_LIBS) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc)
 	LEVEL=stsr_top BUILD_DIR=$(ECO) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) REPORT=$@ \
 	  openroad -exit -no_splash -no_init flow/timing.tcl > $(ECO)/logs/final_$*.log 2>&1 \
 	  || (tail -20 $(ECO)/logs/final_$*.log; false)
@@ -609,10 +646,10 @@ eco-own: eco $(ECO_SRC)/applied.md5
 # no step needs a routed tile. The layout steps come first, since the
 # testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-tools ci-model ci-cases ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
+CI_STEPS := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
   ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top ci-signoff-eco
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci $(CI_STEPS) ci-early
+.PHONY: ci $(CI_STEPS) ci-early lane-check-refuses
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -632,7 +669,7 @@ ci:
 
 # The tools come with the machine image and no registry has them.
 ci-tools:
-	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
+	@for tool in $(TOOL_COMMANDS) openroad sta signoff; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
@@ -651,6 +688,25 @@ ci-cases:
 	  case=$$(basename $$(dirname $$counts)); \
 	  test -e $(CI_LOGS)/cases/$$case || { echo "case $$case is no longer generated"; exit 1; }; \
 	done
+
+# The lane check of the edges case must pass the case as generated, refuse
+# it without the patch at the rounding edge and refuse targets that it
+# misses, and a missing settings file must not pass.
+LANE_CHECK := $(CI_LOGS)/lane_check
+lane_check = python3 model/gen_cases.py --lane-check tests/cases/lane_check/$(1).json > $(LANE_CHECK)/$(1).log 2>&1
+
+lane-check-refuses:
+	@mkdir -p $(LANE_CHECK)
+	$(call lane_check,edges)
+	! $(call lane_check,below_only)
+	grep -q "^lane check: refused: dividend bits that move no output" $(LANE_CHECK)/below_only.log
+	! $(call lane_check,missed_target)
+	grep -q "^lane check: refused: rounding edge target missed" $(LANE_CHECK)/missed_target.log
+	! $(call lane_check,missing)
+	grep -q "^lane check: cannot run: .* No such file" $(LANE_CHECK)/missing.log
+	@cat $(LANE_CHECK)/*.log
+
+ci-lane-check: lane-check-refuses
 
 ci-weights:
 	@mkdir -p $(CI_LOGS)
@@ -673,9 +729,10 @@ ci-top-flow: top-place
 
 # The stage checks must stop the flow on each fault below, and for the fault
 # that they were given.
-FLOW_FAULTS := unmatched_name:constraints unconstrained_endpoint:timing illegal_macro:macro unconnected_supply:supply
+FLOW_FAULTS := unmatched_name:constraints unconstrained_endpoint:timing illegal_macro:macro unconnected_supply:supply \
+  kit_clock_gates:timing
 
-ci-flow-refuses: $(TILE)/4_global_place.odb
+ci-flow-refuses: $(TILE)/4_global_place.odb $(GATE_LIBS)
 	@for fault in $(FLOW_FAULTS); do \
 	  name=$${fault%%:*}; \
 	  kind=$${fault##*:}; \
@@ -716,8 +773,8 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # the stages above left and fails when it is missing, and each has a twin
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
-  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses \
-  $(if $(filter eco,$(LAYOUT)),eco-changes check-eco-changes-refuses)
+  check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
+  views-refuses $(if $(filter eco,$(LAYOUT)),eco-changes check-eco-changes-refuses)
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(if $(filter stsr_top,$(1)),$(FINAL_TOP),$(BUILD)/$(1))/final/$(1).$(2)
@@ -840,7 +897,7 @@ flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(CHECKS)/flat_timing/
   > $(CHECKS)/flat_timing/$(3).log 2>&1; \
   status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(CHECKS)/flat_timing/$(3).log; test $$status -eq 0
 
-check-flat-timing:
+check-flat-timing: $(GATE_LIBS)
 	@mkdir -p $(CHECKS)/flat_timing
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -850,10 +907,35 @@ check-flat-timing:
 	done; \
 	test $$failed -eq 0
 
-check-flat-timing-refuses:
+check-flat-timing-refuses: $(GATE_LIBS)
 	@mkdir -p $(CHECKS)/flat_timing
 	! ($(call flat_timing,slow,func,refuses,SDC=tests/cases/flat_timing/stsr_top.func.sdc))
 	grep -q "^flat timing slow func: setup slack .* is negative" $(CHECKS)/flat_timing/refuses.log
+
+# The final timing must refuse the routed tile in shift mode with the kit's
+# own SEQ Liberty, with which OpenSTA leaves the registers behind the clock
+# gates unclocked, as in the final timing of release 1.1.
+final-timing-refuses: $(TILE)/final/stsr_tile.def $(TILE)/final/stsr_tile.spef
+	@mkdir -p $(TILE)/reports
+	! GATE_LIBERTY=$(PLATFORM_DIR)/lib/NLDM LEVEL=stsr_tile BUILD_DIR=$(TILE) MODE=shift CORNERS=slow \
+	  REPORT=$(TILE)/reports/refuses_shift_slow.rpt timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -no_init flow/timing.tcl \
+	  > $(TILE)/logs/refuses_shift_slow.log 2>&1
+	head -2 $(TILE)/reports/refuses_shift_slow.rpt
+	grep -q "^shift slow: [1-9][0-9]* of [0-9]* registers unclocked" $(TILE)/reports/refuses_shift_slow.rpt
+
+# timing views
+# The period raising must refuse a model that lacks the minimum period
+# group of a clock with a period check inside, and a missing model.
+VIEWS_REFUSES := $(BUILD)/views_refuses
+
+views-refuses:
+	rm -rf $(VIEWS_REFUSES) && mkdir -p $(VIEWS_REFUSES)
+	cp tests/cases/views/stsr_top_ss.lib $(VIEWS_REFUSES)/
+	! tclsh tests/cases/views/raise_periods.tcl $(VIEWS_REFUSES)/stsr_top_ss.lib > $(VIEWS_REFUSES)/refuses.log 2>&1
+	grep -q "^views: clk minimum period 931.02698 raised to 936.00940" $(VIEWS_REFUSES)/refuses.log
+	grep -q "stsr_top_ss.lib has no minimum period of clk_reg" $(VIEWS_REFUSES)/refuses.log
+	! tclsh tests/cases/views/raise_periods.tcl $(VIEWS_REFUSES)/missing.lib > $(VIEWS_REFUSES)/missing.log 2>&1
+	grep -q "couldn't open" $(VIEWS_REFUSES)/missing.log
 
 # clock skew, insertion delay and utilization of the routed levels
 # $(1) level, $(2) corner, $(3) name of the run, $(4) more environment
