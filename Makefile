@@ -560,7 +560,7 @@ eco-gatesim: $(ECO)/synth/stsr_top.v
 	echo "$$((run - failed)) of $$run runs passed"; \
 	test $$run -gt 0 && test $$failed -eq 0
 
-.PHONY: eco-src eco-synth eco-patch eco eco-changes check-eco-changes-refuses eco-handoff eco-handoff-update eco-own eco-gatesim
+.PHONY: eco-src eco-synth eco-patch eco eco-changes check-eco-changes-refuses eco-handoff eco-handoff-update eco-own eco-gatesim eco-port-timing
 eco-src: $(ECO_SRC)/applied.md5
 eco-synth: $(ECO)/synth/stsr_top.v
 eco-patch: $(ECO)/11_patch.odb
@@ -635,6 +635,19 @@ eco-handoff: eco
 
 eco-handoff-update: eco
 	$(MAKE) --no-print-directory LAYOUT=eco handoff-update
+
+# The port arcs of release 1.2 against those of 1.1, from the flat timing
+# of the two timing trials at each corner
+eco-port-timing: eco
+	$(MAKE) --no-print-directory trial-timing
+	$(MAKE) --no-print-directory LAYOUT=eco trial-timing
+	@mkdir -p $(ECO)/checks
+	for pair in ss:slow ff:fast; do \
+	  tag=$${pair%%:*}; corner=$${pair##*:}; \
+	  python3 scripts/port_timing_diff.py --before $(BUILD)/handoff_trials/timing/flat_$$corner.txt \
+	    --after $(ECO)/checks/handoff_trials/timing/flat_$$corner.txt --corner $$(echo $$tag | tr a-z A-Z) \
+	    -o $(ECO)/checks/port_timing_$$tag.txt || exit 1; \
+	done
 
 eco-own: eco $(ECO_SRC)/applied.md5
 	$(MAKE) --no-print-directory LAYOUT=eco signoff-own

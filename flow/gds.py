@@ -105,7 +105,11 @@ def main():
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
-    layout.write(args.out)
+    # No dates in the library and structure headers, so that a rebuild gives
+    # the same bytes and the hand-off copy can be compared with it.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}: {layout.cells()} cells")
 
 
