@@ -1000,21 +1000,24 @@ bumps-refuses:
 # Both levels are rebuilt to GDS first, then the release 1.2 ECO on the
 # rebuilt 1.1 top. The levels checks of the top and the ECO read the tile's
 # report, so signoff-tile runs first, and the rebuilt checks read the
-# hand-off views. A level that fails stops nothing: every result is printed,
+# hand-off views. With every layout and view built, the top and the ECO are
+# signed off side by side, each into a log of its own that is printed when
+# both are done. A level that fails stops nothing: every result is printed,
 # and the target fails at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and make release runs the release bars, which compare
 # the figures with that record.
 .PHONY: signoff signoff-tile signoff-top signoff-eco release
 SIGNOFF_FLAGS ?= --record
+sign_off = nice signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(1)
 
 signoff-tile: tile
-	nice signoff run signoff/stsr_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_tile
+	$(call sign_off,stsr_tile)
 
 signoff-top: top handoff
-	nice signoff run signoff/stsr_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_top
+	$(call sign_off,stsr_top)
 
 signoff-eco: eco eco-handoff $(ECO_SRC)/applied.md5
-	nice signoff run signoff/stsr_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/stsr_top_eco
+	$(call sign_off,stsr_top_eco)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -1022,8 +1025,16 @@ release:
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-tile || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-top || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory top handoff eco eco-handoff $(ECO_SRC)/applied.md5 || failed=$$((failed + 1)); \
+	mkdir -p $(BUILD)/signoff; \
+	for name in stsr_top stsr_top_eco; do \
+	  ($(call sign_off,$$name) > $(BUILD)/signoff/$$name.log 2>&1; echo $$? > $(BUILD)/signoff/$$name.status) & \
+	done; \
+	wait; \
+	for name in stsr_top stsr_top_eco; do \
+	  cat $(BUILD)/signoff/$$name.log; \
+	  test "$$(cat $(BUILD)/signoff/$$name.status)" = 0 || failed=$$((failed + 1)); \
+	done; \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-own || failed=$$((failed + 1)); \
 	test $$failed -eq 0
