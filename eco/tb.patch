@@ -1,8 +1,30 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..29493bb 100644
+index 5945fcd..a3f820e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -67,6 +67,17 @@ run               case          what it adds
+@@ -53,20 +53,34 @@ run               case          what it adds
+ ``reset_core``    resets        A core reset in mid-traffic just before an edge, with a beat
+                                 waiting, a word offered and a register access open, one at its
+                                 minimum length at another phase, and one at every ``clk`` cycle
+-                                of a register transfer. Lost patches are written again and their
+-                                beats checked. A core reset at its minimum length also comes in
+-                                each of the 15 cycles of a slot while the tensor side reads a
+-                                patch.
++                                of a register transfer, in which at least one write and one read
++                                must be acknowledged inside the reset. Lost patches are written
++                                again and their beats checked. A core reset at its minimum
++                                length also comes in each of the 15 cycles of a slot while the
++                                tensor side reads a patch.
+ ``reset_reg``     resets        The register reset in mid-traffic, at its minimum length and at
+                                 every ``clk`` cycle of a register transfer, with the traffic
+                                 going on, and an access in the first ``clk_reg`` cycle after it.
+ ``reset_both``    resets        Both resets together at their minimum length, first from a
+                                 random state left by unchecked random traffic, then in
+-                                mid-traffic and at every cycle of a register transfer.
++                                mid-traffic and at every cycle of a register transfer, with
++                                writes and reads acknowledged inside the reset as in
++                                ``reset_core``.
+ ``reset_core``    resets        As ``reset_core`` above, with ``+core_period_ns=7.3``. The minimum
                                  core reset is then 16 ``clk`` cycles, fewer than the 19 cycles
                                  for which the gradient unit times a group, so a unit that kept
                                  its timing through the reset would send a stale steering record.
@@ -20,7 +42,29 @@ index 5945fcd..29493bb 100644
  ================  ============  ================================================================
  
  The port rules, checked in every cycle of every run:
-@@ -89,6 +100,11 @@ The port rules, checked in every cycle of every run:
+@@ -79,16 +93,33 @@ The port rules, checked in every cycle of every run:
+ * ``pw_ready``, ``px_valid`` and ``reg_ack`` change only on their own clock
+   edge (``pw_ready`` also when ``pw_addr`` changes). ``pw_ready`` and
+   ``px_valid`` are low from the second ``clk`` edge of a core reset, and
+-  ``reg_ack`` from the second ``clk_reg`` edge of a register reset and the
+-  fourth of a core reset.
++  ``reg_ack`` from the second ``clk_reg`` edge of a register reset.
++* In a core reset ``reg_ack`` is low from the second ``clk_reg`` edge after
++  the ``clk`` edge at which the reset takes effect, or from the third when
++  the first of them comes less than 10.3 ps after it. With ``clk`` at its
++  functional period it is also low from the third ``clk_reg`` edge after
++  ``rst_n`` falls.
+ * ``reg_ack`` follows the four phases, rises within the specified number of
+   ``clk_reg`` edges, falls at the first edge that sees ``reg_req`` low, keeps
+-  ``reg_rdata`` while high, and answers each request once. Reads must match a
+-  model of the register file that follows the reset rules.
++  ``reg_rdata`` while high (also between edges), and answers each request
++  once. Reads must match a model of the register file that follows the reset
++  rules.
++* With both clocks at their functional periods, a request that is high at
++  the third ``clk_reg`` edge after the later of ``rst_n`` and ``rst_reg_n``
++  rises is acknowledged by the ninth.
+ * With ``px_ready`` high since the last reset, every group's first beat comes
    1 to 28 cycles after its last window read in the schedule that the bench
    rebuilds from the ports, and ``STATUS`` agrees with the halves the bench
    knows to be owned or free.
@@ -29,10 +73,27 @@ index 5945fcd..29493bb 100644
 +  with bit 3 set, and kept by a register reset. A read during which a frame
 +  ends is not judged by this rule, and neither is the bit after a clearing
 +  write during which a frame ended, until the next frame end or reset.
++* Of two ``STATUS`` reads with no clearing write or reset between them, the
++  second has bit 3 set if its frame count differs from that of the first.
++  Firmware tells release 1.2 from 1.1 by this rule, and it also judges the
++  reads during which a frame ends.
  
  The figures come from the ``workload`` run. ``tile_cycles_per_pixel`` is
  ``TILES`` times the cycles from the first beat of the first group to the
-@@ -143,8 +159,24 @@ gives it for the functional period only. It writes no file. With Verilator, from
+@@ -132,8 +163,10 @@ The bench reads its case with ``$readmemh`` from ``tests/cases/<case>``, so
+ it runs from the top of the repository. It takes the ``clk`` period from
+ ``+period_ns`` (``clk_reg`` is 10 ns), unless ``+core_period_ns`` gives a
+ slower one, an optional ``+seed=N``, and nothing else. With a ``clk`` slower
+-than 0.95 ns the register timing is not checked, because the interface
+-gives it for the functional period only. It writes no file. With Verilator, from the top of the repository:
++than 0.95 ns the bench leaves out the ``reg_ack`` times that the interface
++gives for the functional period only, and keeps the one that holds at any
++period, the core reset reaching ``reg_ack`` through two ``clk_reg`` flops. It
++writes no file. With Verilator, from the top of the repository:
+ 
+ .. code-block:: text
+ 
+@@ -143,8 +176,24 @@ gives it for the functional period only. It writes no file. With Verilator, from
  
  The kit's clock gate cell needs a simulation model on that command line.
  The team's simulator runs the same file list through the ``simulate`` macro
@@ -59,7 +120,7 @@ index 5945fcd..29493bb 100644
  
  How the bench uses a case
  -------------------------
-@@ -172,9 +204,11 @@ Mutants that no run catches
+@@ -172,9 +221,11 @@ Mutants that no run catches
  The mutants below survive every run. Each one changes nothing at the ports
  under any traffic that the specification allows, so we give the reason
  instead of a test. The draw is the default one or the one with ``--seed 2``
@@ -74,7 +135,7 @@ index 5945fcd..29493bb 100644
  
  =====  =======  ===========================================================  ===========================================
  level  draw     mutant                                                       reason
-@@ -197,8 +231,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
+@@ -197,8 +248,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
  tile   default  ``stsr_accumulator.v``, ``row_valid`` stuck at 1             the rows of a group come without a gap
  tile   seed 2   ``stsr_divider.v``, ``quotient[9]`` stuck at 0               the quotient never reaches 2048
  tile   seed 3   ``stsr_tile.v``, reset of ``stage_valid`` lost               the reset outlasts the six stages
@@ -98,7 +159,7 @@ index 5945fcd..29493bb 100644
  input at ``t`` = 9 instead of ``row_3``. Both hold pixel row 6 then.
  ``row_3`` took it from ``row_4`` at ``t`` = 7. The input register is loaded
 diff --git a/tb/stsr_tb.sv b/tb/stsr_tb.sv
-index 47166c1..d7353b1 100644
+index 47166c1..476f920 100644
 --- a/tb/stsr_tb.sv
 +++ b/tb/stsr_tb.sv
 @@ -36,6 +36,7 @@ module stsr_tb;
@@ -128,16 +189,51 @@ index 47166c1..d7353b1 100644
    int last_beat_cycle = -FAR;
    bit pending_beat = 1'b0;
    reg [41:0] pending_value = 42'd0;
-@@ -632,6 +638,8 @@ module stsr_tb;
+@@ -230,6 +236,11 @@ module stsr_tb;
+   bit register_reset_at_edge = 1'b1;
+   int register_reset_edges = 0;
+   int core_reset_register_edges = 0;
++  realtime core_reset_effective_time = 0.0;
++  int front_end_reset_edges = 0;
++  bit front_end_reset_window = 1'b0;
++  int released_edges = 0;
++  bit first_request_pending = 1'b0;
+   int last_reset_register_cycle = 0;
+   int request_first_edge = 0;
+   int acknowledge_fall_edge = -FAR;
+@@ -254,6 +265,12 @@ module stsr_tb;
+   bit register_traffic_running = 1'b0;
+   int boundary_writes = 0;
+   int register_accesses = 0;
++  bit acknowledged_in_core_reset = 1'b0;
++  int resets_at_acknowledge = 0;
++  int writes_in_core_reset = 0;
++  int reads_in_core_reset = 0;
++  bit status_reference_valid = 1'b0;
++  reg [31:0] status_reference = 32'd0;
+ 
+   //--------------------------------------------------------------------------
+   // reporting
+@@ -603,6 +620,8 @@ module stsr_tb;
+     else
+       core_reset_edges = 0;
+     core_reset_effective = core_reset_edges >= 2;
++    if (core_reset_edges == 2)
++      core_reset_effective_time = $realtime;
+   end
+ 
+   always @(negedge clk) begin
+@@ -632,6 +651,9 @@ module stsr_tb;
      burst_deadline = -1;
      ready_low_run = 0;
      frames_finished = 0;
 +    frame_done_model = 1'b0;
 +    frame_done_known = 1'b1;
++    status_reference_valid = 1'b0;
      last_accept_cycle = -FAR;
      for (int h = 0; h < 2; h++) begin
        word_last[h] = 6'd0;
-@@ -774,8 +782,12 @@ module stsr_tb;
+@@ -774,8 +796,12 @@ module stsr_tb;
      beats_delivered = beats_delivered + 1;
      last_beat_cycle = cycle;
      last_progress_cycle = cycle;
@@ -151,7 +247,72 @@ index 47166c1..d7353b1 100644
      if (burst_deadline >= 0)
        burst_beats = burst_beats + 1;
    endtask
-@@ -1005,10 +1017,12 @@ module stsr_tb;
+@@ -900,6 +926,12 @@ module stsr_tb;
+     if (checks_on && !finished && $realtime != clk_reg_rise_time)
+       fail($sformatf("reg_ack changed to %b away from a clk_reg edge", reg_ack));
+ 
++  // The register port monitor compares reg_rdata at each clk_reg edge, and
++  // this catches a change between two edges.
++  always @(reg_rdata)
++    if (checks_on && !finished && reg_ack === 1'b1 && reg_write === 1'b0 && $realtime != clk_reg_rise_time)
++      fail($sformatf("reg_rdata changed to %h away from a clk_reg edge while reg_ack was high after a read", reg_rdata));
++
+   //--------------------------------------------------------------------------
+   // clk_reg side monitor
+ 
+@@ -913,6 +945,21 @@ module stsr_tb;
+       core_reset_register_edges = core_reset_register_edges + 1;
+     else
+       core_reset_register_edges = 0;
++
++    // The core reset reaches the front end through two clk_reg flops, and
++    // an edge this close behind the clk edge may miss it.
++    if (core_reset_effective) begin
++      if (front_end_reset_edges == 0)
++        front_end_reset_window = $realtime - core_reset_effective_time < EDGE_LEAD_NS;
++      front_end_reset_edges = front_end_reset_edges + 1;
++    end else
++      front_end_reset_edges = 0;
++
++    if (rst_n === 1'b1 && rst_reg_n === 1'b1) begin
++      if (released_edges < FAR)
++        released_edges = released_edges + 1;
++    end else
++      released_edges = 0;
+   end
+ 
+   always @(negedge clk_reg) begin
+@@ -936,12 +983,27 @@ module stsr_tb;
+     excused = register_reset_at_edge || core_reset_register_edges > 0 || in_core_reset || rst_n !== 1'b1;
+     if (excused)
+       last_reset_register_cycle = register_cycle;
++    if (register_reset_at_edge)
++      status_reference_valid = 1'b0;
+     timed = register_cycle - last_reset_register_cycle > 12 && period_ns < 0.95;
++
++    // A request that is high at the third edge after the later of the two
++    // resets rose is taken there and acknowledged by the ninth edge.
++    if (released_edges == 2)
++      first_request_pending = request && !ack;
++    else if (ack || !request)
++      first_request_pending = 1'b0;
++
+     if (checks_on) begin
++      if (released_edges == 9 && first_request_pending && period_ns < 0.95)
++        fail("no reg_ack by the ninth clk_reg edge after the resets rose, for a request high from the third");
+       if (register_reset_edges >= 2 && reg_ack !== 1'b0)
+         fail("reg_ack is not low after the second clk_reg edge that saw rst_reg_n low");
+-      if (core_reset_register_edges >= 4 && reg_ack !== 1'b0)
+-        fail("reg_ack is not low from the fourth clk_reg edge after rst_n fell");
++      if (core_reset_register_edges >= 3 && period_ns < 0.95 && reg_ack !== 1'b0)
++        fail("reg_ack is not low from the third clk_reg edge after rst_n fell");
++      if (front_end_reset_edges >= (front_end_reset_window ? 3 : 2) && reg_ack !== 1'b0)
++        fail($sformatf("reg_ack is not low from the %s clk_reg edge after the core reset took effect in clk",
++                       front_end_reset_window ? "third" : "second"));
+       if (!register_reset_at_edge && $isunknown(reg_ack))
+         fail("reg_ack is unknown");
+ 
+@@ -1005,10 +1067,12 @@ module stsr_tb;
                                input int closes_before, input int out_before, input int last_beat_before);
      bit any_owned;
      bit all_free;
@@ -165,18 +326,61 @@ index 47166c1..d7353b1 100644
      any_owned = 1'b0;
      all_free = 1'b1;
      for (int h = 0; h < 2; h++) begin
-@@ -1079,6 +1093,10 @@ module stsr_tb;
+@@ -1028,6 +1092,18 @@ module stsr_tb;
+       fail($sformatf("STATUS %h is busy with the engine empty", value));
+   endtask
+ 
++  // Two STATUS reads with no clear or reset between them: if the frame
++  // count moved, a frame ended after the first read and nothing cleared
++  // it, so the second read must have frame_done set. The firmware tells
++  // release 1.1 from 1.2 by this.
++  task automatic check_frame_count_rule(input [31:0] value);
++    if (status_reference_valid && value[31:16] != status_reference[31:16] && value[3] !== 1'b1)
++      fail($sformatf("STATUS %h has a frame count other than the read of %h with no clear between, but frame_done clear",
++                     value, status_reference));
++    status_reference = value;
++    status_reference_valid = 1'b1;
++  endtask
++
+   // An acknowledge seen while rst_n is still low answers an access done
+   // before that reset, and an access whose reg_req outlived a reset was
+   // served again after it. A same-value write takes the value that the
+@@ -1075,10 +1151,21 @@ module stsr_tb;
+     register_accesses = register_accesses + 1;
+     last_progress_cycle = cycle;
+     before_reset = (core_reset_count != resets_before) && rst_n !== 1'b1;
++    acknowledged_in_core_reset = before_reset;
++    resets_at_acknowledge = core_reset_count;
++    if (before_reset && write)
++      writes_in_core_reset = writes_in_core_reset + 1;
++    if (before_reset && !write)
++      reads_in_core_reset = reads_in_core_reset + 1;
+ 
      if (write) begin
        if (!before_reset)
          mirror[address] = data & register_mask(address);
 +      if (address == ADDRESS_STATUS && data[3]) begin
 +        frame_done_model = 1'b0;
 +        frame_done_known = frames_before == frames_finished;
++        status_reference_valid = 1'b0;
 +      end
      end else begin
        if (address == ADDRESS_ID)
          expected = ID_VALUE;
-@@ -1489,6 +1507,7 @@ module stsr_tb;
+@@ -1087,9 +1174,11 @@ module stsr_tb;
+       else
+         expected = mirror[address];
+       if (address == ADDRESS_STATUS) begin
+-        if (core_reset_count == resets_before && rst_n === 1'b1)
++        if (core_reset_count == resets_before && rst_n === 1'b1) begin
+           check_status(read_data, request_cycle, acknowledge_cycle, frames_before, closes_before, out_before,
+                        last_beat_before);
++          check_frame_count_rule(read_data);
++        end
+       end else if (read_data !== expected)
+         fail($sformatf("register %h read %h, expected %h", address, read_data, expected));
+     end
+@@ -1489,6 +1578,7 @@ module stsr_tb;
        case (px_mode)
          PX_HIGH: px_ready = 1'b1;
          PX_LOW: px_ready = 1'b0;
@@ -184,7 +388,29 @@ index 47166c1..d7353b1 100644
          PX_RANDOM: begin
            if (low_left > 0) begin
              px_ready = 1'b0;
-@@ -2051,6 +2070,165 @@ module stsr_tb;
+@@ -1665,6 +1755,8 @@ module stsr_tb;
+     length = acknowledge_cycle - request_cycle;
+     register_read(ADDRESS_SMOOTH);
+     length = length + (acknowledge_cycle - request_cycle);
++    writes_in_core_reset = 0;
++    reads_in_core_reset = 0;
+     for (int offset = 0; offset <= length; offset++) begin
+       reg [31:0] value;
+       value = (offset * 37 + 5) & 32'h3ff;
+@@ -1678,6 +1770,12 @@ module stsr_tb;
+       end
+     end
+     $display("%s: resets at %0d cycle offsets of a register transfer", test_name, length + 1);
++    if ((kind & RESET_CORE) != 0) begin
++      $display("%s: %0d writes and %0d reads acknowledged inside the core reset", test_name, writes_in_core_reset,
++               reads_in_core_reset);
++      if (writes_in_core_reset == 0 || reads_in_core_reset == 0)
++        fail("no write or no read of the sweep was acknowledged inside the core reset, for an access done before it");
++    end
+   endtask
+ 
+   // resets while a beat waits, a word is offered and a register access is open
+@@ -2051,6 +2149,167 @@ module stsr_tb;
      wait_cycles(100);
    endtask
  
@@ -246,6 +472,8 @@ index 47166c1..d7353b1 100644
 +        wait (request_raised);
 +        @(posedge clk_reg);
 +        @(posedge clk);
++        if ($realtime - clk_reg_rise_time < EDGE_LEAD_NS)
++          fail("the request level rose too close before a clk edge for the bench to time its access");
 +        access_cycle = cycle + 1;
 +        frame_release_cycle = access_cycle + offset;
 +      end
@@ -350,7 +578,7 @@ index 47166c1..d7353b1 100644
    //--------------------------------------------------------------------------
    // main
  
-@@ -2084,7 +2262,7 @@ module stsr_tb;
+@@ -2084,7 +2343,7 @@ module stsr_tb;
  
      case (test_name)
        "workload", "backpressure", "handover", "registers", "frame_size", "edges": case_name = test_name;
@@ -359,7 +587,7 @@ index 47166c1..d7353b1 100644
        default: setup_error({"unknown test ", test_name});
      endcase
      load_case();
-@@ -2100,6 +2278,7 @@ module stsr_tb;
+@@ -2100,6 +2359,7 @@ module stsr_tb;
        "reset_core": run_reset_core();
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
