@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..a3f820e 100644
+index 5945fcd..43f77df 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -53,20 +53,34 @@ run               case          what it adds
+@@ -53,20 +53,47 @@ run               case          what it adds
  ``reset_core``    resets        A core reset in mid-traffic just before an edge, with a beat
                                  waiting, a word offered and a register access open, one at its
                                  minimum length at another phase, and one at every ``clk`` cycle
@@ -31,18 +31,31 @@ index 5945fcd..a3f820e 100644
 +``frame_done``    resets        The frame-end bit of ``STATUS``, with each frame-end beat held
 +                                until the run takes it (see below). The bit must stay clear
 +                                through a frame's other beats and be set by its last one. Writes
-+                                of ``STATUS`` with bit 3 clear, writes of 0x05, 0x09 and 0x81 with
-+                                all ones and a read with ``reg_wdata`` all ones leave it set, and
-+                                a write with bit 3 set clears it. Then a clearing write meets a
-+                                frame end one cycle before its access (bit clear), in its cycle
-+                                (bit set) and one cycle after (bit set), and a read in the cycle
-+                                of a frame end sees bit 3 and the frame count from before it. At
-+                                the end the bit must survive a register reset and be cleared by
-+                                a core reset and by both resets together.
++                                of ``STATUS`` with bit 3 clear, writes of 0x05, 0x09 and 0x81
++                                with all ones and a read with ``reg_wdata`` all ones leave it
++                                set, and a write with bit 3 set clears it. A clearing write then
++                                meets a frame end one cycle before its access (bit clear), in
++                                its cycle with the bit clear and with it set (bit set both
++                                times) and one cycle after (bit set). A read meets one in the
++                                cycle of its access (bit 3 and frame count from before it) and
++                                one cycle before it (both from after it). A read held three
++                                ``clk_reg`` edges past ``reg_ack`` meets a frame end while
++                                ``reg_ack`` is high. Clearing writes are cut by a register reset
++                                at each ``clk_reg`` edge from the one that raises ``reg_req`` to
++                                the one before ``reg_ack``, once with ``reg_req`` held and once
++                                with it dropped. A frame end at the first ``clk`` edge at which
++                                the clear may no longer act must then stay in bit 3. A frame-end
++                                beat is offered at the edge at which a core reset takes effect
++                                and must be taken. Reads and clears of ``STATUS`` at random then
++                                meet frame ends at random. Last, the bit must survive a register
++                                reset, a ``STATUS`` read is cut by a core reset at each ``clk``
++                                cycle from ``reg_req`` to ``reg_ack``, each time after a frame,
++                                and both resets together clear the bit. The first access after
++                                each reset is raised at the first ``clk_reg`` edge after it.
  ================  ============  ================================================================
  
  The port rules, checked in every cycle of every run:
-@@ -79,16 +93,33 @@ The port rules, checked in every cycle of every run:
+@@ -79,16 +106,33 @@ The port rules, checked in every cycle of every run:
  * ``pw_ready``, ``px_valid`` and ``reg_ack`` change only on their own clock
    edge (``pw_ready`` also when ``pw_addr`` changes). ``pw_ready`` and
    ``px_valid`` are low from the second ``clk`` edge of a core reset, and
@@ -80,7 +93,30 @@ index 5945fcd..a3f820e 100644
  
  The figures come from the ``workload`` run. ``tile_cycles_per_pixel`` is
  ``TILES`` times the cycles from the first beat of the first group to the
-@@ -132,8 +163,10 @@ The bench reads its case with ``$readmemh`` from ``tests/cases/<case>``, so
+@@ -123,6 +167,22 @@ DR-16   ``reset_core``, ``reset_reg`` (request pending across each reset, access
+         first cycle after each)
+ DR-17   ``frame_size``
+ DR-18   ``workload``
++DR-19   ``frame_done`` (a ``STATUS`` read cut by a core reset at each cycle), ``reset_core``
++        and ``reset_both`` (``SMOOTH`` accesses acknowledged inside the reset), the
++        ``reg_ack`` bound of a core reset in every run
++DR-20   ``frame_done`` (a clear and a read one cycle before and in the cycle of a frame end)
++DR-21   ``frame_done`` (reads in the cycle of a frame end and one cycle after it), the
++        frame count rule in every run
++DR-22   ``frame_done`` (bit 3 and the frame count kept by a register reset), ``reset_reg``
++        (``SMOOTH`` kept)
++DR-23   ``frame_done`` (clears cut by a register reset, ``reg_req`` held and dropped)
++DR-24   ``frame_done``, ``reset_core``, ``reset_reg``, ``reset_both`` (the ninth-edge bound
++        after each reset)
++DR-25   ``frame_done`` (a clear in the cycle of a frame end, with bit 3 clear and set)
++DR-26   ``frame_done`` (a frame end while ``reg_ack`` of a read is high), the ``reg_rdata``
++        rule in every run
++DR-27   ``frame_done`` (reads and clears at random), the frame count rule in every run
++DR-31   ``frame_done`` (a frame-end beat at the edge at which a core reset takes effect)
+ ======  ===========================================================================
+ 
+ How it runs
+@@ -132,8 +192,10 @@ The bench reads its case with ``$readmemh`` from ``tests/cases/<case>``, so
  it runs from the top of the repository. It takes the ``clk`` period from
  ``+period_ns`` (``clk_reg`` is 10 ns), unless ``+core_period_ns`` gives a
  slower one, an optional ``+seed=N``, and nothing else. With a ``clk`` slower
@@ -93,7 +129,7 @@ index 5945fcd..a3f820e 100644
  
  .. code-block:: text
  
-@@ -143,8 +176,24 @@ gives it for the functional period only. It writes no file. With Verilator, from
+@@ -143,8 +205,37 @@ gives it for the functional period only. It writes no file. With Verilator, from
  
  The kit's clock gate cell needs a simulation model on that command line.
  The team's simulator runs the same file list through the ``simulate`` macro
@@ -116,11 +152,24 @@ index 5945fcd..a3f820e 100644
 +two ``clk`` edges, and the access is served in the ``clk`` cycle that begins
 +at the second one. The beat and the access then act together at the end of
 +that cycle. A run on RTL with the register file's access printed agreed
-+with this count for all four timed accesses.
++with this count for all six timed accesses.
++
++The resets are placed in the same way. A reset input falls 10.3 ps before a
++clock edge, which is then the first edge that sees it. A clearing write cut
++by a register reset may act until the fourth ``clk_reg`` edge after
++``rst_reg_n`` falls, so with ``reg_req`` dropped the held beat is taken at the
++first ``clk`` edge after that one. With ``reg_req`` held through the reset it
++is taken at the second ``clk`` edge after the repeated ``reg_ack`` rose,
++because the bench sees ``reg_ack`` only after the edge that begins the cycle
++in which ``px_ready`` would have to be raised for the first. The same run on
++RTL showed each clear acting before its beat, the held ones twice. For the
++beat at the edge at which a core reset takes effect, ``rst_n`` falls just
++before the edge that begins the cycle in which the beat is released, so the
++edge that ends that cycle is the second to see ``rst_n`` low.
  
  How the bench uses a case
  -------------------------
-@@ -172,9 +221,11 @@ Mutants that no run catches
+@@ -172,9 +263,11 @@ Mutants that no run catches
  The mutants below survive every run. Each one changes nothing at the ports
  under any traffic that the specification allows, so we give the reason
  instead of a test. The draw is the default one or the one with ``--seed 2``
@@ -135,7 +184,7 @@ index 5945fcd..a3f820e 100644
  
  =====  =======  ===========================================================  ===========================================
  level  draw     mutant                                                       reason
-@@ -197,8 +248,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
+@@ -197,8 +290,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
  tile   default  ``stsr_accumulator.v``, ``row_valid`` stuck at 1             the rows of a group come without a gap
  tile   seed 2   ``stsr_divider.v``, ``quotient[9]`` stuck at 0               the quotient never reaches 2048
  tile   seed 3   ``stsr_tile.v``, reset of ``stage_valid`` lost               the reset outlasts the six stages
@@ -159,7 +208,7 @@ index 5945fcd..a3f820e 100644
  input at ``t`` = 9 instead of ``row_3``. Both hold pixel row 6 then.
  ``row_3`` took it from ``row_4`` at ``t`` = 7. The input register is loaded
 diff --git a/tb/stsr_tb.sv b/tb/stsr_tb.sv
-index 47166c1..476f920 100644
+index 47166c1..b76e97c 100644
 --- a/tb/stsr_tb.sv
 +++ b/tb/stsr_tb.sv
 @@ -36,6 +36,7 @@ module stsr_tb;
@@ -410,7 +459,7 @@ index 47166c1..476f920 100644
    endtask
  
    // resets while a beat waits, a word is offered and a register access is open
-@@ -2051,6 +2149,167 @@ module stsr_tb;
+@@ -2051,6 +2149,428 @@ module stsr_tb;
      wait_cycles(100);
    endtask
  
@@ -481,14 +530,247 @@ index 47166c1..476f920 100644
 +    check_frame_beat_taken($sformatf(", %0d after the access in cycle %0d", offset, access_cycle));
 +  endtask
 +
++  // port driven by hand
++  task automatic wait_acknowledge(input bit level);
++    int waited;
++    waited = 0;
++    while (reg_ack !== level) begin
++      @(posedge clk_reg);
++      #(0.1);
++      waited = waited + 1;
++      if (waited > 200 || finished) begin
++        fail($sformatf("reg_ack did not go to %b within 200 clk_reg cycles", level));
++        stop_requested = 1'b1;
++        wait (finished);
++      end
++    end
++  endtask
++
++  task automatic end_request();
++    next_register_cycle();
++    reg_req = 1'b0;
++    wait_acknowledge(1'b0);
++    register_accesses = register_accesses + 1;
++  endtask
++
++  // A STATUS read whose master holds reg_req for three clk_reg edges after
++  // reg_ack, with a frame-end beat taken at the second clk edge after
++  // reg_ack rose. The read keeps the word of its access, and the next read
++  // shows the frame end.
++  task automatic status_read_over_frame_end();
++    reg [31:0] value;
++    int frames;
++    wait_frame_beat_held();
++    frames = frames_finished;
++    take_register_port();
++    repeat (2) next_register_cycle();
++    reg_write = 1'b0;
++    reg_addr = ADDRESS_STATUS;
++    reg_wdata = 32'd0;
++    reg_req = 1'b1;
++    wait_acknowledge(1'b1);
++    value = reg_rdata;
++    @(posedge clk);
++    frame_release_cycle = cycle;
++    check_frame_beat_taken(" while reg_ack of a read was high");
++    repeat (2) @(posedge clk_reg);
++    end_request();
++    register_port_busy = 1'b0;
++    if (value[3] !== 1'b0 || value[31:16] != frames[15:0])
++      fail($sformatf("STATUS %h read before a frame end that came with reg_ack high, expected frame_done 0 and %0d frames",
++                     value, frames));
++    check_frame_count_rule(value);
++    expect_frame_done(1'b1, "after a frame end while reg_ack of a read was high");
++  endtask
++
++  // A clearing write from an idle port, and the number of clk_reg edges
++  // from the one at which reg_req rises to the one at which reg_ack rises
++  task automatic time_clear(output int edges);
++    take_register_port();
++    repeat (6) next_register_cycle();
++    reg_write = 1'b1;
++    reg_addr = ADDRESS_STATUS;
++    reg_wdata = FRAME_DONE;
++    reg_req = 1'b1;
++    frame_done_model = 1'b0;
++    status_reference_valid = 1'b0;
++    edges = 0;
++    while (reg_ack !== 1'b1 && edges < 20) begin
++      @(posedge clk_reg);
++      #(0.1);
++      edges = edges + 1;
++    end
++    if (reg_ack !== 1'b1) begin
++      fail("no reg_ack for a clearing write within 20 clk_reg edges");
++      edges = 0;
++    end
++    end_request();
++    register_port_busy = 1'b0;
++  endtask
++
++  // A clearing write cut by a register reset that falls just before the
++  // clk_reg edge fall_edge edges after the one at which reg_req rises. With
++  // hold, reg_req stays high until reg_ack comes after the reset. Without,
++  // it falls at the edge at which the reset takes effect, and a read of ID
++  // follows, which a stale acknowledge would answer with the write's 0.
++  // The clear can act only before the fourth clk_reg edge after rst_reg_n
++  // fell, or again before reg_ack of the held request, so a frame end taken
++  // after that must stay in bit 3.
++  task automatic clear_across_register_reset(input int fall_edge, input bit hold);
++    realtime deadline;
++    wait_frame_beat_held();
++    take_register_port();
++    repeat (5) next_register_cycle();
++    fork
++      begin
++        #(10.0 * (fall_edge + 1) - register_drive_delay - EDGE_LEAD_NS);
++        assert_resets(RESET_REGISTER, 0.0, MINIMUM_REGISTER_RESET_NS);
++      end
++    join_none
++    next_register_cycle();
++    reg_write = 1'b1;
++    reg_addr = ADDRESS_STATUS;
++    reg_wdata = FRAME_DONE;
++    reg_req = 1'b1;
++    frame_done_model = 1'b0;
++    frame_done_known = 1'b1;
++    status_reference_valid = 1'b0;
++    deadline = clk_reg_rise_time + 10.0 * (fall_edge + 3);
++
++    if (hold) begin
++      wait_acknowledge(1'b1);
++      @(posedge clk);
++    end else begin
++      repeat (fall_edge + 1) @(posedge clk_reg);
++      #(register_drive_delay);
++      reg_req = 1'b0;
++      @(posedge clk);
++      while ($realtime + period_ns < deadline)
++        @(posedge clk);
++    end
++    frame_release_cycle = cycle;
++    check_frame_beat_taken($sformatf(" after a clear cut by a register reset before edge %0d, reg_req %s",
++                                     fall_edge, hold ? "held" : "dropped"));
++    if (hold)
++      end_request();
++    wait (rst_reg_n === 1'b1);
++    register_port_busy = 1'b0;
++    if (!hold)
++      register_read(ADDRESS_ID);
++    expect_frame_done(1'b1, $sformatf("after a frame end that followed a clear cut by a register reset before edge %0d, reg_req %s",
++                                      fall_edge, hold ? "held" : "dropped"));
++  endtask
++
++  // The held frame-end beat is offered at the clk edge at which a core reset
++  // takes effect. It is taken, and the reset then clears what it set.
++  task automatic frame_end_at_core_reset();
++    reg [31:0] value;
++    wait_frame_beat_held();
++    frame_release_cycle = cycle + 3;
++    while (cycle < frame_release_cycle - 1)
++      next_cycle();
++    #(period_ns - drive_delay - EDGE_LEAD_NS);
++    assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
++    fork
++      write_through_core_reset();
++      begin
++        check_frame_beat_taken(" at the edge at which the core reset takes effect");
++        wait (rst_n === 1'b1);
++        register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
++        if (value !== 32'd0)
++          fail($sformatf("STATUS %h after a core reset that took a frame end as it took effect, expected 0", value));
++      end
++    join
++  endtask
++
++  // STATUS reads and clears at random beside frames and px_ready at random
++  task automatic status_traffic();
++    while (!(step_next >= step_count && !writer_running && out_close == close_count) && !finished) begin
++      if (pick(4) == 0)
++        register_write(ADDRESS_STATUS, pick(2) == 0 ? FRAME_DONE : 32'hffff_ffff);
++      else
++        register_read(ADDRESS_STATUS);
++      repeat (pick(3)) next_register_cycle();
++    end
++  endtask
++
++  // One frame of case patch p, after a core reset or after the frames
++  // before it, delivered in full with the engine idle after it.
++  task automatic one_more_frame(input int p);
++    int first;
++    first = entry_count;
++    add_entry(p, 0, 0);
++    add_sequential_steps(first, first);
++    restart_after_core_reset();
++    wait_delivered();
++    check_all_delivered();
++    wait_cycles(60);
++  endtask
++
++  // A STATUS read cut by a core reset at each clk cycle from reg_req to
++  // reg_ack. An acknowledge inside the reset answers an access from before
++  // it, with the word from before the reset, and one after the reset
++  // answers the request served again, with the word that the reset left.
++  task automatic status_read_across_core_reset();
++    reg [31:0] value;
++    reg [31:0] word_before;
++    int length;
++    int resets_before;
++    int inside_count;
++    int after_count;
++    repeat (6) next_register_cycle();
++    register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
++    length = acknowledge_cycle - request_cycle;
++    inside_count = 0;
++    after_count = 0;
++    for (int offset = 0; offset <= length; offset++) begin
++      one_more_frame(offset % patch_count);
++      word_before = {frames_finished[15:0], 12'd0, 4'b1000};
++      register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
++      if (value !== word_before)
++        fail($sformatf("STATUS %h with the engine idle after a frame end, expected %h", value, word_before));
++      resets_before = core_reset_count;
++      repeat (6) next_register_cycle();
++      fork
++        register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
++        begin
++          wait (request_raised);
++          repeat (offset) @(posedge clk);
++          before_clk_edge();
++          assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
++        end
++      join
++      if (resets_at_acknowledge == resets_before) begin
++        if (value !== word_before)
++          fail($sformatf("STATUS %h read before a core reset, expected %h", value, word_before));
++      end else if (acknowledged_in_core_reset) begin
++        inside_count = inside_count + 1;
++        if (value !== word_before)
++          fail($sformatf("STATUS read acknowledged inside a core reset %0d cycles after reg_req: %h, expected %h from before it",
++                         offset, value, word_before));
++      end else begin
++        after_count = after_count + 1;
++        if (value !== 32'd0)
++          fail($sformatf("STATUS read acknowledged after a core reset %0d cycles after reg_req: %h, expected 0",
++                         offset, value));
++      end
++      wait (rst_n === 1'b1);
++    end
++    $display("%s: STATUS reads cut by a core reset at %0d cycle offsets, %0d acknowledged inside the reset and %0d after it",
++             test_name, length + 1, inside_count, after_count);
++    if (inside_count == 0 || after_count == 0)
++      fail("the core resets across a STATUS read did not give both outcomes");
++  endtask
++
 +  task automatic run_frame_done();
 +    reg [31:0] value;
 +    int frames;
 +    int first;
-+    cycle_limit = 200000;
++    int edges;
++    cycle_limit = 600000;
 +    power_on_reset();
 +    expect_frame_done(1'b0, "after the power-on reset");
-+    for (int r = 0; r < 2; r++)
++    for (int r = 0; r < 6; r++)
 +      add_case_pass(0, (r * patch_count) % 2);
 +    add_sequential_steps(0, entry_count - 1);
 +    px_mode = PX_FRAME_HOLD;
@@ -514,7 +796,8 @@ index 47166c1..476f920 100644
 +    register_write(ADDRESS_STATUS, FRAME_DONE);
 +    expect_frame_done(1'b0, "after a write with bit 3 set");
 +
-+    // a frame end one cycle before, in and one cycle after the clearing access
++    // a frame end one cycle before, in and one cycle after the clearing
++    // access, the one in its cycle with the bit clear and with it set
 +    wait_frame_beat_held();
 +    status_access_at_beat(1'b1, FRAME_DONE, -1, value);
 +    expect_frame_done(1'b0, "after a frame end one cycle before the clearing access");
@@ -526,23 +809,61 @@ index 47166c1..476f920 100644
 +    wait_frame_beat_held();
 +    status_access_at_beat(1'b1, FRAME_DONE, 1, value);
 +    expect_frame_done(1'b1, "after a frame end one cycle after the clearing access");
++    wait_frame_beat_held();
++    status_access_at_beat(1'b1, FRAME_DONE, 0, value);
++    expect_frame_done(1'b1, "after a frame end in the cycle of the clearing access, with the bit set before");
 +    register_write(ADDRESS_STATUS, FRAME_DONE);
 +    expect_frame_done(1'b0, "after a write with bit 3 set");
 +
-+    // A read served in the cycle of the frame end sees STATUS from before it.
++    // A read served in the cycle of the frame end sees STATUS from before
++    // it, and one served a cycle later sees the frame end.
 +    wait_frame_beat_held();
 +    frames = frames_finished;
 +    status_access_at_beat(1'b0, 32'd0, 0, value);
 +    if (value[3] !== 1'b0 || value[31:16] != frames[15:0])
 +      fail($sformatf("STATUS %h read in the cycle of a frame end, expected frame_done 0 and %0d frames", value, frames));
 +    expect_frame_done(1'b1, "after a frame end that met a read");
++    register_write(ADDRESS_STATUS, FRAME_DONE);
++    expect_frame_done(1'b0, "after a write with bit 3 set");
++    wait_frame_beat_held();
++    frames = frames_finished;
++    status_access_at_beat(1'b0, 32'd0, -1, value);
++    if (value[3] !== 1'b1 || value[31:16] != frames[15:0] + 16'd1)
++      fail($sformatf("STATUS %h read in the cycle after a frame end, expected frame_done 1 and %0d frames", value, frames + 1));
++    register_write(ADDRESS_STATUS, FRAME_DONE);
++    expect_frame_done(1'b0, "after a write with bit 3 set");
 +
++    // a frame end while reg_ack of a read is high
++    status_read_over_frame_end();
++
++    // clears cut by a register reset at each edge up to the one before
++    // reg_ack, with reg_req held and dropped
++    time_clear(edges);
++    for (int fall_edge = 0; fall_edge < edges; fall_edge++) begin
++      clear_across_register_reset(fall_edge, 1'b1);
++      register_write(ADDRESS_STATUS, FRAME_DONE);
++      clear_across_register_reset(fall_edge, 1'b0);
++      register_write(ADDRESS_STATUS, FRAME_DONE);
++    end
++
++    // a frame end at the edge at which a core reset takes effect
++    frame_end_at_core_reset();
++
++    // reads and clears at random against frame ends at random
++    first = entry_count;
++    for (int r = 0; r < 2; r++)
++      add_case_pass(0, r % 2);
++    add_sequential_steps(first, entry_count - 1);
++    restart_after_core_reset();
++    px_mode = PX_RANDOM;
++    status_traffic();
 +    px_mode = PX_HIGH;
 +    wait_delivered();
 +    check_all_delivered();
-+    expect_frame_done(1'b1, "after the last frame");
 +
 +    // kept by a register reset alone
++    one_more_frame(0);
++    expect_frame_done(1'b1, "after the last frame");
 +    take_register_port();
 +    before_clk_reg_edge();
 +    assert_resets(RESET_REGISTER, 0.0, MINIMUM_REGISTER_RESET_NS);
@@ -550,26 +871,15 @@ index 47166c1..476f920 100644
 +    register_port_busy = 1'b0;
 +    expect_frame_done(1'b1, "after a register reset");
 +
-+    // cleared by a core reset alone
-+    before_clk_edge();
-+    assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
-+    wait (rst_n === 1'b1);
-+    wait (origin_valid);
-+    expect_frame_done(1'b0, "after a core reset");
++    // a read cut by a core reset, at each cycle of the read
++    status_read_across_core_reset();
 +
-+    // and by both resets, after new frames
-+    first = entry_count;
-+    add_case_pass(0, 0);
-+    add_sequential_steps(first, entry_count - 1);
-+    restart_after_core_reset();
-+    wait_delivered();
-+    check_all_delivered();
-+    expect_frame_done(1'b1, "after the frames that followed the core reset");
++    // cleared by both resets
++    one_more_frame(1);
 +    take_register_port();
 +    before_clk_edge();
 +    assert_resets(RESET_BOTH, minimum_core_reset(), MINIMUM_REGISTER_RESET_NS);
 +    wait (rst_n === 1'b1 && rst_reg_n === 1'b1);
-+    wait (origin_valid);
 +    register_port_busy = 1'b0;
 +    expect_frame_done(1'b0, "after both resets");
 +    wait_cycles(100);
@@ -578,7 +888,7 @@ index 47166c1..476f920 100644
    //--------------------------------------------------------------------------
    // main
  
-@@ -2084,7 +2343,7 @@ module stsr_tb;
+@@ -2084,7 +2604,7 @@ module stsr_tb;
  
      case (test_name)
        "workload", "backpressure", "handover", "registers", "frame_size", "edges": case_name = test_name;
@@ -587,7 +897,7 @@ index 47166c1..476f920 100644
        default: setup_error({"unknown test ", test_name});
      endcase
      load_case();
-@@ -2100,6 +2359,7 @@ module stsr_tb;
+@@ -2100,6 +2620,7 @@ module stsr_tb;
        "reset_core": run_reset_core();
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
