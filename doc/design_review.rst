@@ -210,3 +210,198 @@ testbench, selected with ``+test=NAME``, and the model self-test is
        side, the steering latency budget is 36 cycles, and the record queue
        holds 40 records (five groups of eight).
      - ``workload`` (``tile_cycles_per_pixel`` of 15), record assertion
+
+Release 1.2 frame end bit
+-------------------------
+
+The change that adds ``frame_done`` to ``STATUS`` was reviewed once on paper
+before the ECO was written, by working the cases of a setting beat, a
+clearing write, a read and each reset through the requirements, the *STSR
+up-converter interface* and the text of the change. The documents were then
+corrected as each row says. The tests are runs of the testbench as the ECO
+patches it, and a rule "in every run" is one of the port rules that the
+bench checks throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-19
+     - A core reset falls while a register access is in progress. The
+       interface said that the access is dropped and that ``reg_ack`` is
+       low from the fourth ``clk_reg`` edge after ``rst_n`` falls. The front
+       end learns of the reset through two ``clk_reg`` flops after the
+       ``clk`` domain, so ``reg_ack`` can still rise at the first or second
+       edge. A read then returns the word from before the reset (bit 3 set,
+       the old frame count), and a write that was acknowledged is undone by
+       the reset and never repeated.
+     - serious
+     - The interface (Core reset, Where requests meet) now says that
+       ``reg_ack`` can rise at the first or second ``clk_reg`` edge after
+       ``rst_n`` falls, for an access that acted before, with the word from
+       before the reset, that such a write is undone and not repeated, and
+       that ``reg_ack`` is held low from the third edge with ``clk`` at its
+       functional period. Any other request still high is served again
+       after the reset. The specification's Resets section agrees.
+     - ``frame_done`` (a ``STATUS`` read cut by a core reset at each
+       ``clk`` cycle from ``reg_req`` to ``reg_ack``, each after a frame,
+       with the word from before the reset when ``reg_ack`` comes inside it
+       and 0 after it), ``reset_core`` and ``reset_both`` (``SMOOTH``
+       writes and reads acknowledged inside the reset), and the ``reg_ack``
+       bound in every run, also at ``+core_period_ns=7.3``. The ``STATUS``
+       sweep runs at the functional period only.
+   * - DR-20
+     - A clear that meets a frame end in the same cycle could not be checked
+       at the ports, because the access was tied to no port event in
+       ``clk`` cycles. A design in which the clear wins passed every port
+       check.
+     - minor
+     - Handshake now says that each access acts at one ``clk`` edge, the
+       third after the ``clk_reg`` edge that takes the request, or the fourth
+       within the synchronizer window, and that reads and writes act at the
+       same offset. Frame end defines the same cycle as the same edge.
+     - ``frame_done``, in part. Timed from the ports, a frame end comes one
+       cycle before, in and one cycle after the access of a clear, and one
+       cycle before and in the cycle of a read, so the first edge that a
+       read does not see and the first that a clear does not clear are both
+       the edge of the access. Each access is timed at one phase of the two
+       clocks, not swept over the phases, and no assertion was added to the
+       register file.
+   * - DR-21
+     - Two rows gave different outcomes for a read that meets a frame end,
+       "before or after, the order is free" and "bit 3 and the frame count
+       from before the frame end". Nothing said that bits 0 to 2 come from
+       the same cycle.
+     - minor
+     - The row for a read that meets a change now names ``busy`` and the
+       owned bits only, and says that the read returns every field as it
+       was before the edge of its access. Handshake says that a read takes
+       all 32 bits at that edge.
+     - ``frame_done`` (reads in the cycle of a frame end and one cycle after
+       it, and reads and clears at random) and the frame count rule in every
+       run, in part. Bits 0 to 2 are checked only where the bench knows the
+       halves to be owned or free, not against the edge of the access.
+   * - DR-22
+     - The register map's reset column did not name its reset, so a
+       register reset alone could be read as clearing ``STATUS``.
+     - minor
+     - The column is now the core reset column. Every register takes that
+       value at a core reset, a register reset alone leaves the register
+       file as it is, and ``STATUS`` has a table of its fields.
+     - ``frame_done`` (bit 3 and the frame count kept by a register reset
+       of exactly four ``clk_reg`` cycles, read at the first edge after it),
+       ``reset_reg`` (``SMOOTH`` kept across register resets)
+   * - DR-23
+     - A clearing write caught by a register reset had no time limit. The
+       interface gave neither the last ``clk`` cycle at which the dropped
+       clear can act nor that a stale acknowledge never completes a new
+       request, and with ``clk`` slower than functional the ``clk`` side can
+       act after a register reset of four ``clk_reg`` cycles.
+     - serious
+     - Register reset now says that the front end can take a request at the
+       edge at which the reset takes effect, that the request acts once,
+       before the fourth ``clk_reg`` edge after ``rst_reg_n`` falls, that
+       nothing of it acts later and its acknowledge completes no later
+       request, and that no bound holds with ``clk`` slower than four cycles
+       in one ``clk_reg`` cycle. A request still high after the reset is
+       served again, and one dropped during it is not.
+     - ``frame_done``, in part. Clearing writes are cut by a register reset
+       before each ``clk_reg`` edge from the one that raises ``reg_req`` to
+       the one before ``reg_ack``, with ``reg_req`` held and dropped. A frame
+       end at the first ``clk`` edge after the bound, or at the second after
+       the repeated ``reg_ack``, must stay set, and a read of ``ID`` after a
+       dropped request must return ``ID``. One frame end is placed at the
+       bound instead of one at every edge up to 60 cycles later, so an
+       action of the clear after the next read would go unseen, and no
+       slower ``clk`` is run.
+   * - DR-24
+     - Nothing gave the timing of an access in the first cycle after a
+       reset, that is when the front end samples ``reg_req`` again and by
+       when ``reg_ack`` comes.
+     - minor
+     - Both resets now says that the front end takes requests again from the
+       third ``clk_reg`` edge after the later reset input rises, or the
+       fourth within a synchronizer window, for ``rst_n`` with ``clk`` at its
+       functional period, and that such a request has ``reg_ack`` by the
+       ninth edge.
+     - The ninth-edge rule in every run at the functional period, met by the
+       first access after each reset in ``frame_done`` (``rst_n`` alone,
+       ``rst_reg_n`` alone and both, each raised at the first ``clk_reg``
+       edge after the reset) and by the requests held across resets in
+       ``reset_core``, ``reset_reg`` and ``reset_both``. Not checked at
+       ``+core_period_ns=7.3``, where no bound is given.
+   * - DR-25
+     - Cycle and edge were not defined, and "the bit stays set" for a frame
+       end in the cycle of a clear was wrong when the bit was 0.
+     - minor
+     - Frame end says that a frame end and an access are in the same cycle
+       when they act at the same edge, and that the frame end wins, so bit 3
+       is 1 after that edge whatever it was before.
+     - ``frame_done`` (a clear in the cycle of a frame end, with bit 3 clear
+       and with it set before)
+   * - DR-26
+     - "``reg_rdata`` stays valid while ``reg_ack`` is high" did not say that
+       it does not change, so a front end that passed the register through
+       while a frame end came met the text.
+     - minor
+     - Handshake now says that ``reg_rdata`` is loaded at the edge at which
+       ``reg_ack`` rises and does not change while ``reg_ack`` is high.
+     - The ``reg_rdata`` rule in every run, at and between ``clk_reg``
+       edges, and ``frame_done`` (a read held three edges past ``reg_ack``
+       with a frame end two ``clk`` edges after ``reg_ack`` rose, which
+       must keep its word, while the next read shows the frame end)
+   * - DR-27
+     - Firmware cannot tell release 1.1, whose bit 3 reads 0 and whose
+       ``ID`` is the same, from release 1.2, so it can wait for bit 3
+       forever.
+     - serious
+     - Frame end now gives the frame count as the test. Once a read in
+       step 2 shows a count other than that of the first read after the
+       clear, bit 3 of that read is 1 in release 1.2, so a 0 means release
+       1.1.
+     - The frame count rule in every run, which a release 1.1 block fails,
+       met by the clears and reads of ``frame_done`` and its reads and
+       clears at random. The time-out that firmware needs when no frame ends
+       is not a block function and is not tested.
+   * - DR-28
+     - The italic section names were said to refer to the specification,
+       but Frame end and When settings take effect are sections of the
+       interface.
+     - minor
+     - An italic name refers to the specification unless "above" or "below"
+       follows it, and the interface's own sections carry those words.
+     - document
+   * - DR-29
+     - The register map gave RO/W1C for the whole of ``STATUS``, the
+       counter had three names, "new in release 1.2" stood inside a field,
+       and the core reset row said the bit stays 0 until the reset is over.
+     - minor
+     - ``STATUS`` has a table with the access of each field, the counter is
+       the frame count throughout, the release is named in the text, and
+       the bit reads 0 until the first frame end after the reset.
+     - document
+   * - DR-30
+     - Rules were given twice, in Frame end and in Where requests meet, and
+       four pairs already disagreed.
+     - minor
+     - Each rule is given once. The frame-end outcomes stand in Frame end
+       and the reset rules in Core reset, Register reset and Both resets,
+       and Where requests meet points to them.
+     - document
+   * - DR-31
+     - It was not said whether a beat is taken at the edge at which the core
+       reset takes effect, where ``px_valid`` goes low.
+     - minor
+     - Core reset now says that both ports act at that edge on their values
+       from before it, so a beat can still be taken there, and Frame end
+       says that such a frame end sets the bit and is counted, and that the
+       reset clears both at the next edge.
+     - ``frame_done`` (a held frame-end beat released for the cycle that
+       ends at that edge must be taken, and ``STATUS`` reads 0 after the
+       reset), in part. The bit and the count set at that edge are cleared
+       at the next one, so the ports cannot show them.
