@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..43f77df 100644
+index 5945fcd..e56941b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,20 +53,47 @@ run               case          what it adds
@@ -154,9 +154,9 @@ index 5945fcd..43f77df 100644
 +that cycle. A run on RTL with the register file's access printed agreed
 +with this count for all six timed accesses.
 +
-+The resets are placed in the same way. A reset input falls 10.3 ps before a
-+clock edge, which is then the first edge that sees it. A clearing write cut
-+by a register reset may act until the fourth ``clk_reg`` edge after
++The resets are timed from the ports as well. A reset input falls 10.3 ps
++before a clock edge, which is then the first edge that sees it. A clearing
++write cut by a register reset acts before the fourth ``clk_reg`` edge after
 +``rst_reg_n`` falls, so with ``reg_req`` dropped the held beat is taken at the
 +first ``clk`` edge after that one. With ``reg_req`` held through the reset it
 +is taken at the second ``clk`` edge after the repeated ``reg_ack`` rose,
