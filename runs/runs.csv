@@ -31,3 +31,8 @@ signoff_top_4,stsr_top,partial sign-off (electrical failed: test_mode slew),14.8
 top_route_14,stsr_top,GDS (extracted),10.1,0.0,9.4,3,0,52054,47317,49,top_route_13.rst
 signoff_tile_4,stsr_tile,sign-off PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,signoff_3.rst
 signoff_top_5,stsr_top,sign-off PASS,15.6,0.0,9.1,3,0,52054,47317,49.2,signoff_3.rst
+eco_patch_1,stsr_top,ECO routed (clear on the late access),-86.3,-86.3,9.2,,0,52054,47317,49,eco_1.rst
+eco_patch_2,stsr_top,ECO routed (inverse access one gate from the register),-5.2,-10.4,9.2,,0,52054,47317,49,eco_1.rst
+eco_patch_3,stsr_top,ECO routed (gates beside their taps; wiring on M6 and M7),6.6,0.0,9.2,,0,52054,47317,49,eco_1.rst
+eco_patch_4,stsr_top,ECO GDS (changed nets held to M2 to M5),6.2,0.0,9.2,,0,52054,47317,49,eco_1.rst
+eco_full1,stsr_top_eco,sign-off (frozen held M1; no record yet),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
