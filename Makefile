@@ -591,7 +591,7 @@ $(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/
 	  || (tail -20 $(ECO)/logs/final_$*.log; false)
 	@head -1 $@
 
-eco: $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt doc/stsr_top_eco.png
+eco: $(ECO)/synth/stsr_top.v $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt doc/stsr_top_eco.png
 
 # The region of the change, with the spares taken and the changed wiring
 doc/stsr_top_eco.png: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/changes.txt $(ECO)/reports/eco_patch.rpt flow/eco_picture.py)
