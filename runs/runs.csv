@@ -36,3 +36,4 @@ eco_patch_2,stsr_top,ECO routed (inverse access one gate from the register),-5.2
 eco_patch_3,stsr_top,ECO routed (gates beside their taps; wiring on M6 and M7),6.6,0.0,9.2,,0,52054,47317,49,eco_1.rst
 eco_patch_4,stsr_top,ECO GDS (changed nets held to M2 to M5),6.2,0.0,9.2,,0,52054,47317,49,eco_1.rst
 eco_full1,stsr_top_eco,sign-off (frozen held M1; no record yet),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
+signoff_eco_1,stsr_top_eco,sign-off OPEN (goals: tool rows),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
