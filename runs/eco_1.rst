@@ -135,11 +135,53 @@ gives func SS setup +5.0 ps and func FF hold +9.4 ps, as in 1.1, and shift
 SS setup +136.8 ps with hold +28.6 ps. Power stayed at 135.37 mW, and the
 register count rose from 8,272 to 8,273.
 
+Hand-off trials
+---------------
+
+``make LAYOUT=eco handoff-trials`` on the ECO'd top, with the hand-off of
+this layout:
+
+::
+
+    PLACE TRIAL PASS
+    MODEL TIMING ss PASS
+    MODEL TIMING ff PASS
+    sdc trial func SS: 306 ports, setup compared at 299 and hold at 297, worst difference 0.005 ps (pw_data[16] setup), tolerance 0.01 ps
+    sdc trial func FF: 306 ports, setup compared at 299 and hold at 297, worst difference 0.005 ps (reg_addr[0] setup), tolerance 0.01 ps
+    sdc trial shift SS: 306 ports, setup compared at 299 and hold at 299, worst difference 0.006 ps (pw_addr[0] setup), tolerance 0.01 ps
+    sdc trial shift FF: 306 ports, setup compared at 299 and hold at 299, worst difference 0.005 ps (reg_ack setup), tolerance 0.01 ps
+    ABSTRACT PASS
+
+``make eco-port-timing`` runs the timing trial on both tops and compares
+their flat port figures, arc by arc (1.1 against 1.2):
+
+::
+
+    port timing diff SS: 616 arcs, 182 changed, 7 by 0.05 ps or more (before, after, change in ps)
+      reg_wdata[4]   clk_reg    setup                40.53     40.68   +0.15  asks more, setup
+      reg_wdata[4]   clk_reg    hold                 24.50     24.38   -0.12  asks less, hold
+      reg_rdata[5]   clk_reg    out_max             338.29    338.40   +0.11  asks more, clock to output, late
+      reg_rdata[5]   clk_reg    out_min             281.83    281.93   +0.10  asks less, clock to output, early
+      scan_en        clk_reg    hold               -292.55   -292.65   -0.10  asks less, hold
+      reg_addr[3]    clk_reg    setup                65.56     65.64   +0.08  asks more, setup
+      reg_addr[3]    clk_reg    hold                  4.74      4.67   -0.07  asks less, hold
+    port timing diff FF: 616 arcs, 148 changed, 6 by 0.05 ps or more (before, after, change in ps)
+      px_ready       clk        setup               -32.92    -29.11   +3.81  asks more, setup
+      reg_wdata[4]   clk_reg    hold                 24.46     24.40   -0.06  asks less, hold
+      reg_wdata[4]   clk_reg    setup                 9.36      9.42   +0.06  asks more, setup
+      reg_rdata[5]   clk_reg    out_max             166.53    166.58   +0.05  asks more, clock to output, late
+      reg_rdata[5]   clk_reg    out_min             144.75    144.80   +0.05  asks less, clock to output, early
+      scan_en        clk_reg    hold               -139.79   -139.84   -0.05  asks less, hold
+
+The only change over 0.15 ps is the setup asked of ``px_ready`` at FF: the
+frame counter's enable, which ``px_ready`` drives, gained the AOI21 of
+``frame_done_next`` as a load on ``net11068``.
+
 Sign-off
 --------
 
-``signoff run signoff/stsr_top_eco.toml`` (run ``eco_full1``, on this
-layout): 30 checks passed, among them equiv and rtl against the patched
+The first whole run of ``signoff run signoff/stsr_top_eco.toml`` (run
+``eco_full1``, on this layout) passed 30 checks, among them equiv and rtl against the patched
 RTL, bench, gate simulation (24 of 24), coverage, mutants, electrical,
 slack in every mode and corner, DRC, LVS, grid, IR, power, clocks and
 levels. It failed two checks whose causes are mended in the configuration
@@ -149,7 +191,11 @@ had no rows for the ECO yet. The goals ``cells_added`` and
 name and so count the renamed spare flop as one cell removed and one
 added. The frozen ``base_layers`` item finds the same cells in the same
 places, and ``make eco-changes`` stands in (``signoff/pending``, tool rows).
-The run of the release is recorded in its own run record.
+With the configuration mended, ``signoff run signoff/stsr_top_eco.toml
+--record`` on the same layout, rebuilt at ``b3dcd8b``, gave ``SIGNOFF OPEN
+stsr_top_eco (not signed off): 31 passed; open: goals; not applicable:
+antenna, record``, and wrote the ECO's 15 figures to ``runs/signoff.csv``.
+The release run is recorded in its own run record.
 
 What was not checked
 --------------------
