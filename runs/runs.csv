@@ -37,3 +37,4 @@ eco_patch_3,stsr_top,ECO routed (gates beside their taps; wiring on M6 and M7),6
 eco_patch_4,stsr_top,ECO GDS (changed nets held to M2 to M5),6.2,0.0,9.2,,0,52054,47317,49,eco_1.rst
 eco_full1,stsr_top_eco,sign-off (frozen held M1; no record yet),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
 signoff_eco_1,stsr_top_eco,sign-off OPEN (goals: tool rows),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
+release_12,stsr_top_eco,release bars FAIL (goals: tool rows only),15.6,0.0,9.1,3,0,52054,47317,49.2,release_3.rst

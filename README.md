@@ -10,16 +10,20 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 ![stsr_top layout](doc/stsr_top.png)
 
-**Status: signed off, release 1.1.** Both levels give `SIGNOFF PASS` in a
-full `make signoff` from a clean checkout of commit `55b1f47` (recorded in
-`runs/signoff.csv` at `2ba80af`, `runs/signoff_3.rst`), and the project's
-own checks pass on the same layouts. `signoff/pending` is empty.
+![release 1.2 change: the spares taken (orange) and the changed wiring, by layer](doc/stsr_top_eco.png)
+
+**Status: release 1.2.** The tile and the 1.1 top give `SIGNOFF PASS`,
+and the release 1.2 ECO passes every check of its sign-off but two goals
+that the sign-off command can't judge for a renamed spare flop (see
+*Release 1.2* and *Known limits*). The figures are those of the
+release run of `runs/release_3.rst` and the ECO's recorded sign-off.
 
 ## Targets and results
 
 The figures come from the layouts of release 1.1 (built from commit
-`ba3e982`, the same at every later commit of the release) and the sign-off
-run named above, unless the last column names another run. The layout flow
+`ba3e982`, the same at every later commit, release 1.2 included) and the
+sign-off run named above, unless the last column names another run or the
+row gives the figure of 1.2, whose ECO changes metal only. The layout flow
 is deterministic at a fixed thread count (8), so later commits that touch
 only documents, records and checks give the same layouts.
 
@@ -27,7 +31,7 @@ only documents, records and checks give the same layouts.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +15.6 ps, flat +5.0 ps | sign-off slack, flat timing |
 | hold at FF | slack >= 0 | tile +9.7 ps, top +9.1 ps, flat +9.4 ps | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +184.2 ps, hold +9.1 ps | sign-off slack |
+| shift mode (10 ns) | met at SS and FF | top setup +184.2 ps (1.2: +155.2 ps), hold +9.1 ps | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | `runs/tiles_choice.rst` |
@@ -39,10 +43,68 @@ only documents, records and checks give the same layouts.
 | leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | `make check-vt` |
 | tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | `make check-clocks` |
 | RTL coverage | 90% of lines and branches | met | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | default draw: top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20; seeds 2 and 3 in `runs/review_draws_1.rst` | sign-off mutants, `tb/README.rst` for the survivors |
+| mutants | 26 of 30, 14 of 20 in control | default draw: top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20; seeds 2 and 3 in `runs/review_draws_1.rst`; 1.2 ECO (drawn in the changed modules) 27 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` (and its patched copy) for the survivors |
 
 **RTL freeze** is declared at commit `da0bb96`. From there on an RTL change
 needs a reason from a report, a review or a failing test. None was needed.
+
+## Release 1.2
+
+Release 1.2 adds one register bit to the released layout, as a change in
+metal only. For the chip:
+
+- **Function.** `STATUS` (0x01) bit 3, `frame_done`, is set by the beat that
+  the frame count counts and cleared by a write of `STATUS` with bit 3 set;
+  a setting beat in the cycle of the clearing write keeps it set, and the
+  core reset clears it. The firmware clears it and waits for it before it
+  changes `FRAME_SIZE` or the settings (interface, *Frame end*). Nothing
+  else changed, and the RTL stays that of the freeze: the change is
+  `eco/rtl.patch`, with `eco/tb.patch` for the bench.
+- **Masks.** No cell was added, removed, moved or resized, so the base
+  layers, pins, outline and clock tree are those of 1.1. The change respins
+  M1 (only the landings of the new V1 vias on cell pins), V1 to V4 and M2 to
+  M5; V5 to V8 and M6 to M9 are unchanged.
+- **Spares.** Ten of the 560 spares, in clusters 1 and 2: nine gates and
+  the scan flop `spare_1_7`, which is renamed to the patched RTL's register
+  `u_reg_file.frame_done$_DFFE_PP_`, sits on an ungated `clk` leaf and is
+  the 2,731st flop of scan chain 16, whose output is now inverted. 510
+  spares are left (integration notes, *Spare cells*).
+- **Timing.** Sign-off gives the functional setup and hold of 1.1 at every
+  corner (setup +15.6 ps at SS, hold +9.1 ps at FF); shift-mode setup at SS
+  is +155.2 ps (+184.2 in 1.1). Of the 616 port arcs of the flat timing
+  trial, at FF the setup asked of `px_ready` rose by 3.8 ps and every other
+  moved by at most 0.15 ps (`make eco-port-timing`).
+- **Hand-off.** The models, plain SDCs and Vt report come from the ECO'd
+  top; the abstract and pin-order file are unchanged. They are committed
+  under `handoff/` with the GDS, netlists and SPEF of both levels,
+  compressed with `gzip -n`.
+
+`make eco` builds the ECO on the top's rebuilt 1.1 database: it applies the
+patches to a copy of the sources, synthesizes the patched RTL, maps the
+difference onto the spares (`flow/eco_patch.tcl`, patch in
+`eco/frame_done.tcl`), routes the changed nets on M2 to M5 and writes the
+final views. `signoff/stsr_top_eco.toml` signs it off against the
+unchanged limits, with `[frozen]` holding the base layers, pins, pin order,
+outline, clock tree and the masks V5 to M9, and goals of no cell added,
+removed or resized and at most 24 rerouted nets (`runs/eco_1.rst`).
+
+Release 1.2 is the commit that holds this section; its layouts and figures
+come from commit `f39267b`, and the later commits change the build only by
+a dependency (`b3dcd8b`) besides documents and records. `make release
+THREADS=8` from a clean checkout of `f39267b`, with an empty build folder
+and the locked limits beside it, rebuilt everything in 112 minutes and gave
+`SIGNOFF PASS` at the release bars for `stsr_tile` (29 checks) and
+`stsr_top` (32 checks), with the figures of their record, and the own
+checks passed on both tops (14 of 14 and 16 of 16). The ECO's sign-off in
+that run failed equiv, size and gate simulation because a clean build made
+no netlist of the patched RTL, which `b3dcd8b` mends, and had no record
+rows yet. In the same checkout, fast-forwarded to the fix and to the ECO's record
+(`caf1174`), the ECO's sign-off at the release bars passed 32 checks, the
+record and all fourteen committed hand-off files included, and failed only
+the two goals of the tool rows, so it is not signed off at those bars (`runs/release_3.rst`). The recorded sign-off
+of the ECO, on the same layout, gave `SIGNOFF OPEN`: 31 checks passed and
+only the goals are open (`runs/eco_1.rst`, rows of `stsr_top_eco` in
+`runs/signoff.csv`).
 
 ## Release 1.1
 
@@ -96,6 +158,20 @@ built (`make handoff-update` refreshes them after a layout change).
 models and the SDCs with flat timing, and compares the abstract with the
 GDS.
 
+Release 1.1 stays buildable from its own commit, with its own committed
+views and records:
+
+    git worktree add ../stsr-1.1 c609e7b
+    cd ../stsr-1.1 && ln -s /path/to/an/empty/folder build
+    make release THREADS=8
+
+The checkout must sit where the locked limits are beside it. Since the
+locked files now include `rtl/` at the freeze, which 1.1 has unchanged,
+`signoff lock` passes in a checkout of it (checked for this release).
+That rebuild was not run again for 1.2; the
+1.2 build makes the same 1.1 top database from the current commit, and its
+final DEF is byte-identical to that of 1.1.
+
 ## Release 1.0
 
 Release 1.0 is commit `b87b9fa`: both levels signed off, with the Vt
@@ -141,6 +217,25 @@ again for 1.1.
   Constraints).
 - Twelve mutants of the three draws survive, each with its argument in
   `tb/README.rst`.
+- The ECO's goals `cells_added` and `cells_removed` read 1 each: the
+  sign-off command's frozen figures match cells by name, so the spare flop
+  renamed to the register that the RTL names counts as one cell removed
+  and one added, although its frozen `base_layers` item finds the same
+  cells in the same places. `signoff/pending` lists both as `tool:` rows,
+  and `make eco-changes` stands in (0 added, 0 removed, 1 renamed). So
+  the ECO's configuration gives `SIGNOFF OPEN`, and fails at the release
+  bars, which allow nothing open.
+- The ECO's mutants are drawn in the two modules that its patch changes;
+  the others are kept as in 1.1. The default draw meets the bars (27 of
+  30, 19 of 20), but the draws of seeds 3 and 6 miss 26 of 30 on
+  survivors outside the new logic (`runs/eco_1.rst`).
+- The ECO's patch names nets of the 1.1 database, which hold only because
+  `make` rebuilds that database exactly. A new layout needs its taps
+  chosen again.
+- The bench covers some findings of the frame-end review only in part
+  (design review, DR-19 to DR-31): each timed access is tried at one phase
+  of the two clocks, and bits 0 to 2 of `STATUS` are not tied to the
+  access edge.
 
 ## Building and testing
 
@@ -155,31 +250,38 @@ placement with the flow's own stage checks and proves it equivalent to its
 RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
-mutants checks at both levels. `.ci/run` calls it on a clean checkout. A
-clean run of commit `8dd4908` at 8 threads, on a machine shared with a
-release run, took 884 s in its steps:
+mutants checks at both levels and on the release 1.2 ECO's patched design.
+`.ci/run` calls it on a clean checkout. A clean run of commit `f39267b` at
+8 threads, with no HOME and only PATH and PYTHON_EXE set, on a machine shared with a
+release run and a sign-off run, passed 15 of 15 steps in 1,190 s:
 
 | step | s |
 |---|---|
-| tools, model, cases, weight table | 5 |
-| tile to placement, stage-check refusals, equivalence | 25 |
-| top to placement against the committed tile views | 52 |
-| floorplan checks, spare clusters and their refusal included | 20 |
-| early sign-off, tile and top | 90 |
-| lock, design, bench, coverage and mutants, tile | 80 |
-| the same at the top (mutants most of it) | 612 |
+| tools, model, cases, lane check, weight table | 6 |
+| tile to placement, stage-check refusals, equivalence | 128 |
+| top to placement against the committed tile views | 144 |
+| floorplan checks, spare clusters and their refusal included | 19 |
+| early sign-off, tile and top | 87 |
+| lock, design, bench, coverage and mutants, tile | 87 |
+| the same at the top (mutants most of it) | 649 |
+| the same for the release 1.2 ECO's patched design | 70 |
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make tile`, `make top` | each level from synthesis to GDS, a database after every stage in `build/` |
-| `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then the top, and the project's own checks |
+| `make signoff` | rebuilds both levels and the ECO, runs `signoff run --record` on the tile, then on the 1.1 top and the ECO side by side, and the project's own checks on both tops |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make signoff-own` | the project's own checks: Vt mix and the Vt recovery stage's refusal, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, and the refusals of the final timing and the timing views |
 | `make gate-liberty` | the copy of the kit's SEQ Liberty that every OpenSTA session of the flow reads, in `build/liberty` |
 | `make clock-gate-case` | one flop behind one clock gate in shift mode, timed with the kit's SEQ Liberty and with the copy |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
+| `make eco` | the release 1.2 ECO: patched sources, their synthesis, the patch on the rebuilt 1.1 top, final views, GDS, timing, the change report and the region's picture, in `build/eco` |
+| `make eco-changes` | the ECO against the 1.1 layout: fails on a cell added, removed, resized or moved, more than 24 changed nets, or wiring outside M1 to M5 |
+| `make eco-own`, `make eco-handoff` | the own checks and the hand-off of the ECO'd top (`LAYOUT=eco` points any hand-off or own-check target at it) |
+| `make eco-gatesim` | every bench run on the patched RTL's synthesized netlist |
+| `make eco-port-timing` | the port arcs of the ECO'd top against those of 1.1, from the flat timing trial |
 | `make handoff` | the top's GDS, abstract, SS and FF timing models, netlists and SPEF of both levels, SDC of each mode and corner, pin-order file and Vt report in `build/stsr_top/handoff` |
 | `make handoff-trials` | the trials of the hand-off views: placement of the abstract, the models and the SDCs against flat timing, the abstract against the GDS |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -197,6 +299,7 @@ step, and their versions, are listed in `tools/README.rst`.
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `constraints/` | the SDC of each level and mode, and the pin constraints |
+| `eco/` | the release 1.2 change: the RTL and bench patches, the ECO's design description and the patch's gates and taps |
 | `views/`, `handoff/` | the committed tile views that the top is built against, and the committed hand-off views |
 | `flow/` | one layout script per stage and the settings of each level |
 | `scripts/` | the project's own checks |
