@@ -44,9 +44,9 @@ run depends on either), ``make signoff-eco SIGNOFF_FLAGS=--release
 THREADS=8`` built the patched RTL's netlist, found every other file up to
 date, and signed the ECO off again at the release bars in 2,627 s::
 
-    PASS  lock         1 of 1 items passed, 0 s
+    PASS  lock         1 of 1 items passed, 1 s
     PASS  rebuilt      14 of 14 items passed, 1 s
-    PASS  frozen       14 of 14 items passed
+    PASS  frozen       14 of 14 items passed, 217 s
     PASS  levels       1 of 1 items passed, 0 s
     FAIL  goals        5 of 7 items passed, 0 s
             fail cells_added: 1 (at most 0) [open: tool: ...]
