@@ -17,13 +17,13 @@ def main():
     parser.add_argument("-o", "--out", type=Path, required=True)
     args = parser.parse_args()
     try:
-        before, _ = read_figures(args.before)
-        after, _ = read_figures(args.after)
+        before, before_bare = read_figures(args.before)
+        after, after_bare = read_figures(args.after)
     except Refusal as error:
         print(f"port timing diff {args.corner}: cannot run: {error}", file=sys.stderr)
         return 2
-    if set(before) != set(after):
-        missing = sorted(set(before) ^ set(after))
+    if set(before) != set(after) or before_bare != after_bare:
+        missing = sorted(set(before) ^ set(after)) + sorted(before_bare ^ after_bare)
         print(f"port timing diff {args.corner}: the two layouts have different arcs: {missing[:5]}", file=sys.stderr)
         return 1
 

@@ -98,12 +98,12 @@ and the locked limits beside it, rebuilt everything in 112 minutes and gave
 checks passed on both tops (14 of 14 and 16 of 16). The ECO's sign-off in
 that run failed equiv, size and gate simulation because a clean build made
 no netlist of the patched RTL, which `b3dcd8b` mends, and had no record
-rows yet. In the same checkout, fast-forwarded to the fix and to the ECO's record
-(`caf1174`), the ECO's sign-off at the release bars passed 32 checks, the
-record and all fourteen committed hand-off files included, and failed only
-the two goals of the tool rows, so it is not signed off at those bars (`runs/release_3.rst`). The recorded sign-off
-of the ECO, on the same layout, gave `SIGNOFF OPEN`: 31 checks passed and
-only the goals are open (`runs/eco_1.rst`, rows of `stsr_top_eco` in
+rows yet. In the same checkout, fast-forwarded to the fix and to the ECO's
+record (`caf1174`), the ECO's sign-off at the release bars passed 32
+checks, the record and all fourteen committed hand-off files included, and
+failed only the two goals of the tool rows, so it is not signed off at those
+bars (`runs/release_3.rst`). The recorded sign-off of the ECO, on the same
+layout, gave `SIGNOFF OPEN`: 31 checks passed and only the goals are open (`runs/eco_1.rst`, rows of `stsr_top_eco` in
 `runs/signoff.csv`).
 
 ## Release 1.1
@@ -168,9 +168,9 @@ views and records:
 The checkout must sit where the locked limits are beside it. Since the
 locked files now include `rtl/` at the freeze, which 1.1 has unchanged,
 `signoff lock` passes in a checkout of it (checked for this release).
-That rebuild was not run again for 1.2; the
-1.2 build makes the same 1.1 top database from the current commit, and its
-final DEF is byte-identical to that of 1.1.
+That rebuild was not run again for 1.2. The 1.2 build makes the same 1.1
+top database from the current commit, and its final DEF is byte-identical
+to that of 1.1.
 
 ## Release 1.0
 
@@ -252,8 +252,9 @@ levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
 mutants checks at both levels and on the release 1.2 ECO's patched design.
 `.ci/run` calls it on a clean checkout. A clean run of commit `f39267b` at
-8 threads, with no HOME and only PATH and PYTHON_EXE set, on a machine shared with a
-release run and a sign-off run, passed 15 of 15 steps in 1,190 s:
+8 threads, with no HOME and only PATH and PYTHON_EXE set, on a machine
+shared with a release run and a sign-off run, passed 15 of 15 steps in
+1,190 s:
 
 | step | s |
 |---|---|
