@@ -640,7 +640,7 @@ there would need more than a few gates.
 
 A typical small fix inverts or gates a condition, adds a term to a next
 state or selects between two values, and it may add one to four state
-bits. We size one cluster for one such fix with room to spare:
+bits. One cluster is sized for one such fix with room to spare:
 
 ==========  =====  =============================================
 cell        count  for
@@ -663,7 +663,7 @@ TIELOx1     4      ties the cluster's 120 inputs, 32 each
 ==========  =====  =============================================
 
 A cluster has 56 cells and 6.2 um2, about 23 um of row. At 1 % of the
-top's 47,000 planned cells we need about 470, so ten clusters (560 cells)
+top's 47,000 planned cells about 470 are needed, so ten clusters (560 cells)
 are placed, about 40 um apart from the register front end in the west to
 the east end of the output merger. Most cells of the register front end,
 the register file and the output merger then have a cluster within about

@@ -18,11 +18,11 @@ Mapping the difference
 
 The patched RTL's synthesis is the reference: one new register,
 ``u_reg_file.frame_done$_DFFE_PP_``, and a new term in the next state of
-``read_register[3]``. We wrote the difference as nine gates of the spare
-mix over nets of the 1.1 database (``eco/frame_done.tcl``), each net one
-that already carries the signal beside the logic that the gate joins, and
-left the proof of every choice to the equivalence check against the
-patched synthesis. Two choices came from the first trials:
+``read_register[3]``. The patch (``eco/frame_done.tcl``) writes the
+difference as nine gates of the spare mix over nets of the 1.1 database,
+each net one that already carries the signal beside the logic that the
+gate joins, and leaves the proof of every choice to the equivalence check
+against the patched synthesis. Two choices came from the first trials:
 
 * The clear first used the register file's ``access``, its latest signal
   (about 1,180 ps after the edge at SS), and the new register missed setup

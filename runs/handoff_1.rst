@@ -102,7 +102,7 @@ Held to the rules of this layout, the cut-down DEF with ``pw_data[0]`` and
 Placement and routing of the abstract
 -------------------------------------
 
-We placed the abstract as a fixed macro at (116.64, 82.08) um in a die of
+The trial places the abstract as a fixed macro at (116.64, 82.08) um in a die of
 700 x 400 um, with a register on each of its 300 data ports and the
 wrapper's ports placed on the die edges. The corner sits on the 0.432 x
 2.16 um grid, so the block's M4 and M5 pins fall on the die's own tracks.
@@ -169,8 +169,8 @@ other input reaches any output.
 Four arcs at each corner differ by more than 2 ps, all pessimistic: the
 early ``pw_addr[7]`` arc (4.0 ps at SS, 2.7 ps at FF), the hold of
 ``px_ready`` (6.4 and 2.9 ps) and the setup and hold of ``reg_req`` (8.3 and
-14.0 ps at SS, 3.6 and 7.0 ps at FF). On the earlier layout we timed the
-same database in a session of the layout tool. It read the early
+14.0 ps at SS, 3.6 and 7.0 ps at FF). On the earlier layout the
+same database was timed in a session of the layout tool. It read the early
 ``pw_addr[7]`` arc as the model does and the ``reg_req`` hold as OpenSTA
 does, which put the first difference in the timers and the second in the
 writing of the model. That cross-check was not repeated here. The

@@ -2,8 +2,8 @@ Further draws of DRC windows and mutants
 ========================================
 
 Sign-off's DRC judges a sample of the top's 10 um windows (226 of 1,128),
-and its mutants are one draw from the RTL. To see more of both, we ran two
-more draws with other seeds, each in an output folder of its own, beside
+and its mutants are one draw from the RTL. To see more of both, two
+more draws ran with other seeds, each in an output folder of its own, beside
 the other work of this release.
 
 DRC
@@ -22,7 +22,7 @@ seed   windows    markers judged          markers of stock rules    time
 =====  =========  ======================  ========================  =======
 
 Both passed all three items (wires and cells of the GDS against the
-database, and the deck's 258 rules). We told the windows apart by the
+database, and the deck's 258 rules). The windows are told apart by the
 centre of their active layer: seed 2 shares 133 windows with the default
 draw and seed 3 shares 132, so some windows come back in every draw.
 Together the three draws judged about 390 different windows, a third of the

@@ -39,9 +39,9 @@ DRC markers judged (226 windows)       0               0
 The top has 2,711 fewer cells with the 560 spares in it. Counted by
 instance name in the two final netlists, the hold buffers fell from 6,298
 to 3,260 and the clock tree's leaf buffers from 512 to 410, while the
-other kinds stayed within a few cells. We did not trace which change
-(the ``clk`` pin moved from y = 123.4 to 100.8 um, the register port next
-to the front end, ``test_mode`` free in repair) saved the hold buffers.
+other kinds stayed within a few cells. Which change saved the hold
+buffers (the ``clk`` pin moved from y = 123.4 to 100.8 um, the register
+port next to the front end, ``test_mode`` free in repair) was not traced.
 The worst hold path at FF is now
 ``u_loader.word_data[31]`` to the write data of a frame 2 SRAM (+9.1 ps).
 The worst drop moved to the clock buffer of the frame 0 bank 0 SRAM on the

@@ -11,7 +11,7 @@ The first floorplan at that size, on the twelve-tile netlist with 171
 signal ports, stopped while placing the pins (excerpt 1 in ``tools/logs/tile_placement_1.txt``).
 
 Every port must stand on the north edge, and at a spacing of 0.288 um (six
-M5 tracks) that edge holds only 160. We set the spacing to 0.24 um (five
+M5 tracks) that edge holds only 160. The spacing is now 0.24 um (five
 tracks). That also holds the 191 ports of the sixteen-tile netlist, which
 widened ``bc_pixels`` and ``bc_steer``.
 

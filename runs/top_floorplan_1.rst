@@ -9,7 +9,7 @@ failed::
 
 ``place_macro`` moves each macro onto the track grid, and it moved some
 tiles by a few tens of nanometres, which widened two channels past 10 um.
-We now put every tile corner where the tile's own sites, rows and M4 and M5
+Every tile corner now stands where the tile's own sites, rows and M4 and M5
 tracks meet the top's: x on a multiple of 0.432 um and y on a multiple of
 2.16 um. The channels are 9.504 um across and 8.64 um between the rows, and
 nothing is moved any more. The SRAMs stand on multiples of 2.16 um in y for

@@ -7,7 +7,7 @@ VDD and 3.75 % on VSS against 2.5 %::
     Worstcase IR drop: 2.89e-02 V
     Percentage drop  : 4.12 %
 
-Before touching the grid we split the drop by stage with
+Before the grid changed, the drop was split by stage with
 ``scripts/ir_split.py``. It solves the rail as sign-off does (the same bump
 feed points and the same power per instance, from sign-off's power report
 and the tile's own figure), once as it stands and once for each layer or

@@ -14,7 +14,7 @@ ended at -29.3 ps with the merger's ``px_ready`` paths and ``pw_addr[7]`` to
     px_ready -> u_merger.credits[5]$_DFF_P_          -27.87
     u_gradient.pair[2].gx[3] -> pair[2].b_front[25]  -13.89
 
-We then tried the round on the same database with other sets of moves:
+The round then ran on the same database with other sets of moves:
 
 ======================================  ==========  ==========  =============
 second round                            WNS         TNS         SLVT share

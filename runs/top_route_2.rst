@@ -7,7 +7,7 @@ the frame 1 SRAMs, where the read data pins start at the SRAMs' bottom
 corners (excerpt 1 in ``tools/logs/top_route_2.txt``).
 
 Every such edge still had free tracks, and overall use was 8%. More rounds
-of the router and an adjustment of 0.20 left 9 and 3 edges. We went on to
+of the router and an adjustment of 0.20 left 9 and 3 edges. The run went on to
 detailed routing, which ended with no violation in under 10 s, and the
 stage now prints the count (3 to 10 edges in the runs below). A keep-out at
 the SRAM corners in the floorplan would be the proper cure, and it is not
@@ -26,7 +26,7 @@ exception for ``rst_n`` and ``rst_reg_n``, so repair pads those paths too.
 The scan inputs of tiles 6 and 7 come from the west edge and cross about
 420 um to the far end of the north row within the 470 ps port budget, on a
 chain of eleven SLVT inverters. The tool's setting for long late nets now
-gives such nets double width on M4 and up. In run 3 we also found one SRAM
+gives such nets double width on M4 and up. Run 3 also showed one SRAM
 hung on the ``clk_reg`` tree, because the search for the nearest leaf did
 not check the clock. The search now keeps to the SRAM's own clock.
 
