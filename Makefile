@@ -495,9 +495,14 @@ $(HANDOFF)/stsr_top.gds.gz: $(FINAL_TOP)/final/stsr_top.gds
 $(HANDOFF)/stsr_top.v.gz $(HANDOFF)/stsr_top.spef.gz $(HANDOFF)/stsr_tile.v.gz $(HANDOFF)/stsr_tile.spef.gz: $(HANDOFF)/%.gz: $(HANDOFF)/%
 	gzip -n -9 -c $< > $@
 
-handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(HANDOFF_ARCHIVES)
+# The ECO's hand-off adds the map from its new registers to the spare flops
+# that hold them.
+HANDOFF_REGISTER_MAP := $(if $(filter eco,$(LAYOUT)),$(BUILD)/eco/register_map.tsv)
+
+handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(HANDOFF_ARCHIVES) $(HANDOFF_REGISTER_MAP)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(CHECKS)/vt/stsr_top.vt.rpt $(HANDOFF)/
+	$(if $(HANDOFF_REGISTER_MAP),cp $(HANDOFF_REGISTER_MAP) $(HANDOFF)/stsr_top.register_map.tsv)
 
 # The views, the pin-order file, the Vt report, the plain SDCs and the
 # compressed layout of release 1.2 are committed under handoff/, and the
@@ -505,7 +510,7 @@ handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEV
 # the abstract and the pin-order file, which 1.1 shares. After a change of
 # the ECO this copies the new ones over them.
 COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
-  $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
+  stsr_top.register_map.tsv $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
 
 handoff-update: handoff
 	@test "$(LAYOUT)" = eco || (echo "handoff/ holds release 1.2: update it with LAYOUT=eco"; false)
@@ -569,9 +574,9 @@ eco-patch: $(ECO)/11_patch.odb
 # The patch works on the routed 1.1 database and writes the new chain
 # lengths. The last stage writes the final views, as the top's does.
 $(ECO)/11_patch.odb: $(call stamp,$(TOP)/12_final.odb $(TOP)/scan_chains.rpt flow/eco_patch.tcl eco/frame_done.tcl flow/open.tcl flow/stsr_top.cfg.tcl)
-	$(call layout,eco,eco_patch,$(TOP)/12_final.odb,$@,LEVEL=stsr_top ECO_PATCH=eco/frame_done.tcl)
+	$(call layout,eco,eco_patch,$(TOP)/12_final.odb,$@,LEVEL=stsr_top ECO_PATCH=eco/frame_done.tcl BASE_CHAINS=$(TOP)/scan_chains.rpt)
 
-$(ECO)/scan_chains.rpt: $(ECO)/11_patch.odb
+$(ECO)/scan_chains.rpt $(ECO)/register_map.tsv: $(ECO)/11_patch.odb
 
 $(ECO)/12_final.odb: $(call stamp,$(ECO)/11_patch.odb flow/eco_finish.tcl flow/reports.tcl)
 	$(call layout,eco,eco_finish,$(ECO)/11_patch.odb,$@,LEVEL=stsr_top)
@@ -603,9 +608,8 @@ doc/stsr_top_eco.png: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/changes.txt 
 $(ECO)/reports/eco_patch.rpt: $(ECO)/11_patch.odb
 
 # What the ECO changed against the 1.1 layout: cells, nets and mask layers.
-# The check fails on a cell added, removed, resized or moved (a spare that
-# takes a register's name counts as renamed), on more changed nets than the
-# patch accounts for, and on wiring changed outside the patch's layers. A
+# The check fails on a cell added, removed, renamed, resized or moved, on
+# more changed nets than the patch accounts for, and on wiring changed outside the patch's layers. A
 # via counts on its cut and on the metal below and above it, so the vias
 # onto the cells' pins change M1.
 ECO_MAX_NETS := 24
@@ -617,13 +621,14 @@ $(ECO)/changes.txt: $(call stamp,$(TOP)/final/stsr_top.def $(ECO)/final/stsr_top
 
 eco-changes: $(ECO)/changes.txt
 
-# It must refuse a removed and a moved cell, one net too many and wiring on
-# M6, and a missing DEF.
+# It must refuse a removed, a moved and a renamed cell, one net too many and
+# wiring on M6, and a missing DEF.
 check-eco-changes-refuses:
 	@mkdir -p $(ECO)/checks
 	! $(call eco_changes,tests/cases/eco/before.def,tests/cases/eco/after.def,$(ECO)/checks/changes_refuses.txt) > /dev/null
 	grep -q "^ECO CHANGES FAIL: 1 cells removed: u_b" $(ECO)/checks/changes_refuses.txt
 	grep -q "^ECO CHANGES FAIL: 1 cells moved: u_a" $(ECO)/checks/changes_refuses.txt
+	grep -q "^ECO CHANGES FAIL: 1 cells renamed: spare_0_1 -> u_frame_done" $(ECO)/checks/changes_refuses.txt
 	grep -q "^ECO CHANGES FAIL: wiring changed on M6" $(ECO)/checks/changes_refuses.txt
 	! python3 scripts/eco_changes.py tests/cases/eco/before.def $(ECO)/checks/missing.def --check 2> $(ECO)/checks/changes_missing.log
 	grep -q "cannot compare" $(ECO)/checks/changes_missing.log

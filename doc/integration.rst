@@ -41,14 +41,36 @@ spare cells used     10 of 560: ``spare_1_7`` (the new register), ``spare_1_8``,
                      ``spare_1_15``, ``spare_1_23``, ``spare_1_24``,
                      ``spare_1_25``, ``spare_1_31``, ``spare_1_36``,
                      ``spare_1_39`` and ``spare_2_32``
-new register         ``u_reg_file.frame_done$_DFFE_PP_`` (the spare flop
-                     ``spare_1_7``, renamed), on ``clknet_leaf_63_clk``
-scan chain 16        2,731 flops (2,730 in 1.1), the new register between
+new register         the patched RTL's ``u_reg_file.frame_done``
+                     (``u_reg_file.frame_done$_DFFE_PP_`` in its synthesis)
+                     is the spare flop ``spare_1_7``, which keeps its
+                     instance name, on ``clknet_leaf_63_clk``
+scan chain 16        2,731 flops (2,730 in 1.1), ``spare_1_7``
+                     (``u_reg_file.frame_done``) between
                      ``u_reg_file.conf_weight[4][6]`` and
                      ``u_reg_file.conf_weight[12][6]``; its output is now the
                      complement of what was shifted in
 nets changed         24 signal nets
 ===================  =========================================================
+
+Every instance keeps its release 1.1 name, spares included, so the masks
+and the instance list of 1.2.1 are those of 1.1 and a netlist or SPEF of
+the chip that names the block's cells needs no change. Release 1.2 had
+renamed ``spare_1_7`` to the register's synthesized name; 1.2.1 keeps the
+spare's name and differs from 1.2 in that name only. The map from each
+register that the patched RTL adds to the spare flop that holds it is
+``handoff/stsr_top.register_map.tsv``:
+
+=========================  ===================================  =============  ====================
+register                   synthesized as                       instance       scan chain
+=========================  ===================================  =============  ====================
+``u_reg_file.frame_done``  ``u_reg_file.frame_done$_DFFE_PP_``  ``spare_1_7``  16, output inverted
+=========================  ===================================  =============  ====================
+
+The file also names the cell and the clock net of each. The flop's ``QN``
+carries the register inverted, so a chip that follows the register by name
+in a gate-level simulation or a formal check must map it to ``spare_1_7``
+and invert it.
 
 Sign-off of the ECO'd top gives the same setup and hold as 1.1 in the
 functional mode at every corner (setup +15.6 ps at SS, hold +9.1 ps at FF).
@@ -557,7 +579,8 @@ The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
 the synchronizers and the 39 spare flops left, which hold no state until a
 fix wires them in. The table gives release 1.2, in which chain 16 gained
-the ``frame_done`` register.
+the spare flop ``spare_1_7``, which holds the ``frame_done`` register
+(``u_reg_file.frame_done`` in the patched RTL).
 
 =========  ============  =======  ========  =========  ===============================
 chain      ports on      clock    flops     output     contents
@@ -742,6 +765,8 @@ file                            content                             where it is 
 ``stsr_top.shift.ss.sdc``,
 ``stsr_top.shift.ff.sdc``
 ``stsr_top.pin_order.txt``      pin order and centres               ``handoff/``, committed
+``stsr_top.register_map.tsv``   registers of the patched RTL and    ``handoff/``, committed
+                                the spare flops that hold them
 ``stsr_top.vt.rpt``             Vt mix and leakage of both levels   ``handoff/``, committed
 ``stsr_top.gds.gz``             the top merged with the tiles and   ``handoff/``, committed
                                 the standard cells
@@ -753,7 +778,7 @@ file                            content                             where it is 
 ==============================  ==================================  ===============================
 
 Every full sign-off of the ECO'd top proves the committed files equal to
-the ones that its own database gives (``[[rebuilt]]``, six entries, the
+the ones that its own database gives (``[[rebuilt]]``, seven entries, the
 four SDCs under one and the five compressed files under one). The
 abstract and the pin-order file are the same for release 1.1, whose own
 sign-off still proves them. The models, SDCs and Vt report of 1.1 stand at

@@ -17,9 +17,10 @@ set eco_taps {
 # Layers for the new wiring: M1 and M6 to M9 stay as in 1.1.
 set eco_layers M2-M5
 
-# new register
+# new register: the patched RTL's name, its synthesized name, the cell, and
+# the nets of its D and QN
 # SDFHx1 has only QN, so the patch reads the bit inverted.
-set eco_register {u_reg_file.frame_done$_DFFE_PP_ SDFHx1_ASAP7_75t_R frame_done_next frame_done_n}
+set eco_register {u_reg_file.frame_done u_reg_file.frame_done$_DFFE_PP_ SDFHx1_ASAP7_75t_R frame_done_next frame_done_n}
 
 # gates
 # Next state: !reset & (count_enable | (frame_done & !(access & clear_select))),

@@ -52,7 +52,7 @@ foreach {name master pins} $eco_gates {
 }
 
 # new nets
-lassign $eco_register register_name register_master register_d register_qn
+lassign $eco_register register_rtl register_name register_master register_d register_qn
 foreach name [concat [dict keys $gates] $register_d $register_qn] {
   if {[$block findNet $name] ne "NULL"} {
     error "eco: net $name exists already"
@@ -198,9 +198,10 @@ dict for {name gate} $gates {
 }
 
 # register
+# The spare keeps its name, since a metal-only change keeps every instance of
+# the base. The map from the patched RTL's register to it goes to the chip.
 set register [dict get $chosen $register_name]
 set spare_name [$register getName]
-$register rename $register_name
 [$register findITerm D] connect [dict get $signals frame_done_next]
 [$register findITerm QN] connect [dict get $signals $register_qn]
 note "register $register_name is spare $spare_name"
@@ -325,7 +326,7 @@ if {![regexp {^scan_out\[(\d+)\]$} $scan_out -> chain]} {
   error "eco: the register's chain ends at '$scan_out'"
 }
 note "scan chain $chain"
-set chains_in [open $::env(BUILD_DIR)/../stsr_top/scan_chains.rpt]
+set chains_in [open $::env(BASE_CHAINS)]
 set chains_out [open $::env(BUILD_DIR)/scan_chains.rpt w]
 foreach line [split [string trimright [read $chains_in] \n] \n] {
   lassign $line scan_in out clock length
@@ -337,6 +338,13 @@ foreach line [split [string trimright [read $chains_in] \n] \n] {
 }
 close $chains_in
 close $chains_out
+
+# register map for the chip
+set map [open $::env(BUILD_DIR)/register_map.tsv w]
+puts $map "# ECO registers of release 1.2 and the spare flops that hold them, written by flow/eco_patch.tcl (make eco)"
+puts $map [join {register synthesized_as instance cell clock_net scan_chain output} \t]
+puts $map [join [list $register_rtl $register_name $spare_name $register_master [$clock_net getName] $chain "QN (inverted)"] \t]
+close $map
 
 # spares left, by cluster and kind
 # The tie cells that hold the spares' inputs are not spares themselves.

@@ -30,15 +30,11 @@ def main():
             words = line.split()
             if line.startswith("  ") and len(words) > 1 and words[1] in ("new,", "changed,") and words[0] not in ("VDD:", "VSS:"):
                 nets.add(words[0].rstrip(":"))
-    # The spare taken for the register carries the register's name.
     taken = set()
     with open(args.patch_report) as report:
         for line in report:
             words = line.split()
             if line.startswith("spare "):
-                taken.add(words[1])
-            if line.startswith("register ") and words[2:4] == ["is", "spare"]:
-                taken.discard(words[4])
                 taken.add(words[1])
     if not nets or not taken:
         raise SystemExit(f"eco picture: no changed nets ({len(nets)}) or spares ({len(taken)}) found")

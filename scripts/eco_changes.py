@@ -115,7 +115,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("-o", "--output", help="report file; standard output if left out")
     parser.add_argument("--check", action="store_true",
-                        help="fail on a cell added, removed, resized or moved, or on the limits below")
+                        help="fail on a cell added, removed, renamed, resized or moved, or on the limits below")
     parser.add_argument("--max-nets", type=int, help="most signal nets whose wiring or pins may change")
     parser.add_argument("--layers", help="comma-separated layers and vias whose wiring may change")
     args = parser.parse_args()
@@ -178,6 +178,9 @@ def main():
         for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
             if names:
                 faults.append(f"{len(names)} cells {kind}: {' '.join(names[:5])}")
+        # A metal-only change keeps every instance name of the base.
+        if renamed:
+            faults.append(f"{len(renamed)} cells renamed: {' '.join(f'{a} -> {b}' for a, b in renamed[:5])}")
         signal = [line.split(":")[0].strip() for line in changed if line.split(":")[0].strip() not in SUPPLIES]
         if args.max_nets is not None and len(signal) > args.max_nets:
             faults.append(f"{len(signal)} signal nets changed, more than {args.max_nets}")

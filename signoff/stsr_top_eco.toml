@@ -109,6 +109,11 @@ built = "build/eco/handoff/stsr_top.vt.rpt"
 committed = "handoff/stsr_top.*.*.sdc"
 built = "build/eco/handoff/stsr_top.*.*.sdc"
 
+# The map from the patched RTL's new register to the spare flop that holds it
+[[rebuilt]]
+committed = "handoff/stsr_top.register_map.tsv"
+built = "build/eco/handoff/stsr_top.register_map.tsv"
+
 # The layout: GDS, and the netlists and parasitics of both levels
 [[rebuilt]]
 committed = "handoff/*.gz"
@@ -128,8 +133,8 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL dec
 start = "build/stsr_top/final/stsr_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["u_reg_file.frame_done*", "spare_1_7"]
-reason = "the frame_done register of STATUS is the spare scan flop spare_1_7, renamed, newly on a clk leaf and in scan chain 16; all else is rewired in metal"
+except = ["spare_1_7"]
+reason = "the frame_done register of STATUS is the spare scan flop spare_1_7, which keeps its name and is newly on a clk leaf and in scan chain 16; all else is rewired in metal"
 
 [[goal]]
 figure = "cells_added"
