@@ -1038,3 +1038,47 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-own || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# power breakdown
+# Splits the power of the ECO'd top's sign-off run and the tile's by unit,
+# clock tree and macro. SIGNOFF_RUNS may name the signoff folder of another
+# build. The register clock pins are measured again on each run's own
+# layout, parasitics and activity, and the workload's cycle counts come from
+# a copy of the bench with a monitor in it.
+.PHONY: power-breakdown power-activity check-power-breakdown-refuses
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+POWER := $(BUILD)/power
+POWER_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef
+# $(1) top's sign-off folder, $(2) tile's, $(3) top's configuration, $(4) and $(5) their clock pin tables
+power_breakdown = python3 scripts/power_breakdown.py --top $(1) --tile $(2) --config $(3) \
+  --top-clock-pins $(4) --tile-clock-pins $(5) $(addprefix --lef ,$(POWER_LEFS))
+
+$(POWER)/%.clock_pins.tsv: scripts/clock_pin_power.tcl $(SIGNOFF_RUNS)/%/power/instances.tsv
+	@mkdir -p $(@D)
+	SIGNOFF_DIR=$(SIGNOFF_RUNS)/$* OUTPUT=$@ timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init \
+	  -threads $(THREADS) scripts/clock_pin_power.tcl > $(POWER)/$*.clock_pins.log 2>&1 \
+	  || (grep -v STA-1212 $(POWER)/$*.clock_pins.log | tail -5; rm -f $@; false)
+
+power-breakdown: $(POWER)/stsr_top_eco.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.tsv
+	$(call power_breakdown,$(SIGNOFF_RUNS)/stsr_top_eco,$(SIGNOFF_RUNS)/stsr_tile,signoff/stsr_top_eco.toml,$(word 1,$^),$(word 2,$^)) \
+	  -o $(POWER)/breakdown.txt
+
+power-activity: $(ECO_SRC)/applied.md5
+	@mkdir -p $(POWER)/bench
+	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
+	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' $(ECO_SRC)/tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
+	printf '%s\n' $(addprefix $(ECO_SRC)/,$(call design_files,design.json)) $(SRAM_MODEL) $(CELL_MODELS) \
+	  $(POWER)/bench/stsr_tb.sv tb/activity_monitor.sv > $(POWER)/bench/files.f
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(POWER)/bench/files.f,stsr_tb,1) +test=workload +period_ns=0.941 \
+	  > $(POWER)/bench/simulation.log 2>&1; \
+	  status=$$?; grep -h "^ACTIVITY\|^BENCH" $(POWER)/bench/simulation.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(POWER)/bench/simulation.log
+
+# A register that no unit claims must stop the breakdown.
+POWER_CASE := tests/cases/power
+
+check-power-breakdown-refuses:
+	@mkdir -p $(POWER)
+	! $(call power_breakdown,$(POWER_CASE)/top,$(POWER_CASE)/tile,$(POWER_CASE)/top.toml,\
+	  $(POWER_CASE)/top/clock_pins.tsv,$(POWER_CASE)/tile/clock_pins.tsv) > $(POWER)/refuses.log 2>&1
+	grep -q "^power breakdown: stsr_top: 1 instances with power fall into no class: u_mystery.flag" $(POWER)/refuses.log

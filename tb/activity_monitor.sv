@@ -1,0 +1,75 @@
+// Cycle counts of the workload's activity, for the power breakdown
+
+module activity_monitor;
+
+  localparam integer TILES = 16;
+  localparam integer BANKS = 6;
+  localparam integer COUNTS = 2 + 2 * BANKS;
+
+  // Counts up to each cycle, so that any window can be taken at the end
+  int unsigned running [COUNTS];
+  int unsigned history [$][COUNTS];
+  int first_cycle = -1;
+  int unsigned tiles_apart = 0;
+  wire [TILES-1:0] tile_gates;
+  wire [BANKS-1:0] reads;
+  wire [BANKS-1:0] writes;
+
+  genvar tile;
+  generate
+    for (tile = 0; tile < TILES; tile = tile + 1) begin : gates
+      assign tile_gates[tile] = stsr_tb.dut.tiles[tile].u_tile.u_clock_gate.enable;
+    end
+  endgenerate
+
+  assign reads = {stsr_tb.dut.u_sram_f2_b1.read_enable, stsr_tb.dut.u_sram_f2_b0.read_enable,
+                  stsr_tb.dut.u_sram_f1_b1.read_enable, stsr_tb.dut.u_sram_f1_b0.read_enable,
+                  stsr_tb.dut.u_sram_f0_b1.read_enable, stsr_tb.dut.u_sram_f0_b0.read_enable};
+  assign writes = {stsr_tb.dut.u_sram_f2_b1.write_enable, stsr_tb.dut.u_sram_f2_b0.write_enable,
+                   stsr_tb.dut.u_sram_f1_b1.write_enable, stsr_tb.dut.u_sram_f1_b0.write_enable,
+                   stsr_tb.dut.u_sram_f0_b1.write_enable, stsr_tb.dut.u_sram_f0_b0.write_enable};
+
+  always @(posedge stsr_tb.clk) begin
+    if (tile_gates != {TILES{1'b0}} && tile_gates != {TILES{1'b1}})
+      tiles_apart = tiles_apart + 1;
+    running[0] = running[0] + (tile_gates[0] === 1'b1);
+    running[1] = running[1] + (stsr_tb.dut.tiles[0].u_tile.bc_valid === 1'b1);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      running[2 + bank] = running[2 + bank] + (reads[bank] === 1'b1);
+      running[2 + BANKS + bank] = running[2 + BANKS + bank] + (writes[bank] === 1'b1);
+    end
+    if (first_cycle < 0)
+      first_cycle = stsr_tb.cycle;
+    history.push_back(running);
+  end
+
+  function automatic real fraction(input int index, input int first, input int last);
+    return real'(history[last][index] - history[first][index]) / real'(last - first);
+  endfunction
+
+  // Two windows: every clk cycle of the run, which the sign-off power run
+  // also covers, and the bench's sustained window from the first timed
+  // group's first beat to the last one's.
+  final begin
+    int first;
+    int last;
+    string names [COUNTS];
+
+    names[0] = "tile_gate_open";
+    names[1] = "rows_broadcast";
+    for (int bank = 0; bank < BANKS; bank++) begin
+      names[2 + bank] = $sformatf("sram_f%0d_b%0d_read", bank / 2, bank % 2);
+      names[2 + BANKS + bank] = $sformatf("sram_f%0d_b%0d_write", bank / 2, bank % 2);
+    end
+    $display("ACTIVITY cycles run %0d window %0d to %0d", history.size(), stsr_tb.window_start_cycle,
+             stsr_tb.last_group_cycle);
+    $display("ACTIVITY tiles_apart %0d", tiles_apart);
+    for (int index = 0; index < COUNTS; index++) begin
+      first = stsr_tb.window_start_cycle - first_cycle;
+      last = stsr_tb.last_group_cycle - first_cycle;
+      $display("ACTIVITY %s run %0.4f window %0.4f", names[index], fraction(index, 0, history.size() - 1),
+               fraction(index, first, last));
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+set "::so::activity(clk)" {2.12535e+09 0.5}
+set "::so::activity(px_ready)" {0 1}
