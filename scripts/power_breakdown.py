@@ -649,6 +649,22 @@ def report_tables(options, top, tile, output):
     print_table("register clock pins by what clocks them (edges: clock edges at the pins against clk's)",
                 ["level", "clock", "registers", "%", "mW", "mW, all copies", "edges"], rows, output)
 
+    rows = []
+    for level, sets, copies in ((top, top_sets, 1), (tile, tile_sets, tile_count)):
+        by_unit = defaultdict(lambda: [0, 0.0, 0, 0.0])
+        for label, names in sets.items():
+            for name in names:
+                column = 0 if label == "behind a clock gate" else 2
+                unit = level.classes[name]
+                by_unit[unit][column] += 1
+                by_unit[unit][column + 1] += level.clock_pins[name][1]
+        for unit in sorted(by_unit, key=lambda unit: -(by_unit[unit][1] + by_unit[unit][3])):
+            gated_count, gated_mw, other_count, other_mw = by_unit[unit]
+            rows.append([level.name, unit, gated_count, f"{gated_mw:.3f}", other_count, f"{other_mw:.3f}",
+                         f"{(gated_mw + other_mw) * copies:.3f}"])
+    print_table("register clock pins by unit, gated or not (mW of one copy, and of all copies)",
+                ["level", "unit", "gated", "mW", "not gated", "mW", "mW, all copies"], rows, output)
+
     # gates
     rows = []
     gated = 0
