@@ -38,3 +38,4 @@ eco_patch_4,stsr_top,ECO GDS (changed nets held to M2 to M5),6.2,0.0,9.2,,0,5205
 eco_full1,stsr_top_eco,sign-off (frozen held M1; no record yet),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
 signoff_eco_1,stsr_top_eco,sign-off OPEN (goals: tool rows),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
 release_12,stsr_top_eco,release bars FAIL (goals: tool rows only),15.6,0.0,9.1,3,0,52054,47317,49.2,release_3.rst
+power_1,stsr_top_eco,power breakdown of the release 1.2 sign-off run (no design change),,,,,,,,,power_1.rst
