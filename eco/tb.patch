@@ -1,20 +1,30 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5945fcd..e56941b 100644
+index 3ec232a..b27c06f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -53,20 +53,47 @@ run               case          what it adds
+@@ -58,25 +58,52 @@ run               case          what it adds
  ``reset_core``    resets        A core reset in mid-traffic just before an edge, with a beat
                                  waiting, a word offered and a register access open, one at its
                                  minimum length at another phase, and one at every ``clk`` cycle
 -                                of a register transfer. Lost patches are written again and their
 -                                beats checked. A core reset at its minimum length also comes in
 -                                each of the 15 cycles of a slot while the tensor side reads a
--                                patch.
+-                                patch. At the functional period a last core reset ends so that
+-                                the first ``clk_reg`` edge after it comes less than a ``clk``
+-                                cycle after the reset leaves ``clk``. The first access after it
+-                                writes ``FRAME_SIZE``, and the frame's first word is taken at the
+-                                fifth ``clk`` edge after the third ``clk_reg`` edge, so the frame
+-                                must have the new size.
 +                                of a register transfer, in which at least one write and one read
 +                                must be acknowledged inside the reset. Lost patches are written
 +                                again and their beats checked. A core reset at its minimum
 +                                length also comes in each of the 15 cycles of a slot while the
-+                                tensor side reads a patch.
++                                tensor side reads a patch. At the functional period a last core
++                                reset ends so that the first ``clk_reg`` edge after it comes
++                                less than a ``clk`` cycle after the reset leaves ``clk``. The
++                                first access after it writes ``FRAME_SIZE``, and the frame's
++                                first word is taken at the fifth ``clk`` edge after the third
++                                ``clk_reg`` edge, so the frame must have the new size.
  ``reset_reg``     resets        The register reset in mid-traffic, at its minimum length and at
                                  every ``clk`` cycle of a register transfer, with the traffic
                                  going on, and an access in the first ``clk_reg`` cycle after it.
@@ -55,7 +65,7 @@ index 5945fcd..e56941b 100644
  ================  ============  ================================================================
  
  The port rules, checked in every cycle of every run:
-@@ -79,16 +106,33 @@ The port rules, checked in every cycle of every run:
+@@ -89,16 +116,33 @@ The port rules, checked in every cycle of every run:
  * ``pw_ready``, ``px_valid`` and ``reg_ack`` change only on their own clock
    edge (``pw_ready`` also when ``pw_addr`` changes). ``pw_ready`` and
    ``px_valid`` are low from the second ``clk`` edge of a core reset, and
@@ -93,7 +103,7 @@ index 5945fcd..e56941b 100644
  
  The figures come from the ``workload`` run. ``tile_cycles_per_pixel`` is
  ``TILES`` times the cycles from the first beat of the first group to the
-@@ -123,6 +167,22 @@ DR-16   ``reset_core``, ``reset_reg`` (request pending across each reset, access
+@@ -133,6 +177,22 @@ DR-16   ``reset_core``, ``reset_reg`` (request pending across each reset, access
          first cycle after each)
  DR-17   ``frame_size``
  DR-18   ``workload``
@@ -116,7 +126,7 @@ index 5945fcd..e56941b 100644
  ======  ===========================================================================
  
  How it runs
-@@ -132,8 +192,10 @@ The bench reads its case with ``$readmemh`` from ``tests/cases/<case>``, so
+@@ -142,8 +202,10 @@ The bench reads its case with ``$readmemh`` from ``tests/cases/<case>``, so
  it runs from the top of the repository. It takes the ``clk`` period from
  ``+period_ns`` (``clk_reg`` is 10 ns), unless ``+core_period_ns`` gives a
  slower one, an optional ``+seed=N``, and nothing else. With a ``clk`` slower
@@ -129,7 +139,7 @@ index 5945fcd..e56941b 100644
  
  .. code-block:: text
  
-@@ -143,8 +205,37 @@ gives it for the functional period only. It writes no file. With Verilator, from
+@@ -153,8 +215,37 @@ gives it for the functional period only. It writes no file. With Verilator, from
  
  The kit's clock gate cell needs a simulation model on that command line.
  The team's simulator runs the same file list through the ``simulate`` macro
@@ -169,7 +179,7 @@ index 5945fcd..e56941b 100644
  
  How the bench uses a case
  -------------------------
-@@ -172,9 +263,11 @@ Mutants that no run catches
+@@ -184,9 +275,12 @@ Mutants that no run catches
  The mutants below survive every run. Each one changes nothing at the ports
  under any traffic that the specification allows, so we give the reason
  instead of a test. The draw is the default one or the one with ``--seed 2``
@@ -178,13 +188,14 @@ index 5945fcd..e56941b 100644
 -unit's input, as in ``stsr_gradient.v``.
 +or ``--seed 3``. The release 1.2 ECO's configuration draws only in
 +``stsr_reg_file`` and ``stsr_top``, the modules that its RTL patch changes,
-+and its default draw is marked ECO. ``s`` is the cycle of a slot as in the
++and its draws are marked ECO (default), ECO s3 (``--seed 3``) and ECO s6
++(``--seed 6``). ``s`` is the cycle of a slot as in the
 +specification's Group schedule, and ``t`` counts cycles from a group's row 0
 +on the gradient unit's input, as in ``stsr_gradient.v``.
  
  =====  =======  ===========================================================  ===========================================
  level  draw     mutant                                                       reason
-@@ -197,8 +290,22 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
+@@ -209,8 +303,60 @@ tile   default  ``stsr_divider.v``, ``step[2]`` inverted at the flop output  the
  tile   default  ``stsr_accumulator.v``, ``row_valid`` stuck at 1             the rows of a group come without a gap
  tile   seed 2   ``stsr_divider.v``, ``quotient[9]`` stuck at 0               the quotient never reaches 2048
  tile   seed 3   ``stsr_tile.v``, reset of ``stage_valid`` lost               the reset outlasts the six stages
@@ -195,6 +206,16 @@ index 5945fcd..e56941b 100644
 +                ``checking``
 +top    ECO      ``stsr_top.v``, ``!core_reset`` stuck at 1 in                ``checking`` only enables assertions
 +                ``checking`` (control draw)
++top    ECO s3   ``stsr_reg_file.v``, clock inverted at the clock gate of     no reader of half 1's settings in the cycle
++                ``snapshots[1]``                                             of its snapshot
++top    ECO s3   ``stsr_top.v``, ``scan_in[4]`` stuck at 0 at ``tiles[4]``    the tile's RTL does not read ``scan_in``
++top    ECO s3   ``stsr_top.v``, ``core_reset`` stuck at 0 in ``checking``    ``checking`` only enables assertions
++top    ECO s6   ``stsr_top.v``, ``scan_in[3]`` stuck at 0 at ``tiles[3]``    the tile's RTL does not read ``scan_in``
++top    ECO s6   ``stsr_top.v``, ``scan_en`` stuck at 0 at ``tiles[9]``       the tile's RTL does not read ``scan_en``
++top    ECO s6   ``stsr_top.v``, ``checking`` inverted at ``u_sram_f0_b1``    ``checking`` only enables assertions
++top    ECO s6   ``stsr_top.v``, ``checking`` inverted at ``u_sram_f1_b1``    ``checking`` only enables assertions
++top    ECO s6   ``stsr_top.v``, ``checking`` stuck at 1 at ``u_loader``      ``checking`` only enables assertions
++top    ECO s6   ``stsr_top.v``, ``test_mode`` stuck at 1 at ``u_steering``   power only
  =====  =======  ===========================================================  ===========================================
  
 +**Test mode and assertion enable.** Found by the ECO's draw. Every run
@@ -202,13 +223,41 @@ index 5945fcd..e56941b 100644
 +interface*, Modes and scan), so a mutant that changes only what ``test_mode``
 +high does has nothing to show here. ``checking`` enables the assertions of
 +the top and its units and drives nothing else, and the mutant runs leave the
-+assertions out.
++assertions out. The draws with ``--seed 3`` and ``--seed 6`` found four more
++mutants of ``checking``, which are equivalent for the same reason.
++
++**Tile scan pins.** Found by the ECO's draws with ``--seed 3`` and
++``--seed 6``. The tile's scan chain is stitched in layout, so its RTL ties
++``scan_out`` low and reads neither ``scan_in`` nor ``scan_en``. A mutant on
++those pins of a tile changes nothing in the RTL. The chains themselves are
++checked by the scan shift simulation of the netlist.
++
++**Snapshot clock of half 1.** Found by the ECO's draw with ``--seed 3``. With
++its clock inverted, the clock gate of half 1's snapshot loads at the falling
++edge in the middle of the cycle in which the tensor side starts a patch in
++half 1, instead of at the rising edge that ends it. The settings registers
++change only at rising edges, so the snapshot takes the same values half a
++cycle early. A difference would need a reader of half 1's settings in that
++cycle. The half was released at the end of the window slot of its previous
++patch's last group and closed again by six writes or more, so that patch's
++rows were weighted and its tensors steered at least a slot earlier. The new
++patch's first tensor reaches the steering unit through the gradient unit,
++and its first window row comes five slots later, both after that cycle. The
++mutant is equivalent.
++
++**Steering unit in test mode.** Found by the ECO's draw with ``--seed 6``.
++With ``test_mode`` stuck at 1 at the steering unit, its datapath clock gate
++stays open and the pipeline also loads in cycles without a tensor. The gate's
++enable covers every stage that holds a tensor, so each tensor passes the same
++stages at the same edges as before, and only the outputs between records
++change. The broadcaster takes them only with ``record_valid``, which is not
++gated. Only power changes.
 +
  **Gradient row move.** Without ``timing[9]``, ``row_2`` loads the unit's
  input at ``t`` = 9 instead of ``row_3``. Both hold pixel row 6 then.
  ``row_3`` took it from ``row_4`` at ``t`` = 7. The input register is loaded
 diff --git a/tb/stsr_tb.sv b/tb/stsr_tb.sv
-index 47166c1..b76e97c 100644
+index 87598ef..7df7aed 100644
 --- a/tb/stsr_tb.sv
 +++ b/tb/stsr_tb.sv
 @@ -36,6 +36,7 @@ module stsr_tb;
@@ -227,7 +276,7 @@ index 47166c1..b76e97c 100644
  
    localparam integer RESET_CORE = 1;
    localparam integer RESET_REGISTER = 2;
-@@ -207,6 +209,10 @@ module stsr_tb;
+@@ -209,6 +211,10 @@ module stsr_tb;
    int out_beat = 0;
    int beats_delivered = 0;
    int frames_finished = 0;
@@ -238,7 +287,7 @@ index 47166c1..b76e97c 100644
    int last_beat_cycle = -FAR;
    bit pending_beat = 1'b0;
    reg [41:0] pending_value = 42'd0;
-@@ -230,6 +236,11 @@ module stsr_tb;
+@@ -232,6 +238,11 @@ module stsr_tb;
    bit register_reset_at_edge = 1'b1;
    int register_reset_edges = 0;
    int core_reset_register_edges = 0;
@@ -250,7 +299,7 @@ index 47166c1..b76e97c 100644
    int last_reset_register_cycle = 0;
    int request_first_edge = 0;
    int acknowledge_fall_edge = -FAR;
-@@ -254,6 +265,12 @@ module stsr_tb;
+@@ -256,6 +267,12 @@ module stsr_tb;
    bit register_traffic_running = 1'b0;
    int boundary_writes = 0;
    int register_accesses = 0;
@@ -263,7 +312,7 @@ index 47166c1..b76e97c 100644
  
    //--------------------------------------------------------------------------
    // reporting
-@@ -603,6 +620,8 @@ module stsr_tb;
+@@ -605,6 +622,8 @@ module stsr_tb;
      else
        core_reset_edges = 0;
      core_reset_effective = core_reset_edges >= 2;
@@ -272,7 +321,7 @@ index 47166c1..b76e97c 100644
    end
  
    always @(negedge clk) begin
-@@ -632,6 +651,9 @@ module stsr_tb;
+@@ -634,6 +653,9 @@ module stsr_tb;
      burst_deadline = -1;
      ready_low_run = 0;
      frames_finished = 0;
@@ -282,7 +331,7 @@ index 47166c1..b76e97c 100644
      last_accept_cycle = -FAR;
      for (int h = 0; h < 2; h++) begin
        word_last[h] = 6'd0;
-@@ -774,8 +796,12 @@ module stsr_tb;
+@@ -776,8 +798,12 @@ module stsr_tb;
      beats_delivered = beats_delivered + 1;
      last_beat_cycle = cycle;
      last_progress_cycle = cycle;
@@ -296,7 +345,7 @@ index 47166c1..b76e97c 100644
      if (burst_deadline >= 0)
        burst_beats = burst_beats + 1;
    endtask
-@@ -900,6 +926,12 @@ module stsr_tb;
+@@ -902,6 +928,12 @@ module stsr_tb;
      if (checks_on && !finished && $realtime != clk_reg_rise_time)
        fail($sformatf("reg_ack changed to %b away from a clk_reg edge", reg_ack));
  
@@ -309,7 +358,7 @@ index 47166c1..b76e97c 100644
    //--------------------------------------------------------------------------
    // clk_reg side monitor
  
-@@ -913,6 +945,21 @@ module stsr_tb;
+@@ -915,6 +947,21 @@ module stsr_tb;
        core_reset_register_edges = core_reset_register_edges + 1;
      else
        core_reset_register_edges = 0;
@@ -331,7 +380,7 @@ index 47166c1..b76e97c 100644
    end
  
    always @(negedge clk_reg) begin
-@@ -936,12 +983,27 @@ module stsr_tb;
+@@ -938,12 +985,27 @@ module stsr_tb;
      excused = register_reset_at_edge || core_reset_register_edges > 0 || in_core_reset || rst_n !== 1'b1;
      if (excused)
        last_reset_register_cycle = register_cycle;
@@ -361,7 +410,7 @@ index 47166c1..b76e97c 100644
        if (!register_reset_at_edge && $isunknown(reg_ack))
          fail("reg_ack is unknown");
  
-@@ -1005,10 +1067,12 @@ module stsr_tb;
+@@ -1007,10 +1069,12 @@ module stsr_tb;
                                input int closes_before, input int out_before, input int last_beat_before);
      bit any_owned;
      bit all_free;
@@ -375,7 +424,7 @@ index 47166c1..b76e97c 100644
      any_owned = 1'b0;
      all_free = 1'b1;
      for (int h = 0; h < 2; h++) begin
-@@ -1028,6 +1092,18 @@ module stsr_tb;
+@@ -1030,6 +1094,18 @@ module stsr_tb;
        fail($sformatf("STATUS %h is busy with the engine empty", value));
    endtask
  
@@ -394,7 +443,7 @@ index 47166c1..b76e97c 100644
    // An acknowledge seen while rst_n is still low answers an access done
    // before that reset, and an access whose reg_req outlived a reset was
    // served again after it. A same-value write takes the value that the
-@@ -1075,10 +1151,21 @@ module stsr_tb;
+@@ -1077,10 +1153,21 @@ module stsr_tb;
      register_accesses = register_accesses + 1;
      last_progress_cycle = cycle;
      before_reset = (core_reset_count != resets_before) && rst_n !== 1'b1;
@@ -416,7 +465,7 @@ index 47166c1..b76e97c 100644
      end else begin
        if (address == ADDRESS_ID)
          expected = ID_VALUE;
-@@ -1087,9 +1174,11 @@ module stsr_tb;
+@@ -1089,9 +1176,11 @@ module stsr_tb;
        else
          expected = mirror[address];
        if (address == ADDRESS_STATUS) begin
@@ -429,7 +478,7 @@ index 47166c1..b76e97c 100644
        end else if (read_data !== expected)
          fail($sformatf("register %h read %h, expected %h", address, read_data, expected));
      end
-@@ -1489,6 +1578,7 @@ module stsr_tb;
+@@ -1492,6 +1581,7 @@ module stsr_tb;
        case (px_mode)
          PX_HIGH: px_ready = 1'b1;
          PX_LOW: px_ready = 1'b0;
@@ -437,7 +486,7 @@ index 47166c1..b76e97c 100644
          PX_RANDOM: begin
            if (low_left > 0) begin
              px_ready = 1'b0;
-@@ -1665,6 +1755,8 @@ module stsr_tb;
+@@ -1668,6 +1758,8 @@ module stsr_tb;
      length = acknowledge_cycle - request_cycle;
      register_read(ADDRESS_SMOOTH);
      length = length + (acknowledge_cycle - request_cycle);
@@ -446,7 +495,7 @@ index 47166c1..b76e97c 100644
      for (int offset = 0; offset <= length; offset++) begin
        reg [31:0] value;
        value = (offset * 37 + 5) & 32'h3ff;
-@@ -1678,6 +1770,12 @@ module stsr_tb;
+@@ -1681,6 +1773,12 @@ module stsr_tb;
        end
      end
      $display("%s: resets at %0d cycle offsets of a register transfer", test_name, length + 1);
@@ -459,7 +508,7 @@ index 47166c1..b76e97c 100644
    endtask
  
    // resets while a beat waits, a word is offered and a register access is open
-@@ -2051,6 +2149,428 @@ module stsr_tb;
+@@ -2155,6 +2253,428 @@ module stsr_tb;
      wait_cycles(100);
    endtask
  
@@ -888,7 +937,7 @@ index 47166c1..b76e97c 100644
    //--------------------------------------------------------------------------
    // main
  
-@@ -2084,7 +2604,7 @@ module stsr_tb;
+@@ -2188,7 +2708,7 @@ module stsr_tb;
  
      case (test_name)
        "workload", "backpressure", "handover", "registers", "frame_size", "edges": case_name = test_name;
@@ -897,7 +946,7 @@ index 47166c1..b76e97c 100644
        default: setup_error({"unknown test ", test_name});
      endcase
      load_case();
-@@ -2100,6 +2620,7 @@ module stsr_tb;
+@@ -2204,6 +2724,7 @@ module stsr_tb;
        "reset_core": run_reset_core();
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();

@@ -162,6 +162,8 @@ module stsr_tb;
   bit entry_first_beat [0:MAX_ENTRIES-1];
   int entry_close [0:MAX_ENTRIES-1];
   bit entry_registers_ready [0:MAX_ENTRIES-1];
+  bit entry_holds_pixels [0:MAX_ENTRIES-1];
+  int paired_from = MAX_ENTRIES;
   int step_count = 0;
   int step_next = 0;
   int step_kind [0:MAX_STEPS-1];
@@ -1435,6 +1437,7 @@ module stsr_tb;
     entry_first_beat[entry_count] = 1'b0;
     entry_close[entry_count] = -1;
     entry_registers_ready[entry_count] = 1'b0;
+    entry_holds_pixels[entry_count] = 1'b0;
     entry_count = entry_count + 1;
   endtask
 
@@ -1709,6 +1712,70 @@ module stsr_tb;
     px_mode = PX_RANDOM;
   endtask
 
+  // A core reset that leaves clk at edge C2 and reaches clk_reg at the next
+  // clk_reg edge less than a clk cycle later. The first access after it
+  // writes FRAME_SIZE, and the frame's first word comes after the access
+  // has acted but before the fourth clk_reg edge after rst_n rises.
+  task automatic frame_size_after_core_reset();
+    int e;
+    real release_time;
+    real first_edge;
+    real leaving;
+    real taken_at;
+    reg [31:0] frame_size;
+
+    e = 0;
+    while (e < entry_count && entry_done[e])
+      e = e + 1;
+    while (e > 0 && e < entry_count && !patch_ends_frame[entry_patch[e - 1]])
+      e = e - 1;
+    compute_desired(entry_patch[e], 1'b0);
+    frame_size = desired[ADDRESS_FRAME_SIZE];
+    if (frame_size == (reset_value(ADDRESS_FRAME_SIZE) & register_mask(ADDRESS_FRAME_SIZE)))
+      setup_error("the frame after the core reset needs a FRAME_SIZE other than its reset value");
+
+    next_cycle();
+    writer_stop = 1'b1;
+    reset_mirror();
+    core_reset_count = core_reset_count + 1;
+    rst_n = 1'b0;
+    #(minimum_core_reset());
+
+    // rst_n rises just before edge C1, so the reset leaves clk at C1 + P
+    forever begin
+      @(posedge clk);
+      release_time = clk_rise_time + period_ns - EDGE_LEAD_NS;
+      leaving = clk_rise_time + 2.0 * period_ns;
+      first_edge = clk_reg_rise_time + 10.0 * $ceil((release_time - clk_reg_rise_time) / 10.0);
+      if (first_edge - leaving > 0.1 && first_edge - leaving < period_ns - 0.1)
+        break;
+    end
+    #(period_ns - EDGE_LEAD_NS);
+    rst_n = 1'b1;
+
+    // The request is high from the second clk_reg edge, so the front end
+    // takes it at the third and the access acts by the fourth clk edge
+    // after that.
+    fork
+      begin
+        #(first_edge + 5.0 - $realtime);
+        register_write(ADDRESS_FRAME_SIZE, frame_size);
+      end
+      begin
+        bit accepted;
+        #(first_edge + 20.0 - $realtime);
+        repeat (4) @(posedge clk);
+        #(drive_delay);
+        writer_stop = 1'b0;
+        put_position(entry_patch[e], entry_half[e], 0, accepted);
+        pw_valid = 1'b0;
+        taken_at = $realtime - drive_delay;
+        if (!accepted || taken_at > first_edge + 30.0)
+          fail("the first word after the core reset was not taken before the fourth clk_reg edge");
+      end
+    join
+  endtask
+
   // core resets at their minimum length in each cycle of a slot, while the
   // tensor side reads a patch whose first groups have left
   task automatic slot_sweep();
@@ -1841,9 +1908,20 @@ module stsr_tb;
       k = entry_close[e - 1];
       while (cycle < slot_start(close_tensor_slot[k]) + SLOT + 8 * ((e / 2) % 3))
         next_cycle();
+      // Held px_ready stalls the engine, which the schedule model does not
+      // follow, so in the pairs the settings wait for the first beat of the
+      // patch before.
+      if (e > paired_from)
+        wait (entry_first_beat[e - 1] || finished);
+      if (entry_holds_pixels[e])
+        px_mode = PX_LOW;
       if (lines_needed(entry_patch[e], 1'b0, LINES_SNAPSHOT))
         apply_lines(entry_patch[e], 1'b0, LINES_SNAPSHOT, e);
       entry_registers_ready[e] = 1'b1;
+      if (entry_holds_pixels[e]) begin
+        wait (entry_close[e] >= 0 || finished);
+        px_mode = PX_HIGH;
+      end
     end
   endtask
 
@@ -1859,6 +1937,14 @@ module stsr_tb;
       register_write(a[7:0], 32'hffff_ffff);
     register_write(8'h80, 32'hffff_ffff);
     register_write(8'hff, 32'hffff_ffff);
+    read_all_registers();
+
+    // every address above the map, so that one that decodes as a register
+    // either reads its value or changes it
+    for (int a = 32; a < 256; a++) begin
+      register_write(a[7:0], 32'hffff_ffff);
+      register_read(a[7:0]);
+    end
     read_all_registers();
     register_master = MASTER_SLOW;
     for (int a = 0; a < 32; a++)
@@ -1881,6 +1967,22 @@ module stsr_tb;
       add_step(STEP_WORDS, 2 * p + 1);
       add_step(STEP_CLOSE, 2 * p);
       add_step(STEP_CLOSE, 2 * p + 1);
+    end
+
+    // Then pairs of two patches, the second in the other half. px_ready is
+    // held low while the second one's settings are written and it closes,
+    // so that it starts while the last groups of the first are still read.
+    paired_from = entry_count;
+    for (int p = 0; p + 1 < patch_count; p += 2) begin
+      int first;
+      first = entry_count;
+      add_entry(p, (p / 2) % 2, 0);
+      add_entry(p + 1, 1 - (p / 2) % 2, 0);
+      entry_holds_pixels[first + 1] = 1'b1;
+      add_step(STEP_WORDS, first);
+      add_step(STEP_WORDS, first + 1);
+      add_step(STEP_CLOSE, first);
+      add_step(STEP_CLOSE, first + 1);
     end
     apply_lines_through(entry_patch[0]);
     read_all_registers();
@@ -1942,6 +2044,8 @@ module stsr_tb;
     first = entry_count;
     add_case_pass(0, 0);
     add_sequential_steps(first, entry_count - 1);
+    if (period_ns < 0.95)
+      frame_size_after_core_reset();
     restart_after_core_reset();
     wait_delivered();
     check_all_delivered();
