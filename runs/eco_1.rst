@@ -205,8 +205,10 @@ What was not checked
 * The own scan shift check shifts every chain of the ECO'd netlist, but
   no capture pattern reaches the new register.
 * The mutants are drawn in the register file and the top only (the other
-  modules are those of 1.1 and are kept), and at seeds 3 and 6 that draw
-  misses the bar of 26 of 30 on survivors outside the new logic.
+  modules are those of 1.1 and are kept). The draws at seeds 3 and 6, which
+  missed the bar of 26 of 30, are followed up in the run record *ECO mutant
+  draws at seeds 3 and 6*. Seed 3 now passes. Seed 6 stays open at 24 of
+  30, because its other six survivors are equivalent at the ports.
 * The patch names 1.1 nets (``net3052`` and so on) that are stable only
   because the 1.1 layout is rebuilt exactly; a new layout needs the taps
   chosen again.
