@@ -39,3 +39,6 @@ eco_full1,stsr_top_eco,sign-off (frozen held M1; no record yet),15.6,0.0,9.1,3,0
 signoff_eco_1,stsr_top_eco,sign-off OPEN (goals: tool rows),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_1.rst
 release_12,stsr_top_eco,release bars FAIL (goals: tool rows only),15.6,0.0,9.1,3,0,52054,47317,49.2,release_3.rst
 power_1,stsr_top_eco,power breakdown of the release 1.2 sign-off run (no design change),,,,,,,,,power_1.rst
+release_11_rebuild,stsr_tile,release bars PASS (1.1 rebuilt from c609e7b),9.1,0.0,9.7,0,0,1348,9203,61.7,release_4.rst
+release_11_rebuild,stsr_top,release bars PASS (1.1 rebuilt from c609e7b),15.6,0.0,9.1,3,0,52054,47317,49.2,release_4.rst
+eco_patch_5,stsr_top,ECO GDS (spare keeps its name),6.2,0.0,9.2,,0,52054,47317,49,eco_2.rst
