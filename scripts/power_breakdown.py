@@ -99,10 +99,14 @@ def match_pin(pin, rules):
 
 # inputs of a sign-off folder
 
-def read_report(folder):
-    path = folder / "report.json"
+def existing(path):
     if not path.is_file():
         raise Refusal(f"{path} does not exist")
+    return path
+
+
+def read_report(folder):
+    path = existing(folder / "report.json")
     report = json.loads(path.read_text())
     figures = report.get("figures", {})
     for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -113,9 +117,7 @@ def read_report(folder):
 
 
 def read_instances(folder):
-    path = folder / "power" / "instances.tsv"
-    if not path.is_file():
-        raise Refusal(f"{path} does not exist")
+    path = existing(folder / "power" / "instances.tsv")
     rows = {}
     with path.open() as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -135,9 +137,7 @@ def read_instances(folder):
 
 
 def read_groups(folder):
-    path = folder / "power" / "clocks.log"
-    if not path.is_file():
-        raise Refusal(f"{path} does not exist")
+    path = existing(folder / "power" / "clocks.log")
     groups = defaultdict(set)
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -149,9 +149,7 @@ def read_groups(folder):
 
 
 def read_activity(folder):
-    path = folder / "activity" / "activity.tcl"
-    if not path.is_file():
-        raise Refusal(f"{path} does not exist")
+    path = existing(folder / "activity" / "activity.tcl")
     activity = {}
     pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
     for line in path.read_text().splitlines():
@@ -189,10 +187,8 @@ def read_clock_pins(path, instances):
 def read_lef_directions(paths):
     directions = {}
     for path in paths:
-        if not path.is_file():
-            raise Refusal(f"{path} does not exist")
         macro = pin = None
-        for line in path.read_text().splitlines():
+        for line in existing(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
@@ -207,9 +203,7 @@ def read_lef_directions(paths):
 
 class Netlist:
     def __init__(self, path, directions):
-        if not path.is_file():
-            raise Refusal(f"{path} does not exist")
-        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", existing(path).read_text(), flags=re.S)
         self.cells = {}
         self.ports = {}
         self.drivers = {}
@@ -443,9 +437,7 @@ def macro_mw(config_path):
     found = {}
     pending = [config_path]
     while pending:
-        path = pending.pop()
-        if not path.is_file():
-            raise Refusal(f"{path} does not exist")
+        path = existing(pending.pop())
         settings = tomllib.loads(path.read_text())
         found.update(settings.get("power", {}).get("macro_mw", {}))
         if "include" in settings:
