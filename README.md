@@ -12,18 +12,18 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 ![release 1.2 change: the spares taken (orange) and the changed wiring, by layer](doc/stsr_top_eco.png)
 
-**Status: release 1.2.** The tile and the 1.1 top give `SIGNOFF PASS`,
-and the release 1.2 ECO passes every check of its sign-off but two goals
-that the sign-off command can't judge for a renamed spare flop (see
-*Release 1.2* and *Known limits*). The figures are those of the
-release run of `runs/release_3.rst` and the ECO's recorded sign-off.
+**Status: release 1.2.1.** The tile, the 1.1 top and the ECO'd top of
+release 1.2.1 give `SIGNOFF PASS` at the release bars, with the own checks
+passing and nothing pending (see *Release 1.2.1*). The figures are those
+of the release run of `runs/release_5.rst`.
 
 ## Targets and results
 
 The figures come from the layouts of release 1.1 (built from commit
-`ba3e982`, the same at every later commit, release 1.2 included) and the
-sign-off run named above, unless the last column names another run or the
-row gives the figure of 1.2, whose ECO changes metal only. The layout flow
+`ba3e982`, the same at every later commit, releases 1.2 and 1.2.1
+included) and the sign-off run named above, unless the last column names
+another run or the row gives the figure of 1.2, whose ECO changes metal
+only (1.2.1 has the same figures). The layout flow
 is deterministic at a fixed thread count (8), so later commits that touch
 only documents, records and checks give the same layouts.
 
@@ -43,10 +43,47 @@ only documents, records and checks give the same layouts.
 | leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | `make check-vt` |
 | tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | `make check-clocks` |
 | RTL coverage | 90% of lines and branches | met | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | default draw: top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20; seeds 2 and 3 in `runs/review_draws_1.rst`; 1.2 ECO (drawn in the changed modules) 27 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` (and its patched copy) for the survivors |
+| mutants | 26 of 30, 14 of 20 in control | default draw: top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20; seeds 2 and 3 in `runs/review_draws_1.rst`; 1.2 ECO (drawn in the changed modules) 27 of 30, 19 of 20, seeds 3 and 6 in `runs/eco_draws_1.rst` | sign-off mutants, `tb/README.rst` (and its patched copy) for the survivors |
 
 **RTL freeze** is declared at commit `da0bb96`. From there on an RTL change
 needs a reason from a report, a review or a failing test. None was needed.
+
+## Release 1.2.1
+
+Release 1.2.1 is release 1.2 with every instance under its 1.1 name. For
+the chip, only instance names change: the spare flop `spare_1_7`, which
+1.2 renamed to the patched RTL's register, keeps its name. The masks are
+those of 1.2 (the GDS equals that of 1.2 in every shape; only the
+instance-name properties differ), and so are the function, timing, power
+and hand-off views. The map from each register that the patched RTL adds
+to the spare flop that holds it is `handoff/stsr_top.register_map.tsv`
+(one row: `u_reg_file.frame_done`, synthesized as
+`u_reg_file.frame_done$_DFFE_PP_`, is `spare_1_7`, scan chain 16, output
+inverted); the integration notes give it with the scan chains. The
+netlists and SPEF under `handoff/` name it `spare_1_7`.
+
+With the name kept, the ECO's sign-off counts no cell added or removed, and
+the two `tool:` rows of 1.2 are gone. equiv and rtl match the register to
+the spare by its logic. `make eco-changes` now fails on a renamed cell as
+well (`runs/eco_2.rst`).
+
+Release 1.2.1's layouts and figures come from commit `383cf62`; later
+commits change documents, records and the power breakdown script only.
+`make release THREADS=8` from a clean checkout of it, with an empty build
+folder and the locked limits beside it, gave `SIGNOFF PASS` at the release
+bars for `stsr_tile` (29 checks) and `stsr_top` (32 checks), and the own
+checks passed on both tops (14 of 14 and 16 of 16). Its ECO sign-off was
+stopped by the out-of-memory killer while other runs shared the machine;
+run again in the same clone, it gave `SIGNOFF PASS` at the release bars
+for `stsr_top_eco` (33 checks, frozen, goals, faults, record and all 15
+committed hand-off files included). `signoff/pending` is empty
+(`runs/release_5.rst`). The recorded sign-off of the ECO gave the figures
+of 1.2, so its rows in `runs/signoff.csv` stand unchanged (`runs/eco_2.rst`).
+
+The bench gained checks for the survivors of the ECO's mutant draws at
+seeds 3 and 6 (`runs/eco_draws_1.rst`), and `runs/power_1.rst` splits the
+ECO'd top's sign-off power by level, unit, SRAM and clock tree for a
+later power-recovery job.
 
 ## Release 1.2
 
@@ -65,10 +102,11 @@ metal only. For the chip:
   M1 (only the landings of the new V1 vias on cell pins), V1 to V4 and M2 to
   M5; V5 to V8 and M6 to M9 are unchanged.
 - **Spares.** Ten of the 560 spares, in clusters 1 and 2: nine gates and
-  the scan flop `spare_1_7`, which is renamed to the patched RTL's register
-  `u_reg_file.frame_done$_DFFE_PP_`, sits on an ungated `clk` leaf and is
-  the 2,731st flop of scan chain 16, whose output is now inverted. 510
-  spares are left (integration notes, *Spare cells*).
+  the scan flop `spare_1_7`, which 1.2 renamed to the patched RTL's
+  register `u_reg_file.frame_done$_DFFE_PP_` (1.2.1 keeps the spare's
+  name), sits on an ungated `clk` leaf and is the 2,731st flop of scan
+  chain 16, whose output is now inverted. 510 spares are left
+  (integration notes, *Spare cells*).
 - **Timing.** Sign-off gives the functional setup and hold of 1.1 at every
   corner (setup +15.6 ps at SS, hold +9.1 ps at FF); shift-mode setup at SS
   is +155.2 ps (+184.2 in 1.1). Of the 616 port arcs of the flat timing
@@ -88,8 +126,8 @@ unchanged limits, with `[frozen]` holding the base layers, pins, pin order,
 outline, clock tree and the masks V5 to M9, and goals of no cell added,
 removed or resized and at most 24 rerouted nets (`runs/eco_1.rst`).
 
-Release 1.2 is the commit that holds this section; its layouts and figures
-come from commit `f39267b`, and the later commits change the build only by
+Release 1.2 is commit `365fe17`; its layouts and figures come from commit
+`f39267b`, and the later commits change the build only by
 a dependency (`b3dcd8b`) besides documents and records. `make release
 THREADS=8` from a clean checkout of `f39267b`, with an empty build folder
 and the locked limits beside it, rebuilt everything in 112 minutes and gave
@@ -103,8 +141,10 @@ record (`caf1174`), the ECO's sign-off at the release bars passed 32
 checks, the record and all fourteen committed hand-off files included, and
 failed only the two goals of the tool rows, so it is not signed off at those
 bars (`runs/release_3.rst`). The recorded sign-off of the ECO, on the same
-layout, gave `SIGNOFF OPEN`: 31 checks passed and only the goals are open (`runs/eco_1.rst`, rows of `stsr_top_eco` in
-`runs/signoff.csv`).
+layout, gave `SIGNOFF OPEN`: 31 checks passed and only the goals are
+open (`runs/eco_1.rst`). Release 1.2 stays buildable from `365fe17` as
+1.1 does from its commit (below), and its ECO's sign-off there keeps the
+two open goals that 1.2.1 closes.
 
 ## Release 1.1
 
@@ -167,10 +207,13 @@ views and records:
 
 The checkout must sit where the locked limits are beside it. Since the
 locked files now include `rtl/` at the freeze, which 1.1 has unchanged,
-`signoff lock` passes in a checkout of it (checked for this release).
-That rebuild was not run again for 1.2. The 1.2 build makes the same 1.1
-top database from the current commit, and its final DEF is byte-identical
-to that of 1.1.
+`signoff lock` passes in a checkout of it. For release 1.2.1 that rebuild
+ran once: `make release THREADS=8` on a clean clone of `c609e7b` took 82
+minutes and gave `SIGNOFF PASS` at the release bars for `stsr_tile` (29
+checks) and `stsr_top` (32 checks), with own checks 12 of 12, final DEFs
+byte-identical to those of the 1.1 release run and every sign-off figure
+equal to its record (`runs/release_4.rst`). The current build makes the
+same 1.1 top database, whose final DEF is byte-identical too.
 
 ## Release 1.0
 
@@ -217,18 +260,14 @@ again for 1.1.
   Constraints).
 - Twelve mutants of the three draws survive, each with its argument in
   `tb/README.rst`.
-- The ECO's goals `cells_added` and `cells_removed` read 1 each: the
-  sign-off command's frozen figures match cells by name, so the spare flop
-  renamed to the register that the RTL names counts as one cell removed
-  and one added, although its frozen `base_layers` item finds the same
-  cells in the same places. `signoff/pending` lists both as `tool:` rows,
-  and `make eco-changes` stands in (0 added, 0 removed, 1 renamed). So
-  the ECO's configuration gives `SIGNOFF OPEN`, and fails at the release
-  bars, which allow nothing open.
 - The ECO's mutants are drawn in the two modules that its patch changes;
-  the others are kept as in 1.1. The default draw meets the bars (27 of
-  30, 19 of 20), but the draws of seeds 3 and 6 miss 26 of 30 on
-  survivors outside the new logic (`runs/eco_1.rst`).
+  the others are kept as in 1.1. The default draw and the draw of seed 3
+  meet the bars (27 of 30 each). The draw of seed 6 misses 26 of 30 at 24:
+  one of its survivors is caught by a new run, but the six left change
+  nothing at the ports (scan pins that the tile's RTL never reads, the
+  bench's assertion enable, a clock gate's test enable), and the bench
+  notes argue each (`runs/eco_draws_1.rst`). The 1.1 configurations' draws
+  of seeds 2 and 3 were not run again with the new bench checks.
 - The ECO's patch names nets of the 1.1 database, which hold only because
   `make` rebuilds that database exactly. A new layout needs its taps
   chosen again.
@@ -251,21 +290,20 @@ RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
 mutants checks at both levels and on the release 1.2 ECO's patched design.
-`.ci/run` calls it on a clean checkout. A clean run of commit `f39267b` at
+`.ci/run` calls it on a clean checkout. A clean run of commit `099077a` at
 8 threads, with no HOME and only PATH and PYTHON_EXE set, on a machine
-shared with a release run and a sign-off run, passed 15 of 15 steps in
-1,190 s:
+shared with a sign-off run, passed 15 of 15 steps in 1,088 s:
 
 | step | s |
 |---|---|
 | tools, model, cases, lane check, weight table | 6 |
-| tile to placement, stage-check refusals, equivalence | 128 |
-| top to placement against the committed tile views | 144 |
-| floorplan checks, spare clusters and their refusal included | 19 |
-| early sign-off, tile and top | 87 |
-| lock, design, bench, coverage and mutants, tile | 87 |
-| the same at the top (mutants most of it) | 649 |
-| the same for the release 1.2 ECO's patched design | 70 |
+| tile to placement, stage-check refusals, equivalence | 116 |
+| top to placement against the committed tile views | 99 |
+| floorplan checks, spare clusters and their refusal included | 21 |
+| early sign-off, tile and top | 93 |
+| lock, design, bench, coverage and mutants, tile | 86 |
+| the same at the top (mutants most of it) | 595 |
+| the same for the release 1.2 ECO's patched design | 72 |
 
 Other targets:
 
@@ -279,9 +317,10 @@ Other targets:
 | `make clock-gate-case` | one flop behind one clock gate in shift mode, timed with the kit's SEQ Liberty and with the copy |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
 | `make eco` | the release 1.2 ECO: patched sources, their synthesis, the patch on the rebuilt 1.1 top, final views, GDS, timing, the change report and the region's picture, in `build/eco` |
-| `make eco-changes` | the ECO against the 1.1 layout: fails on a cell added, removed, resized or moved, more than 24 changed nets, or wiring outside M1 to M5 |
+| `make eco-changes` | the ECO against the 1.1 layout: fails on a cell added, removed, renamed, resized or moved, more than 24 changed nets, or wiring outside M1 to M5 |
 | `make eco-own`, `make eco-handoff` | the own checks and the hand-off of the ECO'd top (`LAYOUT=eco` points any hand-off or own-check target at it) |
 | `make eco-gatesim` | every bench run on the patched RTL's synthesized netlist |
+| `make power-breakdown`, `make power-activity` | the ECO'd top's sign-off power split by level, unit, SRAM and clock tree, and the workload's activity from a copy of the bench (`runs/power_1.rst`) |
 | `make eco-port-timing` | the port arcs of the ECO'd top against those of 1.1, from the flat timing trial |
 | `make handoff` | the top's GDS, abstract, SS and FF timing models, netlists and SPEF of both levels, SDC of each mode and corner, pin-order file and Vt report in `build/stsr_top/handoff` |
 | `make handoff-trials` | the trials of the hand-off views: placement of the abstract, the models and the SDCs against flat timing, the abstract against the GDS |
