@@ -43,3 +43,6 @@ release_11_rebuild,stsr_tile,release bars PASS (1.1 rebuilt from c609e7b),9.1,0.
 release_11_rebuild,stsr_top,release bars PASS (1.1 rebuilt from c609e7b),15.6,0.0,9.1,3,0,52054,47317,49.2,release_4.rst
 eco_patch_5,stsr_top,ECO GDS (spare keeps its name),6.2,0.0,9.2,,0,52054,47317,49,eco_2.rst
 signoff_eco_2,stsr_top_eco,sign-off PASS (spare keeps its name),15.6,0.0,9.1,3,0,52054,47317,49.2,eco_2.rst
+release_121,stsr_tile,release bars PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,release_5.rst
+release_121,stsr_top,release bars PASS,15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
+release_121,stsr_top_eco,release bars PASS (sign-off run again after the out-of-memory stop),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
