@@ -609,9 +609,9 @@ $(ECO)/reports/eco_patch.rpt: $(ECO)/11_patch.odb
 
 # What the ECO changed against the 1.1 layout: cells, nets and mask layers.
 # The check fails on a cell added, removed, renamed, resized or moved, on
-# more changed nets than the patch accounts for, and on wiring changed outside the patch's layers. A
-# via counts on its cut and on the metal below and above it, so the vias
-# onto the cells' pins change M1.
+# more changed nets than the patch accounts for, and on wiring changed
+# outside the patch's layers. A via counts on its cut and on the metal below
+# and above it, so the vias onto the cells' pins change M1.
 ECO_MAX_NETS := 24
 ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
 eco_changes = python3 scripts/eco_changes.py $(1) $(2) --check --max-nets $(ECO_MAX_NETS) --layers $(ECO_LAYERS) -o $(3)
