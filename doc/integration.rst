@@ -53,11 +53,12 @@ scan chain 16        2,731 flops (2,730 in 1.1), ``spare_1_7``
 nets changed         24 signal nets
 ===================  =========================================================
 
-Every instance keeps its release 1.1 name, spares included, so the masks
-and the instance list of 1.2.1 are those of 1.1 and a netlist or SPEF of
-the chip that names the block's cells needs no change. Release 1.2 had
-renamed ``spare_1_7`` to the register's synthesized name; 1.2.1 keeps the
-spare's name and differs from 1.2 in that name only. The map from each
+In release 1.2.1 every instance keeps its release 1.1 name, spares
+included, so its instance list is that of 1.1 and its masks are those of
+1.2. Release 1.2 had renamed ``spare_1_7`` to the register's synthesized
+name; 1.2.1 keeps the spare's name and differs from 1.2 in that name only,
+so a chip-level netlist or SPEF that names the flop by its 1.2 name must
+use ``spare_1_7``. The map from each
 register that the patched RTL adds to the spare flop that holds it is
 ``handoff/stsr_top.register_map.tsv``:
 
