@@ -1,14 +1,47 @@
 Release 1.2.1
 =============
 
-``make release THREADS=8`` ran on a clean clone of commit ``383cf62`` with
-an empty build folder and the locked limits beside it (``signoff lock``
-passed in the clone first). It rebuilt both levels from the RTL, the tile
-views, the 1.1 top and its hand-off, the ECO on the rebuilt top and the
-ECO's hand-off, ran ``signoff run --release`` on the tile, then on the 1.1
-top and the ECO side by side, and ran the own checks of both tops. It took
-112 minutes, on a machine shared with the recorded ECO sign-off of
-``runs/eco_2.rst`` and the release 1.1 rebuild of ``runs/release_4.rst``.
+The release ran twice from clean clones, each with an empty build folder
+and the locked limits beside it (``signoff lock`` passed in each clone
+first). ``make release THREADS=8`` rebuilds both levels from the RTL, the
+tile views, the 1.1 top and its hand-off, the ECO on the rebuilt top and
+the ECO's hand-off, runs ``signoff run --release`` on the tile, then on the
+1.1 top and the ECO side by side, and runs the own checks of both tops.
+
+Second run, commit 099077a
+--------------------------
+
+On commit ``099077a``, alone on the machine, the whole command passed in
+one go in 114 minutes. The lines that decide::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS stsr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 125 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stsr_top: 32 passed; not applicable: frozen, antenna
+    PASS  rebuilt      15 of 15 items passed, 1 s
+    PASS  frozen       14 of 14 items passed, 263 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 150 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stsr_top_eco: 33 passed; not applicable: antenna
+    14 passed, 0 failed
+    16 passed, 0 failed
+
+Commit ``099077a`` differs from ``383cf62`` below only in run records and
+the power breakdown script, which the release does not run.
+The final DEFs and GDS of all three layouts are byte-identical to those of
+the first run.
+
+First run, commit 383cf62
+-------------------------
+
+The first run took 112 minutes, on a machine shared with the recorded ECO
+sign-off of ``runs/eco_2.rst`` and the release 1.1 rebuild of
+``runs/release_4.rst``.
 The lines that decide::
 
     PASS  rebuilt      4 of 4 items passed, 1 s

@@ -46,3 +46,6 @@ signoff_eco_2,stsr_top_eco,sign-off PASS (spare keeps its name),15.6,0.0,9.1,3,0
 release_121,stsr_tile,release bars PASS,9.1,0.0,9.7,0,0,1348,9203,61.7,release_5.rst
 release_121,stsr_top,release bars PASS,15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
 release_121,stsr_top_eco,release bars PASS (sign-off run again after the out-of-memory stop),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
+release_121b,stsr_tile,release bars PASS (second run),9.1,0.0,9.7,0,0,1348,9203,61.7,release_5.rst
+release_121b,stsr_top,release bars PASS (second run),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
+release_121b,stsr_top_eco,release bars PASS (second run in one go),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst

@@ -67,18 +67,19 @@ the two `tool:` rows of 1.2 are gone. equiv and rtl match the register to
 the spare by its logic. `make eco-changes` now fails on a renamed cell as
 well (`runs/eco_2.rst`).
 
-Release 1.2.1's layouts and figures come from commit `383cf62`; later
-commits change documents, records and the power breakdown script only.
-`make release THREADS=8` from a clean checkout of it, with an empty build
-folder and the locked limits beside it, gave `SIGNOFF PASS` at the release
-bars for `stsr_tile` (29 checks) and `stsr_top` (32 checks), and the own
-checks passed on both tops (14 of 14 and 16 of 16). Its ECO sign-off was
-stopped by the out-of-memory killer while other runs shared the machine;
-run again in the same clone, it gave `SIGNOFF PASS` at the release bars
-for `stsr_top_eco` (33 checks, frozen, goals, faults, record and all 15
-committed hand-off files included). `signoff/pending` is empty
-(`runs/release_5.rst`). The recorded sign-off of the ECO gave the figures
-of 1.2, so its rows in `runs/signoff.csv` stand unchanged (`runs/eco_2.rst`).
+Release 1.2.1's layouts and figures come from commit `099077a`; later
+commits change documents, records and comments only. `make release
+THREADS=8` from a clean checkout of it, with an empty build folder and the
+locked limits beside it, passed in one go: `SIGNOFF PASS` at the release
+bars for `stsr_tile` (29 checks), `stsr_top` (32 checks) and
+`stsr_top_eco` (33 checks, frozen, goals, faults, record and all 15
+committed hand-off files included), and the own checks on both tops (14
+of 14 and 16 of 16). An earlier run from `383cf62`, which builds the same
+layouts, passed the same after its ECO sign-off had been run again, since
+the out-of-memory killer had stopped it while other runs shared the
+machine. `signoff/pending` is empty (`runs/release_5.rst`). The recorded
+sign-off of the ECO gave the figures of 1.2, so its rows in
+`runs/signoff.csv` stand unchanged (`runs/eco_2.rst`).
 
 The bench gained checks for the survivors of the ECO's mutant draws at
 seeds 3 and 6 (`runs/eco_draws_1.rst`), and `runs/power_1.rst` splits the
