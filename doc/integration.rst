@@ -58,9 +58,8 @@ included, so its instance list is that of 1.1 and its masks are those of
 1.2. Release 1.2 had renamed ``spare_1_7`` to the register's synthesized
 name; 1.2.1 keeps the spare's name and differs from 1.2 in that name only,
 so a chip-level netlist or SPEF that names the flop by its 1.2 name must
-use ``spare_1_7``. The map from each
-register that the patched RTL adds to the spare flop that holds it is
-``handoff/stsr_top.register_map.tsv``:
+use ``spare_1_7``. The map from each register that the patched RTL adds to
+the spare flop that holds it is ``handoff/stsr_top.register_map.tsv``:
 
 =========================  ===================================  =============  ====================
 register                   synthesized as                       instance       scan chain

@@ -57,8 +57,9 @@ The lines that decide::
     16 passed, 0 failed
 
 The ECO's sign-off in that run was stopped by the machine's out-of-memory
-killer after nine checks had passed (exit status 137), when three sign-off
-runs and a release build shared its 47 GB; each sign-off takes up to 14 GB.
+killer after eight checks had passed (exit status 137), when three
+sign-off runs shared its 47 GB (this run's two and the recorded ECO
+sign-off of ``runs/eco_2.rst``); each takes up to 14 GB.
 Everything it reads had been built, so the same command ran again in the
 same clone, alone with the own checks of the run::
 
