@@ -143,6 +143,7 @@ module stsr_top #(
     .busy              (results_pending || |owned),
     .owned             (owned),
     .frames_finished   (frames_finished),
+    .frame_end         (px_frame && px_ready),
     .frame_groups      (frame_groups),
     .frame_rows        (frame_rows),
     .start_patch       (start_patch),

@@ -36,6 +36,7 @@ module stsr_tb;
   localparam [7:0] ADDRESS_LAMBDA = 8'h04;
   localparam [7:0] ADDRESS_CONF_WEIGHT = 8'h10;
   localparam [31:0] ID_VALUE = 32'h5354_5352;
+  localparam [31:0] FRAME_DONE = 32'h0000_0008;
 
   localparam integer STEP_WORDS = 0;
   localparam integer STEP_CLOSE = 1;
@@ -53,6 +54,7 @@ module stsr_tb;
   localparam integer PX_RANDOM = 1;
   localparam integer PX_LOW = 2;
   localparam integer PX_MANUAL = 3;
+  localparam integer PX_FRAME_HOLD = 4;
 
   localparam integer RESET_CORE = 1;
   localparam integer RESET_REGISTER = 2;
@@ -209,6 +211,10 @@ module stsr_tb;
   int out_beat = 0;
   int beats_delivered = 0;
   int frames_finished = 0;
+  int last_frame_beat_cycle = -FAR;
+  int frame_release_cycle = -FAR;
+  bit frame_done_model = 1'b0;
+  bit frame_done_known = 1'b1;
   int last_beat_cycle = -FAR;
   bit pending_beat = 1'b0;
   reg [41:0] pending_value = 42'd0;
@@ -232,6 +238,11 @@ module stsr_tb;
   bit register_reset_at_edge = 1'b1;
   int register_reset_edges = 0;
   int core_reset_register_edges = 0;
+  realtime core_reset_effective_time = 0.0;
+  int front_end_reset_edges = 0;
+  bit front_end_reset_window = 1'b0;
+  int released_edges = 0;
+  bit first_request_pending = 1'b0;
   int last_reset_register_cycle = 0;
   int request_first_edge = 0;
   int acknowledge_fall_edge = -FAR;
@@ -256,6 +267,12 @@ module stsr_tb;
   bit register_traffic_running = 1'b0;
   int boundary_writes = 0;
   int register_accesses = 0;
+  bit acknowledged_in_core_reset = 1'b0;
+  int resets_at_acknowledge = 0;
+  int writes_in_core_reset = 0;
+  int reads_in_core_reset = 0;
+  bit status_reference_valid = 1'b0;
+  reg [31:0] status_reference = 32'd0;
 
   //--------------------------------------------------------------------------
   // reporting
@@ -605,6 +622,8 @@ module stsr_tb;
     else
       core_reset_edges = 0;
     core_reset_effective = core_reset_edges >= 2;
+    if (core_reset_edges == 2)
+      core_reset_effective_time = $realtime;
   end
 
   always @(negedge clk) begin
@@ -634,6 +653,9 @@ module stsr_tb;
     burst_deadline = -1;
     ready_low_run = 0;
     frames_finished = 0;
+    frame_done_model = 1'b0;
+    frame_done_known = 1'b1;
+    status_reference_valid = 1'b0;
     last_accept_cycle = -FAR;
     for (int h = 0; h < 2; h++) begin
       word_last[h] = 6'd0;
@@ -776,8 +798,12 @@ module stsr_tb;
     beats_delivered = beats_delivered + 1;
     last_beat_cycle = cycle;
     last_progress_cycle = cycle;
-    if (px_frame === 1'b1)
+    if (px_frame === 1'b1) begin
       frames_finished = frames_finished + 1;
+      frame_done_model = 1'b1;
+      frame_done_known = 1'b1;
+      last_frame_beat_cycle = cycle;
+    end
     if (burst_deadline >= 0)
       burst_beats = burst_beats + 1;
   endtask
@@ -902,6 +928,12 @@ module stsr_tb;
     if (checks_on && !finished && $realtime != clk_reg_rise_time)
       fail($sformatf("reg_ack changed to %b away from a clk_reg edge", reg_ack));
 
+  // The register port monitor compares reg_rdata at each clk_reg edge, and
+  // this catches a change between two edges.
+  always @(reg_rdata)
+    if (checks_on && !finished && reg_ack === 1'b1 && reg_write === 1'b0 && $realtime != clk_reg_rise_time)
+      fail($sformatf("reg_rdata changed to %h away from a clk_reg edge while reg_ack was high after a read", reg_rdata));
+
   //--------------------------------------------------------------------------
   // clk_reg side monitor
 
@@ -915,6 +947,21 @@ module stsr_tb;
       core_reset_register_edges = core_reset_register_edges + 1;
     else
       core_reset_register_edges = 0;
+
+    // The core reset reaches the front end through two clk_reg flops, and
+    // an edge this close behind the clk edge may miss it.
+    if (core_reset_effective) begin
+      if (front_end_reset_edges == 0)
+        front_end_reset_window = $realtime - core_reset_effective_time < EDGE_LEAD_NS;
+      front_end_reset_edges = front_end_reset_edges + 1;
+    end else
+      front_end_reset_edges = 0;
+
+    if (rst_n === 1'b1 && rst_reg_n === 1'b1) begin
+      if (released_edges < FAR)
+        released_edges = released_edges + 1;
+    end else
+      released_edges = 0;
   end
 
   always @(negedge clk_reg) begin
@@ -938,12 +985,27 @@ module stsr_tb;
     excused = register_reset_at_edge || core_reset_register_edges > 0 || in_core_reset || rst_n !== 1'b1;
     if (excused)
       last_reset_register_cycle = register_cycle;
+    if (register_reset_at_edge)
+      status_reference_valid = 1'b0;
     timed = register_cycle - last_reset_register_cycle > 12 && period_ns < 0.95;
+
+    // A request that is high at the third edge after the later of the two
+    // resets rose is taken there and acknowledged by the ninth edge.
+    if (released_edges == 2)
+      first_request_pending = request && !ack;
+    else if (ack || !request)
+      first_request_pending = 1'b0;
+
     if (checks_on) begin
+      if (released_edges == 9 && first_request_pending && period_ns < 0.95)
+        fail("no reg_ack by the ninth clk_reg edge after the resets rose, for a request high from the third");
       if (register_reset_edges >= 2 && reg_ack !== 1'b0)
         fail("reg_ack is not low after the second clk_reg edge that saw rst_reg_n low");
-      if (core_reset_register_edges >= 4 && reg_ack !== 1'b0)
-        fail("reg_ack is not low from the fourth clk_reg edge after rst_n fell");
+      if (core_reset_register_edges >= 3 && period_ns < 0.95 && reg_ack !== 1'b0)
+        fail("reg_ack is not low from the third clk_reg edge after rst_n fell");
+      if (front_end_reset_edges >= (front_end_reset_window ? 3 : 2) && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack is not low from the %s clk_reg edge after the core reset took effect in clk",
+                       front_end_reset_window ? "third" : "second"));
       if (!register_reset_at_edge && $isunknown(reg_ack))
         fail("reg_ack is unknown");
 
@@ -1007,10 +1069,12 @@ module stsr_tb;
                               input int closes_before, input int out_before, input int last_beat_before);
     bit any_owned;
     bit all_free;
-    if (value[15:3] != 0)
+    if (value[15:4] != 0)
       fail($sformatf("STATUS %h has bits set outside its fields", value));
     if (frames_before == frames_finished && value[31:16] != frames_before[15:0])
       fail($sformatf("STATUS counts %0d frames where %0d have ended", value[31:16], frames_before));
+    if (frames_before == frames_finished && frame_done_known && value[3] !== frame_done_model)
+      fail($sformatf("STATUS %h has frame_done %b, expected %b", value, value[3], frame_done_model));
     any_owned = 1'b0;
     all_free = 1'b1;
     for (int h = 0; h < 2; h++) begin
@@ -1028,6 +1092,18 @@ module stsr_tb;
       fail($sformatf("STATUS %h is not busy while a half is owned", value));
     if (all_free && out_before == closes_before && last_beat_before < first_cycle - 40 && value[0] !== 1'b0)
       fail($sformatf("STATUS %h is busy with the engine empty", value));
+  endtask
+
+  // Two STATUS reads with no clear or reset between them: if the frame
+  // count moved, a frame ended after the first read and nothing cleared
+  // it, so the second read must have frame_done set. The firmware tells
+  // release 1.1 from 1.2 by this.
+  task automatic check_frame_count_rule(input [31:0] value);
+    if (status_reference_valid && value[31:16] != status_reference[31:16] && value[3] !== 1'b1)
+      fail($sformatf("STATUS %h has a frame count other than the read of %h with no clear between, but frame_done clear",
+                     value, status_reference));
+    status_reference = value;
+    status_reference_valid = 1'b1;
   endtask
 
   // An acknowledge seen while rst_n is still low answers an access done
@@ -1077,10 +1153,21 @@ module stsr_tb;
     register_accesses = register_accesses + 1;
     last_progress_cycle = cycle;
     before_reset = (core_reset_count != resets_before) && rst_n !== 1'b1;
+    acknowledged_in_core_reset = before_reset;
+    resets_at_acknowledge = core_reset_count;
+    if (before_reset && write)
+      writes_in_core_reset = writes_in_core_reset + 1;
+    if (before_reset && !write)
+      reads_in_core_reset = reads_in_core_reset + 1;
 
     if (write) begin
       if (!before_reset)
         mirror[address] = data & register_mask(address);
+      if (address == ADDRESS_STATUS && data[3]) begin
+        frame_done_model = 1'b0;
+        frame_done_known = frames_before == frames_finished;
+        status_reference_valid = 1'b0;
+      end
     end else begin
       if (address == ADDRESS_ID)
         expected = ID_VALUE;
@@ -1089,9 +1176,11 @@ module stsr_tb;
       else
         expected = mirror[address];
       if (address == ADDRESS_STATUS) begin
-        if (core_reset_count == resets_before && rst_n === 1'b1)
+        if (core_reset_count == resets_before && rst_n === 1'b1) begin
           check_status(read_data, request_cycle, acknowledge_cycle, frames_before, closes_before, out_before,
                        last_beat_before);
+          check_frame_count_rule(read_data);
+        end
       end else if (read_data !== expected)
         fail($sformatf("register %h read %h, expected %h", address, read_data, expected));
     end
@@ -1492,6 +1581,7 @@ module stsr_tb;
       case (px_mode)
         PX_HIGH: px_ready = 1'b1;
         PX_LOW: px_ready = 1'b0;
+        PX_FRAME_HOLD: px_ready = px_frame !== 1'b1 || cycle == frame_release_cycle;
         PX_RANDOM: begin
           if (low_left > 0) begin
             px_ready = 1'b0;
@@ -1668,6 +1758,8 @@ module stsr_tb;
     length = acknowledge_cycle - request_cycle;
     register_read(ADDRESS_SMOOTH);
     length = length + (acknowledge_cycle - request_cycle);
+    writes_in_core_reset = 0;
+    reads_in_core_reset = 0;
     for (int offset = 0; offset <= length; offset++) begin
       reg [31:0] value;
       value = (offset * 37 + 5) & 32'h3ff;
@@ -1681,6 +1773,12 @@ module stsr_tb;
       end
     end
     $display("%s: resets at %0d cycle offsets of a register transfer", test_name, length + 1);
+    if ((kind & RESET_CORE) != 0) begin
+      $display("%s: %0d writes and %0d reads acknowledged inside the core reset", test_name, writes_in_core_reset,
+               reads_in_core_reset);
+      if (writes_in_core_reset == 0 || reads_in_core_reset == 0)
+        fail("no write or no read of the sweep was acknowledged inside the core reset, for an access done before it");
+    end
   endtask
 
   // resets while a beat waits, a word is offered and a register access is open
@@ -2156,6 +2254,428 @@ module stsr_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // frame-end bit
+
+  // A read of STATUS whose bit 3 must be as given, which the model then takes.
+  task automatic expect_frame_done(input bit expected, input string situation);
+    reg [31:0] value;
+    register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+    if (value[3] !== expected)
+      fail($sformatf("STATUS %h has frame_done %b %s, expected %b", value, value[3], situation, expected));
+    frame_done_model = expected;
+    frame_done_known = 1'b1;
+  endtask
+
+  // With px_mode PX_FRAME_HOLD every frame-end beat waits until its release.
+  task automatic wait_frame_beat_held();
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (px_valid === 1'b1 && px_frame === 1'b1 && px_ready === 1'b0)
+        break;
+      waited = waited + 1;
+      if (waited > 20000 || finished) begin
+        fail("no frame-end beat came to be held");
+        stop_requested = 1'b1;
+        wait (finished);
+      end
+    end
+  endtask
+
+  task automatic check_frame_beat_taken(input string when);
+    while (cycle <= frame_release_cycle)
+      @(negedge clk);
+    if (last_frame_beat_cycle != frame_release_cycle)
+      fail($sformatf("the held frame-end beat was not taken in cycle %0d%s, when px_ready was high",
+                     frame_release_cycle, when));
+  endtask
+
+  task automatic release_frame_beat();
+    frame_release_cycle = cycle + 1;
+    check_frame_beat_taken("");
+  endtask
+
+  // A STATUS access whose held frame-end beat is taken offset cycles after
+  // the cycle in which the register file serves the access. With the front
+  // end idle, it raises its request level at the first clk_reg edge that
+  // sees reg_req, and the register file serves it in the cycle that begins
+  // at the second clk edge after that, behind its two-flop synchronizer.
+  task automatic status_access_at_beat(input bit write, input [31:0] data, input int offset,
+                                       output [31:0] value);
+    int access_cycle;
+    repeat (6) next_register_cycle();
+    fork
+      register_access(write, ADDRESS_STATUS, data, 1'b0, value);
+      begin
+        wait (request_raised);
+        @(posedge clk_reg);
+        @(posedge clk);
+        if ($realtime - clk_reg_rise_time < EDGE_LEAD_NS)
+          fail("the request level rose too close before a clk edge for the bench to time its access");
+        access_cycle = cycle + 1;
+        frame_release_cycle = access_cycle + offset;
+      end
+    join
+    check_frame_beat_taken($sformatf(", %0d after the access in cycle %0d", offset, access_cycle));
+  endtask
+
+  // port driven by hand
+  task automatic wait_acknowledge(input bit level);
+    int waited;
+    waited = 0;
+    while (reg_ack !== level) begin
+      @(posedge clk_reg);
+      #(0.1);
+      waited = waited + 1;
+      if (waited > 200 || finished) begin
+        fail($sformatf("reg_ack did not go to %b within 200 clk_reg cycles", level));
+        stop_requested = 1'b1;
+        wait (finished);
+      end
+    end
+  endtask
+
+  task automatic end_request();
+    next_register_cycle();
+    reg_req = 1'b0;
+    wait_acknowledge(1'b0);
+    register_accesses = register_accesses + 1;
+  endtask
+
+  // A STATUS read whose master holds reg_req for three clk_reg edges after
+  // reg_ack, with a frame-end beat taken at the second clk edge after
+  // reg_ack rose. The read keeps the word of its access, and the next read
+  // shows the frame end.
+  task automatic status_read_over_frame_end();
+    reg [31:0] value;
+    int frames;
+    wait_frame_beat_held();
+    frames = frames_finished;
+    take_register_port();
+    repeat (2) next_register_cycle();
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_STATUS;
+    reg_wdata = 32'd0;
+    reg_req = 1'b1;
+    wait_acknowledge(1'b1);
+    value = reg_rdata;
+    @(posedge clk);
+    frame_release_cycle = cycle;
+    check_frame_beat_taken(" while reg_ack of a read was high");
+    repeat (2) @(posedge clk_reg);
+    end_request();
+    register_port_busy = 1'b0;
+    if (value[3] !== 1'b0 || value[31:16] != frames[15:0])
+      fail($sformatf("STATUS %h read before a frame end that came with reg_ack high, expected frame_done 0 and %0d frames",
+                     value, frames));
+    check_frame_count_rule(value);
+    expect_frame_done(1'b1, "after a frame end while reg_ack of a read was high");
+  endtask
+
+  // A clearing write from an idle port, and the number of clk_reg edges
+  // from the one at which reg_req rises to the one at which reg_ack rises
+  task automatic time_clear(output int edges);
+    take_register_port();
+    repeat (6) next_register_cycle();
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_STATUS;
+    reg_wdata = FRAME_DONE;
+    reg_req = 1'b1;
+    frame_done_model = 1'b0;
+    status_reference_valid = 1'b0;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 20) begin
+      @(posedge clk_reg);
+      #(0.1);
+      edges = edges + 1;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("no reg_ack for a clearing write within 20 clk_reg edges");
+      edges = 0;
+    end
+    end_request();
+    register_port_busy = 1'b0;
+  endtask
+
+  // A clearing write cut by a register reset that falls just before the
+  // clk_reg edge fall_edge edges after the one at which reg_req rises. With
+  // hold, reg_req stays high until reg_ack comes after the reset. Without,
+  // it falls at the edge at which the reset takes effect, and a read of ID
+  // follows, which a stale acknowledge would answer with the write's 0.
+  // The clear can act only before the fourth clk_reg edge after rst_reg_n
+  // fell, or again before reg_ack of the held request, so a frame end taken
+  // after that must stay in bit 3.
+  task automatic clear_across_register_reset(input int fall_edge, input bit hold);
+    realtime deadline;
+    wait_frame_beat_held();
+    take_register_port();
+    repeat (5) next_register_cycle();
+    fork
+      begin
+        #(10.0 * (fall_edge + 1) - register_drive_delay - EDGE_LEAD_NS);
+        assert_resets(RESET_REGISTER, 0.0, MINIMUM_REGISTER_RESET_NS);
+      end
+    join_none
+    next_register_cycle();
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_STATUS;
+    reg_wdata = FRAME_DONE;
+    reg_req = 1'b1;
+    frame_done_model = 1'b0;
+    frame_done_known = 1'b1;
+    status_reference_valid = 1'b0;
+    deadline = clk_reg_rise_time + 10.0 * (fall_edge + 3);
+
+    if (hold) begin
+      wait_acknowledge(1'b1);
+      @(posedge clk);
+    end else begin
+      repeat (fall_edge + 1) @(posedge clk_reg);
+      #(register_drive_delay);
+      reg_req = 1'b0;
+      @(posedge clk);
+      while ($realtime + period_ns < deadline)
+        @(posedge clk);
+    end
+    frame_release_cycle = cycle;
+    check_frame_beat_taken($sformatf(" after a clear cut by a register reset before edge %0d, reg_req %s",
+                                     fall_edge, hold ? "held" : "dropped"));
+    if (hold)
+      end_request();
+    wait (rst_reg_n === 1'b1);
+    register_port_busy = 1'b0;
+    if (!hold)
+      register_read(ADDRESS_ID);
+    expect_frame_done(1'b1, $sformatf("after a frame end that followed a clear cut by a register reset before edge %0d, reg_req %s",
+                                      fall_edge, hold ? "held" : "dropped"));
+  endtask
+
+  // The held frame-end beat is offered at the clk edge at which a core reset
+  // takes effect. It is taken, and the reset then clears what it set.
+  task automatic frame_end_at_core_reset();
+    reg [31:0] value;
+    wait_frame_beat_held();
+    frame_release_cycle = cycle + 3;
+    while (cycle < frame_release_cycle - 1)
+      next_cycle();
+    #(period_ns - drive_delay - EDGE_LEAD_NS);
+    assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
+    fork
+      write_through_core_reset();
+      begin
+        check_frame_beat_taken(" at the edge at which the core reset takes effect");
+        wait (rst_n === 1'b1);
+        register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+        if (value !== 32'd0)
+          fail($sformatf("STATUS %h after a core reset that took a frame end as it took effect, expected 0", value));
+      end
+    join
+  endtask
+
+  // STATUS reads and clears at random beside frames and px_ready at random
+  task automatic status_traffic();
+    while (!(step_next >= step_count && !writer_running && out_close == close_count) && !finished) begin
+      if (pick(4) == 0)
+        register_write(ADDRESS_STATUS, pick(2) == 0 ? FRAME_DONE : 32'hffff_ffff);
+      else
+        register_read(ADDRESS_STATUS);
+      repeat (pick(3)) next_register_cycle();
+    end
+  endtask
+
+  // One frame of case patch p, after a core reset or after the frames
+  // before it, delivered in full with the engine idle after it.
+  task automatic one_more_frame(input int p);
+    int first;
+    first = entry_count;
+    add_entry(p, 0, 0);
+    add_sequential_steps(first, first);
+    restart_after_core_reset();
+    wait_delivered();
+    check_all_delivered();
+    wait_cycles(60);
+  endtask
+
+  // A STATUS read cut by a core reset at each clk cycle from reg_req to
+  // reg_ack. An acknowledge inside the reset answers an access from before
+  // it, with the word from before the reset, and one after the reset
+  // answers the request served again, with the word that the reset left.
+  task automatic status_read_across_core_reset();
+    reg [31:0] value;
+    reg [31:0] word_before;
+    int length;
+    int resets_before;
+    int inside_count;
+    int after_count;
+    repeat (6) next_register_cycle();
+    register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+    length = acknowledge_cycle - request_cycle;
+    inside_count = 0;
+    after_count = 0;
+    for (int offset = 0; offset <= length; offset++) begin
+      one_more_frame(offset % patch_count);
+      word_before = {frames_finished[15:0], 12'd0, 4'b1000};
+      register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+      if (value !== word_before)
+        fail($sformatf("STATUS %h with the engine idle after a frame end, expected %h", value, word_before));
+      resets_before = core_reset_count;
+      repeat (6) next_register_cycle();
+      fork
+        register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+        begin
+          wait (request_raised);
+          repeat (offset) @(posedge clk);
+          before_clk_edge();
+          assert_resets(RESET_CORE, minimum_core_reset(), 0.0);
+        end
+      join
+      if (resets_at_acknowledge == resets_before) begin
+        if (value !== word_before)
+          fail($sformatf("STATUS %h read before a core reset, expected %h", value, word_before));
+      end else if (acknowledged_in_core_reset) begin
+        inside_count = inside_count + 1;
+        if (value !== word_before)
+          fail($sformatf("STATUS read acknowledged inside a core reset %0d cycles after reg_req: %h, expected %h from before it",
+                         offset, value, word_before));
+      end else begin
+        after_count = after_count + 1;
+        if (value !== 32'd0)
+          fail($sformatf("STATUS read acknowledged after a core reset %0d cycles after reg_req: %h, expected 0",
+                         offset, value));
+      end
+      wait (rst_n === 1'b1);
+    end
+    $display("%s: STATUS reads cut by a core reset at %0d cycle offsets, %0d acknowledged inside the reset and %0d after it",
+             test_name, length + 1, inside_count, after_count);
+    if (inside_count == 0 || after_count == 0)
+      fail("the core resets across a STATUS read did not give both outcomes");
+  endtask
+
+  task automatic run_frame_done();
+    reg [31:0] value;
+    int frames;
+    int first;
+    int edges;
+    cycle_limit = 600000;
+    power_on_reset();
+    expect_frame_done(1'b0, "after the power-on reset");
+    for (int r = 0; r < 6; r++)
+      add_case_pass(0, (r * patch_count) % 2);
+    add_sequential_steps(0, entry_count - 1);
+    px_mode = PX_FRAME_HOLD;
+    start_traffic();
+
+    // set by the frame-end beat alone
+    wait_frame_beat_held();
+    expect_frame_done(1'b0, "after every beat of a frame but its last");
+    release_frame_beat();
+    expect_frame_done(1'b1, "after the frame-end beat");
+
+    // writes with bit 3 clear, writes of other addresses and a read with
+    // write data all ones change nothing
+    register_write(ADDRESS_STATUS, ~FRAME_DONE);
+    register_write(ADDRESS_STATUS, 32'd0);
+    register_write(ADDRESS_STATUS | 8'h08, 32'hffff_ffff);
+    register_write(ADDRESS_STATUS | 8'h80, 32'hffff_ffff);
+    register_write(ADDRESS_STATUS | 8'h04, 32'hffff_ffff);
+    register_access(1'b0, ADDRESS_STATUS, 32'hffff_ffff, 1'b0, value);
+    expect_frame_done(1'b1, "after writes without bit 3 and accesses that are no STATUS write");
+
+    // cleared by a write with bit 3 set
+    register_write(ADDRESS_STATUS, FRAME_DONE);
+    expect_frame_done(1'b0, "after a write with bit 3 set");
+
+    // a frame end one cycle before, in and one cycle after the clearing
+    // access, the one in its cycle with the bit clear and with it set
+    wait_frame_beat_held();
+    status_access_at_beat(1'b1, FRAME_DONE, -1, value);
+    expect_frame_done(1'b0, "after a frame end one cycle before the clearing access");
+    wait_frame_beat_held();
+    status_access_at_beat(1'b1, FRAME_DONE, 0, value);
+    expect_frame_done(1'b1, "after a frame end in the cycle of the clearing access");
+    register_write(ADDRESS_STATUS, FRAME_DONE);
+    expect_frame_done(1'b0, "after a write with bit 3 set");
+    wait_frame_beat_held();
+    status_access_at_beat(1'b1, FRAME_DONE, 1, value);
+    expect_frame_done(1'b1, "after a frame end one cycle after the clearing access");
+    wait_frame_beat_held();
+    status_access_at_beat(1'b1, FRAME_DONE, 0, value);
+    expect_frame_done(1'b1, "after a frame end in the cycle of the clearing access, with the bit set before");
+    register_write(ADDRESS_STATUS, FRAME_DONE);
+    expect_frame_done(1'b0, "after a write with bit 3 set");
+
+    // A read served in the cycle of the frame end sees STATUS from before
+    // it, and one served a cycle later sees the frame end.
+    wait_frame_beat_held();
+    frames = frames_finished;
+    status_access_at_beat(1'b0, 32'd0, 0, value);
+    if (value[3] !== 1'b0 || value[31:16] != frames[15:0])
+      fail($sformatf("STATUS %h read in the cycle of a frame end, expected frame_done 0 and %0d frames", value, frames));
+    expect_frame_done(1'b1, "after a frame end that met a read");
+    register_write(ADDRESS_STATUS, FRAME_DONE);
+    expect_frame_done(1'b0, "after a write with bit 3 set");
+    wait_frame_beat_held();
+    frames = frames_finished;
+    status_access_at_beat(1'b0, 32'd0, -1, value);
+    if (value[3] !== 1'b1 || value[31:16] != frames[15:0] + 16'd1)
+      fail($sformatf("STATUS %h read in the cycle after a frame end, expected frame_done 1 and %0d frames", value, frames + 1));
+    register_write(ADDRESS_STATUS, FRAME_DONE);
+    expect_frame_done(1'b0, "after a write with bit 3 set");
+
+    // a frame end while reg_ack of a read is high
+    status_read_over_frame_end();
+
+    // clears cut by a register reset at each edge up to the one before
+    // reg_ack, with reg_req held and dropped
+    time_clear(edges);
+    for (int fall_edge = 0; fall_edge < edges; fall_edge++) begin
+      clear_across_register_reset(fall_edge, 1'b1);
+      register_write(ADDRESS_STATUS, FRAME_DONE);
+      clear_across_register_reset(fall_edge, 1'b0);
+      register_write(ADDRESS_STATUS, FRAME_DONE);
+    end
+
+    // a frame end at the edge at which a core reset takes effect
+    frame_end_at_core_reset();
+
+    // reads and clears at random against frame ends at random
+    first = entry_count;
+    for (int r = 0; r < 2; r++)
+      add_case_pass(0, r % 2);
+    add_sequential_steps(first, entry_count - 1);
+    restart_after_core_reset();
+    px_mode = PX_RANDOM;
+    status_traffic();
+    px_mode = PX_HIGH;
+    wait_delivered();
+    check_all_delivered();
+
+    // kept by a register reset alone
+    one_more_frame(0);
+    expect_frame_done(1'b1, "after the last frame");
+    take_register_port();
+    before_clk_reg_edge();
+    assert_resets(RESET_REGISTER, 0.0, MINIMUM_REGISTER_RESET_NS);
+    wait (rst_reg_n === 1'b1);
+    register_port_busy = 1'b0;
+    expect_frame_done(1'b1, "after a register reset");
+
+    // a read cut by a core reset, at each cycle of the read
+    status_read_across_core_reset();
+
+    // cleared by both resets
+    one_more_frame(1);
+    take_register_port();
+    before_clk_edge();
+    assert_resets(RESET_BOTH, minimum_core_reset(), MINIMUM_REGISTER_RESET_NS);
+    wait (rst_n === 1'b1 && rst_reg_n === 1'b1);
+    register_port_busy = 1'b0;
+    expect_frame_done(1'b0, "after both resets");
+    wait_cycles(100);
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
 
   initial begin : main
@@ -2188,7 +2708,7 @@ module stsr_tb;
 
     case (test_name)
       "workload", "backpressure", "handover", "registers", "frame_size", "edges": case_name = test_name;
-      "reset_core", "reset_reg", "reset_both": case_name = "resets";
+      "reset_core", "reset_reg", "reset_both", "frame_done": case_name = "resets";
       default: setup_error({"unknown test ", test_name});
     endcase
     load_case();
@@ -2204,6 +2724,7 @@ module stsr_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_both": run_reset_both();
+      "frame_done": run_frame_done();
       default: run_plain();
     endcase
     stop_requested = 1'b1;
