@@ -572,6 +572,12 @@ of the record queue, every slot of the merger, each snapshot and the write
 register is clocked through a gate that opens only when it loads, in place
 of a hold multiplexer.
 
+From release 1.3 each SRAM bank also has a clock gate, enabled by the
+bank's own chip enable (a read or a write in that cycle), and the steering
+unit and the tile's steering record are gated by stage and by load (see
+*Power* below). Every gate takes ``test_mode`` on its test enable, so in
+``shift`` every register and SRAM sees every clock edge.
+
 Implementation budgets
 ----------------------
 
@@ -598,6 +604,102 @@ tile's share is 0.5%, more than twice that, which leaves room for a later
 change of the tile. The top keeps the remaining 2.5% (17.5 mV) from the
 bumps through M9 to M5, where it carries 136 mW of which the tiles draw
 82 mW.
+
+Power
+~~~~~
+
+Power is measured as sign-off measures it: the ``workload`` run of the
+testbench on the final netlist, at TT in mode ``func``, over the whole run,
+with the parasitics of the final layout. Each SRAM counts with its Liberty
+power plus a constant estimate of 2.5 mW. Each tile counts with its own
+sign-off figure, taken from tile 0's activity.
+
+Release 1.2.1 drew 135.37 mW, of which 81.27 mW in the sixteen tiles,
+18.30 mW of SRAM Liberty power, 15.00 mW of SRAM estimate, 9.64 mW of top
+logic and 11.16 mW of top clock tree. The clock trees of both levels take
+51.15 mW of it, and the register clock pins 36.4 mW. The split is in the
+run record *Power breakdown of release 1.2*. Release 1.3 has two power
+targets:
+
+====================================================  ===========  ========
+figure                                                 at most      1.2.1
+====================================================  ===========  ========
+block power (``power_mw`` of ``stsr_top``)             121.8 mW     135.37
+standard-cell power (block power less the six SRAMs'   97.0 mW      102.07
+Liberty power and their estimate)
+====================================================  ===========  ========
+
+The second target exists because the fakeram Liberty charges 1.345 pJ at
+every clock edge whether or not ``ce_in`` is high, and next to nothing for
+an access. What gating an SRAM clock saves in that model is only an
+estimate of what a real macro would save, so the standard cells must reach
+their own target without it. Leakage at TT is recorded beside release
+1.2's 88.0 uW, and the threshold mix below still holds, since the standby
+budget is written against it.
+
+The workload keeps the engine busy. The tile's datapath gate is open in
+95.9 % of the cycles, and rows are valid in 99.9 % of the sustained window,
+so more gating inside the tile's datapath buys nothing. The plan goes
+after registers that are clocked without new data, after the bubbles that
+a whole-unit gate lets through a pipeline, and after the SRAM clocks:
+
+===  ==========================================  ==========================  ==============
+#    change                                      1.2.1 figure it goes after  expected saving
+===  ==========================================  ==========================  ==============
+1    a clock gate on each SRAM bank, enabled by  17.15 mW at the SRAM clock  8.8 mW in the
+     the bank's chip enable                      pins; banks idle 21.5 %     model (an
+                                                 (frame 0) and 66.3 %        estimate)
+                                                 (frames 1 and 2)
+2    the steering unit gated stage by stage,     3.149 mW at 2,308 clock     1.4 mW at the
+     each stage by the valid bit that enters     pins behind a gate open     clock pins, and
+     it                                          95.9 %; a stage holds a     the logic that
+                                                 tensor in 8 of 15 cycles    bubbles now
+                                                                             toggle
+3    tighter gating in the gradient unit         0.992 mW at 984 clock pins  up to 0.3 mW
+                                                 behind the sum gate, open
+                                                 63.9 %
+4    fewer bits clocked for nothing: the tile's  0.078 mW a tile at 64 free  1.1 mW over 16
+     shadow and active steering records, and     running clock pins; the     tiles, 0.2 mW
+     the top's configuration registers, loaded   top's register file has     at the top
+     through gates that open only when they      210 (0.271 mW)
+     load
+5    clock trees built with fewer, larger leaf   10.545 mW of tile clock     0.5 mW over 16
+     clusters at both levels                     buffers, 4.038 mW at the    tiles, 0.2 mW
+                                                 top                         at the top
+6    downsizing where the slack allows           the tiles' and top's logic  small (below)
+===  ==========================================  ==========================  ==============
+
+The expected standard-cell saving is about 5 mW, which is the size of the
+target, so every change that pays is kept. Fewer pipeline stages in the tap
+units (1,246 registers a tile, 29.3 mW at their clock pins over sixteen
+tiles) would save most, but each stage is there for the 941 ps period and
+the tile closed with 9 ps of setup slack at SS. That change needs a new
+split of the arithmetic and is left for a later release.
+
+Each change is judged on the earliest database that shows it. A gating
+change is judged on its clock-enable duty in the RTL simulation of the
+workload and on the workload power of the placed netlist, a clock tree
+after clock-tree synthesis with the workload's activity, and downsizing on
+the routed database. A trial of a power-recovery pass at placement on the
+1.2.1 tile gained 0.01 mW, so downsizing is not expected to add much. A
+trial of leaf clusters of up to 64 registers on the 1.2.1 tile took its
+clock buffers from 0.705 to 0.663 mW at clock-tree synthesis.
+
+Rules for the new gates:
+
+* Every new gate is an instance of the clock gate wrapper, so it takes
+  ``test_mode`` on its test enable and is open in ``shift``.
+* An enable comes from a register or from the same logic that already
+  drives the gated register's load, never from a port of the level.
+* An SRAM's gate is enabled by exactly the chip enable that the bank sees
+  (read or write), so no access can be lost. The read data stays on the
+  macro's output until the next read, as before, so a closed gate never
+  hides data that a reader still needs.
+* A stage gate opens in the cycle that a valid item enters the stage, so
+  the pipeline's latency and throughput stay as they are.
+* The gated clocks are balanced with the rest of the tree within the skew
+  spread of 47 ps (5 % of the period), and hold is repaired at both corners on the new
+  gated branches as on every other.
 
 Threshold mix
 ~~~~~~~~~~~~~
