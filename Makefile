@@ -1087,3 +1087,23 @@ check-power-breakdown-refuses:
 	! $(call power_breakdown,$(POWER_CASE)/top,$(POWER_CASE)/tile,$(POWER_CASE)/top.toml,\
 	  $(POWER_CASE)/top/clock_pins.tsv,$(POWER_CASE)/tile/clock_pins.tsv) > $(POWER)/refuses.log 2>&1
 	grep -q "^power breakdown: stsr_top: 1 instances with power fall into no class: u_mystery.flag" $(POWER)/refuses.log
+
+# standard-cell power
+# Block power less the SRAMs' Liberty power and their macro_mw estimate, from
+# the top's sign-off power check. The fakeram Liberty charges every clock
+# edge, so SRAM clock gating shows in the block power only as an estimate,
+# and the standard cells are held to a bound of their own.
+STANDARD_CELL_LIMIT_MW := 97.0
+
+standard-cell-power:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py --top $(SIGNOFF_RUNS)/stsr_top --config signoff/stsr_top.toml \
+	  --standard-cell-limit $(STANDARD_CELL_LIMIT_MW) -o $(BUILD)/power/standard_cells.txt
+
+check-standard-cell-power-refuses:
+	@mkdir -p $(BUILD)/power
+	! python3 scripts/power_breakdown.py --top tests/cases/power_limit/top --config tests/cases/power_limit/top.toml \
+	  --standard-cell-limit $(STANDARD_CELL_LIMIT_MW) > $(BUILD)/power/standard_cells_refuses.log 2>&1
+	grep -q "^standard-cell power 119.000 mW over the bound of 97.0 mW" $(BUILD)/power/standard_cells_refuses.log
+
+.PHONY: standard-cell-power check-standard-cell-power-refuses

@@ -527,7 +527,15 @@ def main():
     parser.add_argument("--tile-clock-pins", type=Path, required=True, help="clock pin table of the tile")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF for pin directions")
     parser.add_argument("-o", "--output", type=Path, help="report file, besides standard output")
+    parser.add_argument("--standard-cell-limit", type=float, metavar="MW",
+                        help="only check the top's standard-cell power against this bound")
+    if "--standard-cell-limit" in sys.argv:
+        for option in parser._actions:
+            if option.dest in ("tile", "top_clock_pins", "tile_clock_pins"):
+                option.required = False
     options = parser.parse_args()
+    if options.standard_cell_limit is not None:
+        return check_standard_cells(options)
 
     output = []
     try:
@@ -550,6 +558,34 @@ def main():
     if options.output:
         options.output.write_text(text)
     return 0
+
+
+def check_standard_cells(options):
+    """Block power less the SRAMs' Liberty power and their power.macro_mw, against a bound."""
+    try:
+        report = read_report(options.top)
+        if report.get("top") != "stsr_top":
+            raise Refusal(f"{options.top} holds {report.get('top')}, where the top is expected")
+        instances = read_instances(options.top)
+        srams = [values for cell, *values in instances.values() if cell == "fakeram_256x128"]
+        if not srams:
+            raise Refusal(f"{options.top}: no fakeram_256x128 instance")
+        added = macro_mw(options.config).get("fakeram_256x128")
+        if added is None:
+            raise Refusal(f"{options.config}: no power.macro_mw for fakeram_256x128")
+    except Refusal as refusal:
+        print(f"standard-cell power: {refusal}", file=sys.stderr)
+        return 1
+    total = report["figures"]["power_mw"]
+    liberty = sum(sum(values) for values in srams)
+    standard = total - liberty - added * len(srams)
+    verdict = "within" if standard <= options.standard_cell_limit else "over"
+    text = (f"standard-cell power {standard:.3f} mW {verdict} the bound of {options.standard_cell_limit:.1f} mW "
+            f"(power_mw {total:.3f}, {len(srams)} SRAMs: Liberty {liberty:.3f}, macro_mw {added * len(srams):.3f})")
+    print(text)
+    if options.output:
+        options.output.write_text(text + "\n")
+    return 0 if verdict == "within" else 1
 
 
 def report_tables(options, top, tile, output):
