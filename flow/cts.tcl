@@ -8,13 +8,27 @@ estimate_parasitics -placement
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins leave the net here and join
-# the register tree once it stands.
+# the register tree once it stands. Where a bank has a clock gate of its
+# own, the gate's clock pin leaves the net in its place.
+proc macro_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set detached {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $cts_detached_masters} {
     set term [$inst findITerm $cts_detached_pin]
-    lappend detached $term [[lindex [[$term getNet] getBTerms] 0] getName]
-    $term disconnect
+    set gate [macro_clock_gate [$term getNet]]
+    set source $term
+    if {$gate ne ""} {
+      set source [$gate findITerm CLK]
+    }
+    lappend detached $term $source [[lindex [[$source getNet] getBTerms] 0] getName]
+    $source disconnect
   }
 }
 
@@ -64,7 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 set units [$block getDefUnits]
-foreach {term port} $detached {
+foreach {term source port} $detached {
   set inst [$term getInst]
   lassign [$term getAvgXY] found x y
   set best ""
@@ -80,13 +94,24 @@ foreach {term port} $detached {
   if {$best eq ""} {
     error "clock tree: no register leaf for [$inst getName]"
   }
-  $term connect [[$best findITerm A] getNet]
+  $source connect [[$best findITerm A] getNet]
 
-  # The buffer stands just outside the SRAM, beside its clock pin.
+  # The bank's own clock gate, or else a buffer, stands just outside the
+  # SRAM beside its clock pin, in the place of a leaf buffer. The gate is
+  # sized to drive the pin as that buffer does.
   set box [$inst getBBox]
   set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
   set location [list [expr {($edge + $side * 1000) / double($units)}] [expr {$y / double($units)}]]
+  if {$source ne $term} {
+    set gate [$source getInst]
+    $gate swapMaster [[ord::get_db] findMaster $cts_macro_gate]
+    $gate setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
+    $gate setPlacementStatus PLACED
+    puts [format "clock tree: %s gated by %s beside %s, %.1f um away" [$inst getName] [$gate getName] \
+      [$best getName] [expr {$best_distance / double($units)}]]
+    continue
+  }
   set name [regsub -all {\W} [$inst getName] _]
   insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/$cts_detached_pin] \
     -location $location -buffer_name ${name}_clock -net_name ${name}_clock

@@ -156,6 +156,8 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_detached_masters {fakeram_256x128}
+# a bank's own clock gate, sized as the leaf buffer that it replaces
+set cts_macro_gate ICGx4_ASAP7_75t_R
 set cts_detached_pin clk
 
 # repair after the tree
