@@ -8,7 +8,7 @@
 
 module stsr_divider (
   input  wire        clk,
-  input  wire        gated_clk,
+  input  wire        test_mode,
   input  wire        reset,
   input  wire        start,
   input  wire [36:0] numerator,
@@ -81,13 +81,36 @@ module stsr_divider (
     end
   end
 
-  always @(posedge gated_clk) begin
+  // The divisor is taken once a group and the step registers move for six
+  // cycles of fifteen, so each has a clock gate of its own in place of the
+  // datapath gate, which is open nearly all the time.
+  wire divisor_clk;
+  wire step_clk;
+
+  stsr_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (divisor_clk)
+  );
+
+  stsr_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || busy),
+    .test_mode (test_mode),
+    .gated_clk (step_clk)
+  );
+
+  always @(posedge divisor_clk) begin
+    divisor <= denominator;
+    divisor_triple <= {2'b0, denominator} + {1'b0, denominator, 1'b0};
+  end
+
+  always @(posedge step_clk) begin
     if (start) begin
-      divisor <= denominator;
-      divisor_triple <= {2'b0, denominator} + {1'b0, denominator, 1'b0};
       remainder <= {1'b0, numerator[36:11]};
       dividend <= {numerator[10:0], 1'b0};
-    end else if (busy) begin
+    end else begin
       remainder <= next_remainder;
       dividend <= {dividend[9:0], 2'b00};
       quotient <= {quotient[7:0], digit};

@@ -233,7 +233,7 @@ module stsr_tile (
   // division
   stsr_divider u_divider (
     .clk          (clk),
-    .gated_clk    (datapath_clk),
+    .test_mode    (test_mode),
     .reset        (reset),
     .start        (sums_done),
     .numerator    (numerator),
