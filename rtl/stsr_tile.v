@@ -40,7 +40,7 @@ module stsr_tile (
   // input register
   reg        reset;
   reg [3:0]  lane_input;
-  reg [119:0] pixels_input;
+  wire [119:0] pixels_input;
   reg [7:0]  weight_input;
   reg [1:0]  frame_input;
   reg [2:0]  row_input;
@@ -52,7 +52,6 @@ module stsr_tile (
   always @(posedge clk) begin
     reset <= !rst_n;
     lane_input <= lane;
-    pixels_input <= bc_pixels;
     weight_input <= bc_weight;
     frame_input <= bc_frame;
     row_input <= bc_row;
@@ -60,6 +59,33 @@ module stsr_tile (
     phase_input <= bc_phase;
     steer_input <= bc_steer;
   end
+
+  // A lane reads five of the twelve pixels, from pixel lane div 2 on, so
+  // each pixel's input register has a clock gate that is open only in the
+  // tiles whose lane reads it.
+  genvar pixel;
+  generate
+    for (pixel = 0; pixel < 12; pixel = pixel + 1) begin : pixel_inputs
+      localparam integer FIRST_READER = pixel > 4 ? pixel - 4 : 0;
+      localparam integer LAST_READER = pixel < 7 ? pixel : 7;
+      localparam [7:0] READERS = (8'hff << FIRST_READER) & (8'hff >> (7 - LAST_READER));
+
+      wire      pixel_clk;
+      reg [9:0] value;
+
+      stsr_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (READERS[lane_input[3:1]]),
+        .test_mode (test_mode),
+        .gated_clk (pixel_clk)
+      );
+
+      always @(posedge pixel_clk)
+        value <= bc_pixels[10*pixel +: 10];
+
+      assign pixels_input[10*pixel +: 10] = value;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset)
