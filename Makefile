@@ -1068,11 +1068,11 @@ power-breakdown: $(POWER)/stsr_top_eco.clock_pins.tsv $(POWER)/stsr_tile.clock_p
 	$(call power_breakdown,$(SIGNOFF_RUNS)/stsr_top_eco,$(SIGNOFF_RUNS)/stsr_tile,signoff/stsr_top_eco.toml,$(word 1,$^),$(word 2,$^)) \
 	  -o $(POWER)/breakdown.txt
 
-power-activity: $(ECO_SRC)/applied.md5
+power-activity:
 	@mkdir -p $(POWER)/bench
 	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
-	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' $(ECO_SRC)/tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
-	printf '%s\n' $(addprefix $(ECO_SRC)/,$(call design_files,design.json)) $(SRAM_MODEL) $(CELL_MODELS) \
+	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
+	printf '%s\n' $(call design_files,design.json) $(SRAM_MODEL) $(CELL_MODELS) \
 	  $(POWER)/bench/stsr_tb.sv tb/activity_monitor.sv > $(POWER)/bench/files.f
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(POWER)/bench/files.f,stsr_tb,1) +test=workload +period_ns=0.941 \
 	  > $(POWER)/bench/simulation.log 2>&1; \

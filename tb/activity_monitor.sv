@@ -4,7 +4,16 @@ module activity_monitor;
 
   localparam integer TILES = 16;
   localparam integer BANKS = 6;
-  localparam integer COUNTS = 2 + 2 * BANKS;
+
+  // counted signals
+  localparam integer TILE_GATE = 0;
+  localparam integer ROWS = 1;
+  localparam integer READS = 2;
+  localparam integer WRITES = READS + BANKS;
+  localparam integer COUNTS = WRITES + BANKS;
+
+  wire [COUNTS-1:0] high;
+  string names [COUNTS];
 
   // Counts up to each cycle, so that any window can be taken at the end
   int unsigned running [COUNTS];
@@ -12,8 +21,6 @@ module activity_monitor;
   int first_cycle = -1;
   int unsigned tiles_apart = 0;
   wire [TILES-1:0] tile_gates;
-  wire [BANKS-1:0] reads;
-  wire [BANKS-1:0] writes;
 
   genvar tile;
   generate
@@ -22,22 +29,35 @@ module activity_monitor;
     end
   endgenerate
 
-  assign reads = {stsr_tb.dut.u_sram_f2_b1.read_enable, stsr_tb.dut.u_sram_f2_b0.read_enable,
-                  stsr_tb.dut.u_sram_f1_b1.read_enable, stsr_tb.dut.u_sram_f1_b0.read_enable,
-                  stsr_tb.dut.u_sram_f0_b1.read_enable, stsr_tb.dut.u_sram_f0_b0.read_enable};
-  assign writes = {stsr_tb.dut.u_sram_f2_b1.write_enable, stsr_tb.dut.u_sram_f2_b0.write_enable,
-                   stsr_tb.dut.u_sram_f1_b1.write_enable, stsr_tb.dut.u_sram_f1_b0.write_enable,
-                   stsr_tb.dut.u_sram_f0_b1.write_enable, stsr_tb.dut.u_sram_f0_b0.write_enable};
+  // tile 0 and the broadcast
+  assign high[TILE_GATE] = tile_gates[0];
+  assign high[ROWS] = stsr_tb.dut.tiles[0].u_tile.bc_valid;
+
+  initial begin
+    names[TILE_GATE] = "tile_gate_open";
+    names[ROWS] = "rows_broadcast";
+  end
+
+  // SRAM accesses
+  assign high[READS +: BANKS] = {stsr_tb.dut.u_sram_f2_b1.read_enable, stsr_tb.dut.u_sram_f2_b0.read_enable,
+                                 stsr_tb.dut.u_sram_f1_b1.read_enable, stsr_tb.dut.u_sram_f1_b0.read_enable,
+                                 stsr_tb.dut.u_sram_f0_b1.read_enable, stsr_tb.dut.u_sram_f0_b0.read_enable};
+  assign high[WRITES +: BANKS] = {stsr_tb.dut.u_sram_f2_b1.write_enable, stsr_tb.dut.u_sram_f2_b0.write_enable,
+                                  stsr_tb.dut.u_sram_f1_b1.write_enable, stsr_tb.dut.u_sram_f1_b0.write_enable,
+                                  stsr_tb.dut.u_sram_f0_b1.write_enable, stsr_tb.dut.u_sram_f0_b0.write_enable};
+
+  initial begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      names[READS + bank] = $sformatf("sram_f%0d_b%0d_read", bank / 2, bank % 2);
+      names[WRITES + bank] = $sformatf("sram_f%0d_b%0d_write", bank / 2, bank % 2);
+    end
+  end
 
   always @(posedge stsr_tb.clk) begin
     if (tile_gates != {TILES{1'b0}} && tile_gates != {TILES{1'b1}})
       tiles_apart = tiles_apart + 1;
-    running[0] = running[0] + (tile_gates[0] === 1'b1);
-    running[1] = running[1] + (stsr_tb.dut.tiles[0].u_tile.bc_valid === 1'b1);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      running[2 + bank] = running[2 + bank] + (reads[bank] === 1'b1);
-      running[2 + BANKS + bank] = running[2 + BANKS + bank] + (writes[bank] === 1'b1);
-    end
+    for (int index = 0; index < COUNTS; index++)
+      running[index] = running[index] + (high[index] === 1'b1);
     if (first_cycle < 0)
       first_cycle = stsr_tb.cycle;
     history.push_back(running);
@@ -53,14 +73,7 @@ module activity_monitor;
   final begin
     int first;
     int last;
-    string names [COUNTS];
 
-    names[0] = "tile_gate_open";
-    names[1] = "rows_broadcast";
-    for (int bank = 0; bank < BANKS; bank++) begin
-      names[2 + bank] = $sformatf("sram_f%0d_b%0d_read", bank / 2, bank % 2);
-      names[2 + BANKS + bank] = $sformatf("sram_f%0d_b%0d_write", bank / 2, bank % 2);
-    end
     $display("ACTIVITY cycles run %0d window %0d to %0d", history.size(), stsr_tb.window_start_cycle,
              stsr_tb.last_group_cycle);
     $display("ACTIVITY tiles_apart %0d", tiles_apart);
