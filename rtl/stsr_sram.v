@@ -5,6 +5,7 @@
 module stsr_sram (
   input  wire         clk,
   input  wire         checking,
+  input  wire         test_mode,
   input  wire         read_enable,
   input  wire         write_enable,
   input  wire [7:0]   address,
@@ -12,9 +13,22 @@ module stsr_sram (
   output wire [127:0] read_data
 );
 
+  wire access = read_enable | write_enable;
+
+  // The macro's read data stays on its output until the next read, so the
+  // clock may stop in every cycle without an access.
+  wire macro_clk;
+
+  stsr_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (access),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
-    .ce_in   (read_enable | write_enable),
+    .clk     (macro_clk),
+    .ce_in   (access),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),

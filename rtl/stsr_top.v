@@ -215,6 +215,7 @@ module stsr_top #(
   stsr_sram u_sram_f0_b0 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[0]),
     .write_enable (write_enable[0]),
     .address      (bank_address[0]),
@@ -225,6 +226,7 @@ module stsr_top #(
   stsr_sram u_sram_f0_b1 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[0]),
     .write_enable (write_enable[1]),
     .address      (bank_address[1]),
@@ -235,6 +237,7 @@ module stsr_top #(
   stsr_sram u_sram_f1_b0 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[1]),
     .write_enable (write_enable[2]),
     .address      (bank_address[2]),
@@ -245,6 +248,7 @@ module stsr_top #(
   stsr_sram u_sram_f1_b1 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[1]),
     .write_enable (write_enable[3]),
     .address      (bank_address[3]),
@@ -255,6 +259,7 @@ module stsr_top #(
   stsr_sram u_sram_f2_b0 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[2]),
     .write_enable (write_enable[4]),
     .address      (bank_address[4]),
@@ -265,6 +270,7 @@ module stsr_top #(
   stsr_sram u_sram_f2_b1 (
     .checking     (checking),
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_enable[2]),
     .write_enable (write_enable[5]),
     .address      (bank_address[5]),

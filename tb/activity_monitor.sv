@@ -10,7 +10,8 @@ module activity_monitor;
   localparam integer ROWS = 1;
   localparam integer READS = 2;
   localparam integer WRITES = READS + BANKS;
-  localparam integer COUNTS = WRITES + BANKS;
+  localparam integer SRAM_GATES = WRITES + BANKS;
+  localparam integer COUNTS = SRAM_GATES + BANKS;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -46,10 +47,18 @@ module activity_monitor;
                                   stsr_tb.dut.u_sram_f1_b1.write_enable, stsr_tb.dut.u_sram_f1_b0.write_enable,
                                   stsr_tb.dut.u_sram_f0_b1.write_enable, stsr_tb.dut.u_sram_f0_b0.write_enable};
 
+  assign high[SRAM_GATES +: BANKS] = {stsr_tb.dut.u_sram_f2_b1.u_clock_gate.enable,
+                                      stsr_tb.dut.u_sram_f2_b0.u_clock_gate.enable,
+                                      stsr_tb.dut.u_sram_f1_b1.u_clock_gate.enable,
+                                      stsr_tb.dut.u_sram_f1_b0.u_clock_gate.enable,
+                                      stsr_tb.dut.u_sram_f0_b1.u_clock_gate.enable,
+                                      stsr_tb.dut.u_sram_f0_b0.u_clock_gate.enable};
+
   initial begin
     for (int bank = 0; bank < BANKS; bank++) begin
       names[READS + bank] = $sformatf("sram_f%0d_b%0d_read", bank / 2, bank % 2);
       names[WRITES + bank] = $sformatf("sram_f%0d_b%0d_write", bank / 2, bank % 2);
+      names[SRAM_GATES + bank] = $sformatf("sram_f%0d_b%0d_gate", bank / 2, bank % 2);
     end
   end
 
