@@ -4,22 +4,22 @@
 // The first stage shifts the divisor g left by z until its top bit is set (gm = g << z).
 // The reciprocal is then floor((2^32 + gm) / (2*gm)), which lies in [2^15, 2^16] and so
 // has a known top bit: we find the other 15 bits by restoring division, one bit a step.
-// A divisor of 0 or a power of two saturates to 65535 (z = 15 for 0).
+// A divisor of 0 or a power of two saturates to 65535 (z = 15 for 0). Each stage has a
+// clock of its own, as in the square root.
 module stsr_reciprocal #(
   parameter integer FIRST_STAGE_BITS = 1,
   parameter integer BITS_PER_STAGE = 3,
-  parameter integer SIDE_WIDTH = 1
+  parameter integer SIDE_WIDTH = 1,
+  localparam integer STEPS = 15,
+  localparam integer LATENCY = 1 + (STEPS - FIRST_STAGE_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE
 ) (
-  input  wire                  clk,
+  input  wire [LATENCY-1:0]    stage_clk,
   input  wire [15:0]           divisor,
   input  wire [SIDE_WIDTH-1:0] side_in,
   output wire [15:0]           reciprocal,
   output wire [3:0]            shift,
   output wire [SIDE_WIDTH-1:0] side_out
 );
-
-  localparam integer STEPS = 15;
-  localparam integer LATENCY = 1 + (STEPS - FIRST_STAGE_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
 
   // normalization
   reg [3:0] zeros;
@@ -92,7 +92,7 @@ module stsr_reciprocal #(
         reg                  saturate_q;
         reg [SIDE_WIDTH-1:0] side_q;
 
-        always @(posedge clk) begin
+        always @(posedge stage_clk[s]) begin
           rem_q <= rem_chain[COUNT];
           normal_q <= normal_stage[s];
           shift_q <= shift_stage[s];
@@ -109,7 +109,7 @@ module stsr_reciprocal #(
         if (LAST > 0) begin : quotient
           reg [LAST-1:0] quotient_q;
 
-          always @(posedge clk) begin
+          always @(posedge stage_clk[s]) begin
             quotient_q <= quotient_chain[COUNT][LAST-1:0];
           end
 
@@ -122,7 +122,7 @@ module stsr_reciprocal #(
         reg [3:0]            shift_q;
         reg [SIDE_WIDTH-1:0] side_q;
 
-        always @(posedge clk) begin
+        always @(posedge stage_clk[s]) begin
           reciprocal_q <= saturate_stage[s] ? 16'hffff : {1'b1, quotient_chain[COUNT]};
           shift_q <= shift_stage[s];
           side_q <= side_stage[s];

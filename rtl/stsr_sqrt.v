@@ -5,27 +5,27 @@
 // in each register stage and FIRST_STAGE_BITS in the first, whose steps are narrow.
 // Rounding is one more step at the end: the root goes up by one where the remainder
 // exceeds it, and the remainder (radicand - root^2) then turns negative. A side-band
-// word travels through the stages unchanged.
+// word travels through the stages unchanged. Each stage has a clock of its own, so the
+// caller can gate the stages one by one.
 module stsr_sqrt #(
   parameter integer WIDTH = 32,
   parameter integer FIRST_STAGE_BITS = 3,
   parameter integer BITS_PER_STAGE = 3,
   parameter integer ROUND = 1,
   parameter integer REMAINDER = 0,
-  parameter integer SIDE_WIDTH = 1
+  parameter integer SIDE_WIDTH = 1,
+  localparam integer ROOT_BITS = WIDTH / 2,
+  localparam integer STEPS = ROOT_BITS + ROUND,
+  localparam integer LATER_STEPS = STEPS > FIRST_STAGE_BITS ? STEPS - FIRST_STAGE_BITS : 0,
+  localparam integer LATENCY = 1 + (LATER_STEPS + BITS_PER_STAGE - 1) / BITS_PER_STAGE
 ) (
-  input  wire                     clk,
+  input  wire [LATENCY-1:0]       stage_clk,
   input  wire [WIDTH-1:0]         radicand,
   input  wire [SIDE_WIDTH-1:0]    side_in,
   output wire [WIDTH/2+ROUND-1:0] root,
   output wire [WIDTH/2+1:0]       remainder,
   output wire [SIDE_WIDTH-1:0]    side_out
 );
-
-  localparam integer ROOT_BITS = WIDTH / 2;
-  localparam integer STEPS = ROOT_BITS + ROUND;
-  localparam integer LATER_STEPS = STEPS > FIRST_STAGE_BITS ? STEPS - FIRST_STAGE_BITS : 0;
-  localparam integer LATENCY = 1 + (LATER_STEPS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
 
   // Stage boundaries, zero-extended to one common width
   wire [ROOT_BITS+1:0]  rem_stage  [0:LATENCY-1];
@@ -74,7 +74,7 @@ module stsr_sqrt #(
         reg [DONE-1:0]       root_q;
         reg [SIDE_WIDTH-1:0] side_q;
 
-        always @(posedge clk) begin
+        always @(posedge stage_clk[s]) begin
           rem_q <= rem_chain[COUNT][DONE:0];
           root_q <= root_chain[COUNT][DONE-1:0];
           side_q <= side_stage[s];
@@ -88,7 +88,7 @@ module stsr_sqrt #(
         if (2 * DONE < WIDTH) begin : rest
           reg [WIDTH-2*DONE-1:0] rest_q;
 
-          always @(posedge clk) begin
+          always @(posedge stage_clk[s]) begin
             rest_q <= rest_stage[s][WIDTH-2*DONE-1:0];
           end
 
@@ -102,7 +102,7 @@ module stsr_sqrt #(
         reg  [ROOT_BITS+ROUND-1:0] root_q;
         reg  [SIDE_WIDTH-1:0]      side_q;
 
-        always @(posedge clk) begin
+        always @(posedge stage_clk[s]) begin
           root_q <= root_next;
           side_q <= side_stage[s];
         end
@@ -120,7 +120,7 @@ module stsr_sqrt #(
             wire [ROOT_BITS+1:0] lowered = {1'b0, rem_last} - {1'b0, root_floor, 1'b1};
             reg  [ROOT_BITS+1:0] rem_q;
 
-            always @(posedge clk) begin
+            always @(posedge stage_clk[s]) begin
               rem_q <= up ? lowered : {1'b0, rem_last};
             end
 
@@ -134,7 +134,7 @@ module stsr_sqrt #(
           if (REMAINDER != 0) begin : with_remainder
             reg [ROOT_BITS+1:0] rem_q;
 
-            always @(posedge clk) begin
+            always @(posedge stage_clk[s]) begin
               rem_q <= {1'b0, rem_chain[COUNT][ROOT_BITS:0]};
             end
 

@@ -5,7 +5,8 @@
 // r = rsqrt(dn^2 + en^2) and twice the geometric mean g = rsqrt(l1*l2) of its
 // eigenvalues, and the reciprocal of g. The coefficients are then K times products with
 // that reciprocal, rounded and saturated, and C12 is limited to isqrt(C11*C22). All
-// of it is exact integer arithmetic in one pipeline of fixed latency.
+// of it is exact integer arithmetic in one pipeline of fixed latency, whose stages
+// are clocked only when a tensor enters them.
 module stsr_steering #(
   parameter integer TILES = 12,
   localparam integer SLOT_BITS = TILES / 2 >= 8 ? 4 : 3
@@ -47,11 +48,20 @@ module stsr_steering #(
   localparam integer INVERSE_LATENCY = 1 + (15 - INVERSE_FIRST + INVERSE_BITS - 1) / INVERSE_BITS;
   localparam integer LIMIT_LATENCY = 1 + (10 - LIMIT_FIRST + LIMIT_BITS - 1) / LIMIT_BITS;
 
-  // Cycles from a tensor on the input to its record on the output
-  localparam integer LATENCY = 2 + SPREAD_LATENCY + 1 + MEAN_LATENCY + INVERSE_LATENCY + 3
-                             + LIMIT_LATENCY + 1;
+  // Stages, numbered from the input register
+  // Stage k holds a tensor k cycles after the tensor was on the input, so the last
+  // stage's number is the latency.
+  localparam integer SPREAD_STAGE = 3;
+  localparam integer EIGEN_STAGE = SPREAD_STAGE + SPREAD_LATENCY;
+  localparam integer MEAN_STAGE = EIGEN_STAGE + 1;
+  localparam integer INVERSE_STAGE = MEAN_STAGE + MEAN_LATENCY;
+  localparam integer SCALE_STAGE = INVERSE_STAGE + INVERSE_LATENCY;
+  localparam integer PRODUCT_STAGE = SCALE_STAGE + 1;
+  localparam integer LIMIT_STAGE = PRODUCT_STAGE + 1;
+  localparam integer BOUND_STAGE = LIMIT_STAGE + 1;
+  localparam integer LATENCY = BOUND_STAGE + LIMIT_LATENCY;
 
-  // Valid bits and clock gate
+  // Valid bits and stage clocks
   reg [LATENCY:1] busy;
 
   always @(posedge clk) begin
@@ -64,14 +74,22 @@ module stsr_steering #(
 
   assign record_valid = busy[LATENCY];
 
-  wire datapath_clk;
+  // A stage reads only the stage before it, so each stage is clocked only in the
+  // cycle in which a tensor enters it, and a bubble leaves the registers as they are.
+  wire [LATENCY:1] stage_enable = {busy[LATENCY-1:1], valid};
+  wire [LATENCY:1] stage_clk;
 
-  stsr_clock_gate u_datapath_gate (
-    .clk       (clk),
-    .enable    (valid | (|busy[LATENCY-1:1])),
-    .test_mode (test_mode),
-    .gated_clk (datapath_clk)
-  );
+  genvar stage;
+  generate
+    for (stage = 1; stage <= LATENCY; stage = stage + 1) begin : stages
+      stsr_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (stage_enable[stage]),
+        .test_mode (test_mode),
+        .gated_clk (stage_clk[stage])
+      );
+    end
+  endgenerate
 
   // Square of a 16-bit magnitude, folded: sum m_i 4^i + sum over i < j of m_i m_j 2^(i+j+1)
   function automatic [31:0] square;
@@ -131,7 +149,7 @@ module stsr_steering #(
   reg [SLOT_BITS-1:0] scaled_slot;
   reg [2:0]           scaled_tag;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[1]) begin
     scaled_tn <= shifted_t[14:0];
     scaled_dn <= shifted_d[16:0];
     scaled_en <= shifted_e[16:0];
@@ -162,7 +180,7 @@ module stsr_steering #(
   reg [SLOT_BITS-1:0] squared_slot;
   reg [2:0]           squared_tag;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[2]) begin
     squared_x <= square(dn_ones) + square(en_ones) + {15'd0, dn_odd} + {15'd0, en_odd};
     squared_tn <= tn_square[29:0];
     squared_u11 <= sum_u11[17] ? 16'd0 : sum_u11[15:0];
@@ -194,7 +212,7 @@ module stsr_steering #(
     .REMAINDER        (1),
     .SIDE_WIDTH       (32 + SIDE_BITS)
   ) u_spread_root (
-    .clk       (datapath_clk),
+    .stage_clk (stage_clk[SPREAD_STAGE +: SPREAD_LATENCY]),
     .radicand  (squared_x),
     .side_in   ({headroom, spread_side_in}),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -212,7 +230,7 @@ module stsr_steering #(
   reg [29:0]          eigen_product;
   reg [SIDE_BITS-1:0] eigen_side;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[EIGEN_STAGE]) begin
     eigen_product <= eigen_sum[31] ? 30'd0 : eigen_sum[29:0];
     eigen_side <= spread_side_out;
   end
@@ -229,7 +247,7 @@ module stsr_steering #(
     .REMAINDER        (0),
     .SIDE_WIDTH       (SIDE_BITS)
   ) u_mean_root (
-    .clk       (datapath_clk),
+    .stage_clk (stage_clk[MEAN_STAGE +: MEAN_LATENCY]),
     .radicand  (eigen_product),
     .side_in   (eigen_side),
     .root      (mean_root),
@@ -249,7 +267,7 @@ module stsr_steering #(
     .BITS_PER_STAGE   (INVERSE_BITS),
     .SIDE_WIDTH       (SIDE_BITS)
   ) u_inverse (
-    .clk        (datapath_clk),
+    .stage_clk  (stage_clk[INVERSE_STAGE +: INVERSE_LATENCY]),
     .divisor    (mean_root),
     .side_in    (mean_side),
     .reciprocal (inverse),
@@ -280,7 +298,7 @@ module stsr_steering #(
   reg [SLOT_BITS-1:0] scale_slot;
   reg [2:0]           scale_tag;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[SCALE_STAGE]) begin
     scale <= inverse_smooth * inverse;
     scale_half <= 16'h8000 >> inverse_shift;
     scale_z <= inverse_shift;
@@ -300,7 +318,7 @@ module stsr_steering #(
   reg [SLOT_BITS-1:0] product_slot;
   reg [2:0]           product_tag;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[PRODUCT_STAGE]) begin
     product_11 <= scale * scale_u11 + {11'd0, scale_half, 15'd0};
     product_22 <= scale * scale_u22 + {11'd0, scale_half, 15'd0};
     product_12 <= scale * scale_en;
@@ -326,7 +344,7 @@ module stsr_steering #(
   reg [19:0]                limit_product;
   reg [LIMIT_SIDE_BITS-1:0] limit_side;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[LIMIT_STAGE]) begin
     limit_product <= coefficient_11 * coefficient_22;
     limit_side <= {coefficient_11, coefficient_22, coefficient_12, product_negative, product_slot,
                    product_tag};
@@ -344,7 +362,7 @@ module stsr_steering #(
     .REMAINDER        (0),
     .SIDE_WIDTH       (LIMIT_SIDE_BITS)
   ) u_limit_root (
-    .clk       (datapath_clk),
+    .stage_clk (stage_clk[BOUND_STAGE +: LIMIT_LATENCY]),
     .radicand  (limit_product),
     .side_in   (limit_side),
     .root      (limit_root),
@@ -365,7 +383,7 @@ module stsr_steering #(
 
   wire [9:0] limited_12 = (bound_12 > limit_root) ? limit_root : bound_12;
 
-  always @(posedge datapath_clk) begin
+  always @(posedge stage_clk[LATENCY]) begin
     c11 <= bound_11;
     c22 <= bound_22;
     c12 <= bound_negative ? 11'd0 - {1'b0, limited_12} : {1'b0, limited_12};

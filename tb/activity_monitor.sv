@@ -4,6 +4,7 @@ module activity_monitor;
 
   localparam integer TILES = 16;
   localparam integer BANKS = 6;
+  localparam integer STEERING_STAGES = 26;
 
   // counted signals
   localparam integer TILE_GATE = 0;
@@ -11,7 +12,8 @@ module activity_monitor;
   localparam integer READS = 2;
   localparam integer WRITES = READS + BANKS;
   localparam integer SRAM_GATES = WRITES + BANKS;
-  localparam integer COUNTS = SRAM_GATES + BANKS;
+  localparam integer STEERING_GATES = SRAM_GATES + BANKS;
+  localparam integer COUNTS = STEERING_GATES + STEERING_STAGES;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -60,6 +62,19 @@ module activity_monitor;
       names[WRITES + bank] = $sformatf("sram_f%0d_b%0d_write", bank / 2, bank % 2);
       names[SRAM_GATES + bank] = $sformatf("sram_f%0d_b%0d_gate", bank / 2, bank % 2);
     end
+  end
+
+  // steering stages
+  genvar stage;
+  generate
+    for (stage = 1; stage <= STEERING_STAGES; stage = stage + 1) begin : steering
+      assign high[STEERING_GATES + stage - 1] = stsr_tb.dut.u_steering.stages[stage].u_clock_gate.enable;
+    end
+  endgenerate
+
+  initial begin
+    for (int stage = 1; stage <= STEERING_STAGES; stage++)
+      names[STEERING_GATES + stage - 1] = $sformatf("steering_stage_%0d_gate", stage);
   end
 
   always @(posedge stsr_tb.clk) begin
