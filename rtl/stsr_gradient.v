@@ -3,9 +3,9 @@
 // Sobel gradients and the exact 5x5 structure tensors of one group.
 // The seven frame 0 rows of a group arrive on consecutive cycles. We work through the
 // five gradient rows in two halves, so one set of products serves the column pair
-// (i, i + HALF), and each pair keeps its two column sums in a front and a back register
-// that swap at every step. The tensors are then summed out of those registers one a
-// cycle, in slot order.
+// (i, i + HALF), and each pair keeps the sums of its two columns in two registers, each
+// clocked only at the steps of its own half. The tensors are then summed out of those
+// registers one a cycle, in slot order.
 module stsr_gradient #(
   parameter integer TILES = 12,
   localparam integer SLOT_BITS = TILES / 2 >= 8 ? 4 : 3
@@ -63,7 +63,8 @@ module stsr_gradient #(
 
   wire [LAST_TENSOR:0] timing = {elapsed, start};
   wire                 stepping = |timing[11:2];
-  wire                 summing = |timing[12:3];
+  wire                 summing_first = timing[3] | timing[5] | timing[7] | timing[9] | timing[11];
+  wire                 summing_second = timing[4] | timing[6] | timing[8] | timing[10] | timing[12];
   wire                 forming = |timing[LAST_TENSOR:FORM];
   wire                 advance = timing[3] | timing[5] | timing[7] | timing[9];
 
@@ -202,7 +203,8 @@ module stsr_gradient #(
                                           : below_wide[10*SPAN-1:0];
 
   wire step_clk;
-  wire sum_clk;
+  wire first_sum_clk;
+  wire second_sum_clk;
   wire tensor_clk;
 
   stsr_clock_gate u_step_gate (
@@ -212,11 +214,18 @@ module stsr_gradient #(
     .gated_clk (step_clk)
   );
 
-  stsr_clock_gate u_sum_gate (
+  stsr_clock_gate u_first_sum_gate (
     .clk       (clk),
-    .enable    (summing),
+    .enable    (summing_first),
     .test_mode (test_mode),
-    .gated_clk (sum_clk)
+    .gated_clk (first_sum_clk)
+  );
+
+  stsr_clock_gate u_second_sum_gate (
+    .clk       (clk),
+    .enable    (summing_second),
+    .test_mode (test_mode),
+    .gated_clk (second_sum_clk)
   );
 
   stsr_clock_gate u_tensor_gate (
@@ -246,10 +255,10 @@ module stsr_gradient #(
 
   // Column sums of the pairs, and the window operands
   // A window of five columns holds column i of the first half or column i + HALF of the
-  // second half of pair i, or neither. While the first tensor is formed the front registers
-  // still hold the first halves, after that the back registers do. At 16 tiles the last
-  // tensor is formed at t = 19, after the first column sum of a group that started 15
-  // cycles later has pushed the second halves into the back registers.
+  // second half of pair i, or neither. The first halves hold their final sums from
+  // t = 12 and the second halves from t = 13. A group that starts 15 cycles later
+  // overwrites them at the ends of t = 18 and 19, after the last windows that read them
+  // (at 16 tiles, those of the tensors formed at t = 17 and 19).
   wire [26:0]        window_a [0:HALF-1];
   wire signed [27:0] window_b [0:HALF-1];
   wire [26:0]        window_c [0:HALF-1];
@@ -267,87 +276,71 @@ module stsr_gradient #(
       end
 
       // products and column sums
-      reg [26:0]        a_front;
-      reg signed [27:0] b_front;
-      reg [26:0]        c_front;
-      reg [26:0]        a_back;
-      reg signed [27:0] b_back;
-      reg [26:0]        c_back;
+      // Each step is summed one cycle later, so the sums work on the first half in the
+      // cycles in which second_half, the select of the step, is high.
+      reg [26:0]        a_first;
+      reg signed [27:0] b_first;
+      reg [26:0]        c_first;
+      reg [26:0]        a_second;
+      reg signed [27:0] b_second;
+      reg [26:0]        c_second;
 
-      wire signed [27:0] a_base = first_row ? 28'sd0 : $signed({1'b0, a_back});
-      wire signed [27:0] b_base = first_row ? 28'sd0 : b_back;
-      wire signed [27:0] c_base = first_row ? 28'sd0 : $signed({1'b0, c_back});
+      wire signed [27:0] a_base = first_row ? 28'sd0 : second_half ? $signed({1'b0, a_first})
+                                                                   : $signed({1'b0, a_second});
+      wire signed [27:0] b_base = first_row ? 28'sd0 : second_half ? b_first : b_second;
+      wire signed [27:0] c_base = first_row ? 28'sd0 : second_half ? $signed({1'b0, c_first})
+                                                                   : $signed({1'b0, c_second});
 
       /* verilator lint_off UNUSEDSIGNAL */
       wire signed [27:0] a_next = a_base + gx * gx;
       wire signed [27:0] c_next = c_base + gy * gy;
       /* verilator lint_on UNUSEDSIGNAL */
+      wire signed [27:0] b_next = b_base + gx * gy;
 
-      always @(posedge sum_clk) begin
-        a_front <= a_next[26:0];
-        b_front <= b_base + gx * gy;
-        c_front <= c_next[26:0];
-        a_back <= a_front;
-        b_back <= b_front;
-        c_back <= c_front;
+      always @(posedge first_sum_clk) begin
+        a_first <= a_next[26:0];
+        b_first <= b_next;
+        c_first <= c_next[26:0];
+      end
+
+      always @(posedge second_sum_clk) begin
+        a_second <= a_next[26:0];
+        b_second <= b_next;
+        c_second <= c_next[26:0];
       end
 
       // window operands
-      // The selects are decoded a cycle ahead and registered. No window reaches back to
-      // column 0 after the first tensor, so pair 0 has no back select.
+      // The selects are decoded a cycle ahead and registered.
       integer k;
-      reg     front_select;
-      reg     take_front;
-      wire    take_back;
+      reg     first_select;
+      reg     second_select;
+      reg     take_first;
+      reg     take_second;
 
       always @(*) begin
-        front_select = timing[FORM-1] && (i <= 4);
-        for (k = 1; k < HALF_TILES; k = k + 1) begin
+        first_select = 1'b0;
+        second_select = 1'b0;
+        for (k = 0; k < HALF_TILES; k = k + 1) begin
           if (timing[FORM+k-1]) begin
-            front_select = (i + HALF >= k) && (i + HALF <= k + 4) && !(FORM + k >= 19 && timing[3]);
+            first_select = (i >= k) && (i <= k + 4);
+            second_select = (i + HALF >= k) && (i + HALF <= k + 4);
           end
         end
       end
 
       always @(posedge clk) begin
         if (reset) begin
-          take_front <= 1'b0;
+          take_first <= 1'b0;
+          take_second <= 1'b0;
         end else begin
-          take_front <= front_select;
+          take_first <= first_select;
+          take_second <= second_select;
         end
       end
 
-      if (i > 0) begin : back
-        integer m;
-        reg     back_select;
-        reg     taken;
-
-        always @(*) begin
-          back_select = 1'b0;
-          for (m = 1; m < HALF_TILES; m = m + 1) begin
-            if (timing[FORM+m-1]) begin
-              back_select = (i >= m) && (i <= m + 4)
-                         || (FORM + m >= 19 && timing[3] && i + HALF >= m && i + HALF <= m + 4);
-            end
-          end
-        end
-
-        always @(posedge clk) begin
-          if (reset) begin
-            taken <= 1'b0;
-          end else begin
-            taken <= back_select;
-          end
-        end
-
-        assign take_back = taken;
-      end else begin : front_only
-        assign take_back = 1'b0;
-      end
-
-      assign window_a[i] = ({27{take_front}} & a_front) | ({27{take_back}} & a_back);
-      assign window_b[i] = ({28{take_front}} & b_front) | ({28{take_back}} & b_back);
-      assign window_c[i] = ({27{take_front}} & c_front) | ({27{take_back}} & c_back);
+      assign window_a[i] = ({27{take_first}} & a_first) | ({27{take_second}} & a_second);
+      assign window_b[i] = ({28{take_first}} & b_first) | ({28{take_second}} & b_second);
+      assign window_c[i] = ({27{take_first}} & c_first) | ({27{take_second}} & c_second);
     end
   endgenerate
 

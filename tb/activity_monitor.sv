@@ -13,7 +13,8 @@ module activity_monitor;
   localparam integer WRITES = READS + BANKS;
   localparam integer SRAM_GATES = WRITES + BANKS;
   localparam integer STEERING_GATES = SRAM_GATES + BANKS;
-  localparam integer COUNTS = STEERING_GATES + STEERING_STAGES;
+  localparam integer SUM_GATES = STEERING_GATES + STEERING_STAGES;
+  localparam integer COUNTS = SUM_GATES + 2;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -75,6 +76,15 @@ module activity_monitor;
   initial begin
     for (int stage = 1; stage <= STEERING_STAGES; stage++)
       names[STEERING_GATES + stage - 1] = $sformatf("steering_stage_%0d_gate", stage);
+  end
+
+  // gradient column sums
+  assign high[SUM_GATES] = stsr_tb.dut.u_gradient.u_first_sum_gate.enable;
+  assign high[SUM_GATES + 1] = stsr_tb.dut.u_gradient.u_second_sum_gate.enable;
+
+  initial begin
+    names[SUM_GATES] = "gradient_first_sum_gate";
+    names[SUM_GATES + 1] = "gradient_second_sum_gate";
   end
 
   always @(posedge stsr_tb.clk) begin
