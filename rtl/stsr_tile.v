@@ -89,10 +89,31 @@ module stsr_tile (
   wire        active_hold = group_start || (in_group && !group_end);
   wire [30:0] shadow_next = record_match ? record : shadow_record;
 
+  // Both records are clocked only when they load.
+  wire shadow_clk;
+  wire active_clk;
+
+  stsr_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (record_match),
+    .test_mode (test_mode),
+    .gated_clk (shadow_clk)
+  );
+
+  stsr_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (!active_hold),
+    .test_mode (test_mode),
+    .gated_clk (active_clk)
+  );
+
+  always @(posedge shadow_clk)
+    shadow_record <= record;
+
+  always @(posedge active_clk)
+    active_record <= shadow_next;
+
   always @(posedge clk) begin
-    shadow_record <= shadow_next;
-    if (!active_hold)
-      active_record <= shadow_next;
     if (group_start)
       active_phase <= phase_input;
   end

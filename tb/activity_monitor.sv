@@ -14,7 +14,8 @@ module activity_monitor;
   localparam integer SRAM_GATES = WRITES + BANKS;
   localparam integer STEERING_GATES = SRAM_GATES + BANKS;
   localparam integer SUM_GATES = STEERING_GATES + STEERING_STAGES;
-  localparam integer COUNTS = SUM_GATES + 2;
+  localparam integer RECORD_GATES = SUM_GATES + 2;
+  localparam integer COUNTS = RECORD_GATES + 2;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -85,6 +86,15 @@ module activity_monitor;
   initial begin
     names[SUM_GATES] = "gradient_first_sum_gate";
     names[SUM_GATES + 1] = "gradient_second_sum_gate";
+  end
+
+  // tile 0's steering records
+  assign high[RECORD_GATES] = stsr_tb.dut.tiles[0].u_tile.u_shadow_gate.enable;
+  assign high[RECORD_GATES + 1] = stsr_tb.dut.tiles[0].u_tile.u_active_gate.enable;
+
+  initial begin
+    names[RECORD_GATES] = "tile_shadow_record_gate";
+    names[RECORD_GATES + 1] = "tile_active_record_gate";
   end
 
   always @(posedge stsr_tb.clk) begin
