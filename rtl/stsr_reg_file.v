@@ -80,6 +80,10 @@ module stsr_reg_file #(
   end
 
   // registers
+  // Each register is clocked only when it loads, at a reset or at a write of its
+  // address. The sixteen entries of the table share one gate and keep their write
+  // select, because a gate for each entry would cost more at its own clock pin than
+  // it would save.
   reg [8:0]  groups;
   reg [10:0] rows;
   reg [9:0]  smooth;
@@ -87,25 +91,69 @@ module stsr_reg_file #(
   reg [7:0]  conf_weight [0:15];
   integer index;
 
-  always @(posedge clk) begin
+  wire frame_size_clk;
+  wire smooth_clk;
+  wire lambda_clk;
+  wire conf_clk;
+
+  stsr_clock_gate u_frame_size_gate (
+    .clk       (clk),
+    .enable    (reset || (write && request_address == ADDRESS_FRAME_SIZE)),
+    .test_mode (test_mode),
+    .gated_clk (frame_size_clk)
+  );
+
+  stsr_clock_gate u_smooth_gate (
+    .clk       (clk),
+    .enable    (reset || (write && request_address == ADDRESS_SMOOTH)),
+    .test_mode (test_mode),
+    .gated_clk (smooth_clk)
+  );
+
+  stsr_clock_gate u_lambda_gate (
+    .clk       (clk),
+    .enable    (reset || (write && request_address == ADDRESS_LAMBDA)),
+    .test_mode (test_mode),
+    .gated_clk (lambda_clk)
+  );
+
+  stsr_clock_gate u_conf_gate (
+    .clk       (clk),
+    .enable    (reset || (write && conf_selected)),
+    .test_mode (test_mode),
+    .gated_clk (conf_clk)
+  );
+
+  always @(posedge frame_size_clk) begin
     if (reset) begin
       groups <= GROUPS_RESET;
       rows <= 11'd1080;
+    end else begin
+      groups <= request_data[8:0];
+      rows <= request_data[26:16];
+    end
+  end
+
+  always @(posedge smooth_clk) begin
+    if (reset)
       smooth <= 10'd64;
+    else
+      smooth <= request_data[9:0];
+  end
+
+  always @(posedge lambda_clk) begin
+    if (reset)
       lambda <= 16'd1024;
+    else
+      lambda <= request_data[15:0];
+  end
+
+  always @(posedge conf_clk) begin
+    if (reset) begin
       for (index = 0; index < 16; index = index + 1)
         conf_weight[index] <= 8'd17 * index[7:0];
-    end else if (write) begin
-      if (request_address == ADDRESS_FRAME_SIZE) begin
-        groups <= request_data[8:0];
-        rows <= request_data[26:16];
-      end
-      if (request_address == ADDRESS_SMOOTH)
-        smooth <= request_data[9:0];
-      if (request_address == ADDRESS_LAMBDA)
-        lambda <= request_data[15:0];
-      if (conf_selected)
-        conf_weight[conf_index] <= request_data[7:0];
+    end else begin
+      conf_weight[conf_index] <= request_data[7:0];
     end
   end
 
@@ -140,10 +188,17 @@ module stsr_reg_file #(
 
   // The holding register changes only at an access, so it is stable while
   // the acknowledge level crosses back. A write answers with 0.
-  always @(posedge clk) begin
-    if (access)
-      read_register <= request_write ? 32'd0 : read_value;
-  end
+  wire read_clk;
+
+  stsr_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always @(posedge read_clk)
+    read_register <= request_write ? 32'd0 : read_value;
 
   assign acknowledge_level = acknowledge;
   assign read_hold = read_register;

@@ -15,7 +15,8 @@ module activity_monitor;
   localparam integer STEERING_GATES = SRAM_GATES + BANKS;
   localparam integer SUM_GATES = STEERING_GATES + STEERING_STAGES;
   localparam integer RECORD_GATES = SUM_GATES + 2;
-  localparam integer COUNTS = RECORD_GATES + 2;
+  localparam integer SETTING_GATES = RECORD_GATES + 2;
+  localparam integer COUNTS = SETTING_GATES + 5;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -95,6 +96,21 @@ module activity_monitor;
   initial begin
     names[RECORD_GATES] = "tile_shadow_record_gate";
     names[RECORD_GATES + 1] = "tile_active_record_gate";
+  end
+
+  // register file
+  assign high[SETTING_GATES +: 5] = {stsr_tb.dut.u_reg_file.u_read_gate.enable,
+                                     stsr_tb.dut.u_reg_file.u_conf_gate.enable,
+                                     stsr_tb.dut.u_reg_file.u_lambda_gate.enable,
+                                     stsr_tb.dut.u_reg_file.u_smooth_gate.enable,
+                                     stsr_tb.dut.u_reg_file.u_frame_size_gate.enable};
+
+  initial begin
+    names[SETTING_GATES] = "reg_file_frame_size_gate";
+    names[SETTING_GATES + 1] = "reg_file_smooth_gate";
+    names[SETTING_GATES + 2] = "reg_file_lambda_gate";
+    names[SETTING_GATES + 3] = "reg_file_conf_gate";
+    names[SETTING_GATES + 4] = "reg_file_read_gate";
   end
 
   always @(posedge stsr_tb.clk) begin
