@@ -13,6 +13,7 @@ module stsr_read_sequencer #(
 ) (
   input  wire        clk,
   input  wire        reset,
+  input  wire        test_mode,
 
   // closed halves
   input  wire        next_half_ready,
@@ -177,29 +178,37 @@ module stsr_read_sequencer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (issue && group_valid) begin
-      walker_half <= group_half;
-      walker_groups <= group_count;
-      walker_rows <= row_count;
-      walker_frame_last <= frame_last;
-      if (line_end) begin
-        walker_group <= 5'd0;
-        walker_window_word <= 4'd0;
-        walker_window_offset <= 4'd1;
-        walker_tensor_word <= 4'd0;
-        walker_tensor_offset <= 4'd0;
-        walker_phase <= !group_phase;
-        walker_row <= group_row + {3'd0, group_phase};
-      end else begin
-        walker_group <= group_index + 5'd1;
-        walker_window_word <= window_word_now + {3'd0, window_carry};
-        walker_window_offset <= window_offset_next;
-        walker_tensor_word <= tensor_word_now + {3'd0, tensor_carry};
-        walker_tensor_offset <= tensor_offset_next;
-        walker_phase <= group_phase;
-        walker_row <= group_row;
-      end
+  // The walker's position is clocked only when a group is issued.
+  wire walker_clk;
+
+  stsr_clock_gate u_walker_gate (
+    .clk       (clk),
+    .enable    (issue && group_valid),
+    .test_mode (test_mode),
+    .gated_clk (walker_clk)
+  );
+
+  always @(posedge walker_clk) begin
+    walker_half <= group_half;
+    walker_groups <= group_count;
+    walker_rows <= row_count;
+    walker_frame_last <= frame_last;
+    if (line_end) begin
+      walker_group <= 5'd0;
+      walker_window_word <= 4'd0;
+      walker_window_offset <= 4'd1;
+      walker_tensor_word <= 4'd0;
+      walker_tensor_offset <= 4'd0;
+      walker_phase <= !group_phase;
+      walker_row <= group_row + {3'd0, group_phase};
+    end else begin
+      walker_group <= group_index + 5'd1;
+      walker_window_word <= window_word_now + {3'd0, window_carry};
+      walker_window_offset <= window_offset_next;
+      walker_tensor_word <= tensor_word_now + {3'd0, tensor_carry};
+      walker_tensor_offset <= tensor_offset_next;
+      walker_phase <= group_phase;
+      walker_row <= group_row;
     end
   end
 
@@ -248,7 +257,17 @@ module stsr_read_sequencer #(
     end
   end
 
-  always @(posedge clk) begin
+  // The descriptors are clocked only when one of them loads.
+  wire fields_clk;
+
+  stsr_clock_gate u_fields_gate (
+    .clk       (clk),
+    .enable    (issue || (slot_end && advance)),
+    .test_mode (test_mode),
+    .gated_clk (fields_clk)
+  );
+
+  always @(posedge fields_clk) begin
     if (slot_end && advance) begin
       window_fields <= head;
       for (index = STAGES - 1; index > 0; index = index - 1)

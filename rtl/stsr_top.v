@@ -308,6 +308,7 @@ module stsr_top #(
   ) u_sequencer (
     .clk             (clk),
     .reset           (core_reset),
+    .test_mode       (test_mode),
     .next_half_ready (next_half_ready),
     .next_half       (next_half),
     .next_groups     (next_groups),

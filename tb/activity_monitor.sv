@@ -16,7 +16,8 @@ module activity_monitor;
   localparam integer SUM_GATES = STEERING_GATES + STEERING_STAGES;
   localparam integer RECORD_GATES = SUM_GATES + 2;
   localparam integer SETTING_GATES = RECORD_GATES + 2;
-  localparam integer COUNTS = SETTING_GATES + 5;
+  localparam integer SEQUENCER_GATES = SETTING_GATES + 5;
+  localparam integer COUNTS = SEQUENCER_GATES + 2;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -111,6 +112,15 @@ module activity_monitor;
     names[SETTING_GATES + 2] = "reg_file_lambda_gate";
     names[SETTING_GATES + 3] = "reg_file_conf_gate";
     names[SETTING_GATES + 4] = "reg_file_read_gate";
+  end
+
+  // read sequencer
+  assign high[SEQUENCER_GATES] = stsr_tb.dut.u_sequencer.u_walker_gate.enable;
+  assign high[SEQUENCER_GATES + 1] = stsr_tb.dut.u_sequencer.u_fields_gate.enable;
+
+  initial begin
+    names[SEQUENCER_GATES] = "sequencer_walker_gate";
+    names[SEQUENCER_GATES + 1] = "sequencer_fields_gate";
   end
 
   always @(posedge stsr_tb.clk) begin
