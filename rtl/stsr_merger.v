@@ -82,7 +82,17 @@ module stsr_merger #(
       input_valid <= result_valid;
   end
 
-  always @(posedge clk) begin
+  // The input register is clocked only when results arrive.
+  wire input_clk;
+
+  stsr_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (result_valid),
+    .test_mode (test_mode),
+    .gated_clk (input_clk)
+  );
+
+  always @(posedge input_clk) begin
     input_pixels <= result_pixels;
     input_line_end <= flag_entry[flag_read][0];
     input_frame_end <= flag_entry[flag_read][1];
@@ -187,14 +197,28 @@ module stsr_merger #(
   wire        beat_taken = out_valid && px_ready;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       credits <= DEPTH_COUNT;
-      frame_count <= 16'd0;
-    end else begin
+    else
       credits <= credits - (credit_take ? GROUP_COUNT : 7'd0) + (load ? 7'd4 : 7'd0);
-      if (beat_taken && out_frame)
-        frame_count <= frame_count + 16'd1;
-    end
+  end
+
+  // The frame counter's gate opens while a frame-end beat waits. px_ready still
+  // decides the cycle inside it, because an enable may not come from a port.
+  wire frame_clk;
+
+  stsr_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (reset || (out_valid && out_frame)),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always @(posedge frame_clk) begin
+    if (reset)
+      frame_count <= 16'd0;
+    else if (beat_taken && out_frame)
+      frame_count <= frame_count + 16'd1;
   end
 
   assign credits_ok = credits >= GROUP_COUNT;

@@ -17,7 +17,8 @@ module activity_monitor;
   localparam integer RECORD_GATES = SUM_GATES + 2;
   localparam integer SETTING_GATES = RECORD_GATES + 2;
   localparam integer SEQUENCER_GATES = SETTING_GATES + 5;
-  localparam integer COUNTS = SEQUENCER_GATES + 2;
+  localparam integer MERGER_GATES = SEQUENCER_GATES + 2;
+  localparam integer COUNTS = MERGER_GATES + 2;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -121,6 +122,15 @@ module activity_monitor;
   initial begin
     names[SEQUENCER_GATES] = "sequencer_walker_gate";
     names[SEQUENCER_GATES + 1] = "sequencer_fields_gate";
+  end
+
+  // merger
+  assign high[MERGER_GATES] = stsr_tb.dut.u_merger.u_input_gate.enable;
+  assign high[MERGER_GATES + 1] = stsr_tb.dut.u_merger.u_frame_gate.enable;
+
+  initial begin
+    names[MERGER_GATES] = "merger_input_gate";
+    names[MERGER_GATES + 1] = "merger_frame_gate";
   end
 
   always @(posedge stsr_tb.clk) begin
