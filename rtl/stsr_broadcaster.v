@@ -171,9 +171,8 @@ module stsr_broadcaster #(
   // read registers
   // Only the upper four bits of a confidence matter, so the lower four are
   // not stored.
-  reg [123:0]             window_bank0;
-  reg [123:0]             window_bank1;
-  reg [TENSOR_RUN*10-1:0] tensor_pixels;
+  reg [123:0] window_bank0;
+  reg [123:0] window_bank1;
 
   always @(posedge clk) begin
     case (read_frame)
@@ -190,7 +189,6 @@ module stsr_broadcaster #(
         window_bank1 <= {read_data[767:764], read_data[759:640]};
       end
     endcase
-    tensor_pixels <= tensor_run;
   end
 
   // side band, cycle of the read registers
@@ -234,6 +232,22 @@ module stsr_broadcaster #(
     row_tag <= read_tag;
     row_record_slot <= record_slot;
     row_record_tag <= record_tag;
+  end
+
+  // The tensor run and its side band are clocked only when a tensor read
+  // comes out of the SRAM.
+  reg [TENSOR_RUN*10-1:0] tensor_pixels;
+  wire                    tensor_clk;
+
+  stsr_clock_gate u_tensor_gate (
+    .clk       (clk),
+    .enable    (read_tensor_valid),
+    .test_mode (test_mode),
+    .gated_clk (tensor_clk)
+  );
+
+  always @(posedge tensor_clk) begin
+    tensor_pixels <= tensor_run;
     run_tensor_row <= read_tensor_row;
     run_tensor_tag <= read_tensor_tag;
     run_tensor_half <= read_tensor_half;

@@ -18,7 +18,8 @@ module activity_monitor;
   localparam integer SETTING_GATES = RECORD_GATES + 2;
   localparam integer SEQUENCER_GATES = SETTING_GATES + 5;
   localparam integer MERGER_GATES = SEQUENCER_GATES + 2;
-  localparam integer COUNTS = MERGER_GATES + 2;
+  localparam integer TENSOR_GATE = MERGER_GATES + 2;
+  localparam integer COUNTS = TENSOR_GATE + 1;
 
   wire [COUNTS-1:0] high;
   string names [COUNTS];
@@ -132,6 +133,12 @@ module activity_monitor;
     names[MERGER_GATES] = "merger_input_gate";
     names[MERGER_GATES + 1] = "merger_frame_gate";
   end
+
+  // broadcaster's tensor run
+  assign high[TENSOR_GATE] = stsr_tb.dut.u_broadcaster.u_tensor_gate.enable;
+
+  initial
+    names[TENSOR_GATE] = "broadcaster_tensor_gate";
 
   always @(posedge stsr_tb.clk) begin
     if (tile_gates != {TILES{1'b0}} && tile_gates != {TILES{1'b1}})
