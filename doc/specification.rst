@@ -572,10 +572,19 @@ of the record queue, every slot of the merger, each snapshot and the write
 register is clocked through a gate that opens only when it loads, in place
 of a hold multiplexer.
 
-From release 1.3 each SRAM bank also has a clock gate, enabled by the
-bank's own chip enable (a read or a write in that cycle), and the steering
-unit and the tile's steering record are gated by stage and by load (see
-*Power* below). Every gate takes ``test_mode`` on its test enable, so in
+From release 1.3 more registers are clocked only when they load. Each SRAM
+bank has a gate enabled by its own chip enable (a read or a write in that
+cycle). The steering unit has a gate for each of its 26 stages, enabled by
+the valid bit of the tensor that enters the stage, and its valid bits stay
+on the free clock. The gradient unit keeps the two half-column sums of a
+pair in registers of their own, each gated by the steps of its half. In the
+top, the register file's registers, the read sequencer's walker and field
+registers, the merger's input and frame registers and the broadcaster's
+tensor run are clocked through gates that open when they load. In the tile,
+the shadow and active steering records load through gates, the divider's
+divisor and step registers have gates of their own, and each pixel of the
+input register has a gate that is open only in the tiles whose lane reads
+that pixel. Every gate takes ``test_mode`` on its test enable, so in
 ``shift`` every register and SRAM sees every clock edge.
 
 Implementation budgets
@@ -639,67 +648,82 @@ budget is written against it.
 
 The workload keeps the engine busy. The tile's datapath gate is open in
 95.9 % of the cycles, and rows are valid in 99.9 % of the sustained window,
-so more gating inside the tile's datapath buys nothing. The plan goes
-after registers that are clocked without new data, after the bubbles that
-a whole-unit gate lets through a pipeline, and after the SRAM clocks:
+so more gating of the tap units buys nothing. The plan goes after
+registers that are clocked without new data, after the bubbles that a
+whole-unit gate lets through a pipeline, and after the SRAM clocks. The
+figures it goes after are those of *Power breakdown of release 1.2*. The
+expected savings are the registers times their clock-pin power (1.47 uW a
+register in the tile, 1.36 uW at the top) times the drop in the share of
+cycles in which their clock runs, from the workload in RTL simulation,
+less about two registers' worth for each new gate. Two changes of the tile
+were measured by the sign-off power check of a tile layout:
 
-===  ==========================================  ==========================  ==============
-#    change                                      1.2.1 figure it goes after  expected saving
-===  ==========================================  ==========================  ==============
+===  ==========================================  ==========================  ================
+#    change                                      1.2.1 figure it goes after  saving
+===  ==========================================  ==========================  ================
 1    a clock gate on each SRAM bank, enabled by  17.15 mW at the SRAM clock  8.8 mW in the
-     the bank's chip enable                      pins; banks idle 21.5 %     model (an
-                                                 (frame 0) and 66.3 %        estimate)
-                                                 (frames 1 and 2)
-2    the steering unit gated stage by stage,     3.149 mW at 2,308 clock     1.4 mW at the
-     each stage by the valid bit that enters     pins behind a gate open     clock pins, and
-     it                                          95.9 %; a stage holds a     the logic that
-                                                 tensor in 8 of 15 cycles    bubbles now
-                                                                             toggle
-3    tighter gating in the gradient unit         0.992 mW at 984 clock pins  up to 0.3 mW
-                                                 behind the sum gate, open
+     the bank's chip enable                      pins; open 78.5 % (frame    model, expected
+                                                 0) and 33.7 % (frames 1     (an estimate of
+                                                 and 2)                      a real macro)
+2    the steering unit gated stage by stage      3.149 mW at 2,308 clock     1.34 mW expected
+                                                 pins; each stage gate open
+                                                 51.1 % against 95.9 %
+3    the gradient's half-column sums in          0.992 mW at 984 clock       0.43 mW expected
+     registers of their own, gated by half       pins; open 32.0 % against
                                                  63.9 %
-4    fewer bits clocked for nothing: the tile's  0.078 mW a tile at 64 free  1.1 mW over 16
-     shadow and active steering records, and     running clock pins; the     tiles, 0.2 mW
-     the top's configuration registers, loaded   top's register file has     at the top
-     through gates that open only when they      210 (0.271 mW)
-     load
-5    clock trees built with fewer, larger leaf   10.545 mW of tile clock     0.5 mW over 16
-     clusters at both levels                     buffers, 4.038 mW at the    tiles, 0.2 mW
-                                                 top                         at the top
-6    downsizing where the slack allows           the tiles' and top's logic  small (below)
-===  ==========================================  ==========================  ==============
+4    load-only gates at the top: register        free-running registers      0.27, 0.24, 0.22
+     file, read sequencer, merger, tensor run    (0.271, 0.314, 0.314 mW     and 0.11 mW
+                                                 at their clock pins)        expected
+5    load-only gates on the tile's shadow and    0.078 mW a tile at 64       1.24 mW over 16
+     active steering records                     free-running clock pins     tiles expected
+6    the tile's divisor and step registers on    105 registers behind the    0.061 mW a tile,
+     gates of their own (start, and start or     datapath gate (96 %); they  0.97 mW over 16
+     busy)                                       load in 1 and 7 of 15       tiles, measured
+                                                 cycles
+7    each pixel of the tile's input register     120 free-running input      0.124 mW a tile,
+     gated by whether the tile's lane reads it   registers; a lane reads 50  1.98 mW over 16
+                                                                             tiles, measured
+===  ==========================================  ==========================  ================
 
-The expected standard-cell saving is about 5 mW, which is the size of the
-target, so every change that pays is kept. Fewer pipeline stages in the tap
-units (1,246 registers a tile, 29.3 mW at their clock pins over sixteen
-tiles) would save most, but each stage is there for the 941 ps period and
-the tile closed with 9 ps of setup slack at SS. That change needs a new
-split of the arithmetic and is left for a later release.
+Together the standard cells are expected to save about 6.8 mW, against the
+5.07 mW that their target needs.
 
-Each change is judged on the earliest database that shows it. A gating
-change is judged on its clock-enable duty in the RTL simulation of the
-workload and on the workload power of the placed netlist, a clock tree
-after clock-tree synthesis with the workload's activity, and downsizing on
-the routed database. A trial of a power-recovery pass at placement on the
-1.2.1 tile gained 0.01 mW, so downsizing is not expected to add much. A
-trial of leaf clusters of up to 64 registers on the 1.2.1 tile took its
-clock buffers from 0.705 to 0.663 mW at clock-tree synthesis.
+Three more candidates were tried and not kept. A placement-stage power
+recovery pass on the 1.2.1 tile gained 0.01 mW, because the tile's paths
+have little slack to give. Leaf clusters of up to 64 registers took the
+1.2.1 tile's clock buffers from 0.705 to 0.663 mW at clock-tree synthesis,
+but the routed tile came out 0.02 mW higher in an estimate with the
+workload's activity, as the longer tree (latency 195 ps against 165 ps) cost
+more repair in the logic. Fewer pipeline stages
+in the tap units (1,246 registers a tile, 29.3 mW at their clock pins over
+sixteen tiles) would save most, but each stage is there for the 941 ps
+period and the tile closed with 9 ps of setup slack at SS. That change
+needs a new split of the arithmetic and is left for a later release.
 
 Rules for the new gates:
 
 * Every new gate is an instance of the clock gate wrapper, so it takes
   ``test_mode`` on its test enable and is open in ``shift``.
-* An enable comes from a register or from the same logic that already
-  drives the gated register's load, never from a port of the level.
-* An SRAM's gate is enabled by exactly the chip enable that the bank sees
-  (read or write), so no access can be lost. The read data stays on the
-  macro's output until the next read, as before, so a closed gate never
-  hides data that a reader still needs.
-* A stage gate opens in the cycle that a valid item enters the stage, so
-  the pipeline's latency and throughput stay as they are.
-* The gated clocks are balanced with the rest of the tree within the skew
-  spread of 47 ps (5 % of the period), and hold is repaired at both corners on the new
-  gated branches as on every other.
+* A new gate's enable comes from a register or from the logic that already
+  decided the register's load, never from a port of the level. The
+  register file's gates also open at a reset, since its registers take
+  their reset values through them.
+* Valid bits stay on the free clock. A stage gate closes once its tensor
+  has moved on, and a core reset clears the valid bits whatever the gates
+  do.
+* The shadow record loads when the record's slot is the tile's own,
+  whether or not the row fields are valid, because records travel with or
+  without a row.
+* An SRAM's gate is enabled by exactly the chip enable that the bank sees,
+  so an access reaches the macro exactly when it did before, including
+  accesses that a core reset drops. The gate's enable is timed at SS as
+  the gate's own setup check, like every gate enable. A bank that is not
+  read keeps its read data on its output, and only the read register takes
+  that data, at the edge after the read.
+* The gated branches are balanced with the rest of the tree. The flow
+  repairs hold at both corners on every branch, and sign-off judges setup
+  at SS and hold at FF in both modes. The spread limit of 47 ps (5 % of
+  the period) still holds for each level.
 
 Threshold mix
 ~~~~~~~~~~~~~
