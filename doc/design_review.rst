@@ -405,3 +405,154 @@ bench checks throughout.
        ends at that edge must be taken, and ``STATUS`` reads 0 after the
        reset), in part. The bit and the count set at that edge are cleared
        at the next one, so the ports cannot show them.
+
+Release 1.3 power plan
+----------------------
+
+The power plan of release 1.3 (*STSR up-converter specification*, section
+*Power*) was reviewed on paper before the RTL changes landed, with only the
+requirements and the specification to hand, by working the faults that
+gating can bring through it: hold and skew on new gated clocks, the enable
+of a gate in front of an SRAM, test mode and scan, resets and mode changes,
+the latency bound, and a gate that is off when a reader needs its data.
+Tests named by a single word are runs of the testbench as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-32
+     - If a steering stage's gate also clocked the stage's valid bit, the
+       bit would never clear after the last tensor before a bubble, the
+       next stage would load the same tensor every cycle, and the record
+       queue would fill with copies. A core reset could not clear a valid
+       bit behind a closed gate either.
+     - serious
+     - The valid bits (``busy``) stay on the free clock and only the stage
+       registers are gated, each by the valid bit of the tensor that
+       enters the stage. The specification states the rule.
+     - ``workload``, ``backpressure``, ``reset_core``, ``reset_both``, and
+       the RTL's record assertions
+   * - DR-33
+     - A configuration register behind a gate that opens only on a write
+       would keep its value through a core reset, and would stay unknown
+       after power-up.
+     - serious
+     - Every gate of the register file also opens at the synchronized
+       reset, so the registers take their reset values through it.
+     - ``registers``, ``reset_core`` (reset values read after the reset),
+       four-state reset simulation (``make check-reset-x``)
+   * - DR-34
+     - The plan allowed gated branches anywhere within the 47 ps spread,
+       which is more than the tile's 9 ps of setup slack, and more skew
+       between flop-to-flop stages means more hold buffers, whose power the
+       plan did not count.
+     - serious
+     - The gated branches are balanced with the rest of the tree, hold is
+       repaired at both corners, and sign-off's setup at SS and hold at FF
+       in both modes decide. The run record counts the hold buffers against
+       1.2.1.
+     - sign-off ``slack`` and ``clocks`` at both levels, flat timing
+       (``make check-flat-timing``), hold buffer count in the run record
+   * - DR-35
+     - A record that arrives in the same cycle as ``bc_first`` goes into
+       the shadow while the active record takes the old shadow. With the
+       hold multiplexers gone, the active record's input is the shadow's
+       output through little logic, on two gated branches, so a late
+       active clock would take the new record.
+     - moderate
+     - None in the RTL. It is an ordinary register-to-register hold check,
+       which the flow repairs and sign-off times at FF in both modes.
+     - sign-off ``slack`` (hold at FF, func and shift); the testbench runs
+       without cell delays and cannot show it
+   * - DR-36
+     - Records travel with or without a row. A shadow gate qualified by
+       ``bc_valid`` would drop the records of the first group after an
+       idle stretch.
+     - serious
+     - The shadow gate opens on the slot match alone. The specification
+       states the rule.
+     - ``workload``, ``handover``, ``edges`` (first groups of each patch), in
+       part: no run sends a record in an idle cycle with a record that
+       differs from the last patch's
+   * - DR-37
+     - An SRAM gate's enable must arrive before the gate's clock edge,
+       which comes before the SRAM's own. A late enable loses that cycle's
+       access, and an enable that is not timed at all would go unnoticed.
+     - serious
+     - The gate's enable is the bank's chip enable, timed at SS as the
+       gate's setup check like every gate enable. The flow counts
+       unconstrained endpoints and fails on one.
+     - sign-off ``slack`` and ``constrained`` at the top, the flow's final
+       timing in each mode and corner
+   * - DR-38
+     - The plan relied on the read data staying on the SRAM output while
+       the gate is closed, without saying why that holds.
+     - minor
+     - The SRAM model keeps its output until the next read, and only the
+       read register takes it, at the edge after the read. A real macro's
+       output on idle cycles is not modelled.
+     - every testbench run compares every pixel with the model
+   * - DR-39
+     - "Tighter gating in the gradient unit" named no enable. A gate keyed
+       to rows entering would stop the unit from emitting the last group's
+       tensors before a bubble.
+     - moderate
+     - Only the half-column sums changed: each half's sums have registers
+       of their own, gated by that half's steps. The step, tensor and row
+       gates stay as they were.
+     - ``workload``, ``backpressure`` (groups before and after stalls), RTL
+       tensor and record assertions
+   * - DR-40
+     - The plan's savings added up to 3.7 mW against the 5.07 mW that the
+       standard-cell target needs.
+     - serious
+     - Two changes in the tile were added (divider gates and pixel input
+       gates, measured on a tile layout) and the top's load-only gates were
+       widened; the expected total is 6.8 mW. The final sign-off decides.
+     - sign-off ``power`` and ``goals`` at the top, ``make
+       standard-cell-power``
+   * - DR-41
+     - Larger leaf clusters came without limits on slew, skew or the tile's
+       insertion delay, which moves the port timing that the top uses.
+     - moderate
+     - Not kept: the routed trial tile gained nothing.
+     - none needed
+   * - DR-42
+     - Downsizing and Vt recovery compete for the same slack, and the order
+       was not given.
+     - minor
+     - Not kept: the trial at placement gained 0.01 mW. Vt recovery runs as
+       before.
+     - ``make check-vt``
+   * - DR-43
+     - With ``test_mode`` on every test enable, a functional enable stuck at
+       1 changes neither function nor scan, so neither scan test nor the
+       testbench can see it, and mutants of an enable survive.
+     - moderate
+     - Accepted. Such a fault costs power only. The survivors are listed in
+       the bench notes, and ``make power-activity`` prints each gate's duty
+       in the workload, without a bound.
+     - scan shift simulation on both final netlists (``make check-scan``),
+       in part
+   * - DR-44
+     - "The top's configuration registers" were not listed. A gate on
+       ``frame_done`` or on a register loaded from a port would break the
+       frame-end rules or the enable rule.
+     - minor
+     - The gated registers are listed in the specification's clock gating
+       paragraph. ``frame_done`` keeps its free clock.
+     - ``frame_done``, ``registers``
+   * - DR-45
+     - A write that the core reset drops in the write register now also
+       closes the SRAM's gate, and the plan did not say what happens to it.
+     - minor
+     - The gate's enable equals the chip enable, so every access reaches
+       the macro exactly when it did in 1.2.1, and a dropped write is
+       dropped as before.
+     - ``reset_core`` at several phases, in part
