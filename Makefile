@@ -10,17 +10,6 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TILE := $(BUILD)/stsr_tile
 TOP := $(BUILD)/stsr_top
 
-# The top layout that the hand-off and the own checks read: the one built
-# here, or with LAYOUT=eco the release 1.2 ECO of it, whose check results
-# then go to a folder of their own.
-LAYOUT ?= base
-ifeq ($(LAYOUT),eco)
-FINAL_TOP := $(BUILD)/eco
-CHECKS := $(BUILD)/eco/checks
-else
-FINAL_TOP := $(TOP)
-CHECKS := $(BUILD)
-endif
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -259,20 +248,20 @@ top: top-gds top-timing doc/stsr_top.png
 # Hand-off views of the routed top: abstract and timing models at SS and FF,
 # each corner in a session of its own, then the files that chip integration
 # takes, gathered in one folder.
-TOP_VIEWS := $(FINAL_TOP)/views/stsr_top.lef $(FINAL_TOP)/views/stsr_top_ss.lib $(FINAL_TOP)/views/stsr_top_ff.lib
+TOP_VIEWS := $(TOP)/views/stsr_top.lef $(TOP)/views/stsr_top_ss.lib $(TOP)/views/stsr_top_ff.lib
 
-$(FINAL_TOP)/views/stsr_top_%.lib: $(call stamp,$(FINAL_TOP)/12_final.odb $(FINAL_TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
-	$(call layout,stsr_top,views,$(FINAL_TOP)/12_final.odb,$@,BUILD_DIR=$(FINAL_TOP) CORNERS=$(call view_corner,$*))
+$(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
+	$(call layout,stsr_top,views,$(TOP)/12_final.odb,$@,BUILD_DIR=$(TOP) CORNERS=$(call view_corner,$*))
 
-$(FINAL_TOP)/views/stsr_top.lef: $(FINAL_TOP)/views/stsr_top_ss.lib
+$(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
 
 .PHONY: top-views handoff handoff-update pin-order check-pin-order check-pin-order-refuses
 .PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses trial-sdc trial-sdc-refuses
 .PHONY: check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
-HANDOFF := $(FINAL_TOP)/handoff
-HANDOFF_CHECKS := $(CHECKS)/handoff_checks
+HANDOFF := $(TOP)/handoff
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
 
 # pin-order file
 # One line a pin of the final DEF, in order along each edge. The check runs
@@ -282,14 +271,14 @@ HANDOFF_CHECKS := $(CHECKS)/handoff_checks
 PIN_ORDER := $(HANDOFF)/stsr_top.pin_order.txt
 PIN_RULES := $(HANDOFF_CHECKS)/pin_rules.txt
 
-$(PIN_ORDER): $(call stamp,$(FINAL_TOP)/final/stsr_top.def scripts/pin_order.py)
+$(PIN_ORDER): $(call stamp,$(TOP)/final/stsr_top.def scripts/pin_order.py)
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py write --def $(FINAL_TOP)/final/stsr_top.def -o $@
+	python3 scripts/pin_order.py write --def $(TOP)/final/stsr_top.def -o $@
 
 pin-order: $(PIN_ORDER)
 
 pin_rules = rm -f $(PIN_RULES) && \
-  RULES=$(PIN_RULES) $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(FINAL_TOP)/12_final.odb) \
+  RULES=$(PIN_RULES) $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) \
   > $(HANDOFF_CHECKS)/pin_rules.log 2>&1 || (tail -5 $(HANDOFF_CHECKS)/pin_rules.log; false)
 
 check-pin-order: $(PIN_ORDER)
@@ -316,7 +305,7 @@ check-pin-order-refuses:
 	grep -q "line not understood" $(HANDOFF_CHECKS)/unparsed.log
 	rm -f $(HANDOFF_CHECKS)/west_region.rules.txt && \
 	  PIN_CONSTRAINT=tests/cases/handoff/west_region.pins.tcl RULES=$(HANDOFF_CHECKS)/west_region.rules.txt \
-	  $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(FINAL_TOP)/12_final.odb) > $(HANDOFF_CHECKS)/west_region.log 2>&1
+	  $(call layout_script,stsr_top,scripts/pin_rules.tcl,$(TOP)/12_final.odb) > $(HANDOFF_CHECKS)/west_region.log 2>&1
 	! python3 scripts/pin_order.py check --order $(PIN_ORDER) --rules $(HANDOFF_CHECKS)/west_region.rules.txt \
 	  > $(HANDOFF_CHECKS)/west_region.check.log 2>&1
 	grep -q "^pin order: [0-9]* ports are not fixed by the constraint" $(HANDOFF_CHECKS)/west_region.check.log
@@ -327,7 +316,7 @@ check-pin-order-refuses:
 # command to find the mean clock arrival, and that arrival differs between
 # SS and FF, so the chip gets the budgets as numbers of one corner.
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top.$(mode).$(tag).sdc))
-FLAT_FINAL := $(FINAL_TOP)/final/stsr_top.v $(FINAL_TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
+FLAT_FINAL := $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
 
 $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
   scripts/handoff_sdc.tcl scripts/read_levels.tcl flow/kit_liberty.tcl $(GATE_LIBS))
@@ -341,7 +330,7 @@ $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.
 # top needs beside its SDC
 HANDOFF_LEVELS := $(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef
 
-$(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef: $(HANDOFF)/%: $(FINAL_TOP)/final/%
+$(HANDOFF)/stsr_top.v $(HANDOFF)/stsr_top.spef: $(HANDOFF)/%: $(TOP)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -354,14 +343,14 @@ $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef: $(HANDOFF)/%: $(TILE)/final/%
 # abstract in a larger die, time the models against flat timing at the same
 # corner, and compare the abstract with the GDS. The views are remade first
 # if the final database has changed, and a missing layout file fails.
-TRIALS := $(CHECKS)/handoff_trials
+TRIALS := $(BUILD)/handoff_trials
 
 handoff-trials: trial-place trial-timing trial-sdc check-abstract
 
 trial-place: $(TOP_VIEWS)
 	@mkdir -p $(TRIALS)/place
-	python3 scripts/handoff_wrapper.py --lef $(FINAL_TOP)/views/stsr_top.lef --register DFFHQNx1_ASAP7_75t_R -o $(TRIALS)/place/wrapper.v
-	BLOCK_LEF=$(FINAL_TOP)/views/stsr_top.lef WRAPPER=$(TRIALS)/place/wrapper.v REPORT=$(TRIALS)/place/place_trial.rpt \
+	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef --register DFFHQNx1_ASAP7_75t_R -o $(TRIALS)/place/wrapper.v
+	BLOCK_LEF=$(TOP)/views/stsr_top.lef WRAPPER=$(TRIALS)/place/wrapper.v REPORT=$(TRIALS)/place/place_trial.rpt \
 	  $(call layout_script,stsr_top,scripts/handoff_place_trial.tcl,) > $(TRIALS)/place/place_trial.log 2>&1; \
 	  status=$$?; grep -h "^place trial\|^PLACE TRIAL" $(TRIALS)/place/place_trial.log; test $$status -eq 0
 
@@ -382,12 +371,12 @@ port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) 
 
 trial-timing: $(TOP_VIEWS) $(GATE_LIBS)
 	@mkdir -p $(TRIALS)/timing
-	python3 scripts/handoff_wrapper.py --lef $(FINAL_TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
+	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
 	@failed=0; \
 	for pair in ss:slow ff:fast; do \
 	  tag=$${pair%%:*}; corner=$${pair##*:}; \
 	  rm -f $(TRIALS)/timing/model_$$corner.txt $(TRIALS)/timing/flat_$$corner.txt; \
-	  ($(call port_timing,model,$$corner,MODEL_LIB=$(FINAL_TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
+	  ($(call port_timing,model,$$corner,MODEL_LIB=$(TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
 	  ($(call port_timing,flat,$$corner,$(FLAT_INPUTS))); \
 	  python3 scripts/port_timing_compare.py --model $(TRIALS)/timing/model_$$corner.txt --flat $(TRIALS)/timing/flat_$$corner.txt \
 	    --corner $$tag -o $(TRIALS)/timing/compare_$$tag.txt || failed=$$((failed + 1)); \
@@ -467,19 +456,19 @@ trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS) $(GATE_LIBS
 	! $(call port_slack_compare,func,slow,missing,func SS) > $(SDC_TRIAL)/missing.log 2>&1
 	grep -q "^sdc trial func SS: cannot run: .* no such file" $(SDC_TRIAL)/missing.log
 
-check-abstract: $(TOP_VIEWS) $(FINAL_TOP)/final/stsr_top.gds
+check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
-	$(PYTHON_EXE) scripts/check_abstract.py --lef $(FINAL_TOP)/views/stsr_top.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(TOP)/views/stsr_top.lef --gds $(TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/check.log 2>&1; status=$$?; cat $(TRIALS)/abstract/check.log; test $$status -eq 0
 
 # The abstract with pw_valid moved onto the metal of pw_ready, and a missing
 # one, must be refused.
-check-abstract-refuses: $(FINAL_TOP)/final/stsr_top.gds
+check-abstract-refuses: $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
-	! $(PYTHON_EXE) scripts/check_abstract.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef tests/cases/handoff/stsr_top_moved_pin.lef --gds $(TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/refuses.log 2>&1
 	grep -q "^abstract:   pw_valid M5 .* lies on metal of pw_ready" $(TRIALS)/abstract/refuses.log
-	! $(PYTHON_EXE) scripts/check_abstract.py --lef $(TRIALS)/abstract/missing.lef --gds $(FINAL_TOP)/final/stsr_top.gds \
+	! $(PYTHON_EXE) scripts/check_abstract.py --lef $(TRIALS)/abstract/missing.lef --gds $(TOP)/final/stsr_top.gds \
 	  > $(TRIALS)/abstract/missing.log 2>&1
 	grep -q "cannot run" $(TRIALS)/abstract/missing.log
 
@@ -488,174 +477,44 @@ check-abstract-refuses: $(FINAL_TOP)/final/stsr_top.gds
 # rebuild gives the same bytes.
 HANDOFF_ARCHIVES := $(addprefix $(HANDOFF)/,stsr_top.gds.gz stsr_top.v.gz stsr_top.spef.gz stsr_tile.v.gz stsr_tile.spef.gz)
 
-$(HANDOFF)/stsr_top.gds.gz: $(FINAL_TOP)/final/stsr_top.gds
+$(HANDOFF)/stsr_top.gds.gz: $(TOP)/final/stsr_top.gds
 	@mkdir -p $(@D)
 	gzip -n -9 -c $< > $@
 
 $(HANDOFF)/stsr_top.v.gz $(HANDOFF)/stsr_top.spef.gz $(HANDOFF)/stsr_tile.v.gz $(HANDOFF)/stsr_tile.spef.gz: $(HANDOFF)/%.gz: $(HANDOFF)/%
 	gzip -n -9 -c $< > $@
 
-# The ECO's hand-off adds the map from its new registers to the spare flops
-# that hold them.
-HANDOFF_REGISTER_MAP := $(if $(filter eco,$(LAYOUT)),$(BUILD)/eco/register_map.tsv)
-
-handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(HANDOFF_ARCHIVES) $(HANDOFF_REGISTER_MAP)
+handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(HANDOFF_ARCHIVES)
 	mkdir -p $(HANDOFF)
-	cp $(FINAL_TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(CHECKS)/vt/stsr_top.vt.rpt $(HANDOFF)/
-	$(if $(HANDOFF_REGISTER_MAP),cp $(HANDOFF_REGISTER_MAP) $(HANDOFF)/stsr_top.register_map.tsv)
+	cp $(TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
 
 # The views, the pin-order file, the Vt report, the plain SDCs and the
-# compressed layout of release 1.2 are committed under handoff/, and the
-# ECO's sign-off proves them equal to the ones built here; the top's proves
-# the abstract and the pin-order file, which 1.1 shares. After a change of
-# the ECO this copies the new ones over them.
+# compressed layout are committed under handoff/. After a layout change this
+# copies the new ones over them.
 COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
-  stsr_top.register_map.tsv $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
+  $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
 
 handoff-update: handoff
-	@test "$(LAYOUT)" = eco || (echo "handoff/ holds release 1.2: update it with LAYOUT=eco"; false)
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/
 
+# change check of a metal-only fix
+# scripts/eco_changes.py lists what changed between two DEFs of one design:
+# cells, nets and mask layers. It fails on a cell added, removed, renamed,
+# resized or moved, on more changed nets than allowed, and on wiring changed
+# outside the given layers. It must refuse a removed, a moved and a renamed
+# cell and wiring on M6 in the hand-written case, and a missing DEF.
+CHANGE_CHECK := $(BUILD)/eco_changes
 
-# release 1.2 ECO
-# The frozen release 1.1 layout above is the base. The RTL, model and bench
-# changes stand as patches in eco/, applied to a copy of the sources here.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/README.rst tb/models/*.v model/*.py)
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,design.json))
-
-$(ECO_SRC)/applied.md5: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cat $(ECO_PATCHES) | md5sum > $@
-
-$(ECO)/synth/stsr_top.v: $(ECO_SRC)/applied.md5 $(call stamp,constraints/stsr_top.func.sdc tools/synth.tcl $(COMMITTED_TILE_VIEWS))
-	$(call synthesize,stsr_top,$(ECO)/synth,$(ECO_RTL),constraints/stsr_top.func.sdc,stsr_tile,views/stsr_tile/stsr_tile_ss.lib $(SRAM_LIB),views/stsr_tile/stsr_tile.lef $(SRAM_LEF))
-
-# Every bench run of the ECO's design on its synthesized netlist. The
-# sign-off command's gate simulation needs the final netlist as well, which
-# waits for the ECO's layout. The top's netlist keeps the tile as a black
-# box, so the tile runs as RTL, and every threshold flavour runs on the kit's
-# RVT model, since the flavours differ only in timing.
-ECO_GATES := $(ECO)/gatesim
-ECO_TILE_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,designs/stsr_tile.json))
-
-eco-gatesim: $(ECO)/synth/stsr_top.v
-	rm -rf $(ECO_GATES) && mkdir -p $(ECO_GATES)
-	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $< > $(ECO_GATES)/stsr_top.v
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(ECO_TILE_RTL) $(ECO_GATES)/stsr_top.v $(ECO_SRC)/tb/stsr_tb.sv > $(ECO_GATES)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' > $(ECO_GATES)/runs.txt
-	@failed=0; run=0; \
-	while read -r plusargs; do \
-	  run=$$((run + 1)); \
-	  timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(ECO_GATES)/files.f,stsr_tb,1) $$plusargs +period_ns=0.941 \
-	    > $(ECO_GATES)/run$$run.log 2>&1; \
-	  status=$$?; \
-	  if test $$status -eq 0 && grep -q "^BENCH PASS" $(ECO_GATES)/run$$run.log && ! grep -q "BENCH FAIL" $(ECO_GATES)/run$$run.log; then \
-	    echo "$$plusargs: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "$$plusargs: FAILED, see $(ECO_GATES)/run$$run.log"; \
-	  fi; \
-	done < $(ECO_GATES)/runs.txt; \
-	echo "$$((run - failed)) of $$run runs passed"; \
-	test $$run -gt 0 && test $$failed -eq 0
-
-.PHONY: eco-src eco-synth eco-patch eco eco-changes check-eco-changes-refuses eco-handoff eco-handoff-update eco-own eco-gatesim eco-port-timing
-eco-src: $(ECO_SRC)/applied.md5
-eco-synth: $(ECO)/synth/stsr_top.v
-eco-patch: $(ECO)/11_patch.odb
-
-# stages
-# The patch works on the routed 1.1 database and writes the new chain
-# lengths. The last stage writes the final views, as the top's does.
-$(ECO)/11_patch.odb: $(call stamp,$(TOP)/12_final.odb $(TOP)/scan_chains.rpt flow/eco_patch.tcl eco/frame_done.tcl flow/open.tcl flow/stsr_top.cfg.tcl)
-	$(call layout,eco,eco_patch,$(TOP)/12_final.odb,$@,LEVEL=stsr_top ECO_PATCH=eco/frame_done.tcl BASE_CHAINS=$(TOP)/scan_chains.rpt)
-
-$(ECO)/scan_chains.rpt $(ECO)/register_map.tsv: $(ECO)/11_patch.odb
-
-$(ECO)/12_final.odb: $(call stamp,$(ECO)/11_patch.odb flow/eco_finish.tcl flow/reports.tcl)
-	$(call layout,eco,eco_finish,$(ECO)/11_patch.odb,$@,LEVEL=stsr_top)
-
-$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef $(ECO)/final/stsr_top.v: $(ECO)/12_final.odb
-
-$(ECO)/final/stsr_top.gds: $(call stamp,$(ECO)/final/stsr_top.def flow/gds.py $(TILE)/final/stsr_tile.gds)
-	$(PYTHON_EXE) flow/gds.py --def $(ECO)/final/stsr_top.def --out $@ \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef \
-	  --gds $(TILE)/final/stsr_tile.gds $(CELL_GDS) --allow-empty 'fakeram_.*' > $(ECO)/logs/gds.log 2>&1 \
-	  || (tail -20 $(ECO)/logs/gds.log; false)
-
-$(ECO)/reports/final_%.rpt: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/final/stsr_top.spef flow/timing.tcl flow/timing_gaps.tcl \
-  flow/kit_liberty.tcl $(GATE_LIBS) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc)
-	LEVEL=stsr_top BUILD_DIR=$(ECO) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) REPORT=$@ \
-	  openroad -exit -no_splash -no_init flow/timing.tcl > $(ECO)/logs/final_$*.log 2>&1 \
-	  || (tail -20 $(ECO)/logs/final_$*.log; false)
-	@head -1 $@
-
-eco: $(ECO)/synth/stsr_top.v $(ECO)/final/stsr_top.gds $(call final_timing,$(ECO)) $(ECO)/changes.txt doc/stsr_top_eco.png
-
-# The region of the change, with the spares taken and the changed wiring
-doc/stsr_top_eco.png: $(call stamp,$(ECO)/final/stsr_top.def $(ECO)/changes.txt $(ECO)/reports/eco_patch.rpt flow/eco_picture.py)
-	$(PYTHON_EXE) flow/eco_picture.py --def $(ECO)/final/stsr_top.def --changes $(ECO)/changes.txt \
-	  --patch-report $(ECO)/reports/eco_patch.rpt --out $@ \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) views/stsr_tile/stsr_tile.lef \
-	  > $(ECO)/logs/picture.log 2>&1 || (tail -20 $(ECO)/logs/picture.log; false)
-
-$(ECO)/reports/eco_patch.rpt: $(ECO)/11_patch.odb
-
-# What the ECO changed against the 1.1 layout: cells, nets and mask layers.
-# The check fails on a cell added, removed, renamed, resized or moved, on
-# more changed nets than the patch accounts for, and on wiring changed
-# outside the patch's layers. A via counts on its cut and on the metal below
-# and above it, so the vias onto the cells' pins change M1.
-ECO_MAX_NETS := 24
-ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
-eco_changes = python3 scripts/eco_changes.py $(1) $(2) --check --max-nets $(ECO_MAX_NETS) --layers $(ECO_LAYERS) -o $(3)
-
-$(ECO)/changes.txt: $(call stamp,$(TOP)/final/stsr_top.def $(ECO)/final/stsr_top.def scripts/eco_changes.py)
-	$(call eco_changes,$(TOP)/final/stsr_top.def,$(ECO)/final/stsr_top.def,$@) > /dev/null || (tail -5 $@; false)
-
-eco-changes: $(ECO)/changes.txt
-
-# It must refuse a removed, a moved and a renamed cell, one net too many and
-# wiring on M6, and a missing DEF.
 check-eco-changes-refuses:
-	@mkdir -p $(ECO)/checks
-	! $(call eco_changes,tests/cases/eco/before.def,tests/cases/eco/after.def,$(ECO)/checks/changes_refuses.txt) > /dev/null
-	grep -q "^ECO CHANGES FAIL: 1 cells removed: u_b" $(ECO)/checks/changes_refuses.txt
-	grep -q "^ECO CHANGES FAIL: 1 cells moved: u_a" $(ECO)/checks/changes_refuses.txt
-	grep -q "^ECO CHANGES FAIL: 1 cells renamed: spare_0_1 -> u_frame_done" $(ECO)/checks/changes_refuses.txt
-	grep -q "^ECO CHANGES FAIL: wiring changed on M6" $(ECO)/checks/changes_refuses.txt
-	! python3 scripts/eco_changes.py tests/cases/eco/before.def $(ECO)/checks/missing.def --check 2> $(ECO)/checks/changes_missing.log
-	grep -q "cannot compare" $(ECO)/checks/changes_missing.log
-
-# The hand-off and the own checks of the ECO'd top are those of the top,
-# run on the ECO's layout.
-eco-handoff: eco
-	$(MAKE) --no-print-directory LAYOUT=eco handoff
-
-eco-handoff-update: eco
-	$(MAKE) --no-print-directory LAYOUT=eco handoff-update
-
-# The port arcs of release 1.2 against those of 1.1, from the flat timing
-# of the two timing trials at each corner
-eco-port-timing: eco
-	$(MAKE) --no-print-directory trial-timing
-	$(MAKE) --no-print-directory LAYOUT=eco trial-timing
-	@mkdir -p $(ECO)/checks
-	for pair in ss:slow ff:fast; do \
-	  tag=$${pair%%:*}; corner=$${pair##*:}; \
-	  python3 scripts/port_timing_diff.py --before $(BUILD)/handoff_trials/timing/flat_$$corner.txt \
-	    --after $(ECO)/checks/handoff_trials/timing/flat_$$corner.txt --corner $$(echo $$tag | tr a-z A-Z) \
-	    -o $(ECO)/checks/port_timing_$$tag.txt || exit 1; \
-	done
-
-eco-own: eco $(ECO_SRC)/applied.md5
-	$(MAKE) --no-print-directory LAYOUT=eco signoff-own
+	@mkdir -p $(CHANGE_CHECK)
+	! python3 scripts/eco_changes.py tests/cases/eco/before.def tests/cases/eco/after.def --check --max-nets 24 \
+	  --layers M1,V1,M2,V2,M3,V3,M4,V4,M5 -o $(CHANGE_CHECK)/refuses.txt > /dev/null
+	grep -q "^ECO CHANGES FAIL: 1 cells removed: u_b" $(CHANGE_CHECK)/refuses.txt
+	grep -q "^ECO CHANGES FAIL: 1 cells moved: u_a" $(CHANGE_CHECK)/refuses.txt
+	grep -q "^ECO CHANGES FAIL: 1 cells renamed: spare_0_1 -> u_frame_done" $(CHANGE_CHECK)/refuses.txt
+	grep -q "^ECO CHANGES FAIL: wiring changed on M6" $(CHANGE_CHECK)/refuses.txt
+	! python3 scripts/eco_changes.py tests/cases/eco/before.def $(CHANGE_CHECK)/missing.def --check 2> $(CHANGE_CHECK)/missing.log
+	grep -q "cannot compare" $(CHANGE_CHECK)/missing.log
 
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
@@ -665,7 +524,7 @@ eco-own: eco $(ECO_SRC)/applied.md5
 # testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
-  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top ci-signoff-eco
+  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci $(CI_STEPS) ci-early lane-check-refuses
 
@@ -737,10 +596,6 @@ ci-signoff-top:
 ci-signoff-tile:
 	signoff run signoff/stsr_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
 
-# The release 1.2 ECO's design names the patched copy, so it is made first.
-ci-signoff-eco: eco-src
-	signoff run signoff/stsr_top_eco.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_eco
-
 ci-tile-flow: tile-place
 
 ci-top-flow: top-place
@@ -792,10 +647,10 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
-  views-refuses $(if $(filter eco,$(LAYOUT)),eco-changes check-eco-changes-refuses)
+  views-refuses check-eco-changes-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
-final = $(if $(filter stsr_top,$(1)),$(FINAL_TOP),$(BUILD)/$(1))/final/$(1).$(2)
+final = $(BUILD)/$(1)/final/$(1).$(2)
 comma := ,
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODEL := tb/models/fakeram_256x128.v
@@ -817,23 +672,23 @@ signoff-own:
 check-vt:
 	python3 scripts/vt_report.py stsr_tile=$(call final,stsr_tile,v) stsr_top=$(call final,stsr_top,v) \
 	  --before stsr_tile=$(TILE)/11_vt_input.v --before stsr_top=$(TOP)/11_vt_input.v \
-	  -o $(CHECKS)/vt/stsr_top.vt.rpt
+	  -o $(BUILD)/vt/stsr_top.vt.rpt
 
 check-vt-refuses:
-	@mkdir -p $(CHECKS)/vt
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v > $(CHECKS)/vt/refuses.log
-	grep -q "SLVT 30.0 % is over" $(CHECKS)/vt/refuses.log
-	grep -q "RVT 30.0 % is under" $(CHECKS)/vt/refuses.log
-	! python3 scripts/vt_report.py stsr_tile=$(CHECKS)/vt/missing.v 2> $(CHECKS)/vt/missing.log
-	grep -q "cannot count" $(CHECKS)/vt/missing.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --before stsr_tile=$(CHECKS)/vt/missing.v \
-	  2> $(CHECKS)/vt/missing_before.log
-	grep -q "missing.v does not exist" $(CHECKS)/vt/missing_before.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/unknown_cell.v 2> $(CHECKS)/vt/unknown.log
-	grep -q "unknown cell NAND2x9_ASAP7_75t_R" $(CHECKS)/vt/unknown.log
-	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --platform $(CHECKS)/vt/no_platform \
-	  2> $(CHECKS)/vt/no_liberty.log
-	grep -q "no Liberty file" $(CHECKS)/vt/no_liberty.log
+	@mkdir -p $(BUILD)/vt
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v > $(BUILD)/vt/refuses.log
+	grep -q "SLVT 30.0 % is over" $(BUILD)/vt/refuses.log
+	grep -q "RVT 30.0 % is under" $(BUILD)/vt/refuses.log
+	! python3 scripts/vt_report.py stsr_tile=$(BUILD)/vt/missing.v 2> $(BUILD)/vt/missing.log
+	grep -q "cannot count" $(BUILD)/vt/missing.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --before stsr_tile=$(BUILD)/vt/missing.v \
+	  2> $(BUILD)/vt/missing_before.log
+	grep -q "missing.v does not exist" $(BUILD)/vt/missing_before.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/unknown_cell.v 2> $(BUILD)/vt/unknown.log
+	grep -q "unknown cell NAND2x9_ASAP7_75t_R" $(BUILD)/vt/unknown.log
+	! python3 scripts/vt_report.py stsr_tile=tests/cases/vt/stsr_tile.v --platform $(BUILD)/vt/no_platform \
+	  2> $(BUILD)/vt/no_liberty.log
+	grep -q "no Liberty file" $(BUILD)/vt/no_liberty.log
 
 # With no timing between the batches every LVT cell of the tile goes to RVT,
 # and the stage must refuse its result.
@@ -844,14 +699,14 @@ vt-recovery-refuses:
 # scan shift simulation
 # SCAN_STAGE=place shifts the placed netlists instead of the final ones.
 SCAN_STAGE ?= final
-scan_netlist = $(if $(filter place,$(SCAN_STAGE)),$(CHECKS)/scan/$(1)/6_place.v,$(call final,$(1),v))
+scan_netlist = $(if $(filter place,$(SCAN_STAGE)),$(BUILD)/scan/$(1)/6_place.v,$(call final,$(1),v))
 
 # The placed netlists are written from the DEF, which is read as it stands:
 # no check starts a layout stage.
-place_netlist = $(if $(filter place,$(SCAN_STAGE)),mkdir -p $(CHECKS)/scan/$(1) && \
+place_netlist = $(if $(filter place,$(SCAN_STAGE)),mkdir -p $(BUILD)/scan/$(1) && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(BUILD)/$(1)/6_place.def NETLIST=$(call scan_netlist,$(1)) \
-  openroad -exit -no_splash -no_init scripts/def_to_verilog.tcl > $(CHECKS)/scan/$(1)/def_to_verilog.log 2>&1 \
-  || (tail -20 $(CHECKS)/scan/$(1)/def_to_verilog.log; false);)
+  openroad -exit -no_splash -no_init scripts/def_to_verilog.tcl > $(BUILD)/scan/$(1)/def_to_verilog.log 2>&1 \
+  || (tail -20 $(BUILD)/scan/$(1)/def_to_verilog.log; false);)
 
 # $(1) level, $(2) its folder, $(3) netlist, $(4) chain report, $(5) more options
 scan_shift = python3 scripts/scan_shift.py prepare --level $(1) --netlist $(3) --chains $(4) $(5) \
@@ -864,25 +719,24 @@ check-scan: check-scan-tile check-scan-top
 
 check-scan-tile:
 	$(call place_netlist,stsr_tile)
-	$(call scan_shift,stsr_tile,$(CHECKS)/scan/stsr_tile,$(call scan_netlist,stsr_tile),$(TILE)/scan_chains.rpt)
+	$(call scan_shift,stsr_tile,$(BUILD)/scan/stsr_tile,$(call scan_netlist,stsr_tile),$(TILE)/scan_chains.rpt)
 
 check-scan-top:
 	$(call place_netlist,stsr_tile)
 	$(call place_netlist,stsr_top)
-	$(call scan_shift,stsr_top,$(CHECKS)/scan/stsr_top,$(call scan_netlist,stsr_top),$(FINAL_TOP)/scan_chains.rpt,\
+	$(call scan_shift,stsr_top,$(BUILD)/scan/stsr_top,$(call scan_netlist,stsr_top),$(TOP)/scan_chains.rpt,\
 	  --block stsr_tile=$(call scan_netlist,stsr_tile)$(comma)$(TILE)/scan_chains.rpt)
 
 # A chain whose third flop lost its scan enable must break.
 check-scan-refuses:
-	@mkdir -p $(CHECKS)/scan
-	! ($(call scan_shift,stsr_tile,$(CHECKS)/scan/refuses,tests/cases/scan/stsr_tile.v,tests/cases/scan/scan_chains.rpt)) \
-	  > $(CHECKS)/scan/refuses.log 2>&1
-	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(CHECKS)/scan/refuses.log
+	@mkdir -p $(BUILD)/scan
+	! ($(call scan_shift,stsr_tile,$(BUILD)/scan/refuses,tests/cases/scan/stsr_tile.v,tests/cases/scan/scan_chains.rpt)) \
+	  > $(BUILD)/scan/refuses.log 2>&1
+	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(BUILD)/scan/refuses.log
 
 # four-state reset simulation of the RTL
 RESET_X_MODELS = $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
-RESET_X_RTL = $(if $(filter eco,$(LAYOUT)),$(addprefix $(ECO_SRC)/,$(call design_files,design.json)),$(wildcard rtl/*.v))
-RESET_X_FILES = $(RESET_X_RTL) $(RESET_X_MODELS)
+RESET_X_FILES = $(wildcard rtl/*.v) $(RESET_X_MODELS)
 
 # $(1) folder, $(2) RTL files
 reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
@@ -892,16 +746,16 @@ reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
 	test $$status -eq 0 && grep -q "^RESET X PASS" $(1)/simulation.log
 
 check-reset-x:
-	$(call reset_x,$(CHECKS)/reset_x,$(RESET_X_FILES))
+	$(call reset_x,$(BUILD)/reset_x,$(RESET_X_FILES))
 
 # The merger's output register without its reset must leave px_valid unknown.
 check-reset-x-refuses:
-	rm -rf $(CHECKS)/reset_x/refuses
-	mkdir -p $(CHECKS)/reset_x/refuses
-	cp -r rtl $(CHECKS)/reset_x/refuses/
-	patch -s -d $(CHECKS)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
-	! ($(call reset_x,$(CHECKS)/reset_x/refuses,$(subst rtl/,$(CHECKS)/reset_x/refuses/rtl/,$(wildcard rtl/*.v)) $(RESET_X_MODELS)))
-	grep -q "px_valid x" $(CHECKS)/reset_x/refuses/simulation.log
+	rm -rf $(BUILD)/reset_x/refuses
+	mkdir -p $(BUILD)/reset_x/refuses
+	cp -r rtl $(BUILD)/reset_x/refuses/
+	patch -s -d $(BUILD)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
+	! ($(call reset_x,$(BUILD)/reset_x/refuses,$(subst rtl/,$(BUILD)/reset_x/refuses/rtl/,$(wildcard rtl/*.v)) $(RESET_X_MODELS)))
+	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
 
 # flat timing through both levels
 # One session for each corner and mode, all of them run before the verdict.
@@ -910,13 +764,13 @@ FLAT_MODES := func shift
 FLAT_INPUTS = TOP_NETLIST=$(call final,stsr_top,v) TOP_SPEF=$(call final,stsr_top,spef) \
   TILE_NETLIST=$(call final,stsr_tile,v) TILE_SPEF=$(call final,stsr_tile,spef)
 # $(1) corner, $(2) mode, $(3) name of the run, $(4) more environment
-flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(CHECKS)/flat_timing/$(3).rpt $(4) \
+flat_timing = $(FLAT_INPUTS) CORNER=$(1) MODE=$(2) REPORT=$(BUILD)/flat_timing/$(3).rpt $(4) \
   timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-  > $(CHECKS)/flat_timing/$(3).log 2>&1; \
-  status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(CHECKS)/flat_timing/$(3).log; test $$status -eq 0
+  > $(BUILD)/flat_timing/$(3).log 2>&1; \
+  status=$$?; grep -h "^flat timing\|^FLAT TIMING" $(BUILD)/flat_timing/$(3).log; test $$status -eq 0
 
 check-flat-timing: $(GATE_LIBS)
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(BUILD)/flat_timing
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
@@ -926,9 +780,9 @@ check-flat-timing: $(GATE_LIBS)
 	test $$failed -eq 0
 
 check-flat-timing-refuses: $(GATE_LIBS)
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(BUILD)/flat_timing
 	! ($(call flat_timing,slow,func,refuses,SDC=tests/cases/flat_timing/stsr_top.func.sdc))
-	grep -q "^flat timing slow func: setup slack .* is negative" $(CHECKS)/flat_timing/refuses.log
+	grep -q "^flat timing slow func: setup slack .* is negative" $(BUILD)/flat_timing/refuses.log
 
 # The final timing must refuse the routed tile in shift mode with the kit's
 # own SEQ Liberty, with which OpenSTA leaves the registers behind the clock
@@ -958,31 +812,31 @@ views-refuses:
 # clock skew, insertion delay and utilization of the routed levels
 # $(1) level, $(2) corner, $(3) name of the run, $(4) more environment
 clock_report = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DEF=$(call final,$(1),def) SPEF=$(call final,$(1),spef) CORNER=$(2) \
-  REPORT=$(CHECKS)/clocks/$(3).rpt $(4) \
+  REPORT=$(BUILD)/clocks/$(3).rpt $(4) \
   timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init -threads $(THREADS) scripts/clock_report.tcl \
-  > $(CHECKS)/clocks/$(3).log 2>&1; \
-  status=$$?; grep -h "^clock report\|^CLOCKS" $(CHECKS)/clocks/$(3).log; test $$status -eq 0
+  > $(BUILD)/clocks/$(3).log 2>&1; \
+  status=$$?; grep -h "^clock report\|^CLOCKS" $(BUILD)/clocks/$(3).log; test $$status -eq 0
 
 check-clocks:
-	@mkdir -p $(CHECKS)/clocks
+	@mkdir -p $(BUILD)/clocks
 	@failed=0; \
 	for level in stsr_tile stsr_top; do \
 	  for corner in slow fast; do \
 	    ($(call clock_report,$$level,$$corner,$${level}_$$corner)) || failed=$$((failed + 1)); \
-	    cat $(CHECKS)/clocks/$${level}_$$corner.rpt 2> /dev/null; \
+	    cat $(BUILD)/clocks/$${level}_$$corner.rpt 2> /dev/null; \
 	  done; \
 	done; \
 	test $$failed -eq 0
 
 check-clocks-refuses:
-	@mkdir -p $(CHECKS)/clocks
+	@mkdir -p $(BUILD)/clocks
 	! ($(call clock_report,stsr_tile,slow,refuses,SETTINGS=tests/cases/clocks/stsr_tile.cfg.tcl))
-	grep -q "^clock report: clk: skew .* over the limit of 1 ps" $(CHECKS)/clocks/refuses.rpt
+	grep -q "^clock report: clk: skew .* over the limit of 1 ps" $(BUILD)/clocks/refuses.rpt
 
 # bump feed points for the top's static IR drop, to paste into its
 # sign-off configuration
 bumps:
-	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(CHECKS)/bumps/sources.toml
+	python3 scripts/bumps.py --def $(call final,stsr_top,def) --out $(BUILD)/bumps/sources.toml
 
 # Static drop of one rail of the top, split by grid layer and via stage:
 # the rail as it stands and with each stage made ideal in turn. It takes the
@@ -997,21 +851,18 @@ ir-split:
 	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(BUILD)/ir_split/$(IR_NET) --jobs $(THREADS)
 
 bumps-refuses:
-	@mkdir -p $(CHECKS)/bumps
-	! python3 scripts/bumps.py --def tests/cases/bumps/stsr_top.def --out $(CHECKS)/bumps/refuses.toml 2> $(CHECKS)/bumps/refuses.log
-	grep -q "VSS has no M9 strap" $(CHECKS)/bumps/refuses.log
+	@mkdir -p $(BUILD)/bumps
+	! python3 scripts/bumps.py --def tests/cases/bumps/stsr_top.def --out $(BUILD)/bumps/refuses.toml 2> $(BUILD)/bumps/refuses.log
+	grep -q "VSS has no M9 strap" $(BUILD)/bumps/refuses.log
 
 # full sign-off
-# Both levels are rebuilt to GDS first, then the release 1.2 ECO on the
-# rebuilt 1.1 top. The levels checks of the top and the ECO read the tile's
-# report, so signoff-tile runs first, and the rebuilt checks read the
-# hand-off views. With every layout and view built, the top and the ECO are
-# signed off side by side, each into a log of its own that is printed when
-# both are done. A level that fails stops nothing: every result is printed,
-# and the target fails at the end. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and make release runs the release bars, which compare
-# the figures with that record.
-.PHONY: signoff signoff-tile signoff-top signoff-eco release
+# Each level is rebuilt to GDS before its sign-off. The levels checks of the
+# top read the tile's report, so signoff-tile runs first, and the rebuilt
+# checks read the hand-off views. A level that fails stops nothing: every
+# result is printed, and the target fails at the end. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and make release runs the release bars, which
+# compare the figures with that record.
+.PHONY: signoff signoff-tile signoff-top release
 SIGNOFF_FLAGS ?= --record
 sign_off = nice signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(1)
 
@@ -1021,35 +872,22 @@ signoff-tile: tile
 signoff-top: top handoff
 	$(call sign_off,stsr_top)
 
-signoff-eco: eco eco-handoff $(ECO_SRC)/applied.md5
-	$(call sign_off,stsr_top_eco)
-
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-tile || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory top handoff eco eco-handoff $(ECO_SRC)/applied.md5 || failed=$$((failed + 1)); \
-	mkdir -p $(BUILD)/signoff; \
-	for name in stsr_top stsr_top_eco; do \
-	  ($(call sign_off,$$name) > $(BUILD)/signoff/$$name.log 2>&1; echo $$? > $(BUILD)/signoff/$$name.status) & \
-	done; \
-	wait; \
-	for name in stsr_top stsr_top_eco; do \
-	  cat $(BUILD)/signoff/$$name.log; \
-	  test "$$(cat $(BUILD)/signoff/$$name.status)" = 0 || failed=$$((failed + 1)); \
-	done; \
+	$(MAKE) --no-print-directory signoff-top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco-own || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 # power breakdown
-# Splits the power of the ECO'd top's sign-off run and the tile's by unit,
-# clock tree and macro. SIGNOFF_RUNS may name the signoff folder of another
-# build. The register clock pins are measured again on each run's own
-# layout, parasitics and activity, and the workload's cycle counts come from
-# a copy of the bench with a monitor in it.
+# Splits the power of the top's sign-off run and the tile's by unit, clock
+# tree and macro. SIGNOFF_RUNS may name the signoff folder of another build.
+# The register clock pins are measured again on each run's own layout,
+# parasitics and activity, and the workload's cycle counts come from a copy
+# of the bench with a monitor in it.
 .PHONY: power-breakdown power-activity check-power-breakdown-refuses
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 POWER := $(BUILD)/power
@@ -1064,15 +902,15 @@ $(POWER)/%.clock_pins.tsv: scripts/clock_pin_power.tcl $(SIGNOFF_RUNS)/%/power/i
 	  -threads $(THREADS) scripts/clock_pin_power.tcl > $(POWER)/$*.clock_pins.log 2>&1 \
 	  || (grep -v STA-1212 $(POWER)/$*.clock_pins.log | tail -5; rm -f $@; false)
 
-power-breakdown: $(POWER)/stsr_top_eco.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.tsv
-	$(call power_breakdown,$(SIGNOFF_RUNS)/stsr_top_eco,$(SIGNOFF_RUNS)/stsr_tile,signoff/stsr_top_eco.toml,$(word 1,$^),$(word 2,$^)) \
+power-breakdown: $(POWER)/stsr_top.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.tsv
+	$(call power_breakdown,$(SIGNOFF_RUNS)/stsr_top,$(SIGNOFF_RUNS)/stsr_tile,signoff/stsr_top.toml,$(word 1,$^),$(word 2,$^)) \
 	  -o $(POWER)/breakdown.txt
 
-power-activity: $(ECO_SRC)/applied.md5
+power-activity:
 	@mkdir -p $(POWER)/bench
 	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
-	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' $(ECO_SRC)/tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
-	printf '%s\n' $(addprefix $(ECO_SRC)/,$(call design_files,design.json)) $(SRAM_MODEL) $(CELL_MODELS) \
+	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
+	printf '%s\n' $(call design_files,design.json) $(SRAM_MODEL) $(CELL_MODELS) \
 	  $(POWER)/bench/stsr_tb.sv tb/activity_monitor.sv > $(POWER)/bench/files.f
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(POWER)/bench/files.f,stsr_tb,1) +test=workload +period_ns=0.941 \
 	  > $(POWER)/bench/simulation.log 2>&1; \

@@ -46,7 +46,8 @@
       "+test=reset_core +core_period_ns=7.3",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=edges"
+      "+test=edges",
+      "+test=frame_done"
     ]
   },
   "spec": "doc/specification.rst",
