@@ -15,9 +15,3 @@ set_opt_config -close_reachable 1
 # The tiles' scan inputs needed it while they crossed the die from the west
 # edge, and it stays for the other long nets of the top.
 set_opt_config -wide_late_nets 2
-
-# An ECO keeps the nets that it changes to a range of layers, so that the
-# other masks stay as they are.
-proc keep_to_layers {nets layers} {
-  set_net_routing -layers $layers [lmap net $nets {get_nets -quiet [$net getName]}]
-}
