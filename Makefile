@@ -489,7 +489,8 @@ handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEV
 	cp $(TOP)/final/stsr_top.gds $(TOP_VIEWS) constraints/stsr_top.pins.tcl $(BUILD)/vt/stsr_top.vt.rpt $(HANDOFF)/
 
 # The views, the pin-order file, the Vt report, the plain SDCs and the
-# compressed layout are committed under handoff/. After a layout change this
+# compressed layout are committed under handoff/, and the top's sign-off
+# proves them equal to the ones built here. After a layout change this
 # copies the new ones over them.
 COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
   $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
