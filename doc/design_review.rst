@@ -218,8 +218,9 @@ The change that adds ``frame_done`` to ``STATUS`` was reviewed once on paper
 before the ECO was written, by working the cases of a setting beat, a
 clearing write, a read and each reset through the requirements, the *STSR
 up-converter interface* and the text of the change. The documents were then
-corrected as each row says. The tests are runs of the testbench as the ECO
-patches it, and a rule "in every run" is one of the port rules that the
+corrected as each row says. The tests are runs of the testbench, which
+took them from the ECO's patch in release 1.2 and holds them itself from
+release 1.3, and a rule "in every run" is one of the port rules that the
 bench checks throughout.
 
 .. list-table::

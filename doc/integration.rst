@@ -7,84 +7,18 @@ logic that all tiles use, and it is placed as one macro. What its ports
 do is given in the *STSR up-converter interface*. These notes give what the
 chip needs to place, connect, time, test and power it.
 
-Release 1.2 is the release 1.1 layout, built from commit ``ba3e982``, with
-a metal-only change on it that adds a register bit (section *Release 1.2*
-below). Every figure below is of release 1.1 unless that section gives a
-release 1.2 value for it, and each table names the report or run that gave
-it. The hand-off trials behind the pin, abstract and timing figures are
-recorded in the run record *Hand-off views of the top: pin order,
-abstract and timing models*, and the change in the run record *Release
-1.2: the frame-end bit as a metal-only ECO*.
-
-Release 1.2
------------
-
-``STATUS`` (0x01) gains bit 3, ``frame_done``. It is set by the beat that
-the frame count counts and cleared by writing ``STATUS`` with bit 3 set, so
-the firmware can wait for the end of a frame before it changes
-``FRAME_SIZE`` or the settings. The *STSR up-converter interface* (Register
-map, Frame end) gives its rules. Nothing else in the block's function
-changed, and a firmware that never writes ``STATUS`` sees bit 3 only as a
-new status bit.
-
-The change is in metal. No cell was added, removed, moved or resized, so
-the base layers are those of release 1.1, and the pins, the outline and the
-clock tree are unchanged but for one new sink:
-
-===================  =========================================================
-item                 release 1.2
-===================  =========================================================
-masks that change    M1 (only the landings of new V1 vias on cell pins), V1,
-                     M2, V2, M3, V3, M4, V4 and M5
-masks that stay      the base layers, V5 to V8 and M6 to M9
-spare cells used     10 of 560: ``spare_1_7`` (the new register), ``spare_1_8``,
-                     ``spare_1_15``, ``spare_1_23``, ``spare_1_24``,
-                     ``spare_1_25``, ``spare_1_31``, ``spare_1_36``,
-                     ``spare_1_39`` and ``spare_2_32``
-new register         the patched RTL's ``u_reg_file.frame_done``
-                     (``u_reg_file.frame_done$_DFFE_PP_`` in its synthesis)
-                     is the spare flop ``spare_1_7``, which keeps its
-                     instance name, on ``clknet_leaf_63_clk``
-scan chain 16        2,731 flops (2,730 in 1.1), ``spare_1_7``
-                     (``u_reg_file.frame_done``) between
-                     ``u_reg_file.conf_weight[4][6]`` and
-                     ``u_reg_file.conf_weight[12][6]``; its output is now the
-                     complement of what was shifted in
-nets changed         24 signal nets
-===================  =========================================================
-
-In release 1.2.1 every instance keeps its release 1.1 name, spares
-included, so its instance list is that of 1.1 and its masks are those of
-1.2. Release 1.2 had renamed ``spare_1_7`` to the register's synthesized
-name; 1.2.1 keeps the spare's name and differs from 1.2 in that name only,
-so a chip-level netlist or SPEF that names the flop by its 1.2 name must
-use ``spare_1_7``. The map from each register that the patched RTL adds to
-the spare flop that holds it is ``handoff/stsr_top.register_map.tsv``:
-
-=========================  ===================================  =============  ====================
-register                   synthesized as                       instance       scan chain
-=========================  ===================================  =============  ====================
-``u_reg_file.frame_done``  ``u_reg_file.frame_done$_DFFE_PP_``  ``spare_1_7``  16, output inverted
-=========================  ===================================  =============  ====================
-
-The file also names the cell and the clock net of each. The flop's ``QN``
-carries the register inverted, so a chip that follows the register by name
-in a gate-level simulation or a formal check must map it to ``spare_1_7``
-and invert it.
-
-Sign-off of the ECO'd top gives the same setup and hold as 1.1 in the
-functional mode at every corner (setup +15.6 ps at SS, hold +9.1 ps at FF).
-In shift mode the worst setup at SS fell from +184.2 to +155.2 ps, because
-the bound on the front end's held address into ``read_register[3]`` now
-passes two more gates. The timing trial's flat figures of the 616 port arcs
-moved by at most 0.15 ps at SS. At FF the setup asked of ``px_ready`` rose
-by 3.8 ps, from -32.9 to -29.1 ps, since the frame counter's enable, which
-``px_ready`` drives, gained the new register's gate as a load, and every
-other arc moved by at most 0.06 ps (``make eco-port-timing``). The
-abstract and the pin-order file are identical to those of 1.1. The models,
-the plain SDCs and the Vt report were written again from the ECO'd layout
-and are committed under ``handoff/`` with the compressed GDS, netlists and
-SPEF.
+From release 1.3 the block is built on new layouts of both levels. Its
+pins are those of release 1.1 and its ports act as in release 1.2. The
+``frame_done`` bit of ``STATUS``, which release 1.2 added as a change in
+metal on spare cells, is now an ordinary register of the register file that
+synthesis and the layout flow place with the rest. The figures below are
+still those of the layout built from commit ``ba3e982``, which is release
+1.1 and the base of 1.2 and 1.2.1, and each table names the report or run
+that gave it. The 1.3 layouts will give new figures (@@1.3@@). The
+hand-off trials behind the pin, abstract and timing figures are recorded in
+the run record *Hand-off views of the top: pin order, abstract and timing
+models*. What each release changed for the chip, and the figures that the
+metal change of 1.2 moved, are given in the *STSR up-converter releases*.
 
 Floorplan
 ---------
@@ -455,16 +389,16 @@ the longest period check on a pin of that clock, here the tile's own
 
 The resets carry a setup and a hold arc against their own clock:
 
-======================================  ========================  ========================
-figure                                  SS model / flat           FF model / flat
-======================================  ========================  ========================
-``rst_n`` setup against ``clk``         -115.0 / -114.9           -119.1 / -119.1
-``rst_n`` hold                          222.2 / 222.1             174.8 / 174.8
-``rst_n`` delay under the bound         not in the model / 233.2  not in the model / 106.6
-``rst_reg_n`` setup against ``clk_reg`` 19.7 / 19.7               -2.0 / -2.0
-``rst_reg_n`` hold                      26.1 / 26.2               30.1 / 30.1
-``rst_reg_n`` delay under the bound     not in the model / 104.1  not in the model / 49.7
-======================================  ========================  ========================
+========================================  ========================  ========================
+figure                                    SS model / flat           FF model / flat
+========================================  ========================  ========================
+``rst_n`` setup against ``clk``           -115.0 / -114.9           -119.1 / -119.1
+``rst_n`` hold                            222.2 / 222.1             174.8 / 174.8
+``rst_n`` delay under the bound           not in the model / 233.2  not in the model / 106.6
+``rst_reg_n`` setup against ``clk_reg``   19.7 / 19.7               -2.0 / -2.0
+``rst_reg_n`` hold                        26.1 / 26.2               30.1 / 30.1
+``rst_reg_n`` delay under the bound       not in the model / 104.1  not in the model / 49.7
+========================================  ========================  ========================
 
 The setup and hold arcs count from the clock edge at the block's pin and
 hold the synchronizer's clock latency inside, and they agree with flat
@@ -577,28 +511,28 @@ Test
 
 The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
-the synchronizers and the 39 spare flops left, which hold no state until a
-fix wires them in. The table gives release 1.2, in which chain 16 gained
-the spare flop ``spare_1_7``, which holds the ``frame_done`` register
-(``u_reg_file.frame_done`` in the patched RTL).
+the synchronizers and the 40 spare flops, which hold no state until a fix
+wires them in. ``frame_done`` is a register of the top like any other, so
+the scan swap and the stitcher put it on one of chains 16 to 18. The table
+gives the layout of commit ``ba3e982``, which has no ``frame_done`` flop.
+The lengths of release 1.3 are @@1.3@@.
 
 =========  ============  =======  ========  =========  ===============================
 chain      ports on      clock    flops     output     contents
 =========  ============  =======  ========  =========  ===============================
 0 to 15    south edge    clk      1,246     true       tile ``k`` (the tile's one chain)
-16 to 18   west edge     clk      2,731     inverted   the top's ``clk`` registers
+16         west edge     clk      2,730     true       the top's ``clk`` registers
+17, 18     west edge     clk      2,731     inverted   the top's ``clk`` registers
 19         west edge     clk_reg  70        true       the register front end
 =========  ============  =======  ========  =========  ===============================
 
 The lengths come from ``build/stsr_tile/scan_chains.rpt`` and
-``build/eco/scan_chains.rpt``. The polarity is what the scan shift
-simulation of the final netlists (``make check-scan`` with ``LAYOUT=eco``)
-saw at each output: chains 16 to 18 hand out the complement of what was
-shifted in, because the kit's scan flop has only an inverted output and
-these chains hold an odd number of flops. In release 1.1 chain 16 held
-2,730 flops and handed out what was shifted in. The simulation shifted a pattern through all 20
-chains intact. A full load takes 2,731 shift cycles,
-27.3 us at the 10 ns shift period.
+``build/stsr_top/scan_chains.rpt``. The polarity is what the scan shift
+simulation of the final netlists (``make check-scan``) saw at each output.
+A chain with an odd number of flops hands out the complement of what was
+shifted in, because the kit's scan flop has only an inverted output. The
+simulation shifted a pattern through all 20 chains intact. A full load
+takes 2,731 shift cycles, 27.3 us at the 10 ns shift period.
 
 ==========  =============  ===========  ==========================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -656,21 +590,9 @@ keep full scan. Sign-off's structure, equivalence and crossing checks
 passed with the spares in place, since an output that drives nothing and a
 clock held by a tie cell are neither timed nor compared.
 
-Release 1.2 took ten spares from clusters 1 and 2 (section *Release 1.2*
-above). The spares left, by cluster, from the ECO's patch report
-(``build/eco/reports/eco_patch.rpt``):
-
-=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-cluster    SDFHx1  NAND2  NOR2   INV    AOI21  OAI21  AOI22  OAI22  AO22   XOR2   BUFx2  TIEHI/LO    all
-=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-1          3       6      7      5      4      2      2      2      4      2      4      1 / 1       43
-2          4       8      8      8      3      4      2      2      4      2      4      1 / 1       51
-0, 3 to 9  4       8      8      8      4      4      2      2      4      2      4      1 / 1       52 each
-=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-
-That is 510 spares in all, 39 of them flops. The four tie cells that hold
-each cluster's inputs are not counted. A later fix finds them as the ECO
-did: a spare is free while it is dont_touch with every input on a tie net.
+Every spare is free in release 1.3. A spare is free while it is dont_touch
+with every input on a tie net, which is how a fix finds the spares that it
+can take.
 
 Power
 -----
@@ -744,14 +666,13 @@ Hand-off
 --------
 
 ``make handoff`` gathers every hand-off file of the routed top in
-``build/stsr_top/handoff``, and ``make eco-handoff`` those of the ECO'd top
-of release 1.2 in ``build/eco/handoff``. Each first builds the layout if
-needed, writes the abstract and the two models, each corner in a session of
-its own, then writes the pin-order file and the Vt report and runs their
-checks, and writes the four plain SDCs, each in a session of its own. The
-files of release 1.2 are committed under ``handoff/``, the GDS, netlists and
-SPEF compressed with ``gzip -n``, which writes no name or date, so that a
-rebuild gives the same bytes.
+``build/stsr_top/handoff``. It first builds the layout if needed, writes the
+abstract and the two models, each corner in a session of its own, then
+writes the pin-order file and the Vt report and runs their checks, and
+writes the four plain SDCs, each in a session of its own. The files are
+committed under ``handoff/``, the GDS, netlists and SPEF compressed with
+``gzip -n``, which writes no name or date, so that a rebuild gives the same
+bytes.
 
 ==============================  ==================================  ===============================
 file                            content                             where it is kept
@@ -765,8 +686,6 @@ file                            content                             where it is 
 ``stsr_top.shift.ss.sdc``,
 ``stsr_top.shift.ff.sdc``
 ``stsr_top.pin_order.txt``      pin order and centres               ``handoff/``, committed
-``stsr_top.register_map.tsv``   registers of the patched RTL and    ``handoff/``, committed
-                                the spare flops that hold them
 ``stsr_top.vt.rpt``             Vt mix and leakage of both levels   ``handoff/``, committed
 ``stsr_top.gds.gz``             the top merged with the tiles and   ``handoff/``, committed
                                 the standard cells
@@ -777,13 +696,13 @@ file                            content                             where it is 
 ``stsr_top.pins.tcl``           pin constraint                      ``constraints/``, committed
 ==============================  ==================================  ===============================
 
-Every full sign-off of the ECO'd top proves the committed files equal to
-the ones that its own database gives (``[[rebuilt]]``, seven entries, the
-four SDCs under one and the five compressed files under one). The
-abstract and the pin-order file are the same for release 1.1, whose own
-sign-off still proves them. The models, SDCs and Vt report of 1.1 stand at
-its commit. After a change of the ECO ``make eco-handoff-update`` copies
-the new files over the committed ones.
+Every full sign-off of the top proves the committed files equal to the
+ones that its own database gives (``[[rebuilt]]``, six entries, the four
+SDCs under one and the five compressed files under one). After a layout
+change ``make handoff-update`` copies the new files over the committed
+ones. The files committed now are those of release 1.2.1, which the
+sign-off at its own commit proves, so the top's sign-off fails on them
+until the files of the 1.3 layouts replace them (@@1.3@@).
 
 The top's netlist holds the tiles as sixteen instances of ``stsr_tile``,
 so a timing session of the block reads both netlists, the top's SPEF once

@@ -310,8 +310,8 @@ bits     field             access  core reset  content
 
 A write changes ``frame_done`` only. A write with bit 3 set clears it (write
 one to clear, W1C), and a write with bit 3 clear has no effect.
-``frame_done`` is new in release 1.2 and is described under *Frame end*
-below.
+``frame_done`` came with release 1.2, acts the same in every later
+release, and is described under *Frame end* below.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +451,7 @@ In release 1.1 bit 3 reads 0 and writes to ``STATUS`` have no effect, and
 ``ID`` reads the same in both releases. The frame count tells them apart.
 Once a read in step 2 returns a frame count other than that of the first
 read after the clear, a frame has ended since the clear, so in release 1.2
-bit 3 of that read is 1. If it is 0, the block is release 1.1. The firmware
+and later bit 3 of that read is 1. If it is 0, the block is release 1.1. The firmware
 can therefore end step 2 on either condition, and it does not wait forever
 for a bit that a release 1.1 block never sets. Step 2 still waits as long as
 no frame ends, so it needs a time-out wherever the pixel stream can stop.

@@ -459,18 +459,20 @@ the core reset, and the register reset leaves the register file alone.
 ``busy`` is high while any half is owned or any result is still in the
 merger. The frame count counts beats with ``px_frame`` and wraps.
 
-``frame_done`` is new in release 1.2. It lets the firmware wait for the end
-of a frame without keeping the last frame count. It is a ``clk`` register
-in the register file, set at the edge at which a beat is taken with
-``px_frame`` high (``px_frame`` and ``px_ready``), which is the beat that
-the frame count counts. A write access to ``STATUS`` with bit 3 set clears
-it, and a write with bit 3 clear changes nothing. If the setting beat is
-taken at the edge of a clearing access, the beat wins and the bit is 1
-after that edge, so a clear never discards a frame end that it meets. A
-read takes every ``STATUS`` field at the edge of its access, as it was
-before that edge. The other ``STATUS`` fields ignore writes. The *STSR
-up-converter interface* gives the outcomes seen at the ports, in its
-section *Frame end*.
+``frame_done`` lets the firmware wait for the end of a frame without
+keeping the last frame count. Release 1.2 added it as a change in metal on
+a spare flop. From release 1.3 it is an ordinary ``clk`` register of the
+register file, which synthesis and the layout flow place like any other,
+and it acts at the ports as in release 1.2. It is set at the edge at which
+a beat is taken with ``px_frame`` high (``px_frame`` and ``px_ready``),
+which is the beat that the frame count counts. A write access to ``STATUS``
+with bit 3 set clears it, and a write with bit 3 clear changes nothing. If
+the setting beat is taken at the edge of a clearing access, the beat wins
+and the bit is 1 after that edge, so a clear never discards a frame end
+that it meets. A read takes every ``STATUS`` field at the edge of its
+access, as it was before that edge. The other ``STATUS`` fields ignore
+writes. The *STSR up-converter interface* gives the outcomes seen at the
+ports, in its section *Frame end*.
 
 ``SMOOTH``, ``LAMBDA`` and ``CONF_WEIGHT`` are copied into a snapshot when
 the tensor side starts a patch. The snapshot travels with the patch, so
