@@ -648,7 +648,7 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
-  views-refuses check-eco-changes-refuses
+  views-refuses check-eco-changes-refuses check-standard-cell-power-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
@@ -880,6 +880,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-tile || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-top || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory standard-cell-power || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
