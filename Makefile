@@ -525,7 +525,7 @@ check-eco-changes-refuses:
 # testbench checks take most of the time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
-  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
+  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top ci-power-checks
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci $(CI_STEPS) ci-early lane-check-refuses
 
@@ -556,6 +556,9 @@ ci-model:
 
 # The committed cases and weight table are generated, so a fresh copy must
 # equal them.
+# The power checks' refusal cases need no layout.
+ci-power-checks: check-standard-cell-power-refuses check-power-breakdown-refuses
+
 ci-cases:
 	rm -rf $(CI_LOGS)/cases
 	python3 model/gen_cases.py --out $(CI_LOGS)/cases
