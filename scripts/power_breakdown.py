@@ -52,7 +52,7 @@ TILE_UNITS = [
     ("tap unit 4", r"^units\[4\]\.u_tap\."),
     ("accumulator", r"^u_accumulator\."),
     ("divider", r"^u_divider\."),
-    ("input register", r"^(reset|lane_input|pixels_input|weight_input|frame_input|row_input|first_input|valid_input|phase_input|steer_input)[\[$]"),
+    ("input register", r"^(reset|lane_input|pixels_input|weight_input|frame_input|row_input|first_input|valid_input|phase_input|steer_input)[\[$]|^pixel_inputs\["),
     ("steering record", r"^(shadow_record|active_record|active_phase|in_group)[\[$]"),
     ("row control", r"^(stage_valid|stage_first|stage_last|sums_done)[\[$]"),
     ("row terms", r"^(row_c11|row_square|row_cross|row_weight|row_pixels|form_weight|table_weight)[\[$]"),
