@@ -49,11 +49,24 @@ release run gave @@1.3@@. Release 1.2.1 (commit `748500f`) gave
 passing and nothing pending. What each release changed, its commit and how
 to rebuild it are given in `doc/releases.rst`.
 
-RTL freeze was declared at commit `da0bb96`. From there on an RTL change
-needs a reason from a report, a review or a failing test. Release 1.3
-changes the RTL for `frame_done`, which release 1.2 asked for, and for the
-clock gating of the power recovery, whose targets `runs/power_1.rst`
-ranks.
+**RTL freeze of release 1.3** is declared at commit `19e4537`, where the
+last RTL change of the release landed. Each change from the 1.2.1 RTL has
+its reason:
+
+- `frame_done` in the register file: the function of release 1.2, which
+  1.2 and 1.2.1 carried as a metal fix, and which the locked bench checks.
+- A clock gate on each SRAM bank, the steering unit gated stage by stage,
+  the gradient's half-column sums on gates of their own, and load-only gates
+  in the register file, read sequencer, merger and broadcaster at the top:
+  the power targets, after the ranked list of the release 1.2 power
+  breakdown (specification, *Power*).
+- Load-only gates on the tile's steering records, gates of their own for
+  the divider's registers, and a gate on each pixel of the tile's input
+  register that is open only where the lane reads the pixel: the same
+  targets, after trial layouts of the tile.
+
+From the freeze on an RTL change needs a reason from a report, a review or
+a failing test. The 1.1 freeze was at `da0bb96`.
 
 ## Building and signing off
 
@@ -98,8 +111,14 @@ mutants checks at both levels. `.ci/run` calls it on a clean checkout with
 - The SRAMs have a typical-only Liberty and no layout, so timing through
   their pins, the power figures and the top's IR drop are estimates, and
   the SRAMs are empty cells in the GDS.
-- No check fails on the two power targets. The block figure is sign-off's
-  `power_mw`, and the standard-cell figure is read from the power breakdown.
+- The standard-cell power target is checked by the project's own script
+  (`make standard-cell-power`, part of `make signoff`), not by the sign-off
+  command, which judges the block power as a goal. The SRAM part of the
+  saving is what the fakeram Liberty charges for idle clock edges, an
+  estimate of what a real macro would save.
+- The new clock gates made the top's hold repair add buffers: 6,661 hold
+  buffers against 3,260 in 1.2.1, and leakage at TT rose from 88.0 to
+  101.8 uW (`runs/power_2.rst`).
 - The files under `handoff/` are those of release 1.2.1, so the top's
   sign-off fails on them until `make handoff-update` copies in those of the
   1.3 layouts (@@1.3@@).
