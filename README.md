@@ -76,7 +76,7 @@ a failing test. The 1.1 freeze was at `da0bb96`.
 | `make handoff` | the top's GDS, abstract, SS and FF timing models, netlists and SPEF of both levels, SDC of each mode and corner, pin-order file and Vt report in `build/stsr_top/handoff` |
 | `make handoff-update` | copies the hand-off files of a new layout over those committed under `handoff/` |
 | `make handoff-trials` | the abstract placed in a larger die, the models and the SDCs against flat timing, the abstract against the GDS |
-| `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then on the top, and the project's own checks |
+| `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then on the top, holds the standard-cell power to its bound (`make standard-cell-power`), and runs the project's own checks |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make signoff-own` | the own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, each with the refusal of a bad input, and the refusals of the Vt recovery stage, the final timing, the timing views, the bump feeds and the change check of a metal-only fix |
 | `make power-breakdown`, `make power-activity` | the top's sign-off power split by level, unit, SRAM and clock tree, and the workload's activity from a copy of the bench |
