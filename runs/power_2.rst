@@ -128,6 +128,18 @@ and +11.9 ps (1.2.1: tile +9.1 and +9.7 ps, top +15.6 and +9.1 ps). Flat
 timing over the top with all sixteen tiles gives +5.1 ps of setup at SS
 and +8.8 ps of hold at FF in ``func``.
 
+Hand-off
+--------
+
+``make handoff-update`` copied the views of the new layouts over those of
+1.2.1. The abstract (``stsr_top.lef``) and the pin-order file came out
+byte-identical to those of 1.2.1, so its outline, signal pins, supply pins
+and obstructions are unchanged and the chip's floorplan need not change.
+The GDS, both timing models, the four plain SDCs (new port budgets), the
+netlists and SPEF of both levels and the Vt report changed. The recorded
+top sign-off proved all fourteen committed files equal to the build
+(``rebuilt``, 14 of 14).
+
 Final breakdown
 ---------------
 

@@ -49,3 +49,13 @@ release_121,stsr_top_eco,release bars PASS (sign-off run again after the out-of-
 release_121b,stsr_tile,release bars PASS (second run),9.1,0.0,9.7,0,0,1348,9203,61.7,release_5.rst
 release_121b,stsr_top,release bars PASS (second run),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
 release_121b,stsr_top_eco,release bars PASS (second run in one go),15.6,0.0,9.1,3,0,52054,47317,49.2,release_5.rst
+tile_13_trial_1,stsr_tile,GDS (divider gates; tile power 5.0188 mW),5.1,0.0,9.8,,,,,,power_2.rst
+tile_13_trial_2,stsr_tile,GDS (and pixel input gates; tile power 4.8953 mW),5.0,0.0,9.5,,,,,,power_2.rst
+tile_13_cts_trial,stsr_tile,GDS (1.2.1 RTL with leaf clusters of 64; not kept),5.0,0.0,10.5,,,,,,power_2.rst
+tile_13,stsr_tile,GDS (extracted),5.1,0.0,8.8,0,0,1341.6,9026,61.4,power_2.rst
+top_13,stsr_top,GDS (extracted),10.1,0.0,9.4,0,0,51808.6,48380,49.4,power_2.rst
+signoff_tile_13a,stsr_tile,sign-off FAIL (record of 1.2.1 only),8.3,0.0,8.8,0,0,1341.6,9026,61.4,power_2.rst
+signoff_top_13a,stsr_top,sign-off FAIL (record of 1.2.1; tile verdict; DR-10 fault patch did not apply),14.1,0.0,11.9,0,0,51808.6,48380,49.4,power_2.rst
+signoff_tile_13,stsr_tile,sign-off PASS (recorded),8.3,0.0,8.8,0,0,1341.6,9026,61.4,power_2.rst
+signoff_top_13,stsr_top,sign-off PASS (recorded),14.1,0.0,11.9,0,0,51808.6,48380,49.4,power_2.rst
+power_2,stsr_top,power breakdown of the 1.3 sign-off runs (118.57 mW; standard cells 94.07 mW),,,,,,,,,power_2.rst

@@ -15,28 +15,28 @@ unit, the steering unit, the row broadcaster and the output merger.
 The 1.2.1 column comes from the sign-off run of release 1.2.1
 (`runs/release_5.rst`) and from the own checks on the layout of commit
 `ba3e982`, which 1.2.1 changed in metal only. The source names any other
-run. The 1.3 column comes from commit `@@1.3@@`. The two power rows are the
+run. The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and own checks). The two power rows are the
 targets of release 1.3.
 
 | target | specification | 1.2.1 | 1.3 | source |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +15.6 ps, flat +5.0 ps | @@1.3@@ | sign-off slack, flat timing |
-| hold at FF | slack >= 0 | tile +9.7 ps, top +9.1 ps, flat +9.4 ps | @@1.3@@ | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +155.2 ps, hold +9.1 ps | @@1.3@@ | sign-off slack |
-| throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | @@1.3@@ | testbench, workload run |
-| latency, last row read to first pixel | at most 28 cycles | 19 cycles | @@1.3@@ | testbench, workload run |
-| tiles | 12 to 16 | 16 | @@1.3@@ | `runs/tiles_choice.rst` |
-| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 194,565 (16 x 9,203 + 47,317, of them 560 spares) | @@1.3@@ | sign-off placement |
-| tile | square at 60% utilization | 47.52 um, 61.7% | @@1.3@@ | sign-off placement |
-| top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | @@1.3@@ | sign-off goals |
-| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%, top 1.66% (VDD) and 1.53% (VSS) | @@1.3@@ | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 1.6 / 84.6% | @@1.3@@ | `make check-vt` |
-| leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | @@1.3@@ | `make check-vt` |
-| block power (`power_mw` of `stsr_top`) | at most 121.8 mW | 135.37 mW | @@1.3@@ | sign-off power |
-| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 97.0 mW | 102.07 mW | @@1.3@@ | sign-off power, `make power-breakdown` |
-| tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | @@1.3@@ | `make check-clocks` |
-| RTL coverage | 90% of lines and branches | met | @@1.3@@ | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (ECO's draw 27 of 30, 19 of 20), tile 30 of 30, 18 of 20 | @@1.3@@ | sign-off mutants, `tb/README.rst` for the survivors |
+| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +15.6 ps, flat +5.0 ps | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | sign-off slack, flat timing |
+| hold at FF | slack >= 0 | tile +9.7 ps, top +9.1 ps, flat +9.4 ps | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +155.2 ps, hold +9.1 ps | top setup +192.4 ps, hold +11.9 ps | sign-off slack |
+| throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | 15.000 | testbench, workload run |
+| latency, last row read to first pixel | at most 28 cycles | 19 cycles | 19 cycles | testbench, workload run |
+| tiles | 12 to 16 | 16 | 16 | `runs/tiles_choice.rst` |
+| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 194,565 (16 x 9,203 + 47,317, of them 560 spares) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | sign-off placement |
+| tile | square at 60% utilization | 47.52 um, 61.7% | 47.52 um, 61.4% | sign-off placement |
+| top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | 466.56 x 233.28 um (108,839 um2) | sign-off goals |
+| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%, top 1.66% (VDD) and 1.53% (VSS) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | sign-off ir |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 1.6 / 84.6% | tile 0 / 83.9%, top 2.4 / 84.4% | `make check-vt` |
+| leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | block 101.8 uW at TT (161.8 before) | `make check-vt` |
+| block power (`power_mw` of `stsr_top`) | at most 121.8 mW | 135.37 mW | 118.57 mW | sign-off power |
+| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 97.0 mW | 102.07 mW | 94.07 mW | sign-off power, `make power-breakdown` |
+| tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | 12.0 ps at SS | `make check-clocks` |
+| RTL coverage | 90% of lines and branches | met | top 99.7% / 98.6%, tile 98.4% / 95.2% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (ECO's draw 27 of 30, 19 of 20), tile 30 of 30, 18 of 20 | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
 
 ## Status
 
@@ -119,15 +119,16 @@ mutants checks at both levels. `.ci/run` calls it on a clean checkout with
 - The new clock gates made the top's hold repair add buffers: 6,661 hold
   buffers against 3,260 in 1.2.1, and leakage at TT rose from 88.0 to
   101.8 uW (`runs/power_2.rst`).
-- The files under `handoff/` are those of release 1.2.1, so the top's
-  sign-off fails on them until `make handoff-update` copies in those of the
-  1.3 layouts (@@1.3@@).
-- Sign-off's DRC judges a sample of the top's windows (226 of 1,128 in
-  1.2.1). With two more draws on that layout, which found no marker, about
-  390 different windows were judged (`runs/review_draws_1.rst`).
-- In 1.2.1 the top's hold at FF was +9.1 ps in sign-off, below the 10 ps
-  that repair aims at, and Vt recovery left the tile's worst internal path
-  at +5.0 ps in flat timing (1.3: @@1.3@@).
+- Sign-off's DRC judges a sample of the top's windows (226 of 1,128). With
+  two more draws on the 1.2.1 layout, which found no marker, about 390
+  different windows were judged (`runs/review_draws_1.rst`). No further
+  draw was made on the 1.3 layout.
+- Hold at FF is below the 10 ps that repair aims at in the tile (+8.8 ps in
+  sign-off and in flat timing), and Vt recovery left the tile's worst
+  internal path at +5.1 ps of setup in flat timing. The top's hold is
+  +11.9 ps (1.2.1: +9.1 ps).
+- The steering square's mutant of the top's 1.3 draw survives without a
+  worked-out argument (bench notes, *Steering tensor square*).
 - The hand-off models can't hold the share of the 941 ps reset bound that
   the block takes, which the integration notes give from flat timing. On
   the layout of `ba3e982` their data arcs were pessimistic by up to 4.4 ps
