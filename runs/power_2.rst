@@ -106,10 +106,13 @@ Changes that did not pay
   estimated workload power by 0.01 mW.
 * The same pass on the routed 1.3 tile, in a round of the ECO stage, resized
   675 cells (140 down, 438 to another threshold) and left the workload
-  estimate at 4.83 mW, as before. The estimate is the flow's own power
+  estimate at 4.83 mW, as before. The estimate is the layout tool's power
   report at TT with the pin activity of the tile's sign-off run and the
-  routed parasitics; it read 5.12 mW on the 1.2.1 tile, whose sign-off
-  figure is 5.079 mW.
+  routed parasitics (``scripts/power_estimate.tcl``, run by hand in a
+  layout session). It reads 5.12 mW on the 1.2.1 tile, whose sign-off
+  figure is 5.079 mW. The trials ran an earlier copy of that script; the
+  committed one gives the same 5.12 mW on the 1.2.1 tile and stops on an
+  activity file from which it reads nothing.
 * Leaf clusters of up to 64 registers in the tile's clock tree (in place of
   the tree builder's default) took the 1.2.1 tile's clock power from 0.705
   to 0.663 mW in the estimate at clock-tree synthesis, but the routed tile
