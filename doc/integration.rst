@@ -12,13 +12,62 @@ pins are those of release 1.1 and its ports act as in release 1.2. The
 ``frame_done`` bit of ``STATUS``, which release 1.2 added as a change in
 metal on spare cells, is now an ordinary register of the register file that
 synthesis and the layout flow place with the rest. The figures below are
-still those of the layout built from commit ``ba3e982``, which is release
-1.1 and the base of 1.2 and 1.2.1, and each table names the report or run
-that gave it. The 1.3 layouts will give new figures (@@1.3@@). The
-hand-off trials behind the pin, abstract and timing figures are recorded in
-the run record *Hand-off views of the top: pin order, abstract and timing
-models*. What each release changed for the chip, and the figures that the
-metal change of 1.2 moved, are given in the *STSR up-converter releases*.
+those of the 1.3 layouts built from this commit, and each table names the
+report or run that gave it. The few that could not be measured again are
+marked as those of release 1.1, the layout built from commit ``ba3e982``.
+The hand-off trials behind the pin, abstract and timing figures were run on
+the 1.3 layouts, and the run record *Hand-off views of the top: pin order,
+abstract and timing models* explains them. What each release changed for
+the chip is given in the *STSR up-converter releases*.
+
+Release 1.3
+-----------
+
+Release 1.3 lowers the block's power with more clock gating in the RTL
+(*STSR up-converter specification*, Implementation budgets, Power). For the
+chip it changes the following:
+
+* **Masks.** Both levels were laid out again, so the chip must take the new
+  GDS whole. Compared layer by layer with the merged GDS of release 1.2.1,
+  every layer that carries cells or signal wiring differs (gate, gate cut,
+  active, LIG, LISD, SDT, the LVT and SLVT marks, V0 to V6 and M1 to M7).
+  The well, fin and select layers and the upper supply grid (V7, M8, V8
+  and M9) came out equal in shape. The outline, the pin shapes and the
+  bump pattern stay as they were.
+* **Pins.** No pin moves. The abstract ``stsr_top.lef`` and the pin-order
+  file of the 1.3 layouts are byte-identical to those of release 1.2.1
+  (commit ``748500f``). Each was compared with ``cmp`` against that
+  commit's file, and neither differs.
+* **Timing models and plain SDCs.** Both are new, because the clock trees
+  were built again around the new gates. Every port delay of the four plain
+  SDCs moved with the clock arrival that it holds, and every other statement
+  of the files is unchanged. The ``clk_reg`` ports (the register port,
+  ``rst_reg_n`` and chain 19) moved most. Their arrival at SS rose from
+  105.97 to 130.77 ps late and from 90.85 to 112.97 ps early, so their input
+  delays rise and their output delays fall by 24.80 ps (``-max``) and 22.12
+  ps (``-min``) at SS, and by 16.02 and 13.77 ps at FF. The ``clk`` numbers
+  moved by 1.06 and 0.70 ps at SS, and by 7.29 and 6.45 ps the other way at
+  FF, where the ``clk`` arrival fell. Against release 1.1, whose arcs 1.2.1
+  keeps within 0.15 ps at SS, the models' arcs moved by up to 167 ps on the
+  ``clk_reg`` ports (``scan_out[19]`` late at SS), which have 4.5 ns each
+  way, and by up to 73 ps on the north ports (the setup of ``pw_bank`` at
+  SS). Every port still meets its budget (see Port timing).
+* **Power.** The block draws 118.57 mW against 135.37 mW in 1.2.1, and the
+  standard cells 94.07 mW against 102.07 mW. 8.80 mW of the saving is the
+  SRAM clock gating, and that part is an estimate. The kit's fakeram
+  Liberty charges a fixed energy at every clock edge, whether or not the
+  bank is enabled, so what gating the SRAM clock saves in that model is
+  only an estimate of what a real macro would save. Leakage at TT rose from
+  88.0 to 101.8 uW.
+* **Spare cells.** All 560 are free again, where 1.2 had taken ten, and
+  none moved. Every spare instance of the 1.3 final DEF has the master,
+  place and orientation that it has in the final DEF of release 1.2.1.
+  ``spare_1_7`` is a spare again, and the register map of 1.2.1 no longer
+  applies.
+* **Scan.** ``frame_done`` is flop 2,570 of chain 17. In 1.2.1 chains 16
+  to 18 each had 2,731 flops and inverted. Chain 18 now has 2,732 and hands
+  out what was shifted in, not its complement. The test patterns must be
+  written again for the new netlist.
 
 Floorplan
 ---------
@@ -112,7 +161,7 @@ every old and new centre.
 with its edge, its position along that edge, its layer and its centre.
 ``make check-pin-order`` runs the pin constraint on the routed database and
 holds the file to the edges, places and order that it sets, and fails on
-any pin that the constraint does not fix. On this layout it reports 185
+any pin that the constraint does not fix. On the 1.3 layout it reports 185
 fixed pins on the north edge, 89 on the west edge and 32 on the south
 edge. The neighbours place their own pins to match this file.
 
@@ -130,7 +179,7 @@ own ``clk`` or ``clk_reg`` pin and hold no clock uncertainty. The tables
 themselves carry no derate either. The block's constraints derate cells
 and nets by 5 % late and early, and the chip must apply the same derate to
 the block's arcs. Without it the late ``px_valid`` output at SS reads
-721.8 ps instead of 757.9 ps.
+735.2 ps instead of 772.0 ps.
 
 The tables below give the worst arc of each port group as the models give
 it, with the derate, the constraints' loads (4 fF on the patch and pixel
@@ -138,54 +187,53 @@ outputs, 10 fF on the others) and ideal input slews. Setup and hold are the
 requirements of an input before and after the clock edge at the block's
 pin, and a negative setup means that the input may arrive after that edge.
 Outputs give the clock-to-output delay, late and early. All figures are in
-ps, from the hand-off trial (``make trial-timing``) on the layout of
-commit ``ba3e982``.
+ps, from the hand-off trial (``make trial-timing``) on the 1.3 layouts.
 
 ====================  =======  =========  =========  =========  =========
 input                 clock    SS setup   SS hold    FF setup   FF hold
 ====================  =======  =========  =========  =========  =========
-``pw_valid``          clk      -32.0      241.6      -64.7      182.8
-``pw_addr``           clk      25.0       240.6      -31.5      177.7
-``pw_frame``          clk      0.8        234.5      -48.0      177.6
-``pw_bank``           clk      -115.4     225.9      -114.2     174.7
-``pw_data``           clk      -95.2      243.3      -107.2     179.6
-``px_ready``          clk      1.1        274.0      -32.6      188.7
-``reg_req``           clk_reg  69.4       38.6       24.5       33.4
-``reg_write``         clk_reg  71.2       1.5        24.1       12.6
-``reg_addr``          clk_reg  75.5       34.6       25.0       31.4
-``reg_wdata``         clk_reg  50.9       47.2       12.9       36.8
-``scan_in[15:0]``     clk      -102.6     284.6      -98.4      197.7
-``scan_in[18:16]``    clk      -127.5     296.5      -116.0     194.9
-``scan_in[19]``       clk_reg  8.4        41.9       -5.9       35.4
+``pw_valid``          clk      -57.6      228.4      -69.3      166.1
+``pw_addr``           clk      6.8        274.8      -33.4      183.1
+``pw_frame``          clk      -0.5       267.0      -46.0      181.3
+``pw_bank``           clk      -188.5     283.5      -134.0     189.7
+``pw_data``           clk      -127.7     265.5      -112.1     182.7
+``px_ready``          clk      2.2        225.4      -3.1       137.8
+``reg_req``           clk_reg  56.5       57.9       20.9       37.8
+``reg_write``         clk_reg  20.2       49.0       2.9        34.8
+``reg_addr``          clk_reg  113.2      52.3       44.1       43.0
+``reg_wdata``         clk_reg  97.3       52.4       35.4       43.0
+``scan_in[15:0]``     clk      -113.9     284.9      -96.9      191.9
+``scan_in[18:16]``    clk      -161.0     288.6      -106.6     183.1
+``scan_in[19]``       clk_reg  26.3       28.4       -2.2       34.5
 ====================  =======  =========  =========  =========  =========
 
 ====================  =======  =========  =========  =========  =========
 output                clock    SS late    SS early   FF late    FF early
 ====================  =======  =========  =========  =========  =========
-``pw_ready``          clk      866.2      596.3      495.8      356.8
-``px_data``           clk      746.5      564.7      419.7      326.1
-``px_valid``          clk      757.9      632.4      448.9      363.0
-``px_line``           clk      771.1      643.9      457.3      360.0
-``px_frame``          clk      781.5      642.1      462.7      364.5
-``reg_ack``           clk_reg  328.6      263.2      167.2      136.0
-``reg_rdata``         clk_reg  351.5      250.9      175.8      131.8
-``scan_out[15:0]``    clk      629.4      507.7      376.6      305.2
-``scan_out[18:16]``   clk      680.4      583.6      435.5      347.6
-``scan_out[19]``      clk_reg  351.4      303.0      179.4      157.2
+``pw_ready``          clk      878.0      596.1      485.3      348.6
+``px_data``           clk      780.1      569.3      424.8      332.1
+``px_valid``          clk      772.0      648.8      426.0      365.0
+``px_line``           clk      768.7      642.5      429.3      360.0
+``px_frame``          clk      801.2      672.3      443.4      374.0
+``reg_ack``           clk_reg  458.8      347.6      229.9      181.4
+``reg_rdata``         clk_reg  462.3      256.2      231.0      137.7
+``scan_out[15:0]``    clk      604.6      503.1      364.1      297.9
+``scan_out[18:16]``   clk      684.8      561.2      404.1      322.1
+``scan_out[19]``      clk_reg  518.7      436.1      259.1      226.5
 ====================  =======  =========  =========  =========  =========
 
 The specification's budgets count from the mean clock arrival at the
 block's registers. The hand-off SDCs take it at a register near that mean,
-which the ``clk`` edge reaches 366.3 to 420.6 ps after the ``clk`` pin at
-SS (393.4 ps midway) and 230.5 to 263.9 ps at FF (247.2 ps), and the
-``clk_reg`` edge 90.8 to 106.0 ps (98.4 ps) and 54.7 to 62.9 ps (58.8 ps)
-after the ``clk_reg`` pin. Take ``px_valid`` at SS: it is valid 757.9 ps
-after the edge at the pin, which is 364.5 ps after the registers' clock.
+which the ``clk`` edge reaches 366.7 to 422.0 ps after the ``clk`` pin at
+SS (394.3 ps midway) and 224.1 to 256.5 ps at FF (240.3 ps), and the
+``clk_reg`` edge 113.0 to 130.8 ps (121.9 ps) and 68.5 to 78.9 ps (73.7 ps)
+after the ``clk_reg`` pin. Take ``px_valid`` at SS: it is valid 772.0 ps
+after the edge at the pin, which is 377.7 ps after the registers' clock.
 Its budget of 470 ps and the 28 ps of uncertainty require it by 443 ps, so
-78.5 ps are to spare. An input works the other way round. ``pw_addr`` must
-arrive 25.0 ps before the next edge at the pin, which is 418.4 ps before
+65.3 ps are to spare. An input works the other way round. ``pw_addr`` must
+arrive 6.8 ps before the next edge at the pin, which is 401.1 ps before
 the registers' next clock edge. The budget of 400 ps lets it arrive 541 ps
-before that edge, less the 28 ps of uncertainty, so 94.6 ps are to spare.
+before that edge, less the 28 ps of uncertainty, so 111.9 ps are to spare.
 The chip therefore clocks the neighbours' port registers at these
 insertion delays, at each corner.
 
@@ -196,39 +244,43 @@ One path crosses the block without a register. ``pw_ready`` follows
 arc ``pw_addr[7]`` to          SS (ps)   FF (ps)
 ``pw_ready``
 =============================  ========  ========
-late                           70.3      41.6
-early                          47.8      28.8
+late                           84.2      48.7
+early                          62.5      37.0
 =============================  ========  ========
 
-Flat timing reads 70.1 and 51.8 ps at SS and 41.4 and 31.4 ps at FF, so the
-model's early arc is up to 4 ps early, which is on the safe side. Neither
-the models nor flat timing have an arc from ``pw_valid`` or any other input
-to ``pw_ready``, or to any other output. The compensator must fit its
-launch of ``pw_addr[7]`` and its capture of ``pw_ready`` into the two 400 ps
-budgets, which leave the block 113 ps of the period for this arc.
+Flat timing reads 84.2 and 62.5 ps at SS and 48.6 and 37.1 ps at FF, so the
+model agrees with it within 0.1 ps. Neither the models nor flat timing have
+an arc from ``pw_valid`` or any other input to ``pw_ready``, or to any
+other output. The compensator must fit its launch of ``pw_addr[7]`` and its
+capture of ``pw_ready`` into the two 400 ps budgets, which leave the block
+113 ps of the period for this arc.
 
 The hand-off trial timed each model alone and compared it, arc by arc, with
 flat timing of both levels at the same corner. Of the 592 arcs of the data
-ports at each corner the median difference is 0.1 ps, none is missing and
-none is optimistic by more than 2 ps. Three arcs are pessimistic by more
-(``pw_addr[7]`` to ``pw_ready`` early by 4.0 ps at SS and 2.7 ps at FF,
-and the setup of ``reg_req`` by 4.4 ps at SS), which costs margin at the
-chip level but hides nothing. The trial also compares 24
-figures of the clock, reset and scan enable pins at each corner, as the
-next section explains.
+ports at each corner the median difference is at most 0.1 ps, none is
+missing and none is optimistic by more than 2 ps (the worst, 1.7 ps, is
+the late ``scan_out[6]`` at FF). Eight arcs are pessimistic by more: the
+hold of ``pw_valid`` by 8.2 ps at SS and 8.3 ps at FF, the setup of
+``pw_addr[7]``, ``pw_frame[0]``, ``pw_valid`` and ``reg_req`` by 8.0, 6.1,
+5.2 and 4.4 ps at SS, and the early ``pw_ready`` by 6.0 ps at SS and
+3.1 ps at FF. That costs margin at the chip level but hides nothing. The
+trial also compares 24 figures of the clock, reset and scan enable pins at
+each corner, as the next section explains.
 
-Sign-off, which times the top with the tile's views, read setup +15.6 ps
-at SS and hold +9.1 ps at FF for the top, and +9.1 and +9.7 ps for the tile
-(``runs/signoff_3.rst``). Flat timing of both levels with the block's own
-constraints (``make check-flat-timing``) meets every mode and corner:
+Sign-off, which times the top with the tile's views, read setup +14.1 ps
+at SS and hold +11.9 ps at FF for the top, and +8.3 and +8.8 ps for the
+tile, in the first full sign-off runs of the 1.3 layouts (run record
+*Power recovery of release 1.3*, Timing). Flat timing of both levels with
+the block's own constraints (``make check-flat-timing``) meets every mode
+and corner on the 1.3 layouts:
 
 =====  ======  ==========  =========
 mode   corner  setup (ps)  hold (ps)
 =====  ======  ==========  =========
-func   SS      +5.0        +28.6
-func   FF      +66.8       +9.4
-shift  SS      +166.3      +32.2
-shift  FF      +571.9      +9.4
+func   SS      +5.1        +28.7
+func   FF      +60.1       +8.8
+shift  SS      +176.7      +28.7
+shift  FF      +575.1      +8.8
 =====  ======  ==========  =========
 
 Constraints
@@ -254,27 +306,27 @@ at that corner and takes the arrival at the register clock pin that the
 sign-off procedure picks as nearest the mean. OpenSTA takes that arrival
 late for a ``-max`` delay and early for a ``-min`` delay. An input delay is
 therefore its budget plus the late or early arrival, and an output delay is
-its budget minus it, which makes most output delays negative. On the layout
-of commit ``ba3e982`` the files add these arrivals, in ps after the clock
-pin:
+its budget minus it, which makes most output delays negative. The files of
+the 1.3 layouts add these arrivals, in ps after the clock pin:
 
 =========================  =====  ======  ========  =========  ============  =============
 file                       mode   corner  clk late  clk early  clk_reg late  clk_reg early
 =========================  =====  ======  ========  =========  ============  =============
-``stsr_top.func.ss.sdc``   func   SS      420.62    366.26     105.96        90.84
-``stsr_top.func.ff.sdc``   func   FF      263.90    230.46     62.88         54.72
-``stsr_top.shift.ss.sdc``  shift  SS      420.62    366.26     105.96        90.84
-``stsr_top.shift.ff.sdc``  shift  FF      263.90    230.46     62.88         54.72
+``stsr_top.func.ss.sdc``   func   SS      421.98    366.67     130.77        112.97
+``stsr_top.func.ff.sdc``   func   FF      256.53    224.08     78.91         68.50
+``stsr_top.shift.ss.sdc``  shift  SS      421.98    366.67     130.77        112.97
+``stsr_top.shift.ff.sdc``  shift  FF      256.53    224.08     78.91         68.50
 =========================  =====  ======  ========  =========  ============  =============
 
 Take the pixel outputs in functional mode at SS. Their budget is 470 ps
 before the next clock edge at the registers, so the file sets a ``-max``
-output delay of 470 - 420.62 = 49.38 ps and a ``-min`` output delay of
-0 - 366.26 = -366.26 ps. The patch inputs get 400 + 420.62 = 820.62 ps
-(``-max``) and 366.26 ps (``-min``). Every register is clocked in both
+output delay of 470 - 421.98 = 48.02 ps and a ``-min`` output delay of
+0 - 366.67 = -366.67 ps. The patch inputs get 400 + 421.98 = 821.98 ps
+(``-max``) and 366.67 ps (``-min``). Every register is clocked in both
 modes, so shift mode takes the same registers as the functional mode. The
-numbers follow the layout, so the files of a new layout differ from those
-of release 1.0.
+numbers follow the layout, so every new layout brings new files. Those of
+1.3 differ from those of 1.2.1 in the port delays alone (section Release
+1.3).
 
 In shift mode ``test_mode`` holds the ``SE`` pin of every clock gate at 1.
 The kit's ``ICG`` cells give the rising arc from ``CLK`` to ``GCLK`` without
@@ -307,39 +359,42 @@ block's own constraints. For each mode and corner it times the block flat
 through both levels twice: once as the flow does, from the final folders
 with the block's own SDC, and once in a fresh session that reads only the
 hand-off folder (both netlists and SPEFs and the plain SDC) and the kit's
-and SRAM's Liberty, the SEQ cells from the copy above. It compares the worst setup and hold slack at every one
-of the 306 ports, and it compares everything that ``write_sdc`` reports of
-the two sessions, except the values of the port delays, which are meant to
-differ. The tolerance is 0.01 ps. Rounding the numbers to 0.01 ps moves a
-slack by up to 0.005 ps, and the slacks are written to 0.001 ps. On the
-layout of commit ``ba3e982`` every mode and corner passed:
+and SRAM's Liberty, the SEQ cells from the copy above. It compares the
+worst setup and hold slack at every one of the 306 ports, and it compares
+everything that ``write_sdc`` reports of the two sessions, except the
+values of the port delays, which are meant to differ. The tolerance is
+0.01 ps. Rounding the numbers to 0.01 ps moves a slack by up to 0.005 ps,
+and the slacks are written to 0.001 ps. On the 1.3 layouts every mode and
+corner passed:
 
 =====  ======  =======  =======  ==========  =========================
 mode   corner  setup    hold     worst (ps)  where
                ports    ports
 =====  ======  =======  =======  ==========  =========================
-func   SS      299      297      0.004       ``reg_ack`` hold
-func   FF      299      297      0.005       ``reg_rdata[12]`` setup
-shift  SS      299      299      0.004       ``rst_reg_n`` setup
-shift  FF      299      299      0.005       ``reg_rdata[12]`` setup
+func   SS      299      297      0.005       ``reg_addr[0]`` setup
+func   FF      299      297      0.004       ``px_data[6]`` hold
+shift  SS      299      299      0.005       ``reg_addr[0]`` setup
+shift  FF      299      299      0.004       ``px_data[9]`` hold
 =====  ======  =======  =======  ==========  =========================
 
 The setup and hold columns count the ports compared. The other ports have
 no slack in either session. ``scan_en`` and ``test_mode`` are held by case
 analysis, ``reg_wdata[27:31]`` drive nothing, and the resets have no hold
-check in the functional mode. With the kit's own SEQ file the shift rows
-read 158 ports, since ``pw_addr[0:6]``, ``pw_bank``, ``pw_data`` and the
-ports of chains 16 to 18 ended at registers behind clock gates. In every
+check in the functional mode. On the release 1.1 layout, with the kit's
+own SEQ file, the shift rows read 158 ports, since ``pw_addr[0:6]``,
+``pw_bank``, ``pw_data`` and the ports of chains 16 to 18 ended at
+registers behind clock gates. That was not tried again on 1.3. In every
 mode and corner the two sessions had the same constraints, 930 statements
 in func and 928 in shift, 604 of them port delays.
 
 The trial fails on a difference over the tolerance, on a port or a
 constraint that only one session has, and on a missing or unreadable file.
 ``make trial-sdc-refuses`` moves the ``-max`` budget of the patch inputs
-50 ps later in the functional SS file. The trial then fails with ``141 slacks
-differ by more than 0.01 ps``, at every patch input and at ``pw_ready``
-(``pw_addr[0] setup slack differs by -50.002 ps``, for example). It also
-fails on a missing SDC.
+50 ps later in the functional SS file. On the release 1.1 layout the trial
+then failed with ``141 slacks differ by more than 0.01 ps``, at every patch
+input and at ``pw_ready`` (``pw_addr[0] setup slack differs by -50.002
+ps``, for example), and it also failed on a missing SDC. This refusal case
+was not run on the 1.3 layouts.
 
 Clock, reset and test pins in the models
 ----------------------------------------
@@ -347,9 +402,10 @@ Clock, reset and test pins in the models
 Besides the arcs of the data ports, the models carry figures for the clock
 pins, the two resets and ``scan_en``. The hand-off trial compares each of
 them with flat timing under the same constraints and with the same rule
-(``make trial-timing``). The figures below are of the layout built from
-commit ``ba3e982``, as recorded in the run record *Hand-off models: clock,
-reset and test pins against flat timing*. All figures are in ps.
+(``make trial-timing``). The figures below are those of the trial on the
+1.3 layouts, and the run record *Hand-off models: clock, reset and test
+pins against flat timing* explains how each is read. All figures are in
+ps.
 
 The clock pins carry a minimum period, a minimum high and low pulse width
 and the insertion delay, earliest and latest, of a rising and a falling
@@ -358,60 +414,60 @@ edge:
 ======================================  ========================  ========================
 figure                                  SS model / flat           FF model / flat
 ======================================  ========================  ========================
-``clk`` minimum period                  936.0 / 936.0             519.0 / 518.9
-``clk`` minimum high pulse              117.4 / 34.5              69.5 / 23.9
-``clk`` minimum low pulse               188.6 / 99.9              97.4 / 43.0
-``clk`` insertion delay, rise           361.9 to 417.8 /          227.4 to 270.2 /
-                                        361.8 to 417.9            227.4 to 270.6
-``clk`` insertion delay, fall           388.6 to 448.4 /          238.9 to 286.3 /
-                                        388.6 to 448.7            238.9 to 286.7
-``clk_reg`` minimum period              697.0 / 696.6             350.4 / 350.1
-``clk_reg`` minimum high pulse          96.4 / 53.1               48.2 / 31.7
-``clk_reg`` minimum low pulse           75.2 / 62.5               34.0 / 24.9
-``clk_reg`` insertion delay, rise       86.7 to 93.3 /            52.7 to 57.5 /
-                                        86.7 to 93.3              52.7 to 57.6
-``clk_reg`` insertion delay, fall       97.3 to 103.6 /           54.1 to 59.1 /
-                                        97.3 to 103.6             54.1 to 59.1
+``clk`` minimum period                  935.9 / 935.9             519.2 / 519.0
+``clk`` minimum high pulse              123.2 / 39.3              99.1 / 25.3
+``clk`` minimum low pulse               192.2 / 96.1              117.0 / 39.6
+``clk`` insertion delay, rise           366.3 to 468.4 /          220.4 to 279.1 /
+                                        366.4 to 469.4            220.4 to 280.0
+``clk`` insertion delay, fall           393.4 to 488.2 /          228.6 to 289.6 /
+                                        393.6 to 489.2            228.7 to 290.4
+``clk_reg`` minimum period              721.6 / 721.2             356.1 / 355.8
+``clk_reg`` minimum high pulse          100.7 / 54.0              50.1 / 32.5
+``clk_reg`` minimum low pulse           76.1 / 61.0               36.6 / 26.5
+``clk_reg`` insertion delay, rise       110.4 to 117.6 /          67.5 to 73.2 /
+                                        110.5 to 117.7            67.5 to 73.2
+``clk_reg`` insertion delay, fall       119.9 to 126.6 /          70.0 to 76.6 /
+                                        119.9 to 126.6            70.0 to 76.6
 ======================================  ========================  ========================
 
 The insertion delay is the earliest and the latest clock arrival at any
 register or SRAM clock pin. Like the arcs, it carries no derate, so the
 chip derates it as it derates the arcs. The pulse widths are those needed
-at the block's pin with an ideal input slew, and the models ask 9 to 89 ps
+at the block's pin with an ideal input slew, and the models ask 10 to 96 ps
 more than flat timing does. Unlike the arcs, the minimum period includes
 the 28 ps setup uncertainty of the constraints, because a timer checks it
 as it stands. The model writer takes the minimum period from the top's own
-paths, with the tiles as timing models, and so gave 931.0 ps for ``clk``
-at SS where the worst path lies inside a tile and needs 936.0 ps. The view
+paths, with the tiles as timing models, and so gives 931.0 ps for ``clk``
+at SS where the worst path lies inside a tile and needs 935.9 ps. The view
 stage (``flow/views.tcl``) therefore raises each clock's minimum period to
 the longest period check on a pin of that clock, here the tile's own
-936.0 ps, and the models now agree with flat timing.
+935.9 ps, and the models agree with flat timing.
 
 The resets carry a setup and a hold arc against their own clock:
 
 ========================================  ========================  ========================
 figure                                    SS model / flat           FF model / flat
 ========================================  ========================  ========================
-``rst_n`` setup against ``clk``           -115.0 / -114.9           -119.1 / -119.1
-``rst_n`` hold                            222.2 / 222.1             174.8 / 174.8
-``rst_n`` delay under the bound           not in the model / 233.2  not in the model / 106.6
-``rst_reg_n`` setup against ``clk_reg``   19.7 / 19.7               -2.0 / -2.0
-``rst_reg_n`` hold                        26.1 / 26.2               30.1 / 30.1
-``rst_reg_n`` delay under the bound       not in the model / 104.1  not in the model / 49.7
+``rst_n`` setup against ``clk``           -202.7 / -202.9           -139.6 / -139.6
+``rst_n`` hold                            311.5 / 311.7             193.2 / 193.3
+``rst_n`` delay under the bound           not in the model / 159.2  not in the model / 77.5
+``rst_reg_n`` setup against ``clk_reg``   15.6 / 15.6               -9.8 / -9.7
+``rst_reg_n`` hold                        34.4 / 34.4               38.7 / 38.6
+``rst_reg_n`` delay under the bound       not in the model / 121.0  not in the model / 55.5
 ========================================  ========================  ========================
 
 The setup and hold arcs count from the clock edge at the block's pin and
 hold the synchronizer's clock latency inside, and they agree with flat
-timing within 0.1 ps. The constraints, however, bound each reset with a
+timing within 0.3 ps. The constraints, however, bound each reset with a
 maximum delay of 941 ps that ignores clock latency. What a timer needs for
 that bound is the delay from the pin to the first synchronizer flop plus
-that flop's setup, 233.2 ps for ``rst_n`` at SS, and a model can't hold
+that flop's setup, 159.2 ps for ``rst_n`` at SS, and a model can't hold
 such a figure. The trial therefore prints it from flat timing and leaves it
 uncompared. The chip should time the resets against the clocks with the
 models' arcs, or, where it bounds them as the block does, bound its own
-path to the pin by 941 ps less the figure of the table (707.8 ps for
+path to the pin by 941 ps less the figure of the table (781.8 ps for
 ``rst_n`` at SS). A timer that applies the 941 ps bound to the model's
-setup arc would let ``rst_n`` arrive 348 ps later than the block allows.
+setup arc would let ``rst_n`` arrive 362 ps later than the block allows.
 
 The hold arcs come from the hold check of the resets that the layout
 restores for shift mode. The functional constraints check no hold from the
@@ -424,13 +480,13 @@ as flat timing does with a zero input delay against each clock in turn:
 ======================================  ========================  ========================
 figure                                  SS model / flat           FF model / flat
 ======================================  ========================  ========================
-``scan_en`` setup against ``clk``       1840.4 / 1841.1           819.7 / 819.0
-``scan_en`` hold against ``clk``        230.7 / 230.4             172.5 / 172.5
-``scan_en`` setup against ``clk_reg``   1069.6 / 1069.9           500.7 / 500.3
-``scan_en`` hold against ``clk_reg``    -292.5 / -292.6           -140.0 / -139.8
+``scan_en`` setup against ``clk``       2181.5 / 2181.8           973.4 / 973.2
+``scan_en`` hold against ``clk``        292.7 / 292.9             186.2 / 186.1
+``scan_en`` setup against ``clk_reg``   1126.3 / 1126.0           508.6 / 508.7
+``scan_en`` hold against ``clk_reg``    -211.3 / -211.2           -95.5 / -95.6
 ======================================  ========================  ========================
 
-The setup of 1,841 ps at SS is longer than the functional ``clk`` period,
+The setup of 2,182 ps at SS is longer than the functional ``clk`` period,
 because the scan enable tree reaches every scan flop of the top and the
 tiles. It matters only in test, where both clocks run at 10 ns.
 
@@ -452,22 +508,26 @@ clock          functional                                  shift mode    domain
 
 Both clocks are used on their rising edge and timed with a 50 % duty
 cycle. The block builds its own trees from the two west pins. The clock
-report of the final layout (``make check-clocks``) gives:
+report of the 1.3 layouts (``make check-clocks``) gives:
 
 =====================================  =================  =================
 figure                                 SS                 FF
 =====================================  =================  =================
-``clk``, mean arrival at the top's     393.9 ps, skew     246.5 ps, skew
-8,196 registers                        32.5 ps            27.0 ps
-``clk`` at the 16 tiles' clock pins    230.8 to 247.1 ps  151.3 to 159.4 ps
-``clk`` at the 6 SRAMs' clock pins     413.7 to 421.8 ps  262.6 to 270.8 ps
-``clk_reg``, mean arrival at 76        98.4 ps, skew      58.8 ps, skew
-registers                              3.5 ps             3.2 ps
+``clk``, mean arrival at the top's     393.0 ps, skew     235.9 ps, skew
+8,198 registers                        41.6 ps            30.0 ps
+``clk`` at the 16 tiles' clock pins    233.3 to 245.3 ps  143.8 to 155.4 ps
+``clk`` at the 6 SRAMs' clock pins     464.7 to 470.6 ps  273.7 to 279.4 ps
+``clk_reg``, mean arrival at 76        121.9 ps, skew     73.7 ps, skew
+registers                              3.6 ps             3.9 ps
 =====================================  =================  =================
 
-Sign-off computes the same mean for the port budgets, 394.3 ps at SS and
-247.2 ps at FF (97.6 and 58.4 ps for ``clk_reg``). The hand-off SDCs take
-the arrival at one register near it, as the section on constraints gives.
+Sign-off computes the same mean for the port budgets. On the release 1.1
+layout it read 394.3 ps at SS and 247.2 ps at FF (97.6 and 58.4 ps for
+``clk_reg``), and the figure of the 1.3 sign-off was not taken into these
+notes. The hand-off SDCs take the arrival at one register near the mean,
+as the section on constraints gives. The SRAM clock pins now lie behind
+the bank gates and see the edge 72 to 78 ps after the registers' mean at
+SS, against 20 to 28 ps in release 1.1.
 
 ``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
 active low and asynchronous, and may be asserted and released at any time.
@@ -513,26 +573,26 @@ The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
 the synchronizers and the 40 spare flops, which hold no state until a fix
 wires them in. ``frame_done`` is a register of the top like any other, so
-the scan swap and the stitcher put it on one of chains 16 to 18. The table
-gives the layout of commit ``ba3e982``, which has no ``frame_done`` flop.
-The lengths of release 1.3 are @@1.3@@.
+the scan swap and the stitcher put it on one of chains 16 to 18. In the 1.3
+layouts it is flop 2,570 of chain 17. The table gives the 1.3 layouts:
 
 =========  ============  =======  ========  =========  ===============================
 chain      ports on      clock    flops     output     contents
 =========  ============  =======  ========  =========  ===============================
 0 to 15    south edge    clk      1,246     true       tile ``k`` (the tile's one chain)
-16         west edge     clk      2,730     true       the top's ``clk`` registers
-17, 18     west edge     clk      2,731     inverted   the top's ``clk`` registers
+16, 17     west edge     clk      2,731     inverted   the top's ``clk`` registers
+18         west edge     clk      2,732     true       the top's ``clk`` registers
 19         west edge     clk_reg  70        true       the register front end
 =========  ============  =======  ========  =========  ===============================
 
 The lengths come from ``build/stsr_tile/scan_chains.rpt`` and
-``build/stsr_top/scan_chains.rpt``. The polarity is what the scan shift
-simulation of the final netlists (``make check-scan``) saw at each output.
-A chain with an odd number of flops hands out the complement of what was
-shifted in, because the kit's scan flop has only an inverted output. The
-simulation shifted a pattern through all 20 chains intact. A full load
-takes 2,731 shift cycles, 27.3 us at the 10 ns shift period.
+``build/stsr_top/scan_chains.rpt`` of the 1.3 layouts. The polarity is what
+the scan shift simulation of the final netlists (``make check-scan``) saw
+at each output. A chain with an odd number of flops hands out the
+complement of what was shifted in, because the kit's scan flop has only an
+inverted output. The simulation shifted a pattern through all 20 chains
+intact. A full load takes 2,732 shift cycles, 27.3 us at the 10 ns shift
+period.
 
 ==========  =============  ===========  ==========================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -580,6 +640,11 @@ cluster  x (um)      y (um)      near
 9        365.04      114.0       output merger
 =======  ==========  ==========  ====================================
 
+The 1.3 layouts keep every spare where it was. Each of the 560 spare
+instances of the top's final DEF has the same master, place and orientation
+as in the final DEF of release 1.2.1, whose spares stand where release 1.1
+put them.
+
 The spares are fixed and marked dont_touch in the database, so no flow
 step moves, resizes or rewires them, and they are on no scan chain. They
 count in the top's cells and its threshold mix. The floorplan check
@@ -590,9 +655,10 @@ keep full scan. Sign-off's structure, equivalence and crossing checks
 passed with the spares in place, since an output that drives nothing and a
 clock held by a tie cell are neither timed nor compared.
 
-Every spare is free in release 1.3. A spare is free while it is dont_touch
-with every input on a tie net, which is how a fix finds the spares that it
-can take.
+Every spare is free in release 1.3. In the top's final netlist each of the
+560 has every input on a tie net of its cluster and every output open. A
+spare is free while it is dont_touch with every input on a tie net, which is
+how a fix finds the spares that it can take.
 
 Power
 -----
@@ -609,13 +675,21 @@ columns                11, 43.2 um apart, centred on the die (x = 17.28 to 449.2
 rows                   9, 25 um apart, centred on the die (y = 16.64 to 216.64 um)
 rails                  VDD and VSS alternating along rows and columns, VDD at the
                        south-west corner (50 VDD, 49 VSS)
-current per bump       about 3.9 mA (VDD) and 4.0 mA (VSS) on average, for
-                       135.4 mW at 0.7 V (sign-off of ``stsr_top``)
+current per bump       about 3.4 mA (VDD) and 3.5 mA (VSS) on average, the
+                       118.57 mW of the 1.3 sign-off at 0.7 V shared over the
+                       bumps of each rail
 =====================  ==========================================================
 
 Each bump lands on every M9 strap of its own rail that lies wholly under it.
 The M9 and M8 straps are 2 um wide, with a strap of each rail every 10.8 um,
 so any bump position on the pattern covers at least one strap of its rail.
+
+The first full sign-off runs of the 1.3 layouts (run record *Power
+recovery of release 1.3*) give the block 118.57 mW at TT over the
+testbench's workload run, each tile 4.794 mW of it. The standard cells
+draw 94.07 mW, which is the block power less the six SRAMs' Liberty power
+and their 2.5 mW estimates. The SRAMs' share is an estimate (see Estimates
+and what was not checked).
 
 The static IR budget is 3 % per rail (21 mV at 0.7 V), counted from the
 bumps. It is split as 2.5 % in the top's grid, from the bumps to the tiles'
@@ -624,8 +698,11 @@ two drops add. Drop in the package and bumps is the chip's own. For the drop
 and the power figures, sign-off adds 2.5 mW to what each SRAM's Liberty
 gives, so the grid near the SRAMs is sized for about 5.5 mW an SRAM.
 
-The static drop per rail of the final layout, from each level's sign-off
-report (``build/signoff/NAME/report.json``):
+The static drop per rail below is that of the release 1.1 layouts, from
+each level's sign-off report of that release (run record *Sign-off of both
+levels for release 1.1*). The IR check of the 1.3 sign-off runs passed,
+but their drop per rail was not taken into these notes, so the table was
+not refreshed for 1.3.
 
 ===========  ====  ====================  =====  ================================
 level        rail  drop                  share  worst point
@@ -636,9 +713,10 @@ stsr_tile    VDD   0.207 % (1.45 mV)     0.5 %  a clock buffer at the north edge
 stsr_tile    VSS   0.182 % (1.27 mV)     0.5 %  a clock buffer at the north edge
 ===========  ====  ====================  =====  ================================
 
-Even added worst to worst, VDD through the top and a tile drops 1.87 % of
-the 3 %. The top's figures count the SRAMs at 5.5 mW each and every tile at
-the 5.08 mW of its own workload run.
+Even added worst to worst, VDD through the top and a tile dropped 1.87 % of
+the 3 % in release 1.1. Those figures count the SRAMs at 5.5 mW each and
+every tile at the 5.08 mW of its own workload run, against 4.794 mW in
+1.3.
 
 Threshold mix and leakage
 -------------------------
@@ -646,21 +724,24 @@ Threshold mix and leakage
 Each level holds at most 25 % SLVT and at least 35 % RVT of its standard
 cells, and the product's standby leakage budget is written against the mix
 that the block ships with. After the Vt recovery stage the final netlists
-hold (``handoff/stsr_top.vt.rpt``):
+of the 1.3 layouts hold (``handoff/stsr_top.vt.rpt``, from ``make
+check-vt``):
 
 ==============================  =======  ======  ======  ======  ===========  ===========
 level                           cells    RVT     LVT     SLVT    leakage TT   leakage FF
 ==============================  =======  ======  ======  ======  ===========  ===========
-``stsr_tile``                   9,203    85.2 %  14.8 %  0.0 %   3.697 uW     2.157 uW
-``stsr_top``, its own cells     47,317   84.6 %  13.9 %  1.6 %   28.847 uW    17.356 uW
-block (top and 16 tiles)        194,565  85.1 %  14.6 %  0.4 %   87.993 uW    51.876 uW
+``stsr_tile``                   9,026    83.9 %  16.1 %  0.0 %   3.994 uW     2.315 uW
+``stsr_top``, its own cells     48,380   84.4 %  13.2 %  2.4 %   37.854 uW    23.119 uW
+block (top and 16 tiles)        192,796  84.0 %  15.4 %  0.6 %   101.751 uW   60.161 uW
 ==============================  =======  ======  ======  ======  ===========  ===========
 
 Leakage is summed from each cell's Liberty leakage at TT (25 C, 0.70 V) and
 FF (0 C, 0.77 V), with the states of each cell taken as equally likely.
 Taps, fillers, decaps and the SRAMs are left out. The top's cells include
 its 560 spare cells, all RVT. Before the recovery the block leaked
-140.205 uW at TT, so the stage saved 37 %.
+161.792 uW at TT, so the stage saved 37 %. Release 1.2.1 leaked 87.993 uW
+at TT, with fewer LVT cells in the tile (14.8 %) and fewer SLVT cells at
+the top (1.6 %).
 
 Hand-off
 --------
@@ -700,9 +781,18 @@ Every full sign-off of the top proves the committed files equal to the
 ones that its own database gives (``[[rebuilt]]``, six entries, the four
 SDCs under one and the five compressed files under one). After a layout
 change ``make handoff-update`` copies the new files over the committed
-ones. The files committed now are those of release 1.2.1, which the
-sign-off at its own commit proves, so the top's sign-off fails on them
-until the files of the 1.3 layouts replace them (@@1.3@@).
+ones. The files committed now are those of the 1.3 layouts. Each of the
+fourteen that ``make handoff`` wrote from these layouts is byte-identical to
+its committed copy, and the abstract and the pin-order file are those of
+release 1.2.1 (section Release 1.3).
+
+``make handoff-trials`` passed on the 1.3 layouts. The abstract was placed
+in a die of 700 by 400 um with 300 registers around it, and all 306 signal
+pins were routed without a violation. The abstract check found the LEF's
+outline equal to the GDS's, 308 pins against 308 pin labels, supplies
+included, and the metal of every layer from M1 to M9 inside one
+obstruction. The model and SDC trials gave the figures of the sections
+Port timing, Constraints and Clock, reset and test pins in the models.
 
 The top's netlist holds the tiles as sixteen instances of ``stsr_tile``,
 so a timing session of the block reads both netlists, the top's SPEF once
@@ -733,7 +823,9 @@ only (0.7 V, 25 C) and serves at every corner. So every path that touches
 an SRAM is an estimate at SS and FF, timed with a 10 % derate on the SRAM's
 own delays in place of the 5 % of the other cells. The top's power, the
 current per bump and the top's IR drop are estimates too, because they
-take each SRAM's power from that Liberty plus 2.5 mW. The port arcs do not
+take each SRAM's power from that Liberty plus 2.5 mW. So is what the
+SRAM bank gates of release 1.3 save, since the fakeram Liberty charges
+every clock edge whether or not the bank is enabled. The port arcs do not
 touch an SRAM, since every port path starts or ends at a register, and the
 tile's figures involve no SRAM at all.
 
@@ -743,13 +835,15 @@ Not checked, or checked only in part:
   layout. DRC and LVS took them as their LEF pins, and the abstract check
   did not compare their own metal with the obstructions.
 * The kit has no antenna rules, so no antenna check ran at either level.
-* DRC of the top ran on a sample, 226 of the die's 1,128 windows, as its
-  sign-off report notes. Two more draws with other seeds judged 226
-  windows each and found no marker, so about 390 different windows, a
-  third of the die, were judged in all (run record *Further draws of DRC
-  windows and mutants*). The tile's DRC covered the whole tile. Markers of
-  the rules that stock blocks break too (95,017 at the top in 16 rules,
-  9,104 in the tile in 9 rules) are not judged.
+* DRC of the top runs on a sample of the die's windows. In release 1.1 it
+  judged 226 of the 1,128, as its sign-off report notes, and two more
+  draws with other seeds judged 226 windows each and found no marker, so
+  about 390 different windows, a third of the die, were judged in all
+  (run record *Further draws of DRC windows and mutants*). No further draw
+  was made on the 1.3 layouts. The tile's DRC covers the whole tile.
+  Markers of the rules that stock blocks break too are not judged. Release
+  1.1 had 95,017 at the top in 16 rules and 9,104 in the tile in 9 rules,
+  and the 1.3 counts were not taken into these notes.
 * LVS traced the GDS's metal and vias to the cells' pins. The kit has no
   LVS deck, so no device was extracted, and the tiles were traced to their
   pins and checked inside only in their own sign-off.
