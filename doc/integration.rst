@@ -698,25 +698,23 @@ two drops add. Drop in the package and bumps is the chip's own. For the drop
 and the power figures, sign-off adds 2.5 mW to what each SRAM's Liberty
 gives, so the grid near the SRAMs is sized for about 5.5 mW an SRAM.
 
-The static drop per rail below is that of the release 1.1 layouts, from
-each level's sign-off report of that release (run record *Sign-off of both
-levels for release 1.1*). The IR check of the 1.3 sign-off runs passed,
-but their drop per rail was not taken into these notes, so the table was
-not refreshed for 1.3.
+The static drop per rail below is that of the recorded sign-off runs of
+the 1.3 layouts (run record *Power recovery of release 1.3*).
 
 ===========  ====  ====================  =====  ================================
 level        rail  drop                  share  worst point
 ===========  ====  ====================  =====  ================================
-stsr_top     VDD   1.658 % (11.6 mV)     2.5 %  an SRAM clock buffer, north edge
-stsr_top     VSS   1.528 % (10.7 mV)     2.5 %  the same SRAM clock buffer
-stsr_tile    VDD   0.207 % (1.45 mV)     0.5 %  a clock buffer at the north edge
-stsr_tile    VSS   0.182 % (1.27 mV)     0.5 %  a clock buffer at the north edge
+stsr_top     VDD   1.408 % (9.86 mV)     2.5 %  at tile 10's supply pins
+stsr_top     VSS   1.369 % (9.58 mV)     2.5 %  at tile 11's supply pins
+stsr_tile    VDD   0.149 % (1.04 mV)     0.5 %  a clock buffer of the tile
+stsr_tile    VSS   0.183 % (1.28 mV)     0.5 %  a clock buffer of the tile
 ===========  ====  ====================  =====  ================================
 
-Even added worst to worst, VDD through the top and a tile dropped 1.87 % of
-the 3 % in release 1.1. Those figures count the SRAMs at 5.5 mW each and
-every tile at the 5.08 mW of its own workload run, against 4.794 mW in
-1.3.
+Even added worst to worst, VDD through the top and a tile drops 1.56 % of
+the 3 % (release 1.1: 1.87 %). Those figures count the SRAMs at their
+Liberty power plus 2.5 mW each and every tile at the 4.794 mW of its own
+workload run. In release 1.1 the worst top point was an SRAM clock buffer
+on the north edge, which the bank's clock gate has replaced.
 
 Threshold mix and leakage
 -------------------------

@@ -24,8 +24,8 @@ beside it, as every release run had. Today's locked bench holds the
 ============  ===========  ====================  ==========================================
 release       commit       layouts and figures   what changed for the chip
 ============  ===========  ====================  ==========================================
-1.3           ``@@1.3@@``  ``@@1.3@@``           power recovery on new layouts of both
-                                                 levels, every mask
+1.3           ``@@1.3@@``  ``f869dc9``           power recovery on new layouts of both
+                                                 levels, masks of cells and wiring
 1.2.1         ``748500f``  ``099077a``           instance names of 1.1 kept, masks of 1.2
 1.2           ``365fe17``  ``f39267b``           ``STATUS.frame_done``, in metal only
 1.1           ``c609e7b``  ``ba3e982``           fixed west pins, spare cells, plain SDCs
@@ -38,7 +38,10 @@ Release 1.3
 Release 1.3 recovers power on new layouts of both levels. The RTL holds
 ``frame_done`` as an ordinary register of the register file, which
 synthesis and the layout flow place like any other, and its clock gating
-changes to save power. Every mask changes. The interface, the register map
+changes to save power. Every mask that carries cells or signal wiring
+changes (the gate, active and local interconnect layers, the threshold
+marks, V0 to V6 and M1 to M7). The well, fin and select layers, V7, M8, V8
+and M9 have the same shapes as in 1.2.1. The interface, the register map
 and the pins are those of release 1.2, and every spare cell is free again,
 derived and placed as in 1.1.
 
