@@ -603,6 +603,9 @@ synthesis), both without taps and fill. The planned size is therefore
 about 9,200 cells a tile and about 47,000 at the top, which is about
 194,000 for 16 tiles. No logic is added to reach the first estimate. The
 tile's cell limit of 18,400 is twice its planned size.
+Release 1.3 places 9,026 cells a tile and 48,380 at the top (192,796 with
+16 tiles). Its clock gates add cells, and the skew between gated branches
+adds hold buffers at the top.
 
 Static IR drop
 ~~~~~~~~~~~~~~
