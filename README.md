@@ -103,8 +103,10 @@ RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
 mutants checks at both levels. `.ci/run` calls it on a clean checkout with
-8 threads. Each of its 14 steps runs in a make of its own, with its log in
-`build/ci`.
+8 threads. Each of its 15 steps runs in a make of its own, with its log in
+`build/ci`; the last runs the refusal cases of the two power checks. A
+clean run of `f869dc9` (no HOME, only PATH and PYTHON_EXE set) passed 15 of
+15 steps in 1,272 s.
 
 ## Known limits
 
