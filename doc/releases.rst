@@ -24,7 +24,7 @@ beside it, as every release run had. Today's locked bench holds the
 ============  ===========  ====================  ==========================================
 release       commit       layouts and figures   what changed for the chip
 ============  ===========  ====================  ==========================================
-1.3           ``@@1.3@@``  ``f869dc9``           power recovery on new layouts of both
+1.3           see below    ``f869dc9``           power recovery on new layouts of both
                                                  levels, masks of cells and wiring
 1.2.1         ``748500f``  ``099077a``           instance names of 1.1 kept, masks of 1.2
 1.2           ``365fe17``  ``f39267b``           ``STATUS.frame_done``, in metal only
@@ -45,12 +45,21 @@ and M9 have the same shapes as in 1.2.1. The interface, the register map
 and the pins are those of release 1.2, and every spare cell is free again,
 derived and placed as in 1.1.
 
-Release 1.3 is commit ``@@1.3@@``, and its layouts and figures come from
-commit ``@@1.3@@``. The block power is @@1.3@@ mW (135.37 mW in 1.2.1), and
-the standard-cell power, the block power less the six SRAMs' Liberty power
-and their ``macro_mw``, is @@1.3@@ mW (102.07 mW in 1.2.1). ``make release
-THREADS=8`` from a clean checkout gave @@1.3@@ (run record @@1.3@@). The
-hand-off files under ``handoff/`` come from the 1.3 layouts (@@1.3@@).
+Release 1.3's layouts and figures come from commit ``f869dc9``. The
+release is the commit that lands with this section, and the commits between
+the two change documents and run records only. The block power is 118.57
+mW (135.37 mW in 1.2.1), and the standard-cell power, the block power less
+the six SRAMs' Liberty power and their ``macro_mw``, is 94.07 mW (102.07
+mW in 1.2.1). The SRAMs' part of the saving (8.80 mW) is what the fakeram
+Liberty charges for idle clock edges, an estimate of what a real macro
+would save. ``make release THREADS=8`` from a clean checkout of
+``f869dc9``, with an empty build folder and the locked files beside it,
+passed in one go in 97 minutes: ``SIGNOFF PASS`` at the release bars for
+``stsr_tile`` (29 checks) and ``stsr_top`` (32 checks), the standard-cell
+power within its bound and the own checks 16 of 16 (``runs/release_6.rst``).
+The hand-off files under ``handoff/`` come from the 1.3 layouts, and the
+abstract and pin-order file are byte-identical to those of 1.2.1. What each
+change saved is in ``runs/power_2.rst``.
 
 Release 1.2.1
 -------------

@@ -59,3 +59,5 @@ signoff_top_13a,stsr_top,sign-off FAIL (record of 1.2.1; tile verdict; DR-10 fau
 signoff_tile_13,stsr_tile,sign-off PASS (recorded),8.3,0.0,8.8,0,0,1341.6,9026,61.4,power_2.rst
 signoff_top_13,stsr_top,sign-off PASS (recorded),14.1,0.0,11.9,0,0,51808.6,48380,49.4,power_2.rst
 power_2,stsr_top,power breakdown of the 1.3 sign-off runs (118.57 mW; standard cells 94.07 mW),,,,,,,,,power_2.rst
+release_13,stsr_tile,release bars PASS,8.3,0.0,8.8,0,0,1341.6,9026,61.4,release_6.rst
+release_13,stsr_top,release bars PASS,14.1,0.0,11.9,0,0,51808.6,48380,49.4,release_6.rst

@@ -43,8 +43,13 @@ targets of release 1.3.
 **Release 1.3** recovers power on new layouts of both levels. The
 `frame_done` bit of `STATUS`, which release 1.2 added in metal on a spare
 flop, is now an ordinary register of the register file. The interface and
-the pins are those of 1.2. Its figures come from commit `@@1.3@@`, whose
-release run gave @@1.3@@. Release 1.2.1 (commit `748500f`) gave
+the pins are those of 1.2. Its layouts and figures come from commit
+`f869dc9`, and later commits change documents and run records only. `make
+release THREADS=8` from a clean checkout of it, with the locked files
+beside it, gave `SIGNOFF PASS` at the release bars for `stsr_tile` (29
+checks) and `stsr_top` (32 checks, block power goal included), the
+standard-cell power within its bound (94.07 mW) and the own checks 16 of
+16, with nothing pending (`runs/release_6.rst`). Release 1.2.1 (commit `748500f`) gave
 `SIGNOFF PASS` at the release bars at every level, with the own checks
 passing and nothing pending. What each release changed, its commit and how
 to rebuild it are given in `doc/releases.rst`.
