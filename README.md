@@ -33,7 +33,7 @@ targets of release 1.3.
 | Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 1.6 / 84.6% | tile 0 / 83.9%, top 2.4 / 84.4% | `make check-vt` |
 | leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | block 101.8 uW at TT (161.8 before) | `make check-vt` |
 | block power (`power_mw` of `stsr_top`) | at most 121.8 mW | 135.37 mW | 118.57 mW | sign-off power |
-| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 97.0 mW | 102.07 mW | 94.07 mW | sign-off power, `make power-breakdown` |
+| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 97.0 mW | 102.07 mW | 94.07 mW | sign-off power, `make standard-cell-power` |
 | tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | 12.0 ps at SS | `make check-clocks` |
 | RTL coverage | 90% of lines and branches | met | top 99.7% / 98.6%, tile 98.4% / 95.2% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (ECO's draw 27 of 30, 19 of 20), tile 30 of 30, 18 of 20 | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
