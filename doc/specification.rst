@@ -660,8 +660,9 @@ figures it goes after are those of *Power breakdown of release 1.2*. The
 expected savings are the registers times their clock-pin power (1.47 uW a
 register in the tile, 1.36 uW at the top) times the drop in the share of
 cycles in which their clock runs, from the workload in RTL simulation,
-less about two registers' worth for each new gate. Two changes of the tile
-were measured by the sign-off power check of a tile layout:
+less about two registers' worth for each new gate. The tile's three
+changes were also measured, one after another, by the sign-off power check
+of a tile layout:
 
 ===  ==========================================  ==========================  ================
 #    change                                      1.2.1 figure it goes after  saving
@@ -679,8 +680,10 @@ were measured by the sign-off power check of a tile layout:
 4    load-only gates at the top: register        free-running registers      0.27, 0.24, 0.22
      file, read sequencer, merger, tensor run    (0.271, 0.314, 0.314 mW     and 0.11 mW
                                                  at their clock pins)        expected
-5    load-only gates on the tile's shadow and    0.078 mW a tile at 64       1.24 mW over 16
-     active steering records                     free-running clock pins     tiles expected
+5    load-only gates on the tile's shadow and    0.078 mW a tile at 64       0.102 mW a tile,
+     active steering records                     free-running clock pins     1.63 mW over 16
+                                                                             tiles, measured
+                                                                             (1.24 expected)
 6    the tile's divisor and step registers on    105 registers behind the    0.061 mW a tile,
      gates of their own (start, and start or     datapath gate (96 %); they  0.97 mW over 16
      busy)                                       load in 1 and 7 of 15       tiles, measured
@@ -690,8 +693,9 @@ were measured by the sign-off power check of a tile layout:
                                                                              tiles, measured
 ===  ==========================================  ==========================  ================
 
-Together the standard cells are expected to save about 6.8 mW, against the
-5.07 mW that their target needs.
+Together the standard cells were expected to save about 6.8 mW, against
+the 5.07 mW that their target needs. The release 1.3 sign-off gives 8.0 mW
+(*Power recovery of release 1.3*).
 
 Three more candidates were tried and not kept. A placement-stage power
 recovery pass on the 1.2.1 tile gained 0.01 mW, because the tile's paths
