@@ -14,7 +14,9 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # pin activity
-# The sign-off file sets one array entry a line, keyed by the pin's name
+# The sign-off file ends in a loop over a command that the layout tool's
+# timer does not have, so its entries are read here and set with
+# set_power_activity. It sets one array entry a line, keyed by the pin's name
 # with '.' for the hierarchy, in transitions a second and duty. Pins that it
 # does not name, such as new tree buffers, keep the propagated activity.
 set activity {}
