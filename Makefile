@@ -917,7 +917,7 @@ power-activity:
 	  if (i == last) print "  activity_monitor monitor ();"; print line[i] } }' tb/stsr_tb.sv > $(POWER)/bench/stsr_tb.sv
 	printf '%s\n' $(call design_files,design.json) $(SRAM_MODEL) $(CELL_MODELS) \
 	  $(POWER)/bench/stsr_tb.sv tb/activity_monitor.sv > $(POWER)/bench/files.f
-	timeout $(CHECK_TIMEOUT) $(call simulate,$(POWER)/bench/files.f,stsr_tb,1) +test=workload +period_ns=0.941 \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(POWER)/bench/files.f,stsr_tb,1) +test=workload +period_ns=0.841 \
 	  > $(POWER)/bench/simulation.log 2>&1; \
 	  status=$$?; grep -h "^ACTIVITY\|^BENCH" $(POWER)/bench/simulation.log; \
 	  test $$status -eq 0 && grep -q "^BENCH PASS" $(POWER)/bench/simulation.log

@@ -24,7 +24,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "clk", "period_ns": 0.841, "target_ns": 0.841},
     {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

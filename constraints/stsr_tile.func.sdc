@@ -1,7 +1,7 @@
 # stsr_tile, functional mode (ps, fF)
 
 # clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 841 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -28,8 +28,8 @@ set_load 10 [all_outputs]
 # Every tile port is registered at the tile edge, so the top's transport gets
 # most of the cycle. A top register (about 50 ps clock to output at SS) and
 # repeaters over up to 350 um deliver an input by 620 ps after the mean clock
-# arrival, which leaves the tile 941 - 28 - 620 = 293 ps for its input buffer.
-# Outputs leave 150 ps after the clock (output delay 941 - 28 - 150 = 763 ps),
+# arrival, which leaves the tile 841 - 28 - 620 = 193 ps for its input buffer.
+# Outputs leave 150 ps after the clock (output delay 841 - 28 - 150 = 663 ps),
 # and the top has the rest for the way to its own register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -46,5 +46,5 @@ set_input_delay {*}$outside -min 0 $static
 
 # result and scan output
 set results [get_ports {res_valid res_pixel* scan_out}]
-set_output_delay {*}$outside -max 763 $results
+set_output_delay {*}$outside -max 663 $results
 set_output_delay {*}$outside -min 0 $results

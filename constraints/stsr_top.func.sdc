@@ -1,7 +1,7 @@
 # stsr_top, functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 841 [get_ports clk]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -12,8 +12,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # stays stable while the acknowledge passes back. Paths between the clocks
 # need no hold check, and the bound of one clk period keeps each bus's skew
 # well inside the two synchronizer cycles.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
@@ -52,7 +52,7 @@ set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$register -max 0 [get_ports rst_reg_n]
 set_input_delay {*}$register -min 0 [get_ports rst_reg_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_max_delay 841 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # patch write

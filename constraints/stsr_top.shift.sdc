@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # The chains never mix the clocks, and the functional crossings keep the bound
 # of the functional mode: the tester starts the two clocks from its own ports,
 # so their edges are taken as unrelated.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 

@@ -91,7 +91,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # Spread of each clock's arrival over the registers (ps), at most 5% of the
 # period, which keeps every register within the sign-off's window around
 # the mean arrival.
-set clock_skew_limits {clk 47}
+set clock_skew_limits {clk 42}
 
 # Vt recovery
 # Cells go to RVT and then, where that is refused, from SLVT to LVT, while

@@ -143,7 +143,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Spread of each clock's arrival over the top's own registers and over the
 # tiles' clock pins (ps), at most 5% of the period, which keeps every
 # register within the sign-off's window around the mean arrival.
-set clock_skew_limits {clk 47 clk_reg 500}
+set clock_skew_limits {clk 42 clk_reg 500}
 
 # clock tree
 # Clock wires are estimated as M5, where the trunks run; the platform's

@@ -160,7 +160,7 @@ if {![timed test_mode]} {
 }
 
 # resets against their clocks
-# The 941 ps bound of the resets ignores clock latency, which a model's arc
+# The 841 ps bound of the resets ignores clock latency, which a model's arc
 # holds inside, so each reset's setup arc is read against its clock with
 # the bound lifted, in both views.
 unset_path_exceptions -from [get_ports {rst_n rst_reg_n}]

@@ -12,7 +12,7 @@ top_supply_layer = "M5"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.841
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -40,7 +40,7 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL dec
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.763]
+output_ns = [0.0, 0.663]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -15,7 +15,7 @@ macro_mw = { fakeram_256x128 = 2.5 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.841
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
