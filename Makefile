@@ -517,6 +517,23 @@ check-eco-changes-refuses:
 	! python3 scripts/eco_changes.py tests/cases/eco/before.def $(CHANGE_CHECK)/missing.def --check 2> $(CHANGE_CHECK)/missing.log
 	grep -q "cannot compare" $(CHANGE_CHECK)/missing.log
 
+# worst setup slack by path class on the placed database of each level
+# The report fails when a path falls in no class. Its refusal case gives the
+# tile a class list without the tap units.
+.PHONY: path-classes path-classes-refuses
+path_classes = CLASSES=$(3) $(call layout_script,$(1),scripts/path_classes.tcl,$(BUILD)/$(1)/6_place.odb) > $(BUILD)/classes/$(2).log 2>&1
+
+path-classes: $(TILE)/6_place.odb $(TOP)/6_place.odb
+	@mkdir -p $(BUILD)/classes
+	$(call path_classes,stsr_tile,stsr_tile,flow/stsr_tile.classes.tcl) || (tail -20 $(BUILD)/classes/stsr_tile.log; false)
+	$(call path_classes,stsr_top,stsr_top,flow/stsr_top.classes.tcl) || (tail -20 $(BUILD)/classes/stsr_top.log; false)
+	@sed -n '/^path classes/,$$p' $(BUILD)/classes/stsr_tile.log $(BUILD)/classes/stsr_top.log
+
+path-classes-refuses: $(TILE)/6_place.odb
+	@mkdir -p $(BUILD)/classes
+	! $(call path_classes,stsr_tile,refuse_no_taps,tests/cases/path_classes/no_taps.tcl)
+	grep -q "^path classes: [0-9]* paths in no class" $(BUILD)/classes/refuse_no_taps.log
+
 # continuous integration
 # Each step runs in a make of its own, so that a failure is counted and the
 # later steps still run. Logs go to build/ci. The tile goes through placement,
