@@ -61,3 +61,5 @@ signoff_top_13,stsr_top,sign-off PASS (recorded),14.1,0.0,11.9,0,0,51808.6,48380
 power_2,stsr_top,power breakdown of the 1.3 sign-off runs (118.57 mW; standard cells 94.07 mW),,,,,,,,,power_2.rst
 release_13,stsr_tile,release bars PASS,8.3,0.0,8.8,0,0,1341.6,9026,61.4,release_6.rst
 release_13,stsr_top,release bars PASS,14.1,0.0,11.9,0,0,51808.6,48380,49.4,release_6.rst
+speed_1_tile,stsr_tile,detailed placement (841 ps),28.8,0.0,1.9,,,1357,9262,62,speed_1.rst
+speed_1_top,stsr_top,detailed placement (841 ps),-89.8,-550.8,-6.4,,,51911,44982,49,speed_1.rst
