@@ -14,8 +14,10 @@ The engine is built as one hardened tile, ``stsr_tile``, placed ``TILES``
 times under a top, ``stsr_top``. The top holds the six frame SRAMs, the
 control, and the arithmetic that all tiles share. Each tile computes one
 output lane. ``TILES`` is 16, so a group of 16 adjacent output pixels of one
-output row is finished every 15 cycles, which is 1,133 Mpixel/s at
-1.0625 GHz against the 594 MHz UHD60 raster. The plan allowed 12 to 16
+output row is finished every 15 cycles. Release 2.0 runs the core clock at
+841 ps (1.189 GHz), which gives 1,268 Mpixel/s against the 1,188 MHz raster
+clock of UHD120, and releases up to 1.3 ran it at 941 ps (1,133 Mpixel/s at
+1.0625 GHz against the 594 MHz UHD60 raster). The plan allowed 12 to 16
 tiles. The first synthesis gave about 8,400 cells a tile, so 16 tiles bring
 the placed total nearest the size target, and the runs record the count.
 Everything below is written for ``TILES`` = 16. Where 12 or 14 would differ,
@@ -489,7 +491,7 @@ Clocks, resets and modes
 ==========  ========  ==================================  ============================
 clock       port      period                              domain
 ==========  ========  ==================================  ============================
-clk         clk       941 ps                              everything but the front end
+clk         clk       841 ps (941 ps up to release 1.3)   everything but the front end
 clk_reg     clk_reg   10 ns, asynchronous to ``clk``      register port front end
 ==========  ========  ==================================  ============================
 
@@ -817,3 +819,168 @@ from the 60 % utilization that this specification sets for it. Any change
 of the tile, even in metal only, changes all sixteen copies and needs new
 tile views and a new sign-off of the top, so a tile fix is planned as a
 new tile layout.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 is the speed grade for UHD120. Its raster clock is 1,188 MHz,
+so with 16 tiles at one pixel a tile every 15 cycles the core clock must
+be at least 15 x 1,188 / 16 = 1,113.75 MHz. The block runs ``clk`` at
+841 ps (1.189 GHz) at both levels. The interface, the port budgets in
+time, the size, the outlines, the pins and the other targets stay those of
+release 1.3, and the neighbours' delays at the ports do not shrink with our
+clock.
+
+Both levels were first synthesized and placed from the 1.3 RTL at 841 ps
+(run record *Trial of release 1.3 at 841 ps*). The tile placed at +28.8 ps
+of setup at SS without any SLVT. Every class of path inside the top placed
+at +32 ps or better, with 16 % of its cells in SLVT. The only failing
+paths were port paths.
+
+Budgets at 841 ps
+~~~~~~~~~~~~~~~~~
+
+Every budget below is at SS with 5 % OCV on cells and wires and the 28 ps
+setup uncertainty, so a register-to-register path has 813 ps less the
+setup time of its register.
+
+=========================  =========================================  ===========
+path                       budget and where it comes from             trial
+=========================  =========================================  ===========
+broadcast, top side        the top's register to a tile pin, timed    +65.7 ps
+                           against the tile's Liberty across up to
+                           350 um
+broadcast, tile side       the top delivers 620 ps after the mean     +100.5 ps
+                           clock arrival, so the tile keeps
+                           841 - 28 - 620 = 193 ps for its input
+                           buffer and register
+tile results               the tile's register leaves them 150 ps     +29.9 ps
+                           after the clock (output delay
+                           841 - 28 - 150 = 663 ps)
+patch write inputs         400 ps outside, 413 ps inside              +62.8 ps
+``px_ready``               470 ps outside, 343 ps inside              -32.4 ps
+``pw_ready``               413 ps from the clock                      -19.2 ps
+``px_valid``, ``px_data``  343 ps from the clock                      +19.0 ps
+``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps               -89.8 ps
+``pw_ready``
+register port              4.5 ns each way in ``clk_reg``             +5.1 ns
+register crossing          one ``clk`` period, 841 ps, without        +70.8 ps
+                           clock latency
+resets                     841 ps from ``rst_n`` and ``rst_reg_n``    +780 ps
+                           to their synchronizers, without clock
+                           latency
+SRAM read                  240 ps of clock to output (typical view,   +363 ps
+                           10 % derate), 573 ps to the read register
+clock-pin spread           5 % of the period, 42 ps, at each level    after the
+                           over its own registers and the tiles'      tree
+                           clock pins
+=========================  =========================================  ===========
+
+The register crossing keeps its rule at the new ratio of the clocks. The
+front end holds address, data and direction stable from the request until
+the acknowledge returns, which takes at least two ``clk`` cycles of
+synchronizer and an access, so a bound of one ``clk`` period on each bus's
+skew is still well inside the time that the bus is stable. Shift mode
+keeps its 10 ns.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps to RVT and LVT. Placement repair frees SLVT only where paths
+are still late once the cells are legal, and only as a change of
+threshold. The trial left the tile with no SLVT and the top with 16 %,
+under the cap of 25 % at each level. The tile may now use SLVT in repair
+after the tree, which it never needed at 941 ps, if the tree and the
+wires take more than the 28.8 ps it had at placement. Vt recovery then
+gives cells back to RVT on the routed database with the margins of
+*Threshold mix* above, and the mix must hold 35 % RVT at each level.
+
+Faster cells shorten hold paths too. Hold repair keeps its 10 ps margin
+at FF, and the count of hold buffers at the top is watched against
+release 1.3's 6,661 (see *Clock tree and hold* below).
+
+Changes
+~~~~~~~
+
+No datapath RTL change. Each class inside a level closes by sizing and
+threshold within the cap at placement, so no stage is added, the tap units
+keep their stages (stage balancing is not needed while the tap pixel
+product has +28.8 ps) and the latency stays at the 19 cycles of *Latency*.
+The merger's four groups of credits therefore still suffice. Should a class
+fall short after the tree and routing, the order of cures is SLVT under
+the cap, then one more stage in that unit, entered in the latency table
+(the steering unit has 10 cycles of its 36-cycle budget left, and a tile
+stage costs one of the 9 spare cycles of latency).
+
+One control change and two layout changes follow from the port paths:
+
+=====================================  ==========================================  ================
+change                                 path class                                  gain expected
+=====================================  ==========================================  ================
+the merger's output register, beat     ``px_ready`` into the merger and the        about 300 um of
+counter, credits and frame counter,    frame-end bit (-32.4 ps)                    wire, 120 ps or
+and the register file's ``frame_done``                                             more
+bit placed under the pixel pins
+the patch loader registers its close   write register to ``pw_ready`` through      two to three
+test (word 127 of a half in the last   the address decode and close flags          levels of logic,
+open bank) when the write register     (-19.2 ps)                                  about 50 ps
+loads, in place of decoding the held
+address in every cycle
+the branch of the core reset tree      reset to ``pw_ready`` and ``px_valid``      the 4.6 ps
+that gates the ports kept short and    (-4.6 ps)                                   missing
+repaired ahead of the rest
+=====================================  ==========================================  ================
+
+``pw_addr[7]`` to ``pw_ready`` can't be closed by any change inside the
+block. The ready must be low in the same cycle in which the address names
+an owned half (interface specification, *Halves and ownership*), and the
+two port budgets leave 13 ps for an input buffer, the half select and an
+output buffer, which take about 40 ps as three SLVT cells at their best and
+took 103 ps as placed. One of these must change before the top can sign
+off at 841 ps:
+
+* The interface. ``pw_ready`` comes from a register and means that the
+  write register is free. A word for an owned half is taken into the write
+  register and waits there, with ``pw_ready`` low, until the half is
+  released, so it still never reaches an SRAM half that the engine reads.
+  The testbench's check that ``pw_ready`` is low while the address names
+  an owned half then becomes a check that no such word is written.
+* The budget. The requirements give the patch port an input delay
+  (400 ps) and the pixel port an output delay (470 ps), and the locked
+  limits apply each to both directions of its port. An output budget of
+  300 ps on ``pw_ready`` gives this path the 113 ps it had at 941 ps.
+
+Until one is chosen the path is a pending item of the top's sign-off.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's clock gates split the top's tree into gated and free
+branches, and its hold repair grew from 3,260 to 6,661 buffers, most on
+scan paths and on paths from free registers into gated ones. The tree
+builder balances branches at the slow corner. A gated register hangs
+below a gate and its own subtree, where a free register hangs below a leaf
+buffer, and the gate's delay shrinks less from SS to FF than a buffer's, so
+at FF the gated registers are clocked late against the free ones and every
+path between them needs hold delay.
+
+Release 2.0 meets this in the tree. Each gate is placed at the level of a
+leaf buffer and drives its registers as one, as the SRAM gates already do
+(the builder may copy a gate where its registers are spread, and the copy
+is proved with the rest). After the tree the flow reports the arrival of
+gated and free registers separately at FF, and the tree is accepted when
+their spread at FF is within the 42 ps of the clock-pin spread. The hold
+repair that follows is counted, and the goal is the 3,260 buffers of
+release 1.2.1.
+
+Power
+~~~~~
+
+The bounds are 134.5 mW of block power and 108.5 mW of standard-cell
+power, release 1.3's at the same energy a pixel. Scaled by 941/841 from
+the release 1.3 sign-off, the standard cells come to 105.3 mW and the block
+to 105.3 + 10.6 (SRAMs' Liberty) + 15.0 (``macro_mw``) = 130.9 mW, which
+leaves 3.2 and 3.6 mW. That margin pays for the larger cells and the SLVT
+that repair puts in at 841 ps. Fewer hold buffers (see above) give some of
+it back, and no new clock gate is planned. Leakage at TT is recorded beside
+release 1.3's 101.8 uW.
