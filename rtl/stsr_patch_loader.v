@@ -53,6 +53,7 @@ module stsr_patch_loader #(
   reg         word_bank;
   reg [7:0]   word_address;
   reg [127:0] word_data;
+  reg         word_closes;
 
   wire [3:0] frame_busy = {1'b0, bank_read_busy};
   wire       word_half = word_address[7];
@@ -66,10 +67,26 @@ module stsr_patch_loader #(
   wire [5:0] word_bank_bit = 6'd1 << {word_frame, word_bank};
   wire [1:0] closing;
 
-  assign closing[0] = word_valid && word_last && !word_half && (&(close_flags[0] | word_bank_bit));
-  assign closing[1] = word_valid && word_last && word_half && (&(close_flags[1] | word_bank_bit));
+  assign closing[0] = word_valid && word_closes && !word_half;
+  assign closing[1] = word_valid && word_closes && word_half;
 
   wire close_now = word_goes && closing[word_half];
+
+  // close test of an arriving word
+  // The close test is taken when a word loads, so that pw_ready does not wait
+  // for the decode of the held address. The flags can only change when the
+  // held word goes, which may be the cycle in which the next word loads, so
+  // the test reads the flags as they will be after this edge.
+  wire [5:0] arriving_bank_bit = 6'd1 << {pw_frame, pw_bank};
+  reg  [5:0] arriving_flags;
+
+  always @(*) begin
+    arriving_flags = close_flags[pw_addr[7]];
+    if (word_goes && word_last && word_half == pw_addr[7])
+      arriving_flags = close_now ? 6'd0 : arriving_flags | word_bank_bit;
+  end
+
+  wire arriving_closes = (&pw_addr[6:0]) && (&(arriving_flags | arriving_bank_bit));
 
   // ready
   wire [1:0] half_ready = ~owned_halves & ~closing & {2{!reset && !word_stuck}};
@@ -102,6 +119,7 @@ module stsr_patch_loader #(
     word_bank <= pw_bank;
     word_address <= pw_addr;
     word_data <= pw_data;
+    word_closes <= arriving_closes;
   end
 
   assign write_enable = word_goes ? word_bank_bit : 6'd0;
