@@ -6,7 +6,8 @@ it step by step: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each finding below is a case that failed, and the plan was
 fixed where the table says so. A later change of the plan was reviewed the
-same way and gave DR-15 to DR-18. The cases were worked at the planned 12
+same way and gave DR-15 to DR-18. The speed plan of release 2.0 (841 ps) was
+reviewed the same way and gave DR-46 to DR-54. The cases were worked at the planned 12
 tiles. The design now has 16, and a row gives the figures at 16 tiles where
 the count changes them. Every serious finding has a test or run that
 covers it. Tests named by a single word are runs of the top-level
@@ -557,3 +558,84 @@ Tests named by a single word are runs of the testbench as before.
        the macro exactly when it did in 1.2.1, and a dropped write is
        dropped as before.
      - ``reset_core`` at several phases, in part
+   * - DR-46
+     - The close test registered at the load of a word missed a close when
+       the previous word went to its SRAM at the same edge. Word 127 of
+       frame 2 bank 0 goes while word 127 of frame 2 bank 1 loads, the test
+       sees bank 0 still open, and ``pw_ready`` stays high for half 0 in the
+       cycle of the close.
+     - serious
+     - The test reads the close flags as they will be after the edge,
+       counting a departing word 127 of the same half, and a departing word
+       that closes the half clears them.
+     - every testbench run checks ``pw_ready`` against the half's ownership
+       in every cycle; no directed case of this order, so covered in part
+   * - DR-47
+     - The plan did not say how the new close test is reset and scanned. A
+       core reset while the closing word waits would leave it set and hold
+       ``pw_ready`` low for that half.
+     - serious
+     - The test acts only while the write register holds a word, so it
+       needs no reset, and it is scanned with the write register.
+     - ``reset_core``, ``reset_both``, scan shift simulation (``make
+       check-scan``)
+   * - DR-48
+     - ``pw_addr[7]`` to ``pw_ready`` has 841 - 28 - 400 - 400 = 13 ps, and
+       three cells need about 40 ps. Neither way out that the plan names
+       keeps both the locked budgets and the interface of release 1.3. A
+       ready that only looks ahead at the write register still needs the
+       address for the owned half.
+     - serious
+     - None inside the block. Either the interface (a registered
+       ``pw_ready`` with the ownership check moved to the write register)
+       or the output budget of ``pw_ready`` must change, and both are
+       outside this release's targets. The path stays a pending item.
+     - trial placements (run records *Trial of release 1.3 at 841 ps* and
+       *RTL and placement at 841 ps*), sign-off ``slack`` of the top
+   * - DR-49
+     - The ``px_ready`` cure moved the output register and counters but not
+       the FIFO's occupancy, which ``px_ready`` also decides in the same
+       cycle, so one path of 300 um stayed.
+     - serious
+     - The merger's occupancy count joins the region under the pixel pins,
+       with the beat counter (the FIFO's read pointer).
+     - placement run of the top at 841 ps
+   * - DR-50
+     - The plan gave 9 spare cycles of latency. The credits of group G come
+       back at cycle 33 + L and G + 4 is admitted at cycle 60, so L may be
+       at most 27, which leaves 8.
+     - minor
+     - The plan gives 8.
+     - none needed
+   * - DR-51
+     - "One more stage in that unit" did not exclude the accumulators, and
+       did not say what a tap or steering stage must carry along.
+     - minor
+     - The plan names the accumulators' cures (sizing, SLVT, placement),
+       and says that a tile stage delays the group's control bits and the
+       datapath gate's span with the data, and that a steering stage gets
+       its gate and valid bit from the stage numbering.
+     - none needed while no stage is added
+   * - DR-52
+     - The scan ports keep 470 ps in ``func`` and now have 343 ps inside,
+       and the plan had no row for them.
+     - minor
+     - Rows added with the trial's slacks (+49.8 and +67.7 ps). Vt
+       recovery keeps their cells.
+     - sign-off ``slack`` in ``func``
+   * - DR-53
+     - The synchronizers have 100 ps less to settle, and no failure rate is
+       given.
+     - minor
+     - The kit has no metastability data, so none is computed. A third
+       flop would move the reset edges of the interface, so the
+       synchronizers keep two.
+     - none
+   * - DR-54
+     - The registers moved under the pixel pins leave the spare clusters
+       behind.
+     - minor
+     - The spares stay as placed since release 1.1, by the targets. The
+       easternmost cluster stands at x = 365 um, 15 to 95 um from the new
+       region.
+     - none needed

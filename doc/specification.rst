@@ -863,6 +863,9 @@ patch write inputs         400 ps outside, 413 ps inside              +62.8 ps
 ``px_valid``, ``px_data``  343 ps from the clock                      +19.0 ps
 ``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps               -89.8 ps
 ``pw_ready``
+scan ports in ``func``     470 ps outside, 343 ps inside              +49.8 ps
+                           (``scan_in`` into a tile), and 343 ps      +67.7 ps
+                           from the clock (``scan_out``)
 register port              4.5 ns each way in ``clk_reg``             +5.1 ns
 register crossing          one ``clk`` period, 841 ps, without        +70.8 ps
                            clock latency
@@ -881,7 +884,11 @@ front end holds address, data and direction stable from the request until
 the acknowledge returns, which takes at least two ``clk`` cycles of
 synchronizer and an access, so a bound of one ``clk`` period on each bus's
 skew is still well inside the time that the bus is stable. Shift mode
-keeps its 10 ns.
+keeps its 10 ns. The two flops of each synchronizer now have 100 ps less
+to settle. The kit gives no figures for metastability, so no failure rate
+is computed, and the synchronizers keep two flops, since a third would move
+the reset edges that the interface specification gives for ``pw_ready``
+and ``px_valid``.
 
 Thresholds
 ~~~~~~~~~~
@@ -908,9 +915,14 @@ keep their stages (stage balancing is not needed while the tap pixel
 product has +28.8 ps) and the latency stays at the 19 cycles of *Latency*.
 The merger's four groups of credits therefore still suffice. Should a class
 fall short after the tree and routing, the order of cures is SLVT under
-the cap, then one more stage in that unit, entered in the latency table
-(the steering unit has 10 cycles of its 36-cycle budget left, and a tile
-stage costs one of the 9 spare cycles of latency).
+the cap, then one more stage in that unit, entered in the latency table.
+The steering unit has 10 cycles of its 36-cycle budget left, and its stage
+gates and valid bits follow from its stage numbering. A tile stage costs
+one of the 8 spare cycles of latency (the merger's credits hold while the
+latency is at most 27), and the group's first, last and valid bits and the
+datapath gate's span must be delayed with the data. The accumulators are
+never split, because each closes in one cycle by the architecture. Their
+cures are sizing, SLVT and placement beside the adder tree.
 
 One control change and two layout changes follow from the port paths:
 
@@ -918,9 +930,10 @@ One control change and two layout changes follow from the port paths:
 change                                 path class                                  gain expected
 =====================================  ==========================================  ================
 the merger's output register, beat     ``px_ready`` into the merger and the        about 300 um of
-counter, credits and frame counter,    frame-end bit (-32.4 ps)                    wire, 120 ps or
-and the register file's ``frame_done``                                             more
-bit placed under the pixel pins
+counter, occupancy, credits and frame  frame-end bit (-32.4 ps)                    wire, 120 ps or
+counter, and the register file's                                                   more
+``frame_done`` bit placed under the
+pixel pins
 the patch loader registers its close   write register to ``pw_ready`` through      two to three
 test (word 127 of a half in the last   the address decode and close flags          levels of logic,
 open bank) when the write register     (-19.2 ps)                                  about 50 ps
@@ -951,6 +964,15 @@ off at 841 ps:
   300 ps on ``pw_ready`` gives this path the 113 ps it had at 941 ps.
 
 Until one is chosen the path is a pending item of the top's sign-off.
+
+The close test of the patch loader is taken when a word loads into the
+write register. The close flags change only when the held word goes to its
+SRAM, which can be in the same edge at which the next word loads, so the
+test reads the flags as they will be after that edge. A departing word 127
+of the same half counts as written, and a departing word that closes the
+half leaves the flags clear. The test acts only while the write register
+holds a word, so a core reset or a release never leaves a stale result, and
+the test's register is scanned with the write register.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
