@@ -527,7 +527,7 @@ path-classes: $(TILE)/6_place.odb $(TOP)/6_place.odb
 	@mkdir -p $(BUILD)/classes
 	$(call path_classes,stsr_tile,stsr_tile,flow/stsr_tile.classes.tcl) || (tail -20 $(BUILD)/classes/stsr_tile.log; false)
 	$(call path_classes,stsr_top,stsr_top,flow/stsr_top.classes.tcl) || (tail -20 $(BUILD)/classes/stsr_top.log; false)
-	@sed -n '/^path classes/,$$p' $(BUILD)/classes/stsr_tile.log $(BUILD)/classes/stsr_top.log
+	@for level in stsr_tile stsr_top; do sed -n '/^path classes/,/^tns max/p' $(BUILD)/classes/$$level.log; done
 
 path-classes-refuses: $(TILE)/6_place.odb
 	@mkdir -p $(BUILD)/classes

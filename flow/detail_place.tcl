@@ -13,14 +13,17 @@ insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $po
 # repair
 # Setup is repaired with RVT and LVT first. SLVT is freed only if paths are
 # still late once the cells are legal, and then only for a change of
-# threshold, which keeps its share under the cap.
+# threshold on the cells of the late paths themselves, which keeps its share
+# under the cap. Sized as a whole and with the setup margin, this round took
+# 12 to 27 % of the top's cells to SLVT for one path that no cell can mend
+# (pw_addr[7] to pw_ready at 841 ps), where RVT and LVT had met the rest.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
   unset_dont_use *_ASAP7_75t_SL
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -few_cells
   detailed_placement
 }
 

@@ -123,6 +123,19 @@ set macro_grids {
 # kit's 0.32 ns. The layout leaves it free like scan enable.
 set layout_free_ports {scan_en test_mode}
 set signal_layers M2-M7
+
+# placement regions
+# px_ready enters 470 ps into the cycle and decides the merger's output
+# register, beat counter, occupancy, credits and frame counter and the
+# register file's frame-end bit, so these stand under the pixel pins
+# (x 389 to 433 um). Left to the placer they went up to 330 um west,
+# towards the register file.
+set place_regions {
+  pixel_port {380.16 200.34 462.24 231.12} {
+    u_merger.out_* u_merger.read_beat* u_merger.count* u_merger.credits* u_merger.frame_count*
+    u_reg_file.frame_done*
+  }
+}
 set clock_layers M4-M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
