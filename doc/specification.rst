@@ -895,8 +895,13 @@ Thresholds
 
 Synthesis maps to RVT and LVT. Placement repair frees SLVT only where paths
 are still late once the cells are legal, and only as a change of
-threshold. The trial left the tile with no SLVT and the top with 16 %,
-under the cap of 25 % at each level. The tile may now use SLVT in repair
+threshold on the cells of those paths. The trial left the tile with no
+SLVT and the top with 16 %, under the cap of 25 % at each level. Most of
+the top's share went to paths that RVT and LVT had met, because the SLVT
+round sized every cell with a margin while one port path (below) kept it
+running. Limited to the cells of late paths, the round leaves the top with
+0.1 % SLVT and every class met (run record *RTL and placement at
+841 ps*). The tile may now use SLVT in repair
 after the tree, which it never needed at 941 ps, if the tree and the
 wires take more than the 28.8 ps it had at placement. Vt recovery then
 gives cells back to RVT on the routed database with the margins of
@@ -1002,7 +1007,7 @@ The bounds are 134.5 mW of block power and 108.5 mW of standard-cell
 power, release 1.3's at the same energy a pixel. Scaled by 941/841 from
 the release 1.3 sign-off, the standard cells come to 105.3 mW and the block
 to 105.3 + 10.6 (SRAMs' Liberty) + 15.0 (``macro_mw``) = 130.9 mW, which
-leaves 3.2 and 3.6 mW. That margin pays for the larger cells and the SLVT
-that repair puts in at 841 ps. Fewer hold buffers (see above) give some of
+leaves 3.2 and 3.6 mW. That margin pays for the larger cells that repair
+puts in at 841 ps. Fewer hold buffers (see above) give some of
 it back, and no new clock gate is planned. Leakage at TT is recorded beside
 release 1.3's 101.8 uW.

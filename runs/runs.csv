@@ -63,3 +63,9 @@ release_13,stsr_tile,release bars PASS,8.3,0.0,8.8,0,0,1341.6,9026,61.4,release_
 release_13,stsr_top,release bars PASS,14.1,0.0,11.9,0,0,51808.6,48380,49.4,release_6.rst
 speed_1_tile,stsr_tile,detailed placement (841 ps),28.8,0.0,1.9,,,1357,9262,62,speed_1.rst
 speed_1_top,stsr_top,detailed placement (841 ps),-89.8,-550.8,-6.4,,,51911,44982,49,speed_1.rst
+speed_2_top_1,stsr_top,detailed placement (841 ps; close test registered),-119.3,-868.3,-6.0,,,51857,,49,speed_2.rst
+speed_2_top_2,stsr_top,detailed placement (841 ps; region under the pixel pins),-81.1,-81.1,-6.6,,,51904,,49,speed_2.rst
+speed_2_top_3,stsr_top,detailed placement (841 ps; SLVT round without margin),-81.2,-81.2,-6.5,,,51904,,49,speed_2.rst
+speed_2_top_noslvt,stsr_top,detailed placement (841 ps; no SLVT round; outside the flow),-98.7,-113.1,-7.3,,,,,,speed_2.rst
+speed_2_top_4,stsr_top,detailed placement (841 ps; SLVT round on few cells),-98.7,-98.7,-6.5,,,51904,44018,49,speed_2.rst
+speed_2_tile,stsr_tile,detailed placement (841 ps),28.8,0.0,1.9,,,1357,9262,62,speed_2.rst

@@ -1,0 +1,102 @@
+RTL and placement at 841 ps
+===========================
+
+The trial of the 1.3 RTL at 841 ps (run record *Trial of release 1.3 at
+841 ps*) left every class inside both levels met at placement and failed
+only port paths at the top. Three changes followed, each judged at
+placement of the top with ``make top-place THREADS=8`` and ``make
+path-classes``. The tile's RTL did not change, and it places as in the
+trial.
+
+1. The patch loader takes its close test when a word loads into the write
+   register (commit ``4d94645``). The decode of the held address left the
+   ready's register paths: the worst one from a register to ``pw_ready``
+   went from ``u_loader.word_address[3]`` at -19.2 ps to the reset tree at
+   -13.2 ps.
+2. A placement region under the pixel pins (x 380 to 462 um, the top
+   31 um of the die) holds the merger's output register, beat counter,
+   occupancy, credits and frame counter and the register file's
+   ``frame_done`` (76 cells). The 41 ``px_ready`` ends, down to -32.4 ps,
+   all met.
+3. The SLVT round of placement repair now changes only the cells of late
+   paths, with no setup margin (``-few_cells``). The trial's 16 % SLVT was
+   not needed. The one path that no cell can mend triggered the round in
+   every run, and the round, sizing all cells together with the 10 ps
+   margin, moved 12 to 27 % of the top's cells to SLVT on paths that RVT
+   and LVT had met. A run with the round switched off (outside the flow)
+   showed that: worst slack -98.7 ps, total -113.1 ps, of which only two
+   reset paths into ``px_line`` and ``px_frame`` beside ``pw_ready``.
+
+Runs of the top:
+
+===========================  ========  =========  =======  =========
+run                          worst     total      failing  SLVT
+===========================  ========  =========  =======  =========
+trial, 1.3 RTL and flow      -89.8 ps  -550.8 ps  42       15.8 %
+1: close test registered     -119.3    -868.3     16       23.6 %
+2: and the region            -81.1     -81.1      1        26.5 %
+3: SLVT round without margin -81.2     -81.2      1        12.3 %
+no SLVT round (trial only)   -98.7     -113.1     3        0 %
+4: SLVT round on few cells   -98.7     -98.7      1        0.1 %
+===========================  ========  =========  =======  =========
+
+The worst path of every run is ``pw_addr[7]`` to ``pw_ready``. It moves
+between -81 and -119 ps with the cells that repair gives it, and no run
+brought it near the 13 ps that the two 400 ps budgets leave. Run 4 leaves
+it in LVT, because repair spends nothing on an end that it can't bring in.
+
+Classes before and after
+------------------------
+
+Worst setup slack at SS in ``func`` (ps), trial against run 4:
+
+====================  =======  =======
+class                 trial    run 4
+====================  =======  =======
+port inputs           -89.8    -98.7
+resets                +19.0    +42.5
+port outputs          +59.0    +45.0
+steering products     +32.4    +28.0
+gradient and tensor   +32.6    +32.1
+steering squares      +38.3    +32.4
+steering reciprocal   +34.5    +39.8
+steering roots        +32.9    +43.5
+broadcast             +65.7    +79.1
+broadcaster           +104.9   +93.0
+control               +70.8    +126.8
+merger                +201.0   +187.8
+SRAM writes           +289.2   +217.3
+clock-gate enables    +319.1   +291.5
+tile results          +409.4   +251.4
+====================  =======  =======
+
+The port inputs class holds the ``px_ready`` ends too. In the trial 41 of
+its 42 failing ends were those, at -32.4 ps and better. In run 4 the only
+failing end is ``pw_ready``. The port outputs' worst end is now a scan
+output of the steering unit's chain, +45.0 ps against the 470 ps budget.
+
+The tile places at +28.8 ps of setup with no SLVT (56 % RVT, 44 % LVT),
+worst hold +1.9 ps before the tree, in both runs. Its classes are those of
+the trial.
+
+=======================  ==============  ==============
+figure (run 4)           ``stsr_tile``   ``stsr_top``
+=======================  ==============  ==============
+worst setup slack        +28.8 ps        -98.7 ps
+total negative slack     0               -98.7 ps
+failing endpoints        0               1
+worst hold (ideal)       +1.9 ps         -6.5 ps
+cells, taps left out     9,262           44,018
+cell area                1,357 um2       51,904 um2
+Vt mix (R / L / SL)      56 / 44 / 0 %   49 / 51 / 0.1 %
+=======================  ==============  ==============
+
+So both levels are placed within 5 % of the period (no worse than -42 ps)
+in every path but one. The path from ``pw_addr[7]`` to ``pw_ready`` is
+-98.7 ps, and no change inside the block can close it, as the
+specification's speed plan explains. It stands in ``signoff/pending``.
+
+Not checked here: clock trees, routing, extraction, hold with real trees,
+shift mode, flat timing, the tile's views at 841 ps (the top read the
+committed 1.3 views), and sign-off. The SRAM figures rest on the fakeram's
+typical view and are estimates.
