@@ -31,43 +31,43 @@ whose patterns match (``flow/stsr_tile.classes.tcl`` and
 
 Tile:
 
-====================  =====  =======  ===================================================
-class                 worst  failing  worst path
-====================  =====  =======  ===================================================
-tap pixel product     +28.8  0        ``units[4].u_tap.scale_weight`` to ``contribution``
-outputs (663 ps)      +29.9  0        ``u_divider.result_valid`` to ``res_valid``
-tap weight product    +41.6  0        ``table_weight`` to ``units[3].u_tap.scale_weight``
-tap form              +43.2  0        ``row_cross`` to ``units[0].u_tap.form_scaled``
-row terms             +47.3  0        ``first_input`` to ``row_square``
-adder tree            +49.2  0        ``units[2].u_tap.contribution`` to ``u_accumulator.row_numerator``
-divider steps         +67.5  0        ``u_divider.dividend`` to ``u_divider.remainder``
-accumulators          +96.0  0        ``u_accumulator.denominator`` to itself
-input ports (620 ps)  +100.5 0        ``bc_valid`` to ``valid_input``
-tap table             +137.2 0        ``form_scaled`` to ``table_fraction``
-clock-gate enables    +319.0 0        ``stage_valid[6]`` to the datapath gate
-====================  =====  =======  ===================================================
+====================  ======  =======  ===================================================
+class                 worst   failing  worst path
+====================  ======  =======  ===================================================
+tap pixel product     +28.8   0        ``units[4].u_tap.scale_weight`` to ``contribution``
+outputs (663 ps)      +29.9   0        ``u_divider.result_valid`` to ``res_valid``
+tap weight product    +41.6   0        ``table_weight`` to ``units[3].u_tap.scale_weight``
+tap form              +43.2   0        ``row_cross`` to ``units[0].u_tap.form_scaled``
+row terms             +47.3   0        ``first_input`` to ``row_square``
+adder tree            +49.2   0        ``units[2].u_tap.contribution`` to ``u_accumulator.row_numerator``
+divider steps         +67.5   0        ``u_divider.dividend`` to ``u_divider.remainder``
+accumulators          +96.0   0        ``u_accumulator.denominator`` to itself
+input ports (620 ps)  +100.5  0        ``bc_valid`` to ``valid_input``
+tap table             +137.2  0        ``form_scaled`` to ``table_fraction``
+clock-gate enables    +319.0  0        ``stage_valid[6]`` to the datapath gate
+====================  ======  =======  ===================================================
 
 Top:
 
-====================  =====  =======  ===================================================
-class                 worst  failing  worst path
-====================  =====  =======  ===================================================
-port inputs           -89.8  42       ``pw_addr[7]`` to ``pw_ready`` (port to port)
-steering products     +32.4  0        ``scale`` to ``product_11``
-gradient and tensor   +32.6  0        ``u_broadcaster.tensor_pixels`` to ``u_gradient.pair[0].gx``
-steering roots        +32.9  0        spread root, stage 3 to stage 4
-steering reciprocal   +34.5  0        reciprocal, stage 2 to stage 3
-steering squares      +38.3  0        ``scaled_dn`` to ``squared_x``
-resets                +19.0  0        core reset synchronizer to ``px_frame``
-port outputs          +59.0  0        ``u_merger.out_data`` to ``px_data``
-broadcast             +65.7  0        ``u_broadcaster.bc_east_word`` to ``tiles[15]`` pins
-control               +70.8  0        register front end to the read holding register
-broadcaster           +104.9 0        record queue to the east broadcast register
-merger                +201.0 0        credits to the flag queue
-SRAM writes           +289.2 0        write register to the SRAM address pins
+====================  ======  =======  ===================================================
+class                 worst   failing  worst path
+====================  ======  =======  ===================================================
+port inputs           -89.8   42       ``pw_addr[7]`` to ``pw_ready`` (port to port)
+steering products     +32.4   0        ``scale`` to ``product_11``
+gradient and tensor   +32.6   0        ``u_broadcaster.tensor_pixels`` to ``u_gradient.pair[0].gx``
+steering roots        +32.9   0        spread root, stage 3 to stage 4
+steering reciprocal   +34.5   0        reciprocal, stage 2 to stage 3
+steering squares      +38.3   0        ``scaled_dn`` to ``squared_x``
+resets                +19.0   0        core reset synchronizer to ``px_frame``
+port outputs          +59.0   0        ``u_merger.out_data`` to ``px_data``
+broadcast             +65.7   0        ``u_broadcaster.bc_east_word`` to ``tiles[15]`` pins
+control               +70.8   0        register front end to the read holding register
+broadcaster           +104.9  0        record queue to the east broadcast register
+merger                +201.0  0        credits to the flag queue
+SRAM writes           +289.2  0        write register to the SRAM address pins
 clock-gate enables    +319.1 0        read sequencer to a bank's gate
-tile results          +409.4 0        ``res_valid`` to the merger's flag queue
-====================  =====  =======  ===================================================
+tile results          +409.4  0        ``res_valid`` to the merger's flag queue
+====================  ======  =======  ===================================================
 
 The read of an SRAM is nowhere the worst path into its endpoint. Timed from
 the macros' pins alone, it reaches the read registers with +363 ps

@@ -29,16 +29,16 @@ trial.
 
 Runs of the top:
 
-===========================  ========  =========  =======  =========
-run                          worst     total      failing  SLVT
-===========================  ========  =========  =======  =========
-trial, 1.3 RTL and flow      -89.8 ps  -550.8 ps  42       15.8 %
-1: close test registered     -119.3    -868.3     16       23.6 %
-2: and the region            -81.1     -81.1      1        26.5 %
-3: SLVT round without margin -81.2     -81.2      1        12.3 %
-no SLVT round (trial only)   -98.7     -113.1     3        0 %
-4: SLVT round on few cells   -98.7     -98.7      1        0.1 %
-===========================  ========  =========  =======  =========
+==============================  =========  ==========  ========  =======
+run                             worst      total       failing   SLVT
+==============================  =========  ==========  ========  =======
+trial, 1.3 RTL and flow         -89.8 ps   -550.8 ps   42        15.8 %
+1: close test registered        -119.3     -868.3      16        23.6 %
+2: and the region               -81.1      -81.1       1         26.5 %
+3: SLVT round without margin    -81.2      -81.2       1         12.3 %
+no SLVT round (trial only)      -98.7      -113.1      3         0 %
+4: SLVT round on few cells      -98.7      -98.7       1         0.1 %
+==============================  =========  ==========  ========  =======
 
 The worst path of every run is ``pw_addr[7]`` to ``pw_ready``. It moves
 between -81 and -119 ps with the cells that repair gives it, and no run
