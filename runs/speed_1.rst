@@ -65,7 +65,7 @@ control               +70.8   0        register front end to the read holding re
 broadcaster           +104.9  0        record queue to the east broadcast register
 merger                +201.0  0        credits to the flag queue
 SRAM writes           +289.2  0        write register to the SRAM address pins
-clock-gate enables    +319.1 0        read sequencer to a bank's gate
+clock-gate enables    +319.1  0        read sequencer to a bank's gate
 tile results          +409.4  0        ``res_valid`` to the merger's flag queue
 ====================  ======  =======  ===================================================
 
