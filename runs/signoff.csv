@@ -28,18 +28,3 @@ stsr_top,setup_slack_ns,0.014062
 stsr_top,synth_cells,36742
 stsr_top,timed_endpoints,40652
 stsr_top,wire_length_um,492676
-stsr_top_eco,bench_latency_cycles,19
-stsr_top_eco,bench_tile_cycles_per_pixel,15
-stsr_top_eco,cell_area_um2,7068.97
-stsr_top_eco,core_area_um2,105834
-stsr_top_eco,die_area_um2,108839
-stsr_top_eco,excepted_endpoints,970
-stsr_top_eco,exceptions,14
-stsr_top_eco,hold_slack_ns,0.009136
-stsr_top_eco,max_delays_ns,0.941
-stsr_top_eco,period_ns,0.941
-stsr_top_eco,power_mw,135.368
-stsr_top_eco,setup_slack_ns,0.015624
-stsr_top_eco,synth_cells,37407
-stsr_top_eco,timed_endpoints,40564
-stsr_top_eco,wire_length_um,485307
