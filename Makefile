@@ -521,27 +521,51 @@ check-eco-changes-refuses:
 # Each step runs in a make of its own, so that a failure is counted and the
 # later steps still run. Logs go to build/ci. The tile goes through placement,
 # and the top is synthesized and placed against the committed tile views, so
-# no step needs a routed tile. The layout steps come first, since the
-# testbench checks take most of the time.
+# no step needs a routed tile.
+#
+# The steps run in three lanes side by side, each lane in its own order. The
+# top's sign-off checks need only the sources and take longest, so they get a
+# lane of their own from the start. Every layout step refreshes content stamps
+# in build/stamps, and two makes that refresh one stamp at once collide, so
+# all steps that read a stamp stay in one lane.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan \
-  ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top ci-power-checks
+CI_LANE_TOP := ci-signoff-top
+CI_LANE_LAYOUT := ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan ci-early-tile ci-early-top
+CI_LANE_SOURCES := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-signoff-tile ci-power-checks
+CI_STEPS := $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT) $(CI_LANE_TOP)
 CI_LOGS := $(BUILD)/ci
+CI_RESULTS := $(CI_LOGS)/results
 .PHONY: ci $(CI_STEPS) ci-early lane-check-refuses
 
+# $(1) steps of one lane
+# A step's report (the tail of its log if it failed, then its result line)
+# is written to a file first and printed in one piece, so that the lanes do
+# not mix their lines.
+ci_lane = for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) -k --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+      result=passed; \
+    else \
+      result=FAILED; \
+      tail -20 $(CI_LOGS)/$$step.log | sed 's/^/    /' > $(CI_RESULTS)/$$step; \
+    fi; \
+    echo "$$step $$result ($$(($$(date +%s) - start)) s)" >> $(CI_RESULTS)/$$step; \
+    cat $(CI_RESULTS)/$$step; \
+  done
+
+# A step without a result line counts as failed.
 ci:
-	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; \
+	@rm -rf $(CI_RESULTS)
+	@mkdir -p $(CI_RESULTS)
+	@($(call ci_lane,$(CI_LANE_TOP))) & \
+	($(call ci_lane,$(CI_LANE_LAYOUT))) & \
+	($(call ci_lane,$(CI_LANE_SOURCES))) & \
+	wait; \
+	passed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) -k --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=FAILED; \
-	    tail -20 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
-	  fi; \
-	  echo "$$step $$result ($$(($$(date +%s) - start)) s)"; \
+	  grep -q "^$$step passed " $(CI_RESULTS)/$$step 2> /dev/null && passed=$$((passed + 1)); \
 	done; \
+	failed=$$(($(words $(CI_STEPS)) - passed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -597,8 +621,12 @@ ci-weights:
 ci-signoff-top:
 	signoff run signoff/stsr_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
+# The tile's checks run beside the layout steps and the top's checks, and
+# finish well before the top's, so they take half of the jobs.
+CI_TILE_JOBS ?= $(shell echo $$((($(THREADS) + 1) / 2)))
+
 ci-signoff-tile:
-	signoff run signoff/stsr_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/stsr_tile.toml --only $(CI_CHECKS) -j $(CI_TILE_JOBS) --out $(BUILD)/signoff/ci_tile
 
 ci-tile-flow: tile-place
 
