@@ -109,9 +109,13 @@ levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
 mutants checks at both levels. `.ci/run` calls it on a clean checkout with
 8 threads. Each of its 15 steps runs in a make of its own, with its log in
-`build/ci`; the last runs the refusal cases of the two power checks. A
-clean run of `f869dc9` (no HOME, only PATH and PYTHON_EXE set) passed 15 of
-15 steps in 1,272 s.
+`build/ci`. The steps run in three lanes side by side: the top's sign-off
+checks, the layout steps, and the other source checks with the tile's
+sign-off. A clean run of `116b468` (no HOME, only PATH and PYTHON_EXE set)
+took 451 s. It passed 13 of 15 steps, and both sign-off steps failed
+because the testbench's `registers` run does not pass at 841 ps yet. On
+`f869dc9`, where every testbench run passes and the mutants run in full,
+the same lanes took 679 s.
 
 ## Known limits
 
