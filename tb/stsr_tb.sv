@@ -126,8 +126,8 @@ module stsr_tb;
   // run settings
   string test_name = "";
   string case_name = "";
-  real period_ns = 0.941;
-  real drive_delay = 0.0941;
+  real period_ns = 0.841;
+  real drive_delay = 0.0841;
   real register_drive_delay = 1.0;
   int unsigned random_state = 32'h1234_5678;
   bit clocks_on = 1'b0;
@@ -266,6 +266,7 @@ module stsr_tb;
   bit register_traffic_on = 1'b0;
   bit register_traffic_running = 1'b0;
   int boundary_writes = 0;
+  int aimed_boundaries = 0;
   int register_accesses = 0;
   bit acknowledged_in_core_reset = 1'b0;
   int resets_at_acknowledge = 0;
@@ -1996,16 +1997,48 @@ module stsr_tb;
     wait_cycles(100);
   endtask
 
-  // Settings of a patch land after the tensor side has started the patch
-  // before it. When that one closed back to back with its own predecessor,
-  // the first writes land while the predecessor is still being broadcast.
+  // clk cycles from a normal master's write call until it sees reg_ack, with
+  // the front end idle: up to one clk_reg cycle to the edge after which
+  // reg_req rises, one more to the edge that takes it, three to reg_ack and
+  // half a cycle until the master looks
+  function automatic int write_cycles();
+    return int'($ceil(55.0 / period_ns)) + 1;
+  endfunction
+
+  // whether close k followed close k - 1 of the entry before it with no slot between
+  function automatic bit closed_back_to_back(input int k);
+    if (k < 1 || k - 1 < close_first_in_epoch || close_entry[k - 1] != close_entry[k] - 1)
+      return 1'b0;
+    return close_tensor_slot[k] == close_tensor_slot[k - 1] + patch_groups(close_patch[k - 1]);
+  endfunction
+
+  // Settings of a patch land after the tensor side has taken the snapshot of
+  // the patch before it, in the first cycle of that patch's tensor slot. When
+  // that patch closed back to back behind its own predecessor, the
+  // predecessor's last group is broadcast until the end of its window slot,
+  // LOOKAHEAD slots later, and the first write is aimed between the two. It is
+  // requested in the earliest cycle that counts as past the snapshot, because
+  // even then at 841 ps its acknowledge comes 57 to 68 cycles after the
+  // snapshot, and the broadcast ends at 74.
   task automatic snapshot_registers();
     for (int e = 1; e < entry_count; e++) begin
       int k;
+      int snapshot_cycle;
+      int broadcast_end;
+      int landed;
+      bit aimed;
+
       wait (entry_close[e - 1] >= 0 || finished);
       k = entry_close[e - 1];
-      while (cycle < slot_start(close_tensor_slot[k]) + SLOT + 8 * ((e / 2) % 3))
+      snapshot_cycle = slot_start(close_tensor_slot[k]);
+      broadcast_end = snapshot_cycle + LOOKAHEAD * SLOT - 1;
+      aimed = e <= paired_from && closed_back_to_back(k) && lines_needed(entry_patch[e], 1'b0, LINES_SNAPSHOT);
+      while (cycle <= snapshot_cycle + 2)
         next_cycle();
+      if (aimed && cycle + write_cycles() >= broadcast_end)
+        fail($sformatf("the settings of patch entry %0d come in cycle %0d, too late to be acknowledged before the broadcast of entry %0d ends in cycle %0d",
+                       e, cycle, e - 2, broadcast_end));
+
       // Held px_ready stalls the engine, which the schedule model does not
       // follow, so in the pairs the settings wait for the first beat of the
       // patch before.
@@ -2013,8 +2046,15 @@ module stsr_tb;
         wait (entry_first_beat[e - 1] || finished);
       if (entry_holds_pixels[e])
         px_mode = PX_LOW;
+      landed = boundary_writes;
       if (lines_needed(entry_patch[e], 1'b0, LINES_SNAPSHOT))
         apply_lines(entry_patch[e], 1'b0, LINES_SNAPSHOT, e);
+      if (aimed) begin
+        aimed_boundaries = aimed_boundaries + 1;
+        if (boundary_writes == landed)
+          fail($sformatf("no settings write of patch entry %0d landed between the snapshot in cycle %0d and the end of the broadcast of entry %0d in cycle %0d",
+                         e, snapshot_cycle, e - 2, broadcast_end));
+      end
       entry_registers_ready[e] = 1'b1;
       if (entry_holds_pixels[e]) begin
         wait (entry_close[e] >= 0 || finished);
@@ -2100,7 +2140,8 @@ module stsr_tb;
     check_all_delivered();
     wait_cycles(200);
     read_all_registers();
-    $display("registers: %0d writes landed between two back-to-back patches", boundary_writes);
+    $display("registers: %0d writes landed between two back-to-back patches, %0d boundaries aimed at", boundary_writes,
+             aimed_boundaries);
     if (boundary_writes == 0)
       fail("no register write landed after a patch's snapshot while the patch before it was still broadcast");
   endtask
@@ -2696,8 +2737,8 @@ module stsr_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.941;
-    if ($value$plusargs("core_period_ns=%f", period_ns) && period_ns < 0.941)
+      period_ns = 0.841;
+    if ($value$plusargs("core_period_ns=%f", period_ns) && period_ns < 0.841)
       setup_error("+core_period_ns is shorter than the functional clk period");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
