@@ -1,6 +1,6 @@
 // Control outputs of stsr_top after both resets at their minimum length, from an unknown start
 
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 module reset_x_tb;
 
@@ -68,15 +68,15 @@ module reset_x_tb;
   );
 
   // clocks
-  // clk is 941 ps. clk_reg is 10 ns and starts 3.3 ns in, so that its edges
-  // fall between those of clk.
+  // clk is 841 ps on whole picoseconds. clk_reg is 10 ns and starts 3.3005 ns
+  // in, on half picoseconds, so that none of its edges meets one of clk's.
   always begin
-    #470 clk = 1'b1;
-    #471 clk = 1'b0;
+    #420 clk = 1'b1;
+    #421 clk = 1'b0;
   end
 
   initial begin
-    #3300;
+    #3300.5;
     forever begin
       clk_reg = 1'b1;
       #5000 clk_reg = 1'b0;
@@ -109,8 +109,10 @@ module reset_x_tb;
   initial begin
     int waited;
 
+    $timeformat(-12, 1, "", 0);
+
     // Both resets start together at time 0 and last exactly 40 ns, which
-    // holds 4 edges of clk_reg and 42 of clk. The design's own assertions
+    // holds 4 edges of clk_reg and 48 of clk. The design's own assertions
     // are held off until then, because they see the unknown start.
     $assertoff;
     #RESET_PS;
