@@ -5,6 +5,7 @@ module activity_monitor;
   localparam integer TILES = 16;
   localparam integer BANKS = 6;
   localparam integer STEERING_STAGES = 26;
+  localparam integer PIXELS = 12;
 
   // counted signals
   localparam integer TILE_GATE = 0;
@@ -15,7 +16,9 @@ module activity_monitor;
   localparam integer STEERING_GATES = SRAM_GATES + BANKS;
   localparam integer SUM_GATES = STEERING_GATES + STEERING_STAGES;
   localparam integer RECORD_GATES = SUM_GATES + 2;
-  localparam integer SETTING_GATES = RECORD_GATES + 2;
+  localparam integer DIVIDER_GATES = RECORD_GATES + 2;
+  localparam integer PIXEL_GATES = DIVIDER_GATES + 2;
+  localparam integer SETTING_GATES = PIXEL_GATES + PIXELS;
   localparam integer SEQUENCER_GATES = SETTING_GATES + 5;
   localparam integer MERGER_GATES = SEQUENCER_GATES + 2;
   localparam integer TENSOR_GATE = MERGER_GATES + 2;
@@ -99,6 +102,30 @@ module activity_monitor;
   initial begin
     names[RECORD_GATES] = "tile_shadow_record_gate";
     names[RECORD_GATES + 1] = "tile_active_record_gate";
+  end
+
+  // tile 0's divider
+  assign high[DIVIDER_GATES] = stsr_tb.dut.tiles[0].u_tile.u_divider.u_divisor_gate.enable;
+  assign high[DIVIDER_GATES + 1] = stsr_tb.dut.tiles[0].u_tile.u_divider.u_step_gate.enable;
+
+  initial begin
+    names[DIVIDER_GATES] = "tile_divisor_gate";
+    names[DIVIDER_GATES + 1] = "tile_divider_step_gate";
+  end
+
+  // tile 0's input pixels
+  // The tile's lane keeps each of these gates open or shut for the whole run.
+  // Tile 0 reads pixels 0 to 4, and every other tile five pixels of its own.
+  genvar pixel;
+  generate
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin : pixels
+      assign high[PIXEL_GATES + pixel] = stsr_tb.dut.tiles[0].u_tile.pixel_inputs[pixel].u_clock_gate.enable;
+    end
+  endgenerate
+
+  initial begin
+    for (int pixel = 0; pixel < PIXELS; pixel++)
+      names[PIXEL_GATES + pixel] = $sformatf("tile_pixel_%0d_gate", pixel);
   end
 
   // register file
