@@ -197,8 +197,9 @@ its window slot, and the engine stalls a whole slot at a time when it has
 not. Stalls follow only from ``px_ready`` held low, and a stall delays
 the release of the halves, so it can hold ``pw_ready`` low for longer. With
 ``px_ready`` high the merger never holds a group back, and the engine
-delivers 16 pixels (4 beats) every 15 cycles, 1,133 Mpixel/s at 1.0625 GHz,
-while it has closed halves to work on.
+delivers 16 pixels (4 beats) every 15 cycles, 1,268 Mpixel/s at 1.189 GHz
+(1,133 Mpixel/s at 1.0625 GHz up to release 1.3), while it has closed halves
+to work on.
 
 Latency
 ~~~~~~~
@@ -462,7 +463,8 @@ Clocks
 =============  ==============================================  ========================
 clock          functional                                      shift mode
 =============  ==============================================  ========================
-``clk``        941 ps (1.0625 GHz) or slower                   10 ns
+``clk``        841 ps (1.189 GHz) or slower, 941 ps up to      10 ns
+               release 1.3
 ``clk_reg``    10 ns (100 MHz) or slower, asynchronous to      10 ns
                ``clk``
 =============  ==============================================  ========================

@@ -24,6 +24,8 @@ beside it, as every release run had. Today's locked bench holds the
 ============  ===========  ====================  ==========================================
 release       commit       layouts and figures   what changed for the chip
 ============  ===========  ====================  ==========================================
+2.0           in progress  none yet              the 841 ps speed grade for UHD120, not
+                                                 signed off
 1.3           see below    ``f869dc9``           power recovery on new layouts of both
                                                  levels, masks of cells and wiring
 1.2.1         ``748500f``  ``099077a``           instance names of 1.1 kept, masks of 1.2
@@ -31,6 +33,18 @@ release       commit       layouts and figures   what changed for the chip
 1.1           ``c609e7b``  ``ba3e982``           fixed west pins, spare cells, plain SDCs
 1.0           ``b87b9fa``  ``b87b9fa``           first signed-off release
 ============  ===========  ====================  ==========================================
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 runs ``clk`` at 841 ps for the UHD120 part and keeps the
+interface, the port budgets in time, the outlines and the pins of release
+1.3. Its testbench runs at 841 ps, its RTL differs from 1.3's in the patch
+loader's close test, and its placement puts the merger's output stage
+under the pixel pins. It has no layout past placement and no sign-off yet,
+and the path from ``pw_addr[7]`` to ``pw_ready`` stands pending (the
+specification, *Speed grade of release 2.0*). The committed tile views and
+hand-off files are still those of release 1.3.
 
 Release 1.3
 -----------

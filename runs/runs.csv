@@ -69,3 +69,5 @@ speed_2_top_3,stsr_top,detailed placement (841 ps; SLVT round without margin),-8
 speed_2_top_noslvt,stsr_top,detailed placement (841 ps; no SLVT round; outside the flow),-98.7,-113.1,-7.3,,,,,,speed_2.rst
 speed_2_top_4,stsr_top,detailed placement (841 ps; SLVT round on few cells),-98.7,-98.7,-6.5,,,51904,44018,49,speed_2.rst
 speed_2_tile,stsr_tile,detailed placement (841 ps),28.8,0.0,1.9,,,1357,9262,62,speed_2.rst
+speed_2_tile_repair,stsr_tile,repair after the tree (841 ps),21.0,0.0,10.2,,,1408,,64,speed_2.rst
+speed_2_top_repair,stsr_top,repair after the tree (841 ps; port-to-port paths left out),1.2,0.0,9.8,,,52299,,49,speed_2.rst

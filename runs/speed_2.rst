@@ -96,7 +96,30 @@ in every path but one. The path from ``pw_addr[7]`` to ``pw_ready`` is
 -98.7 ps, and no change inside the block can close it, as the
 specification's speed plan explains. It stands in ``signoff/pending``.
 
-Not checked here: clock trees, routing, extraction, hold with real trees,
+A look past placement
+---------------------
+
+To see what the tree costs at 841 ps, both run-4 databases also went
+through the clock tree and the repair after it (``make tile-repair
+THREADS=4`` and ``make top-repair THREADS=8`` at commit ``dba9173``, the
+flow of run 4). The stage reports leave out port-to-port paths, which the
+flow judges only in its final timing.
+
+=======================  ==============  ==============
+figure after the repair  ``stsr_tile``   ``stsr_top``
+=======================  ==============  ==============
+worst setup (SS)         +21.0 ps        +1.2 ps
+worst hold (FF)          +10.2 ps        +9.8 ps
+hold buffers inserted    365             2,688
+Vt mix (R / L / SL)      56 / 44 / 0 %   54 / 46 / 0.1 %
+=======================  ==============  ==============
+
+The top's worst setup path is ``px_ready`` into ``u_merger.frame_count``.
+Its hold buffers at this stage are far fewer than the 6,661 of release
+1.3's final netlist, but that figure also counts the later stages, so the
+two are not yet comparable. No routing, extraction or sign-off was run.
+
+Not checked here: routing, extraction, hold with extracted wires,
 shift mode, flat timing, the tile's views at 841 ps (the top read the
 committed 1.3 views), and sign-off. The SRAM figures rest on the fakeram's
 typical view and are estimates.

@@ -2,8 +2,9 @@
 
 This block doubles 1920x1080 luma to 3840x2160 by steering-kernel
 regression over three motion-aligned frames. It is the spatio-temporal
-super-resolution engine of an HD-to-UHD broadcast converter, built on ASAP7
-for a 1.0625 GHz core clock (941 ps). Sixteen copies of one hardened tile,
+super-resolution engine of an HD-to-UHD broadcast converter, built on ASAP7.
+Releases up to 1.3 run the core clock at 1.0625 GHz (941 ps), and release
+2.0, the speed grade for UHD120, at 1.189 GHz (841 ps). Sixteen copies of one hardened tile,
 `stsr_tile`, each compute one output lane, under a top, `stsr_top`, that
 holds the six frame SRAMs, the control, the gradient and structure-tensor
 unit, the steering unit, the row broadcaster and the output merger.
@@ -12,33 +13,63 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 ## Targets and results
 
-The 1.2.1 column comes from the sign-off run of release 1.2.1
-(`runs/release_5.rst`) and from the own checks on the layout of commit
-`ba3e982`, which 1.2.1 changed in metal only. The source names any other
-run. The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and own checks). The two power rows are the
-targets of release 1.3.
+The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and
+own checks), at 941 ps and the targets of release 1.3. The 2.0 column is
+release 2.0 in progress at 841 ps: placement of both levels
+(`runs/speed_2.rst`, commit `74ffe97`), the testbench and the sign-off
+command's source checks on the RTL of commit `6376f86`. Where a target of
+2.0 differs, the 1.3 target follows it in parentheses.
 
-| target | specification | 1.2.1 | 1.3 | source |
+| target | specification | 1.3 | 2.0 so far | source |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | tile +9.1 ps, top +15.6 ps, flat +5.0 ps | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | sign-off slack, flat timing |
-| hold at FF | slack >= 0 | tile +9.7 ps, top +9.1 ps, flat +9.4 ps | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +155.2 ps, hold +9.1 ps | top setup +192.4 ps, hold +11.9 ps | sign-off slack |
+| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | placed: tile +28.8 ps; top -98.7 ps on `pw_addr[7]` to `pw_ready` alone (pending), every other path met | sign-off slack, flat timing; path classes at placement |
+| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | not yet judged (the flow after the tree: tile +10.2 ps, top +9.8 ps) | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | not yet judged | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | 15.000 | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | 16 | `runs/tiles_choice.rst` |
-| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 194,565 (16 x 9,203 + 47,317, of them 560 spares) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | sign-off placement |
-| tile | square at 60% utilization | 47.52 um, 61.7% | 47.52 um, 61.4% | sign-off placement |
-| top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | 466.56 x 233.28 um (108,839 um2) | sign-off goals |
-| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.21%, top 1.66% (VDD) and 1.53% (VSS) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 85.2%, top 1.6 / 84.6% | tile 0 / 83.9%, top 2.4 / 84.4% | `make check-vt` |
-| leakage after Vt recovery | as low as the margins allow | block 88.0 uW at TT (140.2 before) | block 101.8 uW at TT (161.8 before) | `make check-vt` |
-| block power (`power_mw` of `stsr_top`) | at most 121.8 mW | 135.37 mW | 118.57 mW | sign-off power |
-| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 97.0 mW | 102.07 mW | 94.07 mW | sign-off power, `make standard-cell-power` |
-| tiles' clock-pin spread | at most 47 ps | 16.3 ps at SS | 12.0 ps at SS | `make check-clocks` |
-| RTL coverage | 90% of lines and branches | met | top 99.7% / 98.6%, tile 98.4% / 95.2% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (ECO's draw 27 of 30, 19 of 20), tile 30 of 30, 18 of 20 | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
+| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | 192,210 at placement, before the tree (16 x 9,262 + 44,018) | sign-off placement; placement |
+| tile | square at 60% utilization | 47.52 um, 61.4% | 47.52 um, 62% at placement | sign-off placement |
+| top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | unchanged | sign-off goals |
+| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | not yet judged | sign-off ir |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 83.9%, top 2.4 / 84.4% | placed, before Vt recovery: tile 0 / 56%, top 0.1 / 49% | `make check-vt`; placement |
+| leakage after Vt recovery | as low as the margins allow | block 101.8 uW at TT (161.8 before) | not yet judged | `make check-vt` |
+| block power (`power_mw` of `stsr_top`) | at most 134.5 mW (121.8 mW) | 118.57 mW | not yet judged (the plan's estimate 130.9 mW) | sign-off power |
+| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 108.5 mW (97.0 mW) | 94.07 mW | not yet judged (the plan's estimate 105.3 mW) | sign-off power, `make standard-cell-power` |
+| tiles' clock-pin spread | at most 42 ps (47 ps) | 12.0 ps at SS | not yet judged | `make check-clocks` |
+| RTL coverage | 90% of lines and branches | top 99.7% / 98.6%, tile 98.4% / 95.2% | top 99.7% / 98.6%, tile 98.4% / 95.2% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20, the survivors of 1.3 | sign-off mutants, `tb/README.rst` for the survivors |
 
 ## Status
+
+**Release 1.3 is the last signed-off release** (commit `5c3b0a5`, with the
+layouts and figures of `f869dc9`). **Main is release 2.0 in progress at
+841 ps and is not signed off.** The locked limits give `clk` 841 ps at both
+levels, and the SDCs, design files, flow and own checks follow. So far:
+
+- The testbench runs at 841 ps. Its `registers` run aims its settings
+  writes at the window between a patch's snapshot and the end of the
+  previous patch's broadcast, and lands four there at every seed from 1 to
+  8 at 841 and 941 ps (bench notes, *Release 2.0*). All twelve runs pass at
+  both levels.
+- Both levels were synthesized and placed from the 1.3 RTL at 841 ps and
+  read by path class (`runs/speed_1.rst`). The speed plan, with the budgets
+  at 841 ps, is in the specification (*Speed grade of release 2.0*), and a
+  fresh review of it gave DR-46 to DR-54 (`doc/design_review.rst`).
+- One control change in the RTL (the patch loader's close test is taken
+  when a word loads) and two in the placement (a region under the pixel
+  pins for the merger's output stage, and an SLVT round limited to the
+  cells of late paths). Both levels now place with every path within 5 % of
+  the period but one (`runs/speed_2.rst`): tile +28.8 ps with no SLVT, and
+  the top met everywhere with 0.1 % SLVT except `pw_addr[7]` to `pw_ready`
+  at -98.7 ps.
+- That path goes from a port to a port, because `pw_ready` follows
+  `pw_addr[7]` in the same cycle, and the two 400 ps port budgets leave it
+  13 ps. No change inside the block can close it. It stands in
+  `signoff/pending` until either the interface or the output budget of
+  `pw_ready` changes (specification, *Speed grade of release 2.0*).
+- The committed tile views, hand-off files and layout pictures are still
+  those of release 1.3 at 941 ps.
 
 **Release 1.3** recovers power on new layouts of both levels. The
 `frame_done` bit of `STATUS`, which release 1.2 added in metal on a spare
@@ -84,6 +115,7 @@ a failing test. The 1.1 freeze was at `da0bb96`.
 | `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then on the top, holds the standard-cell power to its bound (`make standard-cell-power`), and runs the project's own checks |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make signoff-own` | the own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, each with the refusal of a bad input, and the refusals of the Vt recovery stage, the final timing, the timing views, the bump feeds and the change check of a metal-only fix |
+| `make path-classes` | the worst setup slack, failing ends and worst path of each class of path on both placed levels |
 | `make power-breakdown`, `make power-activity` | the top's sign-off power split by level, unit, SRAM and clock tree, and the workload's activity from a copy of the bench |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
 | `make gate-liberty`, `make clock-gate-case` | the copy of the kit's SEQ Liberty that every OpenSTA session reads, and the case that shows why |
@@ -111,14 +143,18 @@ mutants checks at both levels. `.ci/run` calls it on a clean checkout with
 8 threads. Each of its 15 steps runs in a make of its own, with its log in
 `build/ci`. The steps run in three lanes side by side: the top's sign-off
 checks, the layout steps, and the other source checks with the tile's
-sign-off. A clean run of `116b468` (no HOME, only PATH and PYTHON_EXE set)
-took 451 s. It passed 13 of 15 steps, and both sign-off steps failed
-because the testbench's `registers` run does not pass at 841 ps yet. On
-`f869dc9`, where every testbench run passes and the mutants run in full,
-the same lanes took 679 s.
+sign-off. A clean run of `6376f86` (no HOME, only PATH and PYTHON_EXE set)
+passed 15 of 15 steps in 588 s, paced by the top's sign-off checks. One
+step after another, the same checks took 1,272 s on a clean run of 1.3's
+`f869dc9`.
 
 ## Known limits
 
+- Release 2.0 is not signed off. The path from `pw_addr[7]` to `pw_ready`
+  can't meet the locked budgets at 841 ps (above), and the layouts past
+  placement, the sign-off and the hand-off of 2.0 are the next work.
+- The top is placed against the tile views of release 1.3, whose timing
+  arcs come from the 941 ps tile layout.
 - The SRAMs have a typical-only Liberty and no layout, so timing through
   their pins, the power figures and the top's IR drop are estimates, and
   the SRAMs are empty cells in the GDS.
@@ -140,7 +176,7 @@ the same lanes took 679 s.
   +11.9 ps (1.2.1: +9.1 ps).
 - The steering square's mutant of the top's 1.3 draw survives without a
   worked-out argument (bench notes, *Steering tensor square*).
-- The hand-off models can't hold the share of the 941 ps reset bound that
+- The hand-off models of 1.3 can't hold the share of the 941 ps reset bound that
   the block takes, which the integration notes give from flat timing. On
   the layout of `ba3e982` their data arcs were pessimistic by up to 4.4 ps
   against flat timing (the setup of `reg_req` at SS).
