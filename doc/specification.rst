@@ -983,22 +983,36 @@ Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's clock gates split the top's tree into gated and free
-branches, and its hold repair grew from 3,260 to 6,661 buffers, most on
-scan paths and on paths from free registers into gated ones. The tree
-builder balances branches at the slow corner. A gated register hangs
-below a gate and its own subtree, where a free register hangs below a leaf
-buffer, and the gate's delay shrinks less from SS to FF than a buffer's, so
-at FF the gated registers are clocked late against the free ones and every
-path between them needs hold delay.
+branches, and its final netlist held 6,661 hold buffers against 3,260 in
+release 1.2.1. A first tree at 841 ps (run record *RTL and placement at
+841 ps*, after the repair that follows the tree) shows where they go. At FF
+the 952 free registers of ``clk`` arrive at 266.5 ps on average (255.6 to
+283.8 ps) and the 7,247 gated ones at 261.7 ps (256.1 to 276.1 ps), so the
+gated branches are balanced as a whole. Of the 2,688 hold buffers of that
+repair about 1,470 sit on scan inputs (820 in the gradient unit, 335 in the
+broadcaster), 505 on the data inputs of the patch loader's write register,
+and about 190 at SRAM pins.
 
-Release 2.0 meets this in the tree. Each gate is placed at the level of a
-leaf buffer and drives its registers as one, as the SRAM gates already do
-(the builder may copy a gate where its registers are spread, and the copy
-is proved with the rest). After the tree the flow reports the arrival of
-gated and free registers separately at FF, and the tree is accepted when
-their spread at FF is within the 42 ps of the clock-pin spread. The hold
-repair that follows is counted, and the goal is the 3,260 buffers of
-release 1.2.1.
+So the cause is in two places. The chains are stitched by location before
+the tree exists, so neighbours in a chain often hang on different leaf
+buffers, and a shift path, which has no logic, needs hold delay wherever its
+capture flop is clocked later than its launch flop by more than a
+clock-to-output. The write register hangs below its own gate and a buffer
+after it. At FF its clock comes 40 ps after the mean arrival that the port
+budgets count from (302.7 against 262.5 ps at the reference register), and
+24 ps of that is the 5 % OCV on the part of the tree that both share, for
+which an input port gets no credit. Each of its 139 inputs then needs about
+four hold buffers.
+
+Release 2.0 meets both in the tree. The chains are stitched again once the
+tree stands, in the order of their leaf buffers, so that most shift paths
+join two flops of one leaf. Each gate of a register that a port feeds
+stands at the level of a leaf buffer and drives its registers itself, as
+the SRAM gates already do, and the builder may copy a gate whose registers
+are spread (each copy is proved with the rest). The flow reports the
+arrival of gated and free registers at FF after the tree, and the hold
+repair that follows is counted, with the 3,260 buffers of release 1.2.1 as
+the goal.
 
 Power
 ~~~~~

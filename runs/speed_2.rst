@@ -114,6 +114,17 @@ hold buffers inserted    365             2,688
 Vt mix (R / L / SL)      56 / 44 / 0 %   54 / 46 / 0.1 %
 =======================  ==============  ==============
 
+At FF, with the wires estimated from the placement, the top's 952 free
+registers of ``clk`` arrive at 266.5 ps on average (255.6 to 283.8 ps) and
+its 7,247 gated ones at 261.7 ps (256.1 to 276.1 ps). The hold buffers,
+counted by the pin that each feeds, are about 1,470 on scan inputs
+(``u_gradient`` 820, ``u_broadcaster`` 335, ``u_merger`` 117,
+``u_steering`` 111), 505 on data inputs of ``u_loader`` (the write
+register behind its own gate, clocked at 302.7 ps against the 262.5 ps of
+the register that gives the port budgets' mean arrival) and about 190 at
+SRAM pins. These counts come from short scripts run on the database in a
+layout session, which are not part of the flow.
+
 The top's worst setup path is ``px_ready`` into ``u_merger.frame_count``.
 Its hold buffers at this stage are far fewer than the 6,661 of release
 1.3's final netlist, but that figure also counts the later stages, so the
