@@ -548,7 +548,7 @@ path-classes-refuses: $(TILE)/6_place.odb
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_LAYOUT := ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan ci-early-tile ci-early-top
-CI_LANE_SOURCES := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-signoff-tile ci-power-checks
+CI_LANE_SOURCES := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-loader-close ci-signoff-tile ci-power-checks
 CI_STEPS := $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT) $(CI_LANE_TOP)
 CI_LOGS := $(BUILD)/ci
 CI_RESULTS := $(CI_LOGS)/results
@@ -630,6 +630,8 @@ lane-check-refuses:
 
 ci-lane-check: lane-check-refuses
 
+ci-loader-close: check-loader-close check-loader-close-refuses
+
 ci-weights:
 	@mkdir -p $(CI_LOGS)
 	python3 model/gen_weight_table.py --output $(CI_LOGS)/stsr_weight_table.v
@@ -696,7 +698,7 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
-  views-refuses check-eco-changes-refuses check-standard-cell-power-refuses
+  views-refuses check-eco-changes-refuses check-standard-cell-power-refuses check-loader-close check-loader-close-refuses
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
@@ -805,6 +807,30 @@ check-reset-x-refuses:
 	patch -s -d $(BUILD)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
 	! ($(call reset_x,$(BUILD)/reset_x/refuses,$(subst rtl/,$(BUILD)/reset_x/refuses/rtl/,$(wildcard rtl/*.v)) $(RESET_X_MODELS)))
 	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
+
+# patch loader against a model of its ready and close rules
+# The model decodes the held address in every cycle. The refusal case takes
+# from the loader's close test the word that leaves at the edge at which the
+# next one loads.
+LOADER_CLOSE_FILES = rtl/stsr_clock_gate.v rtl/stsr_patch_loader.v $(CELL_MODELS) tb/loader_close_tb.sv
+
+# $(1) folder, $(2) files
+loader_close = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,loader_close_tb,1) > $(1)/simulation.log 2>&1; \
+	status=$$?; \
+	grep -v "no time unit" $(1)/simulation.log | tail -12; \
+	test $$status -eq 0 && grep -q "^LOADER CLOSE PASS" $(1)/simulation.log
+
+check-loader-close:
+	$(call loader_close,$(BUILD)/loader_close,$(LOADER_CLOSE_FILES))
+
+check-loader-close-refuses:
+	rm -rf $(BUILD)/loader_close/refuses
+	mkdir -p $(BUILD)/loader_close/refuses
+	cp -r rtl $(BUILD)/loader_close/refuses/
+	patch -s -d $(BUILD)/loader_close/refuses -p1 < tests/cases/loader_close/no_departure.patch
+	! ($(call loader_close,$(BUILD)/loader_close/refuses,$(subst rtl/,$(BUILD)/loader_close/refuses/rtl/,$(LOADER_CLOSE_FILES))))
+	grep -q "^loader close: cycle .* pw_ready 1, the model gives 0" $(BUILD)/loader_close/refuses/simulation.log
 
 # flat timing through both levels
 # One session for each corner and mode, all of them run before the verdict.

@@ -568,8 +568,11 @@ Tests named by a single word are runs of the testbench as before.
      - The test reads the close flags as they will be after the edge,
        counting a departing word 127 of the same half, and a departing word
        that closes the half clears them.
-     - every testbench run checks ``pw_ready`` against the half's ownership
-       in every cycle; no directed case of this order, so covered in part
+     - ``make check-loader-close``: the loader against a model that decodes
+       the held address in every cycle, in 200,000 cycles of random traffic
+       with 861 such loads, and its refusal case without the departing
+       word; every testbench run checks ``pw_ready`` against the half's
+       ownership
    * - DR-47
      - The plan did not say how the new close test is reset and scanned. A
        core reset while the closing word waits would leave it set and hold
@@ -577,7 +580,8 @@ Tests named by a single word are runs of the testbench as before.
      - serious
      - The test acts only while the write register holds a word, so it
        needs no reset, and it is scanned with the write register.
-     - ``reset_core``, ``reset_both``, scan shift simulation (``make
+     - ``make check-loader-close`` (a core reset every 20,011 cycles),
+       ``reset_core``, ``reset_both``, scan shift simulation (``make
        check-scan``)
    * - DR-48
      - ``pw_addr[7]`` to ``pw_ready`` has 841 - 28 - 400 - 400 = 13 ps, and

@@ -114,7 +114,7 @@ a failing test. The 1.1 freeze was at `da0bb96`.
 | `make handoff-trials` | the abstract placed in a larger die, the models and the SDCs against flat timing, the abstract against the GDS |
 | `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then on the top, holds the standard-cell power to its bound (`make standard-cell-power`), and runs the project's own checks |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make signoff-own` | the own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, each with the refusal of a bad input, and the refusals of the Vt recovery stage, the final timing, the timing views, the bump feeds and the change check of a metal-only fix |
+| `make signoff-own` | the own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, each with the refusal of a bad input, and the refusals of the Vt recovery stage, the final timing, the timing views, the bump feeds and the change check of a metal-only fix, and the patch loader against a model of its close rules |
 | `make path-classes` | the worst setup slack, failing ends and worst path of each class of path on both placed levels |
 | `make power-breakdown`, `make power-activity` | the top's sign-off power split by level, unit, SRAM and clock tree, and the workload's activity from a copy of the bench |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
@@ -139,8 +139,10 @@ placement with the flow's own stage checks and proves it equivalent to its
 RTL, places the top against the committed tile views, holds both placed
 levels to the floorplan targets, runs the early sign-off on both placed
 DEFs, and runs the sign-off command's lock, design, testbench, coverage and
-mutants checks at both levels. `.ci/run` calls it on a clean checkout with
-8 threads. Each of its 15 steps runs in a make of its own, with its log in
+mutants checks at both levels, and simulates the patch loader against a
+model of its ready and close rules, with the refusal case of that check.
+`.ci/run` calls it on a clean checkout with 8 threads. Each of its 16 steps
+runs in a make of its own, with its log in
 `build/ci`. The steps run in three lanes side by side: the top's sign-off
 checks, the layout steps, and the other source checks with the tile's
 sign-off. A clean run of `8d6d134` (no HOME, only PATH and PYTHON_EXE set)
