@@ -954,13 +954,15 @@ block. The ready must be low in the same cycle in which the address names
 an owned half (interface specification, *Halves and ownership*), and the
 two port budgets leave 13 ps for an input buffer, the half select and an
 output buffer, which take about 40 ps as three SLVT cells at their best and
-took 103 ps as placed. One of these must change before the top can sign
+took 103 ps in the trial. One of these must change before the top can sign
 off at 841 ps:
 
 * The interface. ``pw_ready`` comes from a register and means that the
-  write register is free. A word for an owned half is taken into the write
-  register and waits there, with ``pw_ready`` low, until the half is
-  released, so it still never reaches an SRAM half that the engine reads.
+  write register is free at the next edge, which the read schedule tells a
+  cycle ahead, so that words still go one a cycle. A word for an owned half
+  is taken into the write register and waits there, with ``pw_ready`` low,
+  until the half is released, so it still never reaches an SRAM half that
+  the engine reads.
   The testbench's check that ``pw_ready`` is low while the address names
   an owned half then becomes a check that no such word is written.
 * The budget. The requirements give the patch port an input delay
