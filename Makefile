@@ -21,13 +21,15 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # content stamps
 # A stage depends on the checksums of its inputs, and a checksum file is
 # rewritten only when the content changes, so new dates alone redo nothing.
+# Each make writes its checksum under a name of its own first, so that two
+# makes on one build folder do not remove each other's file.
 STAMPS := $(BUILD)/stamps
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
 
 $(STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 
