@@ -993,7 +993,9 @@ the 952 free registers of ``clk`` arrive at 266.5 ps on average (255.6 to
 gated branches are balanced as a whole. Of the 2,688 hold buffers of that
 repair about 1,470 sit on scan inputs (820 in the gradient unit, 335 in the
 broadcaster), 505 on the data inputs of the patch loader's write register,
-and about 190 at SRAM pins.
+and about 190 at SRAM pins. The whole flow at 841 ps ends with 7,488 (5,390
+on scan inputs, 1,057 at SRAM pins, 624 on the write register), more than
+release 1.3's 6,661, so the cost grows with the clock as feared.
 
 So the cause is in two places. The chains are stitched by location before
 the tree exists, so neighbours in a chain often hang on different leaf

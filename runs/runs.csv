@@ -71,3 +71,5 @@ speed_2_top_4,stsr_top,detailed placement (841 ps; SLVT round on few cells),-98.
 speed_2_tile,stsr_tile,detailed placement (841 ps),28.8,0.0,1.9,,,1357,9262,62,speed_2.rst
 speed_2_tile_repair,stsr_tile,repair after the tree (841 ps),21.0,0.0,10.2,,,1408,,64,speed_2.rst
 speed_2_top_repair,stsr_top,repair after the tree (841 ps; port-to-port paths left out),1.2,0.0,9.8,,,52299,,49,speed_2.rst
+speed_2_tile_flow,stsr_tile,final stage (841 ps; flow timing),5.0,0.0,9.5,,0,1412,9720,64,speed_2.rst
+speed_2_top_flow,stsr_top,final stage (841 ps; flow timing; pw_ready alone fails),-88.9,-88.9,12.5,,0,52939,54363,50,speed_2.rst

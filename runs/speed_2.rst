@@ -130,7 +130,40 @@ Its hold buffers at this stage are far fewer than the 6,661 of release
 1.3's final netlist, but that figure also counts the later stages, so the
 two are not yet comparable. No routing, extraction or sign-off was run.
 
-Not checked here: routing, extraction, hold with extracted wires,
-shift mode, flat timing, the tile's views at 841 ps (the top read the
-committed 1.3 views), and sign-off. The SRAM figures rest on the fakeram's
+The whole flow at 841 ps
+------------------------
+
+Both levels then went through routing, the timing ECO, Vt recovery and the
+final stage with the RTL and flow of commit ``3cb6ed1`` (``make tile-gds
+tile-timing THREADS=4`` and ``make top-gds top-timing THREADS=8``, 1.5 and
+7.3 minutes). The figures are the flow's final timing on its own
+extraction, which has stood within a few picoseconds of sign-off's, and
+not a sign-off. The top still reads the tile views of release 1.3.
+
+=========================  ==============  ==============
+final stage (flow timing)  ``stsr_tile``   ``stsr_top``
+=========================  ==============  ==============
+setup, ``func``, SS        +5.0 ps         -88.9 ps, only ``pw_ready``
+setup, ``func``, FF        +91.0 ps        -41.6 ps, only ``pw_ready``
+hold, ``func``, FF         +9.5 ps         +12.5 ps
+setup, ``shift``, SS       +5,298.8 ps     +127.9 ps
+hold, ``shift``, FF        +9.5 ps         +12.5 ps
+router violations          0               0
+cells, taps left out       9,720           54,363
+Vt mix (R / L / SL)        77 / 23 / 0 %   79 / 21 / 0.0 %
+=========================  ==============  ==============
+
+Every register is clocked and every endpoint constrained in both modes.
+The tile's setup is the 5 ps that Vt recovery keeps, and its hold is again
+under the 10 ps that repair aims at.
+
+The top's hold buffers grow from stage to stage: 2,665 after the repair
+that follows the tree, 5,041 after global routing and 7,488 after the
+timing ECO, against 6,661 in release 1.3's final netlist. Of the 7,488,
+5,390 feed scan inputs, 1,057 SRAM pins, 624 the patch loader's write
+register and 236 the merger. Counted with the same short scripts as above.
+
+Not checked here: sign-off at either level, flat timing, the tile's views
+at 841 ps (the top read the committed 1.3 views), the hand-off views, IR
+drop and power. The SRAM figures rest on the fakeram's
 typical view and are estimates.

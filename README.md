@@ -15,24 +15,25 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and
 own checks), at 941 ps and the targets of release 1.3. The 2.0 column is
-release 2.0 in progress at 841 ps: placement of both levels
-(`runs/speed_2.rst`, commit `74ffe97`), the testbench and the sign-off
-command's source checks on the RTL of commit `6376f86`. Where a target of
+release 2.0 in progress at 841 ps: placement of both levels and a run of
+the whole flow with its own timing, which is no sign-off
+(`runs/speed_2.rst`, commits `74ffe97` and `3cb6ed1`), and the testbench
+and the sign-off command's source checks in the clean CI run of `a4d1002`. Where a target of
 2.0 differs, the 1.3 target follows it in parentheses.
 
 | target | specification | 1.3 | 2.0 so far | source |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | placed: tile +28.8 ps; top -98.7 ps on `pw_addr[7]` to `pw_ready` alone (pending), every other path met | sign-off slack, flat timing; path classes at placement |
-| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | not yet judged (the flow after the tree: tile +10.2 ps, top +9.8 ps) | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | not yet judged | sign-off slack |
+| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | placed: tile +28.8 ps; top -98.7 ps on `pw_addr[7]` to `pw_ready` alone (pending), every other path met. Whole flow, its own timing: tile +5.0 ps, top -88.9 ps on that path alone | sign-off slack, flat timing; path classes at placement |
+| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | not yet signed off (whole flow, its own timing: tile +9.5 ps, top +12.5 ps) | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | not yet signed off (whole flow: top setup +127.9 ps, hold +12.5 ps) | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | 15.000 | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | 16 | `runs/tiles_choice.rst` |
-| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | 192,210 at placement, before the tree (16 x 9,262 + 44,018) | sign-off placement; placement |
+| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | 209,883 after routing in the whole flow (16 x 9,720 + 54,363) | sign-off placement; placement |
 | tile | square at 60% utilization | 47.52 um, 61.4% | 47.52 um, 62% at placement | sign-off placement |
 | top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | unchanged | sign-off goals |
 | static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | not yet judged | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 83.9%, top 2.4 / 84.4% | placed, before Vt recovery: tile 0 / 56%, top 0.1 / 49% | `make check-vt`; placement |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 83.9%, top 2.4 / 84.4% | whole flow, after Vt recovery: tile 0 / 77%, top 0.0 / 79% | `make check-vt`; placement |
 | leakage after Vt recovery | as low as the margins allow | block 101.8 uW at TT (161.8 before) | not yet judged | `make check-vt` |
 | block power (`power_mw` of `stsr_top`) | at most 134.5 mW (121.8 mW) | 118.57 mW | not yet judged (the plan's estimate 130.9 mW) | sign-off power |
 | standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 108.5 mW (97.0 mW) | 94.07 mW | not yet judged (the plan's estimate 105.3 mW) | sign-off power, `make standard-cell-power` |
