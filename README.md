@@ -64,6 +64,11 @@ levels, and the SDCs, design files, flow and own checks follow. So far:
   the period but one (`runs/speed_2.rst`): tile +28.8 ps with no SLVT, and
   the top met everywhere with 0.1 % SLVT except `pw_addr[7]` to `pw_ready`
   at -98.7 ps.
+- A run of the whole flow with its own timing, which is no sign-off,
+  routed both levels cleanly. The tile met setup (+5.0 ps) and hold
+  (+9.5 ps) with no SLVT, and the top failed only that path. Its hold
+  repair added 7,488 buffers, more than 1.3's 6,661, most of them on scan
+  inputs, which the plan meets in the next layouts.
 - That path goes from a port to a port, because `pw_ready` follows
   `pw_addr[7]` in the same cycle, and the two 400 ps port budgets leave it
   13 ps. No change inside the block can close it. It stands in
