@@ -73,3 +73,5 @@ speed_2_tile_repair,stsr_tile,repair after the tree (841 ps),21.0,0.0,10.2,,,140
 speed_2_top_repair,stsr_top,repair after the tree (841 ps; port-to-port paths left out),1.2,0.0,9.8,,,52299,,49,speed_2.rst
 speed_2_tile_flow,stsr_tile,final stage (841 ps; flow timing),5.0,0.0,9.5,,0,1412,9720,64,speed_2.rst
 speed_2_top_flow,stsr_top,final stage (841 ps; flow timing; pw_ready alone fails),-88.9,-88.9,12.5,,0,52939,54363,50,speed_2.rst
+speed_2_tile_signoff_slack,stsr_tile,sign-off slack electrical clocks (841 ps; PASS),8.5,0.0,9.3,,,,,,speed_2.rst
+speed_2_top_signoff_slack,stsr_top,sign-off slack electrical clocks (841 ps; pw_ready and the 1.3 tile views' period fail),-88.7,,12.4,,,,,,speed_2.rst

@@ -163,7 +163,27 @@ timing ECO, against 6,661 in release 1.3's final netlist. Of the 7,488,
 5,390 feed scan inputs, 1,057 SRAM pins, 624 the patch loader's write
 register and 236 the merger. Counted with the same short scripts as above.
 
-Not checked here: sign-off at either level, flat timing, the tile's views
-at 841 ps (the top read the committed 1.3 views), the hand-off views, IR
-drop and power. The SRAM figures rest on the fakeram's
+The sign-off command then timed both layouts (``signoff run
+signoff/NAME.toml --only slack,electrical,clocks``, 4 and 8 jobs, with the
+extraction and timing of a sign-off). ``electrical`` and ``clocks`` passed
+at both levels, and the tile's ``slack`` passed with +8.5 ps of setup and
++9.3 ps of hold. The top's ``slack`` failed only where this plan expects::
+
+    PASS setup/func/SS          +0.006404 ns  u_broadcaster.bc_east_word[116] to tiles[15].u_tile/bc_pixels[116]
+    FAIL output_setup/func/SS   -0.08872 ns   pw_addr[7] to pw_ready; 1 of 97 endpoints miss
+    FAIL min_period/func/SS     -0.094927 ns  tiles[0].u_tile/clk; 16 of 16 endpoints miss
+    FAIL output_setup/func/TT   -0.058057 ns  pw_addr[7] to pw_ready
+    FAIL output_setup/func/FF   -0.041493 ns  pw_addr[7] to pw_ready
+    PASS hold/func/FF           +0.012413 ns
+    PASS setup/shift/SS         +0.14083 ns
+
+The minimum period fails because the top reads the committed tile views of
+release 1.3, whose model gives the tile the period checks of its 941 ps
+layout. Both misses stand in ``signoff/pending``. The top's clock latency
+was 395 ps and its clock-pin slew 29.4 ps.
+
+Not checked here: the rest of sign-off at either level (testbench on the
+netlists, equivalence, layout, DRC, LVS, IR drop, power), flat timing, the
+tile's views at 841 ps (the top read the committed 1.3 views) and the
+hand-off views. The SRAM figures rest on the fakeram's
 typical view and are estimates.
