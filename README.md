@@ -23,9 +23,9 @@ and the sign-off command's source checks in the clean CI run of `a4d1002`. Where
 
 | target | specification | 1.3 | 2.0 so far | source |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | placed: tile +28.8 ps; top -98.7 ps on `pw_addr[7]` to `pw_ready` alone (pending), every other path met. Whole flow, its own timing: tile +5.0 ps, top -88.9 ps on that path alone | sign-off slack, flat timing; path classes at placement |
-| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | not yet signed off (whole flow, its own timing: tile +9.5 ps, top +12.5 ps) | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | not yet signed off (whole flow: top setup +127.9 ps, hold +12.5 ps) | sign-off slack |
+| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | whole-flow layout, sign-off `slack` alone: tile +8.5 ps; top +6.4 ps on register paths, -88.7 ps on `pw_addr[7]` to `pw_ready` (pending) and the 1.3 tile views' minimum period (pending) | sign-off slack, flat timing |
+| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | same run: tile +9.3 ps, top +12.4 ps | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | same run: top setup +140.8 ps, hold +12.4 ps | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | 15.000 | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | 16 | `runs/tiles_choice.rst` |
@@ -64,16 +64,19 @@ levels, and the SDCs, design files, flow and own checks follow. So far:
   the period but one (`runs/speed_2.rst`): tile +28.8 ps with no SLVT, and
   the top met everywhere with 0.1 % SLVT except `pw_addr[7]` to `pw_ready`
   at -98.7 ps.
-- A run of the whole flow with its own timing, which is no sign-off,
-  routed both levels cleanly. The tile met setup (+5.0 ps) and hold
-  (+9.5 ps) with no SLVT, and the top failed only that path. Its hold
-  repair added 7,488 buffers, more than 1.3's 6,661, most of them on scan
-  inputs, which the plan meets in the next layouts.
+- A run of the whole flow routed both levels cleanly, and the sign-off
+  command's `slack`, `electrical` and `clocks` checks on it passed the tile
+  (+8.5 ps setup, +9.3 ps hold, no SLVT). At the top they failed only that
+  path and the minimum period that the 1.3 tile views give the tile. Its
+  hold repair added 7,488 buffers, more than 1.3's 6,661, most of them on
+  scan inputs, which the plan meets in the next layouts.
 - That path goes from a port to a port, because `pw_ready` follows
   `pw_addr[7]` in the same cycle, and the two 400 ps port budgets leave it
   13 ps. No change inside the block can close it. It stands in
   `signoff/pending` until either the interface or the output budget of
-  `pw_ready` changes (specification, *Speed grade of release 2.0*).
+  `pw_ready` changes (specification, *Speed grade of release 2.0*). The
+  minimum period stands there too until the tile views are written again
+  from an 841 ps tile.
 - The committed tile views, hand-off files and layout pictures are still
   those of release 1.3 at 941 ps.
 
