@@ -15,11 +15,12 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and
 own checks), at 941 ps and the targets of release 1.3. The 2.0 column is
-release 2.0 in progress at 841 ps: placement of both levels and a run of
-the whole flow with its own timing, which is no sign-off
-(`runs/speed_2.rst`, commits `74ffe97` and `3cb6ed1`), and the testbench
-and the sign-off command's source checks in the clean CI run of `a4d1002`. Where a target of
-2.0 differs, the 1.3 target follows it in parentheses.
+release 2.0 in progress at 841 ps: a run of the whole flow on the RTL and
+flow of commit `3cb6ed1`, with the sign-off command's `slack`,
+`electrical` and `clocks` checks on its layouts (`runs/speed_2.rst`), and
+the testbench and the sign-off command's source checks in the clean CI run
+of `a4d1002`. Nothing of 2.0 is signed off. Where a target of 2.0 differs,
+the 1.3 target follows it in parentheses.
 
 | target | specification | 1.3 | 2.0 so far | source |
 |---|---|---|---|---|
