@@ -787,16 +787,20 @@ check-scan-refuses:
 	  > $(BUILD)/scan/refuses.log 2>&1
 	grep -q "^scan shift: scan_in: length 0 of 4, true of true, pattern damaged" $(BUILD)/scan/refuses.log
 
+# a simulation of the RTL that passes on its own closing line
+# $(1) folder, $(2) files, $(3) bench, $(4) passing line
+rtl_check = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,$(3),1) > $(1)/simulation.log 2>&1; \
+	status=$$?; \
+	grep -v "no time unit" $(1)/simulation.log | tail -20; \
+	test $$status -eq 0 && grep -q "^$(4)" $(1)/simulation.log
+
 # four-state reset simulation of the RTL
 RESET_X_MODELS = $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
 RESET_X_FILES = $(wildcard rtl/*.v) $(RESET_X_MODELS)
 
 # $(1) folder, $(2) RTL files
-reset_x = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
-	timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,reset_x_tb,1) > $(1)/simulation.log 2>&1; \
-	status=$$?; \
-	grep -v "no time unit" $(1)/simulation.log | tail -20; \
-	test $$status -eq 0 && grep -q "^RESET X PASS" $(1)/simulation.log
+reset_x = $(call rtl_check,$(1),$(2),reset_x_tb,RESET X PASS)
 
 check-reset-x:
 	$(call reset_x,$(BUILD)/reset_x,$(RESET_X_FILES))
@@ -817,11 +821,7 @@ check-reset-x-refuses:
 LOADER_CLOSE_FILES = rtl/stsr_clock_gate.v rtl/stsr_patch_loader.v $(CELL_MODELS) tb/loader_close_tb.sv
 
 # $(1) folder, $(2) files
-loader_close = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
-	timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,loader_close_tb,1) > $(1)/simulation.log 2>&1; \
-	status=$$?; \
-	grep -v "no time unit" $(1)/simulation.log | tail -12; \
-	test $$status -eq 0 && grep -q "^LOADER CLOSE PASS" $(1)/simulation.log
+loader_close = $(call rtl_check,$(1),$(2),loader_close_tb,LOADER CLOSE PASS)
 
 check-loader-close:
 	$(call loader_close,$(BUILD)/loader_close,$(LOADER_CLOSE_FILES))
