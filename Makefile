@@ -795,6 +795,9 @@ rtl_check = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
 	grep -v "no time unit" $(1)/simulation.log | tail -20; \
 	test $$status -eq 0 && grep -q "^$(4)" $(1)/simulation.log
 
+# a copy of the RTL in folder $(1) with the patch $(2) applied, for a refusal case
+patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
+
 # four-state reset simulation of the RTL
 RESET_X_MODELS = $(SRAM_MODEL) $(CELL_MODELS) tb/reset_x_tb.sv
 RESET_X_FILES = $(wildcard rtl/*.v) $(RESET_X_MODELS)
@@ -807,10 +810,7 @@ check-reset-x:
 
 # The merger's output register without its reset must leave px_valid unknown.
 check-reset-x-refuses:
-	rm -rf $(BUILD)/reset_x/refuses
-	mkdir -p $(BUILD)/reset_x/refuses
-	cp -r rtl $(BUILD)/reset_x/refuses/
-	patch -s -d $(BUILD)/reset_x/refuses -p1 < tests/cases/reset_x/lost_reset.patch
+	$(call patched_rtl,$(BUILD)/reset_x/refuses,tests/cases/reset_x/lost_reset.patch)
 	! ($(call reset_x,$(BUILD)/reset_x/refuses,$(subst rtl/,$(BUILD)/reset_x/refuses/rtl/,$(wildcard rtl/*.v)) $(RESET_X_MODELS)))
 	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
 
@@ -827,10 +827,7 @@ check-loader-close:
 	$(call loader_close,$(BUILD)/loader_close,$(LOADER_CLOSE_FILES))
 
 check-loader-close-refuses:
-	rm -rf $(BUILD)/loader_close/refuses
-	mkdir -p $(BUILD)/loader_close/refuses
-	cp -r rtl $(BUILD)/loader_close/refuses/
-	patch -s -d $(BUILD)/loader_close/refuses -p1 < tests/cases/loader_close/no_departure.patch
+	$(call patched_rtl,$(BUILD)/loader_close/refuses,tests/cases/loader_close/no_departure.patch)
 	! ($(call loader_close,$(BUILD)/loader_close/refuses,$(subst rtl/,$(BUILD)/loader_close/refuses/rtl/,$(LOADER_CLOSE_FILES))))
 	grep -q "^loader close: cycle .* pw_ready 1, the model gives 0" $(BUILD)/loader_close/refuses/simulation.log
 
