@@ -972,6 +972,12 @@ off at 841 ps:
 
 Until one is chosen the path is a pending item of the top's sign-off.
 
+The reset branch needed no change of its own in the runs so far. The SLVT
+round, limited to the cells of late paths, mended the reset paths into
+``px_line`` and ``px_frame`` at placement (+42.5 ps), and sign-off's timing
+of the whole flow's layout found no reset path among the misses. It stays
+planned should the tree or the routing bring them back.
+
 The close test of the patch loader is taken when a word loads into the
 write register. The close flags change only when the held word goes to its
 SRAM, which can be in the same edge at which the next word loads, so the
