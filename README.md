@@ -155,8 +155,8 @@ model of its ready and close rules, with the refusal case of that check.
 runs in a make of its own, with its log in
 `build/ci`. The steps run in three lanes side by side: the top's sign-off
 checks, the layout steps, and the other source checks with the tile's
-sign-off. A clean run of `c485011` (no HOME, only PATH and PYTHON_EXE set)
-passed 16 of 16 steps in 590 s, paced by the top's sign-off checks. One
+sign-off. A clean run of `816097b` (no HOME, only PATH and PYTHON_EXE set)
+passed 16 of 16 steps in 565 s, paced by the top's sign-off checks. One
 step after another, the same checks took 1,272 s on a clean run of 1.3's
 `f869dc9`.
 
