@@ -1,8 +1,11 @@
 // Patch loader. Accepted words pass a one-word write register into their
-// bank, where a word waits while the read schedule holds the bank. Word 127
-// of all six banks closes a half, which the engine owns until the sequencer
-// releases it. Closed halves wait in close order, each with the size of its
-// patch from the frame size latched at the first write of the frame.
+// bank, where a word waits while the read schedule holds the bank or while
+// the engine owns its half. Word 127 of all six banks closes a half, which
+// the engine owns until the sequencer releases it. Closed halves wait in
+// close order, each with the size of its patch from the frame size latched
+// at the first write of the frame. pw_ready is a register: it is high in a
+// cycle when the write register can take a word at the edge that ends it,
+// which is decided a cycle ahead from the next cycle's read schedule.
 
 `default_nettype none
 
@@ -28,6 +31,7 @@ module stsr_patch_loader #(
 
   // SRAM writes
   input  wire [2:0]   bank_read_busy,
+  input  wire [2:0]   bank_read_busy_next,
   output wire [5:0]   write_enable,
   output wire [7:0]   write_address,
   output wire [127:0] write_data,
@@ -58,25 +62,23 @@ module stsr_patch_loader #(
   wire [3:0] frame_busy = {1'b0, bank_read_busy};
   wire       word_half = word_address[7];
   wire       word_last = &word_address[6:0];
-  wire       word_stuck = word_valid && frame_busy[word_frame];
-  wire       word_goes = word_valid && !frame_busy[word_frame];
 
   // close tracking
   reg  [5:0] close_flags [0:1];
   reg  [1:0] owned_halves;
   wire [5:0] word_bank_bit = 6'd1 << {word_frame, word_bank};
-  wire [1:0] closing;
 
-  assign closing[0] = word_valid && word_closes && !word_half;
-  assign closing[1] = word_valid && word_closes && word_half;
-
-  wire close_now = word_goes && closing[word_half];
+  // A held word goes into its SRAM in the first cycle in which its bank is
+  // free and its half is not owned. No word goes while the core is in reset.
+  wire word_goes = word_valid && !reset && !frame_busy[word_frame] && !owned_halves[word_half];
+  wire close_now = word_goes && word_closes;
 
   // close test of an arriving word
-  // The close test is taken when a word loads, so that pw_ready does not wait
-  // for the decode of the held address. The flags can only change when the
-  // held word goes, which may be the cycle in which the next word loads, so
-  // the test reads the flags as they will be after this edge.
+  // The close test is taken when a word loads. The flags of a half change
+  // only when the held word goes, which may be the cycle in which the next
+  // word loads, so the test reads the flags as they will be after this edge.
+  // A word that waits for an owned half loads after that half's close has
+  // emptied its flags, and nothing else changes them before the word goes.
   wire [5:0] arriving_bank_bit = 6'd1 << {pw_frame, pw_bank};
   reg  [5:0] arriving_flags;
 
@@ -89,12 +91,32 @@ module stsr_patch_loader #(
   wire arriving_closes = (&pw_addr[6:0]) && (&(arriving_flags | arriving_bank_bit));
 
   // ready
-  wire [1:0] half_ready = ~owned_halves & ~closing & {2{!reset && !word_stuck}};
+  // pw_ready is high in a cycle when the write register will be empty in
+  // it or its word will go into its SRAM in it, so words still go one a
+  // cycle. The decision reads the state that the register, the ownership
+  // and the read schedule will have in that cycle.
+  reg ready;
 
-  assign pw_ready = pw_addr[7] ? half_ready[1] : half_ready[0];
+  assign pw_ready = ready;
 
-  wire accept = pw_valid && pw_ready;
+  wire accept = pw_valid && ready;
   wire accept_word = accept && pw_frame != 2'd3;
+
+  wire       held_next = accept_word || (word_valid && !word_goes);
+  wire [1:0] held_frame_next = accept_word ? pw_frame : word_frame;
+  wire       held_half_next = accept_word ? pw_addr[7] : word_half;
+  wire [3:0] frame_busy_next = {1'b0, bank_read_busy_next};
+  wire [1:0] released_halves = release_valid ? (release_half ? 2'b10 : 2'b01) : 2'b00;
+  wire [1:0] closed_halves = close_now ? (word_half ? 2'b10 : 2'b01) : 2'b00;
+  wire [1:0] owned_next = (owned_halves & ~released_halves) | closed_halves;
+  wire       ready_next = !held_next || (!frame_busy_next[held_frame_next] && !owned_next[held_half_next]);
+
+  always @(posedge clk) begin
+    if (reset)
+      ready <= 1'b0;
+    else
+      ready <= ready_next;
+  end
 
   always @(posedge clk) begin
     if (reset)
@@ -142,10 +164,7 @@ module stsr_patch_loader #(
     if (reset) begin
       owned_halves <= 2'b00;
     end else begin
-      if (release_valid)
-        owned_halves[release_half] <= 1'b0;
-      if (close_now)
-        owned_halves[word_half] <= 1'b1;
+      owned_halves <= owned_next;
     end
   end
 
@@ -232,6 +251,8 @@ module stsr_patch_loader #(
       assert (!(close_now && queue_count == 2'd2)) else $error("close with two halves waiting");
       assert (!(take_half && queue_count == 2'd0)) else $error("half taken while none is closed");
       assert (!(release_valid && !owned_halves[release_half])) else $error("release of a half that is not owned");
+      assert (!(|write_enable && owned_halves[write_address[7]])) else $error("write into an owned half");
+      assert (!(accept && !word_goes && word_valid)) else $error("word accepted while the write register holds one that stays");
     end
   end
 

@@ -37,6 +37,7 @@ module stsr_read_sequencer #(
 
   // SRAM reads, one enable per frame for both banks
   output wire [2:0]  read_enable,
+  output wire [2:0]  read_enable_next,
   output wire [47:0] read_address,
 
   // window read side band
@@ -322,15 +323,16 @@ module stsr_read_sequencer #(
   reg [15:0] address_frame1;
   reg [15:0] address_frame2;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      read_frames <= 3'd0;
-    end else begin
-      read_frames[0] <= (read_window_valid && read_frame == 2'd0) || read_tensor_valid;
-      read_frames[1] <= read_window_valid && read_frame == 2'd1;
-      read_frames[2] <= read_window_valid && read_frame == 2'd2;
-    end
-  end
+  // The enables of the next cycle also go to the patch loader, whose ready
+  // is decided a cycle ahead.
+  wire [2:0] read_frames_next;
+
+  assign read_frames_next[0] = !reset && ((read_window_valid && read_frame == 2'd0) || read_tensor_valid);
+  assign read_frames_next[1] = !reset && read_window_valid && read_frame == 2'd1;
+  assign read_frames_next[2] = !reset && read_window_valid && read_frame == 2'd2;
+
+  always @(posedge clk)
+    read_frames <= read_frames_next;
 
   always @(posedge clk) begin
     if (read_frame == 2'd0)
@@ -342,6 +344,7 @@ module stsr_read_sequencer #(
   end
 
   assign read_enable = read_frames;
+  assign read_enable_next = read_frames_next;
   assign read_address = {address_frame2, address_frame1, address_frame0};
 
   // side bands

@@ -158,6 +158,7 @@ module stsr_top #(
 
   // patch loader
   wire [2:0]   read_enable;
+  wire [2:0]   read_enable_next;
   wire [47:0]  read_address;
   wire [5:0]   write_enable;
   wire [7:0]   write_address;
@@ -187,6 +188,7 @@ module stsr_top #(
     .frame_groups    (frame_groups),
     .frame_rows      (frame_rows),
     .bank_read_busy  (read_enable),
+    .bank_read_busy_next (read_enable_next),
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
@@ -324,6 +326,7 @@ module stsr_top #(
     .group_line_end  (group_line_end),
     .group_frame_end (group_frame_end),
     .read_enable     (read_enable),
+    .read_enable_next (read_enable_next),
     .read_address    (read_address),
     .window_valid    (window_valid),
     .window_frame    (window_frame),
