@@ -3,9 +3,10 @@
 // the engine owns its half. Word 127 of all six banks closes a half, which
 // the engine owns until the sequencer releases it. Closed halves wait in
 // close order, each with the size of its patch from the frame size latched
-// at the first write of the frame. pw_ready is a register: it is high in a
-// cycle when the write register can take a word at the edge that ends it,
-// which is decided a cycle ahead from the next cycle's read schedule.
+// at the first write of the frame. pw_ready comes from a register: it is
+// high in a cycle when the write register can take a word at the edge that
+// ends it, which is decided a cycle ahead from the next cycle's read
+// schedule.
 
 `default_nettype none
 
@@ -94,12 +95,13 @@ module stsr_patch_loader #(
   // pw_ready is high in a cycle when the write register will be empty in
   // it or its word will go into its SRAM in it, so words still go one a
   // cycle. The decision reads the state that the register, the ownership
-  // and the read schedule will have in that cycle.
+  // and the read schedule will have in that cycle. The synchronized core
+  // reset, a register too, holds the port off in every cycle of the reset.
   reg ready;
 
-  assign pw_ready = ready;
+  assign pw_ready = ready && !reset;
 
-  wire accept = pw_valid && ready;
+  wire accept = pw_valid && pw_ready;
   wire accept_word = accept && pw_frame != 2'd3;
 
   wire       held_next = accept_word || (word_valid && !word_goes);
@@ -111,12 +113,8 @@ module stsr_patch_loader #(
   wire [1:0] owned_next = (owned_halves & ~released_halves) | closed_halves;
   wire       ready_next = !held_next || (!frame_busy_next[held_frame_next] && !owned_next[held_half_next]);
 
-  always @(posedge clk) begin
-    if (reset)
-      ready <= 1'b0;
-    else
-      ready <= ready_next;
-  end
+  always @(posedge clk)
+    ready <= ready_next;
 
   always @(posedge clk) begin
     if (reset)
