@@ -815,9 +815,10 @@ check-reset-x-refuses:
 	grep -q "px_valid x" $(BUILD)/reset_x/refuses/simulation.log
 
 # patch loader against a model of its ready and close rules
-# The model decodes the held address in every cycle. The refusal case takes
-# from the loader's close test the word that leaves at the edge at which the
-# next one loads.
+# The model decodes the held address in the cycle in which it goes and gives
+# the ready from the present cycle. The refusal case takes from the loader's
+# close test the word that leaves at the edge at which the next one loads,
+# so that its closes part from the model's.
 LOADER_CLOSE_FILES = rtl/stsr_clock_gate.v rtl/stsr_patch_loader.v $(CELL_MODELS) tb/loader_close_tb.sv
 
 # $(1) folder, $(2) files
@@ -829,7 +830,7 @@ check-loader-close:
 check-loader-close-refuses:
 	$(call patched_rtl,$(BUILD)/loader_close/refuses,tests/cases/loader_close/no_departure.patch)
 	! ($(call loader_close,$(BUILD)/loader_close/refuses,$(subst rtl/,$(BUILD)/loader_close/refuses/rtl/,$(LOADER_CLOSE_FILES))))
-	grep -q "^loader close: cycle .* pw_ready 1, the model gives 0" $(BUILD)/loader_close/refuses/simulation.log
+	grep -q "^loader close: cycle .* owned .*, the model gives" $(BUILD)/loader_close/refuses/simulation.log
 
 # flat timing through both levels
 # One session for each corner and mode, all of them run before the verdict.

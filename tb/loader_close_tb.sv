@@ -14,6 +14,7 @@ module loader_close_tb;
   reg          pw_bank = 1'b0;
   reg  [127:0] pw_data = 128'd0;
   reg  [2:0]   bank_read_busy = 3'd0;
+  reg  [2:0]   bank_read_busy_next = 3'd0;
   reg          take_half = 1'b0;
   reg          release_valid = 1'b0;
   reg          release_half = 1'b0;
@@ -32,49 +33,63 @@ module loader_close_tb;
   stsr_patch_loader #(
     .GROUPS_PER_ROW_MAX (23)
   ) dut (
-    .clk             (clk),
-    .reset           (reset),
-    .checking        (!reset),
-    .test_mode       (1'b0),
-    .pw_valid        (pw_valid),
-    .pw_ready        (pw_ready),
-    .pw_addr         (pw_addr),
-    .pw_frame        (pw_frame),
-    .pw_bank         (pw_bank),
-    .pw_data         (pw_data),
-    .frame_groups    (9'd23),
-    .frame_rows      (11'd10),
-    .bank_read_busy  (bank_read_busy),
-    .write_enable    (write_enable),
-    .write_address   (write_address),
-    .write_data      (write_data),
-    .next_half_ready (next_half_ready),
-    .next_half       (next_half),
-    .next_groups     (next_groups),
-    .next_rows       (next_rows),
-    .next_frame_last (next_frame_last),
-    .take_half       (take_half),
-    .release_valid   (release_valid),
-    .release_half    (release_half),
-    .owned           (owned)
+    .clk                 (clk),
+    .reset               (reset),
+    .checking            (!reset),
+    .test_mode           (1'b0),
+    .pw_valid            (pw_valid),
+    .pw_ready            (pw_ready),
+    .pw_addr             (pw_addr),
+    .pw_frame            (pw_frame),
+    .pw_bank             (pw_bank),
+    .pw_data             (pw_data),
+    .frame_groups        (9'd23),
+    .frame_rows          (11'd10),
+    .bank_read_busy      (bank_read_busy),
+    .bank_read_busy_next (bank_read_busy_next),
+    .write_enable        (write_enable),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .next_half_ready     (next_half_ready),
+    .next_half           (next_half),
+    .next_groups         (next_groups),
+    .next_rows           (next_rows),
+    .next_frame_last     (next_frame_last),
+    .take_half           (take_half),
+    .release_valid       (release_valid),
+    .release_half        (release_half),
+    .owned               (owned)
   );
 
   // model state
-  // The model decodes the held address in every cycle, as the loader of
-  // release 1.3 did.
-  bit       model_valid;
-  bit [1:0] model_frame;
-  bit       model_bank;
-  bit [7:0] model_address;
-  bit [5:0] model_flags [2];
-  bit [1:0] model_owned;
-  int       model_queue;
-  bit       model_queued [2];
-  bit [1:0] model_taken;
+  // The model takes the close when the sixth word 127 goes into its SRAM,
+  // decoding the held address in that cycle, and gives pw_ready from the
+  // state of the present cycle. The loader decides both a cycle earlier.
+  bit         model_was_reset = 1'b1;
+  bit         model_valid;
+  bit [1:0]   model_frame;
+  bit         model_bank;
+  bit [7:0]   model_address;
+  bit [127:0] model_data;
+  bit [5:0]   model_flags [2];
+  bit [1:0]   model_owned;
+  int         model_queue;
+  bit         model_queued [2];
+  bit [1:0]   model_taken;
+  bit [2:0]   schedule_next;
+  int         reset_left;
 
   int errors = 0;
+  int ready_errors = 0;
+  int write_errors = 0;
+  int close_errors = 0;
   int closes = 0;
   int same_edge_closes = 0;
+  int held_words = 0;
+  int held_at_close = 0;
+  int resets = 0;
+  int reset_takes = 0;
+  int cycle = 0;
   int seed = 1;
 
   function automatic bit [5:0] bank_bit(input bit [1:0] frame, input bit bank);
@@ -84,14 +99,17 @@ module loader_close_tb;
   // random traffic
   // Word 127 of a half comes often, so that halves close, and a word may
   // follow the one before it into the write register at the edge at which
-  // that one goes.
+  // that one goes. The read schedule is drawn a cycle ahead, because the
+  // loader gets the next cycle's read enables with the present ones.
   task automatic drive();
     pw_valid = $urandom_range(0, 3) != 0;
     pw_frame = $urandom_range(0, 7) == 0 ? 2'd3 : 2'($urandom_range(0, 2));
     pw_bank = 1'($urandom_range(0, 1));
     pw_addr = {1'($urandom_range(0, 1)), $urandom_range(0, 2) != 0 ? 7'h7f : 7'($urandom_range(0, 127))};
-    pw_data = {4{$urandom()}};
-    bank_read_busy = $urandom_range(0, 2) == 0 ? 3'($urandom_range(0, 7)) : 3'd0;
+    pw_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+    bank_read_busy = schedule_next;
+    schedule_next = $urandom_range(0, 2) == 0 ? 3'($urandom_range(0, 7)) : 3'd0;
+    bank_read_busy_next = schedule_next;
     take_half = model_queue > 0 && $urandom_range(0, 15) == 0;
 
     // Only a half that the sequencer has taken is released.
@@ -100,50 +118,78 @@ module loader_close_tb;
       release_half = model_taken[1] && (!model_taken[0] || $urandom_range(0, 1) == 1);
       release_valid = 1'b1;
     end
+
+    // core resets of 1 to 16 cycles
+    if (reset_left == 0 && $urandom_range(0, 4999) == 0) begin
+      reset_left = $urandom_range(1, 16);
+      resets++;
+    end
+    reset = reset_left > 0;
+    if (reset_left > 0)
+      reset_left--;
   endtask
 
   // one cycle of the model and the comparison, before the edge
-  task automatic step();
-    bit       word_stuck;
-    bit       word_goes;
+  task automatic step(input bit compare);
     bit       word_half;
     bit       word_last;
-    bit [1:0] closing;
+    bit       word_free;
+    bit       word_goes;
     bit       close_now;
-    bit [1:0] half_ready;
     bit       ready;
     bit       accept_word;
     bit       pop;
+    bit [5:0] expected_enable;
 
-    word_stuck = model_valid && model_frame != 2'd3 && bank_read_busy[model_frame];
-    word_goes = model_valid && !word_stuck;
     word_half = model_address[7];
     word_last = &model_address[6:0];
-    for (int h = 0; h < 2; h++)
-      closing[h] = model_valid && word_last && word_half == h && (&(model_flags[h] | bank_bit(model_frame, model_bank)));
-    close_now = word_goes && closing[word_half];
-    half_ready = ~model_owned & ~closing & {2{!reset && !word_stuck}};
-    ready = half_ready[pw_addr[7]];
+    word_free = !bank_read_busy[model_frame] && !model_owned[word_half];
+    word_goes = model_valid && !reset && word_free;
+    close_now = word_goes && word_last && (&(model_flags[word_half] | bank_bit(model_frame, model_bank)));
+    ready = !model_was_reset && (!model_valid || word_free);
     accept_word = pw_valid && ready && pw_frame != 2'd3;
     pop = take_half && model_queue > 0;
+    expected_enable = word_goes ? bank_bit(model_frame, model_bank) : 6'd0;
 
-    if (!reset) begin
-      if (pw_ready !== ready) begin
-        errors++;
-        if (errors <= 10)
-          $display("loader close: cycle %0t pw_ready %b, the model gives %b (half %0d, flags %b)", $time, pw_ready,
-                   ready, pw_addr[7], model_flags[pw_addr[7]]);
-      end
-      if (write_enable !== (word_goes ? bank_bit(model_frame, model_bank) : 6'd0) || owned !== model_owned
-          || next_half_ready !== (model_queue > 0)) begin
-        errors++;
-        if (errors <= 10)
-          $display("loader close: cycle %0t write_enable %b, owned %b, next_half_ready %b differ from the model", $time,
-                   write_enable, owned, next_half_ready);
-      end
+    // ready
+    if (compare && pw_ready !== ready) begin
+      errors++;
+      ready_errors++;
+      if (ready_errors <= 10)
+        $display("loader close: cycle %0d pw_ready %b, the model gives %b (held %b, half %0d, owned %b, busy %b)", cycle,
+                 pw_ready, ready, model_valid, word_half, model_owned, bank_read_busy);
     end
+
+    // writes
+    if (compare && (write_enable !== expected_enable
+        || (word_goes && (write_address !== model_address || write_data !== model_data)))) begin
+      errors++;
+      write_errors++;
+      if (write_errors <= 10)
+        $display("loader close: cycle %0d write_enable %b at 0x%h, the model gives %b at 0x%h", cycle, write_enable,
+                 write_address, expected_enable, model_address);
+    end
+    if (compare && |write_enable && model_owned[write_address[7]]) begin
+      errors++;
+      if (write_errors <= 10)
+        $display("loader close: cycle %0d write into owned half %0d", cycle, write_address[7]);
+    end
+
+    // closes
+    if (compare && (owned !== model_owned || next_half_ready !== (model_queue > 0)
+        || (model_queue > 0 && next_half !== model_queued[0]))) begin
+      errors++;
+      close_errors++;
+      if (close_errors <= 10)
+        $display("loader close: cycle %0d owned %b, next_half_ready %b, next_half %b, the model gives %b, %b, %b", cycle,
+                 owned, next_half_ready, next_half, model_owned, model_queue > 0, model_queued[0]);
+    end
+
+    // counts
     if (close_now)
       closes++;
+    if (pw_valid && ready && reset)
+      reset_takes++;
 
     // A word that loads at the edge at which the one before it goes to the
     // same half, and finds that half one bank short of its close
@@ -152,6 +198,7 @@ module loader_close_tb;
       same_edge_closes++;
 
     // next state
+    model_was_reset = reset;
     if (reset) begin
       model_valid = 1'b0;
       model_flags[0] = 6'd0;
@@ -186,32 +233,39 @@ module loader_close_tb;
       model_frame = pw_frame;
       model_bank = pw_bank;
       model_address = pw_addr;
+      model_data = pw_data;
+    end
+
+    // words that wait for an owned half
+    if (accept_word && model_owned[pw_addr[7]]) begin
+      held_words++;
+      if (close_now && word_half == pw_addr[7])
+        held_at_close++;
     end
   endtask
 
   initial begin
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    repeat (4) begin
-      step();
+
+    // power-up reset
+    for (int power_up = 0; power_up < 4; power_up++) begin
+      step(power_up > 0);
       #0.5 clk = 1'b1;
       #0.5 clk = 1'b0;
     end
-    reset = 1'b0;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+
+    for (cycle = 0; cycle < CYCLES; cycle++) begin
       drive();
-      if (cycle % 20011 == 20010)
-        reset = 1'b1;
-      else
-        reset = 1'b0;
       #0.1;
-      step();
+      step(1'b1);
       #0.4 clk = 1'b1;
       #0.5 clk = 1'b0;
     end
-    $display("loader close: %0d cycles, %0d closes, %0d words that load as the word before them goes and close the half",
-             CYCLES, closes, same_edge_closes);
-    if (errors == 0 && same_edge_closes >= 100)
+
+    $display("loader close: %0d cycles, %0d resets (%0d words taken in their first cycle), %0d closes, %0d words that load as the word before them goes and close the half, %0d words held for an owned half (%0d taken at its close)",
+             CYCLES, resets, reset_takes, closes, same_edge_closes, held_words, held_at_close);
+    if (errors == 0 && same_edge_closes >= 100 && held_words >= 100 && held_at_close >= 10)
       $display("LOADER CLOSE PASS");
     else
       $display("LOADER CLOSE FAIL: %0d differences from the model", errors);
