@@ -64,10 +64,10 @@ The scan budgets apply in shift mode. In functional mode ``scan_en`` and
 ``test_mode`` are held low, ``scan_in`` is ignored and ``scan_out`` may
 toggle.
 
-Only one output depends on an input within the cycle. ``pw_ready`` follows
-``pw_addr[7]`` (see *Halves and ownership* below), so a writer that changes
-``pw_addr[7]`` sees ``pw_ready`` change in the same cycle. ``pw_ready`` does
-not depend on ``pw_valid`` or on any other input.
+Every output is driven from registers, and in functional mode none depends
+on an input within the cycle. ``pw_ready`` too is a register, which the
+block sets a cycle ahead (see *Halves and ownership* below), so it does not
+follow ``pw_valid``, ``pw_addr`` or any other input of the same cycle.
 
 Patch write
 -----------
@@ -125,33 +125,62 @@ reads the window rows of its last group. The half is then released, and the
 close tracking of that half starts empty. ``STATUS`` shows which halves are
 owned. Both halves can be owned at once.
 
-``pw_ready`` is high in a cycle unless one of these holds:
+``pw_ready`` says that the write register (*Write register* below) can
+take a word at the edge that ends the cycle, because it will be empty in
+that cycle or its word will go into its SRAM at that edge. The block decides
+this a cycle ahead from its own read schedule, so words still go one a
+cycle. ``pw_ready`` is high in a cycle unless one of these holds:
 
-* the core is in reset
-* ``pw_addr[7]`` names a half that is owned
-* ``pw_addr[7]`` names a half whose closing write has been accepted but not
-  yet written into its SRAM
-* the write register holds a word that cannot go into its SRAM in this
-  cycle
+* the core was in reset in the cycle before
+* the write register holds a word, and in this cycle the read schedule
+  reads that word's bank or the engine owns its half
 
-The third case covers the few cycles between the acceptance of the write
-that closes a half and the close itself. Without it, a later word could be
-accepted into the half after the engine took it over.
+``pw_ready`` does not look at ``pw_addr``. A word for an owned half is
+taken like any other, and then waits in the write register with
+``pw_ready`` low until the half is released. No word reaches an SRAM half
+while the engine owns it.
+
+At the edge at which the closing word goes into its SRAM, the half becomes
+owned and the next word can be taken. If that word is for the half that
+has just closed, it waits for the release. For example, take a writer a
+patch ahead. It finishes half 0 with word 127 of frame 2 bank 1 (``W``)
+while the engine still reads the previous patch from half 1, and goes on
+with the next patch in half 1, starting with a frame 2 word ``X``:
+
+==================================  ===========  ============  ================================================
+cycle                               offered      ``pw_ready``  at the edge that ends the cycle
+==================================  ===========  ============  ================================================
+``s`` = 11                          ``W``        1             ``W`` is taken
+``s`` = 12 to 14                    ``X``        0             ``W`` waits, because frame 2 is read
+``s`` = 0 of the next slot          ``X``        1             ``W`` goes in and half 0 closes, ``X`` is taken
+``s`` = 1 until the release         next word    0             ``X`` waits, because half 1 is owned
+``s`` = 0 after the release         next word    1             ``X`` goes in, the next word is taken
+==================================  ===========  ============  ================================================
+
+Half 1 is released at the end of the window slot of its last group, and
+frame 2 is free in ``s`` = 0, so ``X`` goes in the first cycle after the
+release.
 
 Write register
 ~~~~~~~~~~~~~~
 
 An accepted word goes into its SRAM in the next cycle, unless the read
-schedule reads that bank in that cycle. The word then waits in the write
-register, which holds one word, and goes in at the first cycle in which its
-bank is free. Which cycles are free for each frame is given in *Group
-schedule*. The schedule leaves every bank at least 3 free cycles in every
-15, so a word never waits more than 12 cycles, and the write register never
-holds ``pw_ready`` low for more than 12 cycles in a row. Writes reach the
-SRAMs in the order in which they were accepted.
+schedule reads that bank in that cycle or the engine owns the word's half.
+The word then waits in the write register, which holds one word, and goes
+in at the first cycle in which its bank is free and its half is not owned.
+Which cycles are free for each frame is given in *Group schedule*. Writes
+reach the SRAMs in the order in which they were accepted, and with both
+halves free one word a cycle can go in.
+
+The schedule leaves every bank at least 3 free cycles in every 15, so a
+word that waits only for its bank waits at most 12 cycles. A word for an
+owned half waits as long as the half stays owned, and then up to 12 cycles
+more for its bank. ``pw_ready`` is low all that time, so a writer that
+offers a word for an owned half blocks the port until the release. It
+cannot write the other half meanwhile.
 
 A read and a write never touch the same half, because the engine reads
-only owned halves and the writer is held out of them. A waiting write
+only owned halves and no word goes into an owned half. A waiting write
 changes when its word lands, never what a read returns.
 
 Pixel out
@@ -205,8 +234,9 @@ Latency
 ~~~~~~~
 
 Slots of 15 cycles run back to back from the end of the core reset. The
-first cycle after the core reset in which ``pw_ready`` is high is cycle 0 of
-a slot, so a bench can number the slots from the ports. The tensor side
+first cycle after the core reset in which ``pw_ready`` is high is cycle 1 of
+the first slot (*Core reset* below), so a bench can number the slots from
+the ports, starting from the cycle before that one. The tensor side
 takes a closed half in the first slot that begins after the close, or, if
 it is still busy with earlier patches then, in the slot after the tensor
 slot of their last group. The first group's
@@ -331,12 +361,16 @@ settings change only between patches. Seen from the ports:
 ``FRAME_SIZE`` is latched once a frame, by the first write that the block
 accepts while the next patch to close is patch ``(0, 0)`` of a frame (the
 first write after a core reset, or the first after the last patch of the
-previous frame closed). A write with ``pw_frame`` = 3 does not count. The
-latched size sets how many patches make up the frame, how wide and high
-each is, and where ``px_frame`` falls. Seen from the ports, a ``FRAME_SIZE``
-write whose ``reg_ack`` rose before that first write was accepted applies
-to that frame, and one whose ``reg_req`` rose after it applies from the
-next frame on. Between the two, either outcome is correct.
+previous frame closed). A write accepted at the edge at which the last
+patch of a frame closes is the first write of the next frame. The size is
+latched at the edge at which that write is accepted, even when the word
+then waits in the write register for an owned half. A write with
+``pw_frame`` = 3 does not count. The latched size sets how many patches
+make up the frame, how wide and high each is, and where ``px_frame``
+falls. Seen from the ports, a ``FRAME_SIZE`` write whose ``reg_ack`` rose
+before that first write was accepted applies to that frame, and one whose
+``reg_req`` rose after it applies from the next frame on. Between the two,
+either outcome is correct.
 
 Reads return the register file, not a snapshot or a latched size. No
 register has a side effect on read.
@@ -509,11 +543,13 @@ dropped, the frame position returns to patch ``(0, 0)``, and the registers
 return to their reset values, which clears the frame count and
 ``frame_done``. The SRAM contents are kept.
 
-``pw_ready`` and ``px_valid`` go low at the edge at which the core reset
-takes effect and stay low until the slots start after the reset.
-``px_line`` and ``px_frame`` are then low as well. Both ports act at that
-edge on their values from before it, so a patch write or a beat can still
-be taken there.
+``px_valid`` goes low at the edge at which the core reset takes effect, and
+``px_line`` and ``px_frame`` with it. The pixel port acts at that edge on
+its values from before it, so a beat can still be taken there. ``pw_ready``
+is a register that the reset clears, so it goes low one edge later and can
+be high in the first cycle of the reset. A word taken at the edge at which
+the reset takes effect, or at the next one, is dropped with the engine's
+state and never written. Both outputs stay low until the reset is over.
 
 The front end learns of the core reset through its own two flops, so
 ``reg_ack`` follows later. With ``clk`` at its functional period, ``reg_ack``
@@ -525,8 +561,10 @@ the front end is out of reset. An access in progress can still act in
 undoes a write at the next edge. The outcome for the access is given in *Where
 requests meet* below.
 
-After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
-first beats come after the prologue of the first patch that closes.
+After the reset, the first cycle without the core reset is cycle 0 of the
+first slot. ``pw_ready`` rises at the edge that ends it, so it is high from
+cycle 1, and the first beats come after the prologue of the first patch
+that closes.
 
 Register reset
 ~~~~~~~~~~~~~~
@@ -599,13 +637,16 @@ Where requests meet
        cycle of its bank. The read is from the other half and returns the
        contents that the half had at its close.
    * - A write into an owned half
-     - Not accepted. ``pw_ready`` is low while ``pw_addr[7]`` names the
-       half, from the acceptance of its closing write until its release.
-       The writer may keep the word on offer or offer a word of the other
-       half instead.
+     - Accepted when ``pw_ready`` is high, which it can be as early as the
+       edge of the close. The word waits in the write register with
+       ``pw_ready`` low until the half is released, and goes in at the first
+       free cycle of its bank after that. It is never written while the
+       engine owns the half, and no other word, of either half, is taken
+       while it waits.
    * - ``pw_frame`` = 3
-     - Accepted under the ``pw_ready`` rules and discarded. It writes no
-       SRAM, does not occupy the write register, does not count towards a
+     - Accepted when ``pw_ready`` is high and discarded. It writes no SRAM
+       and does not occupy the write register, so ``pw_ready`` in the next
+       cycle is as if nothing had been taken. It does not count towards a
        close and does not latch ``FRAME_SIZE``.
    * - Words out of order, or written more than once
      - Accepted. The last write of a word before the close wins. A word
@@ -613,9 +654,9 @@ Where requests meet
        contents.
    * - Word 127 written first
      - It counts towards the close at once. The half closes at the sixth
-       bank's word 127, whatever else has been written, and later words
-       for that half are held until it is released. Writing word 127 of
-       one bank again counts once.
+       bank's word 127, whatever else has been written, and a later word
+       for that half waits in the write register until it is released.
+       Writing word 127 of one bank again counts once.
    * - Writes alternate between halves while both are free
      - Accepted. Each half keeps its own close tracking. Two halves never
        close in the same cycle, because one word a cycle reaches the SRAMs.
@@ -666,8 +707,11 @@ Where requests meet
    * - ``reg_req`` dropped before ``reg_ack`` (a protocol fault)
      - The access may or may not be done, and ``reg_ack`` may be high for
        one cycle. The port then returns to idle.
-   * - A transfer at the edge at which a core reset takes effect, or
-       earlier
-     - A write accepted then may or may not reach its SRAM, and counts
-       towards no close after the reset. A beat taken then is delivered.
+   * - A transfer at the edge at which a core reset takes effect, at the
+       edge after it, or earlier
+     - A write accepted at either of those two edges is never written. A
+       write accepted earlier is written if it goes in before the edge at
+       which the reset takes effect, and is dropped otherwise. None of
+       them counts towards a close after the reset. A beat taken at the
+       edge at which the reset takes effect, or earlier, is delivered.
        Beats not yet taken are lost.
