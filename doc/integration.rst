@@ -20,6 +20,47 @@ the 1.3 layouts, and the run record *Hand-off views of the top: pin order,
 abstract and timing models* explains them. What each release changed for
 the chip is given in the *STSR up-converter releases*.
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 has no layout yet, so every figure in these notes is still that
+of the 1.3 layouts. Its RTL already changes the patch write port, and the
+compensator's team should plan for it now (*STSR up-converter interface*,
+Halves and ownership, Write register and Core reset):
+
+* **Registered ready.** ``pw_ready`` comes from a register, which the block
+  sets a cycle ahead from its read schedule. Inside the block there is no
+  path from ``pw_addr``, ``pw_valid`` or any other input to ``pw_ready``, so
+  ``pw_ready`` is a plain clock-to-output path in its 400 ps budget and
+  ``pw_addr[7]`` a plain input in its own. The arc through the block under
+  Port timing and the loop in the Do not list apply to release 1.3 only.
+* **One word for an owned half is taken.** In release 1.3 ``pw_ready`` was
+  low while ``pw_addr[7]`` named an owned half, and the writer could keep
+  the word on offer or switch to the other half. From release 2.0
+  ``pw_ready`` does not look at the address. A word for an owned half is
+  taken and waits in the block's write register, with ``pw_ready`` low,
+  until the half is released and then up to 12 cycles for its bank. No
+  other word is taken meanwhile, whichever half it is for.
+* **Reset edges.** ``pw_ready`` goes low one edge after ``px_valid`` and
+  can be high in the first cycle of a core reset. A word taken at the edge
+  at which the reset takes effect, or at the next one, is dropped. After
+  the reset ``pw_ready`` rises at cycle 1 of the first slot, where release
+  1.3 raised it at cycle 0.
+
+For a writer a patch ahead this changes little in throughput. The writer
+fills one half while the engine reads the other. The first word of its
+next patch can be taken as early as the edge at which the patch before it
+closes, and it waits in the block until the engine releases the other
+half. The writer stalls then as it did in release 1.3, but with that word
+already handed over, so it must not count on changing or withdrawing it.
+Because the ready no longer depends on the address, the writer cannot
+learn from ``pw_ready`` which half is owned. A writer that mixes words of
+both halves (one that still has words of a patch to write when it starts
+the next, for example) must hold back the words of an owned half itself,
+because the first such word that it offers blocks the port until the
+release. With both halves free, one word a cycle can go in, less the
+cycles in which the read schedule holds the word's bank.
+
 Release 1.3
 -----------
 
@@ -237,8 +278,8 @@ before that edge, less the 28 ps of uncertainty, so 111.9 ps are to spare.
 The chip therefore clocks the neighbours' port registers at these
 insertion delays, at each corner.
 
-One path crosses the block without a register. ``pw_ready`` follows
-``pw_addr[7]`` through the half selection:
+In the 1.3 layouts one path crosses the block without a register.
+``pw_ready`` follows ``pw_addr[7]`` through the half selection:
 
 =============================  ========  ========
 arc ``pw_addr[7]`` to          SS (ps)   FF (ps)
@@ -251,9 +292,10 @@ early                          62.5      37.0
 Flat timing reads 84.2 and 62.5 ps at SS and 48.6 and 37.1 ps at FF, so the
 model agrees with it within 0.1 ps. Neither the models nor flat timing have
 an arc from ``pw_valid`` or any other input to ``pw_ready``, or to any
-other output. The compensator must fit its launch of ``pw_addr[7]`` and its
-capture of ``pw_ready`` into the two 400 ps budgets, which leave the block
-113 ps of the period for this arc.
+other output. With a block of release 1.3 the compensator must fit its
+launch of ``pw_addr[7]`` and its capture of ``pw_ready`` into the two 400 ps
+budgets, which leave the block 113 ps of the period for this arc. Release
+2.0 has no such arc (section Release 2.0).
 
 The hand-off trial timed each model alone and compared it, arc by arc, with
 flat timing of both levels at the same corner. Of the 592 arcs of the data
@@ -549,12 +591,13 @@ followed by a full reset.
 A core reset alone empties the engine. Both halves become free, groups in
 flight and beats in the merger are dropped, the frame position returns to
 patch (0, 0) and the registers return to their reset values. The SRAM
-contents are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk``
-edge that sees ``rst_n`` low, and ``reg_ack`` at the latest from the fourth
+contents are kept. ``px_valid`` goes low at the second ``clk`` edge that sees
+``rst_n`` low, ``pw_ready`` one edge later (at the same edge in release 1.3),
+and ``reg_ack`` at the latest from the fourth
 ``clk_reg`` edge after ``rst_n`` falls. A register access in progress is
 dropped, and a ``reg_req`` still high after the reset is served again, so
-that access may be done twice. After the reset ``pw_ready`` rises at cycle 0
-of the first slot.
+that access may be done twice. After the reset ``pw_ready`` rises at cycle 1
+of the first slot (cycle 0 in release 1.3).
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low. The engine and the register file are not touched, so traffic on the
@@ -879,8 +922,8 @@ Do not
 * apply the block's 941 ps bound to the models' reset arcs, which hold the
   synchronizers' clock latency
 * move or drop bumps of the pattern above, which the IR figures assume
-* drive ``pw_ready`` back into ``pw_addr[7]`` through combinational logic,
-  since that closes a loop through the block
+* drive ``pw_ready`` of a release 1.3 block back into ``pw_addr[7]``
+  through combinational logic, since that closes a loop through the block
 * release a reset shorter than its minimum length without a full reset
   after it
 * start traffic before both resets have been applied with the clocks
