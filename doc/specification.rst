@@ -826,10 +826,12 @@ Speed grade of release 2.0
 Release 2.0 is the speed grade for UHD120. Its raster clock is 1,188 MHz,
 so with 16 tiles at one pixel a tile every 15 cycles the core clock must
 be at least 15 x 1,188 / 16 = 1,113.75 MHz. The block runs ``clk`` at
-841 ps (1.189 GHz) at both levels. The interface, the port budgets in
-time, the size, the outlines, the pins and the other targets stay those of
-release 1.3, and the neighbours' delays at the ports do not shrink with our
-clock.
+841 ps (1.189 GHz) at both levels. The port budgets in time, the size,
+the outlines, the pins and the other targets stay those of release 1.3,
+and the neighbours' delays at the ports do not shrink with our clock. The
+interface changes only at the patch write port, where ``pw_ready`` is now a
+register and a word for an owned half waits in the block (see Changes
+below).
 
 Both levels were first synthesized and placed from the 1.3 RTL at 841 ps
 (run record *Trial of release 1.3 at 841 ps*). The tile placed at +28.8 ps
@@ -861,8 +863,9 @@ patch write inputs         400 ps outside, 413 ps inside              +62.8 ps
 ``px_ready``               470 ps outside, 343 ps inside              -32.4 ps
 ``pw_ready``               413 ps from the clock                      -19.2 ps
 ``px_valid``, ``px_data``  343 ps from the clock                      +19.0 ps
-``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps               -89.8 ps
-``pw_ready``
+``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps with the      -89.8 ps
+``pw_ready``               1.3 interface, and no path since
+                           ``pw_ready`` is a register
 scan ports in ``func``     470 ps outside, 343 ps inside              +49.8 ps
                            (``scan_in`` into a tile), and 343 ps      +67.7 ps
                            from the clock (``scan_out``)
@@ -929,7 +932,7 @@ datapath gate's span must be delayed with the data. The accumulators are
 never split, because each closes in one cycle by the architecture. Their
 cures are sizing, SLVT and placement beside the adder tree.
 
-One control change and two layout changes follow from the port paths:
+Two control changes and two layout changes follow from the port paths:
 
 =====================================  ==========================================  ================
 change                                 path class                                  gain expected
@@ -944,33 +947,50 @@ test (word 127 of a half in the last   the address decode and close flags       
 open bank) when the write register     (-19.2 ps)                                  about 50 ps
 loads, in place of decoding the held
 address in every cycle
+``pw_ready`` from a register, set a    ``pw_addr[7]`` to ``pw_ready`` (-89.8 ps)   the path is
+cycle ahead                                                                        removed, the
+                                                                                   register to its
+                                                                                   port to be
+                                                                                   measured at
+                                                                                   layout
 the branch of the core reset tree      reset to ``pw_ready`` and ``px_valid``      the 4.6 ps
-that gates the ports kept short and    (-4.6 ps)                                   missing
+that gates the ports kept short and    (-4.6 ps), ``pw_ready`` in 1.3 only         missing
 repaired ahead of the rest
 =====================================  ==========================================  ================
 
-``pw_addr[7]`` to ``pw_ready`` can't be closed by any change inside the
-block. The ready must be low in the same cycle in which the address names
-an owned half (interface specification, *Halves and ownership*), and the
-two port budgets leave 13 ps for an input buffer, the half select and an
-output buffer, which take about 40 ps as three SLVT cells at their best and
-took 103 ps in the trial. One of these must change before the top can sign
-off at 841 ps:
+Release 1.3's ``pw_addr[7]`` to ``pw_ready`` could not be closed inside
+the block. Its ready was low in the same cycle in which the address named
+an owned half, and the two port budgets left 13 ps for an input buffer,
+the half select and an output buffer, which take about 40 ps as three SLVT
+cells at their best and took 103 ps in the trial. Of the two ways out, we
+changed the interface and kept the locked budgets. (The other was an
+output budget of 300 ps on ``pw_ready``, which would have given the path
+the 113 ps it had at 941 ps.)
 
-* The interface. ``pw_ready`` comes from a register and means that the
-  write register is free at the next edge, which the read schedule tells a
-  cycle ahead, so that words still go one a cycle. A word for an owned half
-  is taken into the write register and waits there, with ``pw_ready`` low,
-  until the half is released, so it still never reaches an SRAM half that
-  the engine reads.
-  The testbench's check that ``pw_ready`` is low while the address names
-  an owned half then becomes a check that no such word is written.
-* The budget. The requirements give the patch port an input delay
-  (400 ps) and the pixel port an output delay (470 ps), and the locked
-  limits apply each to both directions of its port. An output budget of
-  300 ps on ``pw_ready`` gives this path the 113 ps it had at 941 ps.
+``pw_ready`` now comes from a register. It is high in a cycle when the
+write register can take a word at the edge that ends it, because the
+register will be empty in that cycle or its word will go into its SRAM at
+that edge. The read sequencer hands the loader the read enables of the next
+cycle along with those of the present one, and the loader sets the ready
+from them, from what the write register will hold and from the ownership
+after the edge, with a close or a release at that edge counted. So words
+still go one a cycle. The ready no longer looks at the address. A word for
+an owned half is taken into the write register and waits there, with
+``pw_ready`` low, until the half is released, and it never reaches an SRAM
+half that the engine reads. The rule of release 1.3 that held the ready low
+between the acceptance of a closing word and the close is gone, because
+the one-word register now holds every later word back by itself. The
+interface specification gives the rule at the ports in *Halves and
+ownership* and *Write register*, and the new reset edges of ``pw_ready`` in
+*Core reset*.
 
-Until one is chosen the path is a pending item of the top's sign-off.
+The loader's simulation (``make check-loader-close``) checks the new rule
+against a model in random traffic, with resets and releases, and flags any
+word written into an owned half. The testbench's check that ``pw_ready`` is
+low while the address names an owned half is to become a check that no
+such word is written. The timing of the ready register to its port is to be measured
+at layout, and until then the path stays a pending item of the top's
+sign-off.
 
 The reset branch needed no change of its own in the runs so far. The SLVT
 round, limited to the cells of late paths, mended the reset paths into
@@ -985,7 +1005,10 @@ test reads the flags as they will be after that edge. A departing word 127
 of the same half counts as written, and a departing word that closes the
 half leaves the flags clear. The test acts only while the write register
 holds a word, so a core reset or a release never leaves a stale result, and
-the test's register is scanned with the write register.
+the test's register is scanned with the write register. A word that waits
+for an owned half loaded after that half's close had emptied its flags,
+and nothing else changes them before the word goes, so its result still
+holds when it goes.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
