@@ -115,14 +115,14 @@ taken when the last of those six writes reaches its SRAM. Halves are
 processed in the order in which they close.
 
 From its close until the end of the slot that reads the window rows of its
-last group, the engine owns the half. While a half is owned, ``pw_ready`` is
-low whenever ``pw_addr[7]`` names that half, so a writer that runs ahead is
-held rather than dropped. It is also low for a half whose closing write has
-been accepted but has not yet reached its SRAM, so that no word slips into
-a half between its last write and its close. ``pw_ready`` does not depend on
-``pw_valid``, but it does follow ``pw_addr[7]`` within the cycle. Both halves can be owned at once: the tensor side
-of the engine may already work on the next patch while the window side
-finishes the current one.
+last group, the engine owns the half. A word for an owned half is taken
+into the write register and waits there, with ``pw_ready`` low, until the
+half is released, so a writer that runs ahead is held rather than dropped,
+and no word reaches a half while the engine owns it. ``pw_ready`` is a
+register and does not depend on any input within the cycle (see *Speed
+grade of release 2.0*, Changes). Both halves can be owned at once: the
+tensor side of the engine may already work on the next patch while the
+window side finishes the current one.
 
 Other write orders are accepted as they come. Words of a half can be
 written in any order and more than once, and the last write of a word
@@ -135,12 +135,14 @@ Write buffer
 ~~~~~~~~~~~~
 
 An accepted write is registered and reaches its SRAM in the next cycle,
-unless the read schedule uses that bank in that cycle. It then waits in the
-write register, which is the one-word buffer, and goes in the first cycle
-in which its bank is free. ``pw_ready`` is low in every cycle in which the
-write register holds a word that cannot go in that cycle. The schedule
-leaves each bank at least 3 free cycles in every 15, so a write never
-waits more than 12 cycles.
+unless the read schedule uses that bank in that cycle or the engine owns
+its half. It then waits in the write register, which is the one-word
+buffer, and goes in the first cycle in which its bank is free and its half
+is not owned. ``pw_ready`` is low in every cycle in which the write
+register holds a word that cannot go in that cycle, and in the first cycle
+after a core reset. The schedule leaves each bank at least 3 free cycles in
+every 15, so a write waits at most 12 cycles for its bank, after the
+release if its half was owned.
 
 Group schedule
 --------------
@@ -148,7 +150,7 @@ Group schedule
 Time is divided into slots of 15 cycles, numbered ``s`` = 0 to 14. Slots
 run back to back from the end of the core reset, whether or not there is
 work. The first cycle after the core reset in which ``pw_ready`` is high is
-cycle ``s`` = 0 of a slot.
+cycle ``s`` = 1 of the first slot.
 
 A group is the 16 output pixels ``u = 2*x0 - 6 + 0..15`` of one output row
 ``v`` of a patch, where ``x0 = 3 + 8*gi`` is the first input column of group
@@ -529,11 +531,13 @@ A core reset alone empties the engine. Both halves become free, groups in
 flight and results in the merger are dropped, the frame position returns to
 patch 0, and the registers return to their reset values. SRAM contents are
 kept. The core reset is the reset that clears the frame count, and it
-clears ``frame_done`` with it. ``pw_ready`` and ``px_valid`` go low at the
-second ``clk`` edge that sees ``rst_n`` low (the synchronizer's two flops)
-and stay low until the reset is over. Both ports act at that edge on their
-values from before it, so a beat taken there is delivered and counted, and
-the reset clears the count and ``frame_done`` at the next edge. The front
+clears ``frame_done`` with it. ``px_valid`` goes low at the second ``clk``
+edge that sees ``rst_n`` low (the synchronizer's two flops), and
+``pw_ready``, a register that the reset clears, one edge later. Both stay
+low until the reset is over. The pixel port acts at that edge on its values
+from before it, so a beat taken there is delivered and counted, and the
+reset clears the count and ``frame_done`` at the next edge. A word taken at
+that edge or at the next one is dropped with the write register. The front
 end gets the core reset through two more flops in ``clk_reg``, so
 ``reg_ack`` can still rise early in the reset for an access that acted
 before ``rst_n`` fell, and the reset then undoes such a write although it
