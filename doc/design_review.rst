@@ -569,9 +569,9 @@ Tests named by a single word are runs of the testbench as before.
        counting a departing word 127 of the same half, and a departing word
        that closes the half clears them.
      - ``make check-loader-close``: the loader against a model that decodes
-       the held address in every cycle, in 200,000 cycles of random traffic
-       with 861 such loads, and its refusal case without the departing
-       word; every testbench run checks ``pw_ready`` against the half's
+       the held address in the cycle in which it goes, in 200,000 cycles of
+       random traffic with 727 such loads, and its refusal case without the
+       departing word; every testbench run checks ``pw_ready`` against the half's
        ownership
    * - DR-47
      - The plan did not say how the new close test is reset and scanned. A
@@ -580,7 +580,7 @@ Tests named by a single word are runs of the testbench as before.
      - serious
      - The test acts only while the write register holds a word, so it
        needs no reset, and it is scanned with the write register.
-     - ``make check-loader-close`` (a core reset every 20,011 cycles),
+     - ``make check-loader-close`` (37 core resets of 1 to 16 cycles),
        ``reset_core``, ``reset_both``, scan shift simulation (``make
        check-scan``)
    * - DR-48
