@@ -115,14 +115,14 @@ taken when the last of those six writes reaches its SRAM. Halves are
 processed in the order in which they close.
 
 From its close until the end of the slot that reads the window rows of its
-last group, the engine owns the half. While a half is owned, ``pw_ready`` is
-low whenever ``pw_addr[7]`` names that half, so a writer that runs ahead is
-held rather than dropped. It is also low for a half whose closing write has
-been accepted but has not yet reached its SRAM, so that no word slips into
-a half between its last write and its close. ``pw_ready`` does not depend on
-``pw_valid``, but it does follow ``pw_addr[7]`` within the cycle. Both halves can be owned at once: the tensor side
-of the engine may already work on the next patch while the window side
-finishes the current one.
+last group, the engine owns the half. A word for an owned half is taken
+into the write register and waits there, with ``pw_ready`` low, until the
+half is released, so a writer that runs ahead is held rather than dropped,
+and no word reaches a half while the engine owns it. ``pw_ready`` is a
+register and does not depend on any input within the cycle (see *Speed
+grade of release 2.0*, Changes). Both halves can be owned at once: the
+tensor side of the engine may already work on the next patch while the
+window side finishes the current one.
 
 Other write orders are accepted as they come. Words of a half can be
 written in any order and more than once, and the last write of a word
@@ -135,12 +135,14 @@ Write buffer
 ~~~~~~~~~~~~
 
 An accepted write is registered and reaches its SRAM in the next cycle,
-unless the read schedule uses that bank in that cycle. It then waits in the
-write register, which is the one-word buffer, and goes in the first cycle
-in which its bank is free. ``pw_ready`` is low in every cycle in which the
-write register holds a word that cannot go in that cycle. The schedule
-leaves each bank at least 3 free cycles in every 15, so a write never
-waits more than 12 cycles.
+unless the read schedule uses that bank in that cycle or the engine owns
+its half. It then waits in the write register, which is the one-word
+buffer, and goes in the first cycle in which its bank is free and its half
+is not owned. ``pw_ready`` is low in every cycle in which the write
+register holds a word that cannot go in that cycle, and in the first cycle
+after a core reset. The schedule leaves each bank at least 3 free cycles in
+every 15, so a write waits at most 12 cycles for its bank, after the
+release if its half was owned.
 
 Group schedule
 --------------
@@ -148,7 +150,7 @@ Group schedule
 Time is divided into slots of 15 cycles, numbered ``s`` = 0 to 14. Slots
 run back to back from the end of the core reset, whether or not there is
 work. The first cycle after the core reset in which ``pw_ready`` is high is
-cycle ``s`` = 0 of a slot.
+cycle ``s`` = 1 of the first slot.
 
 A group is the 16 output pixels ``u = 2*x0 - 6 + 0..15`` of one output row
 ``v`` of a patch, where ``x0 = 3 + 8*gi`` is the first input column of group
@@ -529,11 +531,13 @@ A core reset alone empties the engine. Both halves become free, groups in
 flight and results in the merger are dropped, the frame position returns to
 patch 0, and the registers return to their reset values. SRAM contents are
 kept. The core reset is the reset that clears the frame count, and it
-clears ``frame_done`` with it. ``pw_ready`` and ``px_valid`` go low at the
-second ``clk`` edge that sees ``rst_n`` low (the synchronizer's two flops)
-and stay low until the reset is over. Both ports act at that edge on their
-values from before it, so a beat taken there is delivered and counted, and
-the reset clears the count and ``frame_done`` at the next edge. The front
+clears ``frame_done`` with it. ``px_valid`` goes low at the second ``clk``
+edge that sees ``rst_n`` low (the synchronizer's two flops), and
+``pw_ready``, a register that the reset clears, one edge later. Both stay
+low until the reset is over. The pixel port acts at that edge on its values
+from before it, so a beat taken there is delivered and counted, and the
+reset clears the count and ``frame_done`` at the next edge. A word taken at
+that edge or at the next one is dropped with the write register. The front
 end gets the core reset through two more flops in ``clk_reg``, so
 ``reg_ack`` can still rise early in the reset for an access that acted
 before ``rst_n`` fell, and the reset then undoes such a write although it
@@ -826,10 +830,12 @@ Speed grade of release 2.0
 Release 2.0 is the speed grade for UHD120. Its raster clock is 1,188 MHz,
 so with 16 tiles at one pixel a tile every 15 cycles the core clock must
 be at least 15 x 1,188 / 16 = 1,113.75 MHz. The block runs ``clk`` at
-841 ps (1.189 GHz) at both levels. The interface, the port budgets in
-time, the size, the outlines, the pins and the other targets stay those of
-release 1.3, and the neighbours' delays at the ports do not shrink with our
-clock.
+841 ps (1.189 GHz) at both levels. The port budgets in time, the size,
+the outlines, the pins and the other targets stay those of release 1.3,
+and the neighbours' delays at the ports do not shrink with our clock. The
+interface changes only at the patch write port, where ``pw_ready`` is now a
+register and a word for an owned half waits in the block (see Changes
+below).
 
 Both levels were first synthesized and placed from the 1.3 RTL at 841 ps
 (run record *Trial of release 1.3 at 841 ps*). The tile placed at +28.8 ps
@@ -861,8 +867,9 @@ patch write inputs         400 ps outside, 413 ps inside              +62.8 ps
 ``px_ready``               470 ps outside, 343 ps inside              -32.4 ps
 ``pw_ready``               413 ps from the clock                      -19.2 ps
 ``px_valid``, ``px_data``  343 ps from the clock                      +19.0 ps
-``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps               -89.8 ps
-``pw_ready``
+``pw_addr[7]`` to          841 - 28 - 400 - 400 = 13 ps with the      -89.8 ps
+``pw_ready``               1.3 interface, and no path since
+                           ``pw_ready`` is a register
 scan ports in ``func``     470 ps outside, 343 ps inside              +49.8 ps
                            (``scan_in`` into a tile), and 343 ps      +67.7 ps
                            from the clock (``scan_out``)
@@ -929,7 +936,7 @@ datapath gate's span must be delayed with the data. The accumulators are
 never split, because each closes in one cycle by the architecture. Their
 cures are sizing, SLVT and placement beside the adder tree.
 
-One control change and two layout changes follow from the port paths:
+Two control changes and two layout changes follow from the port paths:
 
 =====================================  ==========================================  ================
 change                                 path class                                  gain expected
@@ -944,33 +951,50 @@ test (word 127 of a half in the last   the address decode and close flags       
 open bank) when the write register     (-19.2 ps)                                  about 50 ps
 loads, in place of decoding the held
 address in every cycle
+``pw_ready`` from a register, set a    ``pw_addr[7]`` to ``pw_ready`` (-89.8 ps)   the path is
+cycle ahead                                                                        removed, the
+                                                                                   register to its
+                                                                                   port to be
+                                                                                   measured at
+                                                                                   layout
 the branch of the core reset tree      reset to ``pw_ready`` and ``px_valid``      the 4.6 ps
-that gates the ports kept short and    (-4.6 ps)                                   missing
+that gates the ports kept short and    (-4.6 ps), ``pw_ready`` in 1.3 only         missing
 repaired ahead of the rest
 =====================================  ==========================================  ================
 
-``pw_addr[7]`` to ``pw_ready`` can't be closed by any change inside the
-block. The ready must be low in the same cycle in which the address names
-an owned half (interface specification, *Halves and ownership*), and the
-two port budgets leave 13 ps for an input buffer, the half select and an
-output buffer, which take about 40 ps as three SLVT cells at their best and
-took 103 ps in the trial. One of these must change before the top can sign
-off at 841 ps:
+Release 1.3's ``pw_addr[7]`` to ``pw_ready`` could not be closed inside
+the block. Its ready was low in the same cycle in which the address named
+an owned half, and the two port budgets left 13 ps for an input buffer,
+the half select and an output buffer, which take about 40 ps as three SLVT
+cells at their best and took 103 ps in the trial. Of the two ways out, we
+changed the interface and kept the locked budgets. (The other was an
+output budget of 300 ps on ``pw_ready``, which would have given the path
+the 113 ps it had at 941 ps.)
 
-* The interface. ``pw_ready`` comes from a register and means that the
-  write register is free at the next edge, which the read schedule tells a
-  cycle ahead, so that words still go one a cycle. A word for an owned half
-  is taken into the write register and waits there, with ``pw_ready`` low,
-  until the half is released, so it still never reaches an SRAM half that
-  the engine reads.
-  The testbench's check that ``pw_ready`` is low while the address names
-  an owned half then becomes a check that no such word is written.
-* The budget. The requirements give the patch port an input delay
-  (400 ps) and the pixel port an output delay (470 ps), and the locked
-  limits apply each to both directions of its port. An output budget of
-  300 ps on ``pw_ready`` gives this path the 113 ps it had at 941 ps.
+``pw_ready`` now comes from a register. It is high in a cycle when the
+write register can take a word at the edge that ends it, because the
+register will be empty in that cycle or its word will go into its SRAM at
+that edge. The read sequencer hands the loader the read enables of the next
+cycle along with those of the present one, and the loader sets the ready
+from them, from what the write register will hold and from the ownership
+after the edge, with a close or a release at that edge counted. So words
+still go one a cycle. The ready no longer looks at the address. A word for
+an owned half is taken into the write register and waits there, with
+``pw_ready`` low, until the half is released, and it never reaches an SRAM
+half that the engine reads. The rule of release 1.3 that held the ready low
+between the acceptance of a closing word and the close is gone, because
+the one-word register now holds every later word back by itself. The
+interface specification gives the rule at the ports in *Halves and
+ownership* and *Write register*, and the new reset edges of ``pw_ready`` in
+*Core reset*.
 
-Until one is chosen the path is a pending item of the top's sign-off.
+The loader's simulation (``make check-loader-close``) checks the new rule
+against a model in random traffic, with resets and releases, and flags any
+word written into an owned half. The testbench's check that ``pw_ready`` is
+low while the address names an owned half is to become a check that no
+such word is written. The timing of the ready register to its port is to be measured
+at layout, and until then the path stays a pending item of the top's
+sign-off.
 
 The reset branch needed no change of its own in the runs so far. The SLVT
 round, limited to the cells of late paths, mended the reset paths into
@@ -985,7 +1009,10 @@ test reads the flags as they will be after that edge. A departing word 127
 of the same half counts as written, and a departing word that closes the
 half leaves the flags clear. The test acts only while the write register
 holds a word, so a core reset or a release never leaves a stale result, and
-the test's register is scanned with the write register.
+the test's register is scanned with the write register. A word that waits
+for an owned half loaded after that half's close had emptied its flags,
+and nothing else changes them before the word goes, so its result still
+holds when it goes.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
