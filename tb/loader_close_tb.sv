@@ -65,7 +65,6 @@ module loader_close_tb;
   // The model takes the close when the sixth word 127 goes into its SRAM,
   // decoding the held address in that cycle, and gives pw_ready from the
   // state of the present cycle. The loader decides both a cycle earlier.
-  bit         model_was_reset = 1'b1;
   bit         model_valid;
   bit [1:0]   model_frame;
   bit         model_bank;
@@ -88,7 +87,7 @@ module loader_close_tb;
   int held_words = 0;
   int held_at_close = 0;
   int resets = 0;
-  int reset_takes = 0;
+  int reset_offers = 0;
   int cycle = 0;
   int seed = 1;
 
@@ -146,7 +145,7 @@ module loader_close_tb;
     word_free = !bank_read_busy[model_frame] && !model_owned[word_half];
     word_goes = model_valid && !reset && word_free;
     close_now = word_goes && word_last && (&(model_flags[word_half] | bank_bit(model_frame, model_bank)));
-    ready = !model_was_reset && (!model_valid || word_free);
+    ready = !reset && (!model_valid || word_free);
     accept_word = pw_valid && ready && pw_frame != 2'd3;
     pop = take_half && model_queue > 0;
     expected_enable = word_goes ? bank_bit(model_frame, model_bank) : 6'd0;
@@ -188,8 +187,8 @@ module loader_close_tb;
     // counts
     if (close_now)
       closes++;
-    if (pw_valid && ready && reset)
-      reset_takes++;
+    if (pw_valid && reset)
+      reset_offers++;
 
     // A word that loads at the edge at which the one before it goes to the
     // same half, and finds that half one bank short of its close
@@ -198,7 +197,6 @@ module loader_close_tb;
       same_edge_closes++;
 
     // next state
-    model_was_reset = reset;
     if (reset) begin
       model_valid = 1'b0;
       model_flags[0] = 6'd0;
@@ -263,8 +261,8 @@ module loader_close_tb;
       #0.5 clk = 1'b0;
     end
 
-    $display("loader close: %0d cycles, %0d resets (%0d words taken in their first cycle), %0d closes, %0d words that load as the word before them goes and close the half, %0d words held for an owned half (%0d taken at its close)",
-             CYCLES, resets, reset_takes, closes, same_edge_closes, held_words, held_at_close);
+    $display("loader close: %0d cycles, %0d resets (%0d cycles of them with a word offered), %0d closes, %0d words that load as the word before them goes and close the half, %0d words held for an owned half (%0d taken at its close)",
+             CYCLES, resets, reset_offers, closes, same_edge_closes, held_words, held_at_close);
     if (errors == 0 && same_edge_closes >= 100 && held_words >= 100 && held_at_close >= 10)
       $display("LOADER CLOSE PASS");
     else
