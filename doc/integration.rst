@@ -41,11 +41,10 @@ Halves and ownership, Write register and Core reset):
   taken and waits in the block's write register, with ``pw_ready`` low,
   until the half is released and then up to 12 cycles for its bank. No
   other word is taken meanwhile, whichever half it is for.
-* **Reset edges.** ``pw_ready`` goes low one edge after ``px_valid`` and
-  can be high in the first cycle of a core reset. A word taken at the edge
-  at which the reset takes effect, or at the next one, is dropped. After
-  the reset ``pw_ready`` rises at cycle 1 of the first slot, where release
-  1.3 raised it at cycle 0.
+* **Reset edges.** They are those of release 1.3. ``pw_ready`` goes low
+  with ``px_valid`` at the edge at which a core reset takes effect, and
+  rises at cycle 0 of the first slot after it. A word taken at that edge
+  is dropped.
 
 For a writer a patch ahead this changes little in throughput. The writer
 fills one half while the engine reads the other. The first word of its
@@ -591,13 +590,12 @@ followed by a full reset.
 A core reset alone empties the engine. Both halves become free, groups in
 flight and beats in the merger are dropped, the frame position returns to
 patch (0, 0) and the registers return to their reset values. The SRAM
-contents are kept. ``px_valid`` goes low at the second ``clk`` edge that sees
-``rst_n`` low, ``pw_ready`` one edge later (at the same edge in release 1.3),
-and ``reg_ack`` at the latest from the fourth
+contents are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk``
+edge that sees ``rst_n`` low, and ``reg_ack`` at the latest from the fourth
 ``clk_reg`` edge after ``rst_n`` falls. A register access in progress is
 dropped, and a ``reg_req`` still high after the reset is served again, so
-that access may be done twice. After the reset ``pw_ready`` rises at cycle 1
-of the first slot (cycle 0 in release 1.3).
+that access may be done twice. After the reset ``pw_ready`` rises at cycle 0
+of the first slot.
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low. The engine and the register file are not touched, so traffic on the

@@ -65,9 +65,10 @@ The scan budgets apply in shift mode. In functional mode ``scan_en`` and
 toggle.
 
 Every output is driven from registers, and in functional mode none depends
-on an input within the cycle. ``pw_ready`` too is a register, which the
-block sets a cycle ahead (see *Halves and ownership* below), so it does not
-follow ``pw_valid``, ``pw_addr`` or any other input of the same cycle.
+on an input within the cycle. ``pw_ready`` is a register, which the block
+sets a cycle ahead (see *Halves and ownership* below), gated by the
+synchronized core reset, so it does not follow ``pw_valid``, ``pw_addr`` or
+any other input of the same cycle.
 
 Patch write
 -----------
@@ -131,7 +132,7 @@ that cycle or its word will go into its SRAM at that edge. The block decides
 this a cycle ahead from its own read schedule, so words still go one a
 cycle. ``pw_ready`` is high in a cycle unless one of these holds:
 
-* the core was in reset in the cycle before
+* the core is in reset
 * the write register holds a word, and in this cycle the read schedule
   reads that word's bank or the engine owns its half
 
@@ -234,9 +235,8 @@ Latency
 ~~~~~~~
 
 Slots of 15 cycles run back to back from the end of the core reset. The
-first cycle after the core reset in which ``pw_ready`` is high is cycle 1 of
-the first slot (*Core reset* below), so a bench can number the slots from
-the ports, starting from the cycle before that one. The tensor side
+first cycle after the core reset in which ``pw_ready`` is high is cycle 0 of
+a slot, so a bench can number the slots from the ports. The tensor side
 takes a closed half in the first slot that begins after the close, or, if
 it is still busy with earlier patches then, in the slot after the tensor
 slot of their last group. The first group's
@@ -543,13 +543,14 @@ dropped, the frame position returns to patch ``(0, 0)``, and the registers
 return to their reset values, which clears the frame count and
 ``frame_done``. The SRAM contents are kept.
 
-``px_valid`` goes low at the edge at which the core reset takes effect, and
-``px_line`` and ``px_frame`` with it. The pixel port acts at that edge on
-its values from before it, so a beat can still be taken there. ``pw_ready``
-is a register that the reset clears, so it goes low one edge later and can
-be high in the first cycle of the reset. A word taken at the edge at which
-the reset takes effect, or at the next one, is dropped with the engine's
-state and never written. Both outputs stay low until the reset is over.
+``pw_ready`` and ``px_valid`` go low at the edge at which the core reset
+takes effect, and ``px_line`` and ``px_frame`` with them. ``pw_ready`` is
+the ready register gated by the synchronized core reset, which is a
+register too, so no word is taken in any cycle of the reset. Both ports act
+at that edge on their values from before it, so a patch write or a beat can
+still be taken there. A word taken at that edge is dropped with the
+engine's state and never written. Both outputs stay low until the reset is
+over.
 
 The front end learns of the core reset through its own two flops, so
 ``reg_ack`` follows later. With ``clk`` at its functional period, ``reg_ack``
@@ -561,10 +562,8 @@ the front end is out of reset. An access in progress can still act in
 undoes a write at the next edge. The outcome for the access is given in *Where
 requests meet* below.
 
-After the reset, the first cycle without the core reset is cycle 0 of the
-first slot. ``pw_ready`` rises at the edge that ends it, so it is high from
-cycle 1, and the first beats come after the prologue of the first patch
-that closes.
+After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
+first beats come after the prologue of the first patch that closes.
 
 Register reset
 ~~~~~~~~~~~~~~
@@ -707,9 +706,9 @@ Where requests meet
    * - ``reg_req`` dropped before ``reg_ack`` (a protocol fault)
      - The access may or may not be done, and ``reg_ack`` may be high for
        one cycle. The port then returns to idle.
-   * - A transfer at the edge at which a core reset takes effect, at the
-       edge after it, or earlier
-     - A write accepted at either of those two edges is never written. A
+   * - A transfer at the edge at which a core reset takes effect, or
+       earlier
+     - A write accepted at that edge is never written. A
        write accepted earlier is written if it goes in before the edge at
        which the reset takes effect, and is dropped otherwise. None of
        them counts towards a close after the reset. A beat taken at the

@@ -150,7 +150,7 @@ Group schedule
 Time is divided into slots of 15 cycles, numbered ``s`` = 0 to 14. Slots
 run back to back from the end of the core reset, whether or not there is
 work. The first cycle after the core reset in which ``pw_ready`` is high is
-cycle ``s`` = 1 of the first slot.
+cycle ``s`` = 0 of a slot.
 
 A group is the 16 output pixels ``u = 2*x0 - 6 + 0..15`` of one output row
 ``v`` of a patch, where ``x0 = 3 + 8*gi`` is the first input column of group
@@ -532,12 +532,12 @@ flight and results in the merger are dropped, the frame position returns to
 patch 0, and the registers return to their reset values. SRAM contents are
 kept. The core reset is the reset that clears the frame count, and it
 clears ``frame_done`` with it. ``px_valid`` goes low at the second ``clk``
-edge that sees ``rst_n`` low (the synchronizer's two flops), and
-``pw_ready``, a register that the reset clears, one edge later. Both stay
-low until the reset is over. The pixel port acts at that edge on its values
-from before it, so a beat taken there is delivered and counted, and the
-reset clears the count and ``frame_done`` at the next edge. A word taken at
-that edge or at the next one is dropped with the write register. The front
+edge that sees ``rst_n`` low (the synchronizer's two flops), and so does
+``pw_ready``, which is the ready register gated by that synchronized reset.
+Both stay low until the reset is over. The pixel port acts at that edge on
+its values from before it, so a beat taken there is delivered and counted,
+and the reset clears the count and ``frame_done`` at the next edge. A word
+taken at that edge is dropped with the write register. The front
 end gets the core reset through two more flops in ``clk_reg``, so
 ``reg_ack`` can still rise early in the reset for an access that acted
 before ``rst_n`` fell, and the reset then undoes such a write although it
