@@ -168,7 +168,7 @@ top-check-refuses: $(TOP)/6_place.def
 .PHONY: top-cts top-repair top-global-route top-route top-eco top-vt top-final top-gds top-timing top
 
 define routing
-$(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb flow/cts.tcl flow/$(1).cfg.tcl)
+$(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),cts,$(2)/6_place.odb,$$@)
 
 $(2)/8_repair.odb: $$(call stamp,$(2)/7_cts.odb flow/repair.tcl flow/reports.tcl flow/$(1).cfg.tcl)

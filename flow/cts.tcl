@@ -61,9 +61,30 @@ proc ungated_leaf {term} {
   return ""
 }
 
+# The net that feeds a tree buffer, and the nets further up
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
-# feeds the nearest leaf buffer of the register tree, so that it is clocked
-# with the registers around it.
+# feeds the nearest leaf buffer of the register tree, or from a net further
+# up by cts_macro_levels_up, so that it is clocked with the registers around
+# it or ahead of them.
 set leaves {}
 foreach inst [$block getInsts] {
   set term [$inst findITerm CLK]
@@ -94,7 +115,7 @@ foreach {term source port} $detached {
   if {$best eq ""} {
     error "clock tree: no register leaf for [$inst getName]"
   }
-  $source connect [[$best findITerm A] getNet]
+  $source connect [tree_net_above [[$best findITerm A] getNet] $cts_macro_levels_up]
 
   # The bank's own clock gate, or else a buffer, stands just outside the
   # SRAM beside its clock pin, in the place of a leaf buffer. The gate is
@@ -118,6 +139,46 @@ foreach {term source port} $detached {
   puts [format "clock tree: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] \
     [expr {$best_distance / double($units)}]]
 }
+
+# port-fed clock gates
+# A gate whose registers take their data from input ports sits on a leaf of
+# the tree and drives a small tree of its own, so its registers are clocked
+# a level or two after the others, and every port bit into them took hold
+# buffers for that. Each gate named in cts_leaf_gates is fed from the net as
+# many levels further up as its own tree is deep, plus one, which clocks its
+# registers as the leaf buffers clock the rest.
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm GCLK] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        incr depth
+        break
+      }
+    }
+    set net $next
+  }
+  return $depth
+}
+foreach pattern $cts_leaf_gates {
+  set gates [lmap cell [get_cells $pattern] {sta::sta_to_db_inst $cell}]
+  if {[llength $gates] == 0} {
+    error "clock tree: no clock gate matches $pattern"
+  }
+  foreach gate $gates {
+    set term [$gate findITerm CLK]
+    set levels [expr {[gate_depth $gate] + 1}]
+    set net [tree_net_above [$term getNet] $levels]
+    $term disconnect
+    $term connect $net
+    puts "clock tree: [$gate getName] fed $levels levels further up, from [$net getName]"
+  }
+}
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # port-to-port paths
 # Behind the tree the layout tool's timer reads these worse than sign-off

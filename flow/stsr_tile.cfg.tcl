@@ -60,6 +60,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
 set cts_detached_masters {}
 set cts_detached_pin clk
+set cts_macro_levels_up 0
+set cts_leaf_gates {}
 
 # repair after the tree
 # reset inputs whose hold the functional constraints leave to shift mode
@@ -78,11 +80,14 @@ set route_adjustments {
 # timing ECO on the routed database
 # A round runs while the extracted slack is under a floor, and aims past it
 # by the margin.
+# Repair before routing aims hold 10 ps clear, and the routed wires took
+# the scan input's link to 9.5 ps in the flow and 9.3 ps at sign-off, so a
+# round also runs under that aim and repairs hold to 11 ps.
 set eco_rounds 2
 set eco_setup_floor 0
-set eco_hold_floor 0
+set eco_hold_floor 10
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 11
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

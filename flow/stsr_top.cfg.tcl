@@ -172,6 +172,13 @@ set cts_detached_masters {fakeram_256x128}
 # a bank's own clock gate, sized as the leaf buffer that it replaces
 set cts_macro_gate ICGx4_ASAP7_75t_R
 set cts_detached_pin clk
+# The banks' setup slack is over 350 ps on every side, while their 50 ps
+# hold time at each pin took about 1,000 buffers with the banks clocked
+# 20 ps after their registers. Their gates are fed two levels above the
+# register leaves, so they are clocked ahead of the registers instead.
+set cts_macro_levels_up 2
+# The patch loader's write register takes pw_* straight from the ports.
+set cts_leaf_gates {u_loader.u_clock_gate.u_icg}
 
 # repair after the tree
 # The functional constraints leave the hold of the reset inputs to shift
