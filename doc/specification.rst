@@ -139,8 +139,8 @@ unless the read schedule uses that bank in that cycle or the engine owns
 its half. It then waits in the write register, which is the one-word
 buffer, and goes in the first cycle in which its bank is free and its half
 is not owned. ``pw_ready`` is low in every cycle in which the write
-register holds a word that cannot go in that cycle, and in the first cycle
-after a core reset. The schedule leaves each bank at least 3 free cycles in
+register holds a word that cannot go in that cycle, and in every cycle of a
+core reset. The schedule leaves each bank at least 3 free cycles in
 every 15, so a write waits at most 12 cycles for its bank, after the
 release if its half was owned.
 
