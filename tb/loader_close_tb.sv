@@ -35,6 +35,7 @@ module loader_close_tb;
   ) dut (
     .clk                 (clk),
     .reset               (reset),
+    .released            (!reset),
     .checking            (!reset),
     .test_mode           (1'b0),
     .pw_valid            (pw_valid),
