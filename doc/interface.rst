@@ -65,10 +65,11 @@ The scan budgets apply in shift mode. In functional mode ``scan_en`` and
 toggle.
 
 Every output is driven from registers, and in functional mode none depends
-on an input within the cycle. ``pw_ready`` is a register, which the block
-sets a cycle ahead (see *Halves and ownership* below), gated by the
-synchronized core reset, so it does not follow ``pw_valid``, ``pw_addr`` or
-any other input of the same cycle.
+on an input within the cycle. ``pw_ready`` is the AND of two registers,
+the ready that the block sets a cycle ahead (see *Halves and ownership*
+below) and the output flop of the core reset synchronizer, so it does not
+follow ``pw_valid``, ``pw_addr``, ``test_mode`` or any other input of the
+same cycle.
 
 Patch write
 -----------
@@ -152,15 +153,15 @@ with the next patch in half 1, starting with a frame 2 word ``X``:
 cycle                               offered      ``pw_ready``  at the edge that ends the cycle
 ==================================  ===========  ============  ================================================
 ``s`` = 11                          ``W``        1             ``W`` is taken
-``s`` = 12 to 14                    ``X``        0             ``W`` waits, because frame 2 is read
-``s`` = 0 of the next slot          ``X``        1             ``W`` goes in and half 0 closes, ``X`` is taken
-``s`` = 1 until the release         next word    0             ``X`` waits, because half 1 is owned
+``s`` = 12 and 13                   ``X``        0             ``W`` waits, because frame 2 is read there
+``s`` = 14                          ``X``        1             ``W`` goes in and half 0 closes, ``X`` is taken
+``s`` = 0 until the release         next word    0             ``X`` waits, because half 1 is owned
 ``s`` = 0 after the release         next word    1             ``X`` goes in, the next word is taken
 ==================================  ===========  ============  ================================================
 
 Half 1 is released at the end of the window slot of its last group, and
-frame 2 is free in ``s`` = 0, so ``X`` goes in the first cycle after the
-release.
+frame 2 is not read at the edge that ends ``s`` = 0, so ``X`` goes in the
+first cycle after the release.
 
 Write register
 ~~~~~~~~~~~~~~
@@ -169,7 +170,10 @@ An accepted word goes into its SRAM in the next cycle, unless the read
 schedule reads that bank in that cycle or the engine owns the word's half.
 The word then waits in the write register, which holds one word, and goes
 in at the first cycle in which its bank is free and its half is not owned.
-Which cycles are free for each frame is given in *Group schedule*. Writes
+A read is taken by its SRAM at the edge that starts its cycle of the
+*Group schedule*, so a word waits in every cycle that ends with a read of
+its frame. In a slot whose reads run, that is ``s`` = 14 and 0 to 10 for
+frame 0, 4 to 8 for frame 1 and 9 to 13 for frame 2. Writes
 reach the SRAMs in the order in which they were accepted, and with both
 halves free one word a cycle can go in.
 
@@ -709,8 +713,9 @@ Where requests meet
    * - A transfer at the edge at which a core reset takes effect, or
        earlier
      - A write accepted at that edge is never written. A
-       write accepted earlier is written if it goes in before the edge at
-       which the reset takes effect, and is dropped otherwise. None of
+       write accepted earlier is written if it goes in at that edge or
+       before it, and is dropped otherwise. A close taken at that edge is
+       undone at the next one. None of
        them counts towards a close after the reset. A beat taken at the
        edge at which the reset takes effect, or earlier, is delivered.
        Beats not yet taken are lost.

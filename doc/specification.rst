@@ -180,8 +180,9 @@ s      window read (both banks)     tensor read (frame 0 banks)
 =====  ===========================  ============================
 
 The free cycles for writes are ``s`` = 12 to 14 for frame 0, 0 to 4 and 10
-to 14 for frame 1, and 0 to 9 for frame 2. A bank is only busy in a cycle
-in which the schedule actually reads it.
+to 14 for frame 1, and 0 to 9 for frame 2, counting a write by the edge
+that starts its cycle, as the reads are counted. A bank is only busy in a
+cycle in which the schedule actually reads it.
 
 The window row of a group starts at patch column ``c = x0 - 2 = 1 + 8*gi``
 and is 12 pixels wide. It starts in word ``c div 12`` at offset ``c mod 12``
