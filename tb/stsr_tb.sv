@@ -147,6 +147,8 @@ module stsr_tb;
   reg [7:0] register_patch [0:MAX_REGISTER_LINES-1];
   reg [3:0] register_after [0:MAX_REGISTER_LINES-1];
   reg [31:0] patch_beats [0:MAX_PATCHES-1];
+  int patch_rows [0:MAX_PATCHES-1];
+  int patch_row_groups [0:MAX_PATCHES-1];
   int beat_offset [0:MAX_PATCHES];
   bit patch_ends_frame [0:MAX_PATCHES-1];
   bit lines_applied [0:MAX_PATCHES-1][0:1];
@@ -196,9 +198,22 @@ module stsr_tb;
   int owned_until [0:1];
   int free_since [0:1];
   int half_close_index [0:1];
+  int cycles_after_reset = 0;
+  bit held_known = 1'b0;
+  bit held_valid = 1'b0;
+  int held_frame = 0;
+  int held_half = 0;
+  int held_cycle = 0;
+  int probes_held = 0;
+  int probes_aimed = 0;
+  int held_exact_cycles = 0;
+  int held_bound_cycles = 0;
+  int owned_waits = 0;
+  bit held_waited_owned = 1'b0;
   int model_next_slot = 0;
   bit chain_exact = 1'b1;
   bit schedule_exact = 1'b1;
+  bit closes_exact = 1'b1;
   int close_count = 0;
   int close_patch [0:MAX_CLOSES-1];
   int close_entry [0:MAX_CLOSES-1];
@@ -230,7 +245,6 @@ module stsr_tb;
   int burst_beats = 0;
   int bursts_checked = 0;
   realtime clk_rise_time = -1.0;
-  realtime pw_drive_time = -1.0;
   int px_mode = PX_HIGH;
 
   // clk_reg side observations
@@ -303,6 +317,8 @@ module stsr_tb;
       print_figures();
       $display("%s: %0d beats, %0d writes, %0d register accesses, %0d errors",
                test_name, beats_delivered, writes_accepted, register_accesses, error_count);
+      $display("%s: pw_ready judged in %0d cycles of a held word by the schedule and in %0d by the bound, %0d words waited for an owned half, %0d probes, %0d before the last read of their word",
+               test_name, held_exact_cycles, held_bound_cycles, owned_waits, probes_held, probes_aimed);
       if (error_count == 0)
         $display("BENCH PASS");
       else
@@ -489,6 +505,21 @@ module stsr_tb;
     beat_offset[patch_count] = sum;
     if (sum != beat_count)
       setup_error($sformatf("patch_beats.hex adds up to %0d beats, counts.hex says %0d", sum, beat_count));
+    if (error_count > 0)
+      return;
+
+    // input rows and groups per output row, from the line ends
+    for (int p = 0; p < patch_count; p++) begin
+      int line_ends;
+      line_ends = 0;
+      for (int i = beat_offset[p]; i < beat_offset[p + 1]; i++)
+        if (expect_line[i][40])
+          line_ends = line_ends + 1;
+      if (line_ends < 2 || line_ends % 2 != 0 || patch_groups(p) % line_ends != 0)
+        setup_error($sformatf("patch %0d has %0d line ends for %0d groups", p, line_ends, patch_groups(p)));
+      patch_rows[p] = line_ends / 2;
+      patch_row_groups[p] = line_ends > 0 ? patch_groups(p) / line_ends : 1;
+    end
 
     // write lines in bank order
     for (int i = 0; i < write_count; i++) begin
@@ -650,6 +681,8 @@ module stsr_tb;
     model_next_slot = 0;
     chain_exact = 1'b1;
     schedule_exact = 1'b1;
+    closes_exact = 1'b1;
+    held_valid = 1'b0;
     pending_beat = 1'b0;
     burst_deadline = -1;
     ready_low_run = 0;
@@ -708,6 +741,7 @@ module stsr_tb;
     tensor = (model_next_slot > first_slot) ? model_next_slot : first_slot;
     model_next_slot = tensor + groups;
     chain_exact = exact;
+    closes_exact = closes_exact && exact;
     close_tensor_slot[k] = tensor;
     close_exact[k] = exact;
     release_cycle = slot_start(tensor + LOOKAHEAD + groups - 1) + SLOT - 1;
@@ -719,11 +753,129 @@ module stsr_tb;
     close_count = k + 1;
   endtask
 
+  // read schedule and ownership as far as the bench knows them, as 0, 1 or
+  // 2 for unknown
+  function automatic bit schedule_known();
+    return origin_valid && schedule_exact && closes_exact;
+  endfunction
+
+  function automatic bit tensor_slot_active(input int slot);
+    for (int k = close_first_in_epoch; k < close_count; k++)
+      if (close_tensor_slot[k] <= slot && slot < close_tensor_slot[k] + patch_groups(close_patch[k]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit window_slot_active(input int slot);
+    return slot >= LOOKAHEAD && tensor_slot_active(slot - LOOKAHEAD);
+  endfunction
+
+  // Frame 0 is read at s = 14 for the window of the next slot, at s = 0 to
+  // 3 for its own and at s = 4 to 10 for the tensors. Frames 1 and 2 are
+  // read at s = 4 to 8 and 9 to 13.
+  function automatic int bank_busy(input int frame, input int at_cycle);
+    int slot;
+    int position;
+    if (!schedule_known())
+      return 2;
+    slot = (at_cycle - origin) / SLOT;
+    position = slot_position(at_cycle);
+    case (frame)
+      0: return int'((position == 14 && window_slot_active(slot + 1)) || (position <= 3 && window_slot_active(slot))
+                     || (position >= 4 && position <= 10 && tensor_slot_active(slot)));
+      1: return int'(position >= 4 && position <= 8 && window_slot_active(slot));
+      default: return int'(position >= 9 && position <= 13 && window_slot_active(slot));
+    endcase
+  endfunction
+
+  function automatic int release_cycle_of(input int k);
+    return slot_start(close_tensor_slot[k] + LOOKAHEAD + patch_groups(close_patch[k]) - 1) + SLOT - 1;
+  endfunction
+
+  // A half is owned from the cycle after its closing word goes, which is the
+  // cycle after that word's acceptance for every close that the bench makes.
+  function automatic int half_owned(input int half, input int at_cycle);
+    int k;
+    k = half_close_index[half];
+    if (k < close_first_in_epoch || at_cycle < close_cycle[k] + 2)
+      return 0;
+    if (schedule_exact && close_exact[k])
+      return int'(at_cycle <= release_cycle_of(k));
+    if (at_cycle <= owned_until[half])
+      return 1;
+    if (at_cycle >= free_since[half])
+      return 0;
+    return 2;
+  endfunction
+
+  // first cycle in which the half is surely free
+  function automatic int half_free_from(input int half);
+    int k;
+    k = half_close_index[half];
+    if (k < close_first_in_epoch)
+      return -FAR;
+    if (schedule_exact && close_exact[k])
+      return release_cycle_of(k) + 1;
+    return free_since[half];
+  endfunction
+
+  // pw_ready is high exactly when the write register is empty or its word
+  // goes in this cycle. A word goes once its frame's banks are not read and
+  // its half is not owned, which the bench knows exactly while the schedule
+  // model is exact. Otherwise it bounds the wait: at most 12 cycles of bank
+  // reads once the half is surely free.
+  task automatic check_ready(input bit ready);
+    int busy;
+    int owned;
+    int free_from;
+    if (!held_known)
+      return;
+    if (!held_valid) begin
+      if (!ready)
+        fail("pw_ready is low with the write register empty");
+      return;
+    end
+    busy = bank_busy(held_frame, cycle);
+    owned = half_owned(held_half, cycle);
+    if (busy != 2 && owned != 2)
+      held_exact_cycles = held_exact_cycles + 1;
+    else
+      held_bound_cycles = held_bound_cycles + 1;
+    if (owned == 1 && !held_waited_owned) begin
+      held_waited_owned = 1'b1;
+      owned_waits = owned_waits + 1;
+    end
+    free_from = half_free_from(held_half);
+    if (free_from < held_cycle + 1)
+      free_from = held_cycle + 1;
+    if (ready && owned == 1)
+      fail($sformatf("pw_ready is high while the word taken in cycle %0d waits for the release of half %0d", held_cycle,
+                     held_half));
+    else if (ready && busy == 1)
+      fail($sformatf("pw_ready is high while the word taken in cycle %0d waits for the read of frame %0d", held_cycle,
+                     held_frame));
+    else if (!ready && busy == 0 && owned == 0)
+      fail($sformatf("pw_ready is low while the word taken in cycle %0d for frame %0d and half %0d can go", held_cycle,
+                     held_frame, held_half));
+    else if (!ready && cycle >= free_from + 12)
+      fail($sformatf("pw_ready is low %0d cycles after the word taken in cycle %0d could first go, with half %0d free",
+                     cycle - free_from, held_cycle, held_half));
+    if (ready)
+      held_valid = 1'b0;
+  endtask
+
   task automatic accept_write();
     int half;
     writes_accepted = writes_accepted + 1;
     last_accept_cycle = cycle;
     last_progress_cycle = cycle;
+    if (pw_frame !== 2'd3) begin
+      held_valid = 1'b1;
+      held_waited_owned = 1'b0;
+      held_frame = int'(pw_frame);
+      held_half = int'(pw_addr[7]);
+      held_cycle = cycle;
+    end
     if (pw_frame !== 2'd3 && pw_addr[6:0] == 7'd127) begin
       half = int'(pw_addr[7]);
       word_last[half][pw_frame * 2 + pw_bank] = 1'b1;
@@ -820,7 +972,6 @@ module stsr_tb;
   task automatic monitor_core();
     bit ready;
     bit valid;
-    int half;
 
     ready = (pw_ready === 1'b1);
     valid = (px_valid === 1'b1);
@@ -830,8 +981,12 @@ module stsr_tb;
       in_core_reset = 1'b1;
       core_reset_begins();
     end
-    if (!core_reset_at_edge && in_core_reset)
+    if (!core_reset_at_edge && in_core_reset) begin
       in_core_reset = 1'b0;
+      cycles_after_reset = 0;
+    end else if (!in_core_reset && cycles_after_reset < FAR) begin
+      cycles_after_reset = cycles_after_reset + 1;
+    end
 
     if (checks_on) begin
       if (core_reset_effective) begin
@@ -849,25 +1004,31 @@ module stsr_tb;
       end
     end
 
-    // slot origin after a reset
+    // Slot origin after a reset. The core leaves its reset at the second
+    // edge that sees rst_n high, which begins cycle 0 of the first slot.
+    if (checks_on && !in_core_reset && !origin_valid) begin
+      if (ready && cycles_after_reset == 0)
+        fail("pw_ready is high in the last cycle of the core reset");
+      if (!ready && cycles_after_reset == 1)
+        fail("pw_ready is not high in cycle 0 of the first slot after the core reset");
+    end
     if (!in_core_reset && !origin_valid && ready) begin
       origin_valid = 1'b1;
       origin = cycle;
+      held_known = checks_on;
+      held_valid = 1'b0;
     end
 
+    if (!checks_on)
+      held_known = 1'b0;
     if (!checks_on || in_core_reset) begin
       pending_beat = 1'b0;
       return;
     end
 
     // patch write port
-    half = int'(pw_addr[7]);
-    if (origin_valid && ready && owned_from[half] <= cycle && cycle <= owned_until[half])
-      fail($sformatf("pw_ready is high while pw_addr[7] names half %0d, owned from its close in cycle %0d to cycle %0d at least",
-                     half, close_cycle[half_close_index[half]], owned_until[half]));
-    if (origin_valid && !ready && pw_valid === 1'b1 && cycle - last_accept_cycle >= 15 && cycle >= free_since[half])
-      fail($sformatf("pw_ready is low with the write register empty and half %0d free since cycle %0d",
-                     half, free_since[half]));
+    if (origin_valid)
+      check_ready(ready);
     if (pw_valid === 1'b1 && ready)
       accept_write();
 
@@ -916,9 +1077,9 @@ module stsr_tb;
     end
   endtask
 
-  // outputs move only on their own clock edges (pw_ready also follows pw_addr[7])
+  // outputs move only on their own clock edges
   always @(pw_ready)
-    if (checks_on && !finished && $realtime != clk_rise_time && $realtime != pw_drive_time)
+    if (checks_on && !finished && $realtime != clk_rise_time)
       fail($sformatf("pw_ready changed to %b away from a clk edge", pw_ready));
 
   always @(px_valid)
@@ -1317,7 +1478,6 @@ module stsr_tb;
     pw_frame = frame;
     pw_bank = bank;
     pw_data = data;
-    pw_drive_time = $realtime;
     pw_addr = address;
     pw_valid = 1'b1;
     forever begin
@@ -1420,6 +1580,42 @@ module stsr_tb;
     apply_lines(p, after, kind, e);
   endtask
 
+  // A writer that reaches a half which the engine still owns first offers a
+  // probe, the owned patch's word 0 of its last input row with pixel bit 9
+  // inverted. The engine reads that word until the last row of groups, so
+  // the probe changes pixels if it is written before the release. Every
+  // second probe is in frame 2, whose banks are free at s = 0, so that it
+  // must go in the first cycle after the release. The patch's own word
+  // overwrites the probe before the close.
+  task automatic put_probe(input int e);
+    int half;
+    int k;
+    int owned_patch;
+    int frame;
+    int row;
+    int last_group;
+    bit accepted;
+    reg [143:0] line;
+
+    half = entry_half[e];
+    k = half_close_index[half];
+    if (!at_drive_point())
+      next_cycle();
+    if ((entry_mode[e] & MODE_CLOSE_ONLY) != 0 || half_owned(half, cycle + 1) != 1)
+      return;
+    owned_patch = close_patch[k];
+    frame = probes_held % 2 == 0 ? 0 : 2;
+    row = patch_rows[owned_patch] + 2;
+    line = write_line[owned_patch * WORDS + frame * 256 + 8 * row];
+    put_word(2'(frame), 1'b0, {half[0], 7'(8 * row)}, line[127:0] ^ {8'h00, {12{10'h200}}}, accepted);
+    if (!accepted)
+      return;
+    probes_held = probes_held + 1;
+    last_group = patch_groups(owned_patch) - patch_row_groups[owned_patch] + (patch_row_groups[owned_patch] > 1 ? 1 : 0);
+    if (last_accept_cycle + 13 < slot_start(close_tensor_slot[k] + LOOKAHEAD + last_group) - 1)
+      probes_aimed = probes_aimed + 1;
+  endtask
+
   task automatic write_words(input int e);
     int p;
     int half;
@@ -1431,6 +1627,9 @@ module stsr_tb;
     half = entry_half[e];
     mode = entry_mode[e];
     registers_before_patch(e, 1'b0);
+    if (writer_stop)
+      return;
+    put_probe(e);
     if (writer_stop)
       return;
 
@@ -1660,7 +1859,6 @@ module stsr_tb;
     pw_frame = 2'd3;
     pw_bank = 1'b0;
     pw_data = random_word();
-    pw_drive_time = $realtime;
     pw_addr = 8'd5;
     pw_valid = 1'b1;
     waited = 0;
@@ -2244,7 +2442,6 @@ module stsr_tb;
     repeat (300 + pick(300)) begin
       next_cycle();
       pw_valid = 1'(pick(2));
-      pw_drive_time = $realtime;
       pw_addr = 8'(pick(256));
       pw_frame = 2'(pick(4));
       pw_bank = 1'(pick(2));
