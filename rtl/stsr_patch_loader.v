@@ -15,6 +15,7 @@ module stsr_patch_loader #(
 ) (
   input  wire         clk,
   input  wire         reset,
+  input  wire         released,
   input  wire        checking,
   input  wire         test_mode,
 
@@ -95,11 +96,13 @@ module stsr_patch_loader #(
   // pw_ready is high in a cycle when the write register will be empty in
   // it or its word will go into its SRAM in it, so words still go one a
   // cycle. The decision reads the state that the register, the ownership
-  // and the read schedule will have in that cycle. The synchronized core
-  // reset, a register too, holds the port off in every cycle of the reset.
+  // and the read schedule will have in that cycle. The core reset
+  // synchronizer's output flop holds the port off in every cycle of the
+  // reset, taken before test mode joins the reset so that no input reaches
+  // pw_ready within the cycle.
   reg ready;
 
-  assign pw_ready = ready && !reset;
+  assign pw_ready = ready && released;
 
   wire accept = pw_valid && pw_ready;
   wire accept_word = accept && pw_frame != 2'd3;

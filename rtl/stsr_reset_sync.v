@@ -6,10 +6,9 @@ module stsr_reset_sync (
   input  wire clk,
   input  wire reset_n_in,
   input  wire test_mode,
-  output wire reset_out
+  output wire reset_out,
+  output wire released
 );
-
-  wire released;
 
   // Both edges of the reset pass the flops, so the reset reaches the
   // domain only at a clock edge and no flop needs an asynchronous clear.

@@ -55,6 +55,7 @@ module stsr_top #(
 
   // resets
   wire core_reset;
+  wire core_released;
   wire core_reset_reg;
   wire reg_reset;
 
@@ -62,26 +63,30 @@ module stsr_top #(
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset),
+    .released   (core_released)
   );
 
   stsr_reset_sync u_core_reset_reg_sync (
     .clk        (clk_reg),
     .reset_n_in (!core_reset),
     .test_mode  (test_mode),
-    .reset_out  (core_reset_reg)
+    .reset_out  (core_reset_reg),
+    .released   ()
   );
 
   stsr_reset_sync u_reg_reset_sync (
     .clk        (clk_reg),
     .reset_n_in (rst_reg_n),
     .test_mode  (test_mode),
-    .reset_out  (reg_reset)
+    .reset_out  (reg_reset),
+    .released   ()
   );
 
-  // Assertions hold once the core reset has acted. The raw reset pin keeps
-  // them quiet from power-up, when the synchronized reset is still unknown.
-  wire checking = rst_n && !core_reset;
+  // Assertions hold once the core reset has acted, and not in test mode,
+  // where a chain can load any state. The raw reset pin keeps them quiet
+  // from power-up, when the synchronized reset is still unknown.
+  wire checking = rst_n && !core_reset && !test_mode;
 
   reg tile_reset_n;
 
@@ -177,6 +182,7 @@ module stsr_top #(
   ) u_loader (
     .clk             (clk),
     .reset           (core_reset),
+    .released        (core_released),
     .checking        (checking),
     .test_mode       (test_mode),
     .pw_valid        (pw_valid),
