@@ -2217,7 +2217,9 @@ module stsr_tb;
   // LOOKAHEAD slots later, and the first write is aimed between the two. It is
   // requested in the earliest cycle that counts as past the snapshot, because
   // even then at 841 ps its acknowledge comes 57 to 68 cycles after the
-  // snapshot, and the broadcast ends at 74.
+  // snapshot, and the broadcast ends at 74. The other entries start their
+  // writes 15, 23 or 31 cycles after the snapshot, so that the settings meet
+  // the tensor side at other points of its patch.
   task automatic snapshot_registers();
     for (int e = 1; e < entry_count; e++) begin
       int k;
@@ -2231,7 +2233,7 @@ module stsr_tb;
       snapshot_cycle = slot_start(close_tensor_slot[k]);
       broadcast_end = snapshot_cycle + LOOKAHEAD * SLOT - 1;
       aimed = e <= paired_from && closed_back_to_back(k) && lines_needed(entry_patch[e], 1'b0, LINES_SNAPSHOT);
-      while (cycle <= snapshot_cycle + 2)
+      while (cycle <= snapshot_cycle + 2 || (!aimed && cycle < snapshot_cycle + SLOT + 8 * ((e / 2) % 3)))
         next_cycle();
       if (aimed && cycle + write_cycles() >= broadcast_end)
         fail($sformatf("the settings of patch entry %0d come in cycle %0d, too late to be acknowledged before the broadcast of entry %0d ends in cycle %0d",
