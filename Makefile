@@ -831,6 +831,29 @@ check-loader-close-refuses:
 	! ($(call loader_close,$(BUILD)/loader_close/refuses,$(subst rtl/,$(BUILD)/loader_close/refuses/rtl/,$(LOADER_CLOSE_FILES))))
 	grep -q "^loader close: cycle .* pw_ready 1, the model gives 0" $(BUILD)/loader_close/refuses/simulation.log
 
+# the bench against copies of the RTL with a fault of the patch loader
+# The first line of each patch names the run that must fail and a line that
+# it must print. The patches also take out any RTL assertion that would
+# report the fault, so that the bench has to find it from the ports.
+BENCH_FAULTS := $(patsubst tb/faults/%.patch,%,$(wildcard tb/faults/*.patch))
+BENCH_FAULT_MODELS = $(SRAM_MODEL) $(CELL_MODELS) tb/stsr_tb.sv
+
+.PHONY: bench-faults
+
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+bench-fault-%:
+	$(call patched_rtl,$(BUILD)/bench_faults/$*,tb/faults/$*.patch)
+	printf '%s\n' $(addprefix $(BUILD)/bench_faults/$*/,$(call design_files,design.json)) $(BENCH_FAULT_MODELS) \
+	  > $(BUILD)/bench_faults/$*/files.f
+	run=$$(sed -n '1s/.*(run \([a-z_]*\), line .*/\1/p' tb/faults/$*.patch); \
+	line=$$(sed -n '1s/.*, line "\(.*\)")$$/\1/p' tb/faults/$*.patch); \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(BUILD)/bench_faults/$*/files.f,stsr_tb,1) +test=$$run +period_ns=0.841 \
+	  > $(BUILD)/bench_faults/$*/simulation.log 2>&1; \
+	grep -m3 "^ERROR" $(BUILD)/bench_faults/$*/simulation.log; \
+	grep -q "^BENCH FAIL" $(BUILD)/bench_faults/$*/simulation.log && \
+	  grep -q "^ERROR cycle [0-9]* ([0-9.]* ns): $$line" $(BUILD)/bench_faults/$*/simulation.log
+
 # flat timing through both levels
 # One session for each corner and mode, all of them run before the verdict.
 FLAT_CORNERS := slow fast
