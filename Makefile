@@ -550,7 +550,7 @@ path-classes-refuses: $(TILE)/6_place.odb
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_LAYOUT := ci-tile-flow ci-flow-refuses ci-equiv ci-top-flow ci-floorplan ci-early-tile ci-early-top
-CI_LANE_SOURCES := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-loader-close ci-signoff-tile ci-power-checks
+CI_LANE_SOURCES := ci-tools ci-model ci-cases ci-lane-check ci-weights ci-loader-close ci-bench-faults ci-signoff-tile ci-power-checks
 CI_STEPS := $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT) $(CI_LANE_TOP)
 CI_LOGS := $(BUILD)/ci
 CI_RESULTS := $(CI_LOGS)/results
@@ -633,6 +633,8 @@ lane-check-refuses:
 ci-lane-check: lane-check-refuses
 
 ci-loader-close: check-loader-close check-loader-close-refuses
+
+ci-bench-faults: bench-faults
 
 ci-weights:
 	@mkdir -p $(CI_LOGS)
@@ -849,6 +851,7 @@ bench-fault-%:
 	  > $(BUILD)/bench_faults/$*/files.f
 	run=$$(sed -n '1s/.*(run \([a-z_]*\), line .*/\1/p' tb/faults/$*.patch); \
 	line=$$(sed -n '1s/.*, line "\(.*\)")$$/\1/p' tb/faults/$*.patch); \
+	test -n "$$run" && test -n "$$line" || { echo "tb/faults/$*.patch: no run or line in its first line"; exit 1; }; \
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(BUILD)/bench_faults/$*/files.f,stsr_tb,1) +test=$$run +period_ns=0.841 \
 	  > $(BUILD)/bench_faults/$*/simulation.log 2>&1; \
 	grep -m3 "^ERROR" $(BUILD)/bench_faults/$*/simulation.log; \
