@@ -7,7 +7,9 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each finding below is a case that failed, and the plan was
 fixed where the table says so. A later change of the plan was reviewed the
 same way and gave DR-15 to DR-18. The speed plan of release 2.0 (841 ps) was
-reviewed the same way and gave DR-46 to DR-54. The cases were worked at the planned 12
+reviewed the same way and gave DR-46 to DR-54, and the registered
+``pw_ready`` that resolved DR-48 gave DR-55 to DR-61, worked against the
+requirements and the interface specification alone. The cases were worked at the planned 12
 tiles. The design now has 16, and a row gives the figures at 16 tiles where
 the count changes them. Every serious finding has a test or run that
 covers it. Tests named by a single word are runs of the top-level
@@ -590,12 +592,13 @@ Tests named by a single word are runs of the testbench as before.
        ready that only looks ahead at the write register still needs the
        address for the owned half.
      - serious
-     - None inside the block. Either the interface (a registered
-       ``pw_ready`` with the ownership check moved to the write register)
-       or the output budget of ``pw_ready`` must change, and both are
-       outside this release's targets. The path stays a pending item.
+     - The interface changed in release 2.0: ``pw_ready`` comes from a
+       register set a cycle ahead, and a word for an owned half waits in
+       the write register (DR-55 to DR-61 review that change). The locked
+       budgets stay.
      - trial placements (run records *Trial of release 1.3 at 841 ps* and
-       *RTL and placement at 841 ps*), sign-off ``slack`` of the top
+       *RTL and placement at 841 ps*), sign-off ``slack`` of the top at
+       841 ps (run record *Both levels through sign-off at 841 ps*)
    * - DR-49
      - The ``px_ready`` cure moved the output register and counters but not
        the FIFO's occupancy, which ``px_ready`` also decides in the same
@@ -643,3 +646,73 @@ Tests named by a single word are runs of the testbench as before.
        easternmost cluster stands at x = 365 um, 15 to 95 um from the new
        region.
      - none needed
+   * - DR-55
+     - The interface's example of a writer a patch ahead had the closing
+       word of half 0 wait in ``s`` = 12 to 14 and go in at ``s`` = 0. A
+       read is taken at the edge that starts its cycle, so frame 2 holds a
+       write only in the cycles that end with its reads, 9 to 13, and the
+       word goes in at ``s`` = 14. A bench built from the example would
+       expect the close a cycle late and the tensor slot a slot late.
+     - serious
+     - The example follows the RTL, and *Write register* gives the cycles
+       in which a word waits for each frame (``s`` = 14 and 0 to 10 for
+       frame 0, 4 to 8 for frame 1, 9 to 13 for frame 2).
+     - ``workload`` (the bench's model of the write register gives
+       ``pw_ready`` exactly in every cycle with a held word),
+       ``make check-loader-close``
+   * - DR-56
+     - The edge-case table said that a word accepted before a core reset
+       is written if it goes in before the edge at which the reset takes
+       effect. The RTL also writes it at that edge, and a close taken
+       there is undone at the next edge.
+     - minor
+     - The table says "at that edge or before it" and that such a close is
+       undone.
+     - ``make check-loader-close`` (writes compared in every cycle around
+       random core resets)
+   * - DR-57
+     - With the core reset taken after its test mode gate, ``test_mode``
+       still reached ``pw_ready`` within the cycle, so the top kept a path
+       from an input port to an output port.
+     - serious
+     - ``pw_ready`` is the ready register ANDed with the core reset
+       synchronizer's output flop, taken before ``test_mode`` joins the
+       reset.
+     - sign-off ``slack`` of the top (no path from an input to an output
+       port in either mode)
+   * - DR-58
+     - ``pw_ready``'s output path ran from the reset synchronizer through
+       the whole core reset tree to the north pins, within the 400 ps
+       budget of the port.
+     - minor
+     - As DR-57. The flop drives the AND gate of ``pw_ready`` directly.
+     - sign-off ``slack`` of the top (``output_setup``)
+   * - DR-59
+     - The assertions stayed armed in test mode, where the core reset is
+       forced off, so a capture from a scan-loaded state fired the new
+       write register assertion.
+     - minor
+     - ``checking`` is low in test mode.
+     - none (no simulation of the RTL runs in test mode)
+   * - DR-60
+     - A word for an owned half now holds the whole port until the
+       release, including words of the free half and ``pw_frame`` = 3
+       words. A writer that interleaves the halves can stall for a patch
+       (about 6,900 cycles at full width), where release 1.3 let it offer
+       a word of the free half.
+     - minor
+     - None in the block. The interface and the integration notes say so,
+       and a writer in patch order loses nothing (its next patch's first
+       word is taken at the close).
+     - ``workload`` and both ``registers`` runs (a writer a patch ahead
+       reaches an owned half)
+   * - DR-61
+     - The ready register alone was high in the first cycle of a core
+       reset, so a word could be taken while the loader was in reset,
+       where no port may take a transfer while the logic behind it is in
+       reset.
+     - serious
+     - ``pw_ready`` is gated by the synchronized core reset (as DR-57), so
+       it goes low at the edge at which the reset takes effect, as in
+       release 1.3.
+     - ``reset_core``, ``reset_both``, ``make check-loader-close``
