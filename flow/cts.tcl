@@ -81,6 +81,34 @@ proc tree_net_above {net levels} {
   return $net
 }
 
+# A clock pin fed from a net further up the tree, through a buffer of its
+# own beside that net's driver, so that the long wire to the pin loads
+# neither the net nor the registers below it
+proc feed_from_above {term net name} {
+  global cts_root_buffer
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+  if {$driver ne ""} {
+    $buffer setLocation {*}[$driver getLocation]
+  } else {
+    $buffer setLocation {*}[[$term getInst] getLocation]
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set fed [odb::dbNet_create $block $name]
+  $fed setSigType CLOCK
+  [$buffer findITerm Y] connect $fed
+  $term disconnect
+  $term connect $fed
+  return $buffer
+}
+
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
 # feeds the nearest leaf buffer of the register tree, or from a net further
 # up by cts_macro_levels_up, so that it is clocked with the registers around
@@ -115,7 +143,12 @@ foreach {term source port} $detached {
   if {$best eq ""} {
     error "clock tree: no register leaf for [$inst getName]"
   }
-  $source connect [tree_net_above [[$best findITerm A] getNet] $cts_macro_levels_up]
+  set name [regsub -all {\W} [$inst getName] _]
+  if {$cts_macro_levels_up > 0} {
+    feed_from_above $source [tree_net_above [[$best findITerm A] getNet] $cts_macro_levels_up] ${name}_clock_source
+  } else {
+    $source connect [[$best findITerm A] getNet]
+  }
 
   # The bank's own clock gate, or else a buffer, stands just outside the
   # SRAM beside its clock pin, in the place of a leaf buffer. The gate is
@@ -133,7 +166,6 @@ foreach {term source port} $detached {
       [$best getName] [expr {$best_distance / double($units)}]]
     continue
   }
-  set name [regsub -all {\W} [$inst getName] _]
   insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/$cts_detached_pin] \
     -location $location -buffer_name ${name}_clock -net_name ${name}_clock
   puts [format "clock tree: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] \
@@ -144,36 +176,17 @@ foreach {term source port} $detached {
 # A gate whose registers take their data from input ports sits on a leaf of
 # the tree and drives a small tree of its own, so its registers are clocked
 # a level or two after the others, and every port bit into them took hold
-# buffers for that. Each gate named in cts_leaf_gates is fed from the net as
-# many levels further up as its own tree is deep, plus one, which clocks its
-# registers as the leaf buffers clock the rest.
-proc gate_depth {gate} {
-  set depth 0
-  set net [[$gate findITerm GCLK] getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-        incr depth
-        break
-      }
-    }
-    set net $next
-  }
-  return $depth
-}
-foreach pattern $cts_leaf_gates {
+# buffers for that. Each gate in cts_leaf_gates is fed from the net as many
+# levels further up as given, through a buffer of its own.
+foreach {pattern levels} $cts_leaf_gates {
   set gates [lmap cell [get_cells $pattern] {sta::sta_to_db_inst $cell}]
   if {[llength $gates] == 0} {
     error "clock tree: no clock gate matches $pattern"
   }
   foreach gate $gates {
     set term [$gate findITerm CLK]
-    set levels [expr {[gate_depth $gate] + 1}]
     set net [tree_net_above [$term getNet] $levels]
-    $term disconnect
-    $term connect $net
+    feed_from_above $term $net [regsub -all {\W} [$gate getName] _]_clock_source
     puts "clock tree: [$gate getName] fed $levels levels further up, from [$net getName]"
   }
 }

@@ -14,7 +14,7 @@ read_constraints
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $repair_hold_margin
 detailed_placement
 estimate_parasitics -placement
 

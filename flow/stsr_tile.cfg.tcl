@@ -69,6 +69,7 @@ set hold_checked_resets {}
 # Hold is kept 10 ps clear at the fast corner, for the extracted wires and
 # for the few picoseconds that a tile loses when timed flat in the top.
 set hold_margin 10
+set repair_hold_margin 10
 
 # routing
 # Global routing keeps a quarter of each layer free for the router, as the

@@ -173,18 +173,24 @@ set cts_detached_masters {fakeram_256x128}
 set cts_macro_gate ICGx4_ASAP7_75t_R
 set cts_detached_pin clk
 # The banks' setup slack is over 350 ps on every side, while their 50 ps
-# hold time at each pin took about 1,000 buffers with the banks clocked
-# 20 ps after their registers. Their gates are fed two levels above the
-# register leaves, so they are clocked ahead of the registers instead.
-set cts_macro_levels_up 2
-# The patch loader's write register takes pw_* straight from the ports.
-set cts_leaf_gates {u_loader.u_clock_gate.u_icg}
+# hold time at each pin took 700 to 1,200 buffers with the banks clocked 20
+# to 80 ps after the registers that write them. Their gates are fed three
+# levels above the register leaves, through a buffer of their own, so they
+# are clocked ahead of those registers instead.
+set cts_macro_levels_up 3
+# The patch loader's write register takes pw_* straight from the ports, and
+# its gate is fed two levels further up.
+set cts_leaf_gates {u_loader.u_clock_gate.u_icg 2}
 
 # repair after the tree
 # The functional constraints leave the hold of the reset inputs to shift
 # mode, which the layout does not load, so it is checked here instead.
 set hold_checked_resets {rst_n rst_reg_n}
 set hold_margin 10
+# Before global routing the clock wires are estimates, and the routes move
+# the leaves' arrivals, so repair after the tree fixes only what fails and
+# the margin is kept from global routing on.
+set repair_hold_margin 0
 
 # routing
 set route_adjustments {
