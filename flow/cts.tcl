@@ -101,7 +101,7 @@ proc feed_from_above {term net name} {
   }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set fed [odb::dbNet_create $block $name]
+  set fed [odb::dbNet_create $block ${name}_net]
   $fed setSigType CLOCK
   [$buffer findITerm Y] connect $fed
   $term disconnect
