@@ -1042,15 +1042,35 @@ budgets count from (302.7 against 262.5 ps at the reference register), and
 which an input port gets no credit. Each of its 139 inputs then needs about
 four hold buffers.
 
-Release 2.0 meets both in the tree. The chains are stitched again once the
-tree stands, in the order of their leaf buffers, so that most shift paths
-join two flops of one leaf. Each gate of a register that a port feeds
-stands at the level of a leaf buffer and drives its registers itself, as
-the SRAM gates already do, and the builder may copy a gate whose registers
-are spread (each copy is proved with the rest). The flow reports the
-arrival of gated and free registers at FF after the tree, and the hold
-repair that follows is counted, with the 3,260 buffers of release 1.2.1 as
-the goal.
+Release 2.0 meets both in the tree stage, and the flow's own stage report
+(``reports/STAGE_hold_buffers.rpt`` of each level) counts the hold buffers
+by the pins at the end of their chains, by where the chains start and by
+unit, and gives the early clock arrival of the free and gated registers, the
+SRAMs and the tiles at FF:
+
+* The chains are stitched again once the tree stands (``flow/scan_restitch.tcl``),
+  leaf net by leaf net. Each chain runs out from its ports along one band
+  of leaves and back along the next, so that it ends beside its ports. At
+  the top 623 links of the 8,196 flops of ``clk`` join two leaves, where
+  5,640 of 7,965 flop-to-flop links did in the order that placement gave.
+* The SRAM gates are fed three levels above the register leaves and the
+  patch loader's gate two levels above its own, each through a buffer of
+  its own placed beside the driver of the net that feeds it. Fed straight
+  from those nets, the gates' long wires slowed the nets and everything
+  below them, and their inputs slewed at 85 to 90 ps. The banks are then
+  clocked about 14 ps ahead of the gated registers at FF (234.0 against
+  247.5 ps), which their setup slack of over 350 ps allows.
+* Repair after the tree fixes only failing hold. The 10 ps margin applies
+  from global routing on, where the clock nets have their routes.
+
+A copy of a gate was not needed. Balancing every gated branch to the free
+registers' mean at the tree stage was tried and dropped, because the routed
+clock nets moved the arrivals again (run record *Both levels through
+sign-off at 841 ps*). The top's final netlist holds 1,945 hold buffers
+against release 1.3's 6,661 and release 1.2.1's 3,260. Of those, 631 start
+at input ports, most of them at the write register, whose gate and the
+small tree below it still clock it about 38 ps after the register that
+gives the port budgets' mean arrival.
 
 Power
 ~~~~~
