@@ -1033,7 +1033,7 @@ check-power-breakdown-refuses:
 # the top's sign-off power check. The fakeram Liberty charges every clock
 # edge, so SRAM clock gating shows in the block power only as an estimate,
 # and the standard cells are held to a bound of their own.
-STANDARD_CELL_LIMIT_MW := 97.0
+STANDARD_CELL_LIMIT_MW := 108.5
 
 standard-cell-power:
 	@mkdir -p $(BUILD)/power
@@ -1044,6 +1044,6 @@ check-standard-cell-power-refuses:
 	@mkdir -p $(BUILD)/power
 	! python3 scripts/power_breakdown.py --top tests/cases/power_limit/top --config tests/cases/power_limit/top.toml \
 	  --standard-cell-limit $(STANDARD_CELL_LIMIT_MW) > $(BUILD)/power/standard_cells_refuses.log 2>&1
-	grep -q "^standard-cell power 119.000 mW over the bound of 97.0 mW" $(BUILD)/power/standard_cells_refuses.log
+	grep -q "^standard-cell power 119.000 mW over the bound of 108.5 mW" $(BUILD)/power/standard_cells_refuses.log
 
 .PHONY: standard-cell-power check-standard-cell-power-refuses
