@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set cts_options {}
+if {[llength $cts_max_slew]} {
+  lappend cts_options -max_slew $cts_max_slew
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 
 # The driver of a register's clock pin and the clock port behind it, if the
 # driver is a tree buffer that the port reaches through buffers alone
@@ -82,8 +86,10 @@ proc tree_net_above {net levels} {
 }
 
 # A clock pin fed from a net further up the tree, through a buffer of its
-# own beside that net's driver, so that the long wire to the pin loads
-# neither the net nor the registers below it
+# own a third of the way from that net's driver to the pin, so that most of
+# the long wire loads neither the net nor the registers below it. Placed at
+# the driver itself, such buffers gathered beside tree buffers at the rows'
+# ends by the SRAMs and made the top's worst point of static drop there.
 proc feed_from_above {term net name} {
   global cts_root_buffer
   set block [ord::get_db_block]
@@ -94,11 +100,13 @@ proc feed_from_above {term net name} {
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+  lassign [[$term getInst] getLocation] x y
   if {$driver ne ""} {
-    $buffer setLocation {*}[$driver getLocation]
-  } else {
-    $buffer setLocation {*}[[$term getInst] getLocation]
+    lassign [$driver getLocation] driver_x driver_y
+    set x [expr {$driver_x + ($x - $driver_x) / 3}]
+    set y [expr {$driver_y + ($y - $driver_y) / 3}]
   }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set fed [odb::dbNet_create $block ${name}_net]

@@ -55,9 +55,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Clock wires are estimated as M5, where the trunks run; the platform's
 # default is a far more resistive layer.
 set clock_wire_layer M5
-set cts_buffers {BUFx12_ASAP7_75t_L}
+# Smaller buffers for the leaves took the tile from 5.592 to 5.550 mW in
+# sign-off power at 841 ps, with its timing as before.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
+set cts_max_slew {}
 set cts_detached_masters {}
 set cts_detached_pin clk
 set cts_macro_levels_up 0
