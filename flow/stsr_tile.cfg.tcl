@@ -40,7 +40,10 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.68
 set port_buffer BUFx2_ASAP7_75t_R
-set setup_margin 10
+# Repair keeps 5 ps of setup in hand on the estimated wires. With 10 ps the
+# routed tile met sign-off by +8.8 ps at 5.550 mW, and with 5 ps by +8.7
+# ps at 5.523 mW, since fewer cells were sized up.
+set setup_margin 5
 
 # scan
 # clock port, scan inputs, scan outputs
@@ -119,3 +122,4 @@ set vt_batch_modes {func shift}
 # The top is timed with the tile's port timing, so the cells between these
 # ports and their registers keep their threshold.
 set vt_kept_ports {bc_* lane* rst_n scan_in res_* scan_out}
+set vt_kept_block_pins {}

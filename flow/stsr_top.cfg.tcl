@@ -230,3 +230,7 @@ set vt_batch_cells 1000
 set vt_bisect_cells 8
 set vt_batch_modes {func shift}
 set vt_kept_ports {scan_in* scan_out*}
+# So do the broadcast's repeaters into the tiles: back in RVT, the path to
+# the farthest tile read 13 ps worse at sign-off than in the flow's own
+# timing (-3.1 ps at SS against +10.0 ps), on 490 ps of repeated wire.
+set vt_kept_block_pins {bc_*}

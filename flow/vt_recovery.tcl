@@ -175,17 +175,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells between the ports in vt_kept_ports and their first or last
-# register or block, with every load of their nets
+# Cells between the ports in vt_kept_ports, or the blocks' input pins in
+# vt_kept_block_pins, and their first or last register or block, with
+# every load of their nets
 proc stops_walk {inst} {
   set master [$inst getMaster]
   expr {[$master isSequential] || [$master isBlock]}
 }
 
-proc port_cone {patterns} {
+proc port_cone {patterns block_pins} {
   set block [ord::get_db_block]
   set forward {}
   set backward {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach pattern $block_pins {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+          lappend backward $net
+        }
+      }
+    }
+  }
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -244,7 +261,7 @@ proc port_cone {patterns} {
   }
   return $cone
 }
-set cone [port_cone $vt_kept_ports]
+set cone [port_cone $vt_kept_ports $vt_kept_block_pins]
 
 # cells that may move
 # Clock-network cells set the skew and stay. So do the cells above.
