@@ -1058,19 +1058,21 @@ SRAMs and the tiles at FF:
   its own placed beside the driver of the net that feeds it. Fed straight
   from those nets, the gates' long wires slowed the nets and everything
   below them, and their inputs slewed at 85 to 90 ps. The banks are then
-  clocked about 14 ps ahead of the gated registers at FF (234.0 against
-  247.5 ps), which their setup slack of over 350 ps allows.
+  clocked ahead of the gated registers at FF (236.0 against 244.9 ps in
+  the last layout), which their setup slack of over 350 ps allows.
 * Repair after the tree fixes only failing hold. The 10 ps margin applies
   from global routing on, where the clock nets have their routes.
 
 A copy of a gate was not needed. Balancing every gated branch to the free
 registers' mean at the tree stage was tried and dropped, because the routed
 clock nets moved the arrivals again (run record *Both levels through
-sign-off at 841 ps*). The top's final netlist holds 1,945 hold buffers
-against release 1.3's 6,661 and release 1.2.1's 3,260. Of those, 631 start
-at input ports, most of them at the write register, whose gate and the
-small tree below it still clock it about 38 ps after the register that
-gives the port budgets' mean arrival.
+sign-off at 841 ps*). The top's final netlists of this release held 1,815
+to 2,443 hold buffers, with the tree's own buffers between 831 and 886 from
+one placement to the next, against release 1.3's 6,661 and release
+1.2.1's 3,260. In the last layout 381 start at input ports, most of them
+at the write register, whose gate and the small tree below it still clock
+it 27 ps after the register that gives the port budgets' mean arrival
+(268.3 against 241.3 ps at FF).
 
 Power
 ~~~~~
