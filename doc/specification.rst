@@ -1051,7 +1051,7 @@ SRAMs and the tiles at FF:
 * The chains are stitched again once the tree stands (``flow/scan_restitch.tcl``),
   leaf net by leaf net. Each chain runs out from its ports along one band
   of leaves and back along the next, so that it ends beside its ports. At
-  the top 623 links of the 8,196 flops of ``clk`` join two leaves, where
+  the top about 620 links of the 8,196 flops of ``clk`` join two leaves, where
   5,640 of 7,965 flop-to-flop links did in the order that placement gave.
 * The SRAM gates are fed three levels above the register leaves and the
   patch loader's gate two levels above its own, each through a buffer of
