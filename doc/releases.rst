@@ -24,8 +24,8 @@ beside it, as every release run had. Today's locked bench holds the
 ============  ===========  ====================  ==========================================
 release       commit       layouts and figures   what changed for the chip
 ============  ===========  ====================  ==========================================
-2.0           in progress  none yet              the 841 ps speed grade for UHD120, not
-                                                 signed off
+2.0           in progress  ``43c003d``           the 841 ps speed grade for UHD120, not
+                                                 signed off (the top's power goal)
 1.3           see below    ``f869dc9``           power recovery on new layouts of both
                                                  levels, masks of cells and wiring
 1.2.1         ``748500f``  ``099077a``           instance names of 1.1 kept, masks of 1.2
@@ -37,14 +37,20 @@ release       commit       layouts and figures   what changed for the chip
 Release 2.0 (in progress)
 -------------------------
 
-Release 2.0 runs ``clk`` at 841 ps for the UHD120 part and keeps the
-interface, the port budgets in time, the outlines and the pins of release
-1.3. Its testbench runs at 841 ps, its RTL differs from 1.3's in the patch
-loader's close test, and its placement puts the merger's output stage
-under the pixel pins. It has no layout past placement and no sign-off yet,
-and the path from ``pw_addr[7]`` to ``pw_ready`` stands pending (the
-specification, *Speed grade of release 2.0*). The committed tile views and
-hand-off files are still those of release 1.3.
+Release 2.0 runs ``clk`` at 841 ps for the UHD120 part and keeps the port
+budgets in time, the outlines and the pins of release 1.3. Its interface
+changes at the patch write port only: ``pw_ready`` comes from a register
+set a cycle ahead, and a word for an owned half waits in the block's write
+register (interface specification, *Halves and ownership*, and the
+integration notes). Its testbench runs at 841 ps with the checks of that
+rule. Its RTL differs from 1.3's in the patch loader and the read
+sequencer, its placement puts the merger's output stage under the pixel
+pins, and its tree stage stitches the scan chains again by clock leaf and
+clocks the SRAMs ahead of their registers. Both levels have been laid out
+and taken through sign-off at 841 ps (run record *Both levels through
+sign-off at 841 ps*): the tile signs off, and the top fails only its power
+goal (135.48 mW against 134.5 mW). The tile views are those of the 841 ps
+tile. The hand-off files are still those of release 1.3.
 
 Release 1.3
 -----------

@@ -15,71 +15,60 @@ unit, the steering unit, the row broadcaster and the output merger.
 
 The 1.3 column comes from commit `f869dc9` (its recorded sign-off runs and
 own checks), at 941 ps and the targets of release 1.3. The 2.0 column is
-release 2.0 in progress at 841 ps: a run of the whole flow on the RTL and
-flow of commit `3cb6ed1`, with the sign-off command's `slack`,
-`electrical` and `clocks` checks on its layouts (`runs/speed_2.rst`), and
-the testbench and the sign-off command's source checks in the clean CI run
-of `a4d1002`. Nothing of 2.0 is signed off. Where a target of 2.0 differs,
-the 1.3 target follows it in parentheses.
+release 2.0 in progress at 841 ps: the layouts of commit `43c003d`, with
+`signoff run --record` and every check on each level and `make
+signoff-own` on them (`runs/speed_3.rst`). The tile signs off; the top
+passes every check but the power goal. Where a target of 2.0 differs, the
+1.3 target follows it in parentheses.
 
 | target | specification | 1.3 | 2.0 so far | source |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | whole-flow layout, sign-off `slack` alone: tile +8.5 ps; top +6.4 ps on register paths, -88.7 ps on `pw_addr[7]` to `pw_ready` (pending) and the 1.3 tile views' minimum period (pending) | sign-off slack, flat timing |
-| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | same run: tile +9.3 ps, top +12.4 ps | sign-off slack, flat timing |
-| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | same run: top setup +140.8 ps, hold +12.4 ps | sign-off slack |
+| core clock, setup at SS with 5% OCV | 841 ps (941 ps), slack >= 0 | tile +8.3 ps, top +14.1 ps, flat +5.1 ps | tile +8.7 ps, top +9.6 ps, flat +5.5 ps | sign-off slack, flat timing |
+| hold at FF | slack >= 0 | tile +8.8 ps, top +11.9 ps, flat +8.8 ps | tile +12.7 ps, top +8.2 ps, flat +9.2 ps | sign-off slack, flat timing |
+| shift mode (10 ns) | met at SS and FF | top setup +192.4 ps, hold +11.9 ps | top setup +17.2 ps, hold +8.2 ps | sign-off slack |
 | throughput | a pixel a tile every 15 cycles | 15.000 (`tile_cycles_per_pixel`) | 15.000 | testbench, workload run |
 | latency, last row read to first pixel | at most 28 cycles | 19 cycles | 19 cycles | testbench, workload run |
 | tiles | 12 to 16 | 16 | 16 | `runs/tiles_choice.rst` |
-| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | 209,883 after routing in the whole flow (16 x 9,720 + 54,363) | sign-off placement; placement |
-| tile | square at 60% utilization | 47.52 um, 61.4% | 47.52 um, 62% at placement | sign-off placement |
+| placed cells | first estimate about 306,000, planned size about 194,000 (specification, *Implementation budgets*) | 192,796 (16 x 9,026 + 48,380, of them 560 spares) | 204,912 (16 x 9,716 + 49,456, of them 560 spares) | sign-off placement |
+| tile | square at 60% utilization | 47.52 um, 61.4% | 47.52 um, 63.8% | sign-off placement |
 | top outline | at most 108,840 um2, 2:1, long edge north | 466.56 x 233.28 um (108,839 um2) | unchanged | sign-off goals |
-| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | not yet judged | sign-off ir |
-| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 83.9%, top 2.4 / 84.4% | whole flow, after Vt recovery: tile 0 / 77%, top 0.0 / 79% | `make check-vt`; placement |
-| leakage after Vt recovery | as low as the margins allow | block 101.8 uW at TT (161.8 before) | not yet judged | `make check-vt` |
-| block power (`power_mw` of `stsr_top`) | at most 134.5 mW (121.8 mW) | 118.57 mW | not yet judged (the plan's estimate 130.9 mW) | sign-off power |
-| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 108.5 mW (97.0 mW) | 94.07 mW | not yet judged (the plan's estimate 105.3 mW) | sign-off power, `make standard-cell-power` |
-| tiles' clock-pin spread | at most 42 ps (47 ps) | 12.0 ps at SS | not yet judged | `make check-clocks` |
+| static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.18%, top 1.41% (VDD) and 1.37% (VSS) | tile 0.17%, top 2.15% | sign-off ir |
+| Vt mix at each level | SLVT at most 25%, RVT at least 35% | tile 0 / 83.9%, top 2.4 / 84.4% | tile 0 / 77.1%, top 0.0 / 75.0% | `make check-vt` |
+| leakage after Vt recovery | as low as the margins allow | block 101.8 uW at TT (161.8 before) | block 112.5 uW at TT (166.4 before) | `make check-vt` |
+| block power (`power_mw` of `stsr_top`) | at most 134.5 mW (121.8 mW) | 118.57 mW | 135.48 mW, **over the goal** (pending) | sign-off power |
+| standard-cell power (`power_mw` less the six SRAMs' Liberty power and their `macro_mw`) | at most 108.5 mW (97.0 mW) | 94.07 mW | 109.98 mW, **over the bound** | sign-off power, `make standard-cell-power` |
+| tiles' clock-pin spread | at most 42 ps (47 ps) | 12.0 ps at SS | 15.0 ps at SS, 14.4 ps at FF | `make check-clocks` |
+| hold buffers at the top | as few as the tree allows (release 1.2.1: 3,260) | 6,661 | 2,443 | flow report `12_final_hold_buffers.rpt` |
 | RTL coverage | 90% of lines and branches | top 99.7% / 98.6%, tile 98.4% / 95.2% | top 99.7% / 98.6%, tile 98.4% / 95.2% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20, the survivors of 1.3 | sign-off mutants, `tb/README.rst` for the survivors |
+| mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 20 of 20; tile 28 of 30, 19 of 20 | top 27 of 30, 20 of 20; tile 28 of 30, 19 of 20 | sign-off mutants, `tb/README.rst` for the survivors |
 
 ## Status
 
 **Release 1.3 is the last signed-off release** (commit `5c3b0a5`, with the
 layouts and figures of `f869dc9`). **Main is release 2.0 in progress at
-841 ps and is not signed off.** The locked limits give `clk` 841 ps at both
-levels, and the SDCs, design files, flow and own checks follow. So far:
+841 ps and is not signed off**: the tile gives `SIGNOFF PASS`, and the top
+misses its power goal. The locked limits give `clk` 841 ps at both levels.
+So far:
 
-- The testbench runs at 841 ps. Its `registers` run aims its settings
-  writes at the window between a patch's snapshot and the end of the
-  previous patch's broadcast, and lands four there at every seed from 1 to
-  8 at 841 and 941 ps (bench notes, *Release 2.0*). All twelve runs pass at
-  both levels.
-- Both levels were synthesized and placed from the 1.3 RTL at 841 ps and
-  read by path class (`runs/speed_1.rst`). The speed plan, with the budgets
-  at 841 ps, is in the specification (*Speed grade of release 2.0*), and a
-  fresh review of it gave DR-46 to DR-54 (`doc/design_review.rst`).
-- One control change in the RTL (the patch loader's close test is taken
-  when a word loads) and two in the placement (a region under the pixel
-  pins for the merger's output stage, and an SLVT round limited to the
-  cells of late paths). Both levels now place with every path within 5 % of
-  the period but one (`runs/speed_2.rst`): tile +28.8 ps with no SLVT, and
-  the top met everywhere with 0.1 % SLVT except `pw_addr[7]` to `pw_ready`
-  at -98.7 ps.
-- A run of the whole flow routed both levels cleanly, and the sign-off
-  command's `slack`, `electrical` and `clocks` checks on it passed the tile
-  (+8.5 ps setup, +9.3 ps hold, no SLVT). At the top they failed only that
-  path and the minimum period that the 1.3 tile views give the tile. Its
-  hold repair added 7,488 buffers, more than 1.3's 6,661, most of them on
-  scan inputs, which the plan meets in the next layouts.
-- That path goes from a port to a port, because `pw_ready` follows
-  `pw_addr[7]` in the same cycle, and the two 400 ps port budgets leave it
-  13 ps. No change inside the block can close it. It stands in
-  `signoff/pending` until either the interface or the output budget of
-  `pw_ready` changes (specification, *Speed grade of release 2.0*). The
-  minimum period stands there too until the tile views are written again
-  from an 841 ps tile.
-- The committed tile views, hand-off files and layout pictures are still
-  those of release 1.3 at 941 ps.
+- The interface changed at the patch write port: `pw_ready` comes from a
+  register set a cycle ahead, gated by the core reset synchronizer, and a
+  word for an owned half waits in the write register until the half is
+  released (interface specification, *Halves and ownership*; integration
+  notes). The top has no path from an input port to an output port. A
+  review of the change gave DR-55 to DR-61.
+- The testbench checks the new rule and is left ready to be locked (bench
+  notes, *Registered pw_ready*). All twelve runs pass at 841 ps, and four
+  fault copies of the loader (`make bench-faults`) each fail it.
+- The tile is laid out at 841 ps and the top reads its views. The scan
+  chains are stitched again by clock leaf after the tree, the SRAMs are
+  clocked ahead of their registers, and the top's final netlist holds
+  2,443 hold buffers (7,488 in part one's run at 841 ps, 6,661 in 1.3).
+- Sign-off at both levels with every check (`runs/speed_3.rst`): the tile
+  passes 28 checks. The top passes every check but `goals`, where its block
+  power is 135.48 mW against 134.5 mW, and its standard cells are
+  109.98 mW against 108.5 mW. That item stands in `signoff/pending`
+  with its cause. The own checks pass 18 of 18.
+- The hand-off files are still those of release 1.3.
 
 **Release 1.3** recovers power on new layouts of both levels. The
 `frame_done` bit of `STATUS`, which release 1.2 added in metal on a spare
@@ -125,6 +114,7 @@ a failing test. The 1.1 freeze was at `da0bb96`.
 | `make signoff` | rebuilds both levels, runs `signoff run --record` on the tile and then on the top, holds the standard-cell power to its bound (`make standard-cell-power`), and runs the project's own checks |
 | `make release` | the same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make signoff-own` | the own checks: Vt mix, scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, clock skew, each with the refusal of a bad input, and the refusals of the Vt recovery stage, the final timing, the timing views, the bump feeds and the change check of a metal-only fix, and the patch loader against a model of its close rules |
+| `make bench-faults` | applies each loader fault in `tb/faults` to a copy of the RTL and expects the testbench run named in its first line to fail with the line given there |
 | `make path-classes` | the worst setup slack, failing ends and worst path of each class of path on both placed levels |
 | `make power-breakdown`, `make power-activity` | the top's sign-off power split by level, unit, SRAM and clock tree, and the workload's activity from a copy of the bench |
 | `make ir-split` | the top's static drop split by grid layer and via stage |
