@@ -33,9 +33,10 @@ taken from 10.2 to 9.5 ps in the flow. The timing ECO ran only under 0 ps
 of hold, so nothing brought it back. It now runs a round under 10 ps and
 repairs to 11 ps, and the chain is stitched again after the tree (below).
 The extracted hold after routing came out at +12.0 ps, so no round was
-needed, and the flow's final timing gives +11.5 ps (``make tile THREADS=8``
-at ``1a53484``). The views of this tile are committed in ``views/stsr_tile``
-and the top reads them.
+needed, and the flow's final timing gave +11.5 ps (``make tile THREADS=8``
+at ``1a53484``). The tile was laid out twice more for power (below), and
+its last layout signs off with +12.7 ps of hold. The views of each are
+committed in ``views/stsr_tile``, and the top reads them.
 
 Hold buffers at the top (R1, R10)
 ---------------------------------
