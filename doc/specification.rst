@@ -1085,3 +1085,10 @@ leaves 3.2 and 3.6 mW. That margin pays for the larger cells that repair
 puts in at 841 ps. Fewer hold buffers (see above) give some of
 it back, and no new clock gate is planned. Leakage at TT is recorded beside
 release 1.3's 101.8 uW.
+
+The layouts at 841 ps came out over both bounds: 135.48 mW of block power
+and 109.98 mW of standard cells (run record *Both levels through sign-off
+at 841 ps*). The tiles draw 5.52 mW each, 3 % over 1.3's 4.79 mW scaled to
+841 ps, since repair sized their cells about 4 % up, and the top's tree
+holds about 850 buffers against 1.3's 388. The hold buffers that the tree
+stage saved did not make up for it. Leakage at TT is 112.5 uW.
