@@ -75,7 +75,7 @@ speed_2_tile_flow,stsr_tile,final stage (841 ps; flow timing),5.0,0.0,9.5,,0,141
 speed_2_top_flow,stsr_top,final stage (841 ps; flow timing; pw_ready alone fails),-88.9,-88.9,12.5,,0,52939,54363,50,speed_2.rst
 speed_2_tile_signoff_slack,stsr_tile,sign-off slack electrical clocks (841 ps; PASS),8.5,0.0,9.3,,,,,,speed_2.rst
 speed_2_top_signoff_slack,stsr_top,sign-off slack electrical clocks (841 ps; pw_ready and the 1.3 tile views' period fail),-88.7,,12.4,,,,,,speed_2.rst
-speed_3_top_flow,stsr_top,final stage (841 ps; flow timing; 2443 hold buffers),10.0,0.0,9.2,0,0,7591,49456,49.7,speed_3.rst
-speed_3_tile_flow,stsr_tile,final stage (841 ps; flow timing; 354 hold buffers),5.0,0.0,12.7,0,0,1396,9716,63.8,speed_3.rst
+speed_3_top_flow,stsr_top,final stage (841 ps; flow timing; 2443 hold buffers),8.1,0.0,9.2,0,0,7591,49456,49.7,speed_3.rst
+speed_3_tile_flow,stsr_tile,final stage (841 ps; flow timing; 354 hold buffers),5.5,0.0,12.7,0,0,1396,9716,63.8,speed_3.rst
 speed_3_tile_signoff,stsr_tile,sign-off every check (841 ps; SIGNOFF PASS),8.7,0.0,12.7,,0,1396,9716,63.8,speed_3.rst
 speed_3_top_signoff,stsr_top,sign-off every check (841 ps; goals fail: 135.48 mW),9.6,0.0,8.2,,0,7591,49456,49.7,speed_3.rst
