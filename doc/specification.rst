@@ -953,11 +953,11 @@ open bank) when the write register     (-19.2 ps)                               
 loads, in place of decoding the held
 address in every cycle
 ``pw_ready`` from a register, set a    ``pw_addr[7]`` to ``pw_ready`` (-89.8 ps)   the path is
-cycle ahead                                                                        removed, the
-                                                                                   register to its
-                                                                                   port to be
-                                                                                   measured at
-                                                                                   layout
+cycle ahead                                                                        removed, and
+                                                                                   every output
+                                                                                   meets its
+                                                                                   budget at
+                                                                                   sign-off
 the branch of the core reset tree      reset to ``pw_ready`` and ``px_valid``      the 4.6 ps
 that gates the ports kept short and    (-4.6 ps), ``pw_ready`` in 1.3 only         missing
 repaired ahead of the rest
@@ -986,16 +986,17 @@ half that the engine reads. The rule of release 1.3 that held the ready low
 between the acceptance of a closing word and the close is gone, because
 the one-word register now holds every later word back by itself. The
 interface specification gives the rule at the ports in *Halves and
-ownership* and *Write register*, and the new reset edges of ``pw_ready`` in
-*Core reset*.
+ownership* and *Write register*, and the reset edges of ``pw_ready``,
+which are those of release 1.3, in *Core reset*.
 
 The loader's simulation (``make check-loader-close``) checks the new rule
 against a model in random traffic, with resets and releases, and flags any
 word written into an owned half. The testbench's check that ``pw_ready`` is
-low while the address names an owned half is to become a check that no
-such word is written. The timing of the ready register to its port is to be measured
-at layout, and until then the path stays a pending item of the top's
-sign-off.
+low while the address names an owned half became a check that no such word
+is written (bench notes, *Registered pw_ready*). In the sign-off of the
+841 ps layouts the top has no path from an input port to an output port,
+and every output meets its budget, the worst at SS by 57.5 ps
+(``px_frame``), so the pending item is gone.
 
 The reset branch needed no change of its own in the runs so far. The SLVT
 round, limited to the cells of late paths, mended the reset paths into
