@@ -175,7 +175,7 @@ foreach {term source port} $detached {
     continue
   }
   insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/$cts_detached_pin] \
-    -location $location -buffer_name ${name}_clock -net_name ${name}_clock
+    -location $location -buffer_name ${name}_clock -net_name ${name}_clock_net
   puts [format "clock tree: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] \
     [expr {$best_distance / double($units)}]]
 }

@@ -169,9 +169,10 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 # The builder's leaf slew, which it takes as 37.5 ps from the libraries by
-# default, is given outright: the same target then built the top's tree
-# with 523 buffers where the default built 865, and global routing needed
-# 1,197 hold buffers against 1,945 (one placement at 841 ps).
+# default, is given outright. On one placement at 841 ps that built the
+# tree with 523 buffers where the default built 865, and global routing
+# needed 1,197 hold buffers against 1,945. The later placements built 831
+# and 843, so the gain rests on that one trial.
 set cts_max_slew 37.5
 set cts_detached_masters {fakeram_256x128}
 # a bank's own clock gate, sized as the leaf buffer that it replaces
