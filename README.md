@@ -68,7 +68,7 @@ So far:
   power is 135.48 mW against 134.5 mW, and its standard cells are
   109.98 mW against 108.5 mW. That item stands in `signoff/pending`
   with its cause. The own checks pass 18 of 18, and a clean CI run of
-  `7701656` passed 17 of 17 steps in 544 s.
+  `43ad28d` passed 17 of 17 steps in 567 s.
 - The hand-off files are still those of release 1.3.
 
 **Release 1.3** recovers power on new layouts of both levels. The
