@@ -77,6 +77,8 @@ module loader_close_tb;
   bit         model_queued [2];
   bit [1:0]   model_taken;
   bit [2:0]   schedule_next;
+  bit         model_waited;
+  bit         model_close_edge;
   int         reset_left;
 
   int errors = 0;
@@ -86,7 +88,8 @@ module loader_close_tb;
   int closes = 0;
   int same_edge_closes = 0;
   int held_words = 0;
-  int held_at_close = 0;
+  int waited_closes = 0;
+  int close_edge_words = 0;
   int resets = 0;
   int reset_offers = 0;
   int cycle = 0;
@@ -94,6 +97,15 @@ module loader_close_tb;
 
   function automatic bit [5:0] bank_bit(input bit [1:0] frame, input bit bank);
     return 6'd1 << {frame, bank};
+  endfunction
+
+  // held word of the two ownership cases, for the difference reports
+  function automatic string held_case();
+    if (model_valid && model_waited)
+      return ", held closing word that waited for its bank";
+    if (model_valid && model_close_edge)
+      return ", held word taken at the close of its half";
+    return "";
   endfunction
 
   // random traffic
@@ -135,6 +147,7 @@ module loader_close_tb;
     bit       word_last;
     bit       word_free;
     bit       word_goes;
+    bit       closing;
     bit       close_now;
     bit       ready;
     bit       accept_word;
@@ -145,7 +158,8 @@ module loader_close_tb;
     word_last = &model_address[6:0];
     word_free = !bank_read_busy[model_frame] && !model_owned[word_half];
     word_goes = model_valid && !reset && word_free;
-    close_now = word_goes && word_last && (&(model_flags[word_half] | bank_bit(model_frame, model_bank)));
+    closing = model_valid && word_last && (&(model_flags[word_half] | bank_bit(model_frame, model_bank)));
+    close_now = word_goes && closing;
     ready = !reset && (!model_valid || word_free);
     accept_word = pw_valid && ready && pw_frame != 2'd3;
     pop = take_half && model_queue > 0;
@@ -156,8 +170,8 @@ module loader_close_tb;
       errors++;
       ready_errors++;
       if (ready_errors <= 10)
-        $display("loader close: cycle %0d pw_ready %b, the model gives %b (held %b, half %0d, owned %b, busy %b)", cycle,
-                 pw_ready, ready, model_valid, word_half, model_owned, bank_read_busy);
+        $display("loader close: cycle %0d pw_ready %b, the model gives %b (held %b, half %0d, owned %b, busy %b)%s", cycle,
+                 pw_ready, ready, model_valid, word_half, model_owned, bank_read_busy, held_case());
     end
 
     // writes
@@ -166,8 +180,8 @@ module loader_close_tb;
       errors++;
       write_errors++;
       if (write_errors <= 10)
-        $display("loader close: cycle %0d write_enable %b at 0x%h, the model gives %b at 0x%h", cycle, write_enable,
-                 write_address, expected_enable, model_address);
+        $display("loader close: cycle %0d write_enable %b at 0x%h, the model gives %b at 0x%h%s", cycle, write_enable,
+                 write_address, expected_enable, model_address, held_case());
     end
     if (compare && |write_enable && model_owned[write_address[7]]) begin
       errors++;
@@ -181,13 +195,17 @@ module loader_close_tb;
       errors++;
       close_errors++;
       if (close_errors <= 10)
-        $display("loader close: cycle %0d owned %b, next_half_ready %b, next_half %b, the model gives %b, %b, %b", cycle,
-                 owned, next_half_ready, next_half, model_owned, model_queue > 0, model_queued[0]);
+        $display("loader close: cycle %0d owned %b, next_half_ready %b, next_half %b, the model gives %b, %b, %b%s", cycle,
+                 owned, next_half_ready, next_half, model_owned, model_queue > 0, model_queued[0], held_case());
     end
 
     // counts
     if (close_now)
       closes++;
+    if (close_now && model_waited)
+      waited_closes++;
+    if (accept_word && close_now && pw_addr[7] == word_half)
+      close_edge_words++;
     if (pw_valid && reset)
       reset_offers++;
 
@@ -235,12 +253,69 @@ module loader_close_tb;
       model_data = pw_data;
     end
 
-    // words that wait for an owned half
-    if (accept_word && model_owned[pw_addr[7]]) begin
-      held_words++;
-      if (close_now && word_half == pw_addr[7])
-        held_at_close++;
+    // case of the held word
+    // A closing word keeps its close test while it waits, because the flags
+    // of its half change only when the held word goes.
+    if (reset || accept_word) begin
+      model_waited = 1'b0;
+      model_close_edge = accept_word && close_now && pw_addr[7] == word_half;
+    end else if (closing && bank_read_busy[model_frame]) begin
+      model_waited = 1'b1;
     end
+
+    // words that wait for an owned half
+    if (accept_word && model_owned[pw_addr[7]])
+      held_words++;
+  endtask
+
+  // one directed cycle, with the read schedule of the next cycle
+  task automatic directed_cycle(input bit valid, input bit [1:0] frame, input bit bank, input bit [7:0] address,
+                                input bit [2:0] busy_next, input bit take = 1'b0, input bit give_back = 1'b0,
+                                input bit half = 1'b0);
+    reset = 1'b0;
+    pw_valid = valid;
+    pw_frame = frame;
+    pw_bank = bank;
+    pw_addr = address;
+    pw_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+    bank_read_busy = schedule_next;
+    schedule_next = busy_next;
+    bank_read_busy_next = busy_next;
+    take_half = take;
+    release_valid = give_back;
+    release_half = half;
+    #0.1;
+    step(1'b1);
+    #0.4 clk = 1'b1;
+    #0.5 clk = 1'b0;
+    cycle++;
+  endtask
+
+  // A writer fills a half, its closing word waits two cycles for the reads
+  // of its frame, and the word after it, for the same half, is taken at the
+  // edge of the close. That word then waits for the release, and one more
+  // cycle for its bank.
+  task automatic directed_close(input bit half, input bit [1:0] wait_frame, input bit [1:0] next_frame,
+                                input bit next_bank, input bit [6:0] next_word);
+    bit [7:0] next_address = {half, next_word};
+
+    // word 127 of five banks
+    for (int slot = 0; slot < 6; slot++)
+      if (slot != 2 * wait_frame + 1)
+        directed_cycle(1'b1, 2'(slot / 2), 1'(slot % 2), {half, 7'h7f}, 3'b000);
+
+    // the sixth waits for its frame's reads
+    directed_cycle(1'b1, wait_frame, 1'b1, {half, 7'h7f}, 3'b001 << wait_frame);
+    directed_cycle(1'b1, next_frame, next_bank, next_address, 3'b001 << wait_frame);
+    directed_cycle(1'b1, next_frame, next_bank, next_address, 3'b000);
+    directed_cycle(1'b1, next_frame, next_bank, next_address, 3'b000);
+
+    // sequencer takes and releases the half
+    for (int wait_cycle = 0; wait_cycle < 8; wait_cycle++)
+      directed_cycle(1'b0, 2'd0, 1'b0, 8'd0, 3'b000, wait_cycle == 2);
+    directed_cycle(1'b0, 2'd0, 1'b0, 8'd0, 3'b001 << next_frame, 1'b0, 1'b1, half);
+    directed_cycle(1'b0, 2'd0, 1'b0, 8'd0, 3'b000);
+    directed_cycle(1'b0, 2'd0, 1'b0, 8'd0, 3'b000);
   endtask
 
   initial begin
@@ -254,20 +329,37 @@ module loader_close_tb;
       #0.5 clk = 1'b0;
     end
 
-    for (cycle = 0; cycle < CYCLES; cycle++) begin
+    // both ownership cases in each half
+    // The word taken at the close of half 0 is a word 127, whose close test
+    // must find the flags that the close has just emptied.
+    directed_close(1'b0, 2'd2, 2'd0, 1'b0, 7'h7f);
+    directed_close(1'b1, 2'd0, 2'd1, 1'b1, 7'h05);
+
+    for (int count = 0; count < CYCLES; count++) begin
       drive();
       #0.1;
       step(1'b1);
       #0.4 clk = 1'b1;
       #0.5 clk = 1'b0;
+      cycle++;
     end
 
-    $display("loader close: %0d cycles, %0d resets (%0d cycles of them with a word offered), %0d closes, %0d words that load as the word before them goes and close the half, %0d words held for an owned half (%0d taken at its close)",
-             CYCLES, resets, reset_offers, closes, same_edge_closes, held_words, held_at_close);
-    if (errors == 0 && same_edge_closes >= 100 && held_words >= 100 && held_at_close >= 10)
-      $display("LOADER CLOSE PASS");
-    else
+    $display("loader close: %0d cycles, %0d resets (%0d cycles of them with a word offered), %0d closes, %0d words that load as the word before them goes and close the half, %0d words held for an owned half, %0d closing words waited for their bank's reads, %0d words for the just-closed half taken at the close edge",
+             cycle, resets, reset_offers, closes, same_edge_closes, held_words, waited_closes, close_edge_words);
+
+    // A case that did not come was not checked, so the run fails.
+    if (errors != 0)
       $display("LOADER CLOSE FAIL: %0d differences from the model", errors);
+    if (same_edge_closes < 100 || held_words < 100)
+      $display("LOADER CLOSE FAIL: too few closes at the edge of a departing word or words held for an owned half");
+    if (waited_closes < 10)
+      $display("LOADER CLOSE FAIL: %0d closing words waited for their bank's reads, 10 needed", waited_closes);
+    if (close_edge_words < 10)
+      $display("LOADER CLOSE FAIL: %0d words for the just-closed half were taken at the close edge, 10 needed",
+               close_edge_words);
+    if (errors != 0 || same_edge_closes < 100 || held_words < 100 || waited_closes < 10 || close_edge_words < 10)
+      $fatal(1, "loader close check failed");
+    $display("LOADER CLOSE PASS");
     $finish;
   end
 
