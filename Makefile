@@ -632,7 +632,7 @@ lane-check-refuses:
 
 ci-lane-check: lane-check-refuses
 
-ci-loader-close: check-loader-close check-loader-close-refuses
+ci-loader-close: check-loader-close check-loader-close-refuses check-loader-close-refuses-waiting check-loader-close-refuses-close-edge
 
 ci-bench-faults: bench-faults
 
@@ -702,7 +702,8 @@ ci-floorplan: tile-check tile-check-refuses top-check top-check-refuses
 # that must refuse a known bad input for the reason that it was given.
 OWN_CHECKS := check-vt check-vt-refuses vt-recovery-refuses check-scan check-scan-refuses check-reset-x check-reset-x-refuses \
   check-flat-timing check-flat-timing-refuses check-clocks check-clocks-refuses bumps-refuses final-timing-refuses \
-  views-refuses check-eco-changes-refuses check-standard-cell-power-refuses check-loader-close check-loader-close-refuses
+  views-refuses check-eco-changes-refuses check-standard-cell-power-refuses check-loader-close check-loader-close-refuses \
+  check-loader-close-refuses-waiting check-loader-close-refuses-close-edge
 .PHONY: signoff-own $(OWN_CHECKS) bumps ir-split check-scan-tile check-scan-top
 
 final = $(BUILD)/$(1)/final/$(1).$(2)
@@ -818,13 +819,27 @@ check-reset-x-refuses:
 
 # patch loader against a model of its ready and close rules
 # The model decodes the held address in the cycle in which it goes and gives
-# the ready from the present cycle. The refusal case takes from the loader's
-# close test the word that leaves at the edge at which the next one loads,
-# so that its closes part from the model's.
+# the ready from the present cycle. Directed closes and the random traffic
+# make a closing word wait in the write register for its bank's reads, and
+# take a word for the just-closed half at the edge of the close. The check
+# counts both and fails unless each comes at least 10 times.
+#
+# Each refusal case is a copy of the loader with one fault, on which the
+# check must fail. no_departure leaves out of the close test the word that
+# goes at the edge at which the next one loads. close_before_write closes a
+# half while its closing word still waits for its bank, and
+# ready_without_close sets the ready without a close at the same edge. For
+# these two the first difference that the check reports must also name the
+# held word's case, because later reports follow from the first.
 LOADER_CLOSE_FILES = rtl/stsr_clock_gate.v rtl/stsr_patch_loader.v $(CELL_MODELS) tb/loader_close_tb.sv
 
 # $(1) folder, $(2) files
 loader_close = $(call rtl_check,$(1),$(2),loader_close_tb,LOADER CLOSE PASS)
+
+# $(1) patch name, $(2) first difference that the failing check must report
+loader_close_refuses = $(call patched_rtl,$(BUILD)/loader_close/$(1),tests/cases/loader_close/$(1).patch) && \
+	! ($(call loader_close,$(BUILD)/loader_close/$(1),$(subst rtl/,$(BUILD)/loader_close/$(1)/rtl/,$(LOADER_CLOSE_FILES)))) && \
+	grep -m1 "^loader close: cycle" $(BUILD)/loader_close/$(1)/simulation.log | grep -q "$(2)"
 
 check-loader-close:
 	$(call loader_close,$(BUILD)/loader_close,$(LOADER_CLOSE_FILES))
@@ -833,6 +848,12 @@ check-loader-close-refuses:
 	$(call patched_rtl,$(BUILD)/loader_close/refuses,tests/cases/loader_close/no_departure.patch)
 	! ($(call loader_close,$(BUILD)/loader_close/refuses,$(subst rtl/,$(BUILD)/loader_close/refuses/rtl/,$(LOADER_CLOSE_FILES))))
 	grep -q "^loader close: cycle .* owned .*, the model gives" $(BUILD)/loader_close/refuses/simulation.log
+
+check-loader-close-refuses-waiting:
+	$(call loader_close_refuses,close_before_write,^loader close: cycle .* owned .*$(comma) the model gives .*$(comma) held closing word that waited for its bank$$)
+
+check-loader-close-refuses-close-edge:
+	$(call loader_close_refuses,ready_without_close,^loader close: cycle .* pw_ready 1$(comma) the model gives 0 .*$(comma) held word taken at the close of its half$$)
 
 # the bench against copies of the RTL with a fault of the patch loader
 # The first line of each patch names the run that must fail and a line that
