@@ -582,7 +582,7 @@ Tests named by a single word are runs of the testbench as before.
      - serious
      - The test acts only while the write register holds a word, so it
        needs no reset, and it is scanned with the write register.
-     - ``make check-loader-close`` (37 core resets of 1 to 16 cycles),
+     - ``make check-loader-close`` (41 core resets of 16 to 24 cycles),
        ``reset_core``, ``reset_both``, scan shift simulation (``make
        check-scan``)
    * - DR-48

@@ -131,9 +131,11 @@ module loader_close_tb;
       release_valid = 1'b1;
     end
 
-    // core resets of 1 to 16 cycles
+    // core resets of 16 to 24 cycles
+    // A shorter rst_n pulse must be followed by a full reset, and the loader
+    // is only held to the model after full ones.
     if (reset_left == 0 && $urandom_range(0, 4999) == 0) begin
-      reset_left = $urandom_range(1, 16);
+      reset_left = $urandom_range(16, 24);
       resets++;
     end
     reset = reset_left > 0;
