@@ -8,7 +8,6 @@
 # crosses between leaves. Chains keep their ports, clocks and lengths.
 
 set block [ord::get_db_block]
-set units [$block getDefUnits]
 
 proc sink_terms {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
