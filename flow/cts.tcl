@@ -201,47 +201,6 @@ foreach {pattern levels} $cts_leaf_gates {
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
-# port-to-port paths
-# Behind the tree the layout tool's timer reads these worse than sign-off
-# does, since it gives the clock path that both port delays share no credit. Their cells
-# keep the sizes that placement gave them under ideal clocks. Their nets
-# stay free, so that hold repair can still buffer the branches to registers.
-# The placer pulls their gates towards the registers that also feed them,
-# 40 um and more from the pins, though a port-to-port path has only about
-# 110 ps. So each of its cells is moved to the middle of its ports, and
-# legalized there with the rest below.
-proc port_centre {pin} {
-  set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set frozen {}
-set targets {}
-foreach path [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 100] {
-  lassign [port_centre [get_property $path startpoint]] start_x start_y
-  lassign [port_centre [get_property $path endpoint]] end_x end_y
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[string first / [get_full_name $pin]] >= 0} {
-      set cell [get_cells -of_objects $pin]
-      dict set frozen [get_full_name $cell] $cell
-      dict lappend targets [get_full_name $cell] [expr {($start_x + $end_x) / 2}] [expr {($start_y + $end_y) / 2}]
-    }
-  }
-}
-dict for {name cell} $frozen {
-  set_dont_touch $cell
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach {x y} [dict get $targets $name] {
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  [sta::sta_to_db_inst $cell] setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-}
-puts "port-to-port paths: [dict size $frozen] cells kept"
-
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -76,15 +76,6 @@ proc read_constraints {} {
     unset_case_analysis [get_ports $port]
   }
 
-  # Behind the tree the layout tool's timer gives a path from an input port
-  # straight to an output port no credit for the clock path that both port
-  # delays share, and reads it far worse than sign-off does. Such paths keep
-  # the cells that placement gave them, and the final timing in OpenSTA
-  # judges them.
-  if {[info exists ::clock_tree_built] && ![info exists ::timing_model]} {
-    set_false_path -from [all_inputs] -to [all_outputs]
-  }
-
   # Shift mode checks hold from the reset inputs, which the functional mode
   # leaves out, so the layout repairs those paths here too.
   if {[llength $hold_checked_resets]} {

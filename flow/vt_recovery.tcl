@@ -57,11 +57,10 @@ extract_parasitics -ext_model_file $rules -for_timing
 read_sdc -mode shift $root/constraints/$level.shift.sdc
 
 # timing on freshly extracted wires
-# Each mode is timed at both corners. Port-to-port paths are read apart,
-# as in the flow, and only when asked for.
+# Each mode is timed at both corners.
 set scenes {func {slow slow fast fast} shift {slow shift_slow fast shift_fast}}
 
-proc timing_state {modes {with_ports 0}} {
+proc timing_state {modes} {
   extract_parasitics -ext_model_file $::rules -for_timing
   set state {}
   foreach mode $modes {
@@ -70,22 +69,6 @@ proc timing_state {modes {with_ports 0}} {
         dict set state "$mode $corner [dict get {max setup min hold} $side]" [judged_slack $side $scene]
       }
     }
-  }
-  if {$with_ports} {
-    unset_path_exceptions -from [all_inputs] -to [all_outputs]
-    foreach mode $modes {
-      dict for {corner scene} [dict get $::scenes $mode] {
-        foreach side {max min} {
-          set paths [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay $side -corner $scene \
-            -group_path_count 1 -sort_by_slack]
-          if {[llength $paths]} {
-            dict set state "$mode $corner [dict get {max setup min hold} $side] port-to-port" \
-              [get_property [lindex $paths 0] slack]
-          }
-        }
-      }
-    }
-    set_false_path -from [all_inputs] -to [all_outputs]
   }
   dict set state electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   return $state
@@ -97,7 +80,7 @@ proc timing_state {modes {with_ports 0}} {
 # reports, under its floor to count, because a swap moves the slack of
 # paths that share no cell with it by a few femtoseconds.
 proc untimed {view slack} {
-  expr {![string match *port-to-port $view] && $slack >= 1e6}
+  expr {$slack >= 1e6}
 }
 
 proc floors {state} {
@@ -149,31 +132,9 @@ proc state_line {state} {
   return [join $line ", "]
 }
 
-set input_state [timing_state [dict keys $scenes] 1]
+set input_state [timing_state [dict keys $scenes]]
 set floors [floors $input_state]
 puts "vt recovery input: [state_line $input_state]"
-dict for {view slack} $input_state {
-  if {[string match *port-to-port $view]} {
-    puts [format "vt recovery input: %s %.1f" $view $slack]
-  }
-}
-
-# cells that keep their threshold
-# Cells marked dont_touch hold the top's port-to-port paths, and every other
-# cell on one of their nets stays too, so that those paths keep their loads.
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        foreach other [$net getITerms] {
-          dict set kept [[$other getInst] getName] 1
-        }
-      }
-    }
-  }
-}
 
 # Cells between the ports in vt_kept_ports, or the blocks' input pins in
 # vt_kept_block_pins, and their first or last register or block, with
@@ -272,7 +233,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[dict exists $kept $name] || [$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch]} {
     dict incr left dont_touch
     continue
   }
@@ -461,9 +422,9 @@ foreach move $moves {
 close $report
 
 # result
-# Both modes at both corners with port-to-port paths, then placement and
-# design rules, since the twins were compared by size and site alone.
-set output_state [timing_state [dict keys $scenes] 1]
+# Both modes at both corners, then placement and design rules, since the
+# twins were compared by size and site alone.
+set output_state [timing_state [dict keys $scenes]]
 puts "vt recovery output: [state_line $output_state]"
 set found [breaks $output_state $floors 1]
 foreach line $found {
