@@ -69,24 +69,27 @@ clock-gate-case: $(GATE_LIBERTY_DIR)/$(GATE_CASE_LIB)
 # layout stages
 # $(1) level, $(2) its build folder
 STAGE_CHECKS := flow/check_stage.tcl flow/check_modes.tcl flow/timing_gaps.tcl flow/kit_liberty.tcl
+# Every stage opens the design through the same set-up and reads the
+# functional constraints.
+stage_inputs = flow/open.tcl tools/layout_session.tcl constraints/$(1).func.sdc
 
 define stages
 $(2)/1_floorplan.odb: $$(call stamp,$(2)/synth/$(1).v flow/open.tcl flow/floorplan.tcl flow/spares.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).pins.tcl)
 	$$(call layout,$(1),floorplan,,$$@,NETLIST=$(2)/synth/$(1).v)
 
-$(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tcl)
+$(2)/2_pdn.odb: $$(call stamp,$(2)/1_floorplan.odb $$(call stage_inputs,$(1)) flow/pdn.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),pdn,$(2)/1_floorplan.odb,$$@)
 
-$(2)/3_scan.odb: $$(call stamp,$(2)/2_pdn.odb flow/scan_swap.tcl)
+$(2)/3_scan.odb: $$(call stamp,$(2)/2_pdn.odb $$(call stage_inputs,$(1)) flow/scan_swap.tcl)
 	$$(call layout,$(1),scan_swap,$(2)/2_pdn.odb,$$@)
 
-$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
+$(2)/4_global_place.odb: $$(call stamp,$(2)/3_scan.odb $$(call stage_inputs,$(1)) flow/global_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),global_place,$(2)/3_scan.odb,$$@)
 
-$(2)/5_stitch.odb: $$(call stamp,$(2)/4_global_place.odb flow/scan_stitch.tcl flow/$(1).cfg.tcl)
+$(2)/5_stitch.odb: $$(call stamp,$(2)/4_global_place.odb $$(call stage_inputs,$(1)) flow/scan_stitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),scan_stitch,$(2)/4_global_place.odb,$$@)
 
-$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
+$(2)/6_place.odb: $$(call stamp,$(2)/5_stitch.odb $$(call stage_inputs,$(1)) flow/detail_place.tcl flow/$(1).cfg.tcl $(STAGE_CHECKS)) | $(GATE_LIBS)
 	$$(call layout,$(1),detail_place,$(2)/5_stitch.odb,$$@,OUTPUT_DEF=$(2)/6_place.def)
 
 $(2)/6_place.def: $(2)/6_place.odb
@@ -168,29 +171,29 @@ top-check-refuses: $(TOP)/6_place.def
 .PHONY: top-cts top-repair top-global-route top-route top-eco top-vt top-final top-gds top-timing top
 
 define routing
-$(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/$(1).cfg.tcl)
+$(2)/7_cts.odb: $$(call stamp,$(2)/6_place.odb $$(call stage_inputs,$(1)) flow/cts.tcl flow/scan_restitch.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),cts,$(2)/6_place.odb,$$@)
 
-$(2)/8_repair.odb: $$(call stamp,$(2)/7_cts.odb flow/repair.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+$(2)/8_repair.odb: $$(call stamp,$(2)/7_cts.odb $$(call stage_inputs,$(1)) flow/repair.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),repair,$(2)/7_cts.odb,$$@)
 
-$(2)/9_global_route.odb: $$(call stamp,$(2)/8_repair.odb flow/global_route.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+$(2)/9_global_route.odb: $$(call stamp,$(2)/8_repair.odb $$(call stage_inputs,$(1)) flow/global_route.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),global_route,$(2)/8_repair.odb,$$@)
 
-$(2)/10_detail_route.odb: $$(call stamp,$(2)/9_global_route.odb flow/detail_route.tcl flow/$(1).cfg.tcl)
+$(2)/10_detail_route.odb: $$(call stamp,$(2)/9_global_route.odb $$(call stage_inputs,$(1)) flow/detail_route.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),detail_route,$(2)/9_global_route.odb,$$@)
 
-$(2)/11_eco.odb: $$(call stamp,$(2)/10_detail_route.odb flow/eco.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+$(2)/11_eco.odb: $$(call stamp,$(2)/10_detail_route.odb $$(call stage_inputs,$(1)) flow/eco.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),eco,$(2)/10_detail_route.odb,$$@)
 
 # Vt recovery gives cells back to RVT where the slack allows, and writes
 # its input's netlist for the Vt report.
-$(2)/11_vt.odb: $$(call stamp,$(2)/11_eco.odb flow/vt_recovery.tcl flow/reports.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(2)/11_vt.odb: $$(call stamp,$(2)/11_eco.odb $$(call stage_inputs,$(1)) flow/vt_recovery.tcl flow/reports.tcl flow/$(1).cfg.tcl constraints/$(1).shift.sdc)
 	$$(call layout,$(1),vt_recovery,$(2)/11_eco.odb,$$@)
 
 $(2)/11_vt_input.v: $(2)/11_vt.odb
 
-$(2)/12_final.odb: $$(call stamp,$(2)/11_vt.odb flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
+$(2)/12_final.odb: $$(call stamp,$(2)/11_vt.odb $$(call stage_inputs,$(1)) flow/finish.tcl flow/reports.tcl flow/$(1).cfg.tcl)
 	$$(call layout,$(1),finish,$(2)/11_vt.odb,$$@)
 
 $(2)/final/$(1).def $(2)/final/$(1).spef $(2)/final/$(1).v: $(2)/12_final.odb
