@@ -31,13 +31,17 @@ set_load 10 [all_outputs]
 # arrival, which leaves the tile 841 - 28 - 620 = 193 ps for its input buffer.
 # Outputs leave 150 ps after the clock (output delay 841 - 28 - 150 = 663 ps),
 # and the top has the rest for the way to its own register.
+# The broadcast changes no earlier than 30 ps after the mean arrival, since
+# it leaves a top register (clock to output over 15 ps at FF) through
+# repeaters. With 0 ps the tile put about 315 hold buffers on its input
+# paths, all 16 copies of them switching with the pixels.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # broadcast
 set broadcast [get_ports {bc_pixels* bc_weight* bc_frame* bc_row* bc_first bc_valid bc_phase bc_steer*}]
 set_input_delay {*}$outside -max 620 $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+set_input_delay {*}$outside -min 30 $broadcast
 
 # lane, reset and scan input
 set static [get_ports {lane* rst_n scan_in}]

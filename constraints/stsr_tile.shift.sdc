@@ -33,6 +33,10 @@ set inputs [get_ports {bc_* lane* rst_n scan_in}]
 set_input_delay {*}$outside -max 4500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
+# In the top the broadcast comes from the top's own registers in shift too,
+# so it changes no earlier than in the functional mode.
+set_input_delay {*}$outside -min 30 [get_ports bc_*]
+
 set outputs [get_ports {res_valid res_pixel* scan_out}]
 set_output_delay {*}$outside -max 4500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

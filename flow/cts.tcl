@@ -37,6 +37,12 @@ set cts_options {}
 if {[llength $cts_max_slew]} {
   lappend cts_options -max_slew $cts_max_slew
 }
+if {[llength $cts_cluster_size]} {
+  lappend cts_options -sink_clustering_size $cts_cluster_size
+}
+if {[llength $cts_cluster_diameter]} {
+  lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 
 # The driver of a register's clock pin and the clock port behind it, if the

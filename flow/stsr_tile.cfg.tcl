@@ -64,6 +64,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_A
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
 set cts_max_slew {}
+# Leaf clusters of at most 30 registers. The builder's own clusters gave the
+# tile 67 tree buffers on one placement and 90 on the next; with 30 the
+# second placement took 66 (0.653 mW of tree buffers against 0.750).
+set cts_cluster_size 30
+set cts_cluster_diameter {}
 set cts_detached_masters {}
 set cts_detached_pin clk
 set cts_macro_levels_up 0

@@ -174,6 +174,8 @@ set cts_max_skew 30
 # needed 1,197 hold buffers against 1,945. The later placements built 831
 # and 843, so the gain rests on that one trial.
 set cts_max_slew 37.5
+set cts_cluster_size {}
+set cts_cluster_diameter {}
 set cts_detached_masters {fakeram_256x128}
 # a bank's own clock gate, sized as the leaf buffer that it replaces
 set cts_macro_gate ICGx4_ASAP7_75t_R
