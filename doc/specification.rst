@@ -887,6 +887,15 @@ clock-pin spread           5 % of the period, 42 ps, at each level    after the
                            clock pins
 =========================  =========================================  ===========
 
+Hold at the tile's broadcast inputs has a budget of its own. The
+broadcast leaves a top register, whose clock to output is over 15 ps at
+FF, and runs through repeaters, so the tile takes it as changing no earlier
+than 30 ps after the mean clock arrival, in both modes. The layouts of
+``43c003d`` delivered it at least 62 ps after the time that the tile's
+Liberty asks for (``bc_phase`` at FF). With the earlier budget of 0 ps the
+tile's repair put about 315 hold buffers on its input paths, 0.11 mW in
+each of the 16 copies.
+
 The register crossing keeps its rule at the new ratio of the clocks. The
 front end holds address, data and direction stable from the request until
 the acknowledge returns, which takes at least two ``clk`` cycles of
