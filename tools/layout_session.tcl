@@ -6,9 +6,8 @@
 set_signoff_parts -noise_cures 0
 
 # Setup repair works on every failing end, as OpenROAD's does, and not only
-# on the worst one. The timer here gives a port-to-port path no credit for
-# the clock path that its two ends share, so such a path can stay failing
-# here while sign-off passes it, and must not stop the rest of the repair.
+# on the worst one, so that an end out of reach does not stop the rest of
+# the repair.
 set_opt_config -close_reachable 1
 
 # Long late nets get double width from M4 up during repair on global routes.
