@@ -174,7 +174,12 @@ set cts_max_skew 30
 # needed 1,197 hold buffers against 1,945. The later placements built 831
 # and 843, so the gain rests on that one trial.
 set cts_max_slew 37.5
-set cts_cluster_size {}
+# Leaf clusters of at most 30 registers, as in the tile. On the placement
+# with the tile's 30 ps broadcast budget the builder's own clusters gave 866
+# tree buffers and -27.9 ps of setup at global routing, and 30 registers
+# gave 527 buffers, +15.2 ps and 1,494 hold buffers. Clusters of 40 within
+# 80 um gave 805 buffers and 2,764 hold buffers.
+set cts_cluster_size 30
 set cts_cluster_diameter {}
 set cts_detached_masters {fakeram_256x128}
 # a bank's own clock gate, sized as the leaf buffer that it replaces
