@@ -329,7 +329,9 @@ class Level:
             return unit_of(name, self.rules)
         return self.unit_of_instance(name)
 
-    def cone(self, start, forward):
+    def cone(self, start, forward, end_of=None):
+        if end_of is None:
+            end_of = self.load_end if forward else self.driver_end
         ends = Counter()
         seen = {start}
         queue = deque([start])
@@ -347,7 +349,7 @@ class Level:
                             seen.add(other)
                             queue.append(other)
                         continue
-                    end = self.load_end(other, pin) if forward else self.driver_end(other, pin)
+                    end = end_of(other, pin)
                     if end:
                         ends[end] += 1
         return ends
@@ -588,21 +590,64 @@ def check_standard_cells(options):
     return 0 if verdict == "within" else 1
 
 
+class Summary:
+    """Parts of both levels and the totals that every report starts from."""
+
+    def __init__(self, config, top, tile):
+        self.top = top
+        self.tile = tile
+        self.added = macro_mw(config)
+        self.total = top.report["figures"]["power_mw"]
+        self.tile_mw = tile.report["figures"]["power_mw"]
+        self.tile_count = sum(1 for cell, *_ in top.instances.values() if cell == "stsr_tile")
+        self.srams = sorted(name for name, (cell, *_) in top.instances.items() if cell == "fakeram_256x128")
+        self.tile_parts = tile.table()
+        self.top_parts = top.table()
+        self.units = {level.name: [name for name in parts if name not in MACRO_INPUTS and name not in CLOCK_TREE]
+                      for level, parts in ((top, self.top_parts), (tile, self.tile_parts))}
+        self.top_own = sum(sum(values[:3]) for name, values in self.top_parts.items() if name not in MACRO_INPUTS)
+        self.tile_sum = sum(sum(values[:3]) for values in self.tile_parts.values())
+        self.sram_liberty = sum(self.top_parts["fakeram_256x128"][:3])
+        self.sram_added = self.added.get("fakeram_256x128", 0.0) * len(self.srams)
+        self.counted = self.top_own + self.sram_liberty + self.sram_added + self.tile_count * self.tile_mw
+
+    def check(self, output):
+        """Group and total checks of both levels, as lines of output and a list of failures."""
+        failures = []
+        for level in (self.top, self.tile):
+            figures = level.report["figures"]
+            groups = {"clock": 0.0, "sequential": 0.0, "combinational": 0.0}
+            for name, (cell, internal, switching, leakage) in level.instances.items():
+                if cell in MACRO_INPUTS:
+                    continue
+                group = "clock" if name in level.groups["clock"] else \
+                    "sequential" if name in level.groups["sequential"] else "combinational"
+                groups[group] += internal + switching + leakage
+            for group, value in groups.items():
+                reported = figures[f"{group}_power_mw"]
+                output.append(f"check {level.name} {group}: {value:.4f} mW here, {reported:.4f} mW reported")
+                if abs(value - reported) > 0.0005 + 1e-4 * reported:
+                    failures.append(f"{level.name}: {group} power {value:.4f} mW against {reported:.4f} mW reported")
+            output.append(f"attributed {level.name}: {len(level.classes)} instances, of which "
+                          f"{level.traced['forward']} generated cells by what they feed and "
+                          f"{level.traced['backward']} by what drives them; {level.split[0]} of these by a "
+                          f"majority of split ends ({level.split[1]:.3f} mW); {len(level.unclassified)} without "
+                          "power left out")
+        output.append(f"check stsr_tile total: classes {self.tile_sum:.4f} mW, report {self.tile_mw:.4f} mW")
+        if abs(self.tile_sum - self.tile_mw) > 0.0005:
+            failures.append(f"stsr_tile: classes sum to {self.tile_sum:.4f} mW against {self.tile_mw:.4f} mW reported")
+        output.append(f"check stsr_top total: classes {self.counted:.4f} mW, report {self.total:.4f} mW")
+        if abs(self.counted - self.total) > 0.005:
+            failures.append(f"stsr_top: classes sum to {self.counted:.4f} mW against {self.total:.4f} mW reported")
+        return failures
+
+
 def report_tables(options, top, tile, output):
-    added = macro_mw(options.config)
-    total = top.report["figures"]["power_mw"]
-    tile_mw = tile.report["figures"]["power_mw"]
-    tile_count = sum(1 for cell, *_ in top.instances.values() if cell == "stsr_tile")
-    srams = sorted(name for name, (cell, *_) in top.instances.items() if cell == "fakeram_256x128")
-    tile_parts = tile.table()
-    top_parts = top.table()
-    units = {level.name: [name for name in parts if name not in MACRO_INPUTS and name not in CLOCK_TREE]
-             for level, parts in ((top, top_parts), (tile, tile_parts))}
-    top_own = sum(sum(values[:3]) for name, values in top_parts.items() if name not in MACRO_INPUTS)
-    tile_sum = sum(sum(values[:3]) for values in tile_parts.values())
-    sram_liberty = sum(top_parts["fakeram_256x128"][:3])
-    sram_added = added.get("fakeram_256x128", 0.0) * len(srams)
-    counted = top_own + sram_liberty + sram_added + tile_count * tile_mw
+    summary = Summary(options.config, top, tile)
+    added, total, tile_mw, tile_count = summary.added, summary.total, summary.tile_mw, summary.tile_count
+    srams, tile_parts, top_parts, units = summary.srams, summary.tile_parts, summary.top_parts, summary.units
+    top_own, sram_liberty, sram_added, counted = summary.top_own, summary.sram_liberty, summary.sram_added, \
+        summary.counted
     energy = sram_clock_energy(top.folder)
     sram_clock = sum(energy * top.activity[f"{name}.clk"][0] * 1e-9 for name in srams)
 
@@ -783,31 +828,7 @@ def report_tables(options, top, tile, output):
                 ["part", "mW", "% of total", "running %"], rows, output)
 
     # checks
-    failures = []
-    for level in (top, tile):
-        figures = level.report["figures"]
-        groups = {"clock": 0.0, "sequential": 0.0, "combinational": 0.0}
-        for name, (cell, internal, switching, leakage) in level.instances.items():
-            if cell in MACRO_INPUTS:
-                continue
-            group = "clock" if name in level.groups["clock"] else \
-                "sequential" if name in level.groups["sequential"] else "combinational"
-            groups[group] += internal + switching + leakage
-        for group, value in groups.items():
-            reported = figures[f"{group}_power_mw"]
-            output.append(f"check {level.name} {group}: {value:.4f} mW here, {reported:.4f} mW reported")
-            if abs(value - reported) > 0.0005 + 1e-4 * reported:
-                failures.append(f"{level.name}: {group} power {value:.4f} mW against {reported:.4f} mW reported")
-        output.append(f"attributed {level.name}: {len(level.classes)} instances, of which "
-                      f"{level.traced['forward']} generated cells by what they feed and "
-                      f"{level.traced['backward']} by what drives them; {level.split[0]} of these by a majority "
-                      f"of split ends ({level.split[1]:.3f} mW); {len(level.unclassified)} without power left out")
-    output.append(f"check stsr_tile total: classes {tile_sum:.4f} mW, report {tile_mw:.4f} mW")
-    if abs(tile_sum - tile_mw) > 0.0005:
-        failures.append(f"stsr_tile: classes sum to {tile_sum:.4f} mW against {tile_mw:.4f} mW reported")
-    output.append(f"check stsr_top total: classes {counted:.4f} mW, report {total:.4f} mW")
-    if abs(counted - total) > 0.005:
-        failures.append(f"stsr_top: classes sum to {counted:.4f} mW against {total:.4f} mW reported")
+    failures = summary.check(output)
     if sram_clock > sram_liberty:
         failures.append(f"the SRAMs' clk pins take {sram_clock:.3f} mW, more than their {sram_liberty:.3f} mW")
     if failures:
