@@ -1022,11 +1022,14 @@ POWER_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 power_breakdown = python3 scripts/power_breakdown.py --top $(1) --tile $(2) --config $(3) \
   --top-clock-pins $(4) --tile-clock-pins $(5) $(addprefix --lef ,$(POWER_LEFS))
 
+# $(1) sign-off folder of the level
+clock_pin_power = SIGNOFF_DIR=$(1) OUTPUT=$@ timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init \
+  -threads $(THREADS) scripts/clock_pin_power.tcl > $(@:.tsv=.log) 2>&1 \
+  || (grep -v STA-1212 $(@:.tsv=.log) | tail -5; rm -f $@; false)
+
 $(POWER)/%.clock_pins.tsv: scripts/clock_pin_power.tcl $(SIGNOFF_RUNS)/%/power/instances.tsv
 	@mkdir -p $(@D)
-	SIGNOFF_DIR=$(SIGNOFF_RUNS)/$* OUTPUT=$@ timeout $(CHECK_TIMEOUT) nice openroad -exit -no_splash -no_init \
-	  -threads $(THREADS) scripts/clock_pin_power.tcl > $(POWER)/$*.clock_pins.log 2>&1 \
-	  || (grep -v STA-1212 $(POWER)/$*.clock_pins.log | tail -5; rm -f $@; false)
+	$(call clock_pin_power,$(SIGNOFF_RUNS)/$*)
 
 power-breakdown: $(POWER)/stsr_top.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.tsv
 	$(call power_breakdown,$(SIGNOFF_RUNS)/stsr_top,$(SIGNOFF_RUNS)/stsr_tile,signoff/stsr_top.toml,$(word 1,$^),$(word 2,$^)) \
@@ -1051,6 +1054,45 @@ check-power-breakdown-refuses:
 	! $(call power_breakdown,$(POWER_CASE)/top,$(POWER_CASE)/tile,$(POWER_CASE)/top.toml,\
 	  $(POWER_CASE)/top/clock_pins.tsv,$(POWER_CASE)/tile/clock_pins.tsv) > $(POWER)/refuses.log 2>&1
 	grep -q "^power breakdown: stsr_top: 1 instances with power fall into no class: u_mystery.flag" $(POWER)/refuses.log
+
+# power comparison
+# Sets the breakdown of SIGNOFF_RUNS beside that of another release's runs in
+# BASE_SIGNOFF, made at a clock period of BASE_PERIOD ps. The base is scaled
+# to this release's period at the same energy a cycle, all but the SRAMs'
+# macro_mw, which is fixed power. The base's clock pin tables are measured on
+# its own runs, and its macro_mw is read from BASE_CONFIG. For example:
+#   make power-compare BASE_SIGNOFF=../rel13/build/signoff BASE_PERIOD=941 LABEL=2.0 BASE_LABEL=1.3
+.PHONY: power-compare
+BASE_SIGNOFF ?=
+BASE_PERIOD ?=
+BASE_CONFIG ?= signoff/stsr_top.toml
+LABEL ?= new
+BASE_LABEL ?= base
+
+ifneq ($(filter power-compare,$(MAKECMDGOALS)),)
+ifeq ($(strip $(BASE_SIGNOFF)),)
+$(error power-compare needs BASE_SIGNOFF, the signoff folder of the base runs)
+endif
+ifeq ($(strip $(BASE_PERIOD)),)
+$(error power-compare needs BASE_PERIOD, the clock period of the base runs in ps)
+endif
+endif
+
+# $(1) and $(2) sign-off folder and clock pin tables of the new runs, $(3) and $(4) of the base runs
+power_compare = python3 scripts/power_compare.py --top $(1)/stsr_top --tile $(1)/stsr_tile --config signoff/stsr_top.toml \
+  --top-clock-pins $(2)/stsr_top.clock_pins.tsv --tile-clock-pins $(2)/stsr_tile.clock_pins.tsv \
+  --base-top $(3)/stsr_top --base-tile $(3)/stsr_tile --base-config $(BASE_CONFIG) \
+  --base-top-clock-pins $(4)/stsr_top.clock_pins.tsv --base-tile-clock-pins $(4)/stsr_tile.clock_pins.tsv \
+  $(addprefix --lef ,$(POWER_LEFS))
+
+$(POWER)/base/%.clock_pins.tsv: scripts/clock_pin_power.tcl $(BASE_SIGNOFF)/%/power/instances.tsv
+	@mkdir -p $(@D)
+	$(call clock_pin_power,$(BASE_SIGNOFF)/$*)
+
+power-compare: $(POWER)/stsr_top.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.tsv \
+  $(POWER)/base/stsr_top.clock_pins.tsv $(POWER)/base/stsr_tile.clock_pins.tsv
+	$(call power_compare,$(SIGNOFF_RUNS),$(POWER),$(BASE_SIGNOFF),$(POWER)/base) --base-period $(BASE_PERIOD) \
+	  --label $(LABEL) --base-label $(BASE_LABEL) -o $(POWER)/compare.txt
 
 # standard-cell power
 # Block power less the SRAMs' Liberty power and their macro_mw estimate, from
