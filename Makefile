@@ -603,7 +603,7 @@ ci-model:
 # The committed cases and weight table are generated, so a fresh copy must
 # equal them.
 # The power checks' refusal cases need no layout.
-ci-power-checks: check-standard-cell-power-refuses check-power-breakdown-refuses
+ci-power-checks: check-standard-cell-power-refuses check-power-breakdown-refuses check-power-compare-refuses
 
 ci-cases:
 	rm -rf $(CI_LOGS)/cases
@@ -1062,7 +1062,7 @@ check-power-breakdown-refuses:
 # macro_mw, which is fixed power. The base's clock pin tables are measured on
 # its own runs, and its macro_mw is read from BASE_CONFIG. For example:
 #   make power-compare BASE_SIGNOFF=../rel13/build/signoff BASE_PERIOD=941 LABEL=2.0 BASE_LABEL=1.3
-.PHONY: power-compare
+.PHONY: power-compare check-power-compare-refuses
 BASE_SIGNOFF ?=
 BASE_PERIOD ?=
 BASE_CONFIG ?= signoff/stsr_top.toml
@@ -1093,6 +1093,26 @@ power-compare: $(POWER)/stsr_top.clock_pins.tsv $(POWER)/stsr_tile.clock_pins.ts
   $(POWER)/base/stsr_top.clock_pins.tsv $(POWER)/base/stsr_tile.clock_pins.tsv
 	$(call power_compare,$(SIGNOFF_RUNS),$(POWER),$(BASE_SIGNOFF),$(POWER)/base) --base-period $(BASE_PERIOD) \
 	  --label $(LABEL) --base-label $(BASE_LABEL) -o $(POWER)/compare.txt
+
+# Three broken copies of a small pair of runs, each compared with the pair
+# itself: a top whose classes do not add up to its reported power, a tile
+# power table with a short line, and a missing clock pin table.
+COMPARE_CASE := tests/cases/power_compare
+COMPARE_BAD := $(POWER)/compare_refuses
+
+check-power-compare-refuses:
+	rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)
+	cp -r $(COMPARE_CASE) $(COMPARE_BAD)/total && cp -r $(COMPARE_CASE) $(COMPARE_BAD)/line && cp -r $(COMPARE_CASE) $(COMPARE_BAD)/pins
+	sed -i 's/"power_mw": 0.045,/"power_mw": 0.06,/' $(COMPARE_BAD)/total/stsr_top/report.json
+	sed -i '/^_101_/s/\t0.0\t1e-06$$//' $(COMPARE_BAD)/line/stsr_tile/power/instances.tsv
+	rm $(COMPARE_BAD)/pins/stsr_top.clock_pins.tsv
+	for case in total line pins; do \
+	  ! $(call power_compare,$(COMPARE_CASE),$(COMPARE_CASE),$(COMPARE_BAD)/$$case,$(COMPARE_BAD)/$$case) \
+	    > $(COMPARE_BAD)/$$case.log 2>&1 || exit 1; \
+	done
+	grep -q "^power comparison: base: stsr_top: classes sum to 0.0450 mW against 0.0600 mW reported" $(COMPARE_BAD)/total.log
+	grep -q "^power comparison: .*/line/stsr_tile/power/instances.tsv:5: line not understood" $(COMPARE_BAD)/line.log
+	grep -q "^power comparison: .*/pins/stsr_top.clock_pins.tsv does not exist" $(COMPARE_BAD)/pins.log
 
 # standard-cell power
 # Block power less the SRAMs' Liberty power and their macro_mw estimate, from
