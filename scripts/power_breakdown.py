@@ -110,7 +110,7 @@ def read_report(folder):
     report = json.loads(path.read_text())
     figures = report.get("figures", {})
     for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-                "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "period_clk_ns"):
+                "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns"):
         if key not in figures:
             raise Refusal(f"{path}: no figure {key}")
     return report
@@ -146,6 +146,21 @@ def read_groups(folder):
     if not groups["clock"]:
         raise Refusal(f"{path}: no GROUP clock line")
     return groups
+
+
+def read_periods(folder):
+    """Clock periods in ns that the power run used. A run of the power check alone writes no period_clk_ns."""
+    path = existing(folder / "power" / "clocks.log")
+    periods = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "CLOCK":
+            if len(fields) != 4:
+                raise Refusal(f"{path}: line not understood: {line}")
+            periods[fields[1]] = float(fields[2]) * 1e9
+    if "clk" not in periods:
+        raise Refusal(f"{path}: no CLOCK clk line")
+    return periods
 
 
 def read_activity(folder):
@@ -281,6 +296,7 @@ class Level:
         self.report = read_report(folder)
         self.instances = read_instances(folder)
         self.groups = read_groups(folder)
+        self.periods = read_periods(folder)
         self.activity = read_activity(folder)
         self.clock_pins = read_clock_pins(clock_pins_path, self.instances)
         self.netlist = Netlist(folder / "layout" / "final.v", lef_directions)
@@ -777,9 +793,9 @@ def report_tables(options, top, tile, output):
 
     # workload
     clock_density = top.activity["clk"][0]
-    cycles = top.report["figures"]["workload_ns"] / top.report["figures"]["period_clk_ns"]
+    cycles = top.report["figures"]["workload_ns"] / top.periods["clk"]
     gate = tile.activity["u_clock_gate.u_icg.GCLK"][0] / tile.activity["u_clock_gate.u_icg.CLK"][0]
-    rows = [["clk cycles in the power window", f"{cycles:.0f}", "workload_ns / period_clk_ns"],
+    rows = [["clk cycles in the power window", f"{cycles:.0f}", "workload_ns / clk period of the power run"],
             ["clk edges a second", f"{clock_density:.5g}", "pin activity of clk"],
             ["tile datapath clock open (tiles compute)", f"{gate:.4f}", "tile gate, GCLK / CLK edges"],
             ["tile bc_valid high (rows broadcast)", f"{tile.activity['bc_valid'][1]:.4f}", "duty of the tile's bc_valid"]]
