@@ -52,19 +52,20 @@ class Runs:
             raise Refusal(f"{label}: the folders hold {self.top.report.get('top')} and "
                           f"{self.tile.report.get('top')}, where the top and the tile are expected")
 
-        self.period = self.top.report["figures"]["period_clk_ns"]
-        tile_period = self.tile.report["figures"]["period_clk_ns"]
-        if abs(tile_period - self.period) > 1e-6:
-            raise Refusal(f"{label}: the top ran at {self.period} ns and the tile at {tile_period} ns")
+        self.period = round(self.top.periods["clk"], 4)
+        if abs(self.tile.periods["clk"] - self.period) > 1e-4:
+            raise Refusal(f"{label}: the top's power run clocked clk at {self.period:.4f} ns and the tile's at "
+                          f"{self.tile.periods['clk']:.4f} ns")
         for level in (self.top, self.tile):
             edges = level.activity.get("clk", (0.0,))[0]
             if abs(edges * self.period * 1e-9 - 2.0) > 0.02:
                 raise Refusal(f"{label}: clk of {level.name} toggles {edges:.5g} times a second, "
-                              f"which is not a {self.period} ns clock")
+                              f"which is not a {self.period:.4f} ns clock")
 
         for level in (self.tile, self.top):
             level.attribute()
         self.summary = Summary(config, self.top, self.tile)
+        self.notes = self.count_tiles()
         self.checks = []
         failures = self.summary.check(self.checks)
         if failures:
@@ -73,6 +74,23 @@ class Runs:
         self.cells = {level.name: cell_classes(level) for level in (self.top, self.tile)}
         self.stages = tap_stages(self.tile)
         self.branches = clock_branches(self.top)
+
+    def count_tiles(self):
+        """A top run of the power check alone leaves the tiles out of power_mw, as its macro_power_mw shows.
+        Each tile then counts with its own run's power, as in a whole sign-off run."""
+        summary = self.summary
+        figures = self.top.report["figures"]
+        srams = summary.sram_liberty + summary.sram_added
+        tiles = summary.tile_count * summary.tile_mw
+        if abs(figures["macro_power_mw"] - srams - tiles) < 0.005:
+            return []
+        if abs(figures["macro_power_mw"] - srams) > 0.005:
+            raise Refusal(f"{self.label}: the top's macro_power_mw of {figures['macro_power_mw']:.3f} mW is neither "
+                          f"its SRAMs' {srams:.3f} mW nor that and its tiles' {tiles:.3f} mW")
+        summary.total += tiles
+        return [f"{self.label}: the top's power_mw of {figures['power_mw']:.3f} leaves out the tiles, its "
+                f"macro_power_mw being its SRAMs' alone, so each of the {summary.tile_count} tiles counts with the "
+                f"{summary.tile_mw:.4f} mW of the tile's run, {summary.total:.3f} mW in all"]
 
     def part(self, level, name):
         parts = self.summary.top_parts if level == "stsr_top" else self.summary.tile_parts
@@ -180,7 +198,9 @@ def clock_branches(top):
 # printing
 
 def mw(value):
-    return "-" if value is None else f"{value:.3f}"
+    if value is None:
+        return "-"
+    return "0.000" if abs(value) < 0.0005 else f"{value:.3f}"
 
 
 def share(part, whole):
@@ -213,6 +233,8 @@ class Comparison:
         for runs in (new, base):
             self.output.append(f"{runs.label}: top {runs.top.folder}, tile {runs.tile.folder}, clk period "
                                f"{runs.period * 1000:.0f} ps, power_mw {runs.summary.total:.3f}")
+        for runs in (new, base):
+            self.output += runs.notes
         leakage = sum(values[3] for values in base.top.instances.values()) + \
             base.summary.tile_count * sum(values[3] for values in base.tile.instances.values())
         self.output.append(f"{base.label} is scaled by {base.period * 1000:.0f} / {new.period * 1000:.0f} = "
@@ -271,7 +293,7 @@ class Comparison:
             rows.append([name] + cells + ([mw((new_value - base_value) * copies)] if copies > 1 else []))
             sums = [sums[0] + new_value, sums[1] + base_value]
             self.ranked.append((f"{'tile' if copies > 1 else 'top'} {name}", (new_value - base_value) * copies))
-        rows.append(["sum", mw(sums[0]), "", mw(sums[1]), mw(sums[0] - sums[1])]
+        rows.append(["sum", mw(sums[0]), mw(sums[1] / self.scale), mw(sums[1]), mw(sums[0] - sums[1])]
                     + ([mw((sums[0] - sums[1]) * copies)] if copies > 1 else []))
         title = "one tile by unit (mW of one tile)" if copies > 1 else "top level, own logic by unit (mW)"
         header = ["unit", self.new.label, self.base.label, self.at, "difference"] + \
@@ -368,7 +390,7 @@ class Comparison:
                                                         base[stage][0] if stage in base else None)
             rows.append([stage, new[stage][1], base[stage][1]] + cells + [mw((new_value - base_value) * copies)])
             sums = [sums[0] + new_value, sums[1] + base_value]
-        rows.append(["sum", "", "", mw(sums[0]), "", mw(sums[1]), mw(sums[0] - sums[1]),
+        rows.append(["sum", "", "", mw(sums[0]), mw(sums[1] / self.scale), mw(sums[1]), mw(sums[0] - sums[1]),
                      mw((sums[0] - sums[1]) * copies)])
         print_table("combinational cells of the five tap units by the stage whose registers they feed "
                     "(cells and mW of one tile, hold buffers apart)",
@@ -415,7 +437,7 @@ class Comparison:
                         + cells + [mw(part) for part in parts])
             sums = [total + value for total, value in
                     zip(sums, [new_values[0], base_values[0], new_value, base_value] + parts)]
-        rows.append(["sum", sums[0], sums[1], mw(sums[2]), "", mw(sums[3]), mw(sums[2] - sums[3])]
+        rows.append(["sum", sums[0], sums[1], mw(sums[2]), mw(sums[3] / self.scale), mw(sums[3]), mw(sums[2] - sums[3])]
                     + [mw(value) for value in sums[4:7]])
         print_table(f"top clock tree by branch, {self.new.label} against {self.at} (tile and SRAM clock pins are "
                     "counted in the tiles' and SRAMs' own power)",
