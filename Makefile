@@ -1060,7 +1060,10 @@ check-power-breakdown-refuses:
 # BASE_SIGNOFF, made at a clock period of BASE_PERIOD ps. The base is scaled
 # to this release's period at the same energy a cycle, all but the SRAMs'
 # macro_mw, which is fixed power. The base's clock pin tables are measured on
-# its own runs, and its macro_mw is read from BASE_CONFIG. For example:
+# its own runs, and its macro_mw is read from BASE_CONFIG. Runs of the power
+# check alone (signoff run --only power) will do: their top leaves the tiles
+# out of power_mw, so each tile then counts with its own run, as the output
+# says. For example:
 #   make power-compare BASE_SIGNOFF=../rel13/build/signoff BASE_PERIOD=941 LABEL=2.0 BASE_LABEL=1.3
 .PHONY: power-compare check-power-compare-refuses
 BASE_SIGNOFF ?=
