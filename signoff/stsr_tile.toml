@@ -36,10 +36,14 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL dec
 
 # Port budgets of the tile. Every port is registered at the tile edge, so the
 # top's transport gets most of the cycle; the derivation is in the tile SDC.
+# The broadcast changes no earlier than 30 ps after the mean arrival, since
+# it leaves a top register through repeaters, and the top's own sign-off
+# holds it to that through the tile's timing views. The other inputs keep
+# 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.030, 0.620]
 output_ns = [0.0, 0.663]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
@@ -47,7 +51,49 @@ load_ff = 10.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.030, 4.5]
 output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
