@@ -191,7 +191,8 @@ step after another, the same checks took 1,272 s on a clean run of 1.3's
   sign-off does, and a chip that times the hand-off SDCs in OpenSTA must
   read the same copy (integration notes, Constraints).
 - Mutants that survive the draws are argued one by one in `tb/README.rst`.
-  The draws of seeds 2 and 3 were last run on the configuration of 1.1.
+  The draws of seeds 2 and 3 were run again on the 2.0 RTL, and their six
+  survivors are argued there too (run record *Further draws of release 2.0*).
 - The bench covers some findings of the frame-end review only in part
   (design review, DR-19 to DR-31). Each timed access is tried at one phase
   of the two clocks, and bits 0 to 2 of `STATUS` are not tied to the access
