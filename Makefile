@@ -250,10 +250,10 @@ top-gds: $(TOP)/final/stsr_top.gds
 top-timing: $(call final_timing,$(TOP))
 top: top-gds top-timing doc/stsr_top.png
 
-# Hand-off views of the routed top: abstract and timing models at SS and FF,
-# each corner in a session of its own, then the files that chip integration
-# takes, gathered in one folder.
-TOP_VIEWS := $(TOP)/views/stsr_top.lef $(TOP)/views/stsr_top_ss.lib $(TOP)/views/stsr_top_ff.lib
+# Hand-off views of the routed top: abstract and timing models at SS, TT
+# and FF, each corner in a session of its own, then the files that chip
+# integration takes, gathered in one folder.
+TOP_VIEWS := $(TOP)/views/stsr_top.lef $(TOP)/views/stsr_top_ss.lib $(TOP)/views/stsr_top_tt.lib $(TOP)/views/stsr_top_ff.lib
 
 $(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_top.spef flow/views.tcl constraints/stsr_top.func.sdc)
 	$(call layout,stsr_top,views,$(TOP)/12_final.odb,$@,BUILD_DIR=$(TOP) CORNERS=$(call view_corner,$*))
@@ -261,7 +261,8 @@ $(TOP)/views/stsr_top_%.lib: $(call stamp,$(TOP)/12_final.odb $(TOP)/final/stsr_
 $(TOP)/views/stsr_top.lef: $(TOP)/views/stsr_top_ss.lib
 
 .PHONY: top-views handoff handoff-update pin-order check-pin-order check-pin-order-refuses
-.PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses trial-sdc trial-sdc-refuses
+.PHONY: handoff-trials trial-place trial-place-refuses trial-timing trial-timing-refuses trial-timing-refuses-tt
+.PHONY: trial-sdc trial-sdc-refuses trial-sdc-refuses-tt
 .PHONY: check-abstract check-abstract-refuses
 top-views: $(TOP_VIEWS)
 
@@ -318,9 +319,9 @@ check-pin-order-refuses:
 # plain constraints
 # One SDC for each mode and corner, read in a session of its own on the
 # flat routed levels. The project's SDCs need a procedure of the sign-off
-# command to find the mean clock arrival, and that arrival differs between
-# SS and FF, so the chip gets the budgets as numbers of one corner.
-HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF)/stsr_top.$(mode).$(tag).sdc))
+# command to find the mean clock arrival, and that arrival differs from
+# corner to corner, so the chip gets the budgets as numbers of one corner.
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach tag,ss tt ff,$(HANDOFF)/stsr_top.$(mode).$(tag).sdc))
 FLAT_FINAL := $(TOP)/final/stsr_top.v $(TOP)/final/stsr_top.spef $(TILE)/final/stsr_tile.v $(TILE)/final/stsr_tile.spef
 
 $(HANDOFF)/stsr_top.%.sdc: $(call stamp,$(FLAT_FINAL) constraints/stsr_top.func.sdc constraints/stsr_top.shift.sdc \
@@ -349,6 +350,7 @@ $(HANDOFF)/stsr_tile.v $(HANDOFF)/stsr_tile.spef: $(HANDOFF)/%: $(TILE)/final/%
 # corner, and compare the abstract with the GDS. The views are remade first
 # if the final database has changed, and a missing layout file fails.
 TRIALS := $(BUILD)/handoff_trials
+TRIAL_CORNERS := ss:slow tt:typical ff:fast
 
 handoff-trials: trial-place trial-timing trial-sdc check-abstract
 
@@ -369,16 +371,16 @@ trial-place-refuses:
 	  > $(TRIALS)/place_refuses/place_trial.log 2>&1
 	grep -q "^place trial: [1-9][0-9]* routing violations" $(TRIALS)/place_refuses/place_trial.log
 
-# $(1) view, $(2) corner, $(3) more environment
-port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(1)_$(2).txt $(3) \
+# $(1) view, $(2) corner, $(3) more environment, $(4) file name if not the view's
+port_timing = VIEW=$(1) CORNER=$(2) FIGURES=$(TRIALS)/timing/$(or $(4),$(1))_$(2).txt $(3) \
   timeout $(CHECK_TIMEOUT) nice sta -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
-  > $(TRIALS)/timing/$(1)_$(2).log 2>&1 || (grep -h "^port timing" $(TRIALS)/timing/$(1)_$(2).log; false)
+  > $(TRIALS)/timing/$(or $(4),$(1))_$(2).log 2>&1 || (grep -h "^port timing" $(TRIALS)/timing/$(or $(4),$(1))_$(2).log; false)
 
 trial-timing: $(TOP_VIEWS) $(GATE_LIBS)
 	@mkdir -p $(TRIALS)/timing
 	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
 	@failed=0; \
-	for pair in ss:slow ff:fast; do \
+	for pair in $(TRIAL_CORNERS); do \
 	  tag=$${pair%%:*}; corner=$${pair##*:}; \
 	  rm -f $(TRIALS)/timing/model_$$corner.txt $(TRIALS)/timing/flat_$$corner.txt; \
 	  ($(call port_timing,model,$$corner,MODEL_LIB=$(TOP)/views/stsr_top_$$tag.lib WRAPPER=$(TRIALS)/timing/wrapper.v)); \
@@ -406,6 +408,19 @@ trial-timing-refuses:
 	grep -q "clk clk latency_max_rise differs by -12.0 ps, optimistic" $(TRIALS)/timing/refuses_control.log
 	grep -q "test_mode has no arc in the model or in flat timing (not compared)" $(TRIALS)/timing/refuses_control.log
 	grep -q "MODEL TIMING ss FAIL" $(TRIALS)/timing/refuses_control.log
+
+# The FF model handed over as the TT one must fail the TT trial, because its
+# arcs are faster than that corner's.
+trial-timing-refuses-tt: $(TOP_VIEWS) $(GATE_LIBS)
+	@mkdir -p $(TRIALS)/timing
+	python3 scripts/handoff_wrapper.py --lef $(TOP)/views/stsr_top.lef -o $(TRIALS)/timing/wrapper.v
+	rm -f $(TRIALS)/timing/ff_model_typical.txt $(TRIALS)/timing/flat_typical.txt
+	$(call port_timing,model,typical,MODEL_LIB=$(TOP)/views/stsr_top_ff.lib WRAPPER=$(TRIALS)/timing/wrapper.v,ff_model)
+	$(call port_timing,flat,typical,$(FLAT_INPUTS))
+	! python3 scripts/port_timing_compare.py --model $(TRIALS)/timing/ff_model_typical.txt \
+	  --flat $(TRIALS)/timing/flat_typical.txt --corner tt -o $(TRIALS)/timing/refuses_tt.txt > $(TRIALS)/timing/refuses_tt.log 2>&1
+	grep "optimistic" $(TRIALS)/timing/refuses_tt.log | head -3
+	grep -q "MODEL TIMING tt FAIL" $(TRIALS)/timing/refuses_tt.log
 
 # plain SDCs against the flow's own
 # Each mode and corner is timed twice, flat through both levels: once as
@@ -435,7 +450,7 @@ trial-sdc: $(HANDOFF_SDC) $(HANDOFF_LEVELS) $(GATE_LIBS)
 	@mkdir -p $(SDC_TRIAL)
 	@failed=0; \
 	for mode in func shift; do \
-	  for pair in ss:slow ff:fast; do \
+	  for pair in $(TRIAL_CORNERS); do \
 	    tag=$${pair%%:*}; corner=$${pair##*:}; \
 	    ($(call port_slack,$${mode},$${corner},flow,constraints/stsr_top.$${mode}.sdc,$(FLAT_INPUTS))); \
 	    ($(call port_slack,$${mode},$${corner},handoff,$(HANDOFF)/stsr_top.$${mode}.$${tag}.sdc,$(HANDOFF_INPUTS))); \
@@ -460,6 +475,18 @@ trial-sdc-refuses: $(HANDOFF)/stsr_top.func.ss.sdc $(HANDOFF_LEVELS) $(GATE_LIBS
 	grep -q "^sdc trial: cannot run: SDC .* does not exist" $(SDC_TRIAL)/missing_func_slow.log
 	! $(call port_slack_compare,func,slow,missing,func SS) > $(SDC_TRIAL)/missing.log 2>&1
 	grep -q "^sdc trial func SS: cannot run: .* no such file" $(SDC_TRIAL)/missing.log
+
+# The TT trial must refuse the same moved budget in the functional TT file.
+trial-sdc-refuses-tt: $(HANDOFF)/stsr_top.func.tt.sdc $(HANDOFF_LEVELS) $(GATE_LIBS)
+	@mkdir -p $(SDC_TRIAL)
+	python3 tests/cases/handoff/move_budget.py --sdc $(HANDOFF)/stsr_top.func.tt.sdc --command set_input_delay \
+	  --side max --port pw_valid --ps 50 -o $(SDC_TRIAL)/moved.func.tt.sdc
+	$(call port_slack,func,typical,flow,constraints/stsr_top.func.sdc,$(FLAT_INPUTS))
+	$(call port_slack,func,typical,moved,$(SDC_TRIAL)/moved.func.tt.sdc,$(HANDOFF_INPUTS))
+	! $(call port_slack_compare,func,typical,moved,func TT) > $(SDC_TRIAL)/refuses_tt.log 2>&1
+	cat $(SDC_TRIAL)/refuses_tt.log
+	grep -q "^sdc trial func TT: [0-9]* slacks differ by more than 0.01 ps, setup at .*pw_valid" $(SDC_TRIAL)/refuses_tt.log
+	grep -q "^sdc trial func TT: pw_addr\[0\] setup slack differs by -\(49\.99\|50\.00\)" $(SDC_TRIAL)/refuses_tt.log
 
 check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
@@ -497,7 +524,7 @@ handoff: top-gds top-views check-vt check-pin-order $(HANDOFF_SDC) $(HANDOFF_LEV
 # compressed layout are committed under handoff/, and the top's sign-off
 # proves them equal to the ones built here. After a layout change this
 # copies the new ones over them.
-COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
+COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_tt.lib stsr_top_ff.lib stsr_top.pin_order.txt stsr_top.vt.rpt \
   $(notdir $(HANDOFF_SDC) $(HANDOFF_ARCHIVES))
 
 handoff-update: handoff

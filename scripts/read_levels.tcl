@@ -14,7 +14,7 @@ proc require_files {names} {
 
 # the kit's tag of a corner
 proc corner_tag {corner} {
-  set tags {slow SS fast FF}
+  set tags {slow SS typical TT fast FF}
   if {![dict exists $tags $corner]} {
     refuse "no corner '$corner'"
   }
