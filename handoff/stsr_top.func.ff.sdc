@@ -2,7 +2,7 @@
 # stsr_top, functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 841 [get_ports clk]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # stays stable while the acknowledge passes back. Paths between the clocks
 # need no hold check, and the bound of one clk period keeps each bus's skew
 # well inside the two synchronizer cycles.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 841 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
@@ -40,59 +40,59 @@ set_load 4 [get_ports {pw_ready px_valid px_data[*] px_line px_frame}]
 # port budgets
 # Each budget counts from the mean clock arrival at the registers, which is
 # taken at a register clock pin near that mean at FF: clk at
-# tiles[2].u_tile/table_weight[6]$_DFF_P_/CLK (256.53 ps late, 224.08 ps
-# early), and clk_reg at u_reg_frontend.held_data[19]$_DFFE_PP_/CLK (78.91 ps
-# late, 68.50 ps early). A -max delay below adds the late arrival to an
-# input's budget or subtracts it from an output's, and a -min delay does the
-# same with the early one, so the numbers hold only with propagated clocks and
-# the derates above.
+# tiles[14].u_tile/units[0].u_tap.scale_weight[8]$_DFF_P_/CLK (280.18 ps late,
+# 246.29 ps early), and clk_reg at u_reg_frontend.requesting$_DFFE_PP_/CLK
+# (114.32 ps late, 100.45 ps early). A -max delay below adds the late arrival
+# to an input's budget or subtracts it from an output's, and a -min delay does
+# the same with the early one, so the numbers hold only with propagated clocks
+# and the derates above.
 set_propagated_clock [all_clocks]
 
 # resets
 # Both resets are asynchronous and enter two-flop synchronizers, so they are
 # bounded like a crossing and have no hold check.
-set_input_delay -clock clk -max 256.53 [get_ports rst_n]
-set_input_delay -clock clk -min 224.08 [get_ports rst_n]
-set_input_delay -clock clk_reg -max 78.91 [get_ports rst_reg_n]
-set_input_delay -clock clk_reg -min 68.50 [get_ports rst_reg_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_input_delay -clock clk -max 280.18 [get_ports rst_n]
+set_input_delay -clock clk -min 246.29 [get_ports rst_n]
+set_input_delay -clock clk_reg -max 114.32 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 100.45 [get_ports rst_reg_n]
+set_max_delay 841 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # patch write
-set_input_delay -clock clk -max 656.53 [get_ports {pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*]}]
-set_input_delay -clock clk -min 224.08 [get_ports {pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*]}]
-set_output_delay -clock clk -max 143.47 [get_ports pw_ready]
-set_output_delay -clock clk -min -224.08 [get_ports pw_ready]
+set_input_delay -clock clk -max 680.18 [get_ports {pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*]}]
+set_input_delay -clock clk -min 246.29 [get_ports {pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*]}]
+set_output_delay -clock clk -max 119.82 [get_ports pw_ready]
+set_output_delay -clock clk -min -246.29 [get_ports pw_ready]
 
 # pixel out
-set_input_delay -clock clk -max 726.53 [get_ports px_ready]
-set_input_delay -clock clk -min 224.08 [get_ports px_ready]
-set_output_delay -clock clk -max 213.47 [get_ports {px_valid px_data[*] px_line px_frame}]
-set_output_delay -clock clk -min -224.08 [get_ports {px_valid px_data[*] px_line px_frame}]
+set_input_delay -clock clk -max 750.18 [get_ports px_ready]
+set_input_delay -clock clk -min 246.29 [get_ports px_ready]
+set_output_delay -clock clk -max 189.82 [get_ports {px_valid px_data[*] px_line px_frame}]
+set_output_delay -clock clk -min -246.29 [get_ports {px_valid px_data[*] px_line px_frame}]
 
 # register port
-set_input_delay -clock clk_reg -max 4578.91 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 68.50 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 4421.09 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock clk_reg -min -68.50 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock clk_reg -max 4614.32 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 100.45 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 4385.68 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock clk_reg -min -100.45 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan ports
 # They carry data only in shift mode but reach scan inputs in this mode too.
 # The last chain holds the clk_reg registers, the others the clk registers
 # and the tiles.
-set_input_delay -clock clk -max 726.53 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
+set_input_delay -clock clk -max 750.18 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
     scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay -clock clk -min 224.08 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
+set_input_delay -clock clk -min 246.29 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
     scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set_output_delay -clock clk -max 213.47 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
+set_output_delay -clock clk -max 189.82 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] \
     scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_output_delay -clock clk -min -224.08 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
+set_output_delay -clock clk -min -246.29 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] \
     scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay -clock clk_reg -max 4578.91 [get_ports {scan_in[19]}]
-set_input_delay -clock clk_reg -min 68.50 [get_ports {scan_in[19]}]
-set_output_delay -clock clk_reg -max 4421.09 [get_ports {scan_out[19]}]
-set_output_delay -clock clk_reg -min -68.50 [get_ports {scan_out[19]}]
+set_input_delay -clock clk_reg -max 4614.32 [get_ports {scan_in[19]}]
+set_input_delay -clock clk_reg -min 100.45 [get_ports {scan_in[19]}]
+set_output_delay -clock clk_reg -max 4385.68 [get_ports {scan_out[19]}]
+set_output_delay -clock clk_reg -min -100.45 [get_ports {scan_out[19]}]
