@@ -14,3 +14,7 @@ set_opt_config -close_reachable 1
 # The tiles' scan inputs needed it while they crossed the die from the west
 # edge, and it stays for the other long nets of the top.
 set_opt_config -wide_late_nets 2
+
+# A level whose tree is built for balance alone (cts_timing_driven 0) has the
+# tree builder leave the data paths out.
+set cts_untimed_options {-no_timing}
