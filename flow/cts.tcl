@@ -43,6 +43,9 @@ if {[llength $cts_cluster_size]} {
 if {[llength $cts_cluster_diameter]} {
   lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
 }
+if {!$cts_timing_driven && [info exists cts_untimed_options]} {
+  lappend cts_options {*}$cts_untimed_options
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 
 # The driver of a register's clock pin and the clock port behind it, if the

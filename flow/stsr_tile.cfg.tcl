@@ -69,6 +69,7 @@ set cts_max_slew {}
 # second placement took 66 (0.653 mW of tree buffers against 0.750).
 set cts_cluster_size 30
 set cts_cluster_diameter {}
+set cts_timing_driven 1
 set cts_detached_masters {}
 set cts_detached_pin clk
 set cts_macro_levels_up 0

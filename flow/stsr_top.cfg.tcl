@@ -181,6 +181,12 @@ set cts_max_slew 37.5
 # 80 um gave 805 buffers and 2,764 hold buffers.
 set cts_cluster_size 30
 set cts_cluster_diameter {}
+# The tree is built for balance alone. Built around the data paths it clocked
+# a few of the broadcast's registers 30 ps early for the far tiles, and the
+# top's registers spread over 53.7 ps at SS against the 42 ps limit; built
+# for balance they spread over 44.9 ps, with 722 tree buffers and 1,110 hold
+# buffers, and setup still met after repair.
+set cts_timing_driven 0
 set cts_detached_masters {fakeram_256x128}
 # a bank's own clock gate, sized as the leaf buffer that it replaces
 set cts_macro_gate ICGx4_ASAP7_75t_R
@@ -192,8 +198,11 @@ set cts_detached_pin clk
 # are clocked ahead of those registers instead.
 set cts_macro_levels_up 3
 # The patch loader's write register takes pw_* straight from the ports, and
-# its gate is fed two levels further up.
-set cts_leaf_gates {u_loader.u_clock_gate.u_icg 2}
+# its gate is fed one level further up. Fed two levels up it clocked the
+# write register 45 ps ahead of the mean arrival, past sign-off's window
+# for port registers, and three levels up failed setup from pw_valid to the
+# gate's enable.
+set cts_leaf_gates {u_loader.u_clock_gate.u_icg 1}
 
 # repair after the tree
 # The functional constraints leave the hold of the reset inputs to shift
