@@ -530,6 +530,19 @@ COMMITTED_HANDOFF := stsr_top.lef stsr_top_ss.lib stsr_top_tt.lib stsr_top_ff.li
 handoff-update: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_HANDOFF)) handoff/
 
+# masks against an earlier release
+# The committed GDS is compared layer by layer with the one committed at
+# MASK_BASE (release 1.3 by default), both flattened from the top cell.
+MASK_BASE ?= 5c3b0a5
+MASK_COMPARE := $(BUILD)/mask_compare
+
+.PHONY: mask-compare
+mask-compare:
+	@mkdir -p $(MASK_COMPARE)
+	git show $(MASK_BASE):handoff/stsr_top.gds.gz > $(MASK_COMPARE)/base.gds.gz
+	$(PYTHON_EXE) scripts/gds_compare.py --old $(MASK_COMPARE)/base.gds.gz --new handoff/stsr_top.gds.gz \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $(MASK_COMPARE)/layers_$(MASK_BASE).txt
+
 # change check of a metal-only fix
 # scripts/eco_changes.py lists what changed between two DEFs of one design:
 # cells, nets and mask layers. It fails on a cell added, removed, renamed,
