@@ -79,3 +79,4 @@ speed_3_top_flow,stsr_top,final stage (841 ps; flow timing; 2443 hold buffers),8
 speed_3_tile_flow,stsr_tile,final stage (841 ps; flow timing; 354 hold buffers),5.5,0.0,12.7,0,0,1396,9716,63.8,speed_3.rst
 speed_3_tile_signoff,stsr_tile,sign-off every check (841 ps; SIGNOFF PASS),8.7,0.0,12.7,,0,1396,9716,63.8,speed_3.rst
 speed_3_top_signoff,stsr_top,sign-off every check (841 ps; goals fail: 135.48 mW),9.6,0.0,8.2,,0,7591,49456,49.7,speed_3.rst
+handoff_3,stsr_top,hand-off trials of the 2.0 layouts (all PASS; flat timing; check-clocks fails at SS with 64.7 ps of skew),5.5,0.0,11.0,,,,48541,49.6,handoff_3.rst
