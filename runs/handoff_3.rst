@@ -157,6 +157,32 @@ thread. It refuses a missing file (``gds compare: cannot run: ...: no such
 file``, exit 1). It has no verdict of its own, since a new layout is meant
 to differ.
 
+Spares and chains
+-----------------
+
+The final DEF of release 1.3 comes from a rebuild of ``5c3b0a5``, whose
+compressed GDS, netlists and SPEF equal the committed 1.3 files byte for
+byte. All 560 instances named ``spare_*`` in the two final DEFs have the
+same master, placement status (``FIXED``), place and orientation. In the
+2.0 final netlist every input of a spare is on a ``spare_K_tie*`` net of its
+own cluster and every output is open, and no other instance uses one of
+those nets (1,240 connections: 1,200 spare inputs and 40 tie cell outputs).
+Both checks were sessions by hand on the two DEFs and the netlist.
+
+The chain lengths come from the two ``scan_chains.rpt`` files and the
+polarity from ``make check-scan`` on the 2.0 netlists::
+
+    scan_in[16] -> scan_out[16]: 2738 flops, 0 inverting links, true (clk)
+    scan_in[17] -> scan_out[17]: 2729 flops, 0 inverting links, inverting (clk)
+    scan_in[18] -> scan_out[18]: 2729 flops, 0 inverting links, inverting (clk)
+    scan_in[19] -> scan_out[19]: 70 flops, 0 inverting links, true (clk_reg)
+    stsr_top: 20 chains, 0 faults: PASS
+
+Tracing the chains of both final netlists from their ports with the
+tracer of the scan shift check puts ``u_reg_file.frame_done`` at flop 2,570
+of chain 17 in 1.3 and at flop 1,420 of chain 18 in 2.0. This trace was a
+session by hand and is not a make target.
+
 Bad input
 ---------
 
