@@ -52,6 +52,8 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.macro_resolution_mode = 2
+    # Placement regions steer the placer and are no mask shapes.
+    options.lefdef_config.produce_regions = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
