@@ -40,34 +40,34 @@ set_load 10 [all_outputs]
 # domain. The resets are held released and timed like the other inputs.
 # Each budget counts from the mean clock arrival at the registers, which is
 # taken at a register clock pin near that mean at SS: clk at
-# tiles[13].u_tile/units[0].u_tap.form_pixel[9]$_DFF_P_/CLK (456.00 ps late,
-# 397.29 ps early), and clk_reg at u_reg_frontend.read_data[4]$_DFFE_PP_/CLK
-# (183.39 ps late, 160.14 ps early). A -max delay below adds the late arrival
+# tiles[2].u_tile/units[0].u_tap.contribution[4]$_DFF_P_/CLK (451.23 ps late,
+# 393.79 ps early), and clk_reg at u_reg_frontend.held_data[14]$_DFFE_PP_/CLK
+# (190.25 ps late, 166.95 ps early). A -max delay below adds the late arrival
 # to an input's budget or subtracts it from an output's, and a -min delay does
 # the same with the early one, so the numbers hold only with propagated clocks
 # and the derates above.
 set_propagated_clock [all_clocks]
 
 # The last chain holds the clk_reg registers.
-set_input_delay -clock clk -max 4956.00 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
+set_input_delay -clock clk -max 4951.23 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
     px_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay -clock clk -min 397.29 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
+set_input_delay -clock clk -min 393.79 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
     px_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18]}]
-set_output_delay -clock clk -max 4044.00 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
+set_output_delay -clock clk -max 4048.77 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18]}]
-set_output_delay -clock clk -min -397.29 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
+set_output_delay -clock clk -min -393.79 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay -clock clk_reg -max 4683.39 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
+set_input_delay -clock clk_reg -max 4690.25 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
     scan_in[19]}]
-set_input_delay -clock clk_reg -min 160.14 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
+set_input_delay -clock clk_reg -min 166.95 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
     scan_in[19]}]
-set_output_delay -clock clk_reg -max 4316.61 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
-set_output_delay -clock clk_reg -min -160.14 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
+set_output_delay -clock clk_reg -max 4309.75 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
+set_output_delay -clock clk_reg -min -166.95 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]

@@ -40,34 +40,34 @@ set_load 10 [all_outputs]
 # domain. The resets are held released and timed like the other inputs.
 # Each budget counts from the mean clock arrival at the registers, which is
 # taken at a register clock pin near that mean at TT: clk at
-# tiles[14].u_tile/units[1].u_tap.table_fraction[2]$_DFF_P_/CLK (344.15 ps
-# late, 301.39 ps early), and clk_reg at
-# u_reg_frontend.acknowledging$_DFFE_PP_/CLK (139.43 ps late, 122.39 ps
-# early). A -max delay below adds the late arrival to an input's budget or
-# subtracts it from an output's, and a -min delay does the same with the early
-# one, so the numbers hold only with propagated clocks and the derates above.
+# tiles[1].u_tile/units[1].u_tap.contribution[4]$_DFF_P_/CLK (340.52 ps late,
+# 297.91 ps early), and clk_reg at u_reg_frontend.read_data[29]$_DFFE_PP_/CLK
+# (144.05 ps late, 126.43 ps early). A -max delay below adds the late arrival
+# to an input's budget or subtracts it from an output's, and a -min delay does
+# the same with the early one, so the numbers hold only with propagated clocks
+# and the derates above.
 set_propagated_clock [all_clocks]
 
 # The last chain holds the clk_reg registers.
-set_input_delay -clock clk -max 4844.15 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
+set_input_delay -clock clk -max 4840.52 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
     px_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay -clock clk -min 301.39 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
+set_input_delay -clock clk -min 297.91 [get_ports {rst_n pw_valid pw_addr[*] pw_frame[*] pw_bank pw_data[*] \
     px_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18]}]
-set_output_delay -clock clk -max 4155.85 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
+set_output_delay -clock clk -max 4159.48 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18]}]
-set_output_delay -clock clk -min -301.39 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
+set_output_delay -clock clk -min -297.91 [get_ports {pw_ready px_valid px_data[*] px_line px_frame \
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay -clock clk_reg -max 4639.43 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
+set_input_delay -clock clk_reg -max 4644.05 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
     scan_in[19]}]
-set_input_delay -clock clk_reg -min 122.39 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
+set_input_delay -clock clk_reg -min 126.43 [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] \
     scan_in[19]}]
-set_output_delay -clock clk_reg -max 4360.57 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
-set_output_delay -clock clk_reg -min -122.39 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
+set_output_delay -clock clk_reg -max 4355.95 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
+set_output_delay -clock clk_reg -min -126.43 [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
