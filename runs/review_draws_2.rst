@@ -1,13 +1,41 @@
 Further draws of release 2.0
 ============================
 
-Sign-off's mutants are one draw from the RTL. Release 1.1 also ran the
+Sign-off's DRC judges a sample of the top's 10 um windows (226 of 1,128),
+and its mutants are one draw from the RTL. Release 1.1 also ran the
 draws with seeds 2 and 3 (run record *Further draws of DRC windows and
 mutants*). Since then the RTL has gained the clock gates of release 1.3 and
 the registered ``pw_ready`` of release 2.0, and the bench has gained
 checks, so both draws were run again at both levels on the frozen 2.0 RTL
 (``21da1af``), with the configuration and bench of ``e783af9`` and the
 locked limits.
+
+DRC
+---
+
+On the final top layout of release 2.0 (commit ``782e073``, hand-off
+``c10ea0b``), beside the default draw of its recorded sign-off::
+
+    signoff run signoff/stsr_top.toml --only drc --seed 2 -j 4 --out build/signoff/drc_s2
+    signoff run signoff/stsr_top.toml --only drc --seed 3 -j 4 --out build/signoff/drc_s3
+
+=======  =========  ==============  ========================  =======
+seed     windows    markers judged  markers of stock rules    time
+=======  =========  ==============  ========================  =======
+default  226        0               (in the sign-off run)
+2        226        0               103,371                   34 min
+3        226        0               97,461                    36 min
+=======  =========  ==============  ========================  =======
+
+All three passed their three items (wires and cells of the GDS against the
+database, and the deck's rules). Windows were told apart by the centre of
+the active layer in each window's GDS, binned to 5 um. Seed 2 shares 140
+windows with the default draw and seed 3 shares 141, and seeds 2 and 3
+share 139, so together the three draws judged 379 different windows, a
+third of the die. The count was made by hand with a short KLayout script
+that is not committed. No marker needed a fix. An earlier layout of the
+same part (``a36aa56``) also passed both draws, before its tree was
+rebuilt.
 
 Mutants
 -------

@@ -15,16 +15,16 @@ stsr_tile,timed_endpoints,5038
 stsr_tile,wire_length_um,34118.2
 stsr_top,bench_latency_cycles,19
 stsr_top,bench_tile_cycles_per_pixel,15
-stsr_top,cell_area_um2,7591.47
+stsr_top,cell_area_um2,7489.82
 stsr_top,core_area_um2,105834
 stsr_top,die_area_um2,108839
 stsr_top,excepted_endpoints,986
 stsr_top,exceptions,14
-stsr_top,hold_slack_ns,0.00816
+stsr_top,hold_slack_ns,0.008564
 stsr_top,max_delays_ns,0.841
 stsr_top,period_ns,0.841
-stsr_top,power_mw,135.481
-stsr_top,setup_slack_ns,0.00961
-stsr_top,synth_cells,40561
+stsr_top,power_mw,133.183
+stsr_top,setup_slack_ns,0.005484
+stsr_top,synth_cells,39792
 stsr_top,timed_endpoints,40660
-stsr_top,wire_length_um,515971
+stsr_top,wire_length_um,511101
