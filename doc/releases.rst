@@ -24,8 +24,8 @@ beside it, as every release run had. Today's locked bench holds the
 ============  ===========  ====================  ==========================================
 release       commit       layouts and figures   what changed for the chip
 ============  ===========  ====================  ==========================================
-2.0           in progress  ``43c003d``           the 841 ps speed grade for UHD120, not
-                                                 signed off (the top's power goal)
+2.0           not yet      ``782e073``           the 841 ps speed grade for UHD120,
+                                                 registered ``pw_ready``
 1.3           see below    ``f869dc9``           power recovery on new layouts of both
                                                  levels, masks of cells and wiring
 1.2.1         ``748500f``  ``099077a``           instance names of 1.1 kept, masks of 1.2
@@ -34,23 +34,43 @@ release       commit       layouts and figures   what changed for the chip
 1.0           ``b87b9fa``  ``b87b9fa``           first signed-off release
 ============  ===========  ====================  ==========================================
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0 (laid out, not released)
+------------------------------------
 
 Release 2.0 runs ``clk`` at 841 ps for the UHD120 part and keeps the port
 budgets in time, the outlines and the pins of release 1.3. Its interface
 changes at the patch write port only: ``pw_ready`` comes from a register
 set a cycle ahead, and a word for an owned half waits in the block's write
 register (interface specification, *Halves and ownership*, and the
-integration notes). Its testbench runs at 841 ps with the checks of that
-rule. Its RTL differs from 1.3's in the patch loader and the read
-sequencer, its placement puts the merger's output stage under the pixel
-pins, and its tree stage stitches the scan chains again by clock leaf and
-clocks the SRAMs ahead of their registers. Both levels have been laid out
-and taken through sign-off at 841 ps (run record *Both levels through
-sign-off at 841 ps*): the tile signs off, and the top fails only its power
-goal (135.48 mW against 134.5 mW). The tile views are those of the 841 ps
-tile. The hand-off files are still those of release 1.3.
+integration notes). Its RTL is frozen at ``21da1af`` and differs from
+1.3's in the patch loader, the read sequencer and the top's reset wiring
+of ``pw_ready``. Its testbench runs at 841 ps and is locked. Its placement
+puts the merger's output stage under the pixel pins, its tree stage
+stitches the scan chains again by clock leaf and clocks the SRAMs ahead of
+their registers, both levels build their trees from leaf clusters of at
+most 30 registers, the top's tree is built for balance alone, and the tile
+takes the broadcast as changing no earlier than 30 ps after the mean clock
+arrival (run record *Power of release 2.0 at its causes*).
+
+Its final layouts come from commit ``782e073``, and the hand-off files
+under ``handoff/`` from them (``c10ea0b``), now with timing models and
+plain SDCs at TT as well. The run record *Release 2.0 layouts through
+sign-off* gives their sign-off. Both levels give ``SIGNOFF PASS`` on them
+with every check and nothing pending (tile 28 checks, top 31, block power
+133.18 mW, standard cells 107.68 mW). One own check fails, the spread of the
+top's own registers at SS (44.9 ps against 42 ps), and ``make release`` has
+not been run from a clean checkout, so release 2.0 is not released yet and
+has no release commit. Release 1.3 stays the last signed-off release.
+
+Once released it is rebuilt as any release, from its release commit with
+the locked files beside it and ``make release THREADS=8`` in an empty build
+folder, as release 1.1 above.
+
+Release 1.3 stays buildable. Its hand-off was rebuilt once with ``make
+handoff THREADS=4`` from a checkout of ``5c3b0a5`` in a build folder of its
+own, in 15 minutes, and all fourteen files came out byte for byte as those
+committed under ``handoff/`` there (the compressed ones compared both
+packed and unpacked).
 
 Release 1.3
 -----------
