@@ -488,6 +488,12 @@ trial-sdc-refuses-tt: $(HANDOFF)/stsr_top.func.tt.sdc $(HANDOFF_LEVELS) $(GATE_L
 	grep -q "^sdc trial func TT: [0-9]* slacks differ by more than 0.01 ps, setup at .*pw_valid" $(SDC_TRIAL)/refuses_tt.log
 	grep -q "^sdc trial func TT: pw_addr\[0\] setup slack differs by -\(49\.99\|50\.00\)" $(SDC_TRIAL)/refuses_tt.log
 
+# The port timing tables of the integration notes, drawn from the figures
+# of the last trials at every corner.
+.PHONY: port-tables
+port-tables:
+	python3 scripts/port_tables.py --timing $(TRIALS)/timing --sdc $(SDC_TRIAL) -o $(TRIALS)/port_tables.txt
+
 check-abstract: $(TOP_VIEWS) $(TOP)/final/stsr_top.gds
 	@mkdir -p $(TRIALS)/abstract
 	$(PYTHON_EXE) scripts/check_abstract.py --lef $(TOP)/views/stsr_top.lef --gds $(TOP)/final/stsr_top.gds \
