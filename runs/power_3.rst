@@ -177,4 +177,5 @@ top hold buffers               2,443         1,494         1,110
 top registers' spread at SS    37.1 ps       64.7 ps       44.9 ps
 =============================  ============  ============  =================
 
-The sign-off of the final layouts is recorded in the release record.
+The sign-off of the final layouts is in the run record *Release 2.0
+layouts through sign-off*.

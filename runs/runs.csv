@@ -80,3 +80,9 @@ speed_3_tile_flow,stsr_tile,final stage (841 ps; flow timing; 354 hold buffers),
 speed_3_tile_signoff,stsr_tile,sign-off every check (841 ps; SIGNOFF PASS),8.7,0.0,12.7,,0,1396,9716,63.8,speed_3.rst
 speed_3_top_signoff,stsr_top,sign-off every check (841 ps; goals fail: 135.48 mW),9.6,0.0,8.2,,0,7591,49456,49.7,speed_3.rst
 handoff_3,stsr_top,hand-off trials of the 2.0 layouts (all PASS; flat timing; check-clocks fails at SS with 64.7 ps of skew),5.5,0.0,11.0,,,,48541,49.6,handoff_3.rst
+power_3_tile_broadcast_budget,stsr_tile,sign-off power trial (broadcast -min 30 ps; 39 hold buffers; 90 tree buffers; 5.503 mW),,,,,,,,,power_3.rst
+power_3_tile_clusters,stsr_tile,sign-off power trial (and 30-register leaves; 84 hold buffers; 66 tree buffers; 5.426 mW),,,,,,,,,power_3.rst
+power_3_top_timing_tree,stsr_top,sign-off every check (30-register leaves; clocks fail: port skew 43.6 ps; 133.26 mW),8.3,0.0,11.3,,0,7480,48541,49.6,power_3.rst
+speed_4_tile_signoff,stsr_tile,sign-off every check (841 ps; SIGNOFF PASS; 5.426 mW),8.5,0.0,10.9,,0,1369,9435,62.6,speed_4.rst
+speed_4_top_flow,stsr_top,final stage (841 ps; tree for balance; 722 tree and 1110 hold buffers),10.0,0.0,9.2,0,0,7490,48630,49.6,speed_4.rst
+speed_4_top_signoff,stsr_top,sign-off every check (841 ps; SIGNOFF PASS; 133.18 mW),5.5,0.0,8.6,,0,7490,48630,49.6,speed_4.rst
