@@ -1096,9 +1096,15 @@ puts in at 841 ps. Fewer hold buffers (see above) give some of
 it back, and no new clock gate is planned. Leakage at TT is recorded beside
 release 1.3's 101.8 uW.
 
-The layouts at 841 ps came out over both bounds: 135.48 mW of block power
-and 109.98 mW of standard cells (run record *Both levels through sign-off
-at 841 ps*). The tiles draw 5.52 mW each, 3 % over 1.3's 4.79 mW scaled to
-841 ps, since repair sized their cells about 4 % up, and the top's tree
-holds about 850 buffers against 1.3's 388. The hold buffers that the tree
-stage saved did not make up for it. Leakage at TT is 112.5 uW.
+The first layouts at 841 ps came out over both bounds: 135.48 mW of block
+power and 109.98 mW of standard cells (run record *Both levels through
+sign-off at 841 ps*). The tiles drew 5.52 mW each, 3 % over 1.3's 4.79 mW
+scaled to 841 ps, and the top's tree held about 850 buffers against 1.3's
+388. Three causes were then taken out (run record *Power of release 2.0 at
+its causes*): the tile's hold buffers at the broadcast inputs, which the
+broadcast budget above removed, and the leaf clusters of both trees, now
+at most 30 registers. The final layouts draw 133.18 mW of block power and
+107.68 mW of standard cells, each tile 5.426 mW, within both bounds (run
+record *Release 2.0 layouts through sign-off*). The tap units' logic, sized
+up for 841 ps, still holds most of the excess over release 1.3 scaled to
+the new clock. Leakage at TT is 112.6 uW.
