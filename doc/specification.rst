@@ -1064,7 +1064,7 @@ SRAMs and the tiles at FF:
   the top about 620 links of the 8,196 flops of ``clk`` join two leaves, where
   5,640 of 7,965 flop-to-flop links did in the order that placement gave.
 * The SRAM gates are fed three levels above the register leaves and the
-  patch loader's gate two levels above its own, each through a buffer of
+  patch loader's gate one level above its own, each through a buffer of
   its own placed beside the driver of the net that feeds it. Fed straight
   from those nets, the gates' long wires slowed the nets and everything
   below them, and their inputs slewed at 85 to 90 ps. The banks are then
@@ -1076,13 +1076,14 @@ SRAMs and the tiles at FF:
 A copy of a gate was not needed. Balancing every gated branch to the free
 registers' mean at the tree stage was tried and dropped, because the routed
 clock nets moved the arrivals again (run record *Both levels through
-sign-off at 841 ps*). The top's final netlists of this release held 1,815
-to 2,443 hold buffers, with the tree's own buffers between 831 and 886 from
-one placement to the next, against release 1.3's 6,661 and release
-1.2.1's 3,260. In the last layout 381 start at input ports, most of them
-at the write register, whose gate and the small tree below it still clock
-it 27 ps after the register that gives the port budgets' mean arrival
-(268.3 against 241.3 ps at FF).
+sign-off at 841 ps*). Both trees are now built from leaf clusters of at
+most 30 registers, and the top's tree for balance alone, since built
+around the data paths it clocked the write register 45 ps ahead of the
+mean arrival with its gate two levels up (run record *Power of release 2.0
+at its causes*). The final top holds 722 tree buffers and 1,110 hold
+buffers, against release 1.3's 6,661 and release 1.2.1's 3,260. The write
+register still carries the largest group of them, since its gate can't be
+fed from higher up without failing setup from ``pw_valid`` to its enable.
 
 Power
 ~~~~~
