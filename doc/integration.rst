@@ -11,8 +11,8 @@ Release 2.0 runs ``clk`` at 841 ps (1.189 GHz), where release 1.3 ran at
 941 ps, and both levels were laid out again for it. Its outline, pins and
 port budgets in time are those of release 1.3, and its ports act as in
 release 1.3 except at the patch write port (section Release 2.0). The
-figures below are those of the 2.0 layouts of commit ``fbcabe9``, from
-which the hand-off files under ``handoff/`` come, and each table names the
+figures below are those of the final 2.0 layouts of commit ``782e073``, from
+which the hand-off files under ``handoff/`` come (``c10ea0b``), and each table names the
 report or run that gave it. The hand-off trials behind the pin, abstract
 and timing figures were run on these layouts, and the run record
 *Hand-off trials of release 2.0* gives their results. The few figures that
@@ -83,11 +83,6 @@ following for the chip:
   own pins moved along the tile edges (189 of the tile's 194 pin labels on
   M5), which no chip wire reaches. The cells' pin labels on the pin
   datatypes moved with the cells.
-* **Layer 31/0.** The 2.0 GDS carries one box on layer 31/0, which is no
-  layer of the kit. It is the placement region of the merger's output
-  stage under the pixel pins (x = 380.16 to 462.24 um, y = 200.34 to
-  231.12 um), which the GDS merge took over from the final DEF. It is no
-  mask, and the chip must drop the layer before DRC and mask making.
 * **Pins.** No pin moves, and the outline stays. The pin-order file of
   the 2.0 layouts is byte-identical to that of release 1.3 (commit
   ``5c3b0a5``), and the abstract ``stsr_top.lef`` differs from 1.3's only in
@@ -103,13 +98,13 @@ following for the chip:
   SDCs in the two bounds of the crossing. Every port delay moves with the
   clock arrival that it holds (section Constraints). The ``clk`` arrival at
   SS rose from 421.98 to 456.00 ps late and from 366.67 to 397.29 ps early,
-  and the ``clk_reg`` arrival from 130.77 to 183.39 ps and from 112.97 to
-  160.14 ps. Every other statement is unchanged. The models' arcs moved with
+  and the ``clk_reg`` arrival from 130.77 to 190.25 ps and from 112.97 to
+  166.95 ps. Every other statement is unchanged. The models' arcs moved with
   the new trees (section Port timing), and the ``pw_addr[7]`` to
   ``pw_ready`` arcs are gone.
 * **Threshold mix.** Neither level holds an SLVT cell. The tile is 76.4 %
-  RVT and the top's own cells 73.8 % (83.9 and 84.4 % in release 1.3), and
-  the block leaks 110.41 uW at TT against 101.75 uW (``stsr_top.vt.rpt`` of
+  RVT and the top's own cells 71.8 % (83.9 and 84.4 % in release 1.3), and
+  the block leaks 112.57 uW at TT against 101.75 uW (``stsr_top.vt.rpt`` of
   each release, section Threshold mix and leakage).
 * **Spare cells.** None moved, and all 560 are still free. Every spare
   instance of the 2.0 final DEF has the master, place and orientation that
@@ -118,23 +113,29 @@ following for the chip:
   is open (run record *Hand-off trials of release 2.0*, Spares and
   chains).
 * **Scan.** The chains of the top were stitched again after the clock tree,
-  so the lengths of chains 16 to 18 and the polarity of two of them changed
-  (``scan_chains.rpt`` of each release and ``make check-scan``, section
-  Test). ``frame_done`` is now flop 1,420 of chain 18, where it was flop
-  2,570 of chain 17. The tile chains and chain 19 are as they were. The
-  test patterns must be written again for the new netlist.
+  so the lengths of chains 16 to 18 changed, and none of them inverts now
+  (``scan_chains.rpt`` of each release and ``make check-scan`` on the final
+  layouts, section Test). ``frame_done`` sits in another chain and place
+  than in release 1.3, which the final netlist gives. The tile chains and
+  chain 19 are as they were. The test patterns must be written again for
+  the new netlist.
 
 ========  ==============  ==============  ==============  ==============
 chain     1.3 flops       1.3 output      2.0 flops       2.0 output
 ========  ==============  ==============  ==============  ==============
 0 to 15   1,246           true            1,246           true
-16        2,731           inverted        2,738           true
-17        2,731           inverted        2,729           inverted
-18        2,732           true            2,729           inverted
+16        2,731           inverted        2,732           true
+17        2,731           inverted        2,744           true
+18        2,732           true            2,720           true
 19        70              true            70              true
 ========  ==============  ==============  ==============  ==============
 
-POWER FIGURES
+* **Power.** The block draws 133.18 mW at the testbench's workload, against
+  118.57 mW in release 1.3 at 941 ps and 130.89 mW for release 1.3 scaled
+  to 841 ps at the same energy a cycle (``runs/power_compare_1.txt``). The
+  standard cells draw 107.68 mW of it (1.3: 94.07 mW), each tile 5.426 mW.
+  The SRAMs' part is an estimate, as in release 1.3. The current per bump
+  rises with the power, to about 3.8 mA on VDD and 3.9 mA on VSS.
 
 Release 1.3
 -----------
@@ -321,47 +322,47 @@ it every arc reads about 5 % short (in release 1.3 the late ``px_valid`` at
 SS read 735.2 ps instead of 772.0 ps).
 
 The tables below give the worst arc of each port group as the models give
-it, with the derate, the constraints' loads (4 fF on the patch and pixel
+it, without the derate, with the constraints' loads (4 fF on the patch and pixel
 outputs, 10 fF on the others) and ideal input slews. Setup and hold are the
 requirements of an input before and after the clock edge at the block's
 pin, and a negative setup means that the input may arrive after that edge.
 Outputs give the clock-to-output delay, late and early. All figures are in
 ps, from the hand-off trial (``make trial-timing``) on the 2.0 layouts.
 
-====================  =======  ======  ======  ======  ======  ======  ======
-input                 clock    SS      SS      TT      TT      FF      FF
-                               setup   hold    setup   hold    setup   hold
-====================  =======  ======  ======  ======  ======  ======  ======
-``pw_valid``          clk      -64.6   293.3   -70.4   227.9   -72.4   192.6
-``pw_addr``           clk      -58.2   320.3   -67.6   252.0   -71.0   213.6
-``pw_frame``          clk      -60.4   291.7   -67.6   228.0   -70.1   193.2
-``pw_bank``           clk      -92.9   287.9   -93.3   230.4   -92.8   197.2
-``pw_data``           clk      -130.3  291.9   -125.9  235.2   -120.5  202.0
-``px_ready``          clk      -135.3  315.6   -117.2  246.7   -104.9  206.8
-``reg_req``           clk_reg  79.9    57.5    39.9    51.5    19.7    46.3
-``reg_write``         clk_reg  80.0    14.7    38.7    23.1    18.6    27.0
-``reg_addr``          clk_reg  113.7   92.2    61.5    78.5    33.3    67.7
-``reg_wdata``         clk_reg  178.7   96.9    107.9   81.2    73.4    69.2
-``scan_in[15:0]``     clk      -183.4  328.4   -151.3  259.7   -130.0  221.3
-``scan_in[18:16]``    clk      -154.5  291.6   -137.8  239.4   -127.7  207.1
-``scan_in[19]``       clk_reg  -54.8   115.0   -48.0   91.0    -46.1   79.6
-====================  =======  ======  ======  ======  ======  ======  ======
+==================  =======  ======  =====  ======  =====  ======  =====
+input               clock    SS      SS     TT      TT     FF      FF
+                             setup   hold   setup   hold   setup   hold
+==================  =======  ======  =====  ======  =====  ======  =====
+``pw_valid``        clk      -58.5   276.2  -75.1   225.7  -79.1   193.8
+``pw_addr``         clk      -71.5   352.2  -74.1   275.0  -70.5   228.0
+``pw_frame``        clk      -62.8   318.3  -76.4   246.2  -79.1   205.3
+``pw_bank``         clk      -97.7   323.6  -97.6   254.3  -94.8   212.7
+``pw_data``         clk      -164.2  321.8  -149.1  256.5  -134.8  215.9
+``px_ready``        clk      -147.2  346.5  -125.2  267.3  -109.6  222.5
+``reg_req``         clk_reg  62.8    70.5   30.1    59.8   13.3    51.6
+``reg_write``       clk_reg  87.1    9.9    44.3    18.8   24.4    22.0
+``reg_addr``        clk_reg  108.1   101.6  58.8    85.9   35.9    73.7
+``reg_wdata``       clk_reg  128.2   101.6  86.1    83.3   62.6    70.3
+``scan_in[15:0]``   clk      -179.6  326.1  -144.0  256.4  -123.7  217.4
+``scan_in[18:16]``  clk      -177.0  306.8  -156.0  246.1  -142.0  211.2
+``scan_in[19]``     clk_reg  -59.8   121.9  -51.9   96.8   -49.3   82.6
+==================  =======  ======  =====  ======  =====  ======  =====
 
-====================  =======  ======  ======  ======  ======  ======  ======
-output                clock    SS      SS      TT      TT      FF      FF
-                               late    early   late    early   late    early
-====================  =======  ======  ======  ======  ======  ======  ======
-``pw_ready``          clk      766.2   622.4   551.1   454.7   426.3   358.5
-``px_data``           clk      670.8   528.7   484.6   390.1   378.8   311.2
-``px_valid``          clk      690.0   576.2   505.3   424.4   398.7   337.5
-``px_line``           clk      712.8   591.5   520.7   432.9   410.3   342.5
-``px_frame``          clk      721.6   590.3   524.4   432.4   410.7   341.2
-``reg_ack``           clk_reg  561.5   434.3   386.8   307.2   288.9   232.8
-``reg_rdata``         clk_reg  669.4   375.3   452.1   268.1   332.2   205.9
-``scan_out[15:0]``    clk      650.8   516.6   482.5   382.4   385.8   304.6
-``scan_out[18:16]``   clk      639.2   501.1   473.1   378.5   378.1   308.3
-``scan_out[19]``      clk_reg  477.7   423.3   337.5   296.9   256.7   225.2
-====================  =======  ======  ======  ======  ======  ======  ======
+===================  =======  =====  =====  =====  =====  =====  =====
+output               clock    SS     SS     TT     TT     FF     FF
+                              late   early  late   early  late   early
+===================  =======  =====  =====  =====  =====  =====  =====
+``pw_ready``         clk      808.6  670.8  584.4  491.5  462.1  384.6
+``px_data``          clk      670.8  539.8  486.4  398.3  381.6  317.6
+``px_valid``         clk      718.5  601.7  531.7  442.3  425.5  351.0
+``px_line``          clk      736.9  614.0  539.7  450.8  432.5  357.2
+``px_frame``         clk      722.6  601.2  530.2  443.1  424.7  351.5
+``reg_ack``          clk_reg  570.6  440.3  394.4  310.9  295.0  236.2
+``reg_rdata``        clk_reg  687.2  384.7  465.9  275.0  341.6  212.0
+``scan_out[15:0]``   clk      656.9  521.3  481.2  387.0  382.6  309.7
+``scan_out[18:16]``  clk      654.4  554.0  481.4  409.5  383.5  326.8
+``scan_out[19]``     clk_reg  494.6  438.5  352.1  309.4  269.4  235.8
+===================  =======  =====  =====  =====  =====  =====  =====
 
 The specification's budgets count from the mean clock arrival at the
 block's registers, and at 841 ps they leave the block 100 ps less than in
@@ -387,42 +388,42 @@ Flat timing of both levels with the block's own constraints, as the SDC
 trial runs it on the flow's side, gives the slack of every port against
 these budgets in functional mode. The worst port of each group, in ps:
 
-====================  ======  ======  ======  ======  ======  ======
-port                  setup   setup   setup   hold    hold    hold
-                      SS      TT      FF      SS      TT      FF
-====================  ======  ======  ======  ======  ======  ======
-``pw_valid``          15.6    135.6   202.8   97.2    66.2    46.2
-``pw_addr``           15.5    136.5   202.3   76.6    46.5    28.3
-``pw_frame``          10.8    132.1   199.7   99.2    66.7    46.3
-``pw_bank``           26.9    149.0   217.4   113.7   71.0    46.6
-``pw_data``           86.5    193.6   252.2   99.3    59.4    37.1
-``pw_ready``          93.4    200.5   262.8   224.5   150.1   107.6
-``px_ready``          7.1     106.2   160.9   83.9    53.2    36.2
-``px_valid``          99.4    176.4   220.4   179.3   120.5   86.7
-``px_data``           118.6   197.0   240.2   131.0   85.7    60.4
-``px_line``           76.6    160.7   208.6   193.8   128.6   91.8
-``px_frame``          67.8    157.0   208.1   192.9   128.1   90.6
-``reg_req``           5167.9  5270.0  5324.5  122.6   81.2    58.0
-``reg_write``         5172.1  5274.5  5327.6  160.2   105.7   74.5
-``reg_addr``          5143.7  5253.2  5313.8  79.8    48.8    33.4
-``reg_wdata``         5109.8  5225.2  5284.5  69.6    43.4    30.3
-``reg_ack``           5084.4  5218.2  5293.0  274.0   181.7   127.8
-``reg_rdata``         4976.6  5152.9  5249.8  214.8   142.6   101.0
-``scan_in[15:0]``     52.3    144.7   189.3   69.1    39.0    21.4
-``scan_in[18:16]``    41.2    136.5   190.4   94.9    52.2    30.0
-``scan_in[19]``       5339.0  5377.8  5402.1  35.7    22.5    12.3
-``scan_out[15:0]``    138.8   199.0   233.2   118.5   77.9    54.0
-``scan_out[18:16]``   150.3   208.3   240.7   103.0   73.8    57.5
-``scan_out[19]``      5167.8  5267.7  5325.2  262.8   171.5   120.2
-``rst_n``             110.8   317.3   433.1   -       -       -
-``rst_reg_n``         497.5   597.7   650.4   -       -       -
-====================  ======  ======  ======  ======  ======  ======
+===================  ======  ======  ======  =====  =====  =====
+port                 setup   setup   setup   hold   hold   hold
+                     SS      TT      FF      SS     TT     FF
+===================  ======  ======  ======  =====  =====  =====
+``pw_valid``         18.6    146.5   214.0   107.6  63.0   40.5
+``pw_addr``          23.2    138.2   200.8   39.0   18.4   9.5
+``pw_frame``         20.9    146.8   213.5   66.0   43.0   29.4
+``pw_bank``          54.2    166.8   228.6   61.6   35.2   22.2
+``pw_data``          126.2   221.8   270.3   64.0   33.4   19.3
+``px_ready``         17.5    116.4   167.4   50.6   30.0   17.6
+``pw_ready``         46.1    163.8   224.2   276.6  190.4  137.1
+``px_data``          113.9   191.2   234.3   145.5  97.2   70.2
+``px_valid``         66.1    146.0   190.4   208.5  142.1  103.8
+``px_line``          47.7    138.1   183.4   220.6  151.6  111.8
+``px_frame``         61.9    147.5   191.2   208.0  142.6  105.0
+``reg_req``          5173.3  5272.8  5326.6  120.0  78.7   56.6
+``reg_write``        5158.5  5264.2  5318.7  171.4  114.0  82.5
+``reg_addr``         5134.6  5247.2  5306.3  76.5   44.9   29.7
+``reg_wdata``        5096.4  5216.7  5276.9  63.9   37.6   25.1
+``reg_ack``          5081.6  5215.2  5289.6  273.3  181.5  128.5
+``reg_rdata``        4965.1  5143.7  5243.2  217.5  145.6  104.4
+``scan_in[15:0]``    51.9    134.9   181.8   67.7   39.4   21.9
+``scan_in[18:16]``   61.1    155.4   206.4   76.4   42.2   22.7
+``scan_in[19]``      5337.3  5377.1  5402.6  35.4   20.6   11.9
+``scan_out[15:0]``   128.6   196.8   233.8   126.7  85.9   62.4
+``scan_out[18:16]``  130.3   196.3   232.6   160.1  108.5  79.3
+``scan_out[19]``     5157.8  5257.5  5315.2  271.2  179.9  128.1
+``rst_n``            157.2   346.0   452.6   -      -      -
+``rst_reg_n``        478.6   585.3   642.6   -      -      -
+===================  ======  ======  ======  =====  =====  =====
 
 Every port meets its budget at every corner. The tightest are ``px_ready``
-(7.1 ps at SS) and the patch inputs (``pw_frame[1]`` 10.8 ps,
-``pw_addr[7]`` 15.5 ps). The constraints launch each reset at the
+(17.5 ps at SS) and the patch inputs (``pw_valid`` 18.6 ps,
+``pw_frame[1]`` 20.9 ps, ``pw_addr[7]`` 23.2 ps). The constraints launch each reset at the
 registers' clock arrival, so its slack is what is left of the 841 ps once
-that arrival (456.00 ps for ``clk`` at SS) and the block's share of the
+that arrival (451.23 ps for ``clk`` at SS) and the block's share of the
 bound are taken off (section Clock, reset and test pins in the models).
 The functional constraints check no hold from the resets. These slacks come
 from the SDC trial on the 2.0 layouts (``make trial-sdc``, the flow's side
@@ -430,31 +431,30 @@ of each functional session), and the plain SDCs give the same slacks within
 0.01 ps (see Constraints).
 
 The hand-off SDCs take the clock arrival at a register near the mean, which
-the ``clk`` edge reaches 397.3 to 456.0 ps after the ``clk`` pin at SS,
-301.4 to 344.2 ps at TT and 246.3 to 280.2 ps at FF, and the ``clk_reg``
-edge 160.1 to 183.4, 122.4 to 139.4 and 100.5 to 114.3 ps after the
+the ``clk`` edge reaches 393.8 to 451.2 ps after the ``clk`` pin at SS,
+297.9 to 340.5 ps at TT and 243.0 to 277.4 ps at FF, and the ``clk_reg``
+edge 167.0 to 190.3, 126.4 to 144.1 and 103.2 to 117.1 ps after the
 ``clk_reg`` pin (early to late, with the derate). Take ``px_valid`` at SS.
-The SDC sets its ``-max`` output delay to 470 - 456.00 = 14.00 ps, so it
-must be valid 841 - 28 - 14.00 = 799.0 ps after the ``clk`` edge at the
-pin. The model gives 690.0 ps, which leaves 109.0 ps. Flat timing reads
-99.4 ps, because the constraints drive every input, ``clk`` included,
+The SDC sets its ``-max`` output delay to 470 - 451.23 = 18.77 ps, so it
+must be valid 841 - 28 - 18.77 = 794.2 ps after the ``clk`` edge at the
+pin. The model gives 718.5 ps, which leaves 75.7 ps. Flat timing reads
+66.1 ps, because the constraints drive every input, ``clk`` included,
 through a ``BUFx2``, whose delay and slew the models, written with an
 ideal input slew, leave to the chip's own clock driver. An input works the
-other way round. ``pw_addr[7]`` must arrive 58.2 ps after the next edge at
-the pin at the latest, less the 28 ps of uncertainty, so by 871.2 ps after
-the edge that launches it. Its budget lets it arrive 456.00 + 400 = 856.00
-ps after that edge, so the model leaves 15.2 ps and flat timing 15.5 ps.
+other way round. ``pw_addr[7]`` must arrive 71.5 ps after the next edge at
+the pin at the latest, less the 28 ps of uncertainty, so by 884.5 ps after
+the edge that launches it. Its budget lets it arrive 451.23 + 400 = 851.23
+ps after that edge, so the model leaves 33.3 ps and flat timing 23.2 ps.
 The chip therefore clocks the neighbours' port registers at these insertion
 delays, at each corner.
 
 The hand-off trial timed each model alone and compared it, arc by arc, with
 flat timing of both levels at the same corner. Of the 590 arcs of the data
 ports at each corner the median difference is 0.2 ps at SS and TT and
-0.1 ps at FF, none is missing and none is optimistic by more than 0.3 ps
-(the setup of ``scan_in[2]`` at SS and the late ``scan_out[0]`` at FF).
-Two arcs are pessimistic by more than 2 ps: the setup of ``pw_addr[7]`` by
-5.4 ps at SS and 3.4 ps at TT, and the setup of ``reg_req`` by 3.8 and
-2.9 ps. That costs margin at the chip level but hides nothing. The trial
+0.1 ps at FF, and the trial passed at every corner, so none is optimistic
+by more than its 2 ps. Two arcs are pessimistic by more than 2 ps: the
+setup of ``reg_req`` by 3.8 ps at SS and 3.0 ps at TT, and the early
+``px_line`` output by 2.2 ps at FF. That costs margin at the chip level but hides nothing. The trial
 also compares 24 figures of the clock, reset and scan enable pins at each
 corner, as the section Clock, reset and test pins in the models explains.
 The two arcs from ``pw_addr[7]`` to ``pw_ready`` that the 1.3 models had
@@ -467,16 +467,16 @@ check-flat-timing``) meets every mode and corner on the 2.0 layouts:
 mode   corner  setup (ps)  hold (ps)
 =====  ======  ==========  =========
 func   SS      +5.5        +32.6
-func   FF      +160.9      +11.0
-shift  SS      +70.6       +32.6
-shift  FF      +477.4      +11.0
+func   FF      +167.4      +9.2
+shift  SS      +89.9       +32.6
+shift  FF      +489.4      +9.2
 =====  ======  ==========  =========
 
 The worst setup path at SS lies inside the tiles, in the tap units, as the
 minimum period of the SS model shows. The tile's own sign-off of its 2.0
 layout read setup +8.5 ps and hold +10.9 ps (``runs/signoff.csv``, tile
-rows). The top's sign-off figures of the 2.0 layouts are not in these notes
-(see Estimates and what was not checked).
+rows), and the top's setup +5.5 ps and hold +8.6 ps (run record *Release
+2.0 layouts through sign-off*).
 
 Constraints
 -----------
@@ -508,23 +508,24 @@ the 2.0 layouts add these arrivals, in ps after the clock pin, as the
 =========================  =====  ======  ========  =========  ============  =============
 file                       mode   corner  clk late  clk early  clk_reg late  clk_reg early
 =========================  =====  ======  ========  =========  ============  =============
-``stsr_top.func.ss.sdc``   func   SS      456.00    397.29     183.39        160.14
-``stsr_top.func.tt.sdc``   func   TT      344.15    301.39     139.43        122.39
-``stsr_top.func.ff.sdc``   func   FF      280.18    246.29     114.32        100.45
-``stsr_top.shift.ss.sdc``  shift  SS      456.00    397.29     183.39        160.14
-``stsr_top.shift.tt.sdc``  shift  TT      344.15    301.39     139.43        122.39
-``stsr_top.shift.ff.sdc``  shift  FF      280.18    246.29     114.32        100.45
+``stsr_top.func.ss.sdc``   func   SS      451.23    393.79     190.25        166.95
+``stsr_top.func.tt.sdc``   func   TT      340.52    297.91     144.05        126.43
+``stsr_top.func.ff.sdc``   func   FF      277.41    242.96     117.09        103.18
+``stsr_top.shift.ss.sdc``  shift  SS      451.23    393.79     190.25        166.95
+``stsr_top.shift.tt.sdc``  shift  TT      340.52    297.91     144.05        126.43
+``stsr_top.shift.ff.sdc``  shift  FF      277.41    242.96     117.09        103.18
 =========================  =====  ======  ========  =========  ============  =============
 
-The ``clk`` arrival is taken at a tap unit register inside a tile
-(``tiles[13].u_tile/units[0].u_tap.form_pixel[9]$_DFF_P_`` at SS, a
-register of tile 14 at TT and FF), since the 16 tiles hold most of the
-block's ``clk`` registers. The ``clk_reg`` arrival is taken in the register
+The ``clk`` arrival is taken at a register near the mean, a tap unit
+register inside a tile at SS and TT
+(``tiles[2].u_tile/units[0].u_tap.contribution[4]$_DFF_P_`` at SS), since
+the 16 tiles hold most of the block's ``clk`` registers, and a register of
+the merger at FF. The ``clk_reg`` arrival is taken in the register
 front end. Take the pixel outputs in functional mode at SS. Their budget is
 470 ps before the next clock edge at the registers, so the file sets a
-``-max`` output delay of 470 - 456.00 = 14.00 ps and a ``-min`` output
-delay of 0 - 397.29 = -397.29 ps. The patch inputs get 400 + 456.00 =
-856.00 ps (``-max``) and 397.29 ps (``-min``). Every register is clocked in
+``-max`` output delay of 470 - 451.23 = 18.77 ps and a ``-min`` output
+delay of 0 - 393.79 = -393.79 ps. The patch inputs get 400 + 451.23 =
+851.23 ps (``-max``) and 393.79 ps (``-min``). Every register is clocked in
 both modes, so shift mode takes the same registers as the functional mode.
 The numbers follow the layout, so every new layout brings new files. Those
 of 2.0 differ from those of 1.3 in the clock period, the bounds of 841 ps
@@ -595,12 +596,13 @@ and 928 in shift, 604 of them port delays.
 The trial fails on a difference over the tolerance, on a port or a
 constraint that only one session has, and on a missing or unreadable file.
 ``make trial-sdc-refuses`` moves the ``-max`` budget of the patch inputs
-50 ps later in the functional SS file. On the 2.0 layouts the trial then
+50 ps later in the functional SS file. On an earlier 2.0 layout the trial then
 failed with ``140 slacks differ by more than 0.01 ps``, at every patch
 input (``pw_addr[0] setup slack differs by -49.996 ps``, for example), and
 it also failed on a missing SDC. On the release 1.1 layout it failed at
 141, ``pw_ready`` included, which then followed ``pw_addr[7]``. The TT
-refusal (``make trial-sdc-refuses-tt``) was not run on the 2.0 layouts.
+refusal (``make trial-sdc-refuses-tt``) failed as it must on the layouts of
+``43ad28d`` and was not run on the final 2.0 layouts.
 
 Clock, reset and test pins in the models
 ----------------------------------------
@@ -620,31 +622,31 @@ edge:
 =================================  ===============  ===============  ===============
 figure                             SS model / flat  TT model / flat  FF model / flat
 =================================  ===============  ===============  ===============
-``clk`` minimum period             835.9 / 835.5    595.4 / 595.3    467.6 / 467.2
-``clk`` minimum high pulse         131.7 / 41.1     89.0 / 29.0      74.2 / 22.1
-``clk`` minimum low pulse          187.3 / 93.8     123.8 / 63.1     101.5 / 47.9
-``clk`` insertion delay, rise      345.9 to 445.6   260.5 to 339.3   212.4 to 279.1
-                                   / 345.7 to       / 260.4 to       / 212.3 to
-                                   445.4            339.2            279.0
-``clk`` insertion delay, fall      354.6 to 475.5   270.7 to 360.0   222.2 to 296.1
-                                   / 354.6 to       / 270.6 to       / 222.1 to
-                                   475.2            359.9            296.0
-``clk_reg`` minimum period         869.1 / 868.5    586.2 / 585.9    427.2 / 427.1
-``clk_reg`` minimum high pulse     102.2 / 49.0     71.0 / 36.4      51.0 / 29.1
-``clk_reg`` minimum low pulse      86.4 / 65.5      58.1 / 42.2      42.9 / 29.8
-``clk_reg`` insertion delay, rise  156.5 to 174.6   119.8 to 136.8   98.9 to 114.7
-                                   / 156.5 to       / 119.8 to       / 98.9 to
-                                   174.6            136.8            114.7
-``clk_reg`` insertion delay, fall  170.4 to 189.2   127.9 to 146.4   104.3 to 121.7
-                                   / 170.4 to       / 127.9 to       / 104.2 to
-                                   189.2            146.4            121.7
+``clk`` minimum period             835.9 / 835.5    593.7 / 592.9    466.6 / 466.5
+``clk`` minimum high pulse         127.9 / 38.3     87.2 / 29.3      72.3 / 22.5
+``clk`` minimum low pulse          191.4 / 92.3     134.3 / 61.6     101.9 / 44.9
+``clk`` insertion delay, rise      354.7 to 446.1   266.0 to 338.2   215.7 to 277.7
+                                   / 354.6 to       / 265.9 to       / 215.6 to
+                                   445.9            338.0            277.6
+``clk`` insertion delay, fall      366.8 to 479.8   276.2 to 359.5   224.4 to 296.6
+                                   / 366.7 to       / 276.1 to       / 224.4 to
+                                   479.6            359.4            296.5
+``clk_reg`` minimum period         872.8 / 872.3    590.6 / 590.4    431.4 / 431.3
+``clk_reg`` minimum high pulse     103.4 / 49.6     71.5 / 36.6      51.0 / 29.0
+``clk_reg`` minimum low pulse      86.5 / 65.2      58.4 / 42.1      43.3 / 29.9
+``clk_reg`` insertion delay, rise  165.5 to 179.7   126.1 to 139.7   103.1 to 116.2
+                                   / 165.5 to       / 126.1 to       / 103.1 to
+                                   179.7            139.7            116.2
+``clk_reg`` insertion delay, fall  178.8 to 193.8   134.1 to 149.1   108.6 to 123.2
+                                   / 178.9 to       / 134.0 to       / 108.6 to
+                                   193.8            149.1            123.2
 =================================  ===============  ===============  ===============
 
 The insertion delay is the earliest and the latest clock arrival at any
 register or SRAM clock pin. Like the arcs, it carries no derate, so the
 chip derates it as it derates the arcs. The pulse widths are those needed
-at the block's pin with an ideal input slew, and the models ask 13 to 94 ps
-more than flat timing does. Unlike the arcs, the minimum period includes
+at the block's pin with an ideal input slew, and the models ask 13 to 100
+ps more than flat timing does. Unlike the arcs, the minimum period includes
 the 28 ps setup uncertainty of the constraints, because a timer checks it
 as it stands. The model writer takes the minimum period from the top's own
 paths, with the tiles as timing models, and so gives 831.0 ps for ``clk``
@@ -660,13 +662,13 @@ The resets carry a setup and a hold arc against their own clock:
 =====================================  ===============  ===============  ===============
 figure                                 SS model / flat  TT model / flat  FF model / flat
 =====================================  ===============  ===============  ===============
-``rst_n`` setup against ``clk``        -126.5 / -126.2  -126.2 / -126.1  -124.9 / -124.9
-``rst_n`` hold                         236.5 / 236.2    204.5 / 204.3    188.0 / 187.9
-``rst_n`` delay under the bound        - / 265.1        - / 173.7        - / 123.3
-``rst_reg_n`` setup against            0.2 / 0.2        -19.0 / -18.9    -25.4 / -25.4
+``rst_n`` setup against ``clk``        -181.8 / -181.7  -156.6 / -156.5  -141.2 / -141.1
+``rst_n`` hold                         284.0 / 283.8    231.7 / 231.6    201.6 / 201.5
+``rst_n`` delay under the bound        - / 222.1        - / 147.8        - / 106.6
+``rst_reg_n`` setup against            2.7 / 2.6        -18.8 / -18.8    -26.5 / -26.5
 ``clk_reg``
-``rst_reg_n`` hold                     57.8 / 57.8      60.0 / 60.0      61.5 / 61.5
-``rst_reg_n`` delay under the bound    - / 154.0        - / 99.9         - / 73.3
+``rst_reg_n`` hold                     58.5 / 58.6      61.2 / 61.2      63.3 / 63.3
+``rst_reg_n`` delay under the bound    - / 166.0        - / 107.6        - / 78.3
 =====================================  ===============  ===============  ===============
 
 The setup and hold arcs count from the clock edge at the block's pin and
@@ -676,8 +678,8 @@ maximum delay of 841 ps that ignores clock latency. What a timer needs for
 that bound is the delay from the pin to the first synchronizer flop plus
 that flop's setup, which is the block's share of the bound. The models
 cannot hold it (the dashes above), so the trial prints it from flat timing
-and leaves it uncompared. At SS the block takes 265.1 ps of the 841 ps for
-``rst_n`` and 154.0 ps for ``rst_reg_n``, against 159.2 and 121.0 ps of
+and leaves it uncompared. At SS the block takes 222.1 ps of the 841 ps for
+``rst_n`` and 166.0 ps for ``rst_reg_n``, against 159.2 and 121.0 ps of
 941 ps in release 1.3.
 
 The chip should time the resets against the clocks with the models' arcs,
@@ -687,13 +689,13 @@ by 841 ps less the block's share:
 =============  ========  ========  ========
 reset          SS (ps)   TT (ps)   FF (ps)
 =============  ========  ========  ========
-``rst_n``      575.9     667.3     717.7
-``rst_reg_n``  687.0     741.1     767.7
+``rst_n``      618.9     693.2     734.4
+``rst_reg_n``  675.0     733.4     762.7
 =============  ========  ========  ========
 
 A timer that applies the 841 ps bound to the model's setup arc would let
-``rst_n`` arrive 391.6 ps later than the block allows at SS (the 126.5 ps
-of the arc and the 265.1 ps share).
+``rst_n`` arrive 403.9 ps later than the block allows at SS (the 181.8 ps
+of the arc and the 222.1 ps share).
 
 The hold arcs come from the hold check of the resets that the layout
 restores for shift mode. The functional constraints check no hold from the
@@ -739,25 +741,27 @@ report of the 2.0 layouts (``make check-clocks``) gives:
 =====================================  =================  =================
 figure                                 SS                 FF
 =====================================  =================  =================
-``clk``, mean arrival at the top's     422.2 ps, skew     259.2 ps, skew
-8,200 registers                        64.7 ps            41.7 ps
-``clk`` at the 16 tiles' clock pins    252.3 to 278.4 ps  156.4 to 179.1 ps
-``clk`` at the 6 SRAMs' clock pins     358.1 to 378.9 ps  218.8 to 235.5 ps
-``clk_reg``, mean arrival at 76        171.8 ps, skew     107.4 ps, skew
-registers                              14.3 ps            13.3 ps
+``clk``, mean arrival at the top's     429.1 ps, skew     264.9 ps, skew
+8,200 registers                        44.9 ps            27.7 ps
+``clk`` at the 16 tiles' clock pins    245.4 to 260.2 ps  153.0 to 166.5 ps
+``clk`` at the 6 SRAMs' clock pins     366.5 to 386.0 ps  221.8 to 235.2 ps
+``clk_reg``, mean arrival at 76        178.6 ps, skew     110.3 ps, skew
+registers                              10.1 ps            10.6 ps
 =====================================  =================  =================
 
 The ``clk`` skew over the top's registers at SS is over the limit of 42 ps
 (5 % of the period) that the clock report holds each level to, so ``make
-check-clocks`` fails on the 2.0 top at SS. It passes at FF and on the tile
-(7.9 ps at SS). The skew is already inside every arc and slack of these
-notes, so it changes no figure that the chip uses. Release 1.3 read
-41.6 ps at SS against its limit of 47 ps. Sign-off computes the same mean
-for the port budgets, and the hand-off SDCs take the arrival at one
-register near it, as the section Constraints gives. The SRAM clock pins lie
-behind the bank gates and are now clocked ahead of the registers, 43 to
-64 ps before their mean at SS, where release 1.3 clocked them 72 to 78 ps
-after it.
+check-clocks`` fails on the 2.0 top at SS. The earliest registers are the
+merger's frame counter under the pixel pins, the latest the gradient's
+first row. It passes at FF and on the tile (7.9 ps at SS), and sign-off's
+port skew, over the registers on port paths, is 26.1 ps. The skew is
+already inside every arc and slack of these notes, so it changes no figure
+that the chip uses. Release 1.3 read 41.6 ps at SS against its limit of 47
+ps. Sign-off computes the same mean for the port budgets, and the hand-off
+SDCs take the arrival at one register near it, as the section Constraints
+gives. The SRAM clock pins lie behind the bank gates and are now clocked
+ahead of the registers, 43 to 63 ps before their mean at SS, where release
+1.3 clocked them 72 to 78 ps after it.
 
 ``rst_n`` resets the core and ``rst_reg_n`` the register front end. Both are
 active low and asynchronous, and may be asserted and released at any time.
@@ -803,15 +807,15 @@ The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 register is on a chain except the four ``clk`` and six ``clk_reg`` flops of
 the synchronizers and the 40 spare flops, which hold no state until a fix
 wires them in. ``frame_done`` is a register of the top like any other, so
-it sits on one of chains 16 to 18. In the 2.0 layouts it is flop 1,420 of
-chain 18, counted from ``scan_in[18]``. The table gives the 2.0 layouts:
+it sits on one of chains 16 to 18. The table gives the final 2.0 layouts:
 
 =========  ============  =======  ========  =========  ===============================
 chain      ports on      clock    flops     output     contents
 =========  ============  =======  ========  =========  ===============================
 0 to 15    south edge    clk      1,246     true       tile ``k`` (the tile's one chain)
-16         west edge     clk      2,738     true       the top's ``clk`` registers
-17, 18     west edge     clk      2,729     inverted   the top's ``clk`` registers
+16         west edge     clk      2,732     true       the top's ``clk`` registers
+17         west edge     clk      2,744     true       the top's ``clk`` registers
+18         west edge     clk      2,720     true       the top's ``clk`` registers
 19         west edge     clk_reg  70        true       the register front end
 =========  ============  =======  ========  =========  ===============================
 
@@ -823,7 +827,7 @@ at each output. A chain with an odd number of flops hands out the
 complement of what was shifted in, because the kit's scan flop has only an
 inverted output (the repeaters in the chains add no inversion). The
 simulation shifted a pattern through all 20 chains intact. A full load
-takes 2,738 shift cycles, 27.4 us at the 10 ns shift period.
+takes 2,744 shift cycles, 27.4 us at the 10 ns shift period.
 
 ==========  =============  ===========  ==========================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -908,8 +912,8 @@ rows                   9, 25 um apart, centred on the die (y = 16.64 to 216.64 u
 rails                  VDD and VSS alternating along rows and columns, VDD at the
                        south-west corner (50 VDD, 49 VSS)
 current per bump       the block power at 0.7 V shared over the bumps of each
-                       rail, about 3.4 mA (VDD) and 3.5 mA (VSS) at the
-                       118.57 mW of release 1.3
+                       rail, about 3.8 mA (VDD) and 3.9 mA (VSS) at the
+                       133.18 mW of release 2.0
 =====================  ==========================================================
 
 Each bump lands on every M9 strap of its own rail that lies wholly under it.
@@ -931,25 +935,23 @@ two drops add. Drop in the package and bumps is the chip's own. For the drop
 and the power figures, sign-off adds 2.5 mW to what each SRAM's Liberty
 gives, so the grid near the SRAMs is sized for about 5.5 mW an SRAM.
 
-The static drop per rail below is that of the recorded sign-off runs of
-the 1.3 layouts (run record *Power recovery of release 1.3*). The drop of
-the 2.0 layouts is not in these notes, since no sign-off of the 2.0 top had
-been recorded when they were written.
+The recorded sign-off runs of the final 2.0 layouts (run record *Release
+2.0 layouts through sign-off*) give a static drop of 1.80 % (12.6 mV) at
+the top and 0.16 % (1.12 mV) in the tile, so even added worst to worst the
+drop through the top and a tile is 1.96 % of the 3 %. Those figures count
+the SRAMs at their Liberty power plus 2.5 mW each and every tile at the
+5.426 mW of its own workload run. The drop per rail and its worst point
+below are those of release 1.3 (run record *Power recovery of release
+1.3*), which the 2.0 runs do not split by rail.
 
 ===========  ====  ====================  =====  ================================
-level        rail  drop                  share  worst point
+level        rail  drop in release 1.3   share  worst point
 ===========  ====  ====================  =====  ================================
 stsr_top     VDD   1.408 % (9.86 mV)     2.5 %  at tile 10's supply pins
 stsr_top     VSS   1.369 % (9.58 mV)     2.5 %  at tile 11's supply pins
 stsr_tile    VDD   0.149 % (1.04 mV)     0.5 %  a clock buffer of the tile
 stsr_tile    VSS   0.183 % (1.28 mV)     0.5 %  a clock buffer of the tile
 ===========  ====  ====================  =====  ================================
-
-Even added worst to worst, VDD through the top and a tile dropped 1.56 %
-of the 3 % in release 1.3 (release 1.1: 1.87 %). Those figures count the SRAMs at their
-Liberty power plus 2.5 mW each and every tile at the 4.794 mW of its own
-workload run. In release 1.1 the worst top point was an SRAM clock buffer
-on the north edge, which the bank's clock gate has replaced.
 
 Threshold mix and leakage
 -------------------------
@@ -964,15 +966,15 @@ check-vt``):
 level                           cells    RVT     LVT     SLVT    leakage TT   leakage FF
 ==============================  =======  ======  ======  ======  ===========  ===========
 ``stsr_tile``                   9,435    76.4 %  23.6 %  0.0 %   4.920 uW     2.809 uW
-``stsr_top``, its own cells     48,541   73.8 %  26.2 %  0.0 %   31.688 uW    17.919 uW
-block (top and 16 tiles)        199,501  75.8 %  24.2 %  0.0 %   110.413 uW   62.861 uW
+``stsr_top``, its own cells     48,630   71.8 %  28.2 %  0.0 %   33.844 uW    19.065 uW
+block (top and 16 tiles)        199,590  75.3 %  24.7 %  0.0 %   112.570 uW   64.007 uW
 ==============================  =======  ======  ======  ======  ===========  ===========
 
 Leakage is summed from each cell's Liberty leakage at TT (25 C, 0.70 V) and
 FF (0 C, 0.77 V), with the states of each cell taken as equally likely.
 Taps, fillers, decaps and the SRAMs are left out. The top's cells include
 its 560 spare cells, all RVT. Before the recovery the block leaked
-160.679 uW at TT, so the stage saved 31 %. Release 1.3 leaked 101.751 uW
+160.211 uW at TT, so the stage saved 30 %. Release 1.3 leaked 101.751 uW
 at TT, with fewer LVT cells in the tile (16.1 %) and at the top (13.2 %),
 but 2.4 % SLVT at the top. At 841 ps less slack is left for the recovery
 to give cells back to RVT.
@@ -1104,10 +1106,11 @@ Not checked, or checked only in part:
   time the clock gates.
 * Crossings were searched in functional mode only, and no at-speed capture
   was timed.
-* The static IR drop and the sign-off timing of the 2.0 top are not in
-  these notes, because no sign-off of the 2.0 top had been recorded when
-  they were written. Flat timing of both levels (section Port timing)
-  stands in for the timing, and the IR figures are those of release 1.3.
+* The static IR drop of the 2.0 top is given as a whole (1.80 %), not per
+  rail, and the per-rail table is that of release 1.3.
+* The refusals of the hand-off trials were run on an earlier 2.0 layout
+  (``fbcabe9``), not on the final one, and the TT refusals on the layouts
+  of ``43ad28d``.
 
 Do not
 ------
@@ -1125,8 +1128,6 @@ Do not
 * apply the block's 841 ps bound to the models' reset arcs, which hold the
   synchronizers' clock latency
 * move or drop bumps of the pattern above, which the IR figures assume
-* take layer 31/0 of the GDS into DRC or a mask, since it holds only a
-  placement region
 * take ``pw_ready`` as a sign of which half is owned, or offer a word for
   an owned half unless the port may stay blocked until the release
 * release a reset shorter than its minimum length without a full reset
