@@ -205,3 +205,37 @@ had been recorded. ``make trial-place-refuses``, ``make
 trial-timing-refuses-tt`` and ``make trial-sdc-refuses-tt`` were not run on
 these layouts. The hand-off SDCs were read by OpenSTA only, and the GDS
 with its extra layer was not put through a chip-level DRC.
+
+Final layouts
+-------------
+
+The records above are those of an earlier 2.0 layout (``fbcabe9``). The
+top was then laid out again with its tree built for balance alone and the
+patch loader's gate one level up, and the GDS merge no longer streams the
+placement region (run record *Release 2.0 layouts through sign-off*). The
+hand-off was rebuilt from those layouts (``make handoff THREADS=8``, ``make
+handoff-update``, ``c10ea0b``), and the top's sign-off proved all 17
+committed files equal to the built ones (``rebuilt``). ``make
+handoff-trials THREADS=4`` then ran in the same build folder, beside the
+own checks, in 57 minutes::
+
+    PLACE TRIAL PASS
+    MODEL TIMING ss PASS
+    MODEL TIMING tt PASS
+    MODEL TIMING ff PASS
+    SDC TRIAL func SS PASS
+    SDC TRIAL func TT PASS
+    SDC TRIAL func FF PASS
+    SDC TRIAL shift SS PASS
+    SDC TRIAL shift TT PASS
+    SDC TRIAL shift FF PASS
+    ABSTRACT PASS
+
+The models agree with flat timing within a median of 0.2 ps at SS and TT
+and 0.1 ps at FF, and the setup of ``reg_req`` (3.8 ps at SS) and the early
+``px_line`` (2.2 ps at FF) are the only arcs more than 2 ps pessimistic.
+``make port-tables`` draws the integration notes' port tables from these
+figures. The tightest ports in flat timing at SS are ``px_ready`` (17.5 ps)
+and the patch inputs (``pw_valid`` 18.6 ps). The block takes 222.1 ps of
+the 841 ps reset bound for ``rst_n`` and 166.0 ps for ``rst_reg_n`` at SS.
+The refusals of the trials were not run again on these layouts.

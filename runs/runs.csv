@@ -86,3 +86,4 @@ power_3_top_timing_tree,stsr_top,sign-off every check (30-register leaves; clock
 speed_4_tile_signoff,stsr_tile,sign-off every check (841 ps; SIGNOFF PASS; 5.426 mW),8.5,0.0,10.9,,0,1369,9435,62.6,speed_4.rst
 speed_4_top_flow,stsr_top,final stage (841 ps; tree for balance; 722 tree and 1110 hold buffers),10.0,0.0,9.2,0,0,7490,48630,49.6,speed_4.rst
 speed_4_top_signoff,stsr_top,sign-off every check (841 ps; SIGNOFF PASS; 133.18 mW),5.5,0.0,8.6,,0,7490,48630,49.6,speed_4.rst
+handoff_3_final,stsr_top,hand-off trials of the final 2.0 layouts (all PASS at SS TT FF),5.5,0.0,9.2,,,,48630,49.6,handoff_3.rst
