@@ -148,9 +148,10 @@ comparison and the standard-cell bound to their refusal cases. `.ci/run`
 calls it on a clean checkout with 8 threads. Each of its 17 steps runs in a
 make of its own, with its log in `build/ci`, in three lanes side by side:
 the top's sign-off checks, the layout steps, and the other source checks
-with the tile's sign-off. A clean run of `ce4654a` (no HOME, only PATH and
-PYTHON_EXE set) passed 17 of 17 steps in 680 s, paced by the top's sign-off
-checks, while a sign-off and two DRC draws shared the machine.
+with the tile's sign-off. A clean run of `b88eaf9` (no HOME, only PATH and
+PYTHON_EXE set) passed 17 of 17 steps in 638 s, paced by the top's sign-off
+checks; one of `ce4654a` passed in 680 s while a sign-off and two DRC draws
+shared the machine.
 
 ## Known limits
 
