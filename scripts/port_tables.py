@@ -33,9 +33,14 @@ OUTPUTS = [
     ("``scan_out[18:16]``", "clk", r"scan_out\[1[6-8]\]"),
     ("``scan_out[19]``", "clk_reg", r"scan_out\[19\]"),
 ]
-SLACK_PORTS = [name for name, _, _ in INPUTS[:6]] + ["``pw_ready``"] + [name for name, _, _ in OUTPUTS[1:5]] \
-    + [name for name, _, _ in INPUTS[6:10]] + ["``reg_ack``", "``reg_rdata``"] \
-    + [name for name, _, _ in INPUTS[10:]] + [name for name, _, _ in OUTPUTS[7:]] + ["``rst_n``", "``rst_reg_n``"]
+SLACK_PORTS = [
+    "``pw_valid``", "``pw_addr``", "``pw_frame``", "``pw_bank``", "``pw_data``", "``px_ready``",
+    "``pw_ready``", "``px_data``", "``px_valid``", "``px_line``", "``px_frame``",
+    "``reg_req``", "``reg_write``", "``reg_addr``", "``reg_wdata``", "``reg_ack``", "``reg_rdata``",
+    "``scan_in[15:0]``", "``scan_in[18:16]``", "``scan_in[19]``",
+    "``scan_out[15:0]``", "``scan_out[18:16]``", "``scan_out[19]``",
+    "``rst_n``", "``rst_reg_n``",
+]
 PATTERNS = {name: pattern for name, _, pattern in INPUTS + OUTPUTS}
 PATTERNS.update({"``rst_n``": r"rst_n", "``rst_reg_n``": r"rst_reg_n"})
 CORNERS = [("SS", "slow"), ("TT", "typical"), ("FF", "fast")]
@@ -46,38 +51,45 @@ def refuse(message):
     sys.exit(f"port tables: {message}")
 
 
-def read_lines(path):
+def read_rows(path, width):
     if not path.exists():
         refuse(f"cannot run: {path} does not exist")
     rows = []
     for line in path.read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        rows.append(line.split())
+        fields = line.split()
+        if len(fields) != width:
+            refuse(f"{path}: line not understood: {line}")
+        rows.append(fields)
     return rows
+
+
+def number(text, path):
+    """A figure, or None where the file gives none."""
+    if text in ("-", "none"):
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        refuse(f"{path}: figure not understood: {text}")
 
 
 def model_arcs(path):
     arcs = {}
-    for fields in read_lines(path):
-        if len(fields) != 4:
-            refuse(f"{path}: line not understood: {' '.join(fields)}")
-        port, clock, arc, figure = fields
-        if arc not in ARCS or figure == "-":
-            continue
-        arcs.setdefault((port, clock, arc), float(figure))
+    for port, clock, arc, figure in read_rows(path, 4):
+        value = number(figure, path)
+        if arc in ARCS and value is not None:
+            arcs.setdefault((port, clock, arc), value)
     return arcs
 
 
 def port_slacks(path):
     slacks = {}
-    for fields in read_lines(path):
-        if len(fields) != 3:
-            refuse(f"{path}: line not understood: {' '.join(fields)}")
-        port, setup, hold = fields
+    for port, setup, hold in read_rows(path, 3):
         if setup in ("unconnected", "constant"):
             continue
-        slacks[port] = (None if setup in ("-", "none") else float(setup), None if hold in ("-", "none") else float(hold))
+        slacks[port] = (number(setup, path), number(hold, path))
     return slacks
 
 
