@@ -311,9 +311,11 @@ bench checks throughout.
        edge at which the reset takes effect, that the request acts once,
        before the fourth ``clk_reg`` edge after ``rst_reg_n`` falls, that
        nothing of it acts later and its acknowledge completes no later
-       request, and that no bound holds with ``clk`` slower than four cycles
-       in one ``clk_reg`` cycle. A request still high after the reset is
-       served again, and one dropped during it is not.
+       request, and that with fewer than four ``clk`` cycles in one
+       ``clk_reg`` cycle ``rst_reg_n`` alone may be asserted only while no
+       register access is in progress (interface, *Resets*). A request
+       still high after the reset is served again, and one dropped during
+       it is not.
      - ``frame_done``, in part. Clearing writes are cut by a register reset
        before each ``clk_reg`` edge from the one that raises ``reg_req`` to
        the one before ``reg_ack``, with ``reg_req`` held and dropped. A frame
@@ -330,9 +332,10 @@ bench checks throughout.
      - minor
      - Both resets now says that the front end takes requests again from the
        third ``clk_reg`` edge after the later reset input rises, or the
-       fourth within a synchronizer window, for ``rst_n`` with ``clk`` at its
-       functional period, and that such a request has ``reg_ack`` by the
-       ninth edge.
+       fourth when the first of those edges falls within a synchronizer
+       window or, for ``rst_n``, comes before the core reset has ended in
+       ``clk``, that for ``rst_n`` this assumes ``clk`` at its functional
+       period, and that such a request has ``reg_ack`` by the ninth edge.
      - The ninth-edge rule in every run at the functional period, met by the
        first access after each reset in ``frame_done`` (``rst_n`` alone,
        ``rst_reg_n`` alone and both, each raised at the first ``clk_reg``

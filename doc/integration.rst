@@ -48,8 +48,9 @@ Core reset):
   other word is taken meanwhile, whichever half it is for.
 * **Reset edges.** They are those of release 1.3. ``pw_ready`` goes low
   with ``px_valid`` at the edge at which a core reset takes effect, and
-  rises at cycle 0 of the first slot after it. A word taken at that edge
-  is dropped.
+  rises at the edge at which the reset ends, which begins cycle 0 of the
+  first slot. A word taken at the edge at which the reset takes effect is
+  dropped.
 
 For a writer a patch ahead this changes little in throughput. The writer
 fills one half while the engine reads the other. The first word of its
@@ -784,16 +785,20 @@ A core reset alone empties the engine. Both halves become free, groups in
 flight and beats in the merger are dropped, the frame position returns to
 patch (0, 0) and the registers return to their reset values. The SRAM
 contents are kept. ``pw_ready`` and ``px_valid`` go low at the second ``clk``
-edge that sees ``rst_n`` low, and ``reg_ack`` at the latest from the fourth
-``clk_reg`` edge after ``rst_n`` falls. A register access in progress is
-dropped, and a ``reg_req`` still high after the reset is served again, so
-that access may be done twice. After the reset ``pw_ready`` rises at cycle 0
-of the first slot.
+edge that sees ``rst_n`` low, and ``reg_ack``, with ``clk`` at its
+functional period, at the latest from the third ``clk_reg`` edge after
+``rst_n`` falls. A register access in progress is dropped, and a
+``reg_req`` still high after the reset is served again, so that access may
+be done twice. ``pw_ready`` rises at the edge at which the core reset ends
+(the second ``clk`` edge that sees ``rst_n`` high), which begins cycle 0 of
+the first slot.
 
 A register reset alone returns the front end to idle and holds ``reg_ack``
 low. The engine and the register file are not touched, so traffic on the
 patch and pixel ports goes on. Here too a request still high after the
-reset is served again.
+reset is served again. With fewer than four ``clk`` cycles in a ``clk_reg``
+cycle (``clk`` slower than 2.5 ns at 10 ns ``clk_reg``), assert ``rst_reg_n``
+alone only between the fall of ``reg_ack`` and the next rise of ``reg_req``.
 
 The two resets may be asserted together and released in either order. The
 patch and pixel ports work once the core is out of reset, and the register
@@ -1132,6 +1137,8 @@ Do not
   an owned half unless the port may stay blocked until the release
 * release a reset shorter than its minimum length without a full reset
   after it
+* assert ``rst_reg_n`` alone during a register access with fewer than four
+  ``clk`` cycles in a ``clk_reg`` cycle (``clk`` slower than 2.5 ns at 10 ns)
 * start traffic before both resets have been applied with the clocks
   running, at power-up and again after scan
 * raise ``test_mode`` in functional operation, or leave ``scan_in`` open

@@ -510,7 +510,8 @@ clock          functional                                      shift mode
 Both clocks are used on their rising edge only, and both are timed with a
 50% duty cycle. Only the register front end runs on ``clk_reg``. The
 register timing above is counted in ``clk_reg`` cycles and assumes ``clk`` at
-its functional period.
+its functional period. A ``clk`` slower than 2.5 ns at 10 ns ``clk_reg`` puts
+a condition on the register reset (*Resets* below).
 
 Resets
 ------
@@ -537,6 +538,12 @@ reset          minimum length
 A shorter pulse may reset all, part or none of the domain, and must be
 followed by a full reset. While a domain is in reset its inputs are
 ignored.
+
+With fewer than four ``clk`` cycles in a ``clk_reg`` cycle (``clk`` slower
+than 2.5 ns at 10 ns ``clk_reg``), assert ``rst_reg_n`` alone only while no
+register access is in progress, that is between the fall of ``reg_ack`` and
+the next rise of ``reg_req``. Otherwise the dropped access can act later on
+whatever the port then holds.
 
 Core reset
 ~~~~~~~~~~
@@ -566,8 +573,10 @@ the front end is out of reset. An access in progress can still act in
 undoes a write at the next edge. The outcome for the access is given in *Where
 requests meet* below.
 
-After the reset, ``pw_ready`` rises at cycle 0 of the first slot, and the
-first beats come after the prologue of the first patch that closes.
+``pw_ready`` rises at the edge at which the core reset ends (the second
+``clk`` edge that sees ``rst_n`` high), and the cycle that this edge begins
+is cycle 0 of the first slot. The first beats come after the prologue of
+the first patch that closes.
 
 Register reset
 ~~~~~~~~~~~~~~
@@ -587,9 +596,9 @@ no later request, because the front end takes a new request only once the
 given in *Where requests meet* below.
 
 These bounds hold while four ``clk`` cycles fit in one ``clk_reg`` cycle, as
-they do at the functional periods. With a slower ``clk``, a request that the
-front end has dropped can act after it let go, on whatever ``reg_addr``,
-``reg_write`` and ``reg_wdata`` hold then, and no bound is given.
+they do at the functional periods. With fewer, assert ``rst_reg_n`` alone
+only while no register access is in progress (*Resets* above), because
+otherwise the dropped access can act later on whatever the port then holds.
 
 Both resets
 ~~~~~~~~~~~
@@ -600,11 +609,12 @@ out of reset, and the register port once both domains are.
 
 The front end takes requests again from the third ``clk_reg`` edge after the
 later of ``rst_n`` and ``rst_reg_n`` rises, or from the fourth when the first
-edge falls within a synchronizer's window. For ``rst_n`` this assumes
-``clk`` at its functional period, because the core reset leaves the ``clk``
-domain first. A request that is high by then is taken at that edge, so its
-``reg_ack`` rises no later than the ninth ``clk_reg`` edge after that reset
-input rose.
+of those edges falls within a synchronizer's window or, for ``rst_n``, comes
+before the core reset has ended in ``clk`` (two ``clk`` edges after the rise,
+three within a window). For ``rst_n`` this assumes ``clk`` at its
+functional period, because the core reset leaves the ``clk`` domain first.
+A request that is high by then is taken at that edge, so its ``reg_ack``
+rises no later than the ninth ``clk_reg`` edge after that reset input rose.
 
 Modes and scan
 --------------

@@ -556,10 +556,12 @@ took before the reset took effect still reaches the ``clk`` side and is done
 there once, a few ``clk`` cycles later. A clearing write that is in progress
 when the register reset arrives therefore acts once or not at all during
 the reset, and it is served again if its ``reg_req`` is still high when the
-reset ends. With a ``clk`` much slower than its functional period the
-dropped request can act after the front end has let go of it, on whatever
-the port then holds. The interface gives the bounds in its section
-*Register reset*.
+reset ends. With fewer than four ``clk`` cycles in a ``clk_reg`` cycle
+(``clk`` slower than 2.5 ns at 10 ns ``clk_reg``), assert ``rst_reg_n`` alone
+only while no register access is in progress, that is between the fall of
+``reg_ack`` and the next rise of ``reg_req``. Otherwise the dropped access
+can act later on whatever the port then holds. The interface gives the
+bounds in its section *Register reset*.
 
 Modes, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
