@@ -615,7 +615,10 @@ Tests named by a single word are runs of the testbench as before.
        back at cycle 33 + L and G + 4 is admitted at cycle 60, so L may be
        at most 27, which leaves 8.
      - minor
-     - The plan gives 8.
+     - The plan gave 8. Corrected since: a beat returns its credits when
+       it moves into the output register, so those of ``G`` are back in
+       cycle 32 + L, L may be 28 (the latency bound), and the plan gives 9
+       (specification, *Output merger*).
      - none needed
    * - DR-51
      - "One more stage in that unit" did not exclude the accumulators, and

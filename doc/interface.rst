@@ -225,7 +225,8 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 ``px_ready`` may be low in any cycle and for any number of cycles. No pixel
-is lost or repeated. The output merger holds up to four groups (16 beats).
+is lost or repeated. The output merger holds up to four groups (16 beats)
+and the beat on ``px_data``.
 A group is admitted only when the merger has room for it, one slot before
 its window slot, and the engine stalls a whole slot at a time when it has
 not. Stalls follow only from ``px_ready`` held low, and a stall delays
@@ -241,11 +242,12 @@ Latency
 Slots of 15 cycles run back to back from the end of the core reset. The
 first cycle after the core reset in which ``pw_ready`` is high is cycle 0 of
 a slot, so a bench can number the slots from the ports. The tensor side
-takes a closed half in the first slot that begins after the close, or, if
+takes a closed half in the first slot that begins after the close (a half
+that closes at the edge that begins a slot is taken in that slot), or, if
 it is still busy with earlier patches then, in the slot after the tensor
-slot of their last group. The first group's
-window slot is five slots after its tensor slot, the later groups follow
-one a slot, and each stall adds one slot (*Stream, stalls and prologue*).
+slot of their last group. The first group's window slot is five slots
+after its tensor slot, the later groups follow one a slot, and each stall
+adds one slot (*Stream, stalls and prologue*).
 
 With ``px_ready`` high, the first beat of every group is on ``px_data`` with
 ``px_valid`` high no more than 28 cycles after the clock edge that reads the

@@ -202,7 +202,8 @@ patch the tensor side moves straight on to the next closed half, so
 back-to-back patches run without a gap. After an idle period or a reset the
 first group of a patch appears five slots after its tensor slot. This is the
 prologue of 75 cycles. The tensor side takes a closed half in the first
-slot that begins after the close.
+slot that begins after the close. A half that closes at the edge that
+begins a slot is taken in that slot.
 
 The lead of five slots pays for the record pipeline. The gradient and
 tensor unit gets a group's last tensor row two cycles after its read (the
@@ -430,15 +431,18 @@ patch ends on a whole beat because the valid width is even. ``px_line`` is
 high on the last beat of every output row of a patch, and ``px_frame`` is
 high on the last beat of the last patch of a frame.
 
-The merger's FIFO holds four groups (64 pixels). Admission is by credits. A
-group takes 16 credits when it is admitted, one slot before its window
-slot, and every beat that leaves returns 4. Take ``G``'s admission as
+The merger's FIFO holds four groups, 64 pixels at 16 tiles (48 at 12, 56
+at 14). Admission is by credits. A group takes 16 credits when it is
+admitted, one slot before its window slot, and every beat that moves from
+the FIFO into the output register returns 4. Take ``G``'s admission as
 cycle 0. Its last read is at cycle 29, and with ``px_ready`` high its four
-beats leave in cycles 29 + 19 to 29 + 22, so its credits are back at cycle
-52. The admission of ``G + 3`` is at cycle 45 and still finds ``G``,
-``G + 1`` and ``G + 2`` holding theirs, so three groups would stall every
-fourth slot. Four groups are enough while the latency stays below 28, which
-leaves 8 cycles for stages that closure may add. Back-pressure on
+beats are on ``px_data`` in cycles 29 + 19 to 29 + 22, each moved into the
+output register at the edge that begins its cycle, so its credits are back
+in cycle 51. The admission of ``G + 3`` is at cycle 45 and still finds
+``G``, ``G + 1`` and ``G + 2`` holding theirs, so three groups would stall
+every fourth slot. The admission of ``G + 4`` is at cycle 60, so four groups
+are enough while the latency stays within its bound of 28, which leaves 9
+cycles for stages that closure may add. Back-pressure on
 ``px_ready`` never reaches the tiles, and no result is lost.
 
 Registers
@@ -447,16 +451,20 @@ Registers
 The register file lives in the ``clk`` domain. Addresses are word
 addresses on ``reg_addr``.
 
-=======  ============  ========  ==================  ===========================================
-address  name          access    core reset          fields
-=======  ============  ========  ==================  ===========================================
-0x00     ID            RO        0x53545352          constant
-0x01     STATUS        by field  0                   0: busy (RO), 1: half 0 owned (RO), 2: half 1 owned (RO), 3: frame_done (W1C), 31:16: frame count (RO)
-0x02     FRAME_SIZE    RW        0x0438_00F0         8:0: WG (groups of 8 columns), 26:16: H (rows)
-0x03     SMOOTH        RW        64                  9:0: K
-0x04     LAMBDA        RW        1024                15:0: Lr
-0x10+i   CONF_WEIGHT   RW        17*i                7:0: weight for confidences 16*i to 16*i+15
-=======  ============  ========  ==================  ===========================================
+=======  ============  ========  ========================  ===========================================
+address  name          access    core reset                fields
+=======  ============  ========  ========================  ===========================================
+0x00     ID            RO        0x53545352                constant
+0x01     STATUS        by field  0                         0: busy (RO), 1: half 0 owned (RO), 2: half 1 owned (RO), 3: frame_done (W1C), 31:16: frame count (RO)
+0x02     FRAME_SIZE    RW        0x0438_00F0 at 16 tiles,  8:0: WG (groups of TILES/2 columns), 26:16: H (rows)
+                                 0x0438_0140 at 12 and
+                                 0x0438_0113 at 14 (1920
+                                 columns rounded up to
+                                 whole groups)
+0x03     SMOOTH        RW        64                        9:0: K
+0x04     LAMBDA        RW        1024                      15:0: Lr
+0x10+i   CONF_WEIGHT   RW        17*i                      7:0: weight for confidences 16*i to 16*i+15
+=======  ============  ========  ========================  ===========================================
 
 ``i`` runs from 0 to 15. Other addresses read 0 and ignore writes, as do
 bits outside the fields. Every register is loaded with its reset value by
@@ -942,8 +950,8 @@ fall short after the tree and routing, the order of cures is SLVT under
 the cap, then one more stage in that unit, entered in the latency table.
 The steering unit has 10 cycles of its 36-cycle budget left, and its stage
 gates and valid bits follow from its stage numbering. A tile stage costs
-one of the 8 spare cycles of latency (the merger's credits hold while the
-latency is at most 27), and the group's first, last and valid bits and the
+one of the 9 spare cycles of latency (the merger's credits hold while the
+latency is at most 28, its bound), and the group's first, last and valid bits and the
 datapath gate's span must be delayed with the data. The accumulators are
 never split, because each closes in one cycle by the architecture. Their
 cures are sizing, SLVT and placement beside the adder tree.
