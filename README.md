@@ -52,12 +52,12 @@ Where a target of 2.0 differs, the 1.3 target follows it in parentheses.
 layouts and figures of `f869dc9`). **Main is release 2.0, frozen and laid
 out but not released.** Both levels of 2.0 give `SIGNOFF PASS` on
 their final layouts with every check, the locked limits beside the
-checkout and `signoff/pending` empty: the tile with 28 checks and the top
+checkout and no sign-off item pending: the tile with 28 checks and the top
 with 31, its power goal among them (133.18 mW against 134.5 mW). The
 standard cells draw 107.68 mW against their bound of 108.5 mW. The own
 checks pass 19 of 20: `make check-clocks` fails on the spread of the top's
-own registers at SS (44.9 ps against 42 ps), see Known limits. `make
-release` has not been run on 2.0, so 2.0 is not released, and the hand-off
+own registers at SS (44.9 ps against 42 ps), listed in `signoff/pending`,
+see Known limits. `make release` has not been run on 2.0, so 2.0 is not released, and the hand-off
 under `handoff/` is that of the 2.0 layouts, not of a release run.
 
 What 2.0 holds:
@@ -162,7 +162,11 @@ shared the machine.
   in the pixel-port region, 26 ps ahead of the mean arrival), the latest the
   gradient's first row (19 ps after it). Sign-off's port skew, which holds
   the registers on port paths to 5 % of the period, passes at 26.1 ps
-  (`runs/speed_4.rst`).
+  (`runs/speed_4.rst`). The miss stands in `signoff/pending` as
+  `check-clocks`.
+- With fewer than four `clk` cycles in a `clk_reg` cycle (`clk` slower than
+  2.5 ns at 10 ns `clk_reg`), `rst_reg_n` alone may be asserted only while
+  no register access is in progress (interface specification, *Resets*).
 - The SRAMs have a typical-only Liberty and no layout, so timing through
   their pins, the power figures and the top's IR drop are estimates, and
   the SRAMs are empty cells in the GDS.
