@@ -60,7 +60,8 @@ with every check and no sign-off item pending (tile 28 checks, top 31,
 block power 133.18 mW, standard cells 107.68 mW). One own check fails, the
 spread of the top's own registers at SS (44.9 ps against 42 ps), listed in
 ``signoff/pending``, and ``make release`` has not been run from a clean
-checkout, so release 2.0 is not released yet and has no release commit. Release 1.3 stays the last signed-off release.
+checkout, so release 2.0 is not released yet and has no release commit.
+Release 1.3 stays the last signed-off release.
 
 Once released it is rebuilt as any release, from its release commit with
 the locked files beside it and ``make release THREADS=8`` in an empty build
