@@ -951,8 +951,8 @@ the cap, then one more stage in that unit, entered in the latency table.
 The steering unit has 10 cycles of its 36-cycle budget left, and its stage
 gates and valid bits follow from its stage numbering. A tile stage costs
 one of the 9 spare cycles of latency (the merger's credits hold while the
-latency is at most 28, its bound), and the group's first, last and valid bits and the
-datapath gate's span must be delayed with the data. The accumulators are
+latency is at most 28, its bound), and the group's first, last and valid
+bits and the datapath gate's span must be delayed with the data. The accumulators are
 never split, because each closes in one cycle by the architecture. Their
 cures are sizing, SLVT and placement beside the adder tree.
 

@@ -56,10 +56,9 @@ checkout and no sign-off item pending: the tile with 28 checks and the top
 with 31, its power goal among them (133.18 mW against 134.5 mW). The
 standard cells draw 107.68 mW against their bound of 108.5 mW. The own
 checks pass 19 of 20: `make check-clocks` fails on the spread of the top's
-own registers at SS (44.9 ps against 42 ps), listed in `signoff/pending`,
-see Known limits. `make release` has not been run on 2.0, so 2.0 is not
-released, and the hand-off under `handoff/` is that of the 2.0 layouts, not
-of a release run.
+own registers at SS (44.9 ps against 42 ps), see Known limits. `make
+release` has not been run on 2.0, so 2.0 is not released, and the hand-off
+under `handoff/` is that of the 2.0 layouts, not of a release run.
 
 What 2.0 holds:
 
